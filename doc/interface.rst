@@ -154,8 +154,9 @@ processed as if the descriptors were handled one at a time in that order.
 
 So records leave in timestamp order as long as a lane's descriptors reach the
 core less than the idle timeout after the other lane's descriptors of the same
-timestamp. The reset value of 864 cycles covers 800 ns of skew between the
-taps plus the lane-to-buffer latency. Each lane buffers 256 descriptors in its
+timestamp. The reset value of 864 cycles (at least 857 cycles, or 806.6 ns,
+with the 8-cycle steps) covers 800 ns of skew between the taps plus the
+difference between the two lanes' latencies into the core. Each lane buffers 256 descriptors in its
 reorder buffer, two in its head registers and ``FIFO_DEPTH`` in its input
 FIFO.
 

@@ -1,0 +1,714 @@
+Flow stitcher specification
+===========================
+
+The flow stitcher is one flat block with four clock domains. Each tap lane is
+captured at the west pins on its own forwarded clock, paired into 192-bit
+descriptors and written into an asynchronous FIFO. In the core domain each
+lane fills a 256-entry reorder buffer in SRAM. A two-way merge puts the
+descriptors back in timestamp order, and a pipeline that never stalls after
+the merge finds the connection, updates its record and puts a flow record on
+the east pins nine cycles later. The register ring node runs on its own clock
+and reaches the core registers through a level handshake. The 552-bit
+pass-through bus crosses the block from north to south in two register
+stages.
+
+What is seen at the ports and registers is given in the *Flow stitcher
+interface*. This note covers how the block is built and why it is sized as it
+is. Figures marked as estimates rest on the typical-only SRAM views.
+
+Units and clocks
+----------------
+
+Each unit is one module in one file. Memories, clock gates, synchronizers and
+reset synchronizers are used only through their wrappers (``sram_256x128``,
+``sram_256x64``, ``clock_gate``, ``sync_bit``, ``reset_sync``).
+
+=================  ==================================  ===========  ==========================================================
+Unit               Instances                           Clock        Job
+=================  ==================================  ===========  ==========================================================
+tap_capture        u_tapa_capture, u_tapb_capture      tap          98 capture flops at the pins, beat pairing, sequence errors
+async_fifo         u_tapa_fifo, u_tapb_fifo            tap, core    ``FIFO_DEPTH`` entries in flops, Gray pointers, drop count
+reorder_buffer     u_reorder_a, u_reorder_b            core         256 descriptors, arrival stamp, two-entry head prefetch
+ts_merge           u_merge                             core         timestamp merge, idle timeout, admission rules
+key_table          u_key_table                         core         hash (flow_hash), four ways, CM handling, install, flush
+conn_update        u_conn_update                       core         record banks, one-cycle update loop, write buffer
+record_out         u_record_out                        core         16-entry record queue, credits to the merge
+control_regs       u_control_regs                      core         registers, counters, cycle counter, commands
+ring_node          u_ring_node                         ring         frames, register handshake to the core
+pass_through       u_pass_through                      core         two stages of the 552-bit bus
+reset_sync         u_core_reset_sync, and alike        own domain   asynchronous assertion, two-flop release
+                   for ring, tapa and tapb
+=================  ==================================  ===========  ==========================================================
+
+The top parameter ``FIFO_DEPTH`` is 8 and may be set from 4 to 10. The
+testbench uses the default. We keep these rules for flops and resets:
+
+- Each domain has one ``reset_sync``. Its output is the only reset of that
+  domain and is used as a synchronous reset. No other flop has an
+  asynchronous reset, because no ASAP7 scan flop has one.
+- Data registers (descriptor payloads, SRAM data, pass-through data, capture
+  data) have no reset. Valid bits and control state are reset.
+- A clock gate is always a ``clock_gate`` instance with ``scan_en`` on its test
+  enable.
+- A synchronizer is a ``sync_bit`` instance. Nothing reads its first flop.
+- ``control_regs`` owns the free-running ``cycle_count[31:0]``, cleared by the
+  core reset. The merge uses bits 10:3 and the key table takes its time tick
+  from it.
+
+Core pipeline
+-------------
+
+A descriptor takes one stage per core cycle from the merge register to the
+pins. Nothing after M stalls. The merge holds back instead.
+
+=====  =====  ============  ==================================================================
+Cycle  Stage  Unit          Work
+=====  =====  ============  ==================================================================
+0      M      ts_merge      merge output register: descriptor with arrival byte, lane bit, valid
+1      H1     key_table     hash round 1 (x) registered, descriptor carried
+2      H2     key_table     round 2 and bucket fold, bucket captured by the four ways at the edge
+3      K1     key_table     way data out, four 88-bit compares with state, epoch and expiry
+4      K2     key_table     way select, CM action (a REQ writes here), connection ID, endpoint
+5      C1     conn_update   bank = ID bit 0, address = ID bits 8:1, search C2 to C4 and buffer
+6      C2     conn_update   bank data or forwarded copy registered
+7      C3     conn_update   forwarding select, 24-bit PSN compare, field update, registered
+8      C4     conn_update   result into the write buffer, record formatted
+9      O      record_out    record in the queue head register that drives the pins
+=====  =====  ============  ==================================================================
+
+The key looked up depends on the descriptor:
+
+- data packet: (destination QP, source, destination)
+- CM REQ: (1, source, destination)
+- CM REP: (1, destination, source), so that it finds the REQ of its pair
+
+CM messages give no record, and neither does a data miss. Such a descriptor
+still passes all stages as a bubble, and the stage timing is the same for all.
+
+Admission at the merge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The merge puts at most one descriptor per cycle into M, and only when all of
+these hold:
+
+- ``in_flight + queue_count + 1 <= 16``, where ``in_flight`` counts the
+  descriptors in M to C4 and ``queue_count`` comes from ``record_out``. Because
+  nothing stalls, ``in_flight`` is the number of admissions in the last nine
+  cycles, kept in a 9-bit history.
+- ``in_flight + wb_count + 1 <= 16``, the write-buffer guard, with
+  ``wb_count`` from ``conn_update``.
+- No CM REQ or REP is in flight. The flag is set when one is admitted and
+  cleared by the key table's ``cm_done`` pulse.
+- The key table does not hold the merge (flush or ring install in progress,
+  or the blocking walk after a core reset).
+
+With both heads valid the smaller timestamp goes, compared as a 48-bit signed
+difference, and lane A wins a tie. With one head valid and the other side
+empty, the head goes once its age reaches ``IDLE_TIMEOUT`` or its reorder
+buffer holds 256 descriptors. The age is ``(now_eighths - arrival byte) mod
+256`` with ``now_eighths`` = ``cycle_count[10:3]``.
+
+Memories and formats
+--------------------
+
+All ten memories are single-port fakeram macros. Read data is valid only in
+the cycle after the address edge and is captured then. With the chip enable
+low the output is unknown. The testbench models of the two macros write
+plainly and read before write.
+
+==================  ====================================  ===============  ===========  ====================
+Use                 Instances                             Macro            Address      Word
+==================  ====================================  ===============  ===========  ====================
+reorder, low part   u_ram_low in u_reorder_a and _b       fakeram_256x128  ring index   descriptor 127:0
+reorder, high part  u_ram_high in u_reorder_a and _b      fakeram_256x64   ring index   descriptor 191:128
+key ways            u_way0 to u_way3 in u_key_table       fakeram_256x128  bucket       key entry
+record banks        u_bank0, u_bank1 in u_conn_update     fakeram_256x128  ID bits 8:1  connection record
+==================  ====================================  ===============  ===========  ====================
+
+Inside each wrapper the macro instance is ``u_macro``.
+
+The descriptor, the connection record and the flow record are laid out in the
+*Flow stitcher interface* (sections Descriptor, Connection record and PSN
+checks, Flow record). The reorder buffer writes the arrival byte into the
+reserved bits 7:0 when it pops the FIFO. The key entry is internal:
+
+=========  =====  ==============================================================
+Bits       Width  Field
+=========  =====  ==============================================================
+127:104    24     destination QP
+103:72     32     source address
+71:40      32     destination address
+39:16      24     peer QPN
+15:14      2      state: 00 free, 01 pending, 10 installed, 11 free
+13:5       9      connection ID, or the REQ time tick of a pending entry
+4          1      endpoint
+3          1      epoch
+2:1        2      pending age
+0          1      0
+=========  =====  ==============================================================
+
+The reorder buffer is a circular buffer of 256 with one port. A FIFO pop takes
+the port first and the head prefetch reads in the other cycles. Two head
+registers and one read in flight let a buffer with a backlog supply one
+descriptor per cycle whenever no pop takes the port. A core reset empties it.
+
+Key table operations
+--------------------
+
+Only CM messages, installs and the walk write the key table. A REQ or REP
+blocks admission behind it, and a ring install or flush holds the merge, so
+no lookup sees half a table update. The walk only clears ways that are free
+already and changes no lookup result.
+
+REQ and REP
+~~~~~~~~~~~
+
+A REQ writes at K2. If a pending entry of its key holds its QPN, it is a
+retransmission and nothing is written. Otherwise the lowest free way gets a
+pending entry with age 0 and the current tick, and the other pending entries
+of that key age by one, saturating at 3. All four ways can be written in that
+cycle because each is a separate macro. ``cm_done`` follows at K2.
+
+A REP selects at K2 the oldest live pending entry of its key and starts the
+install sequence below. The ages of one key's live pending entries always
+differ, because a bucket holds at most four and each new REQ starts at 0 and
+moves the others up. A REP with no pending entry is counted and sends
+``cm_done`` at once.
+
+A pending entry has expired when ``(tick_now - tick_stored) mod 512 >=
+REQ_TIMEOUT.TIMEOUT``. The tick is a 9-bit counter in the key table that
+steps whenever the low ``SHIFT`` bits of ``cycle_count`` are all ones, once
+every 2^SHIFT cycles. It wraps at 512 for any ``SHIFT`` from 0 to 31,
+which taking bits of the 32-bit ``cycle_count`` would not do above 23. An
+expired entry is free and is not matched. At the reset
+values a tick is 2^20 cycles (0.987 ms) and an entry expires between 127 and
+128 ticks after its REQ, that is 125.3 to 126.3 ms.
+
+Install sequence
+~~~~~~~~~~~~~~~~
+
+A REP and a ``COMMAND.INSTALL`` use the same small state machine with its own
+``flow_hash`` instance:
+
+1. Wait until M to K2 hold no descriptor. For a ring install the key table
+   holds the merge. A REP already stops admission behind it.
+2. Read the bucket of key 1, (qy, X, Y), then the bucket of key 2, (qx, Y, X).
+3. Decide by the rules of the *Flow stitcher interface* (section Connection
+   table). The ID is kept when both keys are installed as endpoints 0 and 1
+   of one connection. A key found is rewritten in place and a key not found
+   takes the lowest free way. Otherwise the install is refused. The pending
+   entry that the REP consumes does not count as a free way.
+4. Write key 1 and key 2, and for a REP clear its pending entry. A refusal
+   writes nothing.
+5. Wait until ``conn_update`` reports C1 to C4 empty, then send
+   ``init_valid`` and ``init_id``. The record of that ID is written as zero.
+6. Send ``cm_done``.
+
+Step 5 waits because a descriptor of the old connection with the same ID
+could otherwise write back over the fresh record.
+
+Flush and walk
+~~~~~~~~~~~~~~
+
+A flush runs as follows:
+
+1. Hold the merge.
+2. Wait until M to K2 are empty, no install runs and the walk has visited all
+   256 buckets since the last flush or reset (``STATUS`` bit 0 is 0).
+3. Flip the epoch bit, set the ID counter to 0 and restart the walk tracking.
+4. Release the merge and report the start to ``control_regs``, which answers
+   the ring.
+
+Descriptors already in C1 to C4 finish with their old IDs. Their records are
+not read again, because an install writes a fresh record first.
+
+The background walk runs all the time in free cycles of the way ports. It
+reads a bucket and writes it in the very next cycle, clearing the used ways
+of the old epoch and the pending entries that have expired. If the next
+cycle's port is taken, the walk drops that bucket and tries it again. Because
+the write follows the read on the next edge, no REQ write can fall between
+them and be undone.
+
+After a core reset a blocking walk writes zero into all four ways of all 256
+buckets in 256 cycles while the merge is held.
+
+Record update
+-------------
+
+The record banks have one port each. Reads take a bank first. The write buffer
+holds 16 entries, at most one per connection ID, and a newer result for an ID
+overwrites its entry. In each cycle the oldest entry whose bank differs from
+the bank of the descriptor in C1 drains into its bank. The drain avoids that
+bank whether or not C1 reads it, so that the choice depends on registers
+only.
+
+C1 looks for a newer copy of its record before it reads a bank:
+
+=================  ==================================================
+Distance in order  Copy used
+=================  ==================================================
+1                  C3 result fed back into C3 (the one-cycle loop)
+2                  C4 result, taken in C2
+3                  buffer entry written by C4, taken in C2
+4 or more          buffer entry if still there, else the bank
+=================  ==================================================
+
+An entry that C1 has matched must still be in the buffer when C2 takes it.
+The drain rule keeps it there, because the matched entry lies in the bank of
+C1. A rule that drained into any bank not read in the cycle would remove it,
+since C1 skips the bank read on a match.
+
+The C3 loop is the only one-cycle loop of the core. It carries the 128-bit
+record through a 2:1 select, the 24-bit compare of ``PSN - expected``, the
+tracker update and the gap count. The rules are in the *Flow stitcher
+interface* (section Connection record and PSN checks).
+
+An install's ``init`` writes the zero record once C1 to C4 are empty, and it
+also replaces a buffered entry of that ID. ``conn_update`` exports
+``c_empty`` and ``wb_count[4:0]``. RTL assertions check that the buffer
+holds at most 16 entries and no two entries with one ID.
+
+Sizes and margins
+-----------------
+
+Latency
+~~~~~~~
+
+M is cycle 0 and O is cycle 9. A record reaches the pins 9 core cycles after
+its descriptor left the merge register. The limit is 11, which leaves 2
+cycles. Backpressure only adds time in the record queue.
+
+Throughput
+~~~~~~~~~~
+
+A lane beat is one forwarded clock cycle and a descriptor takes two. Each tap
+brings at most 625 MHz / 2 = 312.5 M descriptors/s. In core cycles that is
+312.5 / 1062.5 = 0.294 per cycle for one tap and 0.588 for both.
+
+The merge admits one descriptor per cycle. Hits on one connection are served
+from the loop and the buffer without a bank read, and hits spread over both
+banks leave each bank free often enough to drain. Both cases keep up with
+0.588. Consecutive hits on different connections of one bank need a read and
+a drain write each on one port and run at one per two cycles, which is
+below 0.588. A lasting stream of that kind builds a backlog at 0.088 per
+cycle, and the 2 x 266 places of the two lanes fill in about 6,000 cycles
+(5.7 us) before a lane drops.
+
+Write buffer and record credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor adds at most one buffer entry, at C4, and at most nine
+descriptors are in M to C4 (cycles 0 to 8). Admitting only while
+``in_flight + wb_count + 1 <= 16`` keeps the buffer plus everything that can
+still reach it within 16. With nine in flight the buffer may hold six.
+
+Each descriptor gives at most one record. The same rule with
+``queue_count`` therefore keeps the 16-entry record queue from overflowing when
+``rec_ready`` stays low. With ``rec_ready`` high one record leaves per cycle
+and the rule costs nothing. With ``rec_ready`` low and both taps at full rate,
+a lane with empty buffers holds 266 / 0.294 = 904 cycles (851 ns) of traffic
+before it drops.
+
+Reorder-buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+With 800 ns of skew between the taps, the earlier lane waits for the later
+one and holds 800 ns x 312.5 M/s = 250 descriptors. A lane holds 256 in its
+buffer, 2 in its head registers and ``FIFO_DEPTH`` in its FIFO, 266 at depth
+8. The buffer alone keeps 6 places spare.
+
+Idle timeout
+~~~~~~~~~~~~
+
+The arrival byte counts in steps of 8 cycles. With ``IDLE_TIMEOUT`` = 108 the
+age reaches 108 between 857 and 864 cycles after the pop, depending on where
+in its step the descriptor arrived. We allow 864 +/- 7 (857 to 871 cycles),
+which also covers the few cycles between the pop and the head register.
+
+The lower bound protects order. 857 cycles are 806.6 ns, which covers 800 ns
+of skew and leaves 6.6 ns for the difference in lane-to-buffer latency between
+the lanes (synchronizer phase, about two core cycles). The latency itself is
+the same on both lanes and cancels.
+
+The upper bound protects storage. With one tap silent and the other at full
+rate, each descriptor waits the whole timeout. That lane holds
+0.294 x 871 = 256.2, at most 257 descriptors. The buffer and its head hold
+258. The first plan's 900 cycles would need 0.294 x 900 = 265 places.
+
+A head also leaves when its buffer holds 256. Within the specified skew and
+rate a lane holds at most 257 in buffer and head, and this rule only acts
+beyond them. It then gives up order rather than drop descriptors.
+
+The age wraps after 256 steps (2,048 cycles). A head held longer than that by
+backpressure may look young and wait up to one more timeout. Because it is
+older than it looks, order is kept and only latency grows.
+
+Input FIFO depth
+~~~~~~~~~~~~~~~~
+
+A full-rate lane writes one descriptor every 3.2 ns. A written slot is seen
+free again by the write side about 9.4 ns later. That is up to 0.4 ns plus
+three core cycles for the write pointer to reach the core (3.2 ns), one core
+cycle for the pop (0.94 ns) and up to 0.4 ns plus three tap cycles back (5.2
+ns). The round trip is 2.9 descriptor times, so a full-rate lane has at most
+three descriptors in it. Depth 4, the smallest accepted, keeps one place of
+margin. We plan 8, and the extra places add to the skew storage above. Each
+entry costs 192 flops and one clock gate per lane, which is why the depth
+moves the area most.
+
+The pointers count modulo 2 x ``FIFO_DEPTH`` (8 states at depth 4, 16 at 8,
+20 at 10) and the occupancy is the difference of the decoded pointers. The
+code is the middle part of the k-bit reflected Gray sequence, with
+2^k >= 2 x ``FIFO_DEPTH``, taking indices 2^(k-1) - ``FIFO_DEPTH`` to
+2^(k-1) + ``FIFO_DEPTH`` - 1. The sequence is symmetric about its middle, so
+its first and last codes differ only in the top bit and the wrap is one step
+like any other. At depth 10 (k = 5) that is indices 6 to 25, from 00101 to
+10101. An RTL assertion checks one changed bit per step on both pointers.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+Each crossing path is held to 400 ps with clock latency ignored. Successive
+steps of a Gray pointer start at least one source period apart (941 ps on the
+read side, 1,600 ps on the write side). The bits of one step reach the
+synchronizer well before the next step starts. A sample then always sees a
+code that the pointer really held. For the qualified data paths (FIFO entries,
+ring payload, read data), 400 ps is below one core period. The data has
+settled before its synchronized qualifier is used.
+
+The drop and sequence-error counts use the same bound. A count steps at most
+once per tap cycle, and two steps reach the core at least 1,600 - 400 =
+1,200 ps apart. That is more than the 941 ps core period. The core sees each
+step in a cycle of its own and turns it into one event pulse.
+
+Crossings and resets
+--------------------
+
+=====================================  ============  ============================================
+Signal                                 Direction     Scheme
+=====================================  ============  ============================================
+write pointer, Gray                    tap to core   ``sync_bit``
+read pointer, Gray                     core to tap   ``sync_bit``
+FIFO entries                           tap to core   qualified by the synchronized write pointer
+drop and error counts, 8-bit Gray      tap to core   ``sync_bit``, one pulse per step
+``tap_in_reset``, ``tap_ack``          tap to core   ``sync_bit``
+``core_clear`` (``cr_sync`` there)     core to tap   ``sync_bit``
+``req`` and payload                    ring to core  ``sync_bit`` on ``req``, payload qualified
+``ack`` and ``rdata``                  core to ring  ``sync_bit`` on ``ack``, data qualified
+ring reset state                       ring to core  ``sync_bit``
+reset inputs                           pin           ``reset_sync``
+=====================================  ============  ============================================
+
+Each of these paths has ``set_max_delay 0.4 -ignore_clock_latency`` and
+``set_false_path -hold`` in the constraints. The FIFO reset and the ring
+access both use 4-phase level handshakes. They do not need a pulse to be
+caught by the other clock, and a reset of one side cannot make the other side
+repeat or invent a transfer. The drop and sequence-error counts are 8-bit
+Gray counters on the tap side. Only their steps matter and they may wrap.
+
+FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The write side, on the tap clock:
+
+- ``tap_in_reset`` is set while the tap reset is asserted and cleared once
+  the tap reset is released and ``cr_sync`` is 1. In reset, writes stop and
+  the write pointer holds.
+- ``tap_ack`` takes ``cr_sync`` every cycle and needs no reset.
+- While ``cr_sync`` is 1 the write pointer and the two counts are cleared.
+- Writes, and the ``open`` signal to ``tap_capture``, need the tap reset
+  released and ``tap_in_reset``, ``tap_ack`` and ``cr_sync`` all 0.
+
+The read side, on the core clock:
+
+- ``core_clear`` is set by the core reset or by ``tap_in_reset_sync``. It is
+  cleared once ``tap_ack_sync`` is 1, the core reset is released and
+  ``tap_in_reset_sync`` is 0. While it is set, reads stop, the read pointer
+  holds and the counts give no pulses.
+- While ``core_clear`` and ``tap_ack_sync`` are both 1, the read pointer and
+  the core copies of the counts are cleared.
+- Reads need ``core_clear`` and ``tap_ack_sync`` both 0.
+
+A pointer is cleared only while the other side is stopped, and the other side
+starts again only after one more crossing. By then its synchronized copy of
+that pointer has settled at zero. The ``tap_ack`` term in the write condition
+gives the write side one more tap cycle after ``cr_sync`` falls, which covers
+a read-pointer bit that settles one cycle after ``cr_sync``. The whole
+sequence takes about 12 tap cycles after the tap reset is released while the
+core runs, inside the 24 cycles that the interface allows.
+
+Ring and core handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_node`` owns ``req`` and the payload (write, ``addr[5:0]``,
+``wdata[31:0]``). ``control_regs`` owns ``ack`` and ``rdata[31:0]``.
+
+- On the ring side a request is handed over only when ``req`` and
+  ``ack_sync`` are both 0, by loading the payload and setting ``req``. When ``ack_sync`` is 1
+  the node takes ``rdata``, clears ``req`` and sends the response frame. In
+  ring reset ``req`` becomes ``req & !ack_sync``, so a handed-over request is
+  held until its acknowledge, and its answer is dropped because the frame
+  state was reset. The payload has no reset and changes only at hand-over.
+- On the core side out of reset, with ``req_sync`` 1, ``ack`` 0 and the access
+  allowed, the access is made, ``ack`` is set and ``rdata`` loaded. With
+  ``req_sync`` 0, ``ack`` is cleared.
+- On the core side in reset, if the ring is also in reset, ``ack`` follows
+  ``req_sync`` and the request is dropped. Otherwise ``ack`` becomes
+  ``ack & req_sync``, so a pending request is made once after the reset.
+- A ``COMMAND`` write is not allowed until its command has started. A flush
+  starts as described above, and an install once the pipeline is free.
+
+Clocking
+--------
+
+======================  =====================  ==========================  ====================
+Clock                   Period (func)          Tree                        Shift
+======================  =====================  ==========================  ====================
+``core_clk``            941.18 ps              trunk, balanced tree        10 ns
+``tapa_fclk``           1,599.84 ps            local, at the west pins     10 ns
+``tapb_fclk``           1,599.84 ps            local, at the west pins     10 ns
+``ring_clk``            10 ns                  small, at the north edge    10 ns
+======================  =====================  ==========================  ====================
+
+The four clocks are asynchronous to each other in both modes. Setup
+uncertainty is 3% of each period and hold uncertainty 8 ps.
+
+Core tree
+~~~~~~~~~
+
+``core_clk`` runs from its west pin as a trunk to the die centre and then as
+a balanced tree to the flops, the clock gates and the ten SRAM clock pins. The
+targets are 350 ps insertion delay and 80 ps skew, SRAM pins included. With
+5% OCV, a 350 ps tree costs at most 17.5 ps on the part that launch and
+capture do not share. A flop-to-flop path keeps 941 - 28 (uncertainty) - 80
+(skew) - 17.5 = 815 ps for clock-to-output, logic and setup.
+
+Core port budgets count from the mean clock arrival at the registers:
+
+=====================================  ========  ==============================
+Path                                   Budget    Left inside, less uncertainty
+=====================================  ========  ==============================
+``pt_in_*`` to stage-one flops         425 ps    488 ps
+stage-two flops to ``pt_out_*``        425 ps    488 ps
+queue head to ``rec_data``, valid      470 ps    443 ps
+``rec_ready`` to the queue             520 ps    393 ps
+ring inputs and outputs                4 ns      5.7 ns
+=====================================  ========  ==============================
+
+``rec_ready`` has the least room. It drives only the queue's head load and
+read pointer.
+
+Forwarded-clock trees
+~~~~~~~~~~~~~~~~~~~~~
+
+Each forwarded clock drives its 98 capture flops (96 data, valid, first)
+through a one-level local tree beside its pins. The limits are 120 ps of
+insertion delay and 30 ps of spread within the lane. The lane budget counts
+from the clock pin, because the tree's delay lies inside the data window.
+
+For a capture flop with clock arrival L and pin-to-flop data delay d:
+
+- setup slack = 200 ps + L - d - t_su - 48 ps (3% of 1.6 ns)
+- hold slack = 200 ps - L + d - t_h - 8 ps
+
+The window is 400 ps. Uncertainty takes 56 ps and the spread 30 ps, and 314 ps
+remain for setup and hold of the capture flops, the spread of the data wires
+and OCV. Hold is the narrow side. At L = 120 ps with the shortest data wire
+the hold slack is 72 ps - t_h, and OCV (5% of 120 ps) takes 6 ps of that. An
+early clock only costs setup, which has 152 ps - d - t_su left even at L = 0.
+This is why the capture flops stay on a shallow tree at the pins.
+
+The FIFO write side and the beat pairing hang below on a deeper branch with
+one clock gate per entry. The capture flops are therefore clocked earlier
+than their domain's mean arrival on purpose, and the sign-off configuration
+lists them as registers clocked apart for pin timing. The paths from the
+capture flops into the pairing logic see positive skew. It helps their setup
+and costs their hold by the same amount (*Clock Tree Synthesis & Clock Skew*,
+sections "Clock Skew — Definition and Types" and "Useful Skew — Intentional
+Timing Slack"). The hold repair is expected to add delay on these 98 paths,
+following the rule of the reference note on useful skew that the skew must not
+exceed clock-to-output plus the shortest logic less the hold time.
+
+Scan mode
+~~~~~~~~~
+
+In shift mode all four clocks run at 100 MHz and ``scan_en`` is 1, which opens
+all clock gates through their test enable. Port budgets are 40% of the 10 ns
+period.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a 3:2 rectangle and the core is sized for 52% utilization of cells
+and macros. The macros take 8 x (16.72 x 84) + 2 x (16.72 x 42) = 12,640 um2.
+With A the cell area after the first full synthesis, m the die-to-core margin
+of the floorplan script and S = (A + 12,640 um2) / 0.52, the die height is
+
+::
+
+   H = (5 m + sqrt(m^2 + 6 S)) / 3,   W = 1.5 H
+
+which gives a core of (W - 2m) x (H - 2m) = S. With m = 0 this is
+H = sqrt(S / 1.5). The early estimate of 6,000 um2 of cells (48,000 cells)
+gives a core of about 232 x 155 um. The outline is frozen at RTL freeze.
+
+**Measured at first synthesis (to be completed):** cell area A = ____ um2 from
+run ____, margin m = ____ um, die ____ x ____ um, core ____ x ____ um,
+utilization ____%.
+
+Macro rows
+~~~~~~~~~~
+
+A 256x128 is 16.72 um wide and 84 um tall, and its pins all lie on one long
+side. The macros stand in a north row and a south row, each 5 um inside its
+core edge. Measured from the south core edge, the north row spans H_core - 89
+to H_core - 5 and the south row 5 to 89. The two rows overlap in y whenever
+the core is less than 178 um tall, which holds for any cell area below about
+12,000 um2, twice the estimate. Therefore no north 256x128 may share an x
+range with a south one. A 256x64 (42 um) may stand opposite a 256x128.
+
+Only R0 and MY are used, which turn the pins west or east. A pin side that
+faces another macro keeps a channel of at least 10 um, and other sides keep 5
+um. Rows shorter than 14 um beside a macro get no tap cells in this kit, so
+channels narrower than that carry a placement blockage and hold no cells.
+
+From west to east:
+
+=====  ====================================  ==================================  ==================
+Step   North row                             South row                           Pins face
+=====  ====================================  ==================================  ==================
+1      lane A capture and FIFO               lane B capture and FIFO             west pins
+2      u_reorder_a/u_ram_low (MY)            u_reorder_b/u_ram_high (MY)         east
+3      buffer controllers and merge          (same region)
+4      u_reorder_a/u_ram_high (R0)           u_reorder_b/u_ram_low (R0)          west
+5      u_way0 (MY)                           u_way1 (MY), one column east        east
+6      hash and compare region               (same region)
+7      u_way2 (R0)                           u_way3 (R0), one column east        west
+8      u_bank0 (MY)                          u_bank1 (R0), one column east       update logic
+9      record queue                          record queue                        east pins
+=====  ====================================  ==================================  ==================
+
+The eight 256x128 columns take 8 x 16.72 = 134 um of the width. At the
+estimated 232 um, 98 um remain for the lane strip, the channels and the
+record queue. Cells also use the free space under each north macro and above
+each south macro. The outer key ways face the body of the inner ones in the
+overlap band, which is where the 10 um rule applies.
+
+Pass-through bands
+~~~~~~~~~~~~~~~~~~
+
+The 552 pass-through bits enter along the north edge and leave along the
+south edge in the same order, over a span of about 160 um. Each bit runs
+straight down on M5 or M7, and the west-to-east flow crosses only vertical
+wires. Stage-one flops (``pt_stage1_*``) sit in the 5 um strip along the
+north edge and stage-two flops (``pt_stage2_*``) in the strip along the south
+edge. A scan flop is 1.35 um wide and 552 of them need 745 um of row. Over
+160 um that is five rows of 0.27 um, and the strip has 18.
+
+Pins
+~~~~
+
+=====  =============================================================================
+Edge   Ports
+=====  =============================================================================
+west   tap A lane, clock and reset (north half), ``core_clk`` and ``core_rst_n``
+       (middle), tap B lane, clock and reset (south half)
+north  ``pt_in_*``, ``ring_*``, ``scan_en``, ``scan_in``, ``scan_out``
+south  ``pt_out_*``
+east   ``rec_data``, ``rec_valid``, ``rec_ready``
+=====  =============================================================================
+
+Power grid
+----------
+
+Signals use M1 to M7 and only power uses M8 and M9. M1 to M4 are blocked over
+the macros, and M5 to M7 pass over them.
+
+- Rails on M1 and M2 along the rows.
+- Sparse straps on M5 and M6. Over each macro the M5 straps join its M4
+  supply pins.
+- A mesh on M8 and M9, with the block's supply pins on M9.
+
+Static IR drop is limited to 3% of 0.63 V, which is 18.9 mV per rail at SS.
+The block is signed off as one flat level, and the whole 18.9 mV is ours
+from the M9 pins down. The macros are taken at 5 mW per 256x128 and 3 mW per
+256x64, 46 mW in all, or 73 mA at 0.63 V (7.9 mA and 4.8 mA each). These are
+estimates, because the fakeram views are typical-only. The cell power comes
+from the activity of the workload run.
+
+Test
+----
+
+The block has 13 scan chains: eight on ``core_clk`` (chains 0 to 7), two on
+each tap clock (8 and 9 on ``tapa_fclk``, 10 and 11 on ``tapb_fclk``) and one
+on ``ring_clk`` (12). Shift needs no lockup latch because no chain crosses a
+domain. A chain holds at most about 1,000 flops, which is 10 us per load at 100
+MHz. No chain ends on the first flop of a synchronizer, and the reset
+synchronizers stay off the chains.
+
+``scan_in`` is unused and ``scan_out`` tied to 0 in the RTL. The flops are
+swapped for scan flops after the floorplan and stitched by location after the
+first global placement, by our own script on the database, because the flow's
+scan replacement does not work on this kit. A chain may invert, because the
+ASAP7 scan flop has only an inverted output. The chain order goes to the
+integration notes.
+
+Differences from the first plan
+-------------------------------
+
+The *RoCE flow stitcher: implementation plan* was changed after two reviews
+(*Flow stitcher design review*). Where we differ from it:
+
+========================  ==================================  ===================================================
+Item                      Plan                                Now, and why
+========================  ==================================  ===================================================
+idle timeout              900 cycles                          864 (108 x 8). At 900 a lane with the other silent
+                                                              needs 265 places and has 258.
+head release              timeout only                        also when its buffer holds 256, so that a lane
+                                                              beyond the specified rate loses order, not data
+arrival age               saturating                          modulo 256 steps, because the stamp sits in SRAM
+                                                              and cannot be updated. Only latency can suffer.
+ring access               toggles realigned after a reset     4-phase level handshake, a request held through
+                                                              a reset of either side alone
+FIFO reset                reset state sent and acknowledged   4-phase handshake, each pointer frozen until the
+                                                              other side has stopped
+pending entries           age only                            age and a 9-bit time tick, expiring after
+                                                              ``REQ_TIMEOUT``, so an unanswered REQ frees its way
+install                   new ID, lowest free way             both keys searched first, found keys rewritten
+                                                              in place, ID kept for a repeated exchange
+tracked PSN               PSN of the tracked request          follows the message to its last packet (state 01
+                                                              while it is sent), so long messages are matched
+drop and error counts     carried to core, scheme open        8-bit Gray counters through ``sync_bit``
+========================  ==================================  ===================================================
+
+Known limits
+------------
+
+These follow from the design and are listed so that tests and users expect
+them:
+
+- Consecutive hits on different connections of one bank run at 0.5 per
+  cycle, below the 0.588 of both taps at full rate. A long stream of that kind
+  fills the buffers in about 6,000 cycles and then the lanes drop.
+- While the merge admits on alternate cycles, as it does in that same-bank
+  case, the way ports have no two free cycles in a row and the walk stops.
+  A flush then waits, and a pending entry that is still uncleared 512 ticks
+  after its REQ (505 ms at the reset values) would look live again.
+
+Protocol models
+---------------
+
+Two Murphi models check the CM and ring protocol and the record pipeline at
+the smallest size at which requests collide. ``model/message.m`` holds the
+messages (REQ, REP, retransmission, expiry, ring requests with resets of
+either side) and treats any unexpected message as an error.
+``model/pipeline.m`` steps the key table, the C1 to C4 stages and the write
+buffer cycle by cycle, with only the stalls and bypasses stated here. Both
+are planned.
+
+**Results of the models (to be completed when they have run):** states
+explored, run time, what each model leaves out, and each counterexample with
+the test made from it.
