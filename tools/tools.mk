@@ -1,0 +1,95 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
+TOOLS_PROJECT := $(patsubst %/,%,$(dir $(TOOLS_DIR)))
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 8
+
+FLOW_BUILD ?= $(TOOLS_PROJECT)/build/flow
+RTL_FILES ?= $(addprefix $(TOOLS_PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOOLS_PROJECT)/design.json"))["files"]))'))
+FUNC_SDC ?= $(TOOLS_PROJECT)/constraints/func.sdc
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/flow_stitcher.v
+ORFS_DIR := $(FLOW_BUILD)/orfs
+PLACED_DEF := $(ORFS_DIR)/results/asap7/flow_stitcher/base/3_3_place_gp.def
+PLACED_NETLIST := $(ORFS_DIR)/results/asap7/flow_stitcher/base/3_3_place_gp.v
+
+.PHONY: synth place equivalence equivalence-placed
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	cd $(TOOLS_PROJECT) && FLOW_HOME=$(FLOW_HOME) gatesyn $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# LAYOUT TO GLOBAL PLACEMENT
+# The flow stops after global placement. Its hooks stop it on an illegal macro, a loose supply pin or
+# an unconstrained endpoint, and write the placed DEF and netlist for the open tools and eqcheck.
+place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(NETLIST) $(wildcard $(TOOLS_PROJECT)/flow/*) $(TOOLS_PROJECT)/scripts/check_floorplan.tcl $(FUNC_SDC)
+	rm -rf $(ORFS_DIR)
+	mkdir -p $(ORFS_DIR)
+	$(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOOLS_PROJECT)/flow/config.mk \
+	  WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
+	  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) 3_3_place_gp
+	test -s $@
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+
+# EQUIVALENCE
+# A netlist against the reference of the RTL, with the fakeram macros as boxes. The reference holds
+# an x where record_out reads its store past the last entry, so an x of the golden may take any value.
+# eqcheck refuses a path through a symbolic link, so the job runs in the real folder behind build/.
+EQ_DIR := $(FLOW_BUILD)/eqcheck
+SS_LIBS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+comma := ,
+space := $(subst ,, )
+
+# Writes the job and runs it: $(1) folder, $(2) extra lines of the job.
+define eqcheck_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'flow_stitcher'" \
+	  "verilog_design2_top: 'flow_stitcher'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "clock: ['core_clk', 'tapa_fclk', 'tapb_fclk', 'ring_clk']" \
+	  "reset: {core_rst_n: 0, tapa_rst_n: 0, tapb_rst_n: 0, ring_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 2400" \
+	  $(2) > $(1)/job.yaml
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; exit $$status
+endef
+
+# The synthesized netlist, with the stages of synthesis as hints.
+equivalence: $(NETLIST)
+	rm -rf $(EQ_DIR)/synth
+	mkdir -p $(EQ_DIR)/synth/in
+	cd $(TOOLS_PROJECT) && gatesyn ref --top flow_stitcher $(addprefix --lib ,$(SS_LIBS)) \
+	  -o $(EQ_DIR)/synth/in/ref.v $(RTL_FILES)
+	cp $(NETLIST) $(EQ_DIR)/synth/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synth/in/stages
+	$(call eqcheck_job,$(EQ_DIR)/synth,"hints: ['in/stages']")
+
+# The last netlist of the layout, chains stitched, in functional mode. scan_out leaves both designs
+# and scan_en is held at 0. The tap cells carry no logic.
+equivalence-placed: $(PLACED_NETLIST)
+	rm -rf $(EQ_DIR)/placed
+	mkdir -p $(EQ_DIR)/placed/in
+	cd $(TOOLS_PROJECT) && gatesyn ref --top flow_stitcher $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  -o $(EQ_DIR)/placed/in/ref.v $(RTL_FILES)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1); \
+	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
+	  open(sys.argv[2], "w").write(text)' $(PLACED_NETLIST) $(EQ_DIR)/placed/in/net.v
+	$(call eqcheck_job,$(EQ_DIR)/placed,"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
