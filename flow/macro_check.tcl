@@ -1,0 +1,2 @@
+set ::floorplan_checks {macros}
+source $::env(PROJECT_DIR)/scripts/check_floorplan.tcl
