@@ -2,6 +2,7 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
 TOOLS_PROJECT := $(patsubst %/,%,$(dir $(TOOLS_DIR)))
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
+export SIMULATE := $(TOOLS_DIR)/simulate.sh
 
 FLOW_BUILD ?= $(TOOLS_PROJECT)/build/flow
 RTL_FILES ?= $(addprefix $(TOOLS_PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOOLS_PROJECT)/design.json"))["files"]))'))
