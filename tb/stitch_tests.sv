@@ -1,0 +1,1348 @@
+  // COMMON STEPS OF THE RUNS
+
+  task automatic send_request(int ci, bit endpoint, bit [7:0] opcode, output int tag, input int psn_step = 0);
+    tag = source.send_request(ci, endpoint, opcode, psn_step);
+  endtask
+
+  task automatic send_ack(int ci, bit endpoint, output int tag);
+    tag = source.send_ack(ci, endpoint);
+  endtask
+
+  task automatic send_req(int ci, bit [23:0] qx, output int tag);
+    tag = source.send_req(ci, qx);
+  endtask
+
+  task automatic send_rep(int ci, bit [23:0] qy, output int tag);
+    tag = source.send_rep(ci, qy);
+  endtask
+
+  function automatic void expect_kept(int tag, bit [1:0] status, int latency_valid, longint latency, int gap, string what);
+    string message;
+    message = scoreboard.expect_record(tag, status, latency_valid, latency, gap);
+    if (message != "")
+      fail($sformatf("%s: %s", what, message));
+  endfunction
+
+  task automatic wait_records(longint count, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (scoreboard.records_total < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (scoreboard.records_total < count)
+      fail($sformatf("waited %0d cycles for record %0d, got %0d", limit, count, scoreboard.records_total));
+  endtask
+
+  task automatic wait_pins(int tag, int limit);
+    int waited;
+    waited = 0;
+    while (!scoreboard.pins_of.exists(tag) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // A probe that finds the other lane's head already waiting leaves at once, while that head then
+  // waits for the idle timeout; gives the probe's lane-to-record latency
+  task automatic check_idle_timeout(bit lane, int ci, output longint direct);
+    int        tag_blocker;
+    int        tag_probe;
+    bit [47:0] ts;
+    longint    lone;
+    longint    steps;
+    steps = model.idle_timeout;
+    direct = -1;
+    send(!lane, source.data_desc(ci, source.endpoint_on(ci, !lane), OP_CNP, 24'(chooser.next())), 0, 0, tag_blocker);
+    wait_stamped(!lane, tag_blocker);
+    wait_cycles(24);
+    ts = last_ts(!lane);
+    send_ts(lane, source.data_desc(ci, source.endpoint_on(ci, lane), OP_CNP, 24'(chooser.next())), ts - 48'd1, tag_probe);
+    wait_pins(tag_blocker, int'(steps) * 8 + 600);
+    wait_pins(tag_probe, 100);
+    if (!scoreboard.pins_of.exists(tag_probe) || !scoreboard.pins_of.exists(tag_blocker)) begin
+      fail("no record for an idle-timeout probe");
+      return;
+    end
+    direct = scoreboard.pins_of[tag_probe] - scoreboard.sent_of[tag_probe];
+    lone = scoreboard.pins_of[tag_blocker] - scoreboard.sent_of[tag_blocker];
+    $display("idle timeout %0d: lane %s lone descriptor %0d cycles, probe %0d cycles",
+             steps, lane ? "B" : "A", lone, direct);
+    // The lone one waits from its arrival in the core, the probe only until its head is ready, so
+    // the difference is at most the timeout, give or take a cycle of the lanes' phases
+    if (lone - direct < steps * 8 - 16 || lone - direct > steps * 8 + 2)
+      fail($sformatf("a lone descriptor waited %0d cycles more than one that found the other lane waiting, expected %0d - 16 to %0d + 2",
+                     lone - direct, steps * 8, steps * 8));
+  endtask
+
+  // BASIC
+
+  task automatic test_basic();
+    longint direct;
+    int     tag;
+    int     rounds;
+    watchdog_ns = 80000;
+    start_up();
+
+    // reset values and the unused addresses below the counters
+    for (int a = 0; a < 32; a++)
+      reg_check(6'(a), "after reset");
+
+    // timestamps cross the 48-bit wrap during the traffic
+    source.lanes[0].ts_base = 48'(-(longint'($realtime) + 6000));
+    source.lanes[1].ts_base = source.lanes[0].ts_base;
+
+    for (int i = 0; i < 6; i++)
+      void'(source.new_conn(i % 2));
+    install_by_cm(0, 5);
+    settle();
+
+    // lone descriptors at the reset value and at a small idle timeout
+    check_idle_timeout(1'b0, 0, direct);
+    check_idle_timeout(1'b1, 1, direct);
+    set_idle_timeout(12);
+    check_idle_timeout(1'b0, 2, direct);
+    check_idle_timeout(1'b1, 3, direct);
+    set_idle_timeout(16);
+
+    traffic_both(2500, 0, 5);
+
+    // equal timestamps put lane A first
+    wait_lanes_idle();
+    for (int k = 0; k < 8; k++) begin
+      bit [47:0] ts;
+      int        ci;
+      ci = k % 6;
+      ts = u_lane_a.stamp_now(0);
+      send_ts(1'b0, source.data_desc(ci, source.endpoint_on(ci, 0), OP_SEND_ONLY, source.conns[ci].next_psn[source.endpoint_on(ci, 0)]), ts, tag);
+      source.conns[ci].next_psn[source.endpoint_on(ci, 0)]++;
+      send_ts(1'b1, source.data_desc(ci, source.endpoint_on(ci, 1), OP_SEND_ONLY, source.conns[ci].next_psn[source.endpoint_on(ci, 1)]), ts, tag);
+      source.conns[ci].next_psn[source.endpoint_on(ci, 1)]++;
+      wait_cycles(12);
+    end
+
+    // run on until the timestamps have wrapped
+    rounds = 0;
+    while (last_ts(0) > 48'h8000_0000_0000 && rounds < 20) begin
+      traffic_both(500, 0, 5);
+      rounds++;
+    end
+    traffic_both(800, 0, 5);
+    if (last_ts(0) > 48'h8000_0000_0000)
+      fail("bench: the traffic did not cross the timestamp wrap");
+    settle();
+    check_counters("after traffic");
+    reg_check(REG_STATUS, "after traffic");
+  endtask
+
+  // WORKLOAD
+
+  task automatic test_workload();
+    longint samples[$];
+    longint direct;
+    longint lowest;
+    longint highest;
+    longint release_cycle;
+    longint drain_end;
+    longint records_at_release;
+    longint drained_records;
+    longint drain_rate;
+    bit [31:0] drop_a;
+    bit [31:0] drop_b;
+    watchdog_ns = 150000;
+    start_up();
+
+    for (int i = 0; i < 72; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(0, 71);
+
+    // lane-to-record latency on an otherwise idle design
+    set_idle_timeout(8);
+    settle();
+    for (int k = 0; k < 8; k++) begin
+      check_idle_timeout(k[0], k, direct);
+      if (direct >= 0)
+        samples.push_back(direct);
+      wait_cycles(chooser.range(3, 11));
+    end
+    lowest = 1000000;
+    highest = -1;
+    foreach (samples[i]) begin
+      if (samples[i] < lowest)
+        lowest = samples[i];
+      if (samples[i] > highest)
+        highest = samples[i];
+    end
+    $display("lane-to-record latency on an idle design: %0d to %0d core cycles over %0d samples",
+             lowest, highest, samples.size());
+    $display("FIGURE lane_to_record_cycles %0d", highest);
+    if (samples.size() < 8)
+      fail("lane-to-record latency could not be measured");
+    scoreboard.lane_to_merge = lowest - 9;
+
+    // full-rate traffic on both lanes at the reset idle timeout
+    set_idle_timeout(IDLE_RESET);
+    scoreboard.latency_tracking = 1;
+    traffic_start(1'b0, 9000, 0, 71);
+    traffic_start(1'b1, 9000, 0, 71);
+    wait_cycles(2500);
+
+    // backlog in both reorder buffers
+    scoreboard.latency_tracking = 0;
+    ready_mode = READY_LOW;
+    wait_cycles(700);
+    ready_mode = READY_HIGH;
+    release_cycle = core_cycle;
+    records_at_release = scoreboard.records_total;
+
+    // drain until one lane has no backlog left
+    forever begin
+      int backlog[2];
+      @(posedge core_clk);
+      backlog[0] = scoreboard.backlog(1'b0, core_cycle - 80);
+      backlog[1] = scoreboard.backlog(1'b1, core_cycle - 80);
+      if (backlog[0] <= 8 || backlog[1] <= 8 || core_cycle - release_cycle > 8000)
+        break;
+    end
+    drain_end = core_cycle;
+    drained_records = scoreboard.records_total - records_at_release;
+    wait_cycles(300);
+    scoreboard.latency_tracking = 1;
+    traffic_wait();
+    scoreboard.latency_tracking = 0;
+    settle();
+
+    reg_read(REG_DROP_A, drop_a);
+    reg_read(REG_DROP_B, drop_b);
+    check_counters("after the workload");
+
+    drain_rate = drained_records * 1000 / (drain_end - release_cycle);
+    $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
+    $display("latency bound over %0d records without backpressure:", scoreboard.latency_counted);
+    for (int i = 0; i < 16; i++)
+      if (scoreboard.latency_histogram[i] > 0)
+        $display("  %0d%s cycles: %0d records", i, i == 15 ? " or more" : "", scoreboard.latency_histogram[i]);
+    if (scoreboard.latency_counted == 0)
+      fail("no record qualified for the latency figure");
+    if (drain_end - release_cycle > 8000)
+      fail("the backlog did not drain within 8000 cycles");
+    $display("FIGURE drain_rate_milli %0d", drain_rate);
+    $display("FIGURE dropped_descriptors %0d", scoreboard.missing_records + scoreboard.drops_seen[0] + scoreboard.drops_seen[1] + drop_a + drop_b);
+    $display("FIGURE latency_cycles %0d", scoreboard.latency_worst);
+  endtask
+
+  // FORWARDING
+
+  task automatic send_mixed(bit lane, int ci);
+    int  tag;
+    bit  endpoint;
+    endpoint = source.endpoint_on(ci, lane);
+    if (chooser.chance(30))
+      send_ack(ci, endpoint, tag);
+    else if (chooser.chance(10))
+      send_request(ci, endpoint, OP_WRITE_ONLY, tag, chooser.range(1, 2));
+    else if (chooser.chance(5))
+      send(lane, source.data_desc(ci, endpoint, OP_WRITE_ONLY, source.conns[ci].next_psn[endpoint] - 24'd2), 0, 0, tag);
+    else
+      send_request(ci, endpoint, chooser.chance(50) ? OP_WRITE_ONLY : OP_SEND_ONLY, tag);
+  endtask
+
+  // Sends a pattern on one lane while rec_ready is low, then lets it leave the merge back to back
+  task automatic burst_from_lane(bit lane, int pattern[$]);
+    int tag;
+    ready_mode = READY_LOW;
+    repeat (18)
+      send_mixed(lane, 7);
+    foreach (pattern[i])
+      send_mixed(lane, pattern[i]);
+    while (queued(lane) > 0)
+      @(posedge core_clk);
+    wait_cycles(4);
+    send_request(5, source.endpoint_on(5, !lane), OP_SEND_ONLY, tag);
+    wait_stamped(!lane, tag);
+    wait_cycles(60);
+    ready_mode = READY_HIGH;
+    settle();
+  endtask
+
+  task automatic test_forwarding();
+    int tag;
+    int pattern[$];
+    int same_bank[3] = '{2, 4, 6};
+    int other_bank[4] = '{1, 3, 5, 7};
+    watchdog_ns = 100000;
+    start_up();
+    set_idle_timeout(4);
+    for (int i = 0; i < 8; i++)
+      void'(source.new_conn(i % 2));
+    install_by_cm(0, 7);
+    set_idle_timeout(16);
+
+    // every endpoint starts with a whole request, so the responses have something to match
+    for (int ci = 0; ci < 8; ci++) begin
+      send_request(ci, 0, OP_WRITE_ONLY, tag);
+      send_request(ci, 1, OP_WRITE_ONLY, tag);
+    end
+    settle();
+
+    // one connection at distances 1 to 5, with the other bank and with the same bank between
+    for (int d = 1; d <= 5; d++) begin
+      pattern.push_back(0);
+      for (int k = 0; k < d - 1; k++)
+        pattern.push_back(other_bank[k % 4]);
+      pattern.push_back(0);
+      pattern.push_back(0);
+      for (int k = 0; k < d - 1; k++)
+        pattern.push_back(same_bank[k % 3]);
+      pattern.push_back(0);
+    end
+    repeat (6)
+      pattern.push_back(1);
+    repeat (4) begin
+      pattern.push_back(0);
+      pattern.push_back(1);
+    end
+    repeat (4) begin
+      pattern.push_back(4);
+      pattern.push_back(6);
+    end
+    burst_from_lane(1'b0, pattern);
+    burst_from_lane(1'b1, pattern);
+
+    // random order on four connections, both lanes
+    pattern.delete();
+    repeat (120)
+      pattern.push_back(chooser.range(0, 3));
+    burst_from_lane(1'b0, pattern);
+    for (int round = 0; round < 3; round++) begin
+      traffic_start(1'b0, 900, 0, 3);
+      traffic_start(1'b1, 900, 0, 3);
+      ready_mode = READY_LOW;
+      wait_cycles(450);
+      ready_mode = READY_HIGH;
+      traffic_wait();
+    end
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    traffic_both(1500, 0, 3);
+    ready_mode = READY_HIGH;
+    settle();
+    check_counters("after forwarding");
+  endtask
+
+  // CM
+
+  task automatic check_same_id(int ci, string what);
+    int tag0;
+    int tag1;
+    send_request(ci, 0, OP_SEND_ONLY, tag0);
+    send_request(ci, 1, OP_SEND_ONLY, tag1);
+    wait_pins(tag0, 2000);
+    wait_pins(tag1, 2000);
+    if (!scoreboard.pins_of.exists(tag0) || !scoreboard.pins_of.exists(tag1))
+      fail($sformatf("%s: no record for the installed connection", what));
+    else if (scoreboard.kept_id(tag0) != scoreboard.kept_id(tag1))
+      fail($sformatf("%s: endpoints of one connection report IDs %0d and %0d", what,
+                     scoreboard.kept_id(tag0), scoreboard.kept_id(tag1)));
+  endtask
+
+  // Chain of REQ, REP and a data packet from Y for each of count installs with key reuse
+  task automatic exhaust_ids(int ci, int count);
+    bit [23:0] qy[2];
+    int        tag;
+    longint    base;
+    qy[0] = source.new_qpn();
+    qy[1] = source.new_qpn();
+    base = scoreboard.records_total;
+    for (int k = 0; k < count; k++) begin
+      if (k >= 12)
+        wait_records(base + k - 12);
+      send(source.conns[ci].x_lane, source.cm_desc(source.conns[ci].x, source.conns[ci].y, source.conns[ci].qx, CM_REQ_ATTR), 0, 0, tag);
+      wait_stamped(source.conns[ci].x_lane, tag);
+      send(!source.conns[ci].x_lane, source.cm_desc(source.conns[ci].y, source.conns[ci].x, qy[k % 2], CM_REP_ATTR), 0, 0, tag);
+      send(!source.conns[ci].x_lane, source.data_desc(ci, 1, OP_SEND_ONLY, 24'(k)), 0, 0, tag);
+      wait_stamped(!source.conns[ci].x_lane, tag);
+    end
+    source.conns[ci].qy = qy[(count - 1) % 2];
+  endtask
+
+  task automatic test_cm();
+    install_result_t result;
+    int  tag;
+    int  c[32];
+    bit [31:0] value;
+    bit [7:0]  bucket;
+    bit [7:0]  pending_bucket;
+    watchdog_ns = 250000;
+    start_up();
+    set_idle_timeout(16);
+    scoreboard.keep_records = 1;
+
+    // ticks of 256 cycles, pending entries expire after 16 ticks
+    reg_write(REG_REQ_TIMEOUT, 32'h0008_0010);
+    reg_check(REG_REQ_TIMEOUT);
+
+    // REQ and REP back to back in merge order
+    c[0] = source.new_conn(0);
+    begin
+      bit [47:0] ts;
+      ts = u_lane_a.stamp_now(0);
+      send_ts(1'b0, source.cm_desc(source.conns[c[0]].x, source.conns[c[0]].y, source.conns[c[0]].qx, CM_REQ_ATTR), ts, tag);
+      send_ts(1'b1, source.cm_desc(source.conns[c[0]].y, source.conns[c[0]].x, source.conns[c[0]].qy, CM_REP_ATTR), ts + 48'd1, tag);
+      wait_stamped(1'b1, tag);
+      wait_cycles(10);
+    end
+    check_same_id(c[0], "REQ and REP back to back");
+
+    // ticks of 65536 cycles: a REP 3000 cycles after its REQ still finds it
+    settle();
+    reg_write(REG_REQ_TIMEOUT, 32'h0010_0002);
+    c[21] = source.new_conn(1);
+    send_req(c[21], source.conns[c[21]].qx, tag);
+    wait_stamped(source.conns[c[21]].x_lane, tag);
+    wait_cycles(3000);
+    send_rep(c[21], source.conns[c[21]].qy, tag);
+    wait_stamped(!source.conns[c[21]].x_lane, tag);
+    check_same_id(c[21], "REP long after its REQ");
+    settle();
+    reg_write(REG_REQ_TIMEOUT, 32'h0008_0010);
+
+    // retransmitted REQ, repeated REP
+    c[1] = source.new_conn(1);
+    send_req(c[1], source.conns[c[1]].qx, tag);
+    wait_stamped(source.conns[c[1]].x_lane, tag);
+    send_req(c[1], source.conns[c[1]].qx, tag);
+    wait_stamped(source.conns[c[1]].x_lane, tag);
+    send_rep(c[1], source.conns[c[1]].qy, tag);
+    wait_stamped(!source.conns[c[1]].x_lane, tag);
+    send_rep(c[1], source.conns[c[1]].qy, tag);
+    wait_stamped(!source.conns[c[1]].x_lane, tag);
+    check_same_id(c[1], "retransmitted REQ");
+
+    // three exchanges on one address pair, in order
+    c[2] = source.new_conn(0);
+    c[3] = source.new_conn_on_pair(c[2]);
+    c[4] = source.new_conn_on_pair(c[2]);
+    for (int i = 2; i <= 4; i++) begin
+      send_req(c[i], source.conns[c[i]].qx, tag);
+      wait_stamped(source.conns[c[i]].x_lane, tag);
+    end
+    for (int i = 2; i <= 4; i++) begin
+      send_rep(c[i], source.conns[c[i]].qy, tag);
+      wait_stamped(!source.conns[c[i]].x_lane, tag);
+    end
+    for (int i = 2; i <= 4; i++)
+      check_same_id(c[i], "three exchanges in order");
+
+    // the same, with retransmitted REQs between
+    c[5] = source.new_conn(1);
+    c[6] = source.new_conn_on_pair(c[5]);
+    c[7] = source.new_conn_on_pair(c[5]);
+    begin
+      int req_order[5] = '{5, 6, 5, 7, 6};
+      foreach (req_order[i]) begin
+        send_req(c[req_order[i]], source.conns[c[req_order[i]]].qx, tag);
+        wait_stamped(source.conns[c[5]].x_lane, tag);
+      end
+    end
+    for (int i = 5; i <= 7; i++) begin
+      send_rep(c[i], source.conns[c[i]].qy, tag);
+      wait_stamped(!source.conns[c[i]].x_lane, tag);
+    end
+    for (int i = 5; i <= 7; i++)
+      check_same_id(c[i], "three exchanges with retransmissions");
+
+    // REP with no REQ
+    c[8] = source.new_conn(0);
+    send_rep(c[8], source.conns[c[8]].qy, tag);
+    wait_stamped(!source.conns[c[8]].x_lane, tag);
+    send_request(c[8], 0, OP_SEND_ONLY, tag);
+    send_request(c[8], 1, OP_SEND_ONLY, tag);
+    settle();
+    check_counters("after the first exchanges");
+
+    // an unanswered REQ expires: REQ(qa), wait, REQ(qb), REP(qy) installs qb to qy
+    c[9] = source.new_conn(1);
+    begin
+      bit [23:0] stale;
+      stale = source.new_qpn();
+      send_req(c[9], stale, tag);
+      wait_stamped(source.conns[c[9]].x_lane, tag);
+      wait_cycles(6200);
+      send_req(c[9], source.conns[c[9]].qx, tag);
+      wait_stamped(source.conns[c[9]].x_lane, tag);
+      send_rep(c[9], source.conns[c[9]].qy, tag);
+      wait_stamped(!source.conns[c[9]].x_lane, tag);
+      check_same_id(c[9], "REQ after an expired one");
+      // the expired QPN was not installed
+      send(source.lane_of(c[9], 1), '{ts: 0, src: source.conns[c[9]].y, dst: source.conns[c[9]].x, qp: stale, psn: 24'd5,
+                               opcode: OP_SEND_ONLY, length: 16'd64, reserved: 8'd0}, 0, 0, tag);
+    end
+
+    // a repeated exchange keeps its ID and restarts the record
+    c[10] = source.new_conn(0);
+    c[11] = source.new_conn(1);
+    install_by_cm(c[10], c[10]);
+    repeat (5)
+      send_request(c[10], 0, OP_WRITE_ONLY, tag, 1);
+    install_by_cm(c[11], c[11]);
+    send_req(c[10], source.conns[c[10]].qx, tag);
+    wait_stamped(source.conns[c[10]].x_lane, tag);
+    wait_cycles(30);
+    cm_exchange(c[10]);
+    check_same_id(c[10], "repeated exchange");
+
+    // other CM messages are counted only
+    send(1'b0, source.cm_desc(source.conns[c[10]].x, source.conns[c[10]].y, source.conns[c[10]].qx, CM_DREQ_ATTR), 0, 0, tag);
+    settle();
+    check_counters("after expiry and repeated exchange");
+
+    // full buckets: four connections on different address pairs whose endpoint-0 keys share one
+    // bucket and whose endpoint-1 keys share another, then a fifth
+    flush_quiet();
+    bucket = 8'(chooser.next());
+    for (int i = 12; i <= 16; i++) begin
+      c[i] = source.new_conn(i % 2);
+      source.place_keys(c[i], bucket, bucket + 8'd77, model.seed);
+    end
+    install_by_cm(c[12], c[15]);
+    // repeated exchanges find their keys in every way and keep their IDs
+    install_by_cm(c[12], c[15]);
+    for (int i = 12; i <= 15; i++)
+      check_same_id(c[i], "repeated exchange in a full bucket");
+    cm_exchange(c[16]);
+    send_request(c[16], 0, OP_SEND_ONLY, tag);
+    send_request(c[15], 0, OP_SEND_ONLY, tag);
+    settle();
+
+    // install through the registers into the full bucket
+    command_install(source.conns[c[16]].x, source.new_qpn(), source.conns[c[16]].y, source.conns[c[16]].qy, result);
+    reg_check(REG_STATUS, "after a refused command install");
+    if (!result.refused)
+      fail("bench: the model did not refuse the install into a full bucket");
+
+    // REQs of five address pairs whose pending entries share one bucket: the fifth is refused
+    pending_bucket = 8'(chooser.next());
+    for (int i = 0; i < 5; i++) begin
+      c[17] = source.new_conn(i % 2);
+      source.place_pending(c[17], pending_bucket, model.seed);
+      send_req(c[17], source.conns[c[17]].qx, tag);
+      wait_stamped(source.conns[c[17]].x_lane, tag);
+    end
+    settle();
+    check_counters("after refusals");
+    flush_quiet();
+
+    // installs through the registers, kept ID, and flush with install
+    flush_quiet();
+    c[18] = source.new_conn(0);
+    install_by_cm(c[18], c[18]);
+    c[19] = source.new_conn(1);
+    command_install(source.conns[c[19]].x, source.conns[c[19]].qx, source.conns[c[19]].y, source.conns[c[19]].qy, result);
+    reg_check(REG_STATUS, "after a command install");
+    check_same_id(c[19], "command install");
+    command_install(source.conns[c[19]].x, source.conns[c[19]].qx, source.conns[c[19]].y, source.conns[c[19]].qy, result);
+    reg_check(REG_STATUS, "after a repeated command install");
+    if (!result.kept)
+      fail("bench: the model did not keep the ID of a repeated install");
+    check_same_id(c[19], "repeated command install");
+    command_install(source.conns[c[18]].x, source.conns[c[18]].qx, source.conns[c[18]].y, source.conns[c[18]].qy, result, 1);
+    reg_check(REG_STATUS, "after flush and install");
+    check_same_id(c[18], "flush and install");
+    send_request(c[19], 0, OP_SEND_ONLY, tag);
+    settle();
+    check_counters("after command installs");
+
+    // 512 connection IDs, then the next install is refused
+    flush_quiet();
+    c[20] = source.new_conn(0);
+    exhaust_ids(c[20], 513);
+    // the refused REP left its pending entry: a repeated REP of the last connection keeps its ID
+    wait_cycles(20);
+    send_rep(c[20], source.conns[c[20]].qy, tag);
+    wait_stamped(!source.conns[c[20]].x_lane, tag);
+    wait_cycles(20);
+    send_request(c[20], 1, OP_SEND_ONLY, tag);
+    send_request(c[20], 0, OP_SEND_ONLY, tag);
+    settle();
+    reg_check(REG_STATUS, "after 513 installs");
+    check_counters("after 513 installs");
+    command_install(source.conns[c[20]].x, source.new_qpn(), source.conns[c[20]].y, source.new_qpn(), result);
+    reg_check(REG_STATUS, "after an install with no ID left");
+    check_counters("at the end");
+  endtask
+
+  // PSN
+
+  task automatic send_psn(int ci, bit endpoint, bit [7:0] opcode, bit [23:0] psn, output int tag);
+    send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
+  endtask
+
+  task automatic test_psn();
+    int        tag;
+    int        tags[16];
+    bit [23:0] p;
+    bit [47:0] first_ts;
+    bit [47:0] ack_ts;
+    watchdog_ns = 120000;
+    // low 20 timestamp bits wrap in the middle of the long round trips
+    source.lanes[0].ts_base = 48'h0000_0FF0_0000 - 48'(longint'($realtime) + 3500);
+    source.lanes[1].ts_base = source.lanes[0].ts_base;
+    ts_base_set = 1;
+    start_up();
+    set_idle_timeout(16);
+    scoreboard.keep_records = 1;
+    for (int i = 0; i < 4; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(0, 3);
+    set_idle_timeout(16);
+
+    // requests every 10 ns, each answered 2 us later
+    begin
+      bit [23:0] psn_of[$];
+      bit [47:0] ts_of[$];
+      int        ack_tags[$];
+      int        pending_tag;
+      bit        request_lane;
+      p = source.conns[2].next_psn[0];
+      request_lane = source.lane_of(2, 0);
+      pending_tag = -1;
+      while (ack_tags.size() < 400) begin
+        @(posedge core_clk);
+        // one request at a time, so that the last timestamp on its lane is its own
+        if (pending_tag >= 0 && stamped_tag(request_lane) >= pending_tag) begin
+          ts_of.push_back(last_ts(request_lane));
+          pending_tag = -1;
+        end
+        if (pending_tag < 0 && psn_of.size() < 400) begin
+          bit [23:0] psn;
+          psn = p + 24'(psn_of.size());
+          send(request_lane, source.data_desc(2, 0, OP_WRITE_ONLY, psn), 4, 0, pending_tag);
+          psn_of.push_back(psn);
+        end
+        // each ACK 2 us after its request
+        if (ack_tags.size() < ts_of.size() &&
+            48'(source.lanes[0].ts_base + 48'(longint'($realtime))) - ts_of[ack_tags.size()] >= 48'd2000) begin
+          send(!request_lane, source.data_desc(2, 1, OP_ACK, psn_of[ack_tags.size()]), 0, 0, tag);
+          ack_tags.push_back(tag);
+        end
+      end
+      source.conns[2].next_psn[0] = p + 24'd400;
+      settle();
+      foreach (ack_tags[i]) begin
+        foreach (scoreboard.kept[k]) begin
+          if (scoreboard.kept[k].tag == ack_tags[i] && scoreboard.kept[k].record.latency_valid &&
+              (scoreboard.kept[k].record.latency < 20'd2000 || scoreboard.kept[k].record.latency > 20'd2010))
+            fail($sformatf("long round trip: ACK %0d reports latency %0d", i, scoreboard.kept[k].record.latency));
+        end
+      end
+    end
+
+    // first packet after install, in order, gap, behind, other class
+    p = source.conns[0].next_psn[0];
+    send_psn(0, 0, OP_WRITE_ONLY, p, tags[0]);
+    send_psn(0, 0, OP_WRITE_ONLY, p + 24'd1, tags[1]);
+    send_psn(0, 0, OP_WRITE_ONLY, p + 24'd3, tags[2]);
+    send_psn(0, 0, OP_WRITE_ONLY, p + 24'd2, tags[3]);
+    send_psn(0, 0, OP_CNP, p + 24'd77, tags[4]);
+    send_psn(0, 0, OP_WRITE_ONLY, p + 24'd4, tags[5]);
+    // a jump of 2^23 - 1 is a gap, 2^23 is behind
+    send_psn(0, 0, OP_WRITE_ONLY, p + 24'd4 + 24'h7F_FFFF, tags[6]);
+    send_psn(0, 0, OP_WRITE_ONLY, p + 24'd4 + 24'h7F_FFFF + 24'd1 + 24'h80_0000, tags[7]);
+    settle();
+    expect_kept(tags[0], ST_FIRST, 0, 0, 0, "first packet after install");
+    expect_kept(tags[1], ST_IN_ORDER, 0, 0, 0, "in order");
+    expect_kept(tags[2], ST_GAP, 0, 0, 1, "gap");
+    expect_kept(tags[3], ST_BEHIND, 0, 0, 1, "behind");
+    expect_kept(tags[4], ST_IN_ORDER, 0, 0, 1, "other class");
+    expect_kept(tags[5], ST_IN_ORDER, 0, 0, 1, "in order after behind");
+    expect_kept(tags[6], ST_GAP, 0, 0, 2, "gap of 2^23 - 1");
+    expect_kept(tags[7], ST_BEHIND, 0, 0, 2, "2^23 behind");
+
+    // middle and last in state 00, then a message through the wrap at 2^24
+    send_psn(1, 1, OP_SEND_MIDDLE, 24'hFF_FFFC, tags[0]);
+    send_psn(1, 1, OP_SEND_LAST, 24'hFF_FFFD, tags[1]);
+    send_psn(1, 1, OP_WRITE_FIRST, 24'hFF_FFFE, tags[2]);
+    send_psn(1, 1, OP_WRITE_MIDDLE, 24'hFF_FFFF, tags[3]);
+    send_psn(1, 1, OP_WRITE_MIDDLE, 24'h00_0000, tags[4]);
+    send_psn(1, 1, OP_WRITE_LAST, 24'h00_0001, tags[5]);
+    send_psn(1, 1, OP_WRITE_ONLY, 24'hFF_FFFF, tags[6]);
+    send_psn(1, 1, OP_WRITE_ONLY, 24'h00_0004, tags[7]);
+    wait_stamped(source.lane_of(1, 1), tags[5]);
+    send_psn(1, 0, OP_ACK, 24'h00_0001, tags[8]);
+    settle();
+    expect_kept(tags[0], ST_FIRST, 0, 0, 0, "middle in state 00");
+    expect_kept(tags[1], ST_IN_ORDER, 0, 0, 0, "last in state 10");
+    expect_kept(tags[3], ST_IN_ORDER, 0, 0, 0, "PSN FFFFFF");
+    expect_kept(tags[4], ST_IN_ORDER, 0, 0, 0, "PSN 000000 after the wrap");
+    expect_kept(tags[6], ST_BEHIND, 0, 0, 0, "behind across the wrap");
+    expect_kept(tags[7], ST_GAP, 0, 0, 1, "gap after the wrap");
+    expect_kept(tags[8], ST_IN_ORDER, 1, -1, 0, "ACK of a message through the wrap");
+
+    // a response 512 or more PSNs after the tracked request is not matched, 511 is
+    p = source.conns[3].next_psn[0];
+    send_psn(3, 0, OP_WRITE_ONLY, p, tags[0]);
+    wait_stamped(source.lane_of(3, 0), tags[0]);
+    wait_cycles(20);
+    send_psn(3, 1, OP_ACK, p + 24'd512, tags[1]);
+    send_psn(3, 1, OP_ACK, p + 24'd1023, tags[2]);
+    send_psn(3, 1, OP_ACK, p + 24'd511, tags[3]);
+    settle();
+    expect_kept(tags[1], ST_IN_ORDER, 0, 0, -1, "ACK 512 PSNs on");
+    expect_kept(tags[2], ST_IN_ORDER, 0, 0, -1, "ACK 1023 PSNs on");
+    expect_kept(tags[3], ST_IN_ORDER, 1, -1, -1, "ACK 511 PSNs on");
+    source.conns[3].next_psn[0] = p + 24'd1;
+
+    // 1024-packet write acked once, then a short write
+    p = source.conns[3].next_psn[1];
+    send_psn(3, 1, OP_WRITE_FIRST, p, tags[0]);
+    wait_stamped(source.lane_of(3, 1), tags[0]);
+    first_ts = last_ts(source.lane_of(3, 1));
+    for (int i = 1; i < 1023; i++)
+      send_psn(3, 1, OP_WRITE_MIDDLE, p + 24'(i), tag);
+    send_psn(3, 1, OP_WRITE_LAST, p + 24'd1023, tags[1]);
+    wait_stamped(source.lane_of(3, 1), tags[1]);
+    wait_cycles(30);
+    send_psn(3, 0, OP_ACK, p + 24'd1023, tags[2]);
+    wait_stamped(source.lane_of(3, 0), tags[2]);
+    ack_ts = last_ts(source.lane_of(3, 0));
+    wait_cycles(30);
+    send_psn(3, 1, OP_WRITE_ONLY, p + 24'd1024, tags[3]);
+    wait_stamped(source.lane_of(3, 1), tags[3]);
+    begin
+      bit [47:0] short_ts;
+      short_ts = last_ts(source.lane_of(3, 1));
+      wait_cycles(30);
+      send_psn(3, 0, OP_ACK, p + 24'd1024, tags[4]);
+      wait_stamped(source.lane_of(3, 0), tags[4]);
+      settle();
+      expect_kept(tags[2], ST_IN_ORDER, 1, longint'(20'(ack_ts - first_ts)), 0, "ACK of a 1024-packet write");
+      expect_kept(tags[4], ST_IN_ORDER, 1, longint'(20'(last_ts(source.lane_of(3, 0)) - short_ts)), 0,
+                  "ACK of the short write after it");
+    end
+    source.conns[3].next_psn[1] = p + 24'd1025;
+
+    // RDMA READ with three responses: the next request reports a gap
+    p = source.conns[0].next_psn[1];
+    send_psn(0, 1, OP_READ_REQUEST, p, tags[0]);
+    wait_stamped(source.lane_of(0, 1), tags[0]);
+    wait_cycles(20);
+    send_psn(0, 0, OP_READ_RESP_FIRST, p, tags[1]);
+    send_psn(0, 0, OP_READ_RESP_MIDDLE, p + 24'd1, tags[2]);
+    send_psn(0, 0, OP_READ_RESP_LAST, p + 24'd2, tags[3]);
+    wait_stamped(source.lane_of(0, 0), tags[3]);
+    wait_cycles(20);
+    send_psn(0, 1, OP_SEND_ONLY, p + 24'd3, tags[4]);
+    settle();
+    expect_kept(tags[1], ST_IN_ORDER, 1, -1, -1, "first READ response");
+    expect_kept(tags[2], ST_IN_ORDER, 0, 0, -1, "second READ response");
+    expect_kept(tags[4], ST_GAP, 0, 0, -1, "request after a READ");
+
+    // the gap count saturates at 255
+    p = source.conns[1].next_psn[0];
+    for (int i = 0; i < 262; i++)
+      send_psn(1, 0, OP_SEND_ONLY, p + 24'(2 * i), tag);
+    settle();
+    expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
+
+    check_counters("after the PSN cases");
+  endtask
+
+  // SKEW
+
+  task automatic test_skew();
+    bit [31:0] value;
+    watchdog_ns = 120000;
+    start_up();
+    for (int i = 0; i < 16; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(0, 15);
+    set_idle_timeout(IDLE_RESET);
+    settle();
+
+    // lane B pauses 2 us and comes back 800 ns behind lane A
+    traffic_start(1'b0, 7500, 0, 15);
+    traffic_start(1'b1, 1000, 0, 15);
+    wait_cycles(1000);
+    #2000.0;
+    source.lane_offset[1] = -800;
+    traffic_start(1'b1, 4200, 0, 15);
+    traffic_wait();
+
+    // lane A alone at full rate
+    traffic_start(1'b0, 3500, 0, 15);
+    traffic_wait();
+    source.answers[1].delete();
+    settle();
+    reg_check(REG_DROP_A, "after skew");
+    reg_check(REG_DROP_B, "after skew");
+    check_counters("after skew");
+  endtask
+
+  // FLUSH
+
+  task automatic test_flush();
+    realtime first_answer;
+    realtime second_answer;
+    realtime third_answer;
+    bit [31:0] status;
+    int        tag;
+    int        first_new;
+    watchdog_ns = 150000;
+    start_up();
+    scoreboard.keep_records = 1;
+    for (int i = 0; i < 32; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(0, 31);
+    set_idle_timeout(IDLE_RESET);
+    settle();
+
+    // lane B runs 800 ns behind lane A, so lane A's reorder buffer holds about 250 descriptors
+    source.lane_offset[1] = -800;
+    traffic_start(1'b0, 12000, 0, 31);
+    traffic_start(1'b1, 12000, 0, 31);
+    wait_cycles(1800);
+    flush_in_traffic(first_answer);
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("STATUS bit 0 is 0 right after a flush");
+    flush_in_traffic(second_answer);
+    $display("second flush answered %0.1f ns after the first", second_answer - first_answer);
+    if (second_answer - first_answer < 256 * core_period)
+      fail($sformatf("second flush answered %0.1f ns after the first, before a walk over 256 buckets",
+                     second_answer - first_answer));
+
+    // new connections in the traffic; X sends on the lagging lane, so REP follows REQ at once
+    first_new = source.conns.size();
+    for (int i = 0; i < 8; i++)
+      void'(source.new_conn(1'b1));
+    for (int i = first_new; i < first_new + 4; i++)
+      cm_exchange(i);
+    traffic_start(1'b0, 4000, first_new, first_new + 3);
+    traffic_start(1'b1, 4000, first_new, first_new + 3);
+    wait_cycles(1500);
+
+    // the walk after this flush clears those connections while the next ones are installed and used
+    flush_in_traffic(third_answer);
+    for (int i = first_new + 4; i < first_new + 8; i++)
+      cm_exchange(i);
+    traffic_start(1'b0, 3000, first_new + 4, first_new + 7);
+    traffic_start(1'b1, 3000, first_new + 4, first_new + 7);
+    traffic_wait();
+    settle();
+
+    // the connections after each flush took IDs from 0 and started with fresh records
+    for (int i = first_new; i < first_new + 8; i++) begin
+      for (int e = 0; e < 2; e++) begin
+        bit found;
+        found = 0;
+        foreach (scoreboard.kept[k]) begin
+          if (!found && scoreboard.kept[k].desc.qp == (e ? source.conns[i].qx : source.conns[i].qy) &&
+              scoreboard.kept[k].desc.src == (e ? source.conns[i].y : source.conns[i].x) &&
+              is_request(opcode_class(scoreboard.kept[k].desc.opcode))) begin
+            found = 1;
+            if (scoreboard.kept[k].record.status != ST_FIRST || scoreboard.kept[k].record.gap != 0 ||
+                scoreboard.kept[k].record.id >= 4)
+              fail($sformatf("first request of a connection installed after a flush: %s",
+                             describe_record(scoreboard.kept[k].record)));
+          end
+        end
+        if (!found)
+          fail($sformatf("no request record of connection %0d endpoint %0d after a flush", i, e));
+      end
+    end
+    check_counters("after flushes");
+  endtask
+
+  // RESET OF A TAP
+
+  task automatic test_reset_tap();
+    int tag;
+    watchdog_ns = 120000;
+    start_up();
+    set_idle_timeout(4);
+    for (int i = 0; i < 16; i++)
+      void'(source.new_conn(i % 2));
+    install_by_cm(0, 15);
+    set_idle_timeout(16);
+    settle();
+
+    // reset with the FIFO empty and its pointers away from 0
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int steps = 3; steps <= 7; steps += 2) begin
+        int earlier;
+        for (int k = 0; k < steps; k++)
+          send_request(k, source.endpoint_on(k, lane[0]), OP_SEND_ONLY, tag);
+        send_request(0, source.endpoint_on(0, !lane[0]), OP_SEND_ONLY, tag);
+        settle();
+        earlier = scoreboard.unexpected_records;
+        pulse_tap_reset(lane[0], steps == 5 ? 60 : 1);
+        wait_cycles(200);
+        for (int k = 0; k < 2; k++)
+          send_request(k + 4, source.endpoint_on(k + 4, lane[0]), OP_SEND_ONLY, tag);
+        send_request(1, source.endpoint_on(1, !lane[0]), OP_SEND_ONLY, tag);
+        settle();
+        assert (scoreboard.unexpected_records == earlier)
+        else fail($sformatf("tap reset of an empty FIFO gave %0d records of no descriptor", scoreboard.unexpected_records - earlier));
+      end
+    end
+    check_counters("after resets of empty FIFOs");
+
+    // resets in mid-traffic, one cycle and long, with beats running on through the release
+    traffic_start(1'b0, 7000, 0, 15);
+    traffic_start(1'b1, 7000, 0, 15);
+    wait_cycles(800);
+    pulse_tap_reset(1'b0, 1);
+    wait_cycles(700);
+    pulse_tap_reset(1'b1, 1);
+    wait_cycles(700);
+    pulse_tap_reset(1'b0, 200);
+    wait_cycles(700);
+    pulse_tap_reset(1'b1, 200);
+    wait_cycles(700);
+    pulse_tap_reset(1'b0, 1);
+    pulse_tap_reset(1'b1, 1);
+    wait_cycles(700);
+    pulse_tap_reset(1'b1, 30);
+    traffic_wait();
+    settle();
+    check_counters("after resets in traffic");
+
+    // a first beat, then a second beat alone, in the first cycle after the reset
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        lane_item_t it;
+        pulse_tap_reset(lane[0], 4);
+        // the release is half a cycle after a rising edge; two more edges take the lane out of reset
+        repeat (2) begin
+          if (lane)
+            @(posedge tapb_fclk);
+          else
+            @(posedge tapa_fclk);
+        end
+        it = source.make_item(source.data_desc(lane, source.endpoint_on(lane, lane[0]), OP_CNP, 24'd9), lane[0]);
+        it.second_only = kind;
+        source.lanes[lane[0]].push(it);
+        for (int k = 0; k < 30; k++)
+          send_request(8 + k % 8, source.endpoint_on(8 + k % 8, lane[0]), OP_SEND_ONLY, tag);
+        if (kind)
+          scoreboard.slack_up[(lane ? REG_SEQERR_B : REG_SEQERR_A) - REG_DESC_A]++;
+        send_request(0, source.endpoint_on(0, !lane[0]), OP_SEND_ONLY, tag);
+        settle();
+      end
+    end
+    check_counters("after beats at the release");
+  endtask
+
+  // RESET OF THE CORE
+
+  // Register write whose request is handed over while the core is in reset
+  task automatic write_across_core_reset(bit [5:0] address, bit [31:0] data, int reset_cycles, bit check_value);
+    bit [31:0]   value;
+    ring_frame_t f;
+    u_ring.post_frame(1'b0, 7'd0, 1'b1, 1'b0, address, data);
+    repeat (3)
+      @(posedge ring_clk);
+    pulse_core_reset(reset_cycles, 1);
+    u_ring.wait_sent();
+    u_ring.receive(f, 4000);
+    if (f.cycle < 0) begin
+      fail("no answer to a write handed over across a core reset");
+      return;
+    end
+    if (f.bytes[0] !== 8'h80 || f.bytes[1] !== {2'b10, address} ||
+        {f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]} !== data)
+      fail("wrong answer to a write handed over across a core reset");
+    repeat (40)
+      @(posedge ring_clk);
+    if (u_ring.frames.size() != 0)
+      fail($sformatf("%0d extra ring frames after a write across a core reset", u_ring.frames.size()));
+    u_ring.frames.delete();
+    wait_cycles(300);
+    model.write_register(address, data);
+    if (check_value)
+      reg_check(address, "written across a core reset");
+  endtask
+
+  task automatic test_reset_core();
+    int tag;
+    watchdog_ns = 150000;
+    start_up();
+    set_idle_timeout(4);
+    for (int i = 0; i < 8; i++)
+      void'(source.new_conn(i % 2));
+    install_by_cm(0, 7);
+    set_idle_timeout(16);
+    reg_write(REG_INSTALL_IP0, 32'hC0A8_0001);
+    reg_write(REG_HASH_SEED, 32'h1234_5678);
+    reg_write(REG_HASH_SEED, SEED_RESET);
+    // the last access before the reset writes a value that the reset must clear for good
+    reg_write(REG_INSTALL_QP1, 32'h0012_3456);
+
+    // one-cycle core reset in mid-traffic
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    traffic_start(1'b0, 2500, 0, 7);
+    traffic_start(1'b1, 2500, 0, 7);
+    wait_cycles(1200);
+    pulse_core_reset(1);
+    traffic_wait();
+    ready_mode = READY_HIGH;
+    settle();
+    for (int a = 0; a < 10; a++)
+      reg_check(6'(a), "after a one-cycle core reset");
+    check_counters("after a one-cycle core reset");
+
+    // reinstall, then a long reset with rec_ready toggling through the release
+    set_idle_timeout(4);
+    install_by_cm(0, 7);
+    set_idle_timeout(16);
+    ready_mode = READY_TOGGLE;
+    traffic_start(1'b0, 3000, 0, 7);
+    traffic_start(1'b1, 3000, 0, 7);
+    wait_cycles(1200);
+    pulse_core_reset(300);
+    traffic_wait();
+    ready_mode = READY_HIGH;
+    settle();
+    check_counters("after a long core reset");
+
+    // register requests pending across a core reset, after odd and even numbers of requests
+    write_across_core_reset(REG_INSTALL_IP0, 32'hA5A5_0F0F, 1500, 1);
+    reg_check(REG_ID);
+    write_across_core_reset(REG_INSTALL_IP1, 32'h0102_0304, 1500, 1);
+    write_across_core_reset(REG_INSTALL_QP0, 32'h0000_7777, 2, 0);
+    reg_check(REG_ID);
+    write_across_core_reset(REG_INSTALL_QP1, 32'h0000_5555, 1, 0);
+
+    // traffic after the resets
+    set_idle_timeout(4);
+    install_by_cm(0, 7);
+    set_idle_timeout(16);
+    traffic_both(1500, 0, 7);
+    settle();
+    check_counters("after traffic");
+  endtask
+
+  // RESET OF THE RING
+
+  task automatic test_reset_ring();
+    bit [31:0]   value;
+    ring_frame_t f;
+    int          tag;
+    install_result_t result;
+    watchdog_ns = 150000;
+    start_up();
+    set_idle_timeout(4);
+    for (int i = 0; i < 4; i++)
+      void'(source.new_conn(i % 2));
+    install_by_cm(0, 3);
+    set_idle_timeout(16);
+
+    // odd number of requests, one-cycle reset, a request in the first cycle after
+    reg_write(REG_INSTALL_IP0, 32'h1111_0001);
+    pulse_ring_reset(1);
+    wait_ring_live();
+    reg_check(REG_INSTALL_IP0, "first request after a ring reset");
+
+    // even number, long reset
+    reg_check(REG_ID, "before a long ring reset");
+    reg_write(REG_INSTALL_IP0, 32'h2222_0002);
+    pulse_ring_reset(40);
+    wait_ring_live();
+    reg_check(REG_INSTALL_IP0, "first request after a long ring reset");
+    reg_check(REG_IDLE_TIMEOUT, "after ring resets");
+
+    // an install handed over just before the reset is made once and its answer is dropped
+    reg_write(REG_INSTALL_IP0, source.conns[0].x);
+    reg_write(REG_INSTALL_QP0, {8'd0, source.new_qpn()});
+    reg_write(REG_INSTALL_IP1, source.conns[0].y);
+    reg_write(REG_INSTALL_QP1, {8'd0, source.new_qpn()});
+    u_ring.send_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h2, 1);
+    @(posedge ring_clk);
+    pulse_ring_reset(2);
+    u_ring.frames.delete();
+    wait_ring_live();
+    result = model.command_install(core_cycle);
+    reg_check(REG_STATUS, "first request after a reset that dropped an install answer");
+    reg_check(REG_INSTALLS, "after an install across a ring reset");
+    if (u_ring.frames.size() != 0)
+      fail("an answer came after the ring reset");
+
+    // a flush that waits for the walk is pending across the reset; the next request waits for it
+    flush_quiet();
+    u_ring.send_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h1, 1);
+    repeat (2)
+      @(posedge ring_clk);
+    pulse_ring_reset(1);
+    model.flush();
+    wait_ring_live();
+    reg_check(REG_STATUS, "request in the first cycle after the reset, behind a waiting flush");
+    u_ring.frames.delete();
+
+    // reset in the middle of an incoming frame
+    begin
+      bit [7:0] bytes[$];
+      u_ring.make_frame(bytes, 1'b0, 7'd0, 1'b1, 1'b0, REG_INSTALL_IP0, 32'hDEAD_BEEF);
+      u_ring.post_bytes(bytes, 2);
+      repeat (3)
+        @(posedge ring_clk);
+      pulse_ring_reset(2);
+      u_ring.wait_sent();
+      wait_ring_live();
+      repeat (20)
+        @(posedge ring_clk);
+      if (u_ring.frames.size() != 0)
+        fail("a frame cut by a ring reset was answered");
+      u_ring.frames.delete();
+      reg_check(REG_INSTALL_IP0, "after a frame cut by a ring reset");
+    end
+
+    // reset in the middle of an answer
+    u_ring.post_frame(1'b0, 7'd0, 1'b0, 1'b0, REG_ID, 32'h0, 1);
+    while (ring_out_valid !== 1'b1)
+      @(posedge ring_clk);
+    repeat (2)
+      @(posedge ring_clk);
+    pulse_ring_reset(3);
+    wait_ring_live();
+    u_ring.frames.delete();
+    reg_check(REG_ID, "after an answer cut by a ring reset");
+
+    // lane traffic and registers after the ring resets
+    set_idle_timeout(4);
+    install_by_cm(0, 3);
+    set_idle_timeout(16);
+    traffic_both(1500, 0, 3);
+    settle();
+    check_counters("after ring resets");
+  endtask
+
+  // BACKPRESSURE
+
+  task automatic test_backpressure();
+    watchdog_ns = 120000;
+    start_up();
+    set_idle_timeout(4);
+    for (int i = 0; i < 24; i++)
+      void'(source.new_conn(i % 2));
+    install_by_cm(0, 23);
+    set_idle_timeout(16);
+    source.idle_percent = 10;
+    traffic_start(1'b0, 9000, 0, 23);
+    traffic_start(1'b1, 9000, 0, 23);
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    wait_cycles(2000);
+    ready_mode = READY_TOGGLE;
+    wait_cycles(1000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 55;
+    wait_cycles(500);
+    ready_mode = READY_HIGH;
+    wait_cycles(1000);
+    ready_mode = READY_LOW;
+    wait_cycles(300);
+    ready_mode = READY_RANDOM;
+    ready_percent = 95;
+    wait_cycles(2000);
+    for (int i = 0; i < 40; i++) begin
+      ready_mode = READY_LOW;
+      wait_cycles(chooser.range(1, 12));
+      ready_mode = READY_HIGH;
+      wait_cycles(chooser.range(1, 20));
+    end
+    ready_mode = READY_HIGH;
+    traffic_wait();
+    source.idle_percent = 0;
+    settle();
+    check_counters("after backpressure");
+  endtask
+
+  // LANES AND RING
+
+  task automatic test_lanes_and_ring();
+    int          tag;
+    bit [31:0]   value;
+    ring_frame_t f;
+    int          w[2];
+    int          held_from[2];
+    watchdog_ns = 200000;
+    start_up();
+    set_idle_timeout(4);
+    for (int i = 0; i < 8; i++)
+      void'(source.new_conn(i % 2));
+    install_by_cm(0, 7);
+    set_idle_timeout(16);
+
+    // sequence errors: a first beat replaced, a second beat alone
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_item_t it;
+      it = source.make_item(source.data_desc(lane, source.endpoint_on(lane, lane[0]), OP_CNP, 24'd1), lane[0]);
+      it.first_only = 1;
+      source.lanes[lane[0]].push(it);
+      send_request(lane, source.endpoint_on(lane, lane[0]), OP_SEND_ONLY, tag);
+      it = source.make_item(source.data_desc(lane, source.endpoint_on(lane, lane[0]), OP_CNP, 24'd2), lane[0]);
+      it.first_only = 1;
+      it.idle_before = 3;
+      source.lanes[lane[0]].push(it);
+      send(lane[0], source.data_desc(2 + lane, source.endpoint_on(2 + lane, lane[0]), OP_CNP, 24'd3), 4, 2, tag);
+      it = source.make_item(source.data_desc(lane, source.endpoint_on(lane, lane[0]), OP_CNP, 24'd4), lane[0]);
+      it.second_only = 1;
+      source.lanes[lane[0]].push(it);
+      send_request(4 + lane, source.endpoint_on(4 + lane, lane[0]), OP_SEND_ONLY, tag);
+      model.counter[(lane ? REG_SEQERR_B : REG_SEQERR_A) - REG_DESC_A] += 3;
+    end
+
+    // idle beats before and between the beats
+    for (int k = 0; k < 60; k++) begin
+      int ci;
+      bit lane;
+      ci = chooser.range(0, 7);
+      lane = chooser.chance(50);
+      send(lane, source.data_desc(ci, source.endpoint_on(ci, lane), OP_CNP, 24'(k)), chooser.range(0, 3), chooser.range(0, 5), tag);
+    end
+    settle();
+    check_counters("after sequence errors and idle beats");
+
+    // FIFO overflow: the record writer stops, the buffers fill, then the lanes drop
+    ready_mode = READY_LOW;
+    for (int lane = 0; lane < 2; lane++)
+      held_from[lane] = scoreboard.survivors[lane].size();
+    traffic_start(1'b0, 1500, 0, 7);
+    traffic_start(1'b1, 1500, 0, 7);
+    wait_cycles(600);
+    w[0] = scoreboard.add_window(2'b11, $realtime, CAUSE_OVERFLOW);
+    traffic_wait();
+    ready_mode = READY_HIGH;
+    // the FIFOs stay full for a while after rec_ready rises
+    wait_cycles(300);
+    scoreboard.windows[w[0]].until_time = $realtime;
+    settle();
+    for (int lane = 0; lane < 2; lane++) begin
+      int first_drop;
+      int last_drop;
+      int kept_before;
+      if (scoreboard.dropped_tags[lane].size() == 0) begin
+        fail($sformatf("lane %s dropped nothing while rec_ready was low for 1500 cycles", lane ? "B" : "A"));
+        continue;
+      end
+      first_drop = scoreboard.dropped_tags[lane][0];
+      last_drop = scoreboard.dropped_tags[lane][scoreboard.dropped_tags[lane].size() - 1];
+      kept_before = 0;
+      for (int i = held_from[lane]; i < scoreboard.survivors[lane].size(); i++) begin
+        if (scoreboard.survivors[lane][i] > first_drop && scoreboard.survivors[lane][i] < last_drop)
+          fail($sformatf("lane %s scoreboard.kept a descriptor between two dropped ones", lane ? "B" : "A"));
+        if (scoreboard.survivors[lane][i] < first_drop)
+          kept_before++;
+      end
+      $display("lane %s: %0d descriptors taken before the first drop, %0d dropped", lane ? "B" : "A",
+               kept_before, scoreboard.dropped_tags[lane].size());
+      if (kept_before < 262)
+        fail($sformatf("lane %s dropped after only %0d descriptors, before its reorder buffer, head and FIFO were full",
+                       lane ? "B" : "A", kept_before));
+    end
+    check_counters("after FIFO overflow");
+
+    // frames for other nodes
+    for (int hop = 1; hop < 128; hop = hop * 2 + 1) begin
+      bit [7:0] data;
+      longint   sent_at;
+      data = 8'(chooser.next());
+      u_ring.send_frame(1'b0, 7'(hop), 1'b1, 1'b0, 6'h15, {4{data}}, 1);
+      u_ring.receive(f, 50);
+      if (f.cycle < 0)
+        fail($sformatf("a frame with hop count %0d was not passed on", hop));
+      else if (f.bytes[0] !== {1'b0, 7'(hop - 1)} || f.bytes[1] !== {2'b10, 6'h15} ||
+               {f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]} !== {4{data}})
+        fail($sformatf("frame with hop count %0d passed on as %h %h %h", hop, f.bytes[0], f.bytes[1], f.bytes[2]));
+    end
+
+    // done frames pass unchanged, one cycle later
+    for (int k = 0; k < 4; k++) begin
+      bit [31:0] data;
+      longint    first_byte;
+      data = chooser.next();
+      first_byte = u_ring.cycle + 1;
+      u_ring.send_frame(1'b1, 7'(chooser.next()), k[0], k[1], 6'(chooser.next()), data, 1);
+      u_ring.receive(f, 50);
+      if (f.cycle < 0)
+        fail("a done frame was not passed on");
+      else if (f.cycle != first_byte + 1)
+        fail($sformatf("a done frame came out %0d ring cycles after it went in", f.cycle - first_byte));
+      else if ({f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]} !== data || f.bytes[0][7] !== 1'b1)
+        fail("a done frame was changed");
+    end
+
+    // a gap before the sixth byte drops the frame; the bytes after the gap start a request that
+    // is cut short too
+    begin
+      bit [7:0] bytes[$];
+      bit [7:0] head[$];
+      bit [7:0] tail[$];
+      u_ring.make_frame(bytes, 1'b0, 7'd0, 1'b1, 1'b0, REG_INSTALL_QP1, 32'h0000_CDEF);
+      head = bytes[0:2];
+      tail = bytes[3:5];
+      u_ring.send_bytes(head, 1);
+      u_ring.send_bytes(tail, 10);
+      repeat (30)
+        @(posedge ring_clk);
+      if (u_ring.frames.size() != 0)
+        fail("a frame with a gap was answered or passed on");
+      u_ring.frames.delete();
+      reg_check(REG_INSTALL_QP1, "after a frame with a gap");
+    end
+
+    // a frame that arrives while an answer goes out is dropped
+    u_ring.post_frame(1'b0, 7'd0, 1'b0, 1'b0, REG_ID, 32'h0, 1);
+    while (ring_out_valid !== 1'b1)
+      @(posedge ring_clk);
+    u_ring.send_frame(1'b1, 7'd3, 1'b0, 1'b0, 6'h2A, 32'h1357_9BDF, 1);
+    repeat (30)
+      @(posedge ring_clk);
+    if (u_ring.frames.size() != 1)
+      fail($sformatf("%0d frames on ring_out for a read and a frame sent during its answer", u_ring.frames.size()));
+    u_ring.frames.delete();
+
+    // busy: a request while a second flush waits for the walk
+    flush_quiet();
+    begin
+      ring_frame_t flush_answer;
+      u_ring.send_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h1, 1);
+      u_ring.send_frame(1'b0, 7'd0, 1'b0, 1'b0, REG_ID, 32'h2468_ACE0, 1);
+      u_ring.receive(f, 200);
+      u_ring.receive(flush_answer, 2000);
+      if (f.cycle < 0 || f.bytes[1] !== {2'b01, REG_ID} || {f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]} !== 32'h2468_ACE0)
+        fail("no busy answer with its own data for a request behind a waiting flush");
+      if (flush_answer.cycle < 0 || flush_answer.bytes[1] !== {2'b10, REG_COMMAND})
+        fail("no answer to the second flush");
+    end
+    model.flush();
+
+    // every address written and read back
+    begin
+      bit [31:0] patterns[64];
+      for (int a = 0; a < 64; a++) begin
+        patterns[a] = chooser.next();
+        if (a == REG_COMMAND)
+          patterns[a] = 0;
+        reg_write(6'(a), patterns[a]);
+      end
+      for (int a = 0; a < 64; a++)
+        reg_check(6'(a), "after writing every address");
+      reg_write(REG_HASH_SEED, SEED_RESET);
+      reg_write(REG_IDLE_TIMEOUT, 32'd16);
+      reg_write(REG_REQ_TIMEOUT, REQ_TIMEOUT_RESET);
+    end
+
+    set_idle_timeout(4);
+    install_by_cm(0, 7);
+    set_idle_timeout(16);
+    traffic_both(1000, 0, 7);
+    settle();
+    check_counters("at the end");
+  endtask
