@@ -108,6 +108,9 @@ module async_fifo #(
   assign sequence_error = wr_open && wr_seq_error;
 
   // handshake
+  // A clear request still seen from the round before can end the flag only when the
+  // whole tap reset fell inside that round, while both pointers were clear. The read
+  // side then sees the flag fall no later than the acknowledge, and starts no round.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       tap_in_reset <= 1'b1;
@@ -174,6 +177,9 @@ module async_fifo #(
   logic [7:0]       seq_error_gray_sync;
   logic [PTR_W-1:0] rd_count;
   logic [PTR_W-1:0] wr_count_seen;
+  logic             clear_wanted;     // core reset still waiting for its round
+  logic             clear_request;
+  logic             reset_long;
   logic             read_enable;
   logic             pointer_clear;
   logic             head_valid;
@@ -201,20 +207,48 @@ module async_fifo #(
     .data_out ({drop_gray_sync, seq_error_gray_sync})
   );
 
-  assign read_enable = !core_clear && !tap_ack_sync;
+  assign clear_request = !rd_rst_n || tap_in_reset_sync || clear_wanted;
+  assign read_enable = !core_clear && !tap_ack_sync && !clear_request;
   assign pointer_clear = core_clear && tap_ack_sync;
   assign wr_count_seen = pointer_count(wr_gray_sync);
   assign head_load = read_enable && !head_valid && (rd_count != wr_count_seen);
-  assign rd_valid = head_valid && !core_clear;
+  assign rd_valid = head_valid && read_enable;
 
   // handshake
+  // A round starts only once the acknowledge of the one before has fallen, so that it
+  // never takes an old acknowledge. A core reset that comes while it waits is kept.
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n || tap_in_reset_sync) begin
+    if (reset_long || (clear_request && !tap_ack_sync)) begin
       core_clear <= 1'b1;
-    end else if (tap_ack_sync) begin
+    end else if (tap_ack_sync && rd_rst_n && !tap_in_reset_sync) begin
       core_clear <= 1'b0;
     end
   end
+
+  always_ff @(posedge rd_clk) begin
+    if (core_clear) begin
+      clear_wanted <= 1'b0;
+    end else if (!rd_rst_n) begin
+      clear_wanted <= 1'b1;
+    end
+  end
+
+  // A core reset of 16 cycles starts a round whatever the acknowledge shows. The
+  // acknowledge of an earlier round falls within 11 core cycles, so this changes nothing
+  // in operation and only gives flops that start unknown in simulation a known round.
+  localparam int LONG_RESET = 16;
+
+  logic [LONG_RESET-1:0] reset_cycles;
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst_n) begin
+      reset_cycles <= '0;
+    end else begin
+      reset_cycles <= {reset_cycles[LONG_RESET-2:0], 1'b1};
+    end
+  end
+
+  assign reset_long = reset_cycles[LONG_RESET-1];
 
   // head copy of the entry at the read pointer; the pointer moves on its pop
   always_ff @(posedge rd_clk) begin

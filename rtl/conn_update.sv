@@ -5,7 +5,7 @@ module conn_update
   input  logic         clk,
   input  logic         rst_n,
 
-  // stage C1 from the key table
+  // stage K2 of the key table
   input  logic         hit_valid,
   input  logic [8:0]   hit_id,
   input  logic         hit_endpoint,
@@ -31,6 +31,20 @@ module conn_update
   localparam logic [1:0] SOURCE_LOOP = 2'd3;   // previous C3 result
 
   // STAGE REGISTERS
+  logic         c1_valid;
+  logic [8:0]   c1_id;
+  logic         c1_endpoint;
+  logic         c1_lane;
+  logic [23:0]  c1_psn;
+  logic [7:0]   c1_opcode;
+  logic [47:0]  c1_timestamp;
+  logic         c1_match_c2;        // newer copies of the C1 connection, found at K2
+  logic         c1_match_c3;
+  logic         c1_match_c4;
+  logic         c1_match_written;   // the entry that C4 wrote holds it
+  logic [DEPTH-1:0] c1_wb_written;
+  logic [DEPTH-1:0] c1_wb_hit;
+
   logic         c2_valid;
   logic [8:0]   c2_id;
   logic         c2_endpoint;
@@ -82,64 +96,109 @@ module conn_update
   logic [7:0]   bank1_addr;
   logic [127:0] bank1_rdata;
 
-  // C1 SEARCH
-  logic                match_c2;
-  logic                match_c3;
-  logic                match_c4;
-  logic [DEPTH-1:0]    wb_hit;
-  logic                wb_hit_any;
-  logic [127:0]        wb_hit_data;
-  logic                bank_read;
-  logic [1:0]          c1_source;
+  // SEARCH AT K2
+  // The K2 ID is compared with the copies that C2, C3, C4 and the write buffer will hold in the next
+  // cycle, so that the C1 bank port and write buffer see registered results only. C1, C2 and C3 move
+  // on to C2, C3 and C4. The buffer keeps its entries except the one drained or cleared by an init,
+  // and takes the C4 result, whose entry is registered apart so that the compare does not wait for
+  // the entry choice.
+  logic [DEPTH-1:0] buffer_write;
+  logic [DEPTH-1:0] drain;
+  logic [DEPTH-1:0] init_match;
+  logic             next_match_c2;
+  logic             next_match_c3;
+  logic             next_match_c4;
+  logic [DEPTH-1:0] next_wb_hit;
+  logic             c4_match_hit;
 
-  assign match_c2 = c2_valid && (c2_id == hit_id);
-  assign match_c3 = c3_valid && (c3_id == hit_id);
-  assign match_c4 = c4_valid && (c4_id == hit_id);
+  assign next_match_c2 = c1_valid && (c1_id == hit_id);
+  assign next_match_c3 = c2_valid && (c2_id == hit_id);
+  assign next_match_c4 = c3_valid && (c3_id == hit_id);
+  assign c4_match_hit = c4_valid && (c4_id == hit_id);
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      next_wb_hit[i] = wb_valid[i] && (wb_id[i] == hit_id) && !drain[i] && !init_match[i];
+    end
+  end
+
+  // STAGE C1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+    end else begin
+      c1_valid <= hit_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_valid) begin
+      c1_id <= hit_id;
+      c1_endpoint <= hit_endpoint;
+      c1_lane <= hit_lane;
+      c1_psn <= hit_psn;
+      c1_opcode <= hit_opcode;
+      c1_timestamp <= hit_timestamp;
+      c1_match_c2 <= next_match_c2;
+      c1_match_c3 <= next_match_c3;
+      c1_match_c4 <= next_match_c4;
+      c1_match_written <= c4_match_hit;
+      c1_wb_written <= buffer_write;
+      c1_wb_hit <= next_wb_hit;
+    end
+  end
+
+  // C1 SOURCE
+  logic [DEPTH-1:0] c1_wb_select;
+  logic [127:0]     wb_hit_data;
+  logic             c1_newer;
+  logic             bank_read;
+  logic [1:0]       c1_source;
+
+  assign c1_wb_select = c1_wb_hit | (c1_match_written ? c1_wb_written : '0);
+  assign c1_newer = c1_match_c2 || c1_match_c3 || c1_match_c4 || c1_match_written || (|c1_wb_hit);
 
   always_comb begin
     wb_hit_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      wb_hit[i] = wb_valid[i] && (wb_id[i] == hit_id);
-      wb_hit_data = wb_hit_data | ({128{wb_hit[i]}} & wb_data[i]);
+      wb_hit_data = wb_hit_data | ({128{c1_wb_select[i]}} & wb_data[i]);
     end
   end
 
-  assign wb_hit_any = |wb_hit;
-
   // Newest copy first: distance 1, 2, 3, then the buffer, then the bank.
   always_comb begin
-    if (match_c2) begin
+    if (c1_match_c2) begin
       c1_source = SOURCE_LOOP;
-    end else if (match_c3) begin
+    end else if (c1_match_c3) begin
       c1_source = SOURCE_C4;
-    end else if (match_c4 || wb_hit_any) begin
+    end else if (c1_newer) begin
       c1_source = SOURCE_COPY;
     end else begin
       c1_source = SOURCE_BANK;
     end
   end
 
-  assign bank_read = hit_valid && (c1_source == SOURCE_BANK);
+  assign bank_read = c1_valid && !c1_newer;
 
   // STAGE C2
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c2_valid <= 1'b0;
     end else begin
-      c2_valid <= hit_valid;
+      c2_valid <= c1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hit_valid) begin
-      c2_id <= hit_id;
-      c2_endpoint <= hit_endpoint;
-      c2_lane <= hit_lane;
-      c2_psn <= hit_psn;
-      c2_opcode <= hit_opcode;
-      c2_timestamp <= hit_timestamp;
+    if (c1_valid) begin
+      c2_id <= c1_id;
+      c2_endpoint <= c1_endpoint;
+      c2_lane <= c1_lane;
+      c2_psn <= c1_psn;
+      c2_opcode <= c1_opcode;
+      c2_timestamp <= c1_timestamp;
       c2_source <= c1_source;
-      c2_copy <= match_c4 ? c4_result : wb_hit_data;
+      c2_copy <= c1_match_c4 ? c4_result : wb_hit_data;
     end
   end
 
@@ -287,13 +346,12 @@ module conn_update
   assign record_data = {c4_id, c4_endpoint, c4_lane, c4_status, c4_psn, c4_gap, c4_latency_valid,
                         c4_latency, c4_opcode, 6'd0, c4_timestamp};
 
-  assign c_empty = !(hit_valid || c2_valid || c3_valid || c4_valid);
+  assign c_empty = !(c1_valid || c2_valid || c3_valid || c4_valid);
 
   // BUFFER WRITE AT C4
   logic [DEPTH-1:0] c4_match;
   logic             c4_match_any;
   logic [DEPTH-1:0] allocate;
-  logic [DEPTH-1:0] buffer_write;
   logic             allocating;
 
   always_comb begin
@@ -319,47 +377,92 @@ module conn_update
   assign buffer_write = c4_valid ? (c4_match_any ? c4_match : allocate) : '0;
 
   // DRAIN
-  // A drain never uses the bank of the descriptor in C1, whether or not that descriptor reads it,
-  // so the drain choice depends on registers only.
-  logic [DEPTH-1:0] drain_eligible;
-  logic [DEPTH-1:0] drain;
+  // A drain never uses the bank of the descriptor in C1, whether or not that descriptor reads it.
+  // The oldest entry of each bank and of the whole buffer are found from the buffer registers alone,
+  // and the C1 bank only selects among them.
+  function automatic logic [DEPTH-1:0] oldest_of(input logic [DEPTH-1:0] candidate,
+                                                 input logic [DEPTH-1:0][DEPTH-1:0] older);
+    logic [DEPTH-1:0] result;
+    for (int i = 0; i < DEPTH; i++) begin
+      result[i] = candidate[i];
+      for (int j = 0; j < DEPTH; j++) begin
+        if ((j != i) && candidate[j] && !older[i][j]) begin
+          result[i] = 1'b0;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  logic [DEPTH-1:0] in_bank1;
+  logic [DEPTH-1:0] oldest_bank0;
+  logic [DEPTH-1:0] oldest_bank1;
+  logic [DEPTH-1:0] oldest_any;
+  logic [8:0]       bank0_drain_id;
+  logic [8:0]       bank1_drain_id;
+  logic             bank0_drain_ready;
+  logic             bank1_drain_ready;
+  logic             any_drain_bank1;
+  logic             drain_bank0;
+  logic             drain_bank1;
   logic             drain_any;
-  logic [8:0]       drain_id;
   logic [127:0]     drain_data;
   logic             drain_removes;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      drain_eligible[i] = wb_valid[i] && !init_valid && !(hit_valid && (wb_id[i][0] == hit_id[0]));
+      in_bank1[i] = wb_id[i][0];
     end
   end
 
-  // oldest eligible entry
+  assign oldest_bank0 = oldest_of(wb_valid & ~in_bank1, wb_older);
+  assign oldest_bank1 = oldest_of(wb_valid & in_bank1, wb_older);
+  assign oldest_any = oldest_of(wb_valid, wb_older);
+
   always_comb begin
+    bank0_drain_id = '0;
+    bank1_drain_id = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      drain[i] = drain_eligible[i];
-      for (int j = 0; j < DEPTH; j++) begin
-        if ((j != i) && drain_eligible[j] && !wb_older[i][j]) begin
-          drain[i] = 1'b0;
-        end
-      end
+      bank0_drain_id = bank0_drain_id | ({9{oldest_bank0[i]}} & wb_id[i]);
+      bank1_drain_id = bank1_drain_id | ({9{oldest_bank1[i]}} & wb_id[i]);
+    end
+  end
+
+  assign bank0_drain_ready = |(wb_valid & ~in_bank1);
+  assign bank1_drain_ready = |(wb_valid & in_bank1);
+  assign any_drain_bank1 = |(oldest_any & in_bank1);
+
+  always_comb begin
+    if (init_valid) begin
+      drain = '0;
+      drain_bank0 = 1'b0;
+      drain_bank1 = 1'b0;
+    end else if (!c1_valid) begin
+      drain = oldest_any;
+      drain_bank0 = bank0_drain_ready && !any_drain_bank1;
+      drain_bank1 = bank1_drain_ready && any_drain_bank1;
+    end else if (c1_id[0]) begin
+      drain = oldest_bank0;
+      drain_bank0 = bank0_drain_ready;
+      drain_bank1 = 1'b0;
+    end else begin
+      drain = oldest_bank1;
+      drain_bank0 = 1'b0;
+      drain_bank1 = bank1_drain_ready;
     end
   end
 
   always_comb begin
-    drain_id = '0;
     drain_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      drain_id = drain_id | ({9{drain[i]}} & wb_id[i]);
       drain_data = drain_data | ({128{drain[i]}} & wb_data[i]);
     end
   end
 
-  assign drain_any = |drain_eligible;
+  assign drain_any = drain_bank0 || drain_bank1;
   assign drain_removes = drain_any && !(|(drain & buffer_write));
 
   // INIT
-  logic [DEPTH-1:0] init_match;
   logic             init_removes;
 
   always_comb begin
@@ -407,53 +510,70 @@ module conn_update
     end
   end
 
+  logic [4:0] wb_count_up;
+  logic [4:0] wb_count_down;
+
+  assign wb_count_up = wb_count + 5'd1;
+  assign wb_count_down = wb_count - 5'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_count <= '0;
     end else begin
-      wb_count <= wb_count + {4'd0, allocating} - {4'd0, drain_removes || init_removes};
+      if (allocating && !(drain_removes || init_removes)) begin
+        wb_count <= wb_count_up;
+      end else if (!allocating && (drain_removes || init_removes)) begin
+        wb_count <= wb_count_down;
+      end
     end
   end
 
   // BANK PORTS
+  // The bank of the C1 descriptor takes its address whether or not it reads, because no drain or
+  // init uses that bank in the cycle.
+  logic c1_bank0;
+  logic c1_bank1;
   logic read_bank0;
   logic read_bank1;
   logic write_bank0;
   logic write_bank1;
 
-  assign read_bank0 = bank_read && !hit_id[0];
-  assign read_bank1 = bank_read && hit_id[0];
-  assign write_bank0 = (init_valid && !init_id[0]) || (drain_any && !drain_id[0]);
-  assign write_bank1 = (init_valid && init_id[0]) || (drain_any && drain_id[0]);
+  assign c1_bank0 = c1_valid && !c1_id[0];
+  assign c1_bank1 = c1_valid && c1_id[0];
+  assign read_bank0 = bank_read && !c1_id[0];
+  assign read_bank1 = bank_read && c1_id[0];
+  assign write_bank0 = (init_valid && !init_id[0]) || drain_bank0;
+  assign write_bank1 = (init_valid && init_id[0]) || drain_bank1;
 
   assign bank0_ce = read_bank0 || write_bank0;
-  assign bank0_we = !read_bank0 && write_bank0;
+  assign bank0_we = write_bank0;
   assign bank1_ce = read_bank1 || write_bank1;
-  assign bank1_we = !read_bank1 && write_bank1;
+  assign bank1_we = write_bank1;
 
   always_comb begin
-    if (read_bank0) begin
-      bank0_addr = hit_id[8:1];
+    if (c1_bank0) begin
+      bank0_addr = c1_id[8:1];
     end else if (init_valid) begin
       bank0_addr = init_id[8:1];
     end else begin
-      bank0_addr = drain_id[8:1];
+      bank0_addr = bank0_drain_id[8:1];
     end
   end
 
   always_comb begin
-    if (read_bank1) begin
-      bank1_addr = hit_id[8:1];
+    if (c1_bank1) begin
+      bank1_addr = c1_id[8:1];
     end else if (init_valid) begin
       bank1_addr = init_id[8:1];
     end else begin
-      bank1_addr = drain_id[8:1];
+      bank1_addr = bank1_drain_id[8:1];
     end
   end
 
   logic [127:0] bank_wdata;
 
-  assign bank_wdata = init_valid ? '0 : drain_data;
+  // An init writes zeros. No entry drains in that cycle, so the drain data is 0.
+  assign bank_wdata = drain_data;
 
   sram_256x128 u_bank0 (
     .clk   (clk),
@@ -487,12 +607,28 @@ module conn_update
     return found;
   endfunction
 
+  function automatic logic [8:0] selected_id(input logic [DEPTH-1:0] select, input logic [DEPTH-1:0][8:0] ids);
+    logic [8:0] result;
+    result = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      result = result | ({9{select[i]}} & ids[i]);
+    end
+    return result;
+  endfunction
+
   assert property (@(posedge clk) disable iff (!rst_n) wb_count <= 5'd16);
   assert property (@(posedge clk) disable iff (!rst_n) $countones(wb_valid) == 32'(wb_count));
   assert property (@(posedge clk) disable iff (!rst_n) !duplicate_ids(wb_valid, wb_id));
   assert property (@(posedge clk) disable iff (!rst_n) !(allocating && (&wb_valid)));
   assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && !c_empty));
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_bank0 && write_bank0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_bank1 && write_bank1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(c1_bank0 && write_bank0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(c1_bank1 && write_bank1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && hit_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(drain));
+  assert property (@(posedge clk) disable iff (!rst_n) c1_valid |-> $onehot0(c1_wb_select));
+  assert property (@(posedge clk) disable iff (!rst_n) (c1_valid && c1_match_written) |-> $onehot(c1_wb_written));
+  assert property (@(posedge clk) disable iff (!rst_n) drain_any == (|drain));
+  assert property (@(posedge clk) disable iff (!rst_n) drain_bank0 |-> (bank0_drain_id == selected_id(drain, wb_id)));
+  assert property (@(posedge clk) disable iff (!rst_n) drain_bank1 |-> (bank1_drain_id == selected_id(drain, wb_id)));
 
 endmodule

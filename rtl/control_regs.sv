@@ -79,7 +79,7 @@ module control_regs
   assign capture = rst_n && req_sync && !ring_ack && !captured;
   assign is_command = access_write && (access_address == REG_COMMAND);
   assign can_execute = !is_command || (command_raised && !flush_request && !install_request);
-  assign execute = rst_n && captured && can_execute;
+  assign execute = rst_n && captured && req_sync && can_execute;
 
   // The acknowledge is not reset. A reset of one side realigns it or holds it, so an
   // access handed over is made exactly once unless both sides were in reset together.
@@ -97,8 +97,11 @@ module control_regs
     end
   end
 
+  // The ring node withdraws its request when it sees both sides in reset. Its view of
+  // the core reset lags, so a command can already be captured again after the core
+  // reset, and it is then abandoned.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !req_sync) begin
       captured <= 1'b0;
     end else if (capture) begin
       captured <= 1'b1;
@@ -118,18 +121,19 @@ module control_regs
 
   // COMMANDS
   // A flush and an install written together run in that order, because the
-  // table starts an install only without a flush request.
+  // table starts an install only without a flush request. The requests of an
+  // abandoned command still run, and a new command waits for them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_raised <= 1'b0;
       flush_request <= 1'b0;
       install_request <= 1'b0;
     end else begin
-      if (captured && is_command && !command_raised) begin
+      if (captured && is_command && !command_raised && !flush_request && !install_request) begin
         command_raised <= 1'b1;
         flush_request <= access_wdata[COMMAND_FLUSH_BIT];
         install_request <= access_wdata[COMMAND_INSTALL_BIT];
-      end else if (execute) begin
+      end else if (execute || !req_sync) begin
         command_raised <= 1'b0;
       end
       if (flush_started) begin

@@ -219,17 +219,19 @@ module flow_stitcher #(
     .a_head_valid (a_head_valid),
     .a_head_desc  (a_head_desc),
     .a_full       (a_full),
+    .a_waiting    (a_waiting),
     .a_head_pop   (a_head_pop),
     .b_head_valid (b_head_valid),
     .b_head_desc  (b_head_desc),
     .b_full       (b_full),
+    .b_waiting    (b_waiting),
     .b_head_pop   (b_head_pop),
     .idle_timeout (idle_timeout),
     .now_eighths  (cycle_count[10:3]),
     .queue_count  (queue_count),
     .wb_count     (wb_count),
     .cm_done      (cm_done),
-    .hold_issue   (merge_hold),
+    .merge_hold   (merge_hold),
     .m_valid      (m_valid),
     .m_desc       (m_desc),
     .m_lane       (m_lane)
@@ -276,7 +278,7 @@ module flow_stitcher #(
     .m_valid          (m_valid),
     .m_desc           (m_desc[191:24]),
     .m_lane           (m_lane),
-    .hold_issue       (merge_hold),
+    .merge_hold       (merge_hold),
     .cm_done          (cm_done),
     .hash_seed        (hash_seed),
     .req_timeout      (req_timeout),
@@ -369,7 +371,8 @@ module flow_stitcher #(
     .req_address (ring_address),
     .req_wdata   (ring_wdata),
     .ack         (ring_ack),
-    .rdata       (ring_rdata)
+    .rdata       (ring_rdata),
+    .core_rst_n  (core_reset_n)
   );
 
   control_regs u_control_regs (

@@ -1,4 +1,4 @@
-// Shared widths, field positions, register map and hash of the flow stitcher.
+// Common widths, field positions, register map and hash of the flow stitcher.
 package fs_pkg;
 
   // DESCRIPTOR
@@ -242,7 +242,7 @@ package fs_pkg;
   // PIPELINE SIZES
   localparam int QUEUE_DEPTH     = 16;   // record queue including the output register
   localparam int WB_DEPTH        = 16;   // connection write buffer
-  localparam int ISSUE_STAGES    = 9;    // M to C4
+  localparam int ADMIT_STAGES    = 9;    // M to C4
   localparam int REORDER_DEPTH   = 256;
 
 endpackage

@@ -9,7 +9,7 @@ module key_table
   input  logic          m_valid,
   input  logic [191:24] m_desc,        // descriptor without length and arrival
   input  logic          m_lane,
-  output logic          hold_issue,
+  output logic          merge_hold,
   output logic          cm_done,
 
   // configuration
@@ -44,7 +44,7 @@ module key_table
   output logic          ev_rep_unmatched,
   output logic          ev_cm_other,
 
-  // connection update, stage C1
+  // K2 result to the connection update, registered there as stage C1
   output logic          hit_valid,
   output logic [8:0]    hit_id,
   output logic          hit_endpoint,
@@ -106,7 +106,8 @@ module key_table
   logic           epoch;
   logic           reset_walk;          // blocking clear after core reset
   logic [7:0]     walk_bucket;
-  logic           walk_reading;
+  logic           walk_reading;        // read data of the walk bucket at the way outputs
+  logic           walk_held;           // walk bucket read and registered, write not yet done
   install_state_t install_state;
   logic           install_idle;
   logic           pipe_empty;
@@ -274,7 +275,6 @@ module key_table
   logic   [3:0] way_installed;
   logic   [3:0] way_pending;
   logic   [3:0] way_key_equal;
-  logic   [3:0] way_clear;
   logic   [3:0][8:0] way_waited;       // ticks since the REQ of a pending entry
   logic   [3:0] way_current;
   logic   [3:0] way_expired;
@@ -287,9 +287,6 @@ module key_table
       way_key_equal[w] = (way_entry[w].key == k1_key);
       way_installed[w] = (way_entry[w].state == STATE_INSTALLED) && way_current[w];
       way_pending[w] = (way_entry[w].state == STATE_PENDING) && way_current[w] && !way_expired[w];
-      way_clear[w] = (way_entry[w].state == STATE_UNUSED)
-                     || ((way_entry[w].state != STATE_FREE) && !way_current[w])
-                     || ((way_entry[w].state == STATE_PENDING) && way_expired[w]);
     end
   end
 
@@ -415,25 +412,15 @@ module key_table
     end
   end
 
-  // C1 OUTPUTS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hit_valid <= 1'b0;
-    end else begin
-      hit_valid <= k2_data && hit_any;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (k2_data) begin
-      hit_id <= hit_way_id;
-      hit_endpoint <= hit_way_endpoint;
-      hit_lane <= k2_lane;
-      hit_psn <= k2_psn;
-      hit_opcode <= k2_opcode;
-      hit_timestamp <= k2_timestamp;
-    end
-  end
+  // OUTPUTS TO THE CONNECTION UPDATE
+  // The connection update searches its stages and write buffer with the K2 ID before its C1 register.
+  assign hit_valid = k2_data && hit_any;
+  assign hit_id = hit_way_id;
+  assign hit_endpoint = hit_way_endpoint;
+  assign hit_lane = k2_lane;
+  assign hit_psn = k2_psn;
+  assign hit_opcode = k2_opcode;
+  assign hit_timestamp = k2_timestamp;
 
   // INSTALL SEQUENCE
   logic        install_from_rep;
@@ -472,7 +459,7 @@ module key_table
   assign key2 = '{qp: qpn_x, src: address_y, dst: address_x};
 
   assign rep_start = k2_rep && pending_any;
-  assign ring_start = install_request && !flush_request && hold_issue && pipe_empty && install_idle && !reset_walk;
+  assign ring_start = install_request && !flush_request && merge_hold && pipe_empty && install_idle && !reset_walk;
 
   assign search_inject = (install_state == INSTALL_SEARCH1) || (install_state == INSTALL_SEARCH2);
   assign search_second = (install_state == INSTALL_SEARCH2);
@@ -661,7 +648,7 @@ module key_table
 
   assign pipe_empty = !m_valid && !h1_valid && !h2_valid && !k1_valid && !k2_valid;
   assign flush_ready = flush_request && !walk_pending && !reset_walk;
-  assign flip = flush_ready && hold_issue && pipe_empty && install_idle;
+  assign flip = flush_ready && merge_hold && pipe_empty && install_idle;
 
   // The request must fall at the edge that ends the started pulse.
   assign flush_started = flip;
@@ -669,9 +656,9 @@ module key_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= 1'b0;
-      hold_issue <= 1'b1;
+      merge_hold <= 1'b1;
     end else begin
-      hold_issue <= reset_walk || flush_ready || install_request;
+      merge_hold <= reset_walk || flush_ready || install_request;
       if (flip) begin
         epoch <= !epoch;
       end
@@ -679,22 +666,67 @@ module key_table
   end
 
   // WALK
-  // A walk read is followed by its write in the very next cycle, or the bucket is read again later.
+  // A walk read registers, per way, whether it is stale (unused or of the old epoch) or pending in this
+  // epoch, and its REQ tick, so no way output reaches a way input. The write follows in any later free
+  // port cycle and judges expiry then, as a lookup would. Another write to the bucket in between makes
+  // the copy stale, and the walk reads the bucket again. A bucket with nothing to clear needs no write,
+  // and the next bucket can be read in the same cycle.
+  logic [3:0]      way_stale;
+  logic [3:0]      way_live_pending;
+  logic [3:0]      walk_stale;
+  logic [3:0]      walk_live;
+  logic [3:0][8:0] walk_req_tick;
+  logic [3:0][8:0] walk_waited;
+  logic [3:0]      walk_mask;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_stale[w] = (way_entry[w].state == STATE_UNUSED) || ((way_entry[w].state != STATE_FREE) && !way_current[w]);
+      way_live_pending[w] = (way_entry[w].state == STATE_PENDING) && way_current[w];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_reading) begin
+      walk_stale <= way_stale;
+      walk_live <= way_live_pending;
+      for (int w = 0; w < WAYS; w++) begin
+        walk_req_tick[w] <= way_entry[w].id;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      walk_waited[w] = tick - walk_req_tick[w];
+      walk_mask[w] = walk_stale[w] || (walk_live[w] && (walk_waited[w] >= {1'b0, req_timeout}));
+    end
+  end
+
   logic port_busy;
   logic walk_enable;
   logic walk_read;
   logic walk_write;
+  logic walk_conflict;
+  logic walk_clean;
+  logic walk_advance;
+  logic [7:0] walk_read_bucket;
 
   assign port_busy = req_write || h2_read || install_write;
   assign walk_enable = !reset_walk && install_idle;
-  assign walk_read = walk_enable && !port_busy && !walk_reading;
-  assign walk_write = walk_enable && !port_busy && walk_reading;
+  assign walk_clean = (walk_mask == 4'd0);
+  assign walk_read = walk_enable && !port_busy && !walk_reading && (!walk_held || walk_clean);
+  assign walk_read_bucket = walk_held ? walk_bucket + 8'd1 : walk_bucket;
+  assign walk_write = walk_enable && !port_busy && walk_held && !walk_clean;
+  assign walk_conflict = (req_write && (k2_bucket == walk_bucket)) || (install_write && (install_bucket == walk_bucket));
+  assign walk_advance = walk_write || (walk_held && walk_clean);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_walk <= 1'b1;
       walk_bucket <= '0;
       walk_reading <= 1'b0;
+      walk_held <= 1'b0;
       walk_pending <= 1'b0;
     end else if (reset_walk) begin
       walk_bucket <= walk_bucket + 8'd1;
@@ -704,10 +736,16 @@ module key_table
     end else if (flip) begin
       walk_bucket <= '0;
       walk_reading <= 1'b0;
+      walk_held <= 1'b0;
       walk_pending <= 1'b1;
     end else begin
       walk_reading <= walk_read;
-      if (walk_write) begin
+      if (walk_reading) begin
+        walk_held <= !walk_conflict;
+      end else if (walk_advance || walk_conflict) begin
+        walk_held <= 1'b0;
+      end
+      if (walk_advance) begin
         walk_bucket <= walk_bucket + 8'd1;
         if (walk_bucket == 8'hFF) begin
           walk_pending <= 1'b0;
@@ -746,9 +784,10 @@ module key_table
         way_wdata[w] = install_entry;
       end else if (walk_read) begin
         way_ce[w] = 1'b1;
+        way_addr[w] = walk_read_bucket;
       end else if (walk_write) begin
-        way_ce[w] = way_clear[w];
-        way_we[w] = way_clear[w];
+        way_ce[w] = walk_mask[w];
+        way_we[w] = walk_mask[w];
       end
     end
   end
@@ -846,5 +885,7 @@ module key_table
   assert property (@(posedge clk) disable iff (!rst_n) !(install_write && (h2_read || req_write)));
   assert property (@(posedge clk) disable iff (!rst_n) !(rep_start && !install_idle));
   assert property (@(posedge clk) disable iff (!rst_n) id_count <= 10'd512);
+  assert property (@(posedge clk) disable iff (!rst_n) !(walk_reading && walk_held));
+  assert property (@(posedge clk) disable iff (!rst_n) !(walk_write && walk_conflict));
 
 endmodule

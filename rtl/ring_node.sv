@@ -15,7 +15,8 @@ module ring_node (
   output logic [5:0]  req_address,
   output logic [31:0] req_wdata,
   input  logic        ack,            // core clock
-  input  logic [31:0] rdata           // core clock, held while ack is up
+  input  logic [31:0] rdata,          // core clock, held while ack is up
+  input  logic        core_rst_n      // core clock, from the core reset synchronizer
 );
 
   localparam logic [1:0] FRAME_DROP    = 2'd0;
@@ -40,11 +41,12 @@ module ring_node (
   logic [31:0] busy_data;
   logic [31:0] answer_data;
   logic        ack_sync;
+  logic        core_running;      // core out of reset
 
-  sync_bit #(.WIDTH(1)) u_ack_sync (
+  sync_bit #(.WIDTH(2)) u_ack_sync (
     .clk      (clk),
-    .data_in  (ack),
-    .data_out (ack_sync)
+    .data_in  ({ack, core_rst_n}),
+    .data_out ({ack_sync, core_running})
   );
 
   // RESPONSE START
@@ -188,10 +190,13 @@ module ring_node (
     end
   end
 
-  // The request is not reset. A request handed over before a ring reset stays up
-  // until the core acknowledges it, and its answer is then dropped.
+  // A request handed over before a ring reset stays up until the core acknowledges it,
+  // and its answer is then dropped. With the core in reset as well the request is
+  // withdrawn, which also gives the handshake a known start from unknown flops.
   always_ff @(posedge clk) begin
-    if (hand_over) begin
+    if (!rst_n && !core_running) begin
+      req <= 1'b0;
+    end else if (hand_over) begin
       req <= 1'b1;
     end else if (ack_sync && (!handed || (start && !start_busy))) begin
       req <= 1'b0;
