@@ -4,10 +4,13 @@
 # Ports run west to east on the north and south edges and north to south on the west and east edges.
 # A bus written a[i:j] runs from bit i to bit j.
 
+# Each chain ends at the north end of its slice of flops, so the scan pins of the lane chains and of
+# the four western core chains stand at the north-west corner and the others at the north-east.
 set pin_order(north) {
+  {0.045 16.0 {scan_in[8:11] scan_out[8:11] scan_in[0:3] scan_out[0:3]}}
   {0.42 160.0 {pt_in_data[0:511] pt_in_ctrl[0:39]}}
-  {0.88 12.0 {ring_clk ring_rst_n ring_in_valid ring_in_data[7:0] ring_out_valid ring_out_data[7:0]}}
-  {0.95 14.0 {scan_en scan_in[0:12] scan_out[0:12]}}
+  {0.83 12.0 {ring_clk ring_rst_n ring_in_valid ring_in_data[7:0] ring_out_valid ring_out_data[7:0]}}
+  {0.93 14.0 {scan_en scan_in[4:7] scan_in[12] scan_out[4:7] scan_out[12]}}
 }
 
 set pin_order(south) {

@@ -1,6 +1,6 @@
 // RoCE flow stitcher that turns two tapped lanes into flow records.
 module flow_stitcher #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 6
 ) (
   // core
   input  logic         core_clk,
