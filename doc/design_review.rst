@@ -2,22 +2,37 @@ Flow stitcher design review
 ===========================
 
 The plan was reviewed before any design work by reviewers who had no part in
-it and read only the statement of work and the plan. Each finding came with a case worked through the plan, and the plan was
-changed for every one. No requirement was eased. A second review of the
-changed plan found six more cases, listed after the first. The decisions are
-carried in the *Flow stitcher specification* and the *Flow stitcher
-interface*.
+it and read only the statement of work and the plan. Each finding came with a
+case worked through the plan, and the plan was changed for every one. No
+requirement was eased. A second review of the changed plan found six more
+cases, listed after the first. The protocol models and the RTL then showed
+three more faults, listed last. The decisions are carried in the *Flow
+stitcher specification* and the *Flow stitcher interface*.
 
-The last columns name the run that covers each case: a testbench run
-(``+test=NAME``), the FIFO unit test, a Murphi model or the floorplan check.
-None of them has run yet, so every status is planned.
+The last columns name the run that covers each case and its status on the
+current RTL (``FIFO_DEPTH`` 6):
+
+- The twelve testbench runs (``+test=basic``, ``workload``, ``forwarding``,
+  ``cm``, ``psn``, ``skew``, ``flush``, ``reset_tap``, ``reset_core``,
+  ``reset_ring``, ``backpressure``, ``lanes_and_ring``) pass in the sign-off
+  bench check (``make bench``), with the assertions of the RTL active.
+- The FIFO unit test (``make fifo-unit``) passes at depths 4, 8 and 10.
+- Both Murphi models run clean with ``make model`` (message model 1,764,843
+  states in 148 s, pipeline model 1,082,976 states in 85 s).
+- The floorplan check (``scripts/check_floorplan.tcl`` on the design placed by
+  ``make place``) passes except the scan chain length. The eight core chains
+  hold 1,241 flops against the plan's 1,000, which stands in
+  ``signoff/pending``.
+
+"Covered" means that the named run checks the case itself. Sign-off timing
+has not run on a routed database yet.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 9 33 14 6
+   :widths: 4 28 8 26 24 10
 
    * - No.
      - Failing case
@@ -34,8 +49,10 @@ First review
      - Each descriptor is stamped with its arrival time in steps of 8 core
        cycles. With one side empty a head leaves only once it has waited the
        idle timeout. The reset value became 864 cycles (second review, case 1).
-     - ``+test=skew``
-     - planned
+     - ``+test=skew`` (passes): lane B pauses 2 us and returns 800 ns behind
+       lane A, and the records are checked in timestamp order. Message model,
+       lanes part (clean).
+     - covered
    * - 2
      - Requests every 10 ns with a 2 us round trip. After the first ACK frees
        the only flag, the next ACK reports 9 ns. The first packet after an
@@ -45,8 +62,9 @@ First review
        tracked PSN and time, and a gap count. The first packet loads the
        expected PSN. A response reports latency only when it covers the
        tracked PSN.
-     - ``+test=psn``
-     - planned
+     - ``+test=psn`` (passes): 400 requests about 10 ns apart, each acknowledged
+       2 us later, and the first packet after an install.
+     - covered
    * - 3
      - Different connections of one bank, one per cycle. The merge stops at
        four below the buffer size, but nine descriptors are between M and C4,
@@ -54,9 +72,12 @@ First review
      - serious
      - The merge counts every descriptor in M to C4 and admits only while that
        count, the buffer occupancy and one more fit in 16 entries.
-     - ``model/pipeline.m``, ``+test=forwarding`` with the occupancy
-       assertion
-     - planned
+     - Pipeline model (clean, buffer and guard scaled to 5 entries). The RTL's
+       occupancy assertions hold in all twelve runs, but ``+test=forwarding``
+       puts at most two connections of one bank back to back, and no run aims
+       a long same-bank stream at the guard. A mutant of the guard's sum
+       survived the mutant run (``make mutants``) of an earlier revision.
+     - open: a same-bank stream that fills the buffer
    * - 4
      - 64 descriptors in a row on connection 6. Each reads the bank and adds a
        buffer entry, nothing drains, and the rate falls to 0.5 per cycle
@@ -65,8 +86,11 @@ First review
      - The buffer keeps one entry per connection and a newer result
        overwrites it. C1 skips the bank read when a newer copy is in C2 to C4
        or in the buffer.
-     - ``+test=forwarding``, ``+test=workload`` (throughput figure)
-     - planned
+     - ``+test=forwarding`` (passes) checks the records of hits on one
+       connection at distances 1 to 5 and back to back. ``+test=workload``
+       drains at 980 records per 1,000 cycles over 72 connections (limit
+       590). The rate of a long run on one connection is not measured.
+     - open: the single-connection rate
    * - 5
      - Host A opens several QPs to B at once. The second REP matches two
        pending entries, takes the wrong QPN, and two connections share one
@@ -76,8 +100,10 @@ First review
        pending is a retransmission. REPs that return out of order stay
        mispaired, since the descriptor has no CM communication ID, and the
        interface says so.
-     - ``+test=cm``, ``model/message.m``
-     - planned
+     - ``+test=cm`` (passes): three exchanges on one address pair, in order
+       and with retransmitted REQs between. Message model, table part
+       (clean).
+     - covered
    * - 6
      - A one-cycle core reset clears the read pointer while the write pointer
        stays at 5. The core reads five stale entries, and the write pointer
@@ -88,9 +114,12 @@ First review
        pointer is cleared only after the other side has stopped, and neither
        side restarts before the other has left the handshake (second review,
        case 5).
-     - ``+test=reset_tap``, ``+test=reset_core``,
-       ``tests/run_fifo_unit.sh``
-     - planned
+     - ``+test=reset_tap`` and ``+test=reset_core`` (pass): one-cycle and long
+       resets of each domain in mid-traffic. FIFO unit test (passes at 4, 8
+       and 10): one-cycle and long resets of each side. Message model, FIFO
+       part (clean). The one-cycle resets are shorter than the four cycles
+       that the interface asks for.
+     - covered
    * - 7
      - After an odd number of ring requests a core reset clears the
        acknowledge toggle and the core runs the last request again, for
@@ -100,8 +129,11 @@ First review
      - First fixed by realigning the toggles after a reset. Replaced by a
        4-phase level handshake held through a reset of either side (second
        review, case 2).
-     - ``+test=reset_ring``, ``+test=reset_core``, ``model/message.m``
-     - planned
+     - ``+test=reset_ring`` (passes): odd and even request counts with
+       one-cycle and long ring resets. ``+test=reset_core`` (passes): writes
+       handed over across core resets of 1, 2 and 1,500 cycles. Message
+       model, ring part (clean, one side reset at a time).
+     - covered
    * - 8
      - At 800 ns of skew the earlier lane's buffer holds 250. A flush with a
        256-cycle blocking walk adds 75 more and drops about 60. After the ID
@@ -112,8 +144,10 @@ First review
        the old entries in free port cycles, so traffic continues. Every
        install writes a fresh record. Only a core reset walks with traffic
        stopped.
-     - ``+test=flush``
-     - planned
+     - ``+test=flush`` (passes): three flushes at full rate with lane B 800 ns
+       behind, no drops, and new connections that start with FIRST, gap 0 and
+       IDs from 0.
+     - covered
    * - 9
      - With the macros flush against the north and south edges, 170 to 290 of
        each stage's 552 pass-through flops have no site near their pins, and
@@ -122,33 +156,36 @@ First review
      - serious
      - Both macro rows stand 5 um inside their core edge, and the strips hold
        the pass-through flops.
-     - ``scripts/check_floorplan.tcl``, and the sign-off port budgets of
-       ``pt_in`` and ``pt_out`` (425 ps)
-     - planned
+     - ``scripts/check_floorplan.tcl`` (passes: bands and macro positions).
+       The sign-off port budgets of ``pt_in`` and ``pt_out`` (425 ps) have not
+       been checked.
+     - open: port timing
    * - 10
      - At depth 10 a plain Gray count wraps from 19 to 0 (11010 to 00000),
        three bits at once. A torn capture reads 13 entries in a 10-deep FIFO.
      - minor at depth 8, serious if the depth moves
      - Pointers count modulo twice the depth in a reflected Gray sequence
        that also steps one bit at the wrap, for any depth from 4 to 10.
-     - ``tests/run_fifo_unit.sh`` at depths 4, 8 and 10, with a
-       one-bit-per-step assertion on both pointers
-     - planned
+     - FIFO unit test (passes at depths 4, 8 and 10), which checks one bit per
+       step on both pointers. Depth 6 runs in all twelve bench runs with the
+       RTL's one-bit assertion.
+     - covered
    * - 11
      - Only R0 and MY are legal, so an outer key way's pins face the body of
        the next macro. About 80 pins have no access where the two abut.
      - minor
      - A pin side that faces another macro keeps a channel of at least 10 um,
        and other sides keep 5 um.
-     - ``scripts/check_floorplan.tcl``
-     - planned
+     - ``scripts/check_floorplan.tcl`` (passes: macro spacing and
+       orientation).
+     - covered
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 9 33 14 6
+   :widths: 4 28 8 26 24 10
 
    * - No.
      - Failing case
@@ -164,9 +201,9 @@ Second review
      - The idle timeout resets to 108 x 8 = 864 cycles (857 to 871 with the
        8-cycle steps, at most 257 places). A head also leaves when its
        reorder buffer is full.
-     - ``+test=skew``, one lane silent and the other at full rate for a long
-       run, with no loss
-     - planned
+     - ``+test=skew`` (passes): lane A alone at full rate for 3,500
+       core cycles (about 1,000 descriptors), with no drop on either lane.
+     - covered
    * - 2
      - Realigning the ring toggles during a reset of one side repeats or
        invents a request.
@@ -176,8 +213,12 @@ Second review
        reset. Cases: ring reset just after a hand-over (made once, answer
        dropped), core reset with a request pending (made once after the
        reset), a request in the first ring cycle after a reset.
-     - ``+test=reset_ring``, ``+test=reset_core``, ``model/message.m``
-     - planned
+     - ``+test=reset_ring`` (passes): an install handed over just before a
+       ring reset is made once without an answer, and a request follows the
+       reset at once. ``+test=reset_core`` (passes): a write handed over
+       during a core reset is made once after it. Message model, ring part
+       (clean).
+     - covered
    * - 3
      - A CM REQ that is never answered stays pending and mispairs a later
        connection on the same address pair.
@@ -186,8 +227,10 @@ Second review
        ``REQ_TIMEOUT``. Expired entries are free and never matched. Case:
        REQ with QPN 10 unanswered, wait past the timeout, REQ with QPN 11 and
        REP with QPN 20 must install the pair 11 and 20.
-     - ``+test=cm``
-     - planned
+     - ``+test=cm`` (passes): a stale REQ, 6,200 cycles against a timeout of
+       4,096, then REQ and REP install the new pair, and a packet to the
+       stale QPN misses.
+     - covered
    * - 4
      - A repeated CM exchange, or a reused QPN, installs the same key twice,
        and a lookup then hits two ways.
@@ -196,8 +239,9 @@ Second review
        way and keeps the ID when both keys belong to one connection. Case:
        REQ and REP, REP lost, REQ and REP again must leave one connection, one
        key per endpoint, the same ID and a fresh record.
-     - ``+test=cm``, ``model/message.m``
-     - planned
+     - ``+test=cm`` (passes): that case, and repeated exchanges in a full
+       bucket. Message model, table part (clean).
+     - covered
    * - 5
      - A tap reset clears the write pointer before the core has seen the
        reset, and the core reads stale FIFO entries.
@@ -206,8 +250,10 @@ Second review
        after the core has stopped reading. Case: tap reset with the FIFO
        empty at non-zero pointers must give no extra record, checked by a
        testbench assertion.
-     - ``+test=reset_tap``, ``tests/run_fifo_unit.sh``
-     - planned
+     - ``+test=reset_tap`` (passes): that case on both lanes with the
+       assertion. FIFO unit test (passes): a tap reset of an empty FIFO gives
+       no read.
+     - covered
    * - 6
      - A 1 MB write uses PSNs 0 to 1023 and only 1023 is acknowledged. With
        ten tracked bits held at the first packet, the ACK is 1023 ahead and
@@ -217,5 +263,76 @@ Second review
        while the message is still being sent. Case: a 1,024-packet write
        acknowledged once reports the latency from its first packet, and a
        short write after it reports its own.
-     - ``+test=psn``
-     - planned
+     - ``+test=psn`` (passes): that case.
+     - covered
+
+Protocol models and RTL
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A lane at full rate fills its reorder buffer in 255 to 257 descriptor
+       times (867 to 874 core cycles). The full exit does not wait for the
+       timeout, so with ``IDLE_TIMEOUT`` at 109 or more and a skew between
+       the fill time and the timeout, the full lane's head leaves ahead of an
+       older descriptor of the other lane.
+     - serious above the reset value
+     - The interface bounds the skew that keeps order by both the idle
+       timeout and 865 core cycles. At the reset value the timeout is the
+       smaller bound.
+     - Message model, lanes part (clean with skew, timeout and fill time at
+       one bound). The rule as first written fails as expected (probe
+       ``lanes-buffer-full-exit``). No bench run sets ``IDLE_TIMEOUT`` above
+       108 with such a skew.
+     - open: bench case
+   * - 2
+     - A core reset within about 5 ns after another FIFO handshake raises
+       ``core_clear`` while ``tap_ack_sync`` still shows the old
+       acknowledge. The core clears its read pointer and reads again before
+       the tap clears its write pointer, and then reads up to 15 stale or
+       repeated entries at depth 8.
+     - serious
+     - Strict four-phase handshake. ``core_clear`` rises only while
+       ``tap_ack_sync`` is 0, a core reset that comes meanwhile is kept until
+       its round starts, and reads stop while a round is wanted.
+     - Message model, FIFO part (clean, from any power-on state and with two
+       resets). The rule as first written fails as expected (probe
+       ``fifo-stale-acknowledge``). The FIFO unit test and ``+test=reset_tap``
+       pass but do not aim a reset within nanoseconds of another handshake.
+     - open: bench case
+   * - 3
+     - The ring node's ``req`` and the core's ``ack`` have no reset. In a
+       four-state simulation that starts from unknown flops they stay
+       unknown, so the first request is never handed over and every later one
+       is answered busy. Silicon settles, but the four-state check fails.
+     - minor
+     - The ring node takes the core reset through its acknowledge
+       synchronizer and clears ``req`` while both domains are in reset. The
+       core makes an access only while ``req_sync`` is 1 and abandons a
+       captured one when it falls. A flush or install that an abandoned
+       command raised still runs, and the next command waits for it.
+     - The twelve bench runs pass two-state. They passed four-state in the
+       simulator on an earlier revision that already had this rule, and have
+       not been run four-state since the timing fixes. The message model does
+       not include the rule. The FIFO handshake likewise needs a first core
+       reset of 16 core cycles to leave the unknown state, which the power-on
+       rule of the interface covers.
+     - open: four-state run on the current RTL, model
+
+The models found six more faults, described in the *Protocol models* note
+(section Findings). The two drain faults, the starved walk and the flush that
+stopped traffic are fixed in the RTL, and the pipeline model checks the fixed
+rules. The drain is fixed in a form of its own (see the *Flow stitcher
+specification*, section Record update). A core reset shortly after a ring
+reset, and pending entries whose REP never comes, are stated as limits in the
+*Flow stitcher interface* (sections Resets and Connection table). The test
+cases that the models propose for the top-level bench have not been written.

@@ -26,7 +26,11 @@ Each clock domain has its own active-low reset input (``core_rst_n``,
 asynchronously and released through a two-flop synchronizer in its own
 domain, so the logic behind it leaves reset on the second rising edge of its
 clock after the input rises. Its clock must run while the reset is low, and
-the reset must stay low for at least four cycles of its clock.
+the reset must stay low for at least four cycles of its clock. The rules under
+Resets hold for resets of that length.
+
+At power-on all four resets must be low together for at least four cycles of
+``ring_clk`` (40 ns), the slowest clock.
 
 Ports
 -----
@@ -65,16 +69,19 @@ scan_out               out    13      chain       scan chain outputs
 =====================  =====  ======  ==========  ==================================================
 
 Every output is driven from a flip-flop. ``rec_valid``, ``pt_out_ctrl`` and
-``ring_out_valid`` are 0 while the reset of their domain is asserted, so no
-control output is unknown after reset. ``pt_out_data`` and ``rec_data`` are
-not reset.
+``ring_out_valid`` are 0 from the second rising edge of their clock after
+their reset input falls until the reset ends, so no control output is unknown
+after reset. ``pt_out_data`` and ``rec_data`` are not reset.
+
+The top parameter ``FIFO_DEPTH`` sets the depth of each lane's input FIFO. It
+is 6 and may be set from 4 to 10.
 
 Scan chains 0 to 7 are clocked by ``core_clk``, chains 8 and 9 by
 ``tapa_fclk``, chains 10 and 11 by ``tapb_fclk`` and chain 12 by
 ``ring_clk``. With ``scan_en`` at 1 every clock gate is open and every chain
 shifts one bit per rising edge of its clock. The scan flip-flop has only an
-inverted output, so a chain may invert. The chain order is listed in the
-integration notes.
+inverted output, so a chain inverts. The chain order and its inversions are
+given in the *Flow stitcher integration notes* (section Scan chains).
 
 Tap lanes
 ---------
@@ -96,9 +103,15 @@ beats of a descriptor.
 - A descriptor that finds the lane's input FIFO full is lost and counted as an
   overflow drop.
 
-The lane opens some cycles after its reset ends (see Resets). A first beat that
-comes before the lane opens is lost. Its second beat, if it comes after, is a
-sequence error.
+A lane is closed while its own reset or the core reset runs, and for a few
+cycles after (see Resets). Beats that come while it is closed are ignored and
+are not counted. A first beat held when the lane closes is dropped without a
+count. A first beat that comes before the lane opens is lost, and its second
+beat, if it comes after, is a sequence error.
+
+While the lane is open and its reorder buffer is not full, a lane writes each
+descriptor into its reorder buffer within 24 core cycles of the rising edge of the forwarded clock
+that takes its second beat. From then on the descriptor is in the core.
 
 Descriptor
 ----------
@@ -141,24 +154,38 @@ Both lanes deliver descriptors in non-decreasing timestamp order. The stitcher
 merges them into one stream, the merge order, and every descriptor is
 processed as if the descriptors were handled one at a time in that order.
 
-- While both lanes have descriptors waiting, the one with the smaller
-  timestamp goes first. Timestamps are compared as a 48-bit signed difference,
-  so the comparison holds across a wrap. On equal timestamps lane A goes
-  first.
-- While one lane has nothing waiting, the other lane's oldest descriptor goes
-  once it has waited in the core for the idle timeout (``IDLE_TIMEOUT`` x 8
-  core cycles, measured in steps of 8 cycles), or at once if its reorder buffer
-  holds 256 descriptors.
-- Arrival age is kept modulo 2,048 core cycles. A descriptor that has waited
+A descriptor waits in the core from the cycle in which it is written into its
+lane's reorder buffer. A lane waits while its reorder buffer, head registers
+included, holds a descriptor. Descriptors still in the lane's input FIFO do
+not count.
+
+- While both lanes wait, the descriptor with the smaller timestamp goes first.
+  Timestamps are compared as a 48-bit signed difference, so the comparison
+  holds across a wrap. On equal timestamps lane A goes first.
+- While only one lane waits, its oldest descriptor goes once it is old enough,
+  or at once if its reorder buffer is full (256 descriptors besides the two in
+  the head registers). The age counts in steps of 8 core cycles, so a
+  descriptor is old enough between 8 x ``IDLE_TIMEOUT`` - 7 and 8 x
+  ``IDLE_TIMEOUT`` core cycles after it was written. With ``IDLE_TIMEOUT`` = 0
+  it goes at once.
+- The age is kept modulo 2,048 core cycles. A descriptor that has waited
   longer than that can be judged young again and wait up to one more timeout.
 
-So records leave in timestamp order as long as a lane's descriptors reach the
-core less than the idle timeout after the other lane's descriptors of the same
-timestamp. The reset value of 864 cycles (at least 857 cycles, or 806.6 ns,
-with the 8-cycle steps) covers 800 ns of skew between the taps plus the
-difference between the two lanes' latencies into the core. Each lane buffers 256 descriptors in its
-reorder buffer, two in its head registers and ``FIFO_DEPTH`` in its input
-FIFO.
+Records leave in timestamp order as long as every descriptor reaches the core
+less than both of these bounds after the other lane's descriptors of the same
+timestamp:
+
+- the idle timeout, 8 x ``IDLE_TIMEOUT`` - 7 core cycles
+- 865 core cycles, just under the 255 descriptor times (867 core cycles) in
+  which a lane at full rate can fill its reorder buffer
+
+At the reset value of 108 the first bound, 857 cycles (806.6 ns), is the
+smaller. It covers 800 ns of skew between the taps plus the difference
+between the two lanes' latencies into the core. Above 108 the second bound
+decides, and a larger timeout no longer widens the skew that keeps order.
+
+Each lane holds 256 descriptors in its reorder buffer, two in its head
+registers and ``FIFO_DEPTH`` in its input FIFO, 264 at the default depth.
 
 Connection table
 ----------------
@@ -191,8 +218,9 @@ A REQ (sent by X to Y, PSN field qx) is handled as follows:
   changes.
 - Otherwise a pending entry with qx, age 0 and the current time tick is
   written into the lowest free way of the bucket, and every other pending entry
-  of the same key ages by one (saturating at 3). ``CM_REQ`` counts it. With no
-  free way it is refused and counted in ``REFUSED``.
+  of the same key ages by one (saturating at 3). ``CM_REQ`` counts it.
+- With no free way the REQ is refused and counted in ``REFUSED``. Nothing
+  changes, and the other pending entries do not age.
 
 A REP (sent by Y to X, PSN field qy) is handled as follows:
 
@@ -201,6 +229,7 @@ A REP (sent by Y to X, PSN field qy) is handled as follows:
   counted in ``REP_UNMATCHED`` and changes nothing.
 - It installs (qy, X, Y) as endpoint 0 and (qx, Y, X) as endpoint 1 of one
   connection, clears the pending entry and counts the install in ``INSTALLS``.
+- If the install is refused, the pending entry stays.
 
 An install through the registers (``COMMAND.INSTALL``) does the same from
 ``INSTALL_IP0`` (X), ``INSTALL_QP0`` (qx), ``INSTALL_IP1`` (Y) and
@@ -213,34 +242,56 @@ An install first looks for both keys in their buckets:
 - Otherwise a key that is installed already is rewritten in its way, a key that
   is not takes the lowest free way of its bucket (the next lowest when both
   keys fall in one bucket), and both get the next connection ID.
-- Connection IDs are handed out from 0 upwards. After 512 IDs, or with no free
-  way for a key, the install is refused, counted in ``REFUSED`` and nothing is
-  written.
+- Connection IDs are handed out from 0 upwards. After 512 IDs, with no free
+  way for a key, or with two equal keys (X = Y and qx = qy), the install is
+  refused, counted in ``REFUSED`` and nothing is written.
 - Every install, the kept ID included, writes a fresh connection record (all
-  fields 0).
+  fields 0) and is counted in ``INSTALLS``.
 
 A way is free when it is empty, belongs to the old epoch, or holds a pending
-entry that has expired. A pending entry expires ``REQ_TIMEOUT.TIMEOUT`` ticks
-after its REQ, where a tick is 2^``REQ_TIMEOUT.SHIFT`` core cycles. Expired
-entries are not matched. Ticks are kept modulo 512, so ``REQ_TIMEOUT.TIMEOUT``
-must stay below 256.
+entry that has expired. The pending entry that a REP consumes is not free for
+the keys of its own install, although the install clears it.
+
+A pending entry expires ``REQ_TIMEOUT.TIMEOUT`` ticks after its REQ, where a
+tick is 2^``REQ_TIMEOUT.SHIFT`` core cycles. Expiry is judged at each read of
+the table with the tick of that cycle, and expired entries are not matched.
+The background walk (see Flush) clears them. Ticks are kept modulo 512, so
+``REQ_TIMEOUT.TIMEOUT`` must stay below 256, and an expired entry that the
+walk has not yet cleared looks pending again from 512 ticks after its REQ. The
+walk visits every bucket within 768 core cycles of an otherwise idle table, so
+this needs ticks of a few cycles, or traffic that uses the table in nearly
+every cycle for 512 ticks.
 
 A key is installed at most once, so a lookup hits at most one way. A repeated
 CM exchange on the same QPNs keeps its connection ID and restarts its record.
-Replies that come back out of order on one address pair are mispaired,
-because the descriptor carries no CM communication ID.
+
+The descriptor carries no CM communication ID, so a REP cannot be matched to
+its own REQ. It is mispaired when replies on one address pair come back out of
+order, and when an older pending entry of that pair will get no REP (its REQ
+was abandoned, its REP did not reach the stitcher, or the REQ was repeated
+after its REP). Such an entry takes the next REP on its address pair until it
+expires, and that install can take the endpoint-1 key of a connection that was
+installed before.
 
 Flush
 -----
 
 Writing ``COMMAND.FLUSH`` empties the table: installed and pending entries all
-become free, and connection IDs start again at 0. The flush waits until no
-descriptor is between the merge and the table's decision and no install is
-running, then flips the epoch. Every descriptor before it in merge order sees
-the old table and every one after it sees the empty table. A background walk
-then clears the old epoch's entries in cycles in which the merge issues
-nothing, and a second flush waits until the walk has visited every bucket.
-Traffic is not stopped by a flush.
+become free, and connection IDs start again at 0.
+
+A flush first waits, with traffic running, until the background walk has
+visited every bucket since the last flush or core reset. It then holds the
+merge until no descriptor is between the merge and the table's decision and no
+install is running, and flips the epoch. The merge admits nothing for about
+seven core cycles. Every descriptor before the flush in merge order sees the
+old table and every one after it sees the empty table.
+
+The background walk then clears the old epoch's entries. It runs all the time
+in cycles in which the table is neither looked up nor written, and never
+undoes a table write. A pass takes at least 512 core cycles, and one more for
+each bucket that it clears. It slows down while the merge admits in most
+cycles, so a second flush waits at least 512 core cycles after the first, and
+longer under heavy traffic.
 
 Connection record and PSN checks
 --------------------------------
@@ -311,17 +362,21 @@ Bits       Width  Field
 47:0       48     timestamp of the descriptor
 =========  =====  ==============================================================
 
+The gap count of a response is that of the response's own endpoint, which the
+response does not change.
+
 Records leave on ``rec_data`` with ``rec_valid``. A record is taken on a rising
-edge of ``core_clk`` with ``rec_valid`` and ``rec_ready`` both 1. While
-``rec_valid`` is 1 and ``rec_ready`` is 0, ``rec_data`` holds. ``rec_ready``
-may fall at any time. Records are never dropped: when the writer holds
-``rec_ready`` low, the stitcher stops taking descriptors from its reorder
-buffers, then from its FIFOs, and then the lanes drop.
+edge of ``core_clk`` with ``rec_valid`` and ``rec_ready`` both 1. Once
+``rec_valid`` is 1 it stays 1, and ``rec_data`` holds, until the record is
+taken or a core reset starts. ``rec_ready`` may fall at any time. Records are
+never dropped: when the writer holds ``rec_ready`` low, the stitcher stops
+taking descriptors from its reorder buffers, then from its FIFOs, and then the
+lanes drop.
 
 With ``rec_ready`` high and no record waiting, a record is at the pins 9 core
 cycles after its descriptor left the merge. The stitcher takes one descriptor
-per core cycle. When two descriptors in a row hit different connections whose
-IDs have the same lowest bit, the second may take one more cycle.
+per core cycle. A long run of descriptors that hit different connections whose
+IDs have the same lowest bit is taken at one per two core cycles.
 
 Ring
 ----
@@ -338,26 +393,40 @@ Byte   Content
 2 - 5  data bits 31:24, 23:16, 15:8, 7:0
 =====  ==================================================================
 
-- A gap in ``ring_in_valid`` before the sixth byte ends the frame, which is
-  dropped. The ring master must leave at least one idle cycle between frames
-  and keep at most one frame on the ring.
+The ring master must leave at least one idle cycle between frames and keep at
+most one frame on the ring. A seventh valid byte in a row starts a new frame.
+
 - A frame with done = 1 is passed on unchanged, one ``ring_clk`` cycle later.
-- A frame with done = 0 and a hop count above 0 is passed on with the hop
-  count lowered by one.
+- A frame with done = 0 and a hop count above 0 is passed on, one ``ring_clk``
+  cycle later, with the hop count lowered by one.
 - A frame with done = 0 and hop count 0 is a request to this stitcher. It is
   not passed on. The register access is made in the core, and the answer leaves
   on ``ring_out`` as a response frame: done = 1, hop count 0, write and address
   as in the request, busy = 0, and as data the register's value for a read or
-  the written data for a write.
-- A request that arrives while an earlier one is still being answered is
-  answered at once with busy = 1 and its own data, and is not made.
-- A frame that arrives while a response is being sent is dropped.
+  the 32 bits as written for a write.
+
+A gap in ``ring_in_valid`` before the sixth byte ends a frame. A request cut
+short this way is dropped with no answer and no access. A frame that is being
+passed on leaves byte by byte, so it is cut at the same point and the next
+node drops it.
+
+A request is handed to the core one ``ring_clk`` cycle after its sixth byte is
+taken, as soon as the handshake of the previous access has finished. A request
+that arrives complete while an earlier one is waiting or handed over is not
+made. It is answered with busy = 1 and its own write bit, address and data.
+
+A response starts only when no frame is being passed on, and a busy answer
+goes before a waiting answer. With nothing in its way, the first byte of a
+busy answer is on ``ring_out`` two ``ring_clk`` cycles after the sixth byte of
+its request. A frame that arrives while a response is being sent is dropped,
+and so is a request that is still arriving when a response starts.
 
 Registers
 ---------
 
 Registers are 32 bits wide and lie in the core domain. A write to a read-only
 or unused address does nothing, and a read of an unused address returns 0.
+Bits outside the fields named below are ignored on write and read as 0.
 Counters count up from 0 after a core reset and wrap.
 
 =======  ===============  ====  ============  ========================================================
@@ -373,8 +442,8 @@ Address  Name             Type  Reset         Content
 0x07     INSTALL_QP0      RW    0             bits 23:0, qx
 0x08     INSTALL_IP1      RW    0             address of Y
 0x09     INSTALL_QP1      RW    0             bits 23:0, qy
-0x10     DESC_A           RO    0             descriptors taken into the core from lane A
-0x11     DESC_B           RO    0             descriptors taken into the core from lane B
+0x10     DESC_A           RO    0             descriptors written into lane A's reorder buffer
+0x11     DESC_B           RO    0             descriptors written into lane B's reorder buffer
 0x12     DROP_A           RO    0             lane A overflow drops
 0x13     DROP_B           RO    0             lane B overflow drops
 0x14     SEQERR_A         RO    0             lane A sequence errors
@@ -389,16 +458,40 @@ Address  Name             Type  Reset         Content
 0x1D     CM_OTHER         RO    0             CM messages other than REQ and REP
 =======  ===============  ====  ============  ========================================================
 
-``STATUS`` holds: bit 0, the background walk has not yet visited every bucket
-since the last flush or core reset. Bit 1, the last install by ``COMMAND`` was
-refused. Bit 2, it kept an existing connection ID. Bits 20:12, the connection
-ID that it used. Bits 31:22, the number of connection IDs handed out since the
-last flush (0 to 512).
+``DESC_A`` and ``DESC_B`` count CM messages too. ``DROP_A``, ``DROP_B``,
+``SEQERR_A`` and ``SEQERR_B`` count events while their lane is open. An event
+in the last three cycles of the forwarded clock before a lane reset may be
+missing from them.
 
-A ``COMMAND`` write is answered on the ring once the command has started.
-An install starts when the pipeline has no CM message in flight. A flush
-starts as described under Flush. Writing FLUSH and INSTALL together runs
-the flush first. A read of ``COMMAND`` returns 0.
+``STATUS`` holds:
+
+============  ==============================================================
+Bits          Content
+============  ==============================================================
+0             the background walk has not yet visited every bucket since the
+              last flush. It is set when a flush starts and stays set for at
+              least 512 core cycles, so a read made right after the flush's answer
+              returns 1. It is 0 after a core reset.
+1             the last install by ``COMMAND`` was refused
+2             the last install by ``COMMAND`` kept an existing connection ID
+20:12         the connection ID used by the last install by ``COMMAND`` that
+              was not refused
+31:22         connection IDs handed out since the last flush or core reset
+              (0 to 512, a kept ID not counted)
+============  ==============================================================
+
+A refused ``COMMAND`` install sets bit 1, clears bit 2 and leaves bits 20:12
+as they were. An install by REP changes only bits 31:22. A flush clears bits
+31:22 and leaves bits 1, 2 and 20:12 as they were.
+
+A ``COMMAND`` write is answered on the ring once its command has started. A
+flush starts when it flips the epoch (see Flush). An install holds the merge
+from the write on, starts once no descriptor is between the merge and the
+table's decision and no other install runs, and is answered when it has
+finished, with ``STATUS`` updated. The merge admits nothing for about 20 core
+cycles. Writing FLUSH and INSTALL together runs the flush first. A ``COMMAND``
+write with neither bit set is answered at once. A read of ``COMMAND`` returns
+0.
 
 Where requests meet
 -------------------
@@ -407,47 +500,92 @@ Where requests meet
   same records as if the second were processed after the first was written
   back.
 - A REQ followed at once by its REP: the REP sees the pending entry, because
-  the merge issues nothing behind a CM message until its table writes are
-  done.
+  the merge admits nothing behind a REQ or REP until its table writes are
+  done. Other CM messages do not hold the merge.
+- An install by REP or by ``COMMAND`` takes its place in merge order.
+  Descriptors before it use the old table and record, and those after it the
+  new ones. Two installs never overlap.
 - A flush against lookups and installs: the order is the merge order, as
   described under Flush. A flush written during an install waits for it.
+- A REQ or an install that writes a bucket while the walk clears it: the write
+  stands, and the walk reads the bucket again.
 - A ring write to ``HASH_SEED``, ``IDLE_TIMEOUT`` or ``REQ_TIMEOUT`` against
   descriptors in flight: the order is free. Each descriptor that is in the
   stitcher when the write is made may use the old or the new value. Keys
   installed under one seed are not found under another, so the seed is
   changed only together with a flush.
+- A counter read against events in flight: the order is free. The value is
+  the count at some core cycle between the request's hand-over and its answer.
 - A lane's FIFO write and the merge's read of the same reorder buffer: the
   write takes the buffer's port first. This changes only latency.
 
-Resets of one domain
---------------------
+Resets
+------
 
-- ``tapa_rst_n`` (and likewise ``tapb_rst_n``) clears the lane's capture
-  logic and its input FIFO. A half-assembled descriptor and the descriptors
-  still in the FIFO are lost. Descriptors already in the reorder buffer stay.
-  The lane opens again, within 24 cycles of its forwarded clock after the reset
-  is released, once the core has taken part in the FIFO's reset handshake.
-- ``core_rst_n`` clears every core unit, the configuration and the counters,
-  and empties the reorder buffers, the record queue and the table. After its
-  release the table is cleared bucket by bucket for 256 core cycles, during
-  which no descriptor is processed. Both lanes are closed while the core is in
-  reset and open again within 24 cycles of their clocks after its release.
+No port accepts a transfer while the logic behind it is in reset: lane beats,
+``rec_ready`` and ring bytes are ignored while their domain is in reset. The
+configuration lies in the core domain and only the core reset clears it.
+
+A lane reset alone (``tapa_rst_n``, and likewise ``tapb_rst_n``):
+
+- It clears the lane's capture logic and its input FIFO, and the lane closes
+  at once. A half-assembled descriptor is lost. A descriptor whose second beat
+  was taken less than 24 core cycles before the reset may be lost, and an
+  older one is in the reorder buffer (unless the buffer was full) and stays.
+- No descriptor is read twice or from a stale FIFO entry.
+- The lane opens again within 24 cycles of its forwarded clock after the
+  reset is released, once the core has taken part in the FIFO's reset
+  handshake.
+
+A core reset alone (``core_rst_n``):
+
+- It clears every core unit, the configuration and the counters, and empties
+  the reorder buffers, both lane FIFOs, the record queue and the table.
   ``rec_valid`` is 0 until records flow again. ``pt_out_ctrl`` is 0 from the
   reset until two cycles after the core leaves reset, and then follows
   ``pt_in_ctrl`` as usual.
-- ``ring_rst_n`` clears the ring node and drops the frame in flight. A register
-  access already handed to the core is completed there and its answer is
-  discarded, and the node then waits for it before it hands over the next
-  request. The configuration, which is in the core domain, keeps its values.
-- A reset of one side never repeats, loses or invents a register access. After
-  a core reset, an access that the ring node had handed over is made once the
-  core is out of reset.
-- No port accepts a transfer while the logic behind it is in reset: lane beats,
-  ``rec_ready`` and ring bytes are ignored while their domain is in reset.
+- Both lanes close two to three cycles of their clocks after the reset
+  starts. Descriptors that arrive in those cycles are lost with the FIFO
+  contents. The lanes open again within 24 cycles of their clocks after the
+  release.
+- After the release the table is cleared bucket by bucket for 256 core cycles,
+  during which no descriptor is processed. A flush written in that time waits
+  for it.
+- A register access that the ring node had handed over and the core had not
+  yet made is made once after the release, and answered.
+
+A lane reset and the core reset together, in any overlap, act as a core reset
+for that lane. The lane opens within 24 cycles of its clock after the later
+release. A reset that starts right after the FIFO handshake of an earlier
+reset waits for that handshake to end, so this holds for resets in quick
+succession too.
+
+A ring reset alone (``ring_rst_n``):
+
+- It clears the ring node. A frame being received or sent is dropped, and an
+  answer being sent is cut short.
+- A register access already handed to the core is made there once and its
+  answer is discarded. The node waits for it before it hands over the next
+  request. A request that arrives in that wait is held and handed over after
+  it, and further requests are answered busy.
+
+A ring reset and the core reset together:
+
+- A reset of either domain that starts less than 40 ns after the other
+  one's input rises counts as overlapping it, because each side sees the
+  other's reset through a synchronizer.
+- With overlapping resets, an access that was handed over before them is made
+  at most once and gets no answer, so the ring master repeats it if it must.
+  A flush or install that it had started in the core still runs, and the next
+  ``COMMAND`` waits for it.
+
+A reset of one side never repeats, loses or invents a register access, and
+overlapping resets never repeat or invent one.
 
 Pass-through
 ------------
 
 ``pt_out_data`` and ``pt_out_ctrl`` are ``pt_in_data`` and ``pt_in_ctrl``
 delayed by two ``core_clk`` cycles. The stitcher does not look at them. The
-control bits are reset to 0 by the core reset. The data bits are not reset.
+control bits are reset to 0 by the core reset. The data bits are not reset
+and follow ``pt_in_data`` through a core reset as well.

@@ -30,7 +30,7 @@ tap_capture        u_tapa_capture, u_tapb_capture      tap          98 capture f
 async_fifo         u_tapa_fifo, u_tapb_fifo            tap, core    ``FIFO_DEPTH`` entries in flops, Gray pointers, drop count
 reorder_buffer     u_reorder_a, u_reorder_b            core         256 descriptors, arrival stamp, two-entry head prefetch
 ts_merge           u_merge                             core         timestamp merge, idle timeout, admission rules
-key_table          u_key_table                         core         hash (flow_hash), four ways, CM handling, install, flush
+key_table          u_key_table                         core         hash (flow_hash), four ways, CM handling, install, flush, walk
 conn_update        u_conn_update                       core         record banks, one-cycle update loop, write buffer
 record_out         u_record_out                        core         16-entry record queue, credits to the merge
 control_regs       u_control_regs                      core         registers, counters, cycle counter, commands
@@ -40,19 +40,23 @@ reset_sync         u_core_reset_sync, and alike        own domain   asynchronous
                    for ring, tapa and tapb
 =================  ==================================  ===========  ==========================================================
 
-The top parameter ``FIFO_DEPTH`` is 8 and may be set from 4 to 10. The
-testbench uses the default. We keep these rules for flops and resets:
+The top parameter ``FIFO_DEPTH`` is 6 and may be set from 4 to 10 (see Input
+FIFO depth). The testbench uses the default. We keep these rules for flops and
+resets:
 
 - Each domain has one ``reset_sync``. Its output is the only reset of that
   domain and is used as a synchronous reset. No other flop has an
   asynchronous reset, because no ASAP7 scan flop has one.
 - Data registers (descriptor payloads, SRAM data, pass-through data, capture
   data) have no reset. Valid bits and control state are reset.
+- The levels of the two handshakes (``core_clear``, ``tap_ack``, the ring
+  node's ``req`` and the core's ``ack``) have no reset value. In reset they
+  follow rules that depend on the other side (see Crossings and resets).
 - A clock gate is always a ``clock_gate`` instance with ``scan_en`` on its test
   enable.
 - A synchronizer is a ``sync_bit`` instance. Nothing reads its first flop.
 - ``control_regs`` owns the free-running ``cycle_count[31:0]``, cleared by the
-  core reset. The merge uses bits 10:3 and the key table takes its time tick
+  core reset. The merge uses bits 10:3 and the key table steps its time tick
   from it.
 
 Core pipeline
@@ -65,11 +69,13 @@ pins. Nothing after M stalls. The merge holds back instead.
 Cycle  Stage  Unit          Work
 =====  =====  ============  ==================================================================
 0      M      ts_merge      merge output register: descriptor with arrival byte, lane bit, valid
-1      H1     key_table     hash round 1 (x) registered, descriptor carried
-2      H2     key_table     round 2 and bucket fold, bucket captured by the four ways at the edge
+1      H1     key_table     hash round 1 (x) registered, round 2 and bucket fold
+2      H2     key_table     bucket registered and presented to the four ways, captured at the edge
 3      K1     key_table     way data out, four 88-bit compares with state, epoch and expiry
-4      K2     key_table     way select, CM action (a REQ writes here), connection ID, endpoint
-5      C1     conn_update   bank = ID bit 0, address = ID bits 8:1, search C2 to C4 and buffer
+4      K2     key_table     way select, CM action (a REQ writes here), connection ID, endpoint,
+                            search of what C2 to C4 and the write buffer will hold next
+5      C1     conn_update   ID and search result registered, bank = ID bit 0 addressed with
+                            ID bits 8:1, bank read only when no newer copy was found
 6      C2     conn_update   bank data or forwarded copy registered
 7      C3     conn_update   forwarding select, 24-bit PSN compare, field update, registered
 8      C4     conn_update   result into the write buffer, record formatted
@@ -98,15 +104,26 @@ these hold:
 - ``in_flight + wb_count + 1 <= 16``, the write-buffer guard, with
   ``wb_count`` from ``conn_update``.
 - No CM REQ or REP is in flight. The flag is set when one is admitted and
-  cleared by the key table's ``cm_done`` pulse.
-- The key table does not hold the merge (flush or ring install in progress,
-  or the blocking walk after a core reset).
+  cleared by the key table's ``cm_done`` pulse. Other CM messages do not set
+  it.
+- The key table does not hold the merge (a flush about to flip, a ring install
+  requested or running, or the blocking walk after a core reset).
 
 With both heads valid the smaller timestamp goes, compared as a 48-bit signed
-difference, and lane A wins a tie. With one head valid and the other side
-empty, the head goes once its age reaches ``IDLE_TIMEOUT`` or its reorder
-buffer holds 256 descriptors. The age is ``(now_eighths - arrival byte) mod
+difference, and lane A wins a tie. A head goes alone only while the other
+lane has nothing waiting, which the reorder buffer reports as ``waiting``: a
+descriptor in its SRAM or its heads. A head register that is refilling for a
+cycle after a pop therefore still holds the other lane back. The lone head
+goes once its age reaches ``IDLE_TIMEOUT`` or its reorder buffer holds 256
+descriptors besides the heads. The age is ``(now_eighths - arrival byte) mod
 256`` with ``now_eighths`` = ``cycle_count[10:3]``.
+
+A head is young while its arrival byte lies in the window ``(now_eighths -
+IDLE_TIMEOUT, now_eighths]``, taken modulo 256, which is empty for an idle
+timeout of 0. The window is registered one cycle ahead for both values that
+``now_eighths`` can take next, and the step of ``now_eighths`` selects between
+them. The admit decision thus starts from flops and not from the configuration
+register, and a write to ``IDLE_TIMEOUT`` takes effect one core cycle later.
 
 Memories and formats
 --------------------
@@ -160,6 +177,9 @@ blocks admission behind it, and a ring install or flush holds the merge, so
 no lookup sees half a table update. The walk only clears ways that are free
 already and changes no lookup result.
 
+The way ports serve one access per cycle, in this order: the REQ write at K2,
+the lookup read at H2, an install write, and the walk.
+
 REQ and REP
 ~~~~~~~~~~~
 
@@ -167,7 +187,8 @@ A REQ writes at K2. If a pending entry of its key holds its QPN, it is a
 retransmission and nothing is written. Otherwise the lowest free way gets a
 pending entry with age 0 and the current tick, and the other pending entries
 of that key age by one, saturating at 3. All four ways can be written in that
-cycle because each is a separate macro. ``cm_done`` follows at K2.
+cycle because each is a separate macro. With no free way nothing is written.
+``cm_done`` is registered at K2.
 
 A REP selects at K2 the oldest live pending entry of its key and starts the
 install sequence below. The ages of one key's live pending entries always
@@ -179,84 +200,128 @@ A pending entry has expired when ``(tick_now - tick_stored) mod 512 >=
 REQ_TIMEOUT.TIMEOUT``. The tick is a 9-bit counter in the key table that
 steps whenever the low ``SHIFT`` bits of ``cycle_count`` are all ones, once
 every 2^SHIFT cycles. It wraps at 512 for any ``SHIFT`` from 0 to 31,
-which taking bits of the 32-bit ``cycle_count`` would not do above 23. An
-expired entry is free and is not matched. At the reset
-values a tick is 2^20 cycles (0.987 ms) and an entry expires between 127 and
-128 ticks after its REQ, that is 125.3 to 126.3 ms.
+which taking bits of the 32-bit ``cycle_count`` would not do above 23. Expiry
+is judged at each read with the tick of that cycle. An expired entry is free
+and is not matched. At the reset values a tick is 2^20 cycles (0.987 ms) and
+an entry expires between 127 and 128 ticks after its REQ, that is 125.3 to
+126.3 ms.
 
 Install sequence
 ~~~~~~~~~~~~~~~~
 
-A REP and a ``COMMAND.INSTALL`` use the same small state machine with its own
-``flow_hash`` instance:
+A REP and a ``COMMAND.INSTALL`` use the same small state machine. It searches
+for its two keys through the lookup pipeline, so the pipeline's hash, way
+reads and compares serve it as well.
 
-1. Wait until M to K2 hold no descriptor. For a ring install the key table
-   holds the merge. A REP already stops admission behind it.
-2. Read the bucket of key 1, (qy, X, Y), then the bucket of key 2, (qx, Y, X).
+1. Start. A REP starts the sequence at K2 when it finds a pending entry, and
+   the merge already admits nothing behind it. A ring install holds the merge
+   from its request on and starts once M to K2 hold no descriptor, no install
+   runs and no flush is requested.
+2. Search. The keys enter H1 in two consecutive cycles while M is empty: key 1
+   (qy, X, Y), then key 2 (qx, Y, X). Their K2 results are kept.
 3. Decide by the rules of the *Flow stitcher interface* (section Connection
    table). The ID is kept when both keys are installed as endpoints 0 and 1
    of one connection. A key found is rewritten in place and a key not found
-   takes the lowest free way. Otherwise the install is refused. The pending
-   entry that the REP consumes does not count as a free way.
-4. Write key 1 and key 2, and for a REP clear its pending entry. A refusal
-   writes nothing.
+   takes the lowest free way. The install is refused after 512 IDs, with no
+   free way for a key, or when the two keys are equal. The pending entry that
+   the REP consumes was live at the search, so it is not a free way.
+4. Write. For a REP the pending entry is cleared first. Then key 1 and key 2
+   are written, unless the ID is kept, in which case both keys stand already.
+   A refusal writes nothing and leaves the pending entry.
 5. Wait until ``conn_update`` reports C1 to C4 empty, then send
    ``init_valid`` and ``init_id``. The record of that ID is written as zero.
-6. Send ``cm_done``.
+6. Finish. A REP sends ``cm_done``. A ring install updates ``STATUS`` and
+   reports to ``control_regs``, which answers the ring.
 
 Step 5 waits because a descriptor of the old connection with the same ID
-could otherwise write back over the fresh record.
+could otherwise write back over the fresh record. With the present stage
+count it never binds: the sequence takes at least nine cycles after the last
+descriptor left K2, and C1 to C4 are four stages. The walk pauses while an
+install runs.
 
 Flush and walk
 ~~~~~~~~~~~~~~
 
 A flush runs as follows:
 
-1. Hold the merge.
-2. Wait until M to K2 are empty, no install runs and the walk has visited all
-   256 buckets since the last flush or reset (``STATUS`` bit 0 is 0).
-3. Flip the epoch bit, set the ID counter to 0 and restart the walk tracking.
+1. Wait, with traffic running, until the walk has visited all 256 buckets
+   since the last flush or reset (``STATUS`` bit 0 is 0).
+2. Hold the merge and wait until M to K2 are empty and no install runs.
+3. Flip the epoch bit, set the ID counter to 0 and restart the walk at
+   bucket 0.
 4. Release the merge and report the start to ``control_regs``, which answers
    the ring.
 
-Descriptors already in C1 to C4 finish with their old IDs. Their records are
-not read again, because an install writes a fresh record first.
+Steps 2 to 4 take about seven cycles without admission. Descriptors already in
+C1 to C4 finish with their old IDs. Their records are not read again, because
+an install writes a fresh record first.
 
-The background walk runs all the time in free cycles of the way ports. It
-reads a bucket and writes it in the very next cycle, clearing the used ways
-of the old epoch and the pending entries that have expired. If the next
-cycle's port is taken, the walk drops that bucket and tries it again. Because
-the write follows the read on the next edge, no REQ write can fall between
-them and be undone.
+The background walk runs all the time in free cycles of the way ports, and
+pauses only during an install and the blocking walk. It reads a bucket and
+registers, per way, whether the entry is stale (unused, or used and of the
+old epoch) or pending in the current epoch, and its REQ tick. No way output
+then reaches a way input in the same cycle. In any later free cycle the walk
+writes zero to the ways that are stale or hold a pending entry that has
+expired by then, judged with the tick of the write cycle as a lookup would.
+
+- A bucket with nothing to clear needs no write, and the next bucket is read
+  in the same cycle. An idle pass therefore takes 512 cycles, and a bucket
+  that needs a write takes three.
+- A REQ or install write to the bucket between the walk's read and its write
+  drops the registered copy, and the walk reads the bucket again. The walk
+  never undoes a table write.
+- A flip drops the registered copy and restarts the walk, so the walk never
+  clears with the epoch of an earlier read.
+
+The walk stops only while the way ports are busy in every cycle, that is,
+while the merge admits in every cycle or REQ writes and lookups follow each
+other back to back. Alternating traffic leaves it every other cycle.
+``STATUS`` bit 0 is set at the flip and cleared when the walk has passed
+bucket 255.
 
 After a core reset a blocking walk writes zero into all four ways of all 256
-buckets in 256 cycles while the merge is held.
+buckets in 256 cycles while the merge is held. It counts as a full pass, so
+``STATUS`` bit 0 is 0 after a core reset.
 
 Record update
 -------------
 
 The record banks have one port each. Reads take a bank first. The write buffer
 holds 16 entries, at most one per connection ID, and a newer result for an ID
-overwrites its entry. In each cycle the oldest entry whose bank differs from
-the bank of the descriptor in C1 drains into its bank. The drain avoids that
-bank whether or not C1 reads it, so that the choice depends on registers
-only.
+overwrites its entry.
 
-C1 looks for a newer copy of its record before it reads a bank:
+K2 looks for a newer copy of the record with its own ID before the
+descriptor enters C1. It compares the ID with what C2, C3, C4 and the buffer
+will hold in the next cycle and registers the result with C1, so that the C1
+bank port and the buffer see registered results only.
 
-=================  ==================================================
+=================  ==========================================================
 Distance in order  Copy used
-=================  ==================================================
+=================  ==========================================================
 1                  C3 result fed back into C3 (the one-cycle loop)
-2                  C4 result, taken in C2
-3                  buffer entry written by C4, taken in C2
-4 or more          buffer entry if still there, else the bank
-=================  ==================================================
+2                  C4 result, taken at the end of C2
+3                  C4 result, taken at the end of C1
+4                  buffer entry that C4 writes while the descriptor is in K2,
+                   taken at the end of C1
+5 or more          buffer entry found at K2, taken at the end of C1, or else
+                   the bank, read in C1
+=================  ==========================================================
 
-An entry that C1 has matched must still be in the buffer when C2 takes it.
-The drain rule keeps it there, because the matched entry lies in the bank of
-C1. A rule that drained into any bank not read in the cycle would remove it,
-since C1 skips the bank read on a match.
+C1 addresses the bank of its ID whether or not it reads it. In each cycle
+with a descriptor in C1 the oldest entry of the other bank drains into its
+bank. With C1 empty the oldest entry of the whole buffer drains, and in the
+cycle of an install's ``init`` nothing drains. The oldest entries are found
+from buffer registers alone, and the C1 bank only selects among them.
+
+Three rules keep a copy from going stale between K2 and the end of C1:
+
+- The K2 search leaves out an entry that drains in the K2 cycle. The bank read
+  in C1 then returns the drained value.
+- An entry that K2 has matched lies in the bank of C1, which the drain avoids
+  during C1, so the entry is still there when C1 takes it.
+- An entry that C4 overwrites in the cycle in which it drains stays in the
+  buffer with the newer value. The bank takes the older value until the entry
+  drains again.
 
 The C3 loop is the only one-cycle loop of the core. It carries the 128-bit
 record through a 2:1 select, the 24-bit compare of ``PSN - expected``, the
@@ -264,9 +329,27 @@ tracker update and the gap count. The rules are in the *Flow stitcher
 interface* (section Connection record and PSN checks).
 
 An install's ``init`` writes the zero record once C1 to C4 are empty, and it
-also replaces a buffered entry of that ID. ``conn_update`` exports
-``c_empty`` and ``wb_count[4:0]``. RTL assertions check that the buffer
-holds at most 16 entries and no two entries with one ID.
+also removes a buffered entry of that ID. ``conn_update`` exports ``c_empty``
+and ``wb_count[4:0]``. RTL assertions check that the buffer holds at most 16
+entries and no two entries with one ID, and that a drain never uses the bank
+of C1.
+
+Record queue
+~~~~~~~~~~~~
+
+``record_out`` holds 16 records: a store of 15 and the head register that
+drives ``rec_data`` and ``rec_valid``. ``queue_count``, head included, is the
+merge's credit count. Every C4 record is written into the store at the write
+index, and with the store empty it also goes straight to the head, so it is at
+the pins one cycle after C4. The write index moves only for a record that
+stays in the store, so the store's write enables do not depend on
+``rec_ready``.
+
+The next head, the indexes and the counts are prepared from registers twice,
+once for a head that is taken and once for a head that is held. ``rec_ready``
+only selects between the two in front of each register. The prepared values
+are kept as nets in synthesis, so that ``rec_ready`` stays the last select and
+reaches the queue through one 2:1 select inside its 520 ps budget.
 
 Sizes and margins
 -----------------
@@ -291,8 +374,8 @@ banks leave each bank free often enough to drain. Both cases keep up with
 0.588. Consecutive hits on different connections of one bank need a read and
 a drain write each on one port and run at one per two cycles, which is
 below 0.588. A lasting stream of that kind builds a backlog at 0.088 per
-cycle, and the 2 x 266 places of the two lanes fill in about 6,000 cycles
-(5.7 us) before a lane drops.
+cycle, and the 2 x 264 places of the two lanes fill in about 6,000 cycles
+(5.6 us) before a lane drops.
 
 Write buffer and record credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,7 +389,7 @@ Each descriptor gives at most one record. The same rule with
 ``queue_count`` therefore keeps the 16-entry record queue from overflowing when
 ``rec_ready`` stays low. With ``rec_ready`` high one record leaves per cycle
 and the rule costs nothing. With ``rec_ready`` low and both taps at full rate,
-a lane with empty buffers holds 266 / 0.294 = 904 cycles (851 ns) of traffic
+a lane with empty buffers holds 264 / 0.294 = 898 cycles (845 ns) of traffic
 before it drops.
 
 Reorder-buffer depth
@@ -314,8 +397,8 @@ Reorder-buffer depth
 
 With 800 ns of skew between the taps, the earlier lane waits for the later
 one and holds 800 ns x 312.5 M/s = 250 descriptors. A lane holds 256 in its
-buffer, 2 in its head registers and ``FIFO_DEPTH`` in its FIFO, 266 at depth
-8. The buffer alone keeps 6 places spare.
+buffer, 2 in its head registers and ``FIFO_DEPTH`` in its FIFO, 264 at depth
+6. The buffer alone keeps 6 places spare.
 
 Idle timeout
 ~~~~~~~~~~~~
@@ -335,9 +418,15 @@ rate, each descriptor waits the whole timeout. That lane holds
 0.294 x 871 = 256.2, at most 257 descriptors. The buffer and its head hold
 258. The first plan's 900 cycles would need 0.294 x 900 = 265 places.
 
-A head also leaves when its buffer holds 256. Within the specified skew and
-rate a lane holds at most 257 in buffer and head, and this rule only acts
-beyond them. It then gives up order rather than drop descriptors.
+A head also leaves when its buffer holds 256 besides the heads, so that a lane
+beyond the specified skew and rate gives up order rather than drop
+descriptors. This exit does not wait for the timeout. A lane at full rate
+fills its buffer in 255 to 257 descriptor times, 867 to 874 core cycles, so
+order holds only while the skew stays below the fill time as well as below the
+timeout. At the reset value the timeout is the smaller bound. From
+``IDLE_TIMEOUT`` = 109 (at least 865 cycles) on, the fill time decides, and
+the interface gives 865 cycles as the second bound. The *Protocol models*
+note (finding 1) gives the trace.
 
 The age wraps after 256 steps (2,048 cycles). A head held longer than that by
 backpressure may look young and wait up to one more timeout. Because it is
@@ -347,16 +436,38 @@ Input FIFO depth
 ~~~~~~~~~~~~~~~~
 
 A full-rate lane writes one descriptor every 3.2 ns. A written slot is seen
-free again by the write side about 9.4 ns later. That is up to 0.4 ns plus
-three core cycles for the write pointer to reach the core (3.2 ns), one core
-cycle for the pop (0.94 ns) and up to 0.4 ns plus three tap cycles back (5.2
-ns). The round trip is 2.9 descriptor times, so a full-rate lane has at most
-three descriptors in it. Depth 4, the smallest accepted, keeps one place of
-margin. We plan 8, and the extra places add to the skew storage above. Each
-entry costs 192 flops and one clock gate per lane, which is why the depth
-moves the area most.
+free again by the write side about 10.3 ns later:
 
-The pointers count modulo 2 x ``FIFO_DEPTH`` (8 states at depth 4, 16 at 8,
+- up to 0.4 ns plus three core cycles for the write pointer to reach the core
+  (3.2 ns)
+- two core cycles for the read side to load its head copy of the entry and for
+  the reorder buffer to pop it (1.9 ns)
+- up to 0.4 ns plus three tap cycles for the read pointer to come back
+  (5.2 ns).
+
+The round trip is 3.2 descriptor times, so a full-rate lane has at most four
+descriptors in its FIFO. Depth 4, the smallest accepted, keeps no place of
+margin. The read side takes at most one descriptor every second core cycle
+(531 M/s against 312.5 M/s at the full lane rate), so no backlog builds in the
+FIFO while the reorder buffer has room.
+
+Each entry costs 192 flops and one clock gate per lane, which is why the depth
+moves the area most. We set ``FIFO_DEPTH`` to 6 after the first full
+synthesis:
+
+=====  =================  ============
+Depth  Synthesized cells  Placed cells
+=====  =================  ============
+8      45,793             51,905
+6      43,822             49,805
+4      43,880             not placed
+=====  =================  ============
+
+Depth 6 is nearest the estimate of 48,000 placed cells and keeps two places
+of margin over the round trip. The synthesis of depth 4 came out no smaller
+than that of depth 6. The extra places add to the skew storage above.
+
+The pointers count modulo 2 x ``FIFO_DEPTH`` (8 states at depth 4, 12 at 6,
 20 at 10) and the occupancy is the difference of the decoded pointers. The
 code is the middle part of the k-bit reflected Gray sequence, with
 2^k >= 2 x ``FIFO_DEPTH``, taking indices 2^(k-1) - ``FIFO_DEPTH`` to
@@ -392,10 +503,11 @@ read pointer, Gray                     core to tap   ``sync_bit``
 FIFO entries                           tap to core   qualified by the synchronized write pointer
 drop and error counts, 8-bit Gray      tap to core   ``sync_bit``, one pulse per step
 ``tap_in_reset``, ``tap_ack``          tap to core   ``sync_bit``
-``core_clear`` (``cr_sync`` there)     core to tap   ``sync_bit``
+``core_clear`` (``clear_sync`` there)  core to tap   ``sync_bit``
 ``req`` and payload                    ring to core  ``sync_bit`` on ``req``, payload qualified
 ``ack`` and ``rdata``                  core to ring  ``sync_bit`` on ``ack``, data qualified
-ring reset state                       ring to core  ``sync_bit``
+ring reset state                       ring to core  ``sync_bit`` beside ``req``
+core reset state                       core to ring  ``sync_bit`` beside ``ack``
 reset inputs                           pin           ``reset_sync``
 =====================================  ============  ============================================
 
@@ -409,33 +521,65 @@ Gray counters on the tap side. Only their steps matter and they may wrap.
 FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~
 
+The handshake is strictly four-phase: a side raises its level for a new round
+only after the other side's level of the round before has fallen.
+
 The write side, on the tap clock:
 
 - ``tap_in_reset`` is set while the tap reset is asserted and cleared once
-  the tap reset is released and ``cr_sync`` is 1. In reset, writes stop and
+  the tap reset is released and ``clear_sync`` is 1. In reset, writes stop and
   the write pointer holds.
-- ``tap_ack`` takes ``cr_sync`` every cycle and needs no reset.
-- While ``cr_sync`` is 1 the write pointer and the two counts are cleared.
+- ``tap_ack`` takes ``clear_sync`` every cycle and needs no reset.
+- While ``clear_sync`` is 1 the write pointer and the two counts are cleared.
 - Writes, and the ``open`` signal to ``tap_capture``, need the tap reset
-  released and ``tap_in_reset``, ``tap_ack`` and ``cr_sync`` all 0.
+  released and ``tap_in_reset``, ``tap_ack`` and ``clear_sync`` all 0.
 
 The read side, on the core clock:
 
-- ``core_clear`` is set by the core reset or by ``tap_in_reset_sync``. It is
-  cleared once ``tap_ack_sync`` is 1, the core reset is released and
-  ``tap_in_reset_sync`` is 0. While it is set, reads stop, the read pointer
-  holds and the counts give no pulses.
-- While ``core_clear`` and ``tap_ack_sync`` are both 1, the read pointer and
-  the core copies of the counts are cleared.
-- Reads need ``core_clear`` and ``tap_ack_sync`` both 0.
+- A round is wanted while the core reset is asserted, while
+  ``tap_in_reset_sync`` is 1, or while ``clear_wanted`` holds a core reset that
+  came when the acknowledge of the round before was still up.
+- ``core_clear`` rises only while ``tap_ack_sync`` is 0, so a round never
+  takes the acknowledge of the round before.
+- ``core_clear`` falls once ``tap_ack_sync`` is 1, the core reset is released
+  and ``tap_in_reset_sync`` is 0. While ``core_clear`` and ``tap_ack_sync`` are
+  both 1, the read pointer and the core copies of the counts are cleared.
+- Reads and count pulses need no round wanted and ``core_clear`` and
+  ``tap_ack_sync`` both 0. The read pointer holds while a round is wanted.
 
 A pointer is cleared only while the other side is stopped, and the other side
 starts again only after one more crossing. By then its synchronized copy of
 that pointer has settled at zero. The ``tap_ack`` term in the write condition
-gives the write side one more tap cycle after ``cr_sync`` falls, which covers
-a read-pointer bit that settles one cycle after ``cr_sync``. The whole
-sequence takes about 12 tap cycles after the tap reset is released while the
-core runs, inside the 24 cycles that the interface allows.
+gives the write side one more tap cycle after ``clear_sync`` falls, which
+covers a read-pointer bit that settles one cycle after it. A round ends about
+12 tap cycles after the tap reset is released while the core runs, inside the
+24 cycles that the interface allows.
+
+Resets that follow each other closely are safe:
+
+- A core reset right after ``core_clear`` fell waits for the old acknowledge
+  to fall. The lane may open for a few tap cycles meanwhile, and what it takes
+  then is cleared by the new round while the core is stopped.
+- A tap reset right after ``core_clear`` fell keeps ``tap_in_reset`` up until
+  a ``clear_sync`` of 1 after its release. If the core sees the flag while the
+  old acknowledge is still up, it waits and then runs a new round, so the tap
+  side can only leave on that round.
+- The tap side can still leave reset on the request of the round before, but
+  only when the whole tap reset falls inside that round's closed time, with no
+  write since its clear and no read since the core's clear. Its flag then
+  falls before its acknowledge, the core starts no round for it, and no
+  pointer moves. A reset of the minimum length cannot do this, because the
+  release would have to come within two tap edges of the fall of
+  ``core_clear``.
+
+Strict raising alone would keep the handshake unknown in a four-state
+simulation, because ``core_clear``, ``clear_sync``, ``tap_ack`` and
+``tap_ack_sync`` all start unknown. A core reset that has lasted 16 core
+cycles therefore raises ``core_clear`` whatever the acknowledge shows. The old
+acknowledge falls at most about 11 core cycles after ``core_clear`` falls, so
+this never acts in operation and only gives the simulation a known start. The
+power-on rule of the interface (four ``ring_clk`` cycles, about 42 core
+cycles) covers it.
 
 Ring and core handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -443,20 +587,39 @@ Ring and core handshake
 ``ring_node`` owns ``req`` and the payload (write, ``addr[5:0]``,
 ``wdata[31:0]``). ``control_regs`` owns ``ack`` and ``rdata[31:0]``.
 
-- On the ring side a request is handed over only when ``req`` and
-  ``ack_sync`` are both 0, by loading the payload and setting ``req``. When ``ack_sync`` is 1
-  the node takes ``rdata``, clears ``req`` and sends the response frame. In
-  ring reset ``req`` becomes ``req & !ack_sync``, so a handed-over request is
-  held until its acknowledge, and its answer is dropped because the frame
-  state was reset. The payload has no reset and changes only at hand-over.
-- On the core side out of reset, with ``req_sync`` 1, ``ack`` 0 and the access
-  allowed, the access is made, ``ack`` is set and ``rdata`` loaded. With
-  ``req_sync`` 0, ``ack`` is cleared.
+- On the ring side a waiting request is handed over only when ``req`` and
+  ``ack_sync`` are both 0, by loading the payload and setting ``req``. When
+  ``ack_sync`` is 1 the node takes ``rdata``, clears ``req`` and sends the
+  response frame. The payload has no reset and changes only at hand-over.
+- In ring reset ``req`` becomes ``req & !ack_sync``, so a handed-over request
+  is held until its acknowledge, and its answer is dropped because the frame
+  state was reset. When the node also sees the core in reset, it clears
+  ``req`` and the request is withdrawn. The node takes the core reset through
+  the second bit of its acknowledge synchronizer.
+- On the core side out of reset, the payload is captured when ``req_sync`` is
+  1, ``ack`` is 0 and nothing is captured. The access is made when it is
+  allowed and ``req_sync`` is still 1, and then ``ack`` is set and ``rdata``
+  loaded. With ``req_sync`` 0, ``ack`` is cleared and a captured access is
+  abandoned.
 - On the core side in reset, if the ring is also in reset, ``ack`` follows
   ``req_sync`` and the request is dropped. Otherwise ``ack`` becomes
   ``ack & req_sync``, so a pending request is made once after the reset.
-- A ``COMMAND`` write is not allowed until its command has started. A flush
-  starts as described above, and an install once the pipeline is free.
+- A ``COMMAND`` write raises its flush or install request once it is captured,
+  and is allowed once that request has been taken (a flush at its flip, an
+  install when it has finished). An abandoned command's request still runs,
+  and the next command waits for it.
+
+Neither ``req`` nor ``ack`` has a reset value. With both domains in reset the
+withdrawal and the core's realignment bring both to 0, which also gives a
+four-state simulation a known start. A reset of one side alone makes every
+handed-over access exactly once. Each side judges that the other is in reset
+from a synchronized copy, up to about three cycles of the other clock late. A
+reset that starts within that time after the other one ends is therefore
+treated as overlapping it, and the interface states this as 40 ns. In the
+ring's case the node can also withdraw a command that the core has already
+captured again after a short core reset, which is why an abandoned command's
+request still runs. The *Protocol models* note (finding 3) gives the trace
+of a core reset shortly after a ring reset.
 
 Clocking
 --------
@@ -495,8 +658,8 @@ queue head to ``rec_data``, valid      470 ps    443 ps
 ring inputs and outputs                4 ns      5.7 ns
 =====================================  ========  ==============================
 
-``rec_ready`` has the least room. It drives only the queue's head load and
-read pointer.
+``rec_ready`` has the least room. It drives only the last select in front of
+the queue registers (see Record queue).
 
 Forwarded-clock trees
 ~~~~~~~~~~~~~~~~~~~~~
@@ -543,9 +706,10 @@ Outline
 ~~~~~~~
 
 The die is a 3:2 rectangle and the core is sized for 52% utilization of cells
-and macros. The macros take 8 x (16.72 x 84) + 2 x (16.72 x 42) = 12,640 um2.
-With A the cell area after the first full synthesis, m the die-to-core margin
-of the floorplan script and S = (A + 12,640 um2) / 0.52, the die height is
+and macros. The macros take 8 x (16.72 x 84) + 2 x (16.72 x 42) = 12,640.32
+um2. With A the cell area after the first full synthesis, m the die-to-core
+margin of the floorplan script and S = (A + 12,640.32 um2) / 0.52, the die
+height is
 
 ::
 
@@ -553,11 +717,14 @@ of the floorplan script and S = (A + 12,640 um2) / 0.52, the die height is
 
 which gives a core of (W - 2m) x (H - 2m) = S. With m = 0 this is
 H = sqrt(S / 1.5). The early estimate of 6,000 um2 of cells (48,000 cells)
-gives a core of about 232 x 155 um. The outline is frozen at RTL freeze.
+gave a core of about 232 x 155 um. The outline is frozen at RTL freeze.
 
-**Measured at first synthesis (to be completed):** cell area A = ____ um2 from
-run ____, margin m = ____ um, die ____ x ____ um, core ____ x ____ um,
-utilization ____%.
+The first full synthesis (``make synth``) gave A = 6,655.2 um2. With m =
+2.16 um (eight rows) the die is 241.38 x 160.92 um and the core 237.06 x
+156.60 um, both on the site and row grids, which puts cells and macros at
+52.0% of the core. After placement of the current netlist (``make place``,
+``FIFO_DEPTH`` 6) the utilization is 57%, because the scan flops, the
+buffers and the placement repair add area.
 
 Macro rows
 ~~~~~~~~~~
@@ -591,10 +758,10 @@ Step   North row                             South row                          
 9      record queue                          record queue                        east pins
 =====  ====================================  ==================================  ==================
 
-The eight 256x128 columns take 8 x 16.72 = 134 um of the width. At the
-estimated 232 um, 98 um remain for the lane strip, the channels and the
-record queue. Cells also use the free space under each north macro and above
-each south macro. The outer key ways face the body of the inner ones in the
+The eight 256x128 columns take 8 x 16.72 = 134 um of the width. In the
+237.06 um core, 103 um remain for the lane strip, the channels and the record
+queue. Cells also use the free space under each north macro and above each
+south macro. The outer key ways face the body of the inner ones in the
 overlap band, which is where the 10 um rule applies.
 
 Pass-through bands
@@ -616,10 +783,15 @@ Edge   Ports
 =====  =============================================================================
 west   tap A lane, clock and reset (north half), ``core_clk`` and ``core_rst_n``
        (middle), tap B lane, clock and reset (south half)
-north  ``pt_in_*``, ``ring_*``, ``scan_en``, ``scan_in``, ``scan_out``
+north  ``scan_in`` and ``scan_out`` of chains 0 to 3 and 8 to 11 (north-west
+       corner), ``pt_in_*``, ``ring_*``, then ``scan_en`` and the scan pins of
+       chains 4 to 7 and 12 (north-east)
 south  ``pt_out_*``
 east   ``rec_data``, ``rec_valid``, ``rec_ready``
 =====  =============================================================================
+
+Each chain ends at the north end of its slice of flops, so its scan pins stand
+near that slice. The committed order of every pin is ``flow/pin_order.tcl``.
 
 Power grid
 ----------
@@ -633,11 +805,12 @@ the macros, and M5 to M7 pass over them.
 - A mesh on M8 and M9, with the block's supply pins on M9.
 
 Static IR drop is limited to 3% of 0.63 V, which is 18.9 mV per rail at SS.
-The block is signed off as one flat level, and the whole 18.9 mV is ours
-from the M9 pins down. The macros are taken at 5 mW per 256x128 and 3 mW per
-256x64, 46 mW in all, or 73 mA at 0.63 V (7.9 mA and 4.8 mA each). These are
-estimates, because the fakeram views are typical-only. The cell power comes
-from the activity of the workload run.
+The block is signed off as one flat level, and the whole 18.9 mV is its
+budget from the M9 pins down. The drop of the chip's grid above the pins adds
+to it. The macros are taken at 5 mW per 256x128 and 3 mW per 256x64, 46 mW in
+all, or 73 mA at 0.63 V (7.9 mA and 4.8 mA each). These are estimates, because
+the fakeram views are typical-only. The cell power comes from the activity of
+the workload run.
 
 Test
 ----
@@ -645,22 +818,30 @@ Test
 The block has 13 scan chains: eight on ``core_clk`` (chains 0 to 7), two on
 each tap clock (8 and 9 on ``tapa_fclk``, 10 and 11 on ``tapb_fclk``) and one
 on ``ring_clk`` (12). Shift needs no lockup latch because no chain crosses a
-domain. A chain holds at most about 1,000 flops, which is 10 us per load at 100
-MHz. No chain ends on the first flop of a synchronizer, and the reset
+domain. No chain ends on the first flop of a synchronizer, and the reset
 synchronizers stay off the chains.
 
 ``scan_in`` is unused and ``scan_out`` tied to 0 in the RTL. The flops are
 swapped for scan flops after the floorplan and stitched by location after the
 first global placement, by our own script on the database, because the flow's
-scan replacement does not work on this kit. A chain may invert, because the
-ASAP7 scan flop has only an inverted output. The chain order goes to the
-integration notes.
+scan replacement does not work on this kit. A chain inverts, because the
+ASAP7 scan flop has only an inverted output. The chain order is given in the
+*Flow stitcher integration notes* (section Scan chains).
+
+The plan allowed about 1,000 flops per chain, 10 us per load at 100 MHz. After
+placement of the current netlist (``make place``) the core holds 9,927 scan
+flops, so the eight core chains hold 1,240 and 1,241 (12.4 us per load). The
+tap chains hold 665 each and the ring chain 174. The chain count is fixed by
+the 13 scan ports of the interface, so the core chains cannot be made shorter
+without a port change. This is an open point, listed in ``signoff/pending``
+(``floorplan_chain_length``).
 
 Differences from the first plan
 -------------------------------
 
 The *RoCE flow stitcher: implementation plan* was changed after two reviews
-(*Flow stitcher design review*). Where we differ from it:
+(*Flow stitcher design review*) and after the protocol models and the first
+synthesis. Where we differ from it:
 
 ========================  ==================================  ===================================================
 Item                      Plan                                Now, and why
@@ -672,9 +853,13 @@ head release              timeout only                        also when its buff
 arrival age               saturating                          modulo 256 steps, because the stamp sits in SRAM
                                                               and cannot be updated. Only latency can suffer.
 ring access               toggles realigned after a reset     4-phase level handshake, a request held through
-                                                              a reset of either side alone
-FIFO reset                reset state sent and acknowledged   4-phase handshake, each pointer frozen until the
-                                                              other side has stopped
+                                                              a reset of either side alone and withdrawn when
+                                                              both sides are in reset
+FIFO reset                reset state sent and acknowledged   strict 4-phase handshake, each pointer frozen until
+                                                              the other side has stopped, a new round only after
+                                                              the old acknowledge has fallen
+FIFO depth                8                                   6, nearest the estimate of 48,000 placed cells
+                                                              with two places of margin
 pending entries           age only                            age and a 9-bit time tick, expiring after
                                                               ``REQ_TIMEOUT``, so an unanswered REQ frees its way
 install                   new ID, lowest free way             both keys searched first, found keys rewritten
@@ -682,6 +867,10 @@ install                   new ID, lowest free way             both keys searched
 tracked PSN               PSN of the tracked request          follows the message to its last packet (state 01
                                                               while it is sent), so long messages are matched
 drop and error counts     carried to core, scheme open        8-bit Gray counters through ``sync_bit``
+walk                      in cycles with no admission         keeps its read until any free port cycle, so
+                                                              alternating traffic cannot starve it
+flush                     waits for the walk                  waits for the walk with traffic running, then
+                                                              holds the merge for about seven cycles
 ========================  ==================================  ===================================================
 
 Known limits
@@ -693,22 +882,40 @@ them:
 - Consecutive hits on different connections of one bank run at 0.5 per
   cycle, below the 0.588 of both taps at full rate. A long stream of that kind
   fills the buffers in about 6,000 cycles and then the lanes drop.
-- While the merge admits on alternate cycles, as it does in that same-bank
-  case, the way ports have no two free cycles in a row and the walk stops.
-  A flush then waits, and a pending entry that is still uncleared 512 ticks
-  after its REQ (505 ms at the reset values) would look live again.
+- The walk stops while the way ports are busy in every cycle, as they are
+  while the merge drains a backlog at one per cycle. A flush then waits, and a
+  pending entry that is still uncleared 512 ticks after its REQ (505 ms at the
+  reset values, far less with a small ``SHIFT``) looks live again.
+- With ``IDLE_TIMEOUT`` above 108 the skew that keeps order is bounded by the
+  time in which a lane fills its reorder buffer (865 cycles), not by the
+  timeout.
+- A pending entry whose REP never reaches the stitcher takes the next REP on
+  its address pair until it expires, 126 ms at the reset values.
+- Ring and core resets that overlap, or start less than 40 ns after the other
+  ends, can lose a handed-over access, which then gets no answer.
+- A drop or sequence error in the last three tap cycles before a lane reset
+  can be missing from the counters.
+- A REP or a ring install stops admission for about 20 cycles.
+- In a four-state simulation the FIFO handshake leaves its unknown start only
+  through a core reset of 16 core cycles or more, and the ring handshake only
+  when both sides are reset together. The power-on rule of the interface
+  covers both.
+- The install's wait for C1 to C4 to empty never binds at the present stage
+  count, so a mutant that removes it can survive.
+- The eight core scan chains hold 1,241 flops each, over the plan's 1,000
+  (see Test).
 
 Protocol models
 ---------------
 
-Two Murphi models check the CM and ring protocol and the record pipeline at
-the smallest size at which requests collide. ``model/message.m`` holds the
-messages (REQ, REP, retransmission, expiry, ring requests with resets of
-either side) and treats any unexpected message as an error.
-``model/pipeline.m`` steps the key table, the C1 to C4 stages and the write
-buffer cycle by cycle, with only the stalls and bypasses stated here. Both
-are planned.
-
-**Results of the models (to be completed when they have run):** states
-explored, run time, what each model leaves out, and each counterexample with
-the test made from it.
+Two Murphi models, one of the messages between the units and one of the
+record pipeline cycle by cycle, are described with their sizes, what they
+leave out and each counterexample in the *Protocol models* note. Both run
+clean with ``make model`` on two threads (message model 1,764,843 states in
+148 s, pipeline model 1,082,976 states in 85 s). Of the eight faults that they
+found in the rules as first written, the FIFO handshake, drain, walk and flush
+faults are fixed in the RTL (the drain in a form of its own, see Record
+update), and the ordering bound, the overlap of ring and core resets and the
+mispairing of pending entries whose REP never comes are stated in the
+interface. The ring part of the message model does not yet include the
+withdrawal of a request while both domains are in reset.

@@ -1,0 +1,214 @@
+Flow stitcher integration notes
+===============================
+
+The flow stitcher is one flat ASAP7 block, one for each tapped link pair of
+the monitor. It holds ten fakeram macros and about 50,000 standard cells
+(49,805 after placement with ``FIFO_DEPTH`` 6). The die is 241.38 x 160.92 um.
+Signals use M1 to M7, and M8 and M9 carry the supply mesh alone, with the
+block's supply pins (``VDD``, ``VSS``) on M9. What the block does at its ports
+is given in the *Flow stitcher interface*. These notes cover what the chip
+needs to place, connect, constrain and test it.
+
+Clocks and resets
+-----------------
+
+=============  ==================  ================  ==========  ==========================================
+Clock          Pins                Functional        Shift       Source
+=============  ==================  ================  ==========  ==========================================
+``core_clk``   west, middle        1.0625 GHz        100 MHz     chip PLL
+``tapa_fclk``  west, north half    625 MHz ±100 ppm  100 MHz     forwarded with lane A, among its data pins
+``tapb_fclk``  west, south half    625 MHz ±100 ppm  100 MHz     forwarded with lane B, among its data pins
+``ring_clk``   north               100 MHz           100 MHz     register ring
+=============  ==================  ================  ==========  ==========================================
+
+The four clocks are asynchronous to one another in both modes. The block
+builds its own trees: a balanced core tree of at most 350 ps insertion delay
+and 80 ps skew, and for each lane a one-level tree of at most 120 ps to its
+capture flops.
+
+Each domain has an active-low reset pin. It is asserted asynchronously and
+released inside the block by a two-flop synchronizer, so the chip needs no
+synchronizer of its own for it. The rules are:
+
+- A reset stays low for at least four cycles of its own clock, and that clock
+  runs meanwhile.
+- At power-on all four resets are low together for at least four cycles of
+  ``ring_clk`` (40 ns).
+- A lane reset alone keeps the descriptors already in the core, and a reset
+  of the ring or the core alone loses no register access.
+- A ring reset and a core reset that overlap, or that start less than 40 ns
+  after the other's pin rises, can lose a register access that was under way.
+  The ring master gets no answer and repeats it.
+- A lane closes during its own reset and the core reset, and opens again
+  within 24 cycles of its forwarded clock after the later release.
+
+Pins
+----
+
+The committed pin order is ``flow/pin_order.tcl``. Each group is centred at a
+fraction of its edge, measured from the west or south end, and its pins are
+spread evenly over the span. Pins run west to east on the north and south
+edges and north to south on the west and east edges. North and south pins lie
+on M5 tracks, west and east pins on M4 tracks.
+
+=====  ======  ======  ============================================================================
+Edge   Centre  Span    Pins in order
+=====  ======  ======  ============================================================================
+north  0.045   16 um   ``scan_in[8:11]``, ``scan_out[8:11]``, ``scan_in[0:3]``, ``scan_out[0:3]``
+north  0.42    160 um  ``pt_in_data[0:511]``, ``pt_in_ctrl[0:39]``
+north  0.83    12 um   ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]``,
+                       ``ring_out_valid``, ``ring_out_data[7:0]``
+north  0.93    14 um   ``scan_en``, ``scan_in[4:7]``, ``scan_in[12]``, ``scan_out[4:7]``,
+                       ``scan_out[12]``
+south  0.42    160 um  ``pt_out_data[0:511]``, ``pt_out_ctrl[0:39]``
+west   0.75    70 um   ``tapa_rst_n``, ``tapa_lane_first``, ``tapa_lane_valid``,
+                       ``tapa_lane_data[95:48]``, ``tapa_fclk``, ``tapa_lane_data[47:0]``
+west   0.50    2 um    ``core_clk``, ``core_rst_n``
+west   0.25    70 um   ``tapb_rst_n``, ``tapb_lane_first``, ``tapb_lane_valid``,
+                       ``tapb_lane_data[95:48]``, ``tapb_fclk``, ``tapb_lane_data[47:0]``
+east   0.50    120 um  ``rec_valid``, ``rec_ready``, ``rec_data[127:0]``
+=====  ======  ======  ============================================================================
+
+The pass-through groups on the north and south edges line up bit for bit, so
+each bit runs straight through the block. The chip owns the function of the
+two pass-through stages, and the block places them in strips along those
+edges.
+
+Budgets at the ports
+--------------------
+
+The core and ring budgets count from the mean clock arrival at the block's
+registers of that clock. The lane window counts from the forwarded clock at
+its pin, because the lane tree lies inside the window. Every input is driven
+by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+
+==================================  =====  ===========================================================
+Ports                               Mode   Budget
+==================================  =====  ===========================================================
+``tapa_lane_*``, ``tapb_lane_*``    func   stable from 200 ps before to 200 ps after each rising edge
+``pt_in_*``                         func   425 ps input delay
+``pt_out_*``                        func   425 ps output delay
+``rec_data``, ``rec_valid``         func   470 ps output delay
+``rec_ready``                       func   520 ps input delay
+``ring_in_*``, ``ring_out_*``       func   4 ns input and output delay
+every port                          shift  40% of the 10 ns period, against the clock of its chain
+reset pins                          both   400 ps, clock latency ignored
+==================================  =====  ===========================================================
+
+Constraints
+-----------
+
+Each mode has its own file, arranged by clock and interface. Both take the
+mean clock arrival of the built tree from the procedure ``at_mean_arrival``,
+which the sign-off installation provides, and before the tree exists they
+count from the clock edge. The SDC handed to the chip must carry those
+arrivals as numbers.
+
+``constraints/func.sdc`` is the functional mode: the clocks at their periods,
+setup uncertainty of 3% of each period, hold uncertainty of 8 ps, a derate of
+5% on cells and wires and of 10% on the SRAMs, whose views are typical only.
+``constraints/shift.sdc`` runs all four clocks at 10 ns with 300 ps of setup
+uncertainty. The exceptions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 46
+
+   * - Exception
+     - Mode
+     - Reason
+   * - ``scan_en`` and ``scan_in`` at 0 by case analysis
+     - func
+     - shift is off and every clock gate follows its enable, so the chain
+       inputs carry nothing
+   * - ``scan_en`` at 1 by case analysis
+     - shift
+     - every scan flop shifts and every clock gate is open
+   * - 400 ps max delay to ``scan_out``, no hold
+     - func
+     - the chain outputs carry nothing in this mode and stay timed by the
+       bound
+   * - 400 ps max delay from the reset pins, no hold
+     - both
+     - assertion is asynchronous, and the synchronizer takes the release
+   * - 400 ps max delay, clock latency ignored, from each clock to the first
+       stage of each synchronizer and to the qualified registers, no hold
+     - both
+     - Gray pointers, handshake levels, the count codes and the words that a
+       synchronized flag qualifies (FIFO read data, ring payload, read data)
+       must arrive within a fraction of the faster period
+   * - ``scan_en`` timed at 4 ns from ``core_clk``, no hold
+       (``FLOW_SCAN_FREE``)
+     - func, layout only
+     - the layout times the shift paths so that it repairs their hold, and
+       sign-off uses the case analysis
+
+The crossings are listed by lane and by direction in both files. A
+constraint that matches no object stops the constraint check of the flow.
+
+Scan chains
+-----------
+
+The block has 13 chains, one clock each, shifting at 100 MHz with
+``scan_en`` held at 1. No chain crosses a domain, so none needs a lockup
+latch. The first stages of the synchronizers (58 flops) and the reset
+synchronizers are plain flops and stay off the chains.
+
+=======  =============  ======================  ===============
+Chains   Clock          Flops (``make place``)  Pins
+=======  =============  ======================  ===============
+0 to 3   ``core_clk``   1,240 or 1,241 each     north-west
+4 to 7   ``core_clk``   1,241 each              north-east
+8, 9     ``tapa_fclk``  665 each                north-west
+10, 11   ``tapb_fclk``  665 each                north-west
+12       ``ring_clk``   174                     north-east
+=======  =============  ======================  ===============
+
+The chains are stitched by location after the first global placement. Each
+domain's scan flops are sorted west to east and cut into as many slices as
+the domain has chains, chain k taking the k-th slice from the west. A chain
+snakes from south to north through bands of 10 um, east-going and west-going
+in turn, from a buffer at its ``scan_in`` pin to a buffer at its ``scan_out``
+pin. The order is therefore known only after placement, and it is read from
+the stitched netlist.
+
+ASAP7's scan flop has only an inverted output (QN), and each flop drives the
+scan input of the next from it. A chain therefore inverts at every flop, and
+test patterns must be made from the stitched netlist, which holds both the
+order and the inversions.
+
+The plan allowed about 1,000 flops per chain. The core chains hold 1,241
+(12.4 us per load at 100 MHz), and their number is fixed by the 13 scan ports
+of the interface. This is an open point.
+
+Power
+-----
+
+The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a pitch
+of 21.6 um. Static IR drop is limited to 3% of 0.63 V per rail, 18.9 mV at SS,
+and that whole share is the block's, from its M9 pins down. The drop of the
+chip's grid down to those pins adds to it and must be budgeted at the top.
+The macro power is taken as 5 mW per 256x128 and 3 mW per 256x64, 46 mW in
+all (estimates, because the fakeram views are typical only).
+
+Hand-off views
+--------------
+
+``make`` will build these views for the chip:
+
+- GDS of the block, with the macro views merged
+- LEF abstract
+- Liberty timing model at SS (0.63 V, 100 C) and at FF
+- netlist with the chains stitched
+- SPEF at both corners
+- SDC for the functional and the shift mode
+- the pin order (``flow/pin_order.tcl``)
+- the capture margin report of each lane (setup and hold slack and clock
+  spread at SS and FF)
+
+None of these exists yet beyond placement. For the current netlist the flow
+has run to global placement (``make place``, placed DEF and netlist with the
+chains stitched). ``make layout`` takes it on through the clock trees,
+routing and GDS, and has done so once for an earlier netlist (*First full
+layout pass*). The targets for the LEF, Liberty, SPEF and hand-off SDC are not
+written, and the block is not signed off.

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at SS (0.63 V, 100 C) in func mode with
+5% derates and the specification's uncertainty, timed by ``scripts/placed_timing.tcl`` on the placed
+DEF with ideal clocks. Hold is not judged before the clock trees. Overflow is the placer's final
+figure. Cells are placed standard cells without taps and macros. Each run names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the inputs
+     - Stage reached
+     - Setup WNS / TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / area (um2) / utilization
+     - Record
+   * - P1
+     - 80e2da9
+     - global placement
+     - -68.7 / -7,075.9 (223 endpoints)
+     - not judged
+     - 0.0997
+     - not routed
+     - 49,304 (the early sign-off run's count) / 19,256 with macros at synthesis / 56.4%
+     - ``placement_rtl_paths.rst``
+   * - P2
+     - 6d7bfa8
+     - global placement
+     - -18.6 / -24.5 (2 endpoints)
+     - not judged
+     - 0.0993
+     - not routed
+     - 51,905 / 19,453 with macros at synthesis / 58%
+     - ``placement_rtl_paths.rst``
+   * - P3
+     - 6d7bfa8 with FIFO_DEPTH 6
+     - global placement
+     - -52.8 / -52.8 (1 endpoint)
+     - not judged
+     - 0.0983
+     - not routed
+     - 49,805 / 19,137 with macros at synthesis / 57%
+     - ``placement_fifo_depth.rst``
+   * - P4
+     - 602a02a
+     - global placement
+     - +28.4 / 0
+     - not judged
+     - 0.0998
+     - not routed
+     - 49,805 / 19,137 with macros at synthesis / 57%
+     - ``placement_fifo_depth.rst``
