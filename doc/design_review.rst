@@ -77,7 +77,8 @@ First review
        puts at most two connections of one bank back to back, and no run aims
        a long same-bank stream at the guard. A mutant of the guard's sum
        survived the mutant run (``make mutants``) of an earlier revision.
-     - open: a same-bank stream that fills the buffer
+     - covered by ``+test=forwarding``: 32 connections of one bank at one
+       per two cycles, every record checked
    * - 4
      - 64 descriptors in a row on connection 6. Each reads the bank and adds a
        buffer entry, nothing drains, and the rate falls to 0.5 per cycle
@@ -89,8 +90,11 @@ First review
      - ``+test=forwarding`` (passes) checks the records of hits on one
        connection at distances 1 to 5 and back to back. ``+test=workload``
        drains at 980 records per 1,000 cycles over 72 connections (limit
-       590). The rate of a long run on one connection is not measured.
-     - open: the single-connection rate
+       590). Both runs now hold a long run on one connection to one record
+       per cycle.
+     - covered by ``+test=forwarding`` (one lane, 248 records in 248 cycles)
+       and ``+test=skew`` (both lanes, 398 records in 398 cycles, after the
+       reorder buffer gained a third head register; 432 cycles before)
    * - 5
      - Host A opens several QPs to B at once. The second REP matches two
        pending entries, takes the wrong QPN, and two connections share one
@@ -287,8 +291,8 @@ Protocol models and RTL
        older descriptor of the other lane.
      - serious above the reset value
      - The interface bounds the skew that keeps order by both the idle
-       timeout and 865 core cycles. At the reset value the timeout is the
-       smaller bound.
+       timeout and 868 core cycles (three head registers). At the reset value
+       the timeout is the smaller bound.
      - Message model, lanes part (clean with skew, timeout and fill time at
        one bound). The rule as first written fails as expected (probe
        ``lanes-buffer-full-exit``). No bench run sets ``IDLE_TIMEOUT`` above

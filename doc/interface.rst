@@ -163,7 +163,7 @@ not count.
   Timestamps are compared as a 48-bit signed difference, so the comparison
   holds across a wrap. On equal timestamps lane A goes first.
 - While only one lane waits, its oldest descriptor goes once it is old enough,
-  or at once if its reorder buffer is full (256 descriptors besides the two in
+  or at once if its reorder buffer is full (256 descriptors besides the three in
   the head registers). The age counts in steps of 8 core cycles, so a
   descriptor is old enough between 8 x ``IDLE_TIMEOUT`` - 7 and 8 x
   ``IDLE_TIMEOUT`` core cycles after it was written. With ``IDLE_TIMEOUT`` = 0
@@ -176,7 +176,7 @@ less than both of these bounds after the other lane's descriptors of the same
 timestamp:
 
 - the idle timeout, 8 x ``IDLE_TIMEOUT`` - 7 core cycles
-- 865 core cycles, just under the 255 descriptor times (867 core cycles) in
+- 868 core cycles, just under the 256 descriptor times (870 core cycles) in
   which a lane at full rate can fill its reorder buffer
 
 At the reset value of 108 the first bound, 857 cycles (806.6 ns), is the
@@ -184,8 +184,8 @@ smaller. It covers 800 ns of skew between the taps plus the difference
 between the two lanes' latencies into the core. Above 108 the second bound
 decides, and a larger timeout no longer widens the skew that keeps order.
 
-Each lane holds 256 descriptors in its reorder buffer, two in its head
-registers and ``FIFO_DEPTH`` in its input FIFO, 264 at the default depth.
+Each lane holds 256 descriptors in its reorder buffer, three in its head
+registers and ``FIFO_DEPTH`` in its input FIFO, 265 at the default depth.
 
 Connection table
 ----------------

@@ -28,7 +28,7 @@ Unit               Instances                           Clock        Job
 =================  ==================================  ===========  ==========================================================
 tap_capture        u_tapa_capture, u_tapb_capture      tap          98 capture flops at the pins, beat pairing, sequence errors
 async_fifo         u_tapa_fifo, u_tapb_fifo            tap, core    ``FIFO_DEPTH`` entries in flops, Gray pointers, drop count
-reorder_buffer     u_reorder_a, u_reorder_b            core         256 descriptors, arrival stamp, two-entry head prefetch
+reorder_buffer     u_reorder_a, u_reorder_b            core         256 descriptors, arrival stamp, three-entry head prefetch
 ts_merge           u_merge                             core         timestamp merge, idle timeout, admission rules
 key_table          u_key_table                         core         hash (flow_hash), four ways, CM handling, install, flush, walk
 conn_update        u_conn_update                       core         record banks, one-cycle update loop, write buffer
@@ -165,9 +165,15 @@ Bits       Width  Field
 =========  =====  ==============================================================
 
 The reorder buffer is a circular buffer of 256 with one port. A FIFO pop takes
-the port first and the head prefetch reads in the other cycles. Two head
+the port first and the head prefetch reads in the other cycles. Three head
 registers and one read in flight let a buffer with a backlog supply one
-descriptor per cycle whenever no pop takes the port. A core reset empties it.
+descriptor per cycle for any pattern of merge pops, whenever no FIFO pop takes
+the port. A read starts only while the heads held plus the read in flight are
+two or fewer, so returning data always finds a free head and the merge's pop
+never reaches the SRAM pins or the counters. With two heads, two pops in a
+row left the lane without a head for one cycle, which the bench measured as
+398 records in 432 cycles with the lanes alternating two by two. A core reset
+empties it.
 
 Key table operations
 --------------------
@@ -374,7 +380,7 @@ banks leave each bank free often enough to drain. Both cases keep up with
 0.588. Consecutive hits on different connections of one bank need a read and
 a drain write each on one port and run at one per two cycles, which is
 below 0.588. A lasting stream of that kind builds a backlog at 0.088 per
-cycle, and the 2 x 264 places of the two lanes fill in about 6,000 cycles
+cycle, and the 2 x 265 places of the two lanes fill in about 6,000 cycles
 (5.6 us) before a lane drops.
 
 Write buffer and record credits
@@ -389,7 +395,7 @@ Each descriptor gives at most one record. The same rule with
 ``queue_count`` therefore keeps the 16-entry record queue from overflowing when
 ``rec_ready`` stays low. With ``rec_ready`` high one record leaves per cycle
 and the rule costs nothing. With ``rec_ready`` low and both taps at full rate,
-a lane with empty buffers holds 264 / 0.294 = 898 cycles (845 ns) of traffic
+a lane with empty buffers holds 265 / 0.294 = 901 cycles (848 ns) of traffic
 before it drops.
 
 Reorder-buffer depth
@@ -397,7 +403,7 @@ Reorder-buffer depth
 
 With 800 ns of skew between the taps, the earlier lane waits for the later
 one and holds 800 ns x 312.5 M/s = 250 descriptors. A lane holds 256 in its
-buffer, 2 in its head registers and ``FIFO_DEPTH`` in its FIFO, 264 at depth
+buffer, 3 in its head registers and ``FIFO_DEPTH`` in its FIFO, 265 at depth
 6. The buffer alone keeps 6 places spare.
 
 Idle timeout
@@ -415,17 +421,17 @@ the same on both lanes and cancels.
 
 The upper bound protects storage. With one tap silent and the other at full
 rate, each descriptor waits the whole timeout. That lane holds
-0.294 x 871 = 256.2, at most 257 descriptors. The buffer and its head hold
-258. The first plan's 900 cycles would need 0.294 x 900 = 265 places.
+0.294 x 871 = 256.2, at most 257 descriptors. The buffer and its heads hold
+259. The first plan's 900 cycles would need 0.294 x 900 = 265 places.
 
 A head also leaves when its buffer holds 256 besides the heads, so that a lane
 beyond the specified skew and rate gives up order rather than drop
 descriptors. This exit does not wait for the timeout. A lane at full rate
-fills its buffer in 255 to 257 descriptor times, 867 to 874 core cycles, so
+fills its buffer in 256 to 258 descriptor times, 870 to 877 core cycles, so
 order holds only while the skew stays below the fill time as well as below the
 timeout. At the reset value the timeout is the smaller bound. From
-``IDLE_TIMEOUT`` = 109 (at least 865 cycles) on, the fill time decides, and
-the interface gives 865 cycles as the second bound. The *Protocol models*
+``IDLE_TIMEOUT`` = 109 (at least 865 cycles) on, the fill time comes into
+play, and the interface gives 868 cycles as the second bound. The *Protocol models*
 note (finding 1) gives the trace.
 
 The age wraps after 256 steps (2,048 cycles). A head held longer than that by
@@ -847,7 +853,7 @@ synthesis. Where we differ from it:
 Item                      Plan                                Now, and why
 ========================  ==================================  ===================================================
 idle timeout              900 cycles                          864 (108 x 8). At 900 a lane with the other silent
-                                                              needs 265 places and has 258.
+                                                              needs 265 places and had 258 with two heads.
 head release              timeout only                        also when its buffer holds 256, so that a lane
                                                               beyond the specified rate loses order, not data
 arrival age               saturating                          modulo 256 steps, because the stamp sits in SRAM
@@ -887,7 +893,7 @@ them:
   pending entry that is still uncleared 512 ticks after its REQ (505 ms at the
   reset values, far less with a small ``SHIFT``) looks live again.
 - With ``IDLE_TIMEOUT`` above 108 the skew that keeps order is bounded by the
-  time in which a lane fills its reorder buffer (865 cycles), not by the
+  time in which a lane fills its reorder buffer (868 cycles), not by the
   timeout.
 - A pending entry whose REP never reaches the stitcher takes the next REP on
   its address pair until it expires, 126 ms at the reset values.

@@ -1,4 +1,4 @@
-// Per-lane reorder buffer of 256 descriptors in SRAM, with two head registers.
+// Per-lane reorder buffer of 256 descriptors in SRAM, with three head registers.
 module reorder_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,26 +19,26 @@ module reorder_buffer (
 
   // STATE
   logic [7:0]   write_address;
-  logic [7:0]   read_address;       // next entry to go into the heads
+  logic [7:0]   read_address;       // next entry to read
   logic [8:0]   stored;             // entries in the SRAM not yet in the heads
   logic         read_pending;       // a read started in the last cycle
-  logic [7:0]   pending_address;
   logic         head0_valid;
   logic         head1_valid;
+  logic         head2_valid;
   logic [191:0] head0;
   logic [191:0] head1;
+  logic [191:0] head2;
 
   // PORT
-  // A FIFO write takes the port first. A read starts when a head is free for it,
-  // and also behind a read in flight while one head is free, because a pop in the
-  // next cycle then makes room. Data that finds both heads full is dropped and read
-  // again, and so is the read behind it. The merge's pop only steers the heads, to
-  // keep it off the SRAM and counter paths.
-  logic [1:0]   slots_used;
+  // A FIFO write takes the port first. A read starts only while the heads and the
+  // read in flight leave a head free for it whatever the merge pops, so every read
+  // is taken in the next cycle. A lane popped on every cycle then holds one head and
+  // one read in flight. The merge's pop only steers the heads, to keep it off the
+  // SRAM and counter paths.
   logic         available;
+  logic         room;
   logic         write;
   logic         read;
-  logic [7:0]   read_target;
   logic         ram_ce;
   logic [7:0]   ram_address;
   logic [127:0] ram_low_wdata;
@@ -47,16 +47,15 @@ module reorder_buffer (
   logic [63:0]  ram_high_rdata;
   logic [191:0] ram_desc;
 
-  assign slots_used = {1'b0, head0_valid} + {1'b0, head1_valid} + {1'b0, read_pending};
   assign available = (stored != 9'd0) && !((stored == 9'd1) && read_pending);
-  assign read_target = read_pending ? pending_address + 8'd1 : read_address;
+  assign room = !head2_valid && !(head1_valid && read_pending);
 
   assign write = fifo_valid && !stored[8];
-  assign read = !write && available && ((slots_used < 2'd2) || ((slots_used == 2'd2) && read_pending));
+  assign read = !write && available && room;
   assign fifo_pop = write;
 
   assign ram_ce = write || read;
-  assign ram_address = write ? write_address : read_target;
+  assign ram_address = write ? write_address : read_address;
   assign ram_low_wdata = {fifo_desc[127:8], now_eighths};
   assign ram_high_wdata = fifo_desc[191:128];
   assign ram_desc = {ram_high_rdata, ram_low_rdata};
@@ -79,11 +78,7 @@ module reorder_buffer (
     .rdata (ram_high_rdata)
   );
 
-  // READ RETURN
-  logic accept;
-
-  assign accept = read_pending && (pending_address == read_address) && !head1_valid;
-
+  // COUNTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_address <= '0;
@@ -94,46 +89,48 @@ module reorder_buffer (
       if (write) begin
         write_address <= write_address + 8'd1;
       end
-      if (accept) begin
+      if (read) begin
         read_address <= read_address + 8'd1;
       end
-      stored <= stored + {8'd0, write} - {8'd0, accept};
+      stored <= stored + {8'd0, write} - {8'd0, read_pending};
       read_pending <= read;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read) begin
-      pending_address <= read_target;
-    end
-  end
-
   // HEADS
-  // An accepted read goes behind the heads that stay. Head 1 is always free for it.
+  // A returning read goes behind the heads that stay. The pop comes late from the
+  // merge, so it only picks between the shifted and the loaded value.
+  logic [191:0] head0_shift;
+  logic [191:0] head1_shift;
+
+  assign head0_shift = head1_valid ? head1 : ram_desc;
+  assign head1_shift = head2_valid ? head2 : ram_desc;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head0_valid <= 1'b0;
       head1_valid <= 1'b0;
+      head2_valid <= 1'b0;
     end else if (head_pop) begin
-      head0_valid <= head1_valid || accept;
-      head1_valid <= 1'b0;
-    end else if (accept) begin
-      head0_valid <= 1'b1;
-      head1_valid <= head0_valid;
+      head0_valid <= head1_valid || read_pending;
+      head1_valid <= head2_valid || (head1_valid && read_pending);
+      head2_valid <= 1'b0;
+    end else begin
+      head0_valid <= head0_valid || read_pending;
+      head1_valid <= head1_valid || (head0_valid && read_pending);
+      head2_valid <= head2_valid || (head1_valid && read_pending);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_pop && head1_valid) begin
-      head0 <= head1;
-    end else if (accept && (head_pop || !head0_valid)) begin
-      head0 <= ram_desc;
+    if (head_pop ? (head1_valid || read_pending) : (!head0_valid && read_pending)) begin
+      head0 <= head_pop ? head0_shift : ram_desc;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept && !head_pop && head0_valid) begin
-      head1 <= ram_desc;
+    if (head_pop ? (head2_valid || read_pending) : (!head1_valid && read_pending)) begin
+      head1 <= head_pop ? head1_shift : ram_desc;
+    end
+    if (!head_pop && head1_valid && read_pending) begin
+      head2 <= ram_desc;
     end
   end
 
@@ -147,6 +144,8 @@ module reorder_buffer (
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head0_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head1_valid |-> head0_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) head2_valid |-> head1_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) read_pending |-> !head2_valid);
   assert property (@(posedge clk) disable iff (!rst_n) stored <= 9'd256);
 
 endmodule

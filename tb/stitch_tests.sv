@@ -232,6 +232,73 @@
     $display("FIGURE latency_cycles %0d", scoreboard.latency_worst);
   endtask
 
+  // LONG STREAMS
+
+  // Connection ID that the model holds for a connection, or -1 when it is not installed
+  function automatic int model_id(int ci);
+    int       way;
+    bit [7:0] bucket;
+    way = model.find_installed(source.conns[ci].qy, source.conns[ci].x, source.conns[ci].y);
+    if (way < 0)
+      return -1;
+    bucket = bucket_of(source.conns[ci].qy, source.conns[ci].x, source.conns[ci].y, model.seed);
+    return model.ways[bucket][way].id;
+  endfunction
+
+  // Queues per_lane descriptors on each lane while rec_ready is low, each lane taking its connections
+  // in turn, then lets the backlog leave and measures the rate at which its records reach the pins.
+  // A lane with no connections stays empty. The first record is excluded because it waited at the
+  // pins. One more descriptor on each lane, stamped after the stream, keeps the last ones of the
+  // stream from waiting for the idle timeout when the other lane has run dry.
+  task automatic stream_rate(int lane_a_conns[$], int lane_b_conns[$], int per_lane, int cycles_per_record,
+                             string what);
+    int     tags[$];
+    longint pins[$];
+    int     tag;
+    longint records;
+    longint cycles;
+    ready_mode = READY_LOW;
+    for (int k = 0; k < per_lane; k++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int ci;
+        bit endpoint;
+        if ((lane ? lane_b_conns.size() : lane_a_conns.size()) == 0)
+          continue;
+        ci = lane ? lane_b_conns[k % lane_b_conns.size()] : lane_a_conns[k % lane_a_conns.size()];
+        endpoint = source.endpoint_on(ci, lane[0]);
+        if (k % 5 == 4)
+          send_ack(ci, endpoint, tag);
+        else
+          send_request(ci, endpoint, k[0] ? OP_WRITE_ONLY : OP_SEND_ONLY, tag);
+        tags.push_back(tag);
+      end
+    end
+    wait_lanes_idle();
+    if (lane_a_conns.size() > 0 && lane_b_conns.size() > 0) begin
+      send_request(lane_a_conns[0], source.endpoint_on(lane_a_conns[0], 1'b0), OP_SEND_ONLY, tag);
+      send_request(lane_b_conns[0], source.endpoint_on(lane_b_conns[0], 1'b1), OP_SEND_ONLY, tag);
+      wait_lanes_idle();
+    end
+    wait_cycles(40);
+    ready_mode = READY_HIGH;
+    settle();
+
+    foreach (tags[i])
+      if (scoreboard.pins_of.exists(tags[i]))
+        pins.push_back(scoreboard.pins_of[tags[i]]);
+    if (pins.size() != tags.size()) begin
+      fail($sformatf("%s: %0d records for %0d descriptors", what, pins.size(), tags.size()));
+      return;
+    end
+    pins.sort();
+    records = pins.size() - 2;
+    cycles = pins[pins.size() - 1] - pins[1];
+    $display("%s: %0d records in %0d cycles after the first", what, records, cycles);
+    if (cycles > records * cycles_per_record)
+      fail($sformatf("%s: %0d records in %0d cycles, slower than one per %0d cycles", what, records, cycles,
+                     cycles_per_record));
+  endtask
+
   // FORWARDING
 
   task automatic send_mixed(bit lane, int ci);
@@ -329,6 +396,40 @@
     ready_mode = READY_HIGH;
     settle();
     check_counters("after forwarding");
+
+    // long streams need more connections of one bank than the write buffer has entries
+    for (int i = 8; i < 72; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(8, 71);
+    set_idle_timeout(16);
+    settle();
+
+    // different connections of one bank, 32 in turn, at one per two cycles
+    begin
+      int even[$];
+      int lane_a_conns[$];
+      int lane_b_conns[$];
+      for (int ci = 0; ci < 72; ci++)
+        if (model_id(ci) >= 0 && model_id(ci) % 2 == 0)
+          even.push_back(ci);
+      if (even.size() < 32)
+        fail($sformatf("bench: only %0d connections with even IDs", even.size()));
+      for (int i = 0; i < 16 && 16 + i < even.size(); i++) begin
+        lane_a_conns.push_back(even[i]);
+        lane_b_conns.push_back(even[16 + i]);
+      end
+      stream_rate(lane_a_conns, lane_b_conns, 200, 2, "same-bank stream of 32 connections");
+    end
+
+    // one connection from one lane at one per cycle
+    begin
+      int none[$];
+      int one[$];
+      one.push_back(6);
+      stream_rate(one, none, 250, 1, "stream of one connection on lane A");
+    end
+    check_counters("after long streams");
   endtask
 
   // CM
@@ -570,6 +671,24 @@
     check_counters("after 513 installs");
     command_install(source.conns[c[20]].x, source.new_qpn(), source.conns[c[20]].y, source.new_qpn(), result);
     reg_check(REG_STATUS, "after an install with no ID left");
+    check_counters("after 513 installs and a refused command");
+
+    // Ticks of 2^20 cycles with a timeout of two, so a REP finds its REQ for at least 2^20 cycles.
+    // Ticks longer than 2^16 cycles depend on the upper half of the cycle count, so the REQ goes
+    // before cycle 65,536 after the reset and its REP after cycle 131,072.
+    flush_quiet();
+    reg_write(REG_REQ_TIMEOUT, 32'h0014_0002);
+    c[22] = source.new_conn(0);
+    send_req(c[22], source.conns[c[22]].qx, tag);
+    wait_stamped(source.conns[c[22]].x_lane, tag);
+    if (core_cycle > 64000)
+      fail($sformatf("bench: the REQ went at cycle %0d, too late to span cycle 65,536", core_cycle));
+    while (core_cycle < 131500)
+      @(posedge core_clk);
+    send_rep(c[22], source.conns[c[22]].qy, tag);
+    wait_stamped(!source.conns[c[22]].x_lane, tag);
+    check_same_id(c[22], "REP past cycle 2^17 under ticks of 2^20 cycles");
+    settle();
     check_counters("at the end");
   endtask
 
@@ -780,6 +899,15 @@
     reg_check(REG_DROP_A, "after skew");
     reg_check(REG_DROP_B, "after skew");
     check_counters("after skew");
+
+    // both lanes backlogged with the two endpoints of one connection, taken at one per cycle
+    source.lane_offset[1] = 0;
+    begin
+      int one[$];
+      one.push_back(6);
+      stream_rate(one, one, 200, 1, "stream of one connection on both lanes");
+    end
+    check_counters("after a stream on both lanes");
   endtask
 
   // FLUSH
