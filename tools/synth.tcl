@@ -6,7 +6,7 @@ set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # Slow corner only, all three thresholds. Synthesis prices leakage, so RVT takes most of the logic and

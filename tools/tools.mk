@@ -1,7 +1,7 @@
 TOOLS_DIR := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
 TOOLS_PROJECT := $(patsubst %/,%,$(dir $(TOOLS_DIR)))
 FLOW_HOME ?= /opt/orfs/flow
-THREADS := 8
+THREADS ?= 8
 export SIMULATE := $(TOOLS_DIR)/simulate.sh
 
 FLOW_BUILD ?= $(TOOLS_PROJECT)/build/flow
@@ -13,7 +13,7 @@ ORFS_DIR := $(FLOW_BUILD)/orfs
 PLACED_DEF := $(ORFS_DIR)/results/asap7/flow_stitcher/base/3_3_place_gp.def
 PLACED_NETLIST := $(ORFS_DIR)/results/asap7/flow_stitcher/base/3_3_place_gp.v
 
-.PHONY: synth place equivalence equivalence-placed
+.PHONY: synth place layout layout-from equivalence equivalence-placed
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -21,7 +21,7 @@ synth: $(NETLIST)
 $(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	cd $(TOOLS_PROJECT) && FLOW_HOME=$(FLOW_HOME) gatesyn $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
+	cd $(TOOLS_PROJECT) && FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 
@@ -39,6 +39,50 @@ $(PLACED_DEF): $(NETLIST) $(wildcard $(TOOLS_PROJECT)/flow/*) $(TOOLS_PROJECT)/s
 	test -s $@
 
 $(PLACED_NETLIST): $(PLACED_DEF)
+
+# LAYOUT TO GDS
+# The same flow goes on from global placement through the clock trees, repair at both corners, global
+# and detailed routing, fill and the final report. Each stage leaves its database in the results
+# folder. The final DEF and GDS are copied to $(FLOW_BUILD)/final for sign-off, which cannot read the
+# place and route tool's own database.
+ORFS_RESULTS := $(ORFS_DIR)/results/asap7/flow_stitcher/base
+FINAL_DIR := $(FLOW_BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/flow_stitcher.def
+FINAL_GDS := $(FINAL_DIR)/flow_stitcher.gds
+ORFS_LAYOUT = $(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOOLS_PROJECT)/flow/config.mk \
+  WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc -o $(ORFS_RESULTS)/3_3_place_gp.odb
+
+define finish_layout
+	$(ORFS_LAYOUT) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	$(ORFS_LAYOUT) elapsed
+endef
+
+layout: $(FINAL_DEF)
+
+$(FINAL_DEF): $(PLACED_DEF)
+	$(finish_layout)
+
+$(FINAL_GDS): $(FINAL_DEF)
+
+# A restart from one stage on an earlier run, without placing again: make layout-from LAYOUT_FROM=cts
+# The results of that stage and all later ones are removed first.
+LAYOUT_FROM ?= cts
+stages_from_resize := 3_4_ 3_5_ 3_place 4_ 5_ 6_
+stages_from_cts := 4_ 5_ 6_
+stages_from_grt := 5_ 6_
+stages_from_route := 5_2_ 5_3_ 5_route 6_
+stages_from_fill := 5_3_ 5_route 6_
+stages_from_final := 6_
+
+layout-from:
+	test -n "$(stages_from_$(LAYOUT_FROM))" && test -s $(ORFS_RESULTS)/3_3_place_gp.odb
+	cd $(ORFS_RESULTS) && rm -f $(addsuffix *,$(stages_from_$(LAYOUT_FROM)))
+	$(finish_layout)
 
 # EQUIVALENCE
 # A netlist against the reference of the RTL, with the fakeram macros as boxes. The reference holds
