@@ -21,6 +21,12 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Setup is repaired at SS and hold at both SS and FF. The SRAMs have one typical view, which serves
+# both corners under the derate of the constraints.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
 # The outline is a 3:2 die at 52% utilization of cells and macros over the core. The first full
 # synthesis gave 44,037 cells of 6,655.2 um2 (FLOORPLAN_CELL_AREA), and the macros take 12,640.32 um2
@@ -45,6 +51,29 @@ export PLACE_DENSITY = 0.65
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bands.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 
+# CLOCK TREES
+# The hooks build the lane capture trees and the core trunk by hand and hand the remaining nets to the
+# tree builder. The constraints are read again once the tree stands, so that the port budgets count
+# from the mean arrival at the registers, and timing is repaired in that hook.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+
+# TIMING REPAIR
+# The SRAM inputs need about 50 ps of hold at every corner, and the slow-corner extraction still moves
+# hold a few ps after routing.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
 # ROUTING
+# Signals route on M2 to M7 and reach their pins on M1. M8 and M9 carry the supply mesh alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_done.tcl
+export ROUTE_SETUP_FLOOR = -50
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

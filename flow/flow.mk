@@ -1,17 +1,22 @@
-# Checks and pictures of the placed design with the open tools, included by the project's Makefile.
-# The placed DEF comes from the layout flow (make place).
+# Checks and pictures of the placed and routed design with the open tools, included by the project's
+# Makefile. The placed DEF comes from the layout flow (make place), the final DEF from make layout.
 
 FLOW_MK_DIR := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
 FLOW_PROJECT := $(patsubst %/,%,$(dir $(FLOW_MK_DIR)))
 FLOW_HOME ?= /opt/orfs/flow
 PLACED_DEF ?= $(FLOW_PROJECT)/build/flow/orfs/results/asap7/flow_stitcher/base/3_3_place_gp.def
-OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 8 -exit
+FINAL_DEF ?= $(FLOW_PROJECT)/build/flow/final/flow_stitcher.def
+THREADS ?= 8
+FLOW_TESTS ?= $(FLOW_PROJECT)/build/flow/tests
+OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: layout-ci check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture
+.PHONY: layout-ci check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
+  check-clock-trees check-clock-trees-bad layout-picture
 
 # CI
-# Layout to global placement, then both checks on it and both checks on their bad cases.
-layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad
+# Layout to global placement, then both checks on it and both checks on their bad cases. The clock
+# tree check needs a routed layout, so CI runs it on its bad case alone.
+layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad check-clock-trees-bad
 
 # CONSTRAINTS
 # Both sign-off modes on the placed design: every pattern names something, every endpoint is timed.
@@ -44,3 +49,37 @@ check-floorplan-bad:
 placement-picture: $(PLACED_DEF)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_PROJECT)/build/flow/placement.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
+
+# CLOCK TREES
+# These read the final DEF of an earlier make layout and never start the layout themselves.
+# Lane insertion and spread at the capture flops, core insertion and skew over every register and
+# SRAM clock pin, at SS on the final DEF.
+check-clock-trees:
+	test -s $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_clock_trees.tcl \
+	  > $(dir $(FINAL_DEF))clock_trees.log 2>&1; status=$$?; grep -E '^(tap|core|FAIL|check_)' $(dir $(FINAL_DEF))clock_trees.log; \
+	  test $$status -eq 0
+
+# The bad case clocks one tapb capture flop and one core flop through chains of delay cells.
+check-clock-trees-bad:
+	mkdir -p $(FLOW_TESTS)
+	CHECK_DEF=$(FLOW_PROJECT)/tests/cases/clock_trees_bad.def CHECK_SDC=$(FLOW_PROJECT)/tests/cases/clock_trees_bad.sdc \
+	  $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_clock_trees.tcl > $(FLOW_TESTS)/clock_trees_bad.log 2>&1; \
+	  status=$$?; grep -E 'FAIL|failures' $(FLOW_TESTS)/clock_trees_bad.log; \
+	  test $$status -ne 0 && \
+	  grep -q 'FAIL: tapb capture insertion delay' $(FLOW_TESTS)/clock_trees_bad.log && \
+	  grep -q 'FAIL: tapb capture spread' $(FLOW_TESTS)/clock_trees_bad.log && \
+	  grep -q 'FAIL: core_clk insertion delay' $(FLOW_TESTS)/clock_trees_bad.log && \
+	  grep -q 'FAIL: core_clk skew' $(FLOW_TESTS)/clock_trees_bad.log && \
+	  ! grep -q 'FAIL: tapa' $(FLOW_TESTS)/clock_trees_bad.log
+
+# PICTURE OF THE ROUTED LAYOUT
+layout-picture:
+	test -s $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(dir $(FINAL_DEF))layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
+
+# The small picture in the README, at 0.45 um a pixel.
+readme-picture: $(PLACED_DEF)
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_PROJECT)/doc/images/placement.png PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl

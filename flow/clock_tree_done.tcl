@@ -1,0 +1,113 @@
+source $::env(FLOW_DIR)/scan_util.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own beside it, so that its 25 fF load stays off the leaves.
+# The buffer hangs on the net that feeds the nearest core_clk leaf buffer, and so stands level with
+# the leaves. Fed from a leaf itself, an SRAM was clocked about 110 ps after the flops that read it.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set flop ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    if {$flop eq "" && [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      set flop [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || $flop eq ""} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {[scan_clock_domain $flop] ne "core_clk"} continue
+  lappend leaves [list $net [$driver getInst] {*}[[$driver getInst] getLocation]]
+}
+if {![llength $leaves]} {
+  error "clock_tree_done.tcl: no core_clk leaf nets found"
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach entry $::clock_sram_pins {
+  set name [lindex $entry 0]
+  set inst [$block findInst $name]
+  set iterm [$inst findITerm clk]
+  set pin_x [[$iterm getBBox] xMin]
+  set pin_y [[$iterm getBBox] yMin]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_driver $driver
+      set best_distance $distance
+    }
+  }
+  set feed [[$best_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+  $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] [expr {$pin_y - 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells sram_clock_buffer_$index]
+  puts "clock_tree_done.tcl: $name clocked from [$feed getName] beside [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um off"
+  incr index
+}
+global_connect
+
+# CONSTRAINTS AGAIN
+# With the tree built the port budgets count from the registers' mean arrival, which the
+# constraints only find when read again.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+puts "clock_tree_done.tcl: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# HOLD MISSES BY KIND
+# Endpoints that miss hold, counted by the unit of the capturing register and its pin, so that a tree
+# out of balance shows before repair hides it under buffers.
+set kinds {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set unit [lindex [split [string map {\\/ /} $name] /] 0]
+  set clock ""
+  catch {set clock [get_name [get_property $path endpoint_clock]]}
+  set kind "$unit [lindex [split $name /] end] $clock"
+  dict incr kinds $kind
+}
+puts "clock_tree_done.tcl: hold misses by unit, pin and clock"
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
+  puts [format "  %6d  %s" $count $kind]
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "clock_tree_done.tcl: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/4_cts_worst_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  > $::env(REPORTS_DIR)/4_cts_worst_hold.rpt
