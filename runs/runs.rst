@@ -54,3 +54,43 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not routed
      - 49,805 / 19,137 with macros at synthesis / 57%
      - ``placement_fifo_depth.rst``
+   * - P5
+     - d3dc8b3 (three head registers)
+     - global placement
+     - +53.8 / 0
+     - not judged
+     - 0.0990
+     - not routed
+     - 51,108 / 19,326 with macros at synthesis
+     - CI run on a clean clone; the change is recorded in the commit of 36f1747
+   * - A2
+     - 6d7bfa8 (netlist of 16:14)
+     - final report, routed
+     - SS +48.8 / 0; FF +151.1
+     - SS +33.2, FF +9.9
+     - 0 at global route
+     - 0
+     - 64,487 / 61%
+     - ``layout_first_pass.rst``
+   * - B
+     - 6d7bfa8 (netlist of 16:14)
+     - final report, routed; sign-off slack and electrical pass
+     - SS +49.5 / 0; FF +149.5
+     - SS +27.9, FF +9.5
+     - 0 at global route
+     - 0
+     - 59,165 / 60%
+     - ``layout_first_pass.rst``
+   * - C
+     - 602a02a with the scripts of d3dc8b3
+     - final report, routed
+     - SS +27.7 / 0; FF +150.4
+     - SS +29.2, FF +9.7
+     - 0 at global route
+     - 0
+     - 56,303 / 58%
+     - ``layout_first_pass.rst``
+
+Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
+sign-off command, except where the row says so. Cells there include the clock tree and repair
+buffers.
