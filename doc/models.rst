@@ -32,11 +32,14 @@ on the 15-core machine that other jobs also use.
 ==========  =========  ===========  =============
 Model       States     Rules fired  Verifier time
 ==========  =========  ===========  =============
-message     1,764,843  6,563,620    148 s
-pipeline    1,082,976  2,492,389    85 s
+message     1,764,843  6,563,620    127 s
+pipeline    1,082,976  2,492,389    83 s
 ==========  =========  ===========  =============
 
-Compiling the two verifiers adds about two minutes.
+Over four runs of this revision the verifier times ranged from 127 to 152 s
+and from 83 to 91 s, with the machine's load. Compiling the two verifiers
+adds about two minutes. All 51 probes failed as listed in one run of
+``make model-probes`` (about 50 minutes, most of it compiling).
 
 Message model
 -------------

@@ -175,8 +175,6 @@ type
     flush_left: 0..FLUSHES;
     installs_left: 0..RING_INSTALLS;
     reset_left: 0..CORE_RESETS;
-  
-  -- KEYS AND BUCKETS
   end;
 
 var
@@ -800,6 +798,8 @@ liveness "handed request is made"
 -- 0 (qy, X, Y), endpoint 1 (qx, Y, X). A REP is clean when no other QP of X on
 -- its pair waited for a REP as it was sent; a clean REP must pair with its own
 -- REQ unless an older pending entry has no REP coming (an orphan).
+
+-- KEYS AND BUCKETS
 
 function pend_key(p: pair_t): key_t; begin return p; end;
 function key0(p: pair_t; j: qp_t): key_t; begin return PAIRS + p * QPS + j; end;

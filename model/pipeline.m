@@ -403,12 +403,12 @@ ruleset admit: front_t; other: 0..2; ready: boolean; target: tracked_t do
       endif;
     else
     endswitch;
-    if front[4] = F_REP & pend_live() & MUTANT = 14 then inst := I_READ1;
-    elsif front[4] = F_REP & pend_live() then inst := I_WAIT; endif;
+    if front[4] = F_REP & pend_live() then inst := I_WAIT; endif;
 
     -- WALK
     if datapath then
-    elsif walk_read & port_users = 0 then
+    elsif walk_read & (port_users = 0 | MUTANT = 14) then
+      assert port_users = 0 "two accesses to the key ways in one cycle";
       t := walk_bucket;
       if key_valid[t] & (key_epoch[t] != epoch | MUTANT = 12)
          & (WALK_DECIDES_AT_WRITE = 1 | !walk_keep[t]) then
@@ -447,7 +447,7 @@ ruleset admit: front_t; other: 0..2; ready: boolean; target: tracked_t do
     endif;
 
     -- MERGE
-    if admit = F_REQ | (admit = F_REP & MUTANT != 14) then
+    if admit = F_REQ | admit = F_REP then
       cm_inflight := true;
     elsif cm_done then
       cm_inflight := false;
