@@ -21,7 +21,7 @@ current RTL (``FIFO_DEPTH`` 6):
   states in 148 s, pipeline model 1,082,976 states in 85 s).
 - The floorplan check (``scripts/check_floorplan.tcl`` on the design placed by
   ``make place``) passes except the scan chain length. The eight core chains
-  hold 1,241 flops against the plan's 1,000, which stands in
+  hold 1,283 or 1,284 flops (run D) against the plan's 1,000, which stands in
   ``signoff/pending``.
 
 "Covered" means that the named run checks the case itself. Sign-off timing

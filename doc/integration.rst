@@ -155,10 +155,10 @@ latch. The first stages of the synchronizers (58 flops) and the reset
 synchronizers are plain flops and stay off the chains.
 
 =======  =============  ======================  ===============
-Chains   Clock          Flops (``make place``)  Pins
+Chains   Clock          Flops (run D)           Pins
 =======  =============  ======================  ===============
-0 to 3   ``core_clk``   1,240 or 1,241 each     north-west
-4 to 7   ``core_clk``   1,241 each              north-east
+0 to 3   ``core_clk``   1,283 each              north-west
+4 to 7   ``core_clk``   1,283 or 1,284 each     north-east
 8, 9     ``tapa_fclk``  665 each                north-west
 10, 11   ``tapb_fclk``  665 each                north-west
 12       ``ring_clk``   174                     north-east
@@ -177,8 +177,8 @@ scan input of the next from it. A chain therefore inverts at every flop, and
 test patterns must be made from the stitched netlist, which holds both the
 order and the inversions.
 
-The plan allowed about 1,000 flops per chain. The core chains hold 1,241
-(12.4 us per load at 100 MHz), and their number is fixed by the 13 scan ports
+The plan allowed about 1,000 flops per chain. The core chains hold 1,283 or
+1,284 (12.8 us per load at 100 MHz), and their number is fixed by the 13 scan ports
 of the interface. This is an open point.
 
 Power

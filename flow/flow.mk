@@ -11,12 +11,12 @@ FLOW_TESTS ?= $(FLOW_PROJECT)/build/flow/tests
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: layout-ci check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
-  check-clock-trees check-clock-trees-bad layout-picture
+  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad
 
 # CI
 # Layout to global placement, then both checks on it and both checks on their bad cases. The clock
 # tree check needs a routed layout, so CI runs it on its bad case alone.
-layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad check-clock-trees-bad
+layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad check-vt-bad check-clock-trees-bad
 
 # CONSTRAINTS
 # Both sign-off modes on the placed design: every pattern names something, every endpoint is timed.
@@ -44,6 +44,21 @@ check-floorplan-bad:
 	  test $$status -ne 0 && \
 	  grep -q 'u_way2/u_macro stands in R180' $(FLOW_PROJECT)/build/flow/tests/floorplan_bad.log && \
 	  grep -q 'u_bank0/u_macro and u_conn_update/u_bank1/u_macro stand 6.79 um apart, under 10.0 um' $(FLOW_PROJECT)/build/flow/tests/floorplan_bad.log
+
+# The SLVT share on a few cells, two of three SLVT, fill aside.
+check-vt-bad:
+	mkdir -p $(FLOW_TESTS)
+	CHECK_DEF=$(FLOW_PROJECT)/tests/cases/slvt_bad.def CHECK_ITEMS="vt" \
+	  $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_floorplan.tcl > $(FLOW_TESTS)/vt_bad.log 2>&1; \
+	  status=$$?; grep -E '^vt|FAIL' $(FLOW_TESTS)/vt_bad.log; \
+	  test $$status -ne 0 && grep -q 'FAIL: vt: SLVT share 66.7% is over 32%' $(FLOW_TESTS)/vt_bad.log
+
+# The same checks on the routed layout, fill aside, never starting the layout themselves.
+check-final-layout:
+	test -s $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	  > $(dir $(FINAL_DEF))final_layout.log 2>&1; status=$$?; grep -E '^(utilization|vt|FAIL|PENDING|check_)' $(dir $(FINAL_DEF))final_layout.log; \
+	  test $$status -eq 0
 
 # PICTURE
 placement-picture: $(PLACED_DEF)

@@ -1,5 +1,5 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
-set all_checks {outline utilization macros pins bands chains layers}
+set all_checks {outline utilization macros pins bands chains layers vt}
 
 # SETTINGS
 set settings {}
@@ -97,6 +97,7 @@ if {"utilization" in $checks} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set placed [expr {($cell_area + $macro_area) / $core_area}]
@@ -265,6 +266,32 @@ if {"bands" in $checks} {
 # Thirteen chains from scan_in to scan_out: 0 to 7 on core_clk, 8 and 9 on tapa_fclk, 10 and 11 on
 # tapb_fclk, 12 on ring_clk. Every scan flop is on one chain, none crosses a domain, none is longer than
 # 1,000 flops, no synchronizer first stage is a scan flop, and scan_en is buffered.
+# The next scan flop of a chain and whether the chain's output port follows: both are searched from a
+# net through buffers, delay cells and inverters, which hold repair puts on the chains after routing.
+proc scan_next_stage {net tail} {
+  set nets [list $net]
+  set seen {}
+  set next ""
+  set reaches_tail 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || $net in $seen} continue
+    lappend seen $net
+    if {$net eq $tail} { set reaches_tail 1 }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        set next $inst
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB\d|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $next $reaches_tail]
+}
+
 if {"chains" in $checks} {
   set domains {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk tapa_fclk tapa_fclk tapb_fclk tapb_fclk ring_clk}
   set on_chain 0
@@ -275,32 +302,19 @@ if {"chains" in $checks} {
     set length 0
     set ended 0
     while {$length <= 2000} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI"} {
-          set next $inst
-        } elseif {$pin eq "A" && [regexp {^BUF} [[$inst getMaster] getName]] && $next eq ""} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output eq $tail} { set ended 1 }
-          if {[llength [$output getITerms]] == 2} { set next $inst }
-        }
+      lassign [scan_next_stage $net $tail] next reaches_tail
+      if {$reaches_tail && $length > 0} {
+        set ended 1
+        break
       }
-      if {$ended && $length > 0} break
       if {$next eq ""} break
-      if {[$next findITerm SI] ne "NULL"} {
-        incr length
-        set found [scan_clock_domain $next]
-        if {$found ne $domain} {
-          fail floorplan_chains "chains: chain $number reaches [$next getName] on $found"
-          break
-        }
-        set net [[$next findITerm QN] getNet]
-      } else {
-        set net [[$next findITerm Y] getNet]
+      incr length
+      set found [scan_clock_domain $next]
+      if {$found ne $domain} {
+        fail floorplan_chains "chains: chain $number reaches [$next getName] on $found"
+        break
       }
+      set net [[$next findITerm QN] getNet]
       if {$net eq "NULL"} break
     }
     if {!$ended || $length == 0} {
@@ -359,6 +373,28 @@ if {"layers" in $checks} {
           fail floorplan_layers "layers: signal pin [$bterm getName] on $layer"
         }
       }
+    }
+  }
+}
+
+# THRESHOLD VOLTAGES
+# SLVT cells are at most 32% of the standard cells, taps and fill aside.
+if {"vt" in $checks} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  }
+  if {$cells == 0} {
+    fail floorplan_vt "vt: no standard cells to count"
+  } else {
+    set share [expr {100.0 * $slvt / $cells}]
+    puts "vt: $slvt of $cells standard cells are SLVT ([format %.1f $share]%)"
+    if {$share > 32.0} {
+      fail floorplan_vt "vt: SLVT share [format %.1f $share]% is over 32%"
     }
   }
 }

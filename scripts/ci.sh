@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs the CI steps in order, keeps going after a failure, and prints one
+# Runs make steps in order, keeps going after a failure, and prints one
 # summary line that the CI reader understands.
 set -u
 cd "$(dirname "$0")/.."
@@ -8,10 +8,11 @@ steps=("$@")
 passed=0
 failed=0
 failed_names=()
-mkdir -p build/ci
+log_dir="${STEP_LOGS:-build/ci}"
+mkdir -p "$log_dir"
 
 for step in "${steps[@]}"; do
-  log="build/ci/${step}.log"
+  log="${log_dir}/${step}.log"
   start=$(date +%s)
   if make --no-print-directory "$step" >"$log" 2>&1; then
     passed=$((passed + 1))

@@ -41,7 +41,7 @@ Open (see `signoff/pending` and `doc/design_review.rst`):
 - The scan shift simulation through every chain and the four-state reset simulation on the final
   netlist, and coverage through the sign-off command (the testbench writer measured 99.6% of lines
   and 99.3% of branches with the simulator, not with the sign-off check).
-- The eight core scan chains hold 1,241 flops each, against the plan's 1,000
+- The eight core scan chains hold 1,283 or 1,284 flops each (run D), against the plan's 1,000
   (`floorplan_chain_length` in `signoff/pending`).
 - Most counterexamples of the protocol models are not yet directed bench cases; only the FIFO
   handshake case is (in the FIFO unit test).
