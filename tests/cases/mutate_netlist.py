@@ -1,0 +1,130 @@
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+
+import gate_netlist  # noqa: E402
+import scan_trace  # noqa: E402
+from gate_netlist import NetlistError  # noqa: E402
+
+PROJECT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+
+def net_text(net):
+    if net.startswith("\\"):
+        return net + " "
+    if net.startswith("'"):
+        return "1'b" + net[1:]
+    return net
+
+
+def name_text(name):
+    return name if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name) else "\\" + name + " "
+
+
+def instance_text(instance, pins):
+    connections = []
+    for pin, bits in pins.items():
+        if len(bits) == 1:
+            connections.append(f".{pin}({net_text(bits[0])})")
+        else:
+            connections.append(f".{pin}({{{', '.join(net_text(bit) for bit in bits)}}})")
+    return f"{instance.cell} {name_text(instance.name)} (" + ",\n    ".join(connections) + ");"
+
+
+class Mutation:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.changed = {}
+        self.added = []
+
+    def connect(self, instance, pin, net):
+        pins = self.changed.setdefault(instance.name, (instance, dict(instance.pins)))[1]
+        if pin not in pins:
+            raise NetlistError(f"{instance.name} has no pin {pin}")
+        pins[pin] = [net]
+
+    def add(self, text):
+        self.added.append(text)
+
+    def write(self, path):
+        pieces = []
+        cursor = 0
+        text = self.netlist.text
+        for instance in self.netlist.instances:
+            if instance.name in self.changed:
+                pieces.append(text[cursor:instance.start])
+                pieces.append(instance_text(*self.changed[instance.name]))
+                cursor = instance.end
+        tail = text[cursor:]
+        end = tail.rfind("endmodule")
+        pieces.append(tail[:end] + "".join(f" {line}\n" for line in self.added) + tail[end:])
+        with open(path, "w") as stream:
+            stream.write("".join(pieces))
+
+
+def tie_low(mutation, name):
+    mutation.add(f"wire {name}_net;")
+    mutation.add(f"TIELOx1_ASAP7_75t_R {name} (.L({name}_net));")
+    return f"{name}_net"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Bad copies of a layout netlist for the gate-level checks.")
+    parser.add_argument("kind", choices=["swap-chains", "break-link", "scan-enable", "hold-output"])
+    parser.add_argument("netlist")
+    parser.add_argument("target")
+    parser.add_argument("--port", default="rec_valid", help="output whose flop holds itself (hold-output)")
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    options = parser.parse_args()
+
+    try:
+        netlist, graph = gate_netlist.load(options.netlist, PROJECT, options.flow_home)
+        mutation = Mutation(netlist)
+
+        if options.kind == "hold-output":
+            # The flop behind the port takes its own value back through an inverter, as a flop
+            # whose reset was removed holds whatever it started with.
+            driver, _, inversions = graph.source(netlist.net(options.port))
+            if driver is None or driver[1] != "QN" or "D" not in driver[0].pins:
+                raise NetlistError(f"{options.port} is not driven from a flop's QN")
+            flop = driver[0]
+            held = graph.pin_net(flop, "QN")
+            mutation.add("wire hold_output_net;")
+            mutation.add(f"INVx1_ASAP7_75t_R hold_output_inverter (.A({net_text(held)}), .Y(hold_output_net));")
+            mutation.connect(flop, "D", "hold_output_net")
+            change = f"{flop.name} (behind {options.port}) holds its own value"
+        else:
+            chains = {chain["index"]: chain for chain in scan_trace.trace(graph)["chains"]}
+
+            def member(index, position):
+                return graph.by_name[chains[index]["members"][position]]
+
+            if options.kind == "swap-chains":
+                # Two flops of chains on different clocks trade their scan inputs.
+                first, second = member(0, 100), member(8, 100)
+                first_in, second_in = graph.pin_net(first, "SI"), graph.pin_net(second, "SI")
+                mutation.connect(first, "SI", second_in)
+                mutation.connect(second, "SI", first_in)
+                change = f"{first.name} (chain 0) and {second.name} (chain 8) trade scan inputs"
+            elif options.kind == "break-link":
+                flop = member(5, 200)
+                mutation.connect(flop, "SI", tie_low(mutation, "broken_link_tie"))
+                change = f"scan input of {flop.name} (chain 5, flop 200) tied low"
+            else:
+                flop = member(3, 600)
+                mutation.connect(flop, "SE", tie_low(mutation, "scan_enable_tie"))
+                change = f"scan enable of {flop.name} (chain 3, flop 600) tied low"
+
+        mutation.write(options.target)
+    except (NetlistError, OSError, KeyError, IndexError) as error:
+        print(f"mutate_netlist FAIL: {error}")
+        return 1
+    print(f"mutate_netlist {options.kind}: {change}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
