@@ -236,7 +236,12 @@ Findings 1 to 7 are model counterexamples. Finding 8 comes from the cycle
 counts, which the model does not measure. Its probe shows that the later stop
 needs finding 7's fix, or a flush never completes while the merge sends every
 other cycle. Findings 1, 3 and 4 change the interface text, and the others
-change microarchitecture rules. None of them is adopted in the documents yet.
+change microarchitecture rules. All eight are adopted (*Flow stitcher
+specification*, section Protocol models). The interface states the ordering
+bound, the overlap of ring and core resets and the mispairing of pending
+entries, with a fill time of 868 cycles and an overlap of 40 ns as its own
+bounds. The RTL has the FIFO handshake, drain, walk and flush rules, the drain
+in a form of its own (*Flow stitcher specification*, section Record update).
 
 The models also show that two rules must hold as written for the design to be
 correct. The walk must decide what to clear in its write cycle. A walk that
@@ -246,55 +251,98 @@ before a flush come back after a second flush
 resets must overlap for at least one round trip. The interface asks only for
 each reset to last four cycles of its own clock.
 
-Test cases for the top-level bench, one for each counterexample. The lane,
-reset and CM cases are given as port sequences, the pipeline cases as merge
-order.
+Test cases for the top-level bench
+----------------------------------
 
-- test case for the top-level bench: ``tc_order_fill_limit``. IDLE_TIMEOUT
-  255, lane B at full rate, lane A's older descriptor 1000 cycles late: no
-  drop, and the order guarantee no longer applies. At 800 cycles the records
-  are in order.
-- test case for the top-level bench: ``tc_order_skew_boundary``. Reset
-  timeout, lane B 850 and then 880 cycles behind lane A.
-- test case for the top-level bench: ``tc_fifo_core_reset_after_handshake``.
-  Lane A at full rate, a core reset (or a tap reset), then a second core
-  reset 0 to 20 ns after the first reset ends: no descriptor repeated or taken
-  after its discard.
-- test case for the top-level bench: ``tc_ring_core_reset_after_ring_reset``.
-  A waiting COMMAND.FLUSH, a ring reset, then a core reset 0 to 60 ns after
-  ``ring_rst_n`` rises: made exactly once from 30 ns on, never twice.
-- test case for the top-level bench: ``tc_cm_orphan_abandoned_req``. REQ 10,
-  REQ 11, REP 20: installs (20, X, Y) and (10, Y, X). After the timeout, REQ
-  11 and REP 20 install 11 to 20.
-- test case for the top-level bench: ``tc_cm_orphan_lost_rep``. REQ 10, REQ
-  11, the REP for 10 dropped before the stitcher, REP 21: installs (21, X, Y)
-  and (10, Y, X).
-- test case for the top-level bench: ``tc_cm_orphan_refused_rep``. REQ 11,
-  REQ 10, REP 20 refused for a full bucket, REP 21: installs (21, X, Y) and
-  (11, Y, X).
-- test case for the top-level bench: ``tc_cm_orphan_late_req`` (from
-  reasoning, not a model trace). REQ 10, REP 20, REQ 10 again, REQ 11, REP 21:
-  installs (21, X, Y) and moves (10, Y, X) to the new ID.
-- test case for the top-level bench: ``tc_wb_hit_distance_four``. Requests n
-  and n+1 on one connection with three misses between, then n+2: all in
-  order.
-- test case for the top-level bench: ``tc_wb_back_to_back_then_idle``.
-  Requests n and n+1 back to back, 12 idle cycles, then n+2: in order.
-- test case for the top-level bench: ``tc_walk_half_rate``. A flush, then both
-  lanes at full rate half a descriptor apart: STATUS bit 0 clears.
-- test case for the top-level bench: ``tc_second_flush_hold``. Two flushes in
-  a row at full rate with 800 ns skew: no drops.
-- test case for the top-level bench: ``tc_flush_during_walk_read``. Flushes at
-  many offsets around walk reads, then a second flush: old keys miss.
-- test case for the top-level bench: ``tc_install_with_buffered_record``. A
-  kept-ID install while the connection's record waits in a full buffer: the
-  next request reports FIRST.
+There is one case for each counterexample. The lane, reset and CM cases are
+given as port sequences, the pipeline cases as merge order. Each case is a
+task of ``tb/stitch_tests.sv`` that runs as a phase of the bench run named
+with it and prints ``CASE name PASS``, or fails the run through the bench's
+error count. Where the interface leaves the outcome open, a case checks only
+what it does promise: no descriptor lost, repeated or invented, and records
+equal to the reference model.
+
+- ``tc_order_fill_limit`` (``+test=skew``). IDLE_TIMEOUT 255, lane B at full
+  rate, lane A's older descriptor 1000 cycles late: no drop, and the order
+  guarantee no longer applies. At 800 cycles the records are in order.
+- ``tc_order_skew_boundary`` (``+test=skew``). Reset timeout, lane B 850 and
+  then 880 cycles behind lane A. At 850 cycles lane B's older record leaves
+  first. At 880 cycles lane A's descriptor is old enough and leaves alone
+  before lane B's arrives.
+- ``tc_fifo_core_reset_after_handshake`` (FIFO unit test). Lane A at full
+  rate, a core reset (or a tap reset), then a second core reset 0 to 20 ns
+  after the first reset ends: no descriptor repeated or taken after its
+  discard.
+- ``tc_ring_core_reset_after_ring_reset`` (``+test=reset_ring``). A waiting
+  COMMAND.FLUSH, a ring reset, then a core reset 0 to 60 ns after
+  ``ring_rst_n`` rises: never answered and never made twice, and made exactly
+  once from 40 ns on, where the interface no longer counts the resets as
+  overlapping. In one run of this revision the FLUSH was lost at 0 and 10 ns
+  and made from 20 ns on.
+- ``tc_cm_orphan_abandoned_req`` (``+test=cm``). REQ 10, REQ 11, REP 20:
+  installs (20, X, Y) and (10, Y, X). After the timeout, REQ 11 and REP 20
+  install 11 to 20 under a new ID.
+- ``tc_cm_orphan_lost_rep`` (``+test=cm``). REQ 10, REQ 11, the REP for 10
+  dropped before the stitcher, REP 21: installs (21, X, Y) and (10, Y, X).
+- ``tc_cm_orphan_refused_rep`` (``+test=cm``). REQ 11, REQ 10, REP 20 refused
+  for a full bucket, REP 21: installs (21, X, Y) and (11, Y, X). The QPNs are
+  chosen so that the REQ bucket, the key of 11 and the key of 20 share one
+  bucket, which a third connection's key fills to one free way.
+- ``tc_cm_orphan_late_req`` (``+test=cm``, from reasoning, not a model trace).
+  REQ 10, REP 20, REQ 10 again, REQ 11, REP 21: installs (21, X, Y) and moves
+  (10, Y, X) to the new ID.
+- ``tc_wb_hit_distance_four`` (``+test=forwarding``). Requests n and n+1 on
+  one connection with three misses between, then n+2: all in order. The run
+  repeats it with 2 to 8 misses, in both banks.
+- ``tc_wb_back_to_back_then_idle`` (``+test=forwarding``). Requests n and n+1
+  back to back, 12 idle cycles, then n+2: in order.
+- ``tc_walk_half_rate`` (``+test=flush``). A flush, then both lanes at full
+  rate half a descriptor apart: STATUS bit 0 clears within 1,500 cycles while
+  the lanes still run. The flush run starts lane B's clock 0.05 ns ahead of
+  lane A's for this.
+- ``tc_second_flush_hold`` (``+test=flush``). Two flushes in a row at full rate
+  with 800 ns skew: no drops.
+- ``tc_flush_during_walk_read`` (``+test=flush``). Keys in buckets 0 to 2, a
+  flush at a different offset in each of four rounds, two of them with both
+  lanes at full rate, then a second flush written at once: old keys miss.
+- ``tc_install_with_buffered_record`` (``+test=forwarding``). A kept-ID install
+  while the connection's record waits in a full buffer: the next request
+  reports FIRST. The REQ goes ahead of a stream on 16 other connections of the
+  bank, and the connection's last request and its REP follow the stream. A
+  REP right behind its REQ leaves the buffer idle long enough to drain.
 
 The FIFO unit test (``tb/async_fifo_tb.sv``) runs
 ``tc_fifo_core_reset_after_handshake`` at depths 4, 8 and 10. At the nominal
 clocks the old acknowledge always falls inside a four-cycle core reset, so the
 case is also run with a 2.6 ns tap clock, where the rule as first written reads
 a discarded word and then stale entries at every depth and the fixed rule passes.
+
+Each case was seen to fail once with one rule broken in a scratch copy of the
+RTL, switched on by a plusarg at the start of the run or of the case:
+
+==========================================  ===================================================
+Case                                        Rule broken
+==========================================  ===================================================
+tc_order_fill_limit                         no head release on a full reorder buffer
+tc_order_skew_boundary                      the merge takes IDLE_TIMEOUT - 2
+tc_ring_core_reset_after_ring_reset         ``ack`` follows ``req_sync`` in every core reset
+tc_cm_orphan_abandoned_req                  a REP takes the youngest pending entry
+tc_cm_orphan_lost_rep                       a REP takes the youngest pending entry
+tc_cm_orphan_late_req                       a REP takes the youngest pending entry
+tc_cm_orphan_refused_rep                    the REP's own pending way counts as free
+tc_wb_hit_distance_four                     K2 misses the entry that C4 writes in its cycle
+tc_wb_back_to_back_then_idle                a drain removes the entry that C4 overwrites
+tc_walk_half_rate                           the walk drops its read when a lookup takes the
+                                            port in the next cycle
+tc_second_flush_hold                        a flush holds the merge while it waits for the walk
+tc_flush_during_walk_read                   a flip neither restarts the walk nor drops its read
+tc_install_with_buffered_record             an init leaves the buffered entry of its ID
+==========================================  ===================================================
+
+A flip that restarts the walk but keeps its registered read was not caught by
+``tc_flush_during_walk_read``. The bucket 0 that such a walk skips is read
+again at the start of the next pass, and the second flush cannot flip before
+that read is written. We did not find a port sequence that exposes it.
 
 Probes
 ------

@@ -28,8 +28,13 @@ module flow_stitcher_tb;
     forever #(tapa_period / 2) tapa_fclk = ~tapa_fclk;
   end
 
+  // In the flush run lane B's clock starts just ahead of lane A's, so that lanes at full rate can run half
+  // a descriptor apart (tc_walk_half_rate). The other runs keep the usual phase.
   initial begin
-    #1.1;
+    if ($test$plusargs("test=flush"))
+      #0.2;
+    else
+      #1.1;
     forever #(tapb_period / 2) tapb_fclk = ~tapb_fclk;
   end
 

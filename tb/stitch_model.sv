@@ -932,6 +932,7 @@ package stitch_model_pkg;
     sent_desc_t s;
     bit         may_drop;
     int         cause;
+    bit         free_order;     // may leave the merge before or after its neighbors
   } entry_t;
 
   typedef struct {
@@ -972,6 +973,7 @@ package stitch_model_pkg;
     longint       now_cycle;
     entry_t       last_resolved;         // the latest descriptor placed in merge order
     bit           have_last;
+    bit           free_order_tags[int];  // tags whose place in merge order the interface leaves open
 
     // latency bound from the ports
     bit           latency_tracking;
@@ -1043,6 +1045,7 @@ package stitch_model_pkg;
       e.s = s;
       e.may_drop = 0;
       e.cause = CAUSE_NONE;
+      e.free_order = free_order_tags.exists(s.tag);
       e = apply_windows(e);
       at = order.size();
       while (at > 0 && merge_before(e, order[at-1]))
@@ -1142,7 +1145,7 @@ package stitch_model_pkg;
       check_ambiguity(describe(e.s.desc));
 
       // a descriptor sent after a later one had already been placed left the merge out of order
-      if (have_last && merge_before(e, last_resolved) && !(e.may_drop && !matched && hit))
+      if (have_last && merge_before(e, last_resolved) && !(e.may_drop && !matched && hit) && !e.free_order)
         error($sformatf("lane %s descriptor %s left the merge after lane %s descriptor %s",
                         lane_name, describe(e.s.desc), last_resolved.s.lane ? "B" : "A", describe(last_resolved.s.desc)));
 
@@ -1156,8 +1159,10 @@ package stitch_model_pkg;
           return;
         end
         survivors[e.s.lane].push_back(e.s.tag);
-        last_resolved = e;
-        have_last = 1;
+        if (!e.free_order) begin
+          last_resolved = e;
+          have_last = 1;
+        end
         while (hit && flush_started_by.size() > 0) begin
           apply_flush();
           hit = model.hits(e.s.desc);
@@ -1186,8 +1191,10 @@ package stitch_model_pkg;
       end
 
       survivors[e.s.lane].push_back(e.s.tag);
-      last_resolved = e;
-      have_last = 1;
+      if (!e.free_order) begin
+        last_resolved = e;
+        have_last = 1;
+      end
       if (!hit) begin
         error($sformatf("record %s for lane %s descriptor %s, which hits no connection in the model",
                         describe_record(seen), lane_name, describe(e.s.desc)));
@@ -1208,7 +1215,8 @@ package stitch_model_pkg;
     endfunction
 
     function void on_record(flow_record_t seen, longint cycle, longint pins_cycle, bit taken_at_once);
-      int match;
+      int     match;
+      entry_t held[$];
       records_taken++;
       records_total++;
       last_record_cycle = cycle;
@@ -1226,9 +1234,16 @@ package stitch_model_pkg;
         error($sformatf("record %s matches no descriptor that is waiting", describe_record(seen)));
         return;
       end
-      repeat (match)
-        resolve_front(0, '0, 0, 0);
+      // an entry of free order ahead of the match waits for its own record
+      repeat (match) begin
+        if (order[0].free_order)
+          held.push_back(order.pop_front());
+        else
+          resolve_front(0, '0, 0, 0);
+      end
       resolve_front(1, seen, pins_cycle, taken_at_once);
+      while (held.size() > 0)
+        order.push_front(held.pop_back());
     endfunction
 
     function void finalize();

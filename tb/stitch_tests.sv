@@ -16,6 +16,78 @@
     tag = source.send_rep(ci, qy);
   endtask
 
+  // NAMED CASES
+
+  string case_name;
+  int    case_errors;
+
+  function automatic void case_begin(string name);
+    case_name = name;
+    case_errors = errors + scoreboard.errors;
+  endfunction
+
+  function automatic void case_end();
+    if (errors + scoreboard.errors == case_errors)
+      $display("CASE %s PASS", case_name);
+    else
+      fail($sformatf("CASE %s FAIL", case_name));
+  endfunction
+
+  // Data descriptor whose key is installed nowhere
+  function automatic desc_t stray_desc();
+    desc_t d;
+    d = '0;
+    d.src = source.host();
+    d.dst = source.host();
+    d.qp = source.new_qpn();
+    d.psn = 24'(chooser.next());
+    d.opcode = OP_SEND_ONLY;
+    d.length = 16'd64;
+    return d;
+  endfunction
+
+  function automatic bit kept_record(int tag, output flow_record_t record);
+    foreach (scoreboard.kept[i]) begin
+      if (scoreboard.kept[i].tag == tag) begin
+        record = scoreboard.kept[i].record;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Records of two data packets that belong to endpoints 0 and 1 of one connection; gives its ID
+  function automatic int expect_pair(int tag0, int tag1, string what);
+    flow_record_t r0;
+    flow_record_t r1;
+    if (!kept_record(tag0, r0) || !kept_record(tag1, r1)) begin
+      fail($sformatf("%s: no record for a packet of an installed key", what));
+      return -1;
+    end
+    if (r0.endpoint !== 1'b0 || r1.endpoint !== 1'b1 || r0.id !== r1.id)
+      fail($sformatf("%s: records of ID %0d endpoint %0d and ID %0d endpoint %0d, expected endpoints 0 and 1 of one ID",
+                     what, r0.id, r0.endpoint, r1.id, r1.endpoint));
+    return r0.id;
+  endfunction
+
+  function automatic void expect_miss(int tag, string what);
+    if (scoreboard.pins_of.exists(tag))
+      fail($sformatf("%s: a record for a packet whose key is not installed", what));
+  endfunction
+
+  // Reads STATUS until bit 0 is 0; gives the cycle of that read, or -1 after limit cycles
+  task automatic wait_walk_pass(longint limit, output longint cleared);
+    bit [31:0] status;
+    longint    from;
+    from = core_cycle;
+    cleared = -1;
+    while (cleared < 0 && core_cycle < from + limit) begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        cleared = core_cycle;
+    end
+  endtask
+
   function automatic void expect_kept(int tag, bit [1:0] status, int latency_valid, longint latency, int gap, string what);
     string message;
     message = scoreboard.expect_record(tag, status, latency_valid, latency, gap);
@@ -430,6 +502,123 @@
       stream_rate(one, none, 250, 1, "stream of one connection on lane A");
     end
     check_counters("after long streams");
+
+    scoreboard.keep_records = 1;
+    tc_wb_hit_distance_four();
+    tc_wb_back_to_back_then_idle();
+    tc_install_with_buffered_record();
+    check_counters("after the write-buffer cases");
+  endtask
+
+  // WRITE BUFFER
+
+  // Two requests of one endpoint with a number of packets of no connection between them, queued on lane A
+  // and let go together by a later descriptor on lane B, so that they leave the merge in consecutive
+  // cycles. A third request follows alone once their records are out. All three continue the PSN.
+  task automatic requests_apart(int ci, int misses, string what);
+    int           tags[3];
+    int           tag;
+    bit           endpoint;
+    flow_record_t first;
+    endpoint = source.endpoint_on(ci, 1'b0);
+    send_request(ci, endpoint, OP_SEND_ONLY, tags[0]);
+    repeat (misses)
+      send(1'b0, stray_desc(), 0, 0, tag);
+    send_request(ci, endpoint, OP_SEND_ONLY, tags[1]);
+    wait_stamped(1'b0, tags[1]);
+    wait_cycles(30);
+    send(1'b1, stray_desc(), 0, 0, tag);
+    wait_pins(tags[1], 400);
+    wait_cycles(12);
+    send_request(ci, endpoint, OP_SEND_ONLY, tags[2]);
+    wait_pins(tags[2], 400);
+    if (!kept_record(tags[0], first) || !scoreboard.pins_of.exists(tags[1]) || !scoreboard.pins_of.exists(tags[2])) begin
+      fail($sformatf("%s: no record", what));
+      return;
+    end
+    if (scoreboard.pins_of[tags[1]] - scoreboard.pins_of[tags[0]] != misses + 1)
+      fail($sformatf("bench: %s: records %0d cycles apart, meant to be %0d", what,
+                     scoreboard.pins_of[tags[1]] - scoreboard.pins_of[tags[0]], misses + 1));
+    expect_kept(tags[1], ST_IN_ORDER, -1, -1, first.gap, what);
+    expect_kept(tags[2], ST_IN_ORDER, -1, -1, first.gap, $sformatf("%s, then a request after an idle time", what));
+  endtask
+
+  // Installed connections whose IDs lie in bank 0 and in bank 1
+  task automatic conns_by_bank(output int even[$], output int odd[$]);
+    even.delete();
+    odd.delete();
+    foreach (source.conns[ci]) begin
+      if (model_id(ci) >= 0) begin
+        if (model_id(ci) % 2 == 0)
+          even.push_back(ci);
+        else
+          odd.push_back(ci);
+      end
+    end
+  endtask
+
+  task automatic tc_wb_hit_distance_four();
+    int even[$];
+    int odd[$];
+    case_begin("tc_wb_hit_distance_four");
+    conns_by_bank(even, odd);
+    for (int misses = 2; misses <= 8; misses++)
+      requests_apart(misses % 2 ? odd[0] : even[0], misses, $sformatf("request %0d behind the last", misses + 1));
+    settle();
+    case_end();
+  endtask
+
+  task automatic tc_wb_back_to_back_then_idle();
+    int even[$];
+    int odd[$];
+    case_begin("tc_wb_back_to_back_then_idle");
+    conns_by_bank(even, odd);
+    requests_apart(even[1], 0, "back to back in bank 0");
+    requests_apart(odd[1], 0, "back to back in bank 1");
+    settle();
+    case_end();
+  endtask
+
+  // Connection C's REQ, then a stream of requests on 16 other connections of C's bank, which fills the
+  // write buffer, then a request on C and C's REP, which reinstalls C with the same QPNs. C's result is
+  // then the newest buffer entry while the install writes the fresh record, and the next request on C
+  // must report FIRST. A REP right behind its REQ would leave the buffer idle long enough to drain.
+  task automatic tc_install_with_buffered_record();
+    int even[$];
+    int odd[$];
+    int tag;
+    int tag_after;
+    case_begin("tc_install_with_buffered_record");
+    conns_by_bank(even, odd);
+    if (even.size() < 34) begin
+      fail($sformatf("bench: only %0d connections with even IDs", even.size()));
+      return;
+    end
+    // the stream is queued before it leaves, so the timeout must cover it
+    set_idle_timeout(32);
+    for (int round = 0; round < 2; round++) begin
+      int c;
+      c = even[round * 17];
+      if (source.conns[c].x_lane != 1'b0)
+        fail("bench: the REQ of a connection of bank 0 goes on lane B");
+      send_req(c, source.conns[c].qx, tag);
+      for (int k = 0; k < 40; k++) begin
+        int ci;
+        ci = even[round * 17 + 1 + k % 16];
+        send_request(ci, source.endpoint_on(ci, 1'b0), OP_SEND_ONLY, tag);
+      end
+      send_request(c, source.endpoint_on(c, 1'b0), OP_SEND_ONLY, tag);
+      wait_stamped(1'b0, tag);
+      wait_cycles(30);
+      send_rep(c, source.conns[c].qy, tag);
+      wait_stamped(1'b1, tag);
+      send_request(c, source.endpoint_on(c, 1'b0), OP_SEND_ONLY, tag_after);
+      send(1'b1, stray_desc(), 0, 0, tag);
+      settle();
+      expect_kept(tag_after, ST_FIRST, -1, -1, 0, "first request after a reinstall with the same QPNs");
+    end
+    set_idle_timeout(16);
+    case_end();
   endtask
 
   // CM
@@ -466,6 +655,223 @@
       wait_stamped(!source.conns[ci].x_lane, tag);
     end
     source.conns[ci].qy = qy[(count - 1) % 2];
+  endtask
+
+  // PENDING ENTRIES WITH NO REP TO COME
+
+  function automatic bit bucket_empty(bit [7:0] bucket);
+    for (int w = 0; w < 4; w++)
+      if (model.ways[bucket][w].state != WAY_FREE)
+        return 0;
+    return 1;
+  endfunction
+
+  // Connection of X and Y with QPNs qx and qy, on an address pair whose REQ bucket and whose key
+  // buckets for X's QPNs 10 and 11 and Y's QPNs 20 and 21 hold nothing yet
+  function automatic int fresh_pair(bit [23:0] qx, bit [23:0] qy);
+    int ci;
+    bit clear;
+    ci = source.new_conn(1'b0);
+    source.conns[ci].qx = qx;
+    source.conns[ci].qy = qy;
+    do begin
+      source.conns[ci].x = source.host();
+      source.conns[ci].y = source.host();
+      clear = bucket_empty(bucket_of(24'd1, source.conns[ci].x, source.conns[ci].y, model.seed));
+      for (int q = 0; q < 2; q++) begin
+        clear &= bucket_empty(bucket_of(24'd10 + 24'(q), source.conns[ci].y, source.conns[ci].x, model.seed));
+        clear &= bucket_empty(bucket_of(24'd20 + 24'(q), source.conns[ci].x, source.conns[ci].y, model.seed));
+      end
+    end while (!clear);
+    return ci;
+  endfunction
+
+  // Another pair of QPNs on the address pair of a connection
+  function automatic int same_pair(int like, bit [23:0] qx, bit [23:0] qy);
+    int ci;
+    ci = source.new_conn_on_pair(like);
+    source.conns[ci].qx = qx;
+    source.conns[ci].qy = qy;
+    return ci;
+  endfunction
+
+  task automatic tc_cm_orphan_abandoned_req();
+    int        a;
+    int        b;
+    int        tag;
+    int        t[5];
+    int        first_id;
+    int        second_id;
+    bit [31:0] installs[2];
+    case_begin("tc_cm_orphan_abandoned_req");
+    // Ticks of 64 cycles and expiry after 16. The lanes carry no backlog, so the model's estimate of
+    // each table access lies within 300 cycles.
+    flush_quiet();
+    reg_write(REG_REQ_TIMEOUT, 32'h0006_0010);
+    model.time_error = 300;
+    a = fresh_pair(24'd10, 24'd20);
+    b = same_pair(a, 24'd11, 24'd20);
+    reg_read(REG_INSTALLS, installs[0]);
+
+    // REQ 10 is abandoned, REQ 11 is answered by REP 20, which takes the older entry of 10
+    send_req(a, 24'd10, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_req(b, 24'd11, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_rep(b, 24'd20, tag);
+    wait_stamped(!source.conns[a].x_lane, tag);
+    send_request(a, 0, OP_SEND_ONLY, t[0]);
+    send_request(a, 1, OP_SEND_ONLY, t[1]);
+    send_request(b, 1, OP_SEND_ONLY, t[2]);
+    settle();
+    first_id = expect_pair(t[0], t[1], "REP 20 after REQ 10 and REQ 11");
+    expect_miss(t[2], "(11, Y, X) after REP 20");
+    reg_read(REG_INSTALLS, installs[1]);
+    if (installs[1] - installs[0] != 1)
+      fail($sformatf("%0d installs for REQ 10, REQ 11 and REP 20", installs[1] - installs[0]));
+
+    // once REQ 11 has expired, a new REQ 11 and REP 20 install 11 to 20 under a new ID
+    wait_cycles(1500);
+    send_req(b, 24'd11, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_rep(b, 24'd20, tag);
+    wait_stamped(!source.conns[a].x_lane, tag);
+    send_request(b, 0, OP_SEND_ONLY, t[2]);
+    send_request(b, 1, OP_SEND_ONLY, t[3]);
+    send_request(a, 1, OP_SEND_ONLY, t[4]);
+    settle();
+    second_id = expect_pair(t[2], t[3], "REQ 11 and REP 20 after the timeout");
+    if (second_id == first_id)
+      fail($sformatf("REQ 11 and REP 20 after the timeout kept ID %0d", first_id));
+    if (scoreboard.kept_id(t[4]) != first_id)
+      fail($sformatf("(10, Y, X) moved from ID %0d to %0d", first_id, scoreboard.kept_id(t[4])));
+    model.time_error = 1200;
+    reg_write(REG_REQ_TIMEOUT, REQ_TIMEOUT_RESET);
+    case_end();
+  endtask
+
+  task automatic tc_cm_orphan_lost_rep();
+    int a;
+    int m;
+    int tag;
+    int t[3];
+    case_begin("tc_cm_orphan_lost_rep");
+    a = fresh_pair(24'd10, 24'd21);
+    m = same_pair(a, 24'd11, 24'd20);
+    // REP 20 answers REQ 10 but does not reach the stitcher
+    send_req(a, 24'd10, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_req(m, 24'd11, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_rep(a, 24'd21, tag);
+    wait_stamped(!source.conns[a].x_lane, tag);
+    send_request(a, 0, OP_SEND_ONLY, t[0]);
+    send_request(a, 1, OP_SEND_ONLY, t[1]);
+    send_request(m, 1, OP_SEND_ONLY, t[2]);
+    settle();
+    void'(expect_pair(t[0], t[1], "REP 21 after REQ 10, REQ 11 and a lost REP 20"));
+    expect_miss(t[2], "(11, Y, X) after REP 21");
+    case_end();
+  endtask
+
+  task automatic tc_cm_orphan_refused_rep();
+    int        a;
+    int        b;
+    int        filler;
+    int        tag;
+    int        t[4];
+    bit [7:0]  bucket;
+    bit [23:0] qx_first;
+    bit [23:0] qy_first;
+    bit [31:0] refused[2];
+    case_begin("tc_cm_orphan_refused_rep");
+    // X's first QPN, REQ bucket and the first REP's key share one bucket, and a third connection's key
+    // takes one more way of it, so the first REP finds one free way for its two keys
+    a = fresh_pair(24'd0, 24'd0);
+    bucket = bucket_of(24'd1, source.conns[a].x, source.conns[a].y, model.seed);
+    do
+      qx_first = source.new_qpn();
+    while (bucket_of(qx_first, source.conns[a].y, source.conns[a].x, model.seed) != bucket);
+    do
+      qy_first = source.new_qpn();
+    while (bucket_of(qy_first, source.conns[a].x, source.conns[a].y, model.seed) != bucket);
+    source.conns[a].qx = qx_first;
+    do
+      source.conns[a].qy = source.new_qpn();
+    while (bucket_of(source.conns[a].qy, source.conns[a].x, source.conns[a].y, model.seed) == bucket ||
+           !bucket_empty(bucket_of(source.conns[a].qy, source.conns[a].x, source.conns[a].y, model.seed)));
+    b = same_pair(a, source.new_qpn(), qy_first);
+    filler = source.new_conn(1'b1);
+    source.place_keys(filler, bucket, bucket + 8'd77, model.seed);
+    install_by_cm(filler, filler);
+    reg_read(REG_REFUSED, refused[0]);
+
+    // REQ qx_first, REQ of b, REP qy_first refused, REP of a takes the entry of qx_first
+    send_req(a, source.conns[a].qx, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_req(b, source.conns[b].qx, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_rep(b, qy_first, tag);
+    wait_stamped(!source.conns[a].x_lane, tag);
+    send_rep(a, source.conns[a].qy, tag);
+    wait_stamped(!source.conns[a].x_lane, tag);
+    send_request(a, 0, OP_SEND_ONLY, t[0]);
+    send_request(a, 1, OP_SEND_ONLY, t[1]);
+    send_request(b, 0, OP_SEND_ONLY, t[2]);
+    send_request(b, 1, OP_SEND_ONLY, t[3]);
+    settle();
+    void'(expect_pair(t[0], t[1], "second REP after a refused one"));
+    expect_miss(t[2], "key of the refused REP");
+    expect_miss(t[3], "(qx, Y, X) of the REQ that is still pending");
+    reg_read(REG_REFUSED, refused[1]);
+    if (refused[1] - refused[0] != 1)
+      fail($sformatf("%0d refusals for a REP with one free way for its two keys", refused[1] - refused[0]));
+    case_end();
+  endtask
+
+  task automatic tc_cm_orphan_late_req();
+    int        a;
+    int        b;
+    int        m;
+    int        tag;
+    int        t[6];
+    int        first_id;
+    int        second_id;
+    bit [31:0] retries[2];
+    case_begin("tc_cm_orphan_late_req");
+    a = fresh_pair(24'd10, 24'd20);
+    b = same_pair(a, 24'd10, 24'd21);
+    m = same_pair(a, 24'd11, 24'd21);
+    cm_exchange(a);
+    send_request(a, 0, OP_SEND_ONLY, t[0]);
+    send_request(a, 1, OP_SEND_ONLY, t[1]);
+    settle();
+    first_id = expect_pair(t[0], t[1], "REQ 10 and REP 20");
+    reg_read(REG_CM_RETRY, retries[0]);
+
+    // REQ 10 repeated after its REP, then REQ 11 and REP 21
+    send_req(a, 24'd10, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_req(m, 24'd11, tag);
+    wait_stamped(source.conns[a].x_lane, tag);
+    send_rep(b, 24'd21, tag);
+    wait_stamped(!source.conns[a].x_lane, tag);
+    send_request(b, 0, OP_SEND_ONLY, t[2]);
+    send_request(b, 1, OP_SEND_ONLY, t[3]);
+    send_request(a, 0, OP_SEND_ONLY, t[4]);
+    send_request(m, 1, OP_SEND_ONLY, t[5]);
+    settle();
+    second_id = expect_pair(t[2], t[3], "REP 21 after a repeated REQ 10 and REQ 11");
+    if (second_id == first_id)
+      fail($sformatf("REP 21 kept ID %0d of the earlier connection", first_id));
+    if (scoreboard.kept_id(t[4]) != first_id)
+      fail($sformatf("(20, X, Y) of the earlier connection reports ID %0d, expected %0d", scoreboard.kept_id(t[4]),
+                     first_id));
+    expect_miss(t[5], "(11, Y, X) after REP 21");
+    reg_read(REG_CM_RETRY, retries[1]);
+    if (retries[1] != retries[0])
+      fail("a REQ repeated after its REP was taken as a retransmission");
+    case_end();
   endtask
 
   task automatic test_cm();
@@ -683,12 +1089,19 @@
     wait_stamped(source.conns[c[22]].x_lane, tag);
     if (core_cycle > 64000)
       fail($sformatf("bench: the REQ went at cycle %0d, too late to span cycle 65,536", core_cycle));
+    // the orphan cases use the wait, on address pairs of their own
+    tc_cm_orphan_lost_rep();
+    tc_cm_orphan_refused_rep();
+    tc_cm_orphan_late_req();
     while (core_cycle < 131500)
       @(posedge core_clk);
     send_rep(c[22], source.conns[c[22]].qy, tag);
     wait_stamped(!source.conns[c[22]].x_lane, tag);
     check_same_id(c[22], "REP past cycle 2^17 under ticks of 2^20 cycles");
     settle();
+    check_counters("after the REP past cycle 2^17");
+
+    tc_cm_orphan_abandoned_req();
     check_counters("at the end");
   endtask
 
@@ -871,6 +1284,150 @@
 
   // SKEW
 
+  // Lane B runs at full rate with timestamps from T + 1 on its connections 0 to 7. Lane A sends one
+  // descriptor of timestamp T on connection 8, which reaches the core late cycles after lane B's first.
+  task automatic late_lane_a(int late, int stream_cycles, bit free_order, output int tag_first, output int tag_late);
+    longint    start;
+    bit [47:0] first_ts;
+    bit [23:0] psn;
+    bit        endpoint;
+    int        tag;
+    int        k;
+    start = -1;
+    tag_first = -1;
+    tag_late = -1;
+    k = 0;
+    while (tag_late < 0 || core_cycle < start + stream_cycles) begin
+      if ((start < 0 || core_cycle < start + stream_cycles) && queued(1'b1) < 2) begin
+        send_request(k % 8, source.endpoint_on(k % 8, 1'b1), OP_SEND_ONLY, tag);
+        if (tag_first < 0)
+          tag_first = tag;
+        k++;
+      end
+      if (start < 0 && tag_first >= 0 && stamped_tag(1'b1) >= tag_first) begin
+        start = core_cycle;
+        first_ts = last_ts(1'b1);
+      end
+      if (start >= 0 && tag_late < 0 && core_cycle >= start + late - 1) begin
+        endpoint = source.endpoint_on(8, 1'b0);
+        psn = source.conns[8].next_psn[endpoint];
+        source.conns[8].next_psn[endpoint] = psn + 24'd1;
+        send_ts(1'b0, source.data_desc(8, endpoint, OP_SEND_ONLY, psn), first_ts - 48'd1, tag_late);
+        if (free_order)
+          scoreboard.free_order_tags[tag_late] = 1;
+      end
+      @(posedge core_clk);
+    end
+    wait_lanes_idle();
+  endtask
+
+  // Skew between the lanes' descriptors as measured at the lane pins
+  function automatic longint lane_skew(int tag_early, int tag_late, int expected);
+    longint skew;
+    if (!scoreboard.sent_of.exists(tag_early) || !scoreboard.sent_of.exists(tag_late))
+      return -1;
+    skew = scoreboard.sent_of[tag_late] - scoreboard.sent_of[tag_early];
+    if (skew < expected - 3 || skew > expected + 3)
+      fail($sformatf("bench: lane skew of %0d cycles, meant to be %0d", skew, expected));
+    return skew;
+  endfunction
+
+  task automatic tc_order_fill_limit();
+    int        tag_first;
+    int        tag_late;
+    longint    skew;
+    bit [31:0] drop_a;
+    bit [31:0] drop_b;
+    case_begin("tc_order_fill_limit");
+    source.lane_offset = '{0, 0};
+
+    // below the fill time the order holds at any timeout
+    set_idle_timeout(255);
+    late_lane_a(800, 820, 0, tag_first, tag_late);
+    set_idle_timeout(16);
+    settle();
+    skew = lane_skew(tag_first, tag_late, 800);
+    if (scoreboard.pins_of.exists(tag_late) && scoreboard.pins_of.exists(tag_first) &&
+        scoreboard.pins_of[tag_late] > scoreboard.pins_of[tag_first])
+      fail($sformatf("skew of %0d cycles under a timeout of 2040: lane A's older descriptor left after lane B's", skew));
+
+    // above it the order is given up, but nothing may be lost or repeated
+    set_idle_timeout(255);
+    late_lane_a(1000, 1100, 1, tag_first, tag_late);
+    set_idle_timeout(16);
+    settle();
+    skew = lane_skew(tag_first, tag_late, 1000);
+    if (scoreboard.pins_of.exists(tag_late) && scoreboard.pins_of.exists(tag_first))
+      $display("skew of %0d cycles: lane A's older record left %0d cycles after lane B's first", skew,
+               scoreboard.pins_of[tag_late] - scoreboard.pins_of[tag_first]);
+    reg_read(REG_DROP_A, drop_a);
+    reg_read(REG_DROP_B, drop_b);
+    if (drop_a != 0 || drop_b != 0)
+      fail($sformatf("lanes dropped %0d and %0d descriptors with a skew above the fill time", drop_a, drop_b));
+    case_end();
+  endtask
+
+  // Lane A sends a descriptor, and lane B one whose timestamp is one less and whose second beat is taken
+  // behind cycles later
+  task automatic skew_pair(int behind, bit free_order, output int tag_a, output int tag_b);
+    bit [47:0] ts;
+    bit [23:0] psn;
+    bit        endpoint;
+    longint    sent_a;
+    int        tag;
+    send_request(9, source.endpoint_on(9, 1'b0), OP_SEND_ONLY, tag_a);
+    wait_stamped(1'b0, tag_a);
+    ts = last_ts(1'b0);
+    sent_a = -1;
+    while (sent_a < 0) begin
+      @(posedge core_clk);
+      foreach (scoreboard.order[i])
+        if (scoreboard.order[i].s.tag == tag_a)
+          sent_a = scoreboard.order[i].s.sent_cycle;
+    end
+    // the second beat is taken about three cycles after the descriptor is queued
+    while (core_cycle < sent_a + behind - 3)
+      @(posedge core_clk);
+    endpoint = source.endpoint_on(10, 1'b1);
+    psn = source.conns[10].next_psn[endpoint];
+    source.conns[10].next_psn[endpoint] = psn + 24'd1;
+    send_ts(1'b1, source.data_desc(10, endpoint, OP_SEND_ONLY, psn), ts - 48'd1, tag_b);
+    if (free_order)
+      scoreboard.free_order_tags[tag_b] = 1;
+    wait_stamped(1'b1, tag_b);
+    // a later descriptor on lane A, so that lane B's does not wait for the timeout when it is left alone
+    send_request(9, source.endpoint_on(9, 1'b0), OP_SEND_ONLY, tag);
+    wait_pins(tag_a, 1200);
+    wait_pins(tag_b, 200);
+  endtask
+
+  task automatic tc_order_skew_boundary();
+    int     tag_a;
+    int     tag_b;
+    longint skew;
+    case_begin("tc_order_skew_boundary");
+    set_idle_timeout(IDLE_RESET);
+
+    // 850 cycles, inside the 857 of the timeout bound: lane B's older descriptor goes first
+    skew_pair(850, 0, tag_a, tag_b);
+    skew = lane_skew(tag_a, tag_b, 850);
+    if (!scoreboard.pins_of.exists(tag_a) || !scoreboard.pins_of.exists(tag_b))
+      fail("no record for a descriptor at the skew bound");
+    else if (scoreboard.pins_of[tag_b] > scoreboard.pins_of[tag_a])
+      fail($sformatf("lane B %0d cycles behind, inside the bound: its older descriptor left after lane A's", skew));
+
+    // 880 cycles, past 864: lane A's descriptor is old enough and leaves alone before lane B's arrives
+    skew_pair(880, 1, tag_a, tag_b);
+    skew = lane_skew(tag_a, tag_b, 880);
+    if (!scoreboard.pins_of.exists(tag_a) || !scoreboard.pins_of.exists(tag_b))
+      fail("no record for a descriptor past the skew bound");
+    else if (scoreboard.pins_of[tag_a] > scoreboard.pins_of[tag_b])
+      fail($sformatf("lane B %0d cycles behind, past the timeout: lane A's descriptor waited for it", skew));
+    set_idle_timeout(16);
+    settle();
+    case_end();
+  endtask
+
   task automatic test_skew();
     bit [31:0] value;
     watchdog_ns = 120000;
@@ -908,15 +1465,122 @@
       stream_rate(one, one, 200, 1, "stream of one connection on both lanes");
     end
     check_counters("after a stream on both lanes");
+
+    tc_order_skew_boundary();
+    tc_order_fill_limit();
+    check_counters("after the order bounds");
   endtask
 
   // FLUSH
 
-  task automatic test_flush();
-    realtime first_answer;
-    realtime second_answer;
-    realtime third_answer;
+  // Lane A's reorder buffer holds about 250 descriptors when two flushes follow each other. The second
+  // waits for the walk with traffic running, so no lane drops.
+  task automatic tc_second_flush_hold();
+    realtime   first_answer;
+    realtime   second_answer;
     bit [31:0] status;
+    bit [31:0] drop_a;
+    bit [31:0] drop_b;
+    case_begin("tc_second_flush_hold");
+    flush_in_traffic(first_answer);
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("STATUS bit 0 is 0 right after a flush");
+    flush_in_traffic(second_answer);
+    $display("second flush answered %0.1f ns after the first", second_answer - first_answer);
+    if (second_answer - first_answer < 256 * core_period)
+      fail($sformatf("second flush answered %0.1f ns after the first, before a walk over 256 buckets",
+                     second_answer - first_answer));
+    reg_read(REG_DROP_A, drop_a);
+    reg_read(REG_DROP_B, drop_b);
+    if (drop_a != 0 || drop_b != 0)
+      fail($sformatf("lanes dropped %0d and %0d descriptors around two flushes with 800 ns of skew", drop_a, drop_b));
+    case_end();
+  endtask
+
+  // Both lanes at full rate, lane B's descriptors half a descriptor time after lane A's, so the merge
+  // admits in about every other cycle. An idle pass reads a bucket in every other cycle, so the walk
+  // should keep close to its 512 cycles. The bound of 1,500 cycles also covers stretches in which the
+  // lanes' clocks drift together and the free port cycles come in pairs, one bucket per 3.4 cycles.
+  task automatic tc_walk_half_rate(int conn_first, int conn_last);
+    realtime answered;
+    longint  flushed;
+    longint  cleared;
+    case_begin("tc_walk_half_rate");
+    source.lane_offset = '{0, 0};
+    traffic_start(1'b0, 2400, conn_first, conn_last);
+    wait_cycles(20);
+    // lane B starts one lane cycle after a first beat of lane A
+    do begin
+      @(negedge tapa_fclk);
+      #0.01;
+    end while (u_lane_a.driven_kind != 1);
+    #0.5;
+    traffic_start(1'b1, 2400, conn_first, conn_last);
+    wait_cycles(200);
+    flush_in_traffic(answered);
+    flushed = core_cycle;
+    wait_walk_pass(1500, cleared);
+    if (cleared < 0)
+      fail("STATUS bit 0 still set 1,500 cycles after a flush, with both lanes at full rate half a descriptor apart");
+    else if (!traffic_busy[0] || !traffic_busy[1])
+      fail("bench: the lanes stopped before the walk pass ended");
+    else
+      $display("walk pass ended within %0d cycles of the flush's answer, both lanes at full rate", cleared - flushed);
+    traffic_wait();
+    settle();
+    case_end();
+  endtask
+
+  // Keys in buckets 0 to 2, where the walk starts a pass. The first flush flips at an offset that
+  // moves from round to round, and in odd rounds both lanes send packets of no connection at full rate,
+  // which delays walk reads behind lookups. The second flush is written at once, so it flips back as
+  // soon as the walk pass has ended. The keys installed before the first flush must then miss.
+  task automatic tc_flush_during_walk_read();
+    int      first;
+    int      tags[$];
+    int      tag;
+    int      idle[$];
+    realtime answered;
+    case_begin("tc_flush_during_walk_read");
+    source.lane_offset = '{0, 0};
+    set_idle_timeout(4);
+    for (int i = 0; i < 4; i++)
+      idle.push_back(source.new_conn(i % 2));
+    for (int round = 0; round < 4; round++) begin
+      first = source.conns.size();
+      for (int i = 0; i < 3; i++) begin
+        void'(source.new_conn(i % 2));
+        source.place_keys(first + i, 8'(i), 8'((i + 1) % 3), model.seed);
+      end
+      install_by_cm(first, first + 2);
+      if (round % 2) begin
+        traffic_start(1'b0, 1400, idle[0], idle[3]);
+        traffic_start(1'b1, 1400, idle[0], idle[3]);
+      end
+      wait_cycles(round * 7);
+      flush_in_traffic(answered);
+      flush_in_traffic(answered);
+      traffic_wait();
+      source.answers[0].delete();
+      source.answers[1].delete();
+      tags.delete();
+      for (int ci = first; ci < first + 3; ci++) begin
+        send_request(ci, 0, OP_SEND_ONLY, tag);
+        tags.push_back(tag);
+        send_request(ci, 1, OP_SEND_ONLY, tag);
+        tags.push_back(tag);
+      end
+      settle();
+      foreach (tags[i])
+        expect_miss(tags[i], $sformatf("round %0d, key installed before two flushes", round));
+    end
+    set_idle_timeout(16);
+    case_end();
+  endtask
+
+  task automatic test_flush();
+    realtime third_answer;
     int        tag;
     int        first_new;
     watchdog_ns = 150000;
@@ -934,15 +1598,7 @@
     traffic_start(1'b0, 12000, 0, 31);
     traffic_start(1'b1, 12000, 0, 31);
     wait_cycles(1800);
-    flush_in_traffic(first_answer);
-    reg_read(REG_STATUS, status);
-    if (!status[0])
-      fail("STATUS bit 0 is 0 right after a flush");
-    flush_in_traffic(second_answer);
-    $display("second flush answered %0.1f ns after the first", second_answer - first_answer);
-    if (second_answer - first_answer < 256 * core_period)
-      fail($sformatf("second flush answered %0.1f ns after the first, before a walk over 256 buckets",
-                     second_answer - first_answer));
+    tc_second_flush_hold();
 
     // new connections in the traffic; X sends on the lagging lane, so REP follows REQ at once
     first_new = source.conns.size();
@@ -984,6 +1640,10 @@
       end
     end
     check_counters("after flushes");
+
+    tc_walk_half_rate(first_new + 4, first_new + 7);
+    tc_flush_during_walk_read();
+    check_counters("after the walk cases");
   endtask
 
   // RESET OF A TAP
@@ -1158,6 +1818,49 @@
 
   // RESET OF THE RING
 
+  // A second FLUSH waits for the walk pass of the first when a ring reset comes, and a core reset
+  // follows offset ns after ring_rst_n rises. From 40 ns on the resets do not overlap, so the FLUSH is
+  // made once after the core reset. Below that it may be lost. It is never answered and never made twice.
+  task automatic tc_ring_core_reset_after_ring_reset();
+    realtime   offsets[7] = '{0.0, 10.0, 20.0, 30.0, 41.0, 50.0, 60.0};
+    bit [31:0] value;
+    bit [31:0] status;
+    longint    first_read;
+    case_begin("tc_ring_core_reset_after_ring_reset");
+    foreach (offsets[i]) begin
+      ring_access(1'b1, REG_COMMAND, 32'h1, value);
+      model.flush();
+      u_ring.send_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h1, 1);
+      repeat (2)
+        @(posedge ring_clk);
+      pulse_ring_reset(4);
+      #(offsets[i]);
+      pulse_core_reset(4, 1);
+      wait_ring_live();
+
+      // the node holds this read until the core has taken the FLUSH
+      reg_read(REG_STATUS, status);
+      first_read = core_cycle;
+      $display("core reset %0.0f ns after the ring reset: FLUSH %s", offsets[i], status[0] ? "made" : "lost");
+      if (offsets[i] >= 40.0 && !status[0])
+        fail($sformatf("a FLUSH handed over before a ring reset was lost by a core reset %0.0f ns later", offsets[i]));
+
+      // one flush clears bit 0 within 768 cycles of an idle table, a second one would hold it past 1,024
+      while (core_cycle < first_read + 700)
+        @(posedge core_clk);
+      if (status[0]) begin
+        reg_read(REG_STATUS, status);
+        if (status[0])
+          fail($sformatf("STATUS bit 0 still set 700 cycles after a FLUSH across resets %0.0f ns apart: made twice",
+                         offsets[i]));
+      end
+      if (u_ring.frames.size() != 0)
+        fail($sformatf("%0d frames on ring_out after a FLUSH across a ring reset", u_ring.frames.size()));
+      u_ring.frames.delete();
+    end
+    case_end();
+  endtask
+
   task automatic test_reset_ring();
     bit [31:0]   value;
     ring_frame_t f;
@@ -1240,6 +1943,8 @@
     wait_ring_live();
     u_ring.frames.delete();
     reg_check(REG_ID, "after an answer cut by a ring reset");
+
+    tc_ring_core_reset_after_ring_reset();
 
     // lane traffic and registers after the ring resets
     set_idle_timeout(4);
