@@ -36,8 +36,10 @@ fifo-unit:
 
 # SIGN-OFF
 # From a clean checkout: the layout to GDS, the whole sign-off run and the project's own checks of the
-# routed design. Every step runs even after a failure; the summary line counts them.
-SIGNOFF_STEPS := layout signoff-run check-final-layout check-clock-trees check-scan-shift check-four-state layout-picture
+# routed design, and the hand-off views. Every step runs even after a failure; the summary line counts
+# them.
+SIGNOFF_STEPS := layout signoff-run check-final-layout check-clock-trees check-scan-shift check-four-state views check-views \
+  layout-picture
 
 signoff:
 	STEP_LOGS=build/signoff-steps bash scripts/ci.sh $(SIGNOFF_STEPS)

@@ -101,8 +101,9 @@ Constraints
 Each mode has its own file, arranged by clock and interface. Both take the
 mean clock arrival of the built tree from the procedure ``at_mean_arrival``,
 which the sign-off installation provides, and before the tree exists they
-count from the clock edge. The SDC handed to the chip must carry those
-arrivals as numbers.
+count from the clock edge. The SDC handed to the chip names the register
+that each budget counts from and gives the arrivals as numbers in its header
+(section Hand-off views).
 
 ``constraints/func.sdc`` is the functional mode: the clocks at their periods,
 setup uncertainty of 3% of each period, hold uncertainty of 8 ps, a derate of
@@ -194,21 +195,103 @@ all (estimates, because the fakeram views are typical only).
 Hand-off views
 --------------
 
-``make`` will build these views for the chip:
+``make views`` writes the views of the routed block into ``build/flow/views``
+in about two minutes on two threads. It reads the final DEF and GDS that
+``make layout`` leaves in ``build/flow/final`` and never starts the layout
+itself. ``make check-views`` then compares the views with that DEF, and
+``make check-views-bad`` shows the check failing on three damaged copies. The
+figures in this section come from ``make views`` on the routed layout of
+run D.
 
-- GDS of the block, with the macro views merged
-- LEF abstract
-- Liberty timing model at SS (0.63 V, 100 C) and at FF
-- netlist with the chains stitched
-- SPEF at both corners
-- SDC for the functional and the shift mode
-- the pin order (``flow/pin_order.tcl``)
-- the capture margin report of each lane (setup and hold slack and clock
-  spread at SS and FF)
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 40 16
 
-None of these exists yet beyond placement. For the current netlist the flow
-has run to global placement (``make place``, placed DEF and netlist with the
-chains stitched). ``make layout`` takes it on through the clock trees,
-routing and GDS, and has done so once for an earlier netlist (*First full
-layout pass*). The targets for the LEF, Liberty, SPEF and hand-off SDC are not
-written, and the block is not signed off.
+   * - View
+     - File
+     - Made by
+     - Corner
+   * - GDS
+     - ``flow_stitcher.gds``
+     - the GDS merge of the layout flow, copied
+     - none
+   * - LEF abstract
+     - ``flow_stitcher.lef``
+     - the abstract writer of the place-and-route tool
+     - none
+   * - Liberty timing model
+     - ``flow_stitcher_slow.lib``
+     - the model writer of the place-and-route tool, in a session of its own
+     - SS (0.63 V, 100 C)
+   * - Liberty timing model
+     - ``flow_stitcher_typical.lib``
+     - the same, in a session of its own
+     - TT (0.70 V, 25 C)
+   * - Liberty timing model
+     - ``flow_stitcher_fast.lib``
+     - the same, in a session of its own
+     - FF (0.77 V, 0 C)
+   * - Netlist
+     - ``flow_stitcher.v``
+     - the Verilog writer of the place-and-route tool
+     - none
+   * - Parasitics
+     - ``flow_stitcher.spef``
+     - extraction of the final DEF with the platform's rules
+     - every corner
+   * - Functional constraints
+     - ``flow_stitcher.sdc``
+     - ``constraints/func.sdc`` read on the routed block and written out flat
+     - every corner
+
+The abstract has the outline of the die, 241.38 x 160.92 um, and its 1,485
+pins where the layout has them. Signal pins lie on M4 on the west and east
+edges and on M5 on the north and south edges, and ``VDD`` and ``VSS`` are the
+M9 straps. Every layer that the block uses (M1 to M9 and the threshold
+implants) is blocked over the whole die, so the chip routes nothing across
+the block.
+
+Each timing model is written in a session that loads only the libraries of
+its corner. With several corners loaded, the fast model can take the slow
+clock-to-output, which would hide hold misses at the top. The models are
+written from a copy of the functional constraints without
+``set_driving_cell``, because the driver of the clock port would add its
+delay to every arc. The derates of the functional mode are in the models, and
+so is the latency of the block's clock trees. Exceptions given with ``-to``
+or ``-through`` are left out of the models, which can make them tighter than
+the constraints. Among them are the 400 ps bound and the hold exception on
+``scan_out``, which carries nothing in functional mode.
+
+=======================================  ========  ========  ========
+Figure (run D)                           SS        TT        FF
+=======================================  ========  ========  ========
+``rec_valid`` clock-to-output (ps)       453.3     334.5     266.4
+Mean ``core_clk`` arrival (ps)           251.6     192.0     158.7
+Mean ``ring_clk`` arrival (ps)           95.5      74.5      62.9
+=======================================  ========  ========  ========
+
+The clock-to-output is the late arc at the first point of its tables (no
+clock transition, 2.7 fF). Each model has 2,942 timing groups, among them
+the clock-to-output of the 703 outputs, early and late, and 762 setup and
+758 hold checks at the inputs.
+
+The netlist holds the 56,886 instances of the layout (10 SRAMs included)
+with the clock trees, the repair buffers and the stitched scan chains, but no
+supply connections. The 85,069 fill, decap and tap cells have no signal pin
+and are left out.
+
+One SPEF serves every corner, because ASAP7 has one set of extraction rules.
+It is extracted with the wire values of the flow's final report.
+
+The SDC holds the clocks, uncertainties, derates, drivers, loads, case
+analysis and exceptions of the functional mode under the names of the
+hand-off netlist. It needs neither the sign-off installation nor
+``FLOW_SCAN_FREE``. The port budgets of ``core_clk`` and ``ring_clk`` count
+from the clock pin of one named register near the mean arrival, so they
+hold at every corner in flat timing with the netlist and the SPEF. A
+single number cannot stand for the arrival at both SS and FF, so the mean
+arrivals of the table above are given in the header of the file, for budgets
+at the top. The lane windows count from the forwarded clock pin.
+
+The pin order is ``flow/pin_order.tcl``. The shift-mode SDC and the capture
+margin report of each lane are not made yet, and the block is not signed off.

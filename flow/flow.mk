@@ -10,7 +10,7 @@ THREADS ?= 8
 FLOW_TESTS ?= $(FLOW_PROJECT)/build/flow/tests
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: layout-ci check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
+.PHONY: layout-ci check-views check-views-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
   check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad
 
 # CI
@@ -98,3 +98,42 @@ layout-picture:
 readme-picture: $(PLACED_DEF)
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_PROJECT)/doc/images/placement.png PICTURE_RESOLUTION=0.45 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
+
+# HAND-OFF VIEWS
+# The views of an earlier make views against the final DEF: size, pins and their layers, every model's
+# ports, and the corners in order.
+VIEWS_DIR ?= $(FLOW_PROJECT)/build/flow/views
+VIEWS_BAD := $(FLOW_PROJECT)/build/views_work/bad
+
+check-views:
+	test -s $(FINAL_DEF) && test -d $(VIEWS_DIR)
+	CHECK_VIEWS=$(VIEWS_DIR) CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_views.tcl
+
+# Three damaged copies: the LEF with rec_valid renamed, rec_ready turned into an output in the LEF and
+# the typical model, and the slow and fast models swapped.
+check-views-bad:
+	test -s $(FINAL_DEF) && test -d $(VIEWS_DIR)
+	rm -rf $(VIEWS_BAD)
+	for case in pin direction corners; do mkdir -p $(VIEWS_BAD)/$$case && ln -s $(VIEWS_DIR)/* $(VIEWS_BAD)/$$case/; done
+	rm $(VIEWS_BAD)/pin/flow_stitcher.lef $(VIEWS_BAD)/direction/flow_stitcher.lef $(VIEWS_BAD)/direction/flow_stitcher_typical.lib
+	sed -e 's/^  PIN rec_valid$$/  PIN rec_valid_renamed/' -e 's/^  END rec_valid$$/  END rec_valid_renamed/' \
+	  $(VIEWS_DIR)/flow_stitcher.lef > $(VIEWS_BAD)/pin/flow_stitcher.lef
+	sed -e '/^  PIN rec_ready$$/{n;s/DIRECTION INPUT/DIRECTION OUTPUT/}' \
+	  $(VIEWS_DIR)/flow_stitcher.lef > $(VIEWS_BAD)/direction/flow_stitcher.lef
+	sed -e '/pin("rec_ready")/{n;s/direction : input/direction : output/}' \
+	  $(VIEWS_DIR)/flow_stitcher_typical.lib > $(VIEWS_BAD)/direction/flow_stitcher_typical.lib
+	ln -sf $(VIEWS_DIR)/flow_stitcher_fast.lib $(VIEWS_BAD)/corners/flow_stitcher_slow.lib
+	ln -sf $(VIEWS_DIR)/flow_stitcher_slow.lib $(VIEWS_BAD)/corners/flow_stitcher_fast.lib
+	$(call check_views_bad,pin,2,'LEF lacks pins of the layout (1): rec_valid$$' \
+	  'LEF has pins that the layout lacks (1): rec_valid_renamed$$')
+	$(call check_views_bad,direction,2,"LEF pins with another direction than the layout's: rec_ready$$" \
+	  "typical model ports with another direction than the layout's: rec_ready$$")
+	$(call check_views_bad,corners,1,'rec_valid clock-to-output at slow (.* ps) is not above fast (.* ps)')
+
+# Runs the check on one damaged copy: $(1) case, $(2) number of failures, $(3) the expected ones.
+define check_views_bad
+	CHECK_VIEWS=$(VIEWS_BAD)/$(1) CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_views.tcl \
+	  > $(VIEWS_BAD)/$(1).log 2>&1; status=$$?; grep -E 'FAIL|failures' $(VIEWS_BAD)/$(1).log; \
+	  test $$status -ne 0 && test $$(grep -c FAIL $(VIEWS_BAD)/$(1).log) -eq $(2) && \
+	  for message in $(3); do grep -q "FAIL: $$message" $(VIEWS_BAD)/$(1).log || exit 1; done
+endef
