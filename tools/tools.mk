@@ -3,6 +3,7 @@ TOOLS_PROJECT := $(patsubst %/,%,$(dir $(TOOLS_DIR)))
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 export SIMULATE := $(TOOLS_DIR)/simulate.sh
+export SIMULATE_GATE := $(TOOLS_DIR)/simulate_gate.sh
 
 FLOW_BUILD ?= $(TOOLS_PROJECT)/build/flow
 RTL_FILES ?= $(addprefix $(TOOLS_PROJECT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOOLS_PROJECT)/design.json"))["files"]))'))
@@ -15,10 +16,23 @@ PLACED_NETLIST := $(ORFS_DIR)/results/asap7/flow_stitcher/base/3_3_place_gp.v
 
 .PHONY: synth place layout layout-from equivalence equivalence-placed
 
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates, so a fresh checkout beside
+# an old build folder redoes nothing. A stamp holds the hash of its inputs and is rewritten only when
+# that hash changes; make then sees no newer prerequisite.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@cat $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+$(FLOW_BUILD)/synth.inputs: $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+	$(content_stamp)
+
+$(NETLIST): $(FLOW_BUILD)/synth.inputs
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	cd $(TOOLS_PROJECT) && FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) \
@@ -30,7 +44,15 @@ $(NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
 # an unconstrained endpoint, and write the placed DEF and netlist for the open tools and eqcheck.
 place: $(PLACED_DEF)
 
-$(PLACED_DEF): $(NETLIST) $(wildcard $(TOOLS_PROJECT)/flow/*) $(TOOLS_PROJECT)/scripts/check_floorplan.tcl $(FUNC_SDC)
+# The flow's settings, the hooks that they name and the scripts that those source.
+FLOW_INPUTS := $(TOOLS_PROJECT)/flow/config.mk \
+  $(addprefix $(TOOLS_PROJECT)/flow/,$(sort $(shell grep -o 'FLOW_DIR./[a-z_]*[.]tcl' $(TOOLS_PROJECT)/flow/config.mk | cut -d/ -f2))) \
+  $(TOOLS_PROJECT)/flow/pin_order.tcl $(TOOLS_PROJECT)/flow/scan_stitch.tcl $(TOOLS_PROJECT)/flow/scan_util.tcl
+
+$(FLOW_BUILD)/place.inputs: $(NETLIST) $(FLOW_INPUTS) $(TOOLS_PROJECT)/scripts/check_floorplan.tcl $(FUNC_SDC)
+	$(content_stamp)
+
+$(PLACED_DEF): $(FLOW_BUILD)/place.inputs
 	rm -rf $(ORFS_DIR)
 	mkdir -p $(ORFS_DIR)
 	$(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOOLS_PROJECT)/flow/config.mk \
@@ -59,6 +81,7 @@ define finish_layout
 	mkdir -p $(FINAL_DIR)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/flow_stitcher.v
 	$(ORFS_LAYOUT) elapsed
 endef
 
@@ -83,6 +106,37 @@ layout-from:
 	test -n "$(stages_from_$(LAYOUT_FROM))" && test -s $(ORFS_RESULTS)/3_3_place_gp.odb
 	cd $(ORFS_RESULTS) && rm -f $(addsuffix *,$(stages_from_$(LAYOUT_FROM)))
 	$(finish_layout)
+
+# HAND-OFF VIEWS
+# Read from the final DEF and GDS of an earlier make layout, never starting the layout. make place
+# clears the flow's results folder, so the views are not taken from 6_final.odb.
+# flow_stitcher.sdc is constraints/func.sdc as read on the routed block and written out flat, each
+# budget counting from a named register, with the mean clock arrivals of every corner in its header.
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_WORK := $(TOOLS_PROJECT)/build/views_work
+VIEWS_CORNERS := slow fast typical
+VIEWS_PNR = FLOW_HOME=$(FLOW_HOME) FLOW_SCAN_FREE=0 VIEWS_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
+  VIEWS_WORK=$(VIEWS_WORK) VIEWS_FUNC_SDC=$(FUNC_SDC) VIEWS_SDC=$(VIEWS_WORK)/func_views.sdc \
+  laypnr -no_splash -threads $(THREADS) -exit
+
+.PHONY: views
+
+views:
+	test -s $(FINAL_DEF) && test -s $(FINAL_GDS)
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/flow_stitcher.gds
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/func_views.sdc
+	$(VIEWS_PNR) $(TOOLS_PROJECT)/flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+	  || (tail -20 $(VIEWS_WORK)/layout.log; exit 1)
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_CORNER=$$corner $(VIEWS_PNR) $(TOOLS_PROJECT)/flow/views_timing.tcl > $(VIEWS_WORK)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/$$corner.log; exit 1; }; \
+	  grep '^views:' $(VIEWS_WORK)/$$corner.log; \
+	done
+	tclsh $(TOOLS_PROJECT)/flow/handoff_sdc.tcl $(VIEWS_WORK)/func_written.sdc $(VIEWS_DIR)/flow_stitcher.sdc \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arrival_$(corner).txt)
+	ls -l $(VIEWS_DIR)
 
 # EQUIVALENCE
 # A netlist against the reference of the RTL, with the fakeram macros as boxes. The reference holds
