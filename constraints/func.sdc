@@ -64,13 +64,26 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports {ring_out_data[*] ring_out_v
 set_output_delay {*}$ring_arrival -max 4000 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # SCAN PORTS
-# The chain inputs are held at 0 in functional mode, like scan_en, so the chain heads carry nothing.
-set_case_analysis 0 [get_ports {scan_in[*]}]
-# The chain outputs have no port budget in this mode. They keep the crossing bound, so that they stay
-# timed.
-set_max_delay 400 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# A chain output carries nothing in this mode, so no hold relation exists.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
+  # Layout only: the chain ports keep the hold relations of shift mode, with no delay outside, so that
+  # hold is repaired at the heads and tails of the chains. Each port follows the clock of its chain.
+  set tapa_arrival [at_mean_arrival tapa_fclk]
+  set tapb_arrival [at_mean_arrival tapb_fclk]
+  foreach {chains arrival} [list {0 1 2 3 4 5 6 7} $core_arrival {8 9} $tapa_arrival {10 11} $tapb_arrival {12} $ring_arrival] {
+    foreach chain $chains {
+      set_input_delay {*}$arrival 0 [get_ports "scan_in\[$chain\]"]
+      set_output_delay {*}$arrival 0 [get_ports "scan_out\[$chain\]"]
+    }
+  }
+} else {
+  # The chain inputs are held at 0 in functional mode, like scan_en, so the chain heads carry nothing.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+  # The chain outputs have no port budget in this mode. They keep the crossing bound, so that they
+  # stay timed.
+  set_max_delay 400 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  # A chain output carries nothing in this mode, so no hold relation exists.
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # RESET INPUTS
 # Each reset is asserted asynchronously and released through its own synchronizer.

@@ -68,6 +68,9 @@ foreach {domain numbers} $chains {
     set box [[lindex [$port getBPins] 0] getBBox]
     $buffer setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - [$buffer_master getHeight]}]
     $buffer setPlacementStatus PLACED
+    # Repair removed two of these buffers on the constant net of functional mode, which left their
+    # ports without a buffer.
+    $buffer setDoNotTouch 1
     set index 0
     foreach entry $order {
       set inst [lindex $entry 0]
@@ -97,6 +100,7 @@ foreach {domain numbers} $chains {
     set box [[lindex [lindex $order end] 0] getBBox]
     $buffer setLocation [$box xMax] [$box yMin]
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts "scan_stitch.tcl: chain $number on $domain, $index flops"
   }
 }
