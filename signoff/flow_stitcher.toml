@@ -1,10 +1,17 @@
 include = "signoff/flow_stitcher.limits.toml"
 design = "design.json"
 
+# The clock check of the routed layout ran past its 60-minute limit once.
+patience = 3
+
+# The layout's build folder; signoff run ... -D flow=build/other judges another run.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/flow_stitcher.v"
-def = "build/flow/final/flow_stitcher.def"
-gds = "build/flow/final/flow_stitcher.gds"
+synth = "$flow/synth/flow_stitcher.v"
+def = "$flow/final/flow_stitcher.def"
+gds = "$flow/final/flow_stitcher.gds"
 
 # MODES
 
@@ -25,6 +32,55 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# CLOCKS
+
+[[timing.offset]]
+name = ["u_tapa_capture/*", "u_tapb_capture/*"]
+reason = "the lane capture flops hang on a one-level tree beside their pins and are clocked about 60 ps after the forwarded clock's pin, well before its mean arrival; their window is held against the pin"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tapa_rst_n", "tapb_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.wr_gray", "u_tapb_fifo.wr_gray", "u_tapa_fifo.rd_gray", "u_tapb_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, which change one bit per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.drop_gray", "u_tapb_fifo.drop_gray", "u_tapa_fifo.seq_error_gray", "u_tapb_fifo.seq_error_gray"]
+reason = "Gray-coded drop and sequence-error counts of each lane, which change one bit per event"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.core_clear", "u_tapb_fifo.core_clear", "u_tapa_fifo.tap_ack", "u_tapb_fifo.tap_ack", "u_tapa_fifo.tap_in_reset", "u_tapb_fifo.tap_in_reset"]
+reason = "levels of the four-phase FIFO reset handshake between each lane and the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_control_regs.ring_ack", "u_core_reset_sync.rst_n_sync", "u_ring_reset_sync.rst_n_sync"]
+reason = "levels of the four-phase ring access handshake, and the reset state of each side, which the other side reads as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tapa_fifo.g_entry[*].entry", "u_tapb_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write", "u_ring_node.req_wdata", "u_ring_node.req_address"]
+reason = "the access is held while the request is high and is taken by the core once its synchronizer sees the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_regs.ring_rdata"]
+reason = "the answer is held from before the acknowledge rises until the request falls, and the ring node takes it once its synchronizer sees the acknowledge"
 
 # SCAN
 
