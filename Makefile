@@ -44,8 +44,11 @@ SIGNOFF_STEPS := layout signoff-run check-final-layout check-clock-trees check-s
 signoff:
 	STEP_LOGS=build/signoff-steps bash scripts/ci.sh $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which CI cannot do.
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(FINAL_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 early: $(PLACED_DEF)

@@ -28,11 +28,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The outline is a 3:2 die at 52% utilization of cells and macros over the core. The first full
-# synthesis gave 44,037 cells of 6,655.2 um2 (FLOORPLAN_CELL_AREA), and the macros take 12,640.32 um2
+# The outline is a 3:2 die at 52% utilization of cells and macros over the core. The synthesis of the
+# frozen RTL gives 45,192 cells of 6,685.4 um2 (FLOORPLAN_CELL_AREA), and the macros take 12,640.32 um2
 # (8 x 16.72 x 84 and 2 x 16.72 x 42). The die is 0.81 j by 0.54 j um, so that both sides fall on the
-# site and row grids, with a core margin of 2.16 um (8 rows) all round. j = 298 comes nearest to 52%.
-export FLOORPLAN_CELL_AREA = 6655.2
+# site and row grids, with a core margin of 2.16 um (8 rows) all round. j = 298 comes nearest to 52%
+# (52.06%, against 51.70% at 299 and 52.42% at 297).
+export FLOORPLAN_CELL_AREA = 6685.4
 export DIE_AREA = 0 0 241.38 160.92
 export CORE_AREA = 2.16 2.16 239.22 158.76
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
