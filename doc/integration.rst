@@ -3,9 +3,10 @@ Flow stitcher integration notes
 
 The flow stitcher is one flat ASAP7 block, one for each tapped link pair of
 the monitor. It holds ten fakeram macros and about 50,000 standard cells
-(49,805 after placement with ``FIFO_DEPTH`` 6). The die is 241.38 x 160.92 um.
-Signals use M1 to M7, and M8 and M9 carry the supply mesh alone, with the
-block's supply pins (``VDD``, ``VSS``) on M9. What the block does at its ports
+(56,815 after routing in run E). The die is 241.38 x 160.92 um. Signals use
+M1 to M7, which also holds narrow supply straps under the mesh. M8 and M9
+carry the supply mesh alone, with the block's supply pins (``VDD``, ``VSS``)
+on M9. What the block does at its ports
 is given in the *Flow stitcher interface*. These notes cover what the chip
 needs to place, connect, constrain and test it.
 

@@ -808,7 +808,13 @@ the macros, and M5 to M7 pass over them.
 - Rails on M1 and M2 along the rows.
 - Sparse straps on M5 and M6. Over each macro the M5 straps join its M4
   supply pins.
-- A mesh on M8 and M9, with the block's supply pins on M9.
+- A mesh on M8 and M9, with the block's supply pins on M9. The M9 straps are
+  1.6 um wide at a pitch of 21.6 um and the M8 straps 1.6 um wide at 10.8 um.
+- Two M7 straps of 0.544 um under each M9 strap. A stacked via from M6 to M9
+  leaves an M7 pad as wide as the M9 strap, over M7's maximum width of
+  640 nm, and its V6 array broke the cut spacing in the sign-off DRC of
+  run E. The M7 straps carry the connection from M6 to M8 instead and take
+  about 5% of M7's tracks.
 
 Static IR drop is limited to 3% of 0.63 V, which is 18.9 mV per rail at SS.
 The block is signed off as one flat level, and the whole 18.9 mV is its

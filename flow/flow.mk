@@ -94,9 +94,10 @@ layout-picture:
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(dir $(FINAL_DEF))layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
 
-# The small picture in the README, at 0.45 um a pixel.
-readme-picture: $(PLACED_DEF)
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(FLOW_PROJECT)/doc/images/placement.png PICTURE_RESOLUTION=0.45 \
+# The small picture in the README, of the routed layout at 0.45 um a pixel.
+readme-picture:
+	test -s $(FINAL_DEF)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_PROJECT)/doc/images/layout.png PICTURE_RESOLUTION=0.45 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
 
 # HAND-OFF VIEWS

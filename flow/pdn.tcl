@@ -7,22 +7,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2, sparse straps on M5 and M6, and a mesh on M8 and M9 that carries the block's pins.
-# M7 stays free for signals.
+# M7 holds only narrow straps under the M9 straps, where the mesh comes down to M6. M8 runs at twice
+# the density of M9, so that each M6 strap meets M8 near an M7 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+# A stacked via from M6 to M9 leaves an M7 pad as wide as the M9 strap, over M7's limit of 640 nm,
+# and its V6 array breaks the cut spacing. Two straps of 0.544 um on M7 under each edge of every M9
+# strap take the connection instead, twice the V6 cuts of a single strap.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.056 -pitch 21.6 -offset 5.056
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east to west, so M6 joins the M9 straps through a stacked via. The default via
-# arrays up there break the cut spacing rules, hence the wider cut pitch.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.114 0.114}
+# The default via arrays above M6 break the cut spacing rules, hence the wider cut pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID

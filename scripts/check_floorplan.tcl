@@ -91,7 +91,7 @@ foreach inst $macros {
 if {"utilization" in $checks} {
   set start [expr {([dict get $settings FLOORPLAN_CELL_AREA] + $macro_area) / $core_area}]
   if {abs($start - 0.52) > 0.005} {
-    fail floorplan_utilization "utilization: the outline gives [format %.1f [expr {100 * $start}]]% at the first synthesis, not 52%"
+    fail floorplan_utilization "utilization: the outline gives [format %.1f [expr {100 * $start}]]% from the synthesized netlist, not 52%"
   }
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -101,7 +101,7 @@ if {"utilization" in $checks} {
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set placed [expr {($cell_area + $macro_area) / $core_area}]
-  puts "utilization: [format %.1f [expr {100 * $start}]]% at the first synthesis, [format %.1f [expr {100 * $placed}]]% now"
+  puts "utilization: [format %.1f [expr {100 * $start}]]% from the synthesized netlist, [format %.1f [expr {100 * $placed}]]% now"
   if {$placed > [dict get $settings PLACE_DENSITY]} {
     fail floorplan_utilization "utilization: [format %.1f [expr {100 * $placed}]]% is over the placement density of [dict get $settings PLACE_DENSITY]"
   }
