@@ -36,7 +36,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 # CLOCKS
 
 [[timing.offset]]
-name = ["u_tapa_capture/*", "u_tapb_capture/*"]
+name = ["u_tapa_capture/capture_*", "u_tapb_capture/capture_*"]
 reason = "the lane capture flops hang on a one-level tree beside their pins and are clocked about 60 ps after the forwarded clock's pin, well before its mean arrival; their window is held against the pin"
 
 # CROSSINGS
