@@ -11,12 +11,13 @@ FLOW_TESTS ?= $(FLOW_PROJECT)/build/flow/tests
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: layout-ci check-views check-views-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
-  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad
+  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad check-outline-bad
 
 # CI
 # Layout to global placement, then both checks on it and both checks on their bad cases. The clock
 # tree check needs a routed layout, so CI runs it on its bad case alone.
-layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad check-vt-bad check-clock-trees-bad
+layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad check-outline-bad check-vt-bad \
+  check-clock-trees-bad
 
 # CONSTRAINTS
 # Both sign-off modes on the placed design: every pattern names something, every endpoint is timed.
@@ -44,6 +45,17 @@ check-floorplan-bad:
 	  test $$status -ne 0 && \
 	  grep -q 'u_way2/u_macro stands in R180' $(FLOW_PROJECT)/build/flow/tests/floorplan_bad.log && \
 	  grep -q 'u_bank0/u_macro and u_conn_update/u_bank1/u_macro stand 6.79 um apart, under 10.0 um' $(FLOW_PROJECT)/build/flow/tests/floorplan_bad.log
+
+# A die of 200.88 x 160.92 um with no macros: neither 3:2 nor the outline of the settings, and far
+# from 52% at synthesis.
+check-outline-bad:
+	mkdir -p $(FLOW_TESTS)
+	CHECK_DEF=$(FLOW_PROJECT)/tests/cases/outline_bad.def CHECK_ITEMS="outline utilization" \
+	  $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_floorplan.tcl > $(FLOW_TESTS)/outline_bad.log 2>&1; \
+	  status=$$?; grep -E 'FAIL' $(FLOW_TESTS)/outline_bad.log; \
+	  test $$status -ne 0 && grep -q 'FAIL: outline: die is 200.88 by 160.92 um, a ratio of 1.2483, not 3:2' $(FLOW_TESTS)/outline_bad.log && \
+	  grep -q 'FAIL: outline: die .* differs from DIE_AREA' $(FLOW_TESTS)/outline_bad.log && \
+	  grep -q 'FAIL: utilization: the outline gives .* from the synthesized netlist, not 52%' $(FLOW_TESTS)/outline_bad.log
 
 # The SLVT share on a few cells, two of three SLVT, fill aside.
 check-vt-bad:
