@@ -24,8 +24,8 @@ current RTL (``FIFO_DEPTH`` 6):
   hold 1,283 or 1,284 flops (run D) against the plan's 1,000, which stands in
   ``signoff/pending``.
 
-"Covered" means that the named run checks the case itself. Sign-off timing
-has not run on a routed database yet.
+"Covered" means that the named run checks the case itself. The whole
+sign-off run on routed run E is recorded in ``runs/layout_sign_off.rst``.
 
 First review
 ------------
@@ -295,9 +295,11 @@ Protocol models and RTL
        the timeout is the smaller bound.
      - Message model, lanes part (clean with skew, timeout and fill time at
        one bound). The rule as first written fails as expected (probe
-       ``lanes-buffer-full-exit``). No bench run sets ``IDLE_TIMEOUT`` above
-       108 with such a skew.
-     - open: bench case
+       ``lanes-buffer-full-exit``). ``+test=skew`` (passes):
+       ``tc_order_fill_limit`` sets ``IDLE_TIMEOUT`` to 255 with lane A's older
+       descriptor 800 and 1,000 cycles late, and ``tc_order_skew_boundary``
+       runs lane B 850 and 880 cycles behind at the reset value.
+     - covered
    * - 2
      - A core reset within about 5 ns after another FIFO handshake raises
        ``core_clear`` while ``tap_ack_sync`` still shows the old
@@ -310,9 +312,11 @@ Protocol models and RTL
        its round starts, and reads stop while a round is wanted.
      - Message model, FIFO part (clean, from any power-on state and with two
        resets). The rule as first written fails as expected (probe
-       ``fifo-stale-acknowledge``). The FIFO unit test and ``+test=reset_tap``
-       pass but do not aim a reset within nanoseconds of another handshake.
-     - open: bench case
+       ``fifo-stale-acknowledge``). The FIFO unit test (passes) runs
+       ``tc_fifo_core_reset_after_handshake`` at depths 4, 8 and 10, with a
+       second core reset 0 to 20 ns after the first and a 2.6 ns tap clock,
+       under which the rule as first written reads stale entries.
+     - covered
    * - 3
      - The ring node's ``req`` and the core's ``ack`` have no reset. In a
        four-state simulation that starts from unknown flops they stay
@@ -324,13 +328,14 @@ Protocol models and RTL
        core makes an access only while ``req_sync`` is 1 and abandons a
        captured one when it falls. A flush or install that an abandoned
        command raised still runs, and the next command waits for it.
-     - The twelve bench runs pass two-state. They passed four-state in the
-       simulator on an earlier revision that already had this rule, and have
-       not been run four-state since the timing fixes. The message model does
-       not include the rule. The FIFO handshake likewise needs a first core
-       reset of 16 core cycles to leave the unknown state, which the power-on
-       rule of the interface covers.
-     - open: four-state run on the current RTL, model
+     - The twelve bench runs pass two-state. The four-state reset check
+       (``make check-four-state``) passes on the routed netlist of run E:
+       with the interface's power-on reset, ``rec_valid``, ``ring_out_*`` and
+       ``pt_out_ctrl`` are known in reset and for 2 us after it. The FIFO
+       handshake needs a first core reset of 16 core cycles to leave the
+       unknown state, which the power-on rule covers. The message model does
+       not include the rule.
+     - covered, except the model
 
 The models found six more faults, described in the *Protocol models* note
 (section Findings). The two drain faults, the starved walk and the flush that
@@ -338,5 +343,6 @@ stopped traffic are fixed in the RTL, and the pipeline model checks the fixed
 rules. The drain is fixed in a form of its own (see the *Flow stitcher
 specification*, section Record update). A core reset shortly after a ring
 reset, and pending entries whose REP never comes, are stated as limits in the
-*Flow stitcher interface* (sections Resets and Connection table). The test
-cases that the models propose for the top-level bench have not been written.
+*Flow stitcher interface* (sections Resets and Connection table). Each model
+counterexample is a case of the top-level bench, and all of them pass (the
+*Protocol models* note, section Test cases for the top-level bench).

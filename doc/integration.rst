@@ -3,7 +3,7 @@ Flow stitcher integration notes
 
 The flow stitcher is one flat ASAP7 block, one for each tapped link pair of
 the monitor. It holds ten fakeram macros and about 50,000 standard cells
-(56,815 after routing in run E). The die is 241.38 x 160.92 um. Signals use
+(57,012 after routing in run F3). The die is 241.38 x 160.92 um. Signals use
 M1 to M7, which also holds narrow supply straps under the mesh. M8 and M9
 carry the supply mesh alone, with the block's supply pins (``VDD``, ``VSS``)
 on M9. What the block does at its ports
@@ -157,7 +157,7 @@ latch. The first stages of the synchronizers (58 flops) and the reset
 synchronizers are plain flops and stay off the chains.
 
 =======  =============  ======================  ===============
-Chains   Clock          Flops (run D)           Pins
+Chains   Clock          Flops (runs D to F3)    Pins
 =======  =============  ======================  ===============
 0 to 3   ``core_clk``   1,283 each              north-west
 4 to 7   ``core_clk``   1,283 or 1,284 each     north-east
@@ -202,7 +202,7 @@ in about two minutes on two threads. It reads the final DEF and GDS that
 itself. ``make check-views`` then compares the views with that DEF, and
 ``make check-views-bad`` shows the check failing on three damaged copies. The
 figures in this section come from ``make views`` on the routed layout of
-run D.
+run F3.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +264,11 @@ the constraints. Among them are the 400 ps bound and the hold exception on
 ``scan_out``, which carries nothing in functional mode.
 
 =======================================  ========  ========  ========
-Figure (run D)                           SS        TT        FF
+Figure (run F3)                          SS        TT        FF
 =======================================  ========  ========  ========
-``rec_valid`` clock-to-output (ps)       453.3     334.5     266.4
-Mean ``core_clk`` arrival (ps)           251.6     192.0     158.7
-Mean ``ring_clk`` arrival (ps)           95.5      74.5      62.9
+``rec_valid`` clock-to-output (ps)       473.9     346.2     273.8
+Mean ``core_clk`` arrival (ps)           262.7     200.0     165.1
+Mean ``ring_clk`` arrival (ps)           114.0     87.3      72.1
 =======================================  ========  ========  ========
 
 The clock-to-output is the late arc at the first point of its tables (no
@@ -276,9 +276,9 @@ clock transition, 2.7 fF). Each model has 2,942 timing groups, among them
 the clock-to-output of the 703 outputs, early and late, and 762 setup and
 758 hold checks at the inputs.
 
-The netlist holds the 56,886 instances of the layout (10 SRAMs included)
+The netlist holds the 57,022 instances of the layout (10 SRAMs included)
 with the clock trees, the repair buffers and the stitched scan chains, but no
-supply connections. The 85,069 fill, decap and tap cells have no signal pin
+supply connections. The 84,970 fill, decap and tap cells have no signal pin
 and are left out.
 
 One SPEF serves every corner, because ASAP7 has one set of extraction rules.

@@ -90,7 +90,37 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0
      - 56,303 / 58%
      - ``layout_first_pass.rst``
+   * - D
+     - RTL of 36f1747 with the scripts of bab1baf
+     - routed; whole sign-off run stopped after 65 min
+     - sign-off SS: shift hold -42.6 ps at ``scan_in[9]``; flow: SS +89.1 / 0
+     - flow: SS +27.0, FF +9.5
+     - 0 at global route
+     - 0 router violations
+     - 56,886 / 58.2%
+     - ``layout_sign_off.rst``
+   * - E
+     - b2185b1, ``make signoff`` on a clean clone
+     - whole sign-off run: FAIL, drc alone
+     - sign-off SS +64.4 / 0; flow SS +92.7
+     - sign-off FF +9.5 (shift), +9.7 (func)
+     - 0 at global route
+     - 902 deck markers in 2 rules beyond stock (grid vias)
+     - 56,815 / 58.8%
+     - ``layout_sign_off.rst``
+   * - F3
+     - 13851a0, ``make signoff`` on a clean clone
+     - whole sign-off run: SIGNOFF PASS
+     - sign-off SS +58.3 / 0; flow SS +90.3
+     - sign-off FF +8.6 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 57,012 / 58.8%
+     - ``layout_sign_off.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
-buffers.
+buffers. Runs D, E and F3 give the sign-off command's figures where the row says sign-off. The
+utilization of runs E and F3 is the sign-off command's (cells, taps and macros over the core), and
+that of run D comes from ``make check-final-layout`` (cells and macros). ``runs/signoff.csv`` holds
+the main figures of run F3, written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``).

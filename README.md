@@ -5,97 +5,120 @@ directions of a RoCE link pair from source-synchronous lanes, merges their descr
 timestamp order, looks each one up in a four-way key table, updates the connection's record in a
 one-cycle read-modify-write loop and sends a 128-bit flow record east on valid/ready. A register
 ring carries its configuration, and a 552-bit bus passes through it from north to south. The core
-runs at 1.0625 GHz with ten SRAM macros and about 50,000 placed cells.
+runs at 1.0625 GHz with ten SRAM macros and about 57,000 placed cells.
 
-![Placement of run P4](doc/images/placement.png)
+![Routed layout of run F3](doc/images/layout.png)
 
-*Global placement of run P4 (commit 602a02a): the ten macros in staggered north and south rows, the
+*Routed layout of run F3 (commit 13851a0): the ten macros in staggered north and south rows, the
 pass-through pins along the north and south edges, the lanes and the core clock on the west edge and
 the record port on the east edge. Made by `make readme-picture`.*
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the protocol models and the flow through
-global placement are in place and pass CI. The flow also runs through clock trees, routing and GDS
-(`make layout`, outside CI); its routed runs meet setup and hold in the flow's own timing and the
-clock targets in the project's own check, but the whole sign-off run has not been made on them.
+The sign-off command gives **SIGNOFF PASS** on run F3, the whole run of `make signoff` on a clean
+clone of commit 13851a0 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable). The project's own checks of that layout pass as well. The items under Open stay
+open.
 
 Closed:
 
 - Specification (`doc/specification.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`),
   protocol models (`doc/models.rst`) and integration notes (`doc/integration.rst`).
-- Full RTL of every unit at full size, with FIFO depth 6 chosen from the cell count
-  (`runs/placement_fifo_depth.rst`) and three head registers per reorder buffer, so that both lanes
-  together sustain one descriptor per cycle.
-- Testbench: all twelve runs pass in the sign-off bench check, and the mutant check passes its bars;
-  the FIFO unit test passes at depths 4, 8 and 10, with the models' handshake counterexample.
-- Protocol models: both run clean with `make model` (outside CI).
-- Floorplan, pins, power grid, scan stitching and global placement at the real clock; the placed
-  netlist is proved equal to the RTL; the early sign-off run passes.
+- RTL of every unit at full size, frozen (below). The testbench's twelve runs pass, with a case for
+  each counterexample of the protocol models; mutants 29 of 30 and 20 of 20; coverage 99.6% of lines
+  and 99.4% of branches by the sign-off command.
+- Layout from a clean checkout to GDS with `make signoff`: scan chains, clock trees, repair at SS and
+  FF in both modes, routing on M2 to M7, fill, GDS and the hand-off views.
+- The project's own checks of the routed layout: clock-tree targets, SLVT share, utilization and
+  outline, scan shift through all thirteen chains, four-state reset, hand-off views. All pass.
 
-Open (see `signoff/pending` and `doc/design_review.rst`):
+Open (see `signoff/pending` and `runs/layout_sign_off.rst`):
 
-- The whole sign-off run on a routed layout: DRC, LVS, routing, antenna, power and IR have not been
-  run. On routed run B only slack and electrical were run, and passed; the clocks check timed out
-  after 60 minutes.
-- The scan shift simulation through every chain and the four-state reset simulation on the final
-  netlist, and coverage through the sign-off command (the testbench writer measured 99.6% of lines
-  and 99.3% of branches with the simulator, not with the sign-off check).
-- The eight core scan chains hold 1,283 or 1,284 flops each (run D), against the plan's 1,000
-  (`floorplan_chain_length` in `signoff/pending`).
-- Most counterexamples of the protocol models are not yet directed bench cases; only the FIFO
-  handshake case is (in the FIFO unit test).
-- One mutant of the write-buffer guard survives; it changes no output (the comparison depends only
-  on the sum's top bit), which the mutant check could not prove within its time limit.
-- RTL freeze has not been declared, so the outline (241.38 x 160.92 um) may still move.
+- The eight core scan chains hold 1,283 or 1,284 flops each, against the plan's 1,000
+  (`floorplan_chain_length`). The interface fixes thirteen chains.
+- The locked limits set `cells = 96000`, twice the statement of work's 48,000, so the size check
+  admits three times the estimate (`limits_cells`). The sign-off command counts 45,182 synthesized
+  cells.
+- One mutant of the write-buffer guard survives. It changes no output (the comparison depends only on
+  the sum's top bit), which the mutant check could not prove.
+- The DRC deck runs on a fifth of the die's windows (85 of 425), as the sign-off command chooses.
+- The placed cells (57,012) are 19% over the estimate of about 48,000, because of the hold buffers
+  at the FIFO entries and the pass-through inputs (`runs/layout_first_pass.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit 36f1747; no RTL file has changed since. From here an RTL change needs a
+reason from a report, a review or a failing test, written in its commit. The outline is sized for 52%
+starting utilization from the frozen netlist (45,192 cells, 6,685.4 um2 of cells and 12,640.3 um2 of
+macros):
+
+| Figure | Value |
+|---|---|
+| Die | 241.38 x 160.92 um, 3:2, 38,842.9 um2 |
+| Core | 237.06 x 156.60 um, 37,123.6 um2, 2.16 um margin |
+| Starting utilization | 52.06% of the core, cells and macros |
 
 ## Targets and results
 
-Bench, mutant and placement figures come from the CI run on a clean clone of commit d3dc8b3
-(placement run P5). Routed figures come from run C (RTL of 602a02a, before the third head register,
-with the layout scripts of d3dc8b3). Both are recorded in `runs/`. Routed timing is the flow's own final report with extracted
-parasitics, not the sign-off command's.
+Figures come from run F3, the whole sign-off run of `make signoff` on a clean clone of commit
+13851a0, unless the row names run E (commit b2185b1). Both are recorded in `runs/`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941.18 ps | +27.7 ps routed; +53.8 ps at placement, ideal clocks | runs C and P5 |
-| Hold at SS and FF | 0 ps | +29.2 ps at SS, +9.7 ps at FF, routed | run C |
-| Drain rate, both taps at full rate | at least 590 per 1,000 cycles | 983 | bench, +test=workload |
-| Dropped descriptors | 0 | 0 | bench, +test=workload |
-| Merge output to record at the pins | at most 11 cycles | 9 by structure, 10 as the bench's upper bound | bench |
-| Lane insertion delay and spread at SS | 120 ps and 30 ps | A 63.4 / 2.0 ps, B 63.6 / 2.0 ps | run C, `scripts/check_clock_trees.tcl` |
-| core_clk insertion delay and skew at SS | 350 ps and 80 ps | 302.9 / 27.6 ps, SRAM clock pins included | run C, `scripts/check_clock_trees.tcl` |
-| Gray pointer and other crossings | 400 ps, clock latency ignored | constrained; constraint checks pass; not yet timed by sign-off | early sign-off run |
-| Port budgets | 425, 470, 520 ps and 4 ns | in the constraints; sdc check passes | early sign-off run |
-| SLVT share | at most 32% of cells | 4.7% of 51,108 placed cells | run P5 |
-| Outline | 3:2 at 52% | 241.38 x 160.92 um die, 52.0% at first synthesis, 57% placed, 58% routed | runs P4 and C |
-| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 with pins on M1; mesh on M8 and M9 | run C |
-| Routing | no overflow, no violation | 0 overflow, 0 detailed-route violations | run C |
-| Static IR drop | at most 3% per rail | not measured | open |
-| Sign-off | SIGNOFF PASS | lock, design, bench and mutants (29 of 30, control 20 of 20) pass; early run PARTIAL; slack and electrical pass on run B | CI, run B |
+| Core clock, setup at SS, 0.63 V, 100 C | 941.18 ps | +58.3 ps in func, +112.1 ps in shift | sign-off slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +8.6 ps at FF (worst) | sign-off slack |
+| Drain rate, both taps at full rate | at least 590 per 1,000 cycles | 983 | sign-off goals, `+test=workload` |
+| Dropped descriptors | 0 | 0 | sign-off goals |
+| Merge output to record at the pins | at most 11 cycles | 10 | sign-off goals |
+| Lane insertion delay and spread at SS | 120 ps and 30 ps | 63.8 / 1.9 ps on each lane | `make check-clock-trees` |
+| core_clk insertion delay and skew at SS | 350 ps and 80 ps | 315.3 / 22.5 ps over 10,323 sinks, SRAM clock pins included | `make check-clock-trees` |
+| Port registers near the mean clock arrival | 5% or 30 ps | port skew 12.7 ps | sign-off clocks |
+| Gray pointers and other crossings | 400 ps, clock latency ignored | every bound met | sign-off slack and crossings |
+| SLVT share | at most 32% of cells | 3.2% of 57,012 | `make check-final-layout` |
+| Outline | 3:2 at 52% | 241.38 x 160.92 um, 52.06% from the frozen netlist, 58.8% routed | `make check-final-layout`, sign-off placement |
+| Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7; M7 straps, M8 and M9 mesh, supply pins on M9 | sign-off routing |
+| Static IR drop at SS | at most 3% per rail | 2.14% (13.5 mV) at 98.1 mW | sign-off ir |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules, LVS clean, 0 router violations | sign-off drc, lvs, routing |
+| Scan chains | every chain shifts, about 1,000 flops | 13 of 13 shift; core chains 1,283 or 1,284 flops | `make check-scan-shift`, open |
+| Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl known | `make check-four-state` |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
+| Mutants | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | sign-off mutants |
+| Cells | about 48,000 placed | 45,182 synthesized, 57,012 placed with the trees and repair | sign-off size and placement |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs, in order and keeping going after a
-failure: the sign-off command's lock, design and bench checks, its mutant check, the FIFO unit test,
-synthesis and layout through global placement, the early sign-off run on the placed DEF, the
-constraint and floorplan checks with their bad cases, and equivalence of the placed netlist with the
-RTL. It ends with a line `N passed, N failed` and took 16 minutes on this machine.
+failure: the sign-off command's lock, design and bench checks, its mutant and coverage checks, the
+FIFO unit test, synthesis and layout through global placement, the early sign-off run on the placed
+DEF, the constraint, floorplan and threshold-voltage checks with their bad cases, the scan shift and
+four-state checks on the placed netlist with their bad cases, and equivalence of the placed netlist
+with the RTL. It ends with a line `N passed, N failed`. On a clean clone of commit fbf904c it passed
+9 of 9 steps in 17 minutes.
+
+`make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS, the whole sign-off
+run (`build/signoff/full`), the own checks of the routed layout, the hand-off views and their check,
+and the layout picture. It took 69 minutes for run F3, most of it in the sign-off command's clock
+check.
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
 Other targets:
 
 - `make model` runs the Murphi models (needs the Debian package rumur; not part of CI).
-- `make place`, `make check-floorplan`, `make placement-picture` and `make readme-picture` work on
-  the placed design under `build/flow/`.
+- `make place`, `make check-floorplan` and `make placement-picture` work on the placed design under
+  `build/flow/`.
 - `make layout` takes the design through clock trees, repair, routing, fill and GDS into
-  `build/flow/final/` (about five minutes on six threads), and `make check-clock-trees` measures the
-  clock targets on its DEF.
+  `build/flow/final/` (about four minutes on eight threads). `make check-clock-trees`,
+  `make check-final-layout`, `make check-scan-shift`, `make check-four-state`, `make views`,
+  `make check-views`, `make layout-picture` and `make readme-picture` read its results.
 - `make coverage` runs the sign-off coverage check.
 
+Synthesis and layout rerun when the content of their inputs changes, not their dates.
+
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed
-off), the OpenROAD flow scripts with the ASAP7 platform at `$FLOW_HOME`, OpenROAD, Verilator, and the
-team's synthesis, layout, simulation and equivalence tools. `tools/README.rst` names those tools,
-their versions and which one runs each step. `build/` is made by the flow and never committed.
+off), the OpenROAD flow scripts with the ASAP7 platform at `$FLOW_HOME`, OpenROAD, KLayout, Yosys,
+Verilator, and the team's synthesis, layout, simulation and equivalence tools. `tools/README.rst`
+names those tools, their versions and which one runs each step. `build/` is made by the flow and
+never committed.
 
 ## Layout of the repository
 
@@ -105,10 +128,10 @@ their versions and which one runs each step. `build/` is made by the flow and ne
 | `tb/` | the self-checking testbench, its reference model, the macro models and the FIFO unit test |
 | `model/` | the Murphi models of the message protocol and of the pipeline |
 | `constraints/` | the constraints of the func and shift modes, in ps and fF |
-| `flow/` | flow settings, floorplan, pin order, power grid, scan and placement scripts |
-| `tools/` | everything that names the team's tools: synthesis script, make include, hooks |
-| `scripts/` | the project's own checks and the CI driver |
+| `flow/` | flow settings, floorplan, pin order, power grid, scan, clock tree and view scripts |
+| `tools/` | everything that names the team's tools: synthesis script, make include, wrappers |
+| `scripts/` | the project's own checks, the gate-level checks and the CI driver |
 | `signoff/` | the locked limits, the sign-off configuration and the pending list |
 | `doc/` | specification, interface, review table, models, integration notes |
-| `runs/` | the table of runs and a record of each run that decided something |
-| `tests/cases/` | the bad inputs on which the project's checks are seen to fail |
+| `runs/` | the table of runs, a record of each run that decided something, the sign-off record |
+| `tests/` | the gate-level testbenches and the bad inputs on which the project's checks are seen to fail |
