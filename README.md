@@ -60,8 +60,8 @@ macros):
 
 ## Targets and results
 
-Figures come from run F3, the whole sign-off run of `make signoff` on a clean clone of commit
-13851a0, unless the row names run E (commit b2185b1). Both are recorded in `runs/`.
+Figures come from run F3, the whole run of `make signoff` on a clean clone of commit 13851a0,
+recorded in `runs/layout_sign_off.rst`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -83,7 +83,7 @@ Figures come from run F3, the whole sign-off run of `make signoff` on a clean cl
 | Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl known | `make check-four-state` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
 | Mutants | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20) | sign-off mutants |
-| Cells | about 48,000 placed | 45,182 synthesized, 57,012 placed with the trees and repair | sign-off size and placement |
+| Cells | about 48,000 placed | 45,182 synthesized; 57,012 placed with the trees and repair, 19% over | sign-off size and placement, open |
 
 ## Building and testing
 
