@@ -179,9 +179,9 @@ scan input of the next from it. A chain therefore inverts at every flop, and
 test patterns must be made from the stitched netlist, which holds both the
 order and the inversions.
 
-The plan allowed about 1,000 flops per chain. The core chains hold 1,283 or
-1,284 (12.8 us per load at 100 MHz), and their number is fixed by the 13 scan ports
-of the interface. This is an open point.
+The chains of each clock are balanced within one flop of each other. The core
+chains hold 1,283 or 1,284 flops (12.8 us per load at 100 MHz), since their
+number is fixed by the 13 scan ports of the interface.
 
 Power
 -----

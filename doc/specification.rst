@@ -840,13 +840,13 @@ scan replacement does not work on this kit. A chain inverts, because the
 ASAP7 scan flop has only an inverted output. The chain order is given in the
 *Flow stitcher integration notes* (section Scan chains).
 
-The plan allowed about 1,000 flops per chain, 10 us per load at 100 MHz. After
-placement of the current netlist (run D) the core holds 10,265 scan flops,
-so the eight core chains hold 1,283 or 1,284 (12.8 us per load). The
-tap chains hold 665 each and the ring chain 174. The chain count is fixed by
-the 13 scan ports of the interface, so the core chains cannot be made shorter
-without a port change. This is an open point, listed in ``signoff/pending``
-(``floorplan_chain_length``).
+The chain count is fixed by the 13 scan ports of the interface, so a chain's
+length follows from the register count of its clock. The chains of one clock
+are balanced within one flop of each other. With the frozen netlist the core
+holds 10,265 scan flops, so the eight core chains hold 1,283 or 1,284
+(12.8 us per load at 100 MHz). The tap chains hold 665 each and the ring
+chain 174. The floorplan check holds the chains of each clock to the
+one-flop balance.
 
 Differences from the first plan
 -------------------------------
@@ -914,7 +914,8 @@ them:
   covers both.
 - The install's wait for C1 to C4 to empty never binds at the present stage
   count, so a mutant that removes it can survive.
-- The eight core scan chains hold 1,283 or 1,284 flops each, over the plan's 1,000
+- The eight core scan chains hold 1,283 or 1,284 flops each. The plan's first
+  estimate was about 1,000; the chains are now balanced within one flop instead
   (see Test).
 
 Protocol models

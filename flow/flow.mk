@@ -11,13 +11,13 @@ FLOW_TESTS ?= $(FLOW_PROJECT)/build/flow/tests
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: layout-ci check-views check-views-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
-  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad check-outline-bad
+  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad check-outline-bad check-chains-bad
 
 # CI
 # Layout to global placement, then both checks on it and both checks on their bad cases. The clock
 # tree check needs a routed layout, so CI runs it on its bad case alone.
 layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad check-outline-bad check-vt-bad \
-  check-clock-trees-bad
+  check-chains-bad check-clock-trees-bad
 
 # CONSTRAINTS
 # Both sign-off modes on the placed design: every pattern names something, every endpoint is timed.
@@ -56,6 +56,14 @@ check-outline-bad:
 	  test $$status -ne 0 && grep -q 'FAIL: outline: die is 200.88 by 160.92 um, a ratio of 1.2483, not 3:2' $(FLOW_TESTS)/outline_bad.log && \
 	  grep -q 'FAIL: outline: die .* differs from DIE_AREA' $(FLOW_TESTS)/outline_bad.log && \
 	  grep -q 'FAIL: utilization: the outline gives .* from the synthesized netlist, not 52%' $(FLOW_TESTS)/outline_bad.log
+
+# The first flop of chain 0 moved to the head of chain 1 on the placed design.
+check-chains-bad: $(PLACED_DEF)
+	mkdir -p $(FLOW_TESTS)
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/tests/cases/chains_unbalanced.tcl \
+	  > $(FLOW_TESTS)/chains_bad.log 2>&1; \
+	  status=$$?; grep -E '^chains_unbalanced|FAIL' $(FLOW_TESTS)/chains_bad.log; \
+	  test $$status -ne 0 && grep -q 'FAIL: chains: the core_clk chains hold 1282 to 1284 flops, not within one flop' $(FLOW_TESTS)/chains_bad.log
 
 # The SLVT share on a few cells, two of three SLVT, fill aside.
 check-vt-bad:

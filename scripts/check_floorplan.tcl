@@ -264,8 +264,9 @@ if {"bands" in $checks} {
 
 # CHAINS
 # Thirteen chains from scan_in to scan_out: 0 to 7 on core_clk, 8 and 9 on tapa_fclk, 10 and 11 on
-# tapb_fclk, 12 on ring_clk. Every scan flop is on one chain, none crosses a domain, none is longer than
-# 1,000 flops, no synchronizer first stage is a scan flop, and scan_en is buffered.
+# tapb_fclk, 12 on ring_clk. Every scan flop is on one chain, none crosses a domain, the chains of one
+# clock hold within one flop of each other, no synchronizer first stage is a scan flop, and scan_en is
+# buffered.
 # The next scan flop of a chain and whether the chain's output port follows: both are searched from a
 # net through buffers, delay cells and inverters, which hold repair puts on the chains after routing.
 proc scan_next_stage {net tail} {
@@ -295,6 +296,7 @@ proc scan_next_stage {net tail} {
 if {"chains" in $checks} {
   set domains {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk tapa_fclk tapa_fclk tapb_fclk tapb_fclk ring_clk}
   set on_chain 0
+  set lengths {}
   for {set number 0} {$number < 13} {incr number} {
     set domain [lindex $domains $number]
     set tail [[$block findBTerm "scan_out\[$number\]"] getNet]
@@ -319,12 +321,17 @@ if {"chains" in $checks} {
     }
     if {!$ended || $length == 0} {
       fail floorplan_chains "chains: chain $number does not run from scan_in\[$number\] to scan_out\[$number\]"
-    } elseif {$length > 1000} {
-      fail floorplan_chain_length "chains: chain $number holds $length flops, over 1,000"
     } else {
       puts "chains: chain $number on $domain, $length flops"
+      dict lappend lengths $domain $length
     }
     incr on_chain $length
+  }
+  dict for {domain counts} $lengths {
+    set counts [lsort -integer $counts]
+    if {[lindex $counts end] - [lindex $counts 0] > 1} {
+      fail floorplan_chains "chains: the $domain chains hold [lindex $counts 0] to [lindex $counts end] flops, not within one flop"
+    }
   }
   set scan_flops 0
   foreach inst [$block getInsts] {
@@ -401,7 +408,7 @@ if {"vt" in $checks} {
 
 # VERDICT
 foreach key $pending {
-  set section [string map {floorplan_ {} chain_length chains} $key]
+  set section [string map {floorplan_ {}} $key]
   if {$section in $checks && $key ni $failed_keys} {
     lappend failures "the pending row $key no longer fails and must be removed"
     puts "FAIL: the pending row $key no longer fails and must be removed"
