@@ -8,6 +8,9 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/gate_checks.mk
 -include model/model.mk
+include scripts/lane_margins.mk
+include scripts/mutant_proof.mk
+include scripts/path_classes.mk
 
 .PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed
 
