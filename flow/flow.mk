@@ -121,21 +121,47 @@ readme-picture:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
 
 # HAND-OFF VIEWS
-# The views of an earlier make views against the final DEF: size, pins and their layers, every model's
-# ports, and the corners in order.
+# The views of an earlier make views against the final DEF: size, pins and their layers, the pin
+# table against the LEF and the committed order, every model's ports, and the corners in order. Each
+# mode's SDC is then read on the hand-off netlist alone and held to its source on the final DEF.
 VIEWS_DIR ?= $(FLOW_PROJECT)/build/flow/views
-VIEWS_BAD := $(FLOW_PROJECT)/build/views_work/bad
+VIEWS_WORK ?= $(FLOW_PROJECT)/build/flow/views_work
+FUNC_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
+SHIFT_SDC ?= $(FLOW_PROJECT)/constraints/shift.sdc
+VIEWS_CHECK := $(VIEWS_WORK)/check
+VIEWS_BAD := $(VIEWS_WORK)/bad
+CHECK_VIEW_SDC = FLOW_SCAN_FREE=0 CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_view_sdc.tcl
+
+# The source constraints of one mode on the final DEF, the reference for its view: $(1) views folder,
+# $(2) mode, $(3) source SDC, $(4) work folder.
+define view_sdc_reference
+	mkdir -p $(4)
+	CHECK_VIEWS=$(1) CHECK_WORK=$(4) CHECK_MODE=$(2) CHECK_SOURCE_SDC=$(3) CHECK_SIDE=layout $(CHECK_VIEW_SDC) \
+	  > $(4)/$(2)_layout.log 2>&1 || (tail -20 $(4)/$(2)_layout.log; exit 1)
+	grep '^$(2) SDC' $(4)/$(2)_layout.log
+endef
 
 check-views:
 	test -s $(FINAL_DEF) && test -d $(VIEWS_DIR)
 	CHECK_VIEWS=$(VIEWS_DIR) CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_views.tcl
+	rm -rf $(VIEWS_CHECK)
+	$(call view_sdc_reference,$(VIEWS_DIR),func,$(FUNC_SDC),$(VIEWS_CHECK))
+	$(call view_sdc_reference,$(VIEWS_DIR),shift,$(SHIFT_SDC),$(VIEWS_CHECK))
+	for mode in func shift; do \
+	  CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(VIEWS_CHECK) CHECK_MODE=$$mode CHECK_SIDE=views $(CHECK_VIEW_SDC) \
+	    > $(VIEWS_CHECK)/$${mode}_views.log 2>&1; status=$$?; \
+	  grep -E "^($$mode SDC|FAIL|check_view_sdc)" $(VIEWS_CHECK)/$${mode}_views.log || tail -20 $(VIEWS_CHECK)/$${mode}_views.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
-# Three damaged copies: the LEF with rec_valid renamed, rec_ready turned into an output in the LEF and
-# the typical model, and the slow and fast models swapped.
+# Five damaged copies: the LEF with rec_valid renamed, rec_ready turned into an output in the LEF and
+# the typical model, the slow and fast models swapped, rec_data[0] and rec_data[1] swapped in the pin
+# table, and a shift SDC that lacks the delays of tapa_lane_data[5], names a missing register and
+# sources the sign-off helper.
 check-views-bad:
 	test -s $(FINAL_DEF) && test -d $(VIEWS_DIR)
 	rm -rf $(VIEWS_BAD)
-	for case in pin direction corners; do mkdir -p $(VIEWS_BAD)/$$case && ln -s $(VIEWS_DIR)/* $(VIEWS_BAD)/$$case/; done
+	for case in pin direction corners order sdc; do mkdir -p $(VIEWS_BAD)/$$case && ln -s $(VIEWS_DIR)/* $(VIEWS_BAD)/$$case/; done
 	rm $(VIEWS_BAD)/pin/flow_stitcher.lef $(VIEWS_BAD)/direction/flow_stitcher.lef $(VIEWS_BAD)/direction/flow_stitcher_typical.lib
 	sed -e 's/^  PIN rec_valid$$/  PIN rec_valid_renamed/' -e 's/^  END rec_valid$$/  END rec_valid_renamed/' \
 	  $(VIEWS_DIR)/flow_stitcher.lef > $(VIEWS_BAD)/pin/flow_stitcher.lef
@@ -145,11 +171,29 @@ check-views-bad:
 	  $(VIEWS_DIR)/flow_stitcher_typical.lib > $(VIEWS_BAD)/direction/flow_stitcher_typical.lib
 	ln -sf $(VIEWS_DIR)/flow_stitcher_fast.lib $(VIEWS_BAD)/corners/flow_stitcher_slow.lib
 	ln -sf $(VIEWS_DIR)/flow_stitcher_slow.lib $(VIEWS_BAD)/corners/flow_stitcher_fast.lib
-	$(call check_views_bad,pin,2,'LEF lacks pins of the layout (1): rec_valid$$' \
-	  'LEF has pins that the layout lacks (1): rec_valid_renamed$$')
-	$(call check_views_bad,direction,2,"LEF pins with another direction than the layout's: rec_ready$$" \
-	  "typical model ports with another direction than the layout's: rec_ready$$")
+	rm $(VIEWS_BAD)/order/flow_stitcher_pins.csv $(VIEWS_BAD)/sdc/flow_stitcher_shift.sdc
+	sed -e 's/,rec_data\[1\],/,rec_data[swap],/' -e 's/,rec_data\[0\],/,rec_data[1],/' -e 's/,rec_data\[swap\],/,rec_data[0],/' \
+	  $(VIEWS_DIR)/flow_stitcher_pins.csv > $(VIEWS_BAD)/order/flow_stitcher_pins.csv
+	sed -e '/get_ports {tapa_lane_data\[5\]}/d' $(VIEWS_DIR)/flow_stitcher_shift.sdc > $(VIEWS_BAD)/sdc/flow_stitcher_shift.sdc
+	printf '%s\n' 'set_false_path -hold -to [get_cells {u_missing_sync/stage1*}]' 'source /opt/signoff/sdc.tcl' \
+	  >> $(VIEWS_BAD)/sdc/flow_stitcher_shift.sdc
+	$(call check_views_bad,pin,4,'LEF lacks pins of the layout (1): rec_valid$$' \
+	  'LEF has pins that the layout lacks (1): rec_valid_renamed$$' \
+	  'pin table lacks pins of the LEF (1): rec_valid_renamed$$' 'pin table has pins that the LEF lacks (1): rec_valid$$')
+	$(call check_views_bad,direction,3,"LEF pins with another direction than the layout's: rec_ready$$" \
+	  "typical model ports with another direction than the layout's: rec_ready$$" \
+	  "pin table directions other than the LEF's: rec_ready$$")
 	$(call check_views_bad,corners,1,'rec_valid clock-to-output at slow (.* ps) is not above fast (.* ps)')
+	$(call check_views_bad,order,2,"pin table positions off the LEF's by more than 1 nm (2): rec_data.0.. rec_data.1.$$" \
+	  "pin table is not in the committed order: row 1482 holds 'rec_data.0.' where the pin order has 'rec_data.1.'$$")
+	$(call view_sdc_reference,$(VIEWS_BAD)/sdc,shift,$(SHIFT_SDC),$(VIEWS_BAD)/sdc_work)
+	CHECK_VIEWS=$(VIEWS_BAD)/sdc CHECK_WORK=$(VIEWS_BAD)/sdc_work CHECK_MODE=shift CHECK_SIDE=views $(CHECK_VIEW_SDC) \
+	  > $(VIEWS_BAD)/sdc.log 2>&1; status=$$?; grep -E 'FAIL|failures' $(VIEWS_BAD)/sdc.log; \
+	  test $$status -ne 0 && test $$(grep -c FAIL $(VIEWS_BAD)/sdc.log) -eq 4 && \
+	  grep -q 'FAIL: shift SDC: commands that are not SDC (1): source$$' $(VIEWS_BAD)/sdc.log && \
+	  grep -q 'FAIL: shift SDC: lines that name a file or a session variable (1): source /opt/signoff/sdc.tcl$$' $(VIEWS_BAD)/sdc.log && \
+	  grep -q "FAIL: shift SDC: read_sdc warns (2): .*instance 'u_missing_sync/stage1\*' not found" $(VIEWS_BAD)/sdc.log && \
+	  grep -q 'FAIL: shift SDC: check_setup lines that the source constraints do not give .*tapa_lane_data.5.' $(VIEWS_BAD)/sdc.log
 
 # Runs the check on one damaged copy: $(1) case, $(2) number of failures, $(3) the expected ones.
 define check_views_bad

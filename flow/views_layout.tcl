@@ -1,6 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(VIEWS_DIR)
-set work $::env(VIEWS_WORK)
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -18,6 +17,54 @@ read_def $::env(VIEWS_DEF)
 # ABSTRACT
 # Every layer that the block uses is blocked over the whole die, so nothing of the top crosses it.
 write_abstract_lef -bloat_occupied_layers $views/flow_stitcher.lef
+
+# PIN TABLE
+# Every signal port in the committed order, with the edge that its pin touches and the centre of the
+# pin from the lower-left corner of the die, as the abstract gives it.
+source [file dirname [info script]]/pin_order.tcl
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set table [open $views/flow_stitcher_pins.csv w]
+puts $table "order,port,edge,layer,x_um,y_um,direction"
+set listed {}
+foreach committed_edge {north south west east} {
+  foreach group $pin_order($committed_edge) {
+    foreach port [lindex $group 2] {
+      set names $port
+      if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus first last]} {
+        set step [expr {$first <= $last ? 1 : -1}]
+        set names {}
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend names "$bus\[$bit\]" }
+      }
+      foreach name $names {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "views: $name of the pin order is no port of the layout" }
+        set boxes [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]]
+        if {[llength $boxes] != 1} { error "views: $name has [llength $boxes] pin shapes, not one" }
+        set box [lindex $boxes 0]
+        set edge none
+        if {[$box yMax] == [$die yMax]} { set edge north }
+        if {[$box yMin] == [$die yMin]} { set edge south }
+        if {[$box xMin] == [$die xMin]} { set edge west }
+        if {[$box xMax] == [$die xMax]} { set edge east }
+        set x [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / $dbu}]
+        set y [expr {(([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]) / $dbu}]
+        lappend listed $name
+        puts $table [format "%d,%s,%s,%s,%.4f,%.4f,%s" [llength $listed] $name $edge [[$box getTechLayer] getName] \
+          $x $y [string tolower [$bterm getIoType]]]
+      }
+    }
+  }
+}
+close $table
+
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} { lappend unlisted [$bterm getName] }
+}
+if {[llength $unlisted]} { error "views: ports missing from the pin order: [lrange $unlisted 0 9]" }
+puts "views: [llength $listed] ports in the pin table"
 
 # NETLIST
 # Fill, decap and tap cells have no signal pin and are left out.
@@ -41,12 +88,3 @@ source $platform/setRC.tcl
 source [file dirname [info script]]/final_layers.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/flow_stitcher.spef
-read_spef $views/flow_stitcher.spef
-
-# CONSTRAINTS
-# Read with the tree built, each budget against a clock's mean arrival is written with the register
-# clock pin that it counts from.
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_FUNC_SDC)
-set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $work/func_written.sdc

@@ -1,6 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set process [dict get {slow SS fast FF typical TT} $corner]
 
@@ -29,18 +30,21 @@ read_spef $views/flow_stitcher.spef
 # The copy has no set_driving_cell, because the model would count the clock port's driver into
 # every arc.
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+read_sdc $work/${mode}_views.sdc
 set_propagated_clock [all_clocks]
 
 # MEAN CLOCK ARRIVALS
-set arrivals [open $work/arrival_$corner.txt w]
+set arrivals [open $work/arrival_${mode}_$corner.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrival [mean_clock_arrival $name]
   puts $arrivals "$name $arrival"
-  puts "views: $corner mean arrival of $name [format %.1f $arrival] ps"
+  puts "views: $mode $corner mean arrival of $name [format %.1f $arrival] ps"
 }
 close $arrivals
 
 # TIMING MODEL
-write_timing_model -library_name flow_stitcher_$corner $views/flow_stitcher_$corner.lib
+# The model is of the functional mode. Shift takes only its mean arrivals from these sessions.
+if {$mode eq "func"} {
+  write_timing_model -library_name flow_stitcher_$corner $views/flow_stitcher_$corner.lib
+}

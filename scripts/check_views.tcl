@@ -1,3 +1,4 @@
+set project [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(CHECK_VIEWS)
 set corners {slow fast typical}
@@ -24,7 +25,8 @@ proc absent {names others} {
 }
 
 # FILES
-set files {flow_stitcher.gds flow_stitcher.lef flow_stitcher.v flow_stitcher.spef flow_stitcher.sdc}
+set files {flow_stitcher.gds flow_stitcher.lef flow_stitcher.v flow_stitcher.spef flow_stitcher_func.sdc
+  flow_stitcher_shift.sdc flow_stitcher_pins.csv}
 foreach corner $corners { lappend files flow_stitcher_$corner.lib }
 foreach name $files {
   if {![file exists $views/$name] || [file size $views/$name] == 0} {
@@ -111,6 +113,115 @@ if {$master eq "NULL"} {
   set obstructed {}
   foreach box [$master getObstructions] { lappend obstructed [[$box getTechLayer] getName] }
   puts "lef: obstructions on [lsort -unique -dictionary $obstructed]"
+}
+
+# PIN TABLE
+# The table against the abstract (ports, layer, centre within 1 nm, direction) and against the
+# committed pin order (sequence, edge, and positions running along each edge in that order).
+set table_path $views/flow_stitcher_pins.csv
+if {$master ne "NULL" && [file exists $table_path]} {
+  source $project/flow/pin_order.tcl
+  set committed {}
+  foreach edge {north south west east} {
+    foreach group $pin_order($edge) {
+      foreach port [lindex $group 2] {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $port -> bus first last]} {
+          set step [expr {$first <= $last ? 1 : -1}]
+          for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend committed "$bus\[$bit\]" $edge }
+        } else {
+          lappend committed $port $edge
+        }
+      }
+    }
+  }
+
+  set abstract {}
+  foreach terminal [$master getMTerms] {
+    if {[$terminal getSigType] in {POWER GROUND}} continue
+    set boxes [concat {*}[lmap pin [$terminal getMPins] { $pin getGeometry }]]
+    set box [lindex $boxes 0]
+    dict set abstract [$terminal getName] [list [[$box getTechLayer] getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $lef_units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $lef_units}] \
+      [string tolower [$terminal getIoType]] [llength $boxes]]
+  }
+
+  set file [open $table_path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  if {[lindex $lines 0] ne "order,port,edge,layer,x_um,y_um,direction"} {
+    fail "pin table heading is [lindex $lines 0]"
+  }
+  set rows {}
+  set unparsed {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if {[llength $fields] != 7 || [lindex $fields 0] != [llength $rows] + 1
+        || ![string is double -strict [lindex $fields 4]] || ![string is double -strict [lindex $fields 5]]} {
+      lappend unparsed $line
+      continue
+    }
+    lappend rows [lrange $fields 1 end]
+  }
+  if {[llength $unparsed]} { fail "pin table lines that do not parse ([llength $unparsed]): [sample $unparsed]" }
+
+  set names [lmap row $rows { lindex $row 0 }]
+  set missing [absent [dict keys $abstract] $names]
+  set extra [absent $names [dict keys $abstract]]
+  set seen {}
+  set repeated {}
+  foreach name $names {
+    if {[dict exists $seen $name] && $name ni $repeated} { lappend repeated $name }
+    dict set seen $name 1
+  }
+  if {[llength $missing]} { fail "pin table lacks pins of the LEF ([llength $missing]): [sample $missing]" }
+  if {[llength $extra]} { fail "pin table has pins that the LEF lacks ([llength $extra]): [sample $extra]" }
+  if {[llength $repeated]} { fail "pin table lists pins more than once: [sample $repeated]" }
+
+  set wrong_layer {}
+  set wrong_place {}
+  set wrong_direction {}
+  set one_shape 1
+  foreach row $rows {
+    lassign $row name edge layer x y direction
+    if {![dict exists $abstract $name]} continue
+    lassign [dict get $abstract $name] lef_layer lef_x lef_y lef_direction shapes
+    if {$shapes != 1} { set one_shape 0 }
+    if {$layer ne $lef_layer} { lappend wrong_layer $name }
+    if {abs($x - $lef_x) > 0.001 || abs($y - $lef_y) > 0.001} { lappend wrong_place $name }
+    if {$direction ne $lef_direction} { lappend wrong_direction $name }
+  }
+  if {!$one_shape} { fail "LEF pins with more than one shape, which the table cannot give" }
+  if {[llength $wrong_layer]} { fail "pin table layers other than the LEF's: [sample $wrong_layer]" }
+  if {[llength $wrong_place]} { fail "pin table positions off the LEF's by more than 1 nm ([llength $wrong_place]): [sample $wrong_place]" }
+  if {[llength $wrong_direction]} { fail "pin table directions other than the LEF's: [sample $wrong_direction]" }
+
+  # Committed order
+  set committed_names [dict keys $committed]
+  set first_difference ""
+  for {set index 0} {$index < max([llength $names], [llength $committed_names])} {incr index} {
+    set name [lindex $names $index]
+    set expected [lindex $committed_names $index]
+    if {$name ne $expected} {
+      set first_difference "row [expr {$index + 1}] holds '$name' where the pin order has '$expected'"
+      break
+    }
+  }
+  if {$first_difference ne ""} { fail "pin table is not in the committed order: $first_difference" }
+  set wrong_edge {}
+  set out_of_order {}
+  set previous {}
+  foreach row $rows {
+    lassign $row name edge layer x y
+    if {![dict exists $committed $name]} continue
+    set committed_edge [dict get $committed $name]
+    if {$edge ne $committed_edge} { lappend wrong_edge $name }
+    set along [expr {$committed_edge in {north south} ? $x : -$y}]
+    if {[lindex $previous 0] eq $committed_edge && $along <= [lindex $previous 1]} { lappend out_of_order $name }
+    set previous [list $committed_edge $along]
+  }
+  if {[llength $wrong_edge]} { fail "pin table edges other than the committed ones: [sample $wrong_edge]" }
+  if {[llength $out_of_order]} { fail "pins out of the committed order along their edge: [sample $out_of_order]" }
+  puts "pins: [llength $rows] rows, [llength [dict keys $abstract]] signal pins in the LEF, [llength $committed_names] in the pin order"
 }
 
 # TIMING MODELS
