@@ -687,16 +687,57 @@ the hold slack is 72 ps - t_h, and OCV (5% of 120 ps) takes 6 ps of that. An
 early clock only costs setup, which has 152 ps - d - t_su left even at L = 0.
 This is why the capture flops stay on a shallow tree at the pins.
 
-The FIFO write side and the beat pairing hang below on a deeper branch with
-one clock gate per entry. The capture flops are therefore clocked earlier
-than their domain's mean arrival on purpose, and the sign-off configuration
-lists them as registers clocked apart for pin timing. The paths from the
-capture flops into the pairing logic see positive skew. It helps their setup
-and costs their hold by the same amount (*Clock Tree Synthesis & Clock Skew*,
-sections "Clock Skew — Definition and Types" and "Useful Skew — Intentional
-Timing Slack"). The hold repair is expected to add delay on these 98 paths,
-following the rule of the reference note on useful skew that the skew must not
-exceed clock-to-output plus the shortest logic less the hold time.
+The FIFO entries take the second beat straight from the capture flops, so
+the capture-to-entry skew must fit the hold budget. Buffering some 1,150 data
+bits for hold would cost more cells and power than the whole tree, so the
+tree is built for it instead:
+
+- The capture flops hang on four buffers along the column, behind a delay of
+  three buffers at the pin, which puts their arrival late in the 120 ps
+  allowance.
+- The write side is kept short. One root buffer stands among the entry gates,
+  each gate drives one level of leaf buffers, and the other registers of the
+  lane (beat pairing, pointers, synchronizers) hang on one buffer level in
+  place of the gate and one level of leaves. The entry gate of the RTL
+  (``ICGx2``) is replaced in the layout by the stronger ``ICGx8DC`` of the
+  same function, since the weak gate took over 100 ps to drive its leaves.
+- A path from a capture flop into an entry then has a skew of a few
+  picoseconds at FF, within clock-to-output of the capture flop less the
+  hold time and uncertainty.
+
+The capture flops are still clocked ahead of their domain's mean arrival, and
+the sign-off configuration lists them as registers clocked apart for pin
+timing, since their window is held against the pin. The hand-built branches
+are fixed before the tree builder runs, which works only on ``core_clk`` and
+``ring_clk``.
+
+Useful skew at the core ports and SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pt_in_*`` has no minimum delay outside the block, so the stage-one flops
+are clocked early. They hang on a branch of their own that leaves the trunk
+ahead of its last buffer (a three-buffer delay, a root over the north strip,
+four buffers along the strip and one level of leaves) and arrive about 40 ps
+before the mean at SS, inside the sign-off window for port registers of 5% of
+the period (47 ps) at every corner. The pessimism of OCV on the parts of the
+two clock paths that are not shared takes about half of that gain at FF, so
+each ``pt_in`` port buffer is a delay cell (``HB4xp67``, about 20 ps more
+than a buffer at FF). ``pt_in`` keeps over 250 ps of setup slack. In shift
+mode the lane inputs count from the mean arrival of their clock, which the
+capture flops now share, so their port buffers are delay cells too
+(``HB3xp67``), kept from repair, since the layout's constraints hold the lanes
+to their functional window alone. The lane window keeps about 100 ps of setup
+slack. Stage two is clocked at the mean, so the stage-one to
+stage-two path gains setup and keeps its hold.
+
+The SRAMs need about 50 ps of hold at every corner. The reorder buffers and
+the key table write their SRAMs straight from registers, so these eight SRAM
+clock pins hang one level further up the tree than the others, about 40 ps
+earlier at SS. The reorder SRAMs have over 150 ps of setup slack on both
+sides, and the key table's read into the compare gains from the earlier clock.
+
+Each scan chain takes the early flops of its slice (stage one, the capture
+flops) last, so it leaves them only once, at its ``scan_out`` pin.
 
 Scan mode
 ~~~~~~~~~

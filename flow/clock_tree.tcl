@@ -45,15 +45,77 @@ proc clock_output_net {buffer} {
   [$buffer findITerm Y] getNet
 }
 
+
+# Splits instances into groups of at most size, halving each group across its longer side.
+proc clock_clusters {insts size} {
+  if {[llength $insts] <= $size} { return [list $insts] }
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] $insts]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clock_clusters [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [clock_clusters [lrange $sorted $half end] $size]
+}
+
+# One leaf buffer for each group of at most size sinks, each at the centre of its group and fed from
+# source. Returns the buffers.
+proc clock_leaves {master_name prefix source insts size} {
+  set buffers {}
+  set index 0
+  foreach group [clock_clusters $insts $size] {
+    lassign [clock_centre $group] x y
+    set loads {}
+    foreach inst $group {
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL"} { set iterm [$inst findITerm clk] }
+      lappend loads $iterm
+    }
+    lappend buffers [clock_buffer $master_name ${prefix}_$index $source $loads $x $y]
+    incr index
+  }
+  return $buffers
+}
+
+# A chain of buffers at one place, which delays a branch by a set amount. Returns the last net.
+proc clock_delay {masters prefix source x y} {
+  set net $source
+  set index 0
+  foreach master $masters {
+    set buffer [clock_buffer $master ${prefix}_$index $net {} $x $y]
+    set net [clock_output_net $buffer]
+    incr index
+  }
+  return $net
+}
+
 set tree_nets {}
 
-# LANE CAPTURE TREES
-# Each forwarded clock drives its capture flops through one level of buffers beside the lane pins,
-# a buffer for each quarter of the column. The rest of the lane domain (beat assembly and FIFO write
-# side) hangs on one more buffer, under which the tree builder works.
-set capture_groups 4
+# LANE TREES
+# The capture flops hang on one level of buffers beside the lane pins, behind a delay at the pin, so
+# that they are clocked late in their 120 ps allowance. The FIFO entries take half their bits
+# straight from the capture flops, so the whole write side is clocked no later: one buffer at the
+# entry gates, then the gates (or a buffer level in their place for the ungated registers), then one
+# level of leaves. The entries then need no hold buffers from the capture flops.
+set lane_capture_delay {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set lane_leaf_size 24
+set lane_gate ICGx8DC_ASAP7_75t_L
 foreach lane {tapa tapb} {
   set port [$block findBTerm ${lane}_fclk]
+  set port_net [$port getNet]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
   set capture {}
   foreach bterm [$block getBTerms] {
     if {![regexp "^${lane}_lane_" [$bterm getName]]} continue
@@ -64,33 +126,66 @@ foreach lane {tapa tapb} {
     error "clock_tree.tcl: $lane has [llength $capture] capture flops, not 98"
   }
 
+  set gates {}
+  set ungated {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {$inst in $capture} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    } else {
+      lappend ungated $inst
+    }
+  }
+
+  # Capture: a delay at the pin, then four buffers along the column
+  set capture_net [clock_delay $lane_capture_delay ${lane}_capture_delay $port_net $pin_x $pin_y]
   set sorted [lsort -command [list apply {{a b} {
     expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
   }}] $capture]
   set total [llength $sorted]
-  set port_net [$port getNet]
-  for {set group 0} {$group < $capture_groups} {incr group} {
-    set members [lrange $sorted [expr {$group * $total / $capture_groups}] \
-      [expr {($group + 1) * $total / $capture_groups - 1}]]
+  for {set group 0} {$group < 4} {incr group} {
+    set members [lrange $sorted [expr {$group * $total / 4}] [expr {($group + 1) * $total / 4 - 1}]]
     lassign [clock_centre $members] x y
     set loads [lmap inst $members { $inst findITerm CLK }]
-    set buffer [clock_buffer BUFx12f_ASAP7_75t_L ${lane}_capture_clock_$group $port_net $loads \
+    set buffer [clock_buffer BUFx12f_ASAP7_75t_L ${lane}_capture_clock_$group $capture_net $loads \
       [expr {$x + $dbu}] $y]
     [clock_output_net $buffer] setDoNotTouch 1
   }
 
-  set branch_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {![string match "${lane}_capture_clock_*" [[$iterm getInst] getName]]} {
-      lappend branch_loads $iterm
+  # Write side: the entry gates at the centre of their registers, and a root buffer among them
+  foreach gate $gates {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend sinks [$iterm getInst] }
     }
+    $gate setLocation {*}[clock_centre $sinks]
   }
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set buffer [clock_buffer BUFx12f_ASAP7_75t_L ${lane}_write_clock $port_net $branch_loads \
-    [expr {[[$block getCoreArea] xMin] + 4 * $dbu}] $pin_y]
-  lappend tree_nets ${lane}_write_clock
-  puts "clock_tree.tcl: $lane drives [llength $capture] capture flops through $capture_groups buffers"
+  lassign [clock_centre $gates] x y
+  set loads [lmap inst $gates { $inst findITerm CLK }]
+  set root [clock_buffer BUFx16f_ASAP7_75t_L ${lane}_write_clock $port_net $loads $x $y]
+  set root_net [clock_output_net $root]
+
+  # The entry gate of the RTL (ICGx2) took 110 ps to drive its leaves, so it is replaced by a stronger
+  # gate of the same function.
+  foreach gate $gates {
+    $gate swapMaster [[ord::get_db] findMaster $lane_gate]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { lappend sinks [$iterm getInst] }
+    }
+    set prefix [string map {\\ {} / _ . _ [ {} ] {}} [$gate getName]]
+    clock_leaves BUFx12f_ASAP7_75t_L ${prefix}_leaf $gated_net $sinks $lane_leaf_size
+  }
+
+  lassign [clock_centre $ungated] x y
+  set level [clock_buffer BUFx12f_ASAP7_75t_L ${lane}_write_level $root_net {} $x $y]
+  set leaves [clock_leaves BUFx12f_ASAP7_75t_L ${lane}_write_leaf [clock_output_net $level] $ungated $lane_leaf_size]
+  foreach net [list $capture_net $root_net [clock_output_net $level]] { $net setDoNotTouch 1 }
+  puts "clock_tree.tcl: $lane drives 98 capture flops behind [llength $lane_capture_delay] delay buffers,\
+    [llength $gates] entry gates and [llength $ungated] other sinks through [llength $leaves] leaves"
 }
 
 # SRAM CLOCK PINS
@@ -116,32 +211,80 @@ set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set net [$port getNet]
 set stages 3
+set trunk_nets {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set x [expr {$centre_x * $stage / $stages}]
   set y [expr {$pin_y + ($centre_y - $pin_y) * $stage / $stages}]
   set buffer [clock_buffer BUFx16f_ASAP7_75t_L core_trunk_$stage $net [$net getITerms] $x $y]
-  if {$stage > 1} { $net setDoNotTouch 1 }
   set net [clock_output_net $buffer]
+  lappend trunk_nets $net
 }
 lappend tree_nets [$net getName]
 
-# GATED BRANCHES
-# The nets behind the FIFO entry gates get their trees first, in a call of their own. The write branch
-# is built afterwards and then sees the delay behind each gate, so that the entries are clocked with
-# the rest of the lane. Built in one call, the entries were clocked well after the registers that
-# write them, and about 2,900 entry inputs missed hold before repair.
-set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
+# PASS-THROUGH STAGE ONE
+# pt_in has no minimum delay outside the block, so the stage-one flops are clocked early, within the
+# port-register window of 5% of the period, and need no hold buffers. They hang on a branch of their
+# own that leaves the trunk ahead of its last buffer, since the tree builder would treat a branch off
+# its root net as one more sink: a delay there, a root over the north strip, four buffers along it
+# and one level of leaves.
+set stage_one_delay {BUFx2_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set stage_one {}
+foreach iterm [$net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match "u_pass_through/pt_stage1*" [string map {\\ {}} [$inst getName]]]} { lappend stage_one $inst }
 }
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40
+if {[llength $stage_one] != 552} {
+  error "clock_tree.tcl: [llength $stage_one] pass-through stage-one flops, not 552"
+}
+lassign [[$block findInst core_trunk_3_buffer] getLocation] x y
+set delayed [clock_delay $stage_one_delay stage_one_delay [lindex $trunk_nets 1] $x $y]
+lassign [clock_centre $stage_one] x y
+set root [clock_buffer BUFx16f_ASAP7_75t_L stage_one_clock $delayed {} $x $y]
+set root_net [clock_output_net $root]
+set leaves 0
+set index 0
+foreach group [clock_clusters $stage_one [expr {([llength $stage_one] + 3) / 4}]] {
+  lassign [clock_centre $group] x y
+  set mid [clock_buffer BUFx12f_ASAP7_75t_L stage_one_clock_$index $root_net {} $x $y]
+  incr leaves [llength [clock_leaves BUFx8_ASAP7_75t_L stage_one_leaf_$index [clock_output_net $mid] $group 24]]
+  [clock_output_net $mid] setDoNotTouch 1
+  incr index
+}
+foreach one [list $delayed $root_net {*}[lrange $trunk_nets 0 1]] { $one setDoNotTouch 1 }
+
+# PORT DELAYS
+# The window cannot take stage one far enough ahead for the flow's hold margin, so each pt_in port
+# buffer is a delay cell, about 20 ps longer than a buffer at FF. pt_in has over 250 ps of setup
+# slack. In shift mode the lane inputs count from the mean arrival of their clock, which the capture
+# flops now share, so their port buffers are delay cells too. The layout's constraints hold the lanes
+# to their functional window alone, so these cells are kept from repair, which sized them back to
+# buffers. The lane window keeps about 100 ps of setup slack.
+set port_delays {pt_in_ HB4xp67_ASAP7_75t_R tapa_lane_ HB3xp67_ASAP7_75t_R tapb_lane_ HB3xp67_ASAP7_75t_R}
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set delay ""
+  foreach {prefix master} $port_delays {
+    if {[string match $prefix* [$bterm getName]]} { set delay $master }
+  }
+  if {$delay eq ""} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $delay]
+      if {[string match tap* [$bterm getName]]} { $inst setDoNotTouch 1 }
+      incr swapped
+    }
+  }
+}
+if {$swapped != 552 + 2 * 98} {
+  error "clock_tree.tcl: $swapped pt_in and lane port buffers, not [expr {552 + 2 * 98}]"
+}
+puts "clock_tree.tcl: [llength $stage_one] stage-one flops behind [llength $stage_one_delay] delay buffers,\
+  $index buffers and $leaves leaves"
 
 # TREE BUILDER
+set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L \
   -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40]
-puts "clock_tree.tcl: trees on [llength $gated_nets] gated nets, then on $tree_nets"
+puts "clock_tree.tcl: the tree builder works on $tree_nets"

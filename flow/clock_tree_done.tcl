@@ -6,8 +6,8 @@ set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own beside it, so that its 25 fF load stays off the leaves.
-# The buffer hangs on the net that feeds the nearest core_clk leaf buffer, and so stands level with
-# the leaves. Fed from a leaf itself, an SRAM was clocked about 110 ps after the flops that read it.
+# The buffer hangs on the net that feeds the nearest leaf buffer of the tree builder's core_clk tree,
+# and so stands level with the leaves. Fed from a leaf itself, an SRAM was clocked about 110 ps after the flops that read it.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -21,12 +21,19 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || $flop eq ""} continue
   if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  if {![string match clkbuf* [[$driver getInst] getName]]} continue
   if {[scan_clock_domain $flop] ne "core_clk"} continue
   lappend leaves [list $net [$driver getInst] {*}[[$driver getInst] getLocation]]
 }
 if {![llength $leaves]} {
   error "clock_tree_done.tcl: no core_clk leaf nets found"
 }
+
+# The reorder buffers and the key table write their SRAMs straight from registers, and the SRAMs
+# need about 50 ps of hold, so their clock buffers hang one level further up the tree, about 40 ps
+# earlier at SS. The reorder SRAMs have over 150 ps of setup slack on both sides, and the key table's
+# read into the compare gains from the earlier clock while its inputs keep about 25 ps.
+set sram_advance {u_reorder_*/u_macro 1 u_key_table/*/u_macro 1}
 
 set dbu [$block getDbUnitsPerMicron]
 set index 0
@@ -48,6 +55,14 @@ foreach entry $::clock_sram_pins {
     }
   }
   set feed [[$best_driver findITerm A] getNet]
+  foreach {pattern levels} $sram_advance {
+    if {![string match $pattern [string map {\\ {}} $name]]} continue
+    for {set level 0} {$level < $levels} {incr level} {
+      foreach pin [$feed getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} { set feed [[[$pin getInst] findITerm A] getNet] }
+      }
+    }
+  }
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
@@ -77,23 +92,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# HOLD MISSES BY KIND
-# Endpoints that miss hold, counted by the unit of the capturing register and its pin, so that a tree
-# out of balance shows before repair hides it under buffers.
-set kinds {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set unit [lindex [split [string map {\\/ /} $name] /] 0]
-  set clock ""
-  catch {set clock [get_name [get_property $path endpoint_clock]]}
-  set kind "$unit [lindex [split $name /] end] $clock"
-  dict incr kinds $kind
-}
-puts "clock_tree_done.tcl: hold misses by unit, pin and clock"
-foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {
-  puts [format "  %6d  %s" $count $kind]
-}
+# HOLD ENDPOINTS BY GROUP
+source $::env(FLOW_DIR)/hold_groups.tcl
+hold_groups clock_tree_done.tcl $::env(HOLD_SLACK_MARGIN)
 
 # REPAIR
 estimate_parasitics -placement

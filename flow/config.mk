@@ -49,6 +49,9 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.65
+# Timing-driven placement sizes and buffers virtually only. Kept, its buffering left about 4,200
+# cells that the later repair of slew and timing did not need.
+export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bands.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
 
@@ -65,7 +68,9 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 # The SRAM inputs need about 50 ps of hold at every corner, and the slow-corner extraction still moves
 # hold a few ps after routing.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# With placement buffering virtual only, a few wide fanouts of the connection pipeline came out of
+# placement 25 ps from the period, so repair after the tree works to 40 ps.
+export SETUP_SLACK_MARGIN = 40
 
 # ROUTING
 # Signals route on M2 to M7 and reach their pins on M1. M8 and M9 carry the supply mesh alone.

@@ -88,7 +88,7 @@ placement-picture: $(PLACED_DEF)
 # CLOCK TREES
 # These read the final DEF of an earlier make layout and never start the layout themselves.
 # Lane insertion and spread at the capture flops, core insertion and skew over every register and
-# SRAM clock pin, at SS on the final DEF.
+# SRAM clock pin but the early ones, and stage one against its window, at SS on the final DEF.
 check-clock-trees:
 	test -s $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_clock_trees.tcl \
@@ -106,6 +106,7 @@ check-clock-trees-bad:
 	  grep -q 'FAIL: tapb capture spread' $(FLOW_TESTS)/clock_trees_bad.log && \
 	  grep -q 'FAIL: core_clk insertion delay' $(FLOW_TESTS)/clock_trees_bad.log && \
 	  grep -q 'FAIL: core_clk skew' $(FLOW_TESTS)/clock_trees_bad.log && \
+	  grep -q 'FAIL: stage one lies outside the window' $(FLOW_TESTS)/clock_trees_bad.log && \
 	  ! grep -q 'FAIL: tapa' $(FLOW_TESTS)/clock_trees_bad.log
 
 # PICTURE OF THE ROUTED LAYOUT

@@ -30,6 +30,24 @@ proc stitch_output_net {block iterm name} {
   return $net
 }
 
+# EARLY FLOPS
+# The pass-through stage one and the lane capture flops are clocked ahead of the rest of their domain,
+# so a hop out of them needs hold delay. Each chain takes its early flops last, in a band of their own,
+# and leaves them only once, at its scan_out pin.
+set early {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^tap[ab]_lane_} [$bterm getName]]} {
+    lappend early {*}[scan_loaded_registers [$bterm getNet]]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match "u_pass_through/pt_stage1*" [string map {\\ {}} [$inst getName]]]} { lappend early $inst }
+}
+set early [lsort -unique $early]
+if {[llength $early] != 2 * 98 + 552} {
+  error "scan_stitch.tcl: [llength $early] early flops, not [expr {2 * 98 + 552}]"
+}
+
 # ORDER AND WIRING
 # Each chain takes a vertical slice of its domain's scan flops and snakes through it from south to
 # north in bands of 10 um. Every hop is then short and loads its flop's output little, and the chain
@@ -46,7 +64,9 @@ foreach {domain numbers} $chains {
     set slice [lrange $sorted [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     array unset bands
     foreach entry $slice {
-      lappend bands([expr {[lindex $entry 2] / $band}]) $entry
+      set key [expr {[lindex $entry 2] / $band}]
+      if {[lindex $entry 0] in $early} { set key [expr {$key + 1000}] }
+      lappend bands($key) $entry
     }
     set order {}
     set eastward 1

@@ -111,6 +111,9 @@ foreach lane {tapa tapb} {
 }
 
 # CORE REGISTERS AND SRAMS
+# Stage one of the pass-through and the SRAMs of the reorder buffers and the key table are clocked
+# early on purpose. They are judged apart from the balanced tree: stage one within the sign-off window
+# for port registers (5% of the period from the mean arrival), the eight SRAMs as a group of their own.
 set core_pins [all_registers -clock core_clk -clock_pins -edge_triggered]
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -120,11 +123,45 @@ set sram_pins [clock_pins $srams]
 if {[llength $sram_pins] != [llength $srams]} {
   fail "[llength $srams] SRAMs show [llength $sram_pins] clock pins"
 }
-foreach pin $sram_pins {
-  if {$pin ni $core_pins} { lappend core_pins $pin }
+set balanced {}
+set stage_one {}
+set early_srams {}
+foreach pin $core_pins {
+  if {[string match "u_pass_through/pt_stage1*" [get_full_name $pin]]} {
+    lappend stage_one $pin
+  } else {
+    lappend balanced $pin
+  }
 }
-puts "core_clk sinks include [llength $sram_pins] SRAM clock pins"
-judge "core_clk" $core_pins core_clk $core_insertion_limit $core_skew_limit skew
+foreach pin $sram_pins {
+  if {[regexp {^u_(reorder_[ab]|key_table)/} [get_full_name $pin]]} {
+    lappend early_srams $pin
+  } elseif {$pin ni $balanced} {
+    lappend balanced $pin
+  }
+}
+if {[llength $stage_one] != 552 || [llength $early_srams] != 8} {
+  fail "[llength $stage_one] stage-one flops and [llength $early_srams] early SRAMs, not 552 and 8"
+}
+puts "core_clk sinks include [expr {[llength $sram_pins] - [llength $early_srams]}] SRAM clock pins"
+judge "core_clk" $balanced core_clk $core_insertion_limit $core_skew_limit skew
+judge "early SRAMs" $early_srams core_clk $core_insertion_limit $core_skew_limit skew
+
+# The window counts from the mean arrival without derates, and the arrivals above carry the late
+# derate of the constraints.
+set late_derate 1.05
+set mean [mean_clock_arrival core_clk]
+set window [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+set offsets {}
+foreach pin $stage_one {
+  lappend offsets [expr {[rise_arrival $pin core_clk] / $late_derate - $mean}]
+}
+set offsets [lsort -real $offsets]
+puts [format "stage one        %5d sinks  %6.1f to %6.1f ps from the mean arrival of %.1f ps (window %.1f)" \
+  [llength $offsets] [lindex $offsets 0] [lindex $offsets end] $mean $window]
+if {abs([lindex $offsets 0]) > $window || abs([lindex $offsets end]) > $window} {
+  fail "stage one lies outside the window of [format %.1f $window] ps around the mean arrival"
+}
 
 if {$failures} {
   puts "check_clock_trees: $failures failures"

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN flow_stitcher ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100000 ) ;
-COMPONENTS 19 ;
+COMPONENTS 20 ;
     - ff_tapa_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 80000 ) N ;
     - ff_tapa_1 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 82160 ) N ;
     - ff_tapb_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 20000 ) N ;
@@ -24,6 +24,7 @@ COMPONENTS 19 ;
     - core_delay_6 HB4xp67_ASAP7_75t_R + PLACED ( 24000 54000 ) N ;
     - core_delay_7 HB4xp67_ASAP7_75t_R + PLACED ( 26000 54000 ) N ;
     - u_ram/u_macro fakeram_256x64 + PLACED ( 60000 10000 ) N ;
+    - u_pass_through/pt_stage1_late DFFHQNx1_ASAP7_75t_R + PLACED ( 30000 54320 ) N ;
 END COMPONENTS
 PINS 7 ;
     - tapa_fclk + NET tapa_fclk + DIRECTION INPUT + USE CLOCK
@@ -60,6 +61,6 @@ NETS 19 ;
     - core_delay_net_4 ( core_delay_4 Y ) ( core_delay_5 A ) ;
     - core_delay_net_5 ( core_delay_5 Y ) ( core_delay_6 A ) ;
     - core_delay_net_6 ( core_delay_6 Y ) ( core_delay_7 A ) ;
-    - core_late_clock ( core_delay_7 Y ) ( ff_core_1 CLK ) ;
+    - core_late_clock ( core_delay_7 Y ) ( ff_core_1 CLK ) ( u_pass_through/pt_stage1_late CLK ) ;
 END NETS
 END DESIGN
