@@ -16,7 +16,8 @@ include scripts/path_classes.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the summary line counts them.
-CI_STEPS := bench mutants coverage fifo-unit place early layout-ci gate-placed equivalence-placed
+CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
+  equivalence-placed
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
@@ -42,7 +43,7 @@ fifo-unit:
 # routed design, and the hand-off views. Every step runs even after a failure; the summary line counts
 # them.
 SIGNOFF_STEPS := layout signoff-run check-final-layout check-clock-trees check-scan-shift check-four-state views check-views \
-  layout-picture
+  lane-margins path-classes layout-picture
 
 signoff:
 	STEP_LOGS=build/signoff-steps bash scripts/ci.sh $(SIGNOFF_STEPS)
