@@ -47,7 +47,8 @@ place: $(PLACED_DEF)
 # The flow's settings, the hooks that they name and the scripts that those source.
 FLOW_INPUTS := $(TOOLS_PROJECT)/flow/config.mk \
   $(addprefix $(TOOLS_PROJECT)/flow/,$(sort $(shell grep -o 'FLOW_DIR./[a-z_]*[.]tcl' $(TOOLS_PROJECT)/flow/config.mk | cut -d/ -f2))) \
-  $(TOOLS_PROJECT)/flow/pin_order.tcl $(TOOLS_PROJECT)/flow/scan_stitch.tcl $(TOOLS_PROJECT)/flow/scan_util.tcl
+  $(TOOLS_PROJECT)/flow/pin_order.tcl $(TOOLS_PROJECT)/flow/scan_stitch.tcl $(TOOLS_PROJECT)/flow/scan_util.tcl \
+  $(TOOLS_PROJECT)/flow/hold_groups.tcl
 
 $(FLOW_BUILD)/place.inputs: $(NETLIST) $(FLOW_INPUTS) $(TOOLS_PROJECT)/scripts/check_floorplan.tcl $(FUNC_SDC)
 	$(content_stamp)
@@ -110,32 +111,54 @@ layout-from:
 # HAND-OFF VIEWS
 # Read from the final DEF and GDS of an earlier make layout, never starting the layout. make place
 # clears the flow's results folder, so the views are not taken from 6_final.odb.
-# flow_stitcher.sdc is constraints/func.sdc as read on the routed block and written out flat, each
-# budget counting from a named register, with the mean clock arrivals of every corner in its header.
+# flow_stitcher_func.sdc and flow_stitcher_shift.sdc are constraints/func.sdc and shift.sdc as read
+# on the routed block and written out flat, each budget counting from a named register, with the
+# mean clock arrivals of every corner in their headers. flow_stitcher_pins.csv is the pin order as
+# the final DEF has it.
+SHIFT_SDC ?= $(TOOLS_PROJECT)/constraints/shift.sdc
 VIEWS_DIR := $(FLOW_BUILD)/views
-VIEWS_WORK := $(TOOLS_PROJECT)/build/views_work
+VIEWS_WORK := $(FLOW_BUILD)/views_work
 VIEWS_CORNERS := slow fast typical
-VIEWS_PNR = FLOW_HOME=$(FLOW_HOME) FLOW_SCAN_FREE=0 VIEWS_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) \
-  VIEWS_WORK=$(VIEWS_WORK) VIEWS_FUNC_SDC=$(FUNC_SDC) VIEWS_SDC=$(VIEWS_WORK)/func_views.sdc \
-  laypnr -no_splash -threads $(THREADS) -exit
+VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_SCAN_FREE=0 VIEWS_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+VIEWS_PNR = $(VIEWS_ENV) laypnr -no_splash -threads $(THREADS) -exit
+VIEWS_STA = $(VIEWS_ENV) openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: views
+
+# The constraints of one mode: $(1) mode, $(2) its SDC. The mean arrivals are taken without
+# set_driving_cell, as the timing models are. The SDC and each corner have a session of their own,
+# and these run side by side.
+# The SDCs and the shift arrivals are taken in openroad. laypnr's timer passes the clock through a
+# clock gate whose test enable is held at 1, and OpenSTA's does not. In shift, laypnr chose a FIFO
+# entry behind such a gate as the reference pin of each lane's budgets, and OpenSTA, reading that
+# SDC on the hand-off netlist, left 200 endpoints behind the lane inputs unconstrained.
+define views_constraints
+	grep -v set_driving_cell $(2) > $(VIEWS_WORK)/$(1)_views.sdc
+	VIEWS_MODE=$(1) VIEWS_SOURCE_SDC=$(2) $(VIEWS_STA) $(TOOLS_PROJECT)/flow/views_sdc.tcl \
+	  > $(VIEWS_WORK)/$(1)_sdc.log 2>&1 & sessions=$$!; \
+	for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_MODE=$(1) VIEWS_CORNER=$$corner $(if $(filter func,$(1)),$(VIEWS_PNR),$(VIEWS_STA)) \
+	    $(TOOLS_PROJECT)/flow/views_timing.tcl > $(VIEWS_WORK)/$(1)_$$corner.log 2>&1 & sessions="$$sessions $$!"; \
+	done; \
+	status=0; for session in $$sessions; do wait $$session || status=1; done; \
+	for log in sdc $(VIEWS_CORNERS); do \
+	  if test $$status -eq 0; then grep '^views:' $(VIEWS_WORK)/$(1)_$$log.log; else tail -5 $(VIEWS_WORK)/$(1)_$$log.log; fi; \
+	done; \
+	exit $$status
+	tclsh $(TOOLS_PROJECT)/flow/handoff_sdc.tcl $(1) $(2) $(VIEWS_WORK)/$(1)_written.sdc $(VIEWS_DIR)/flow_stitcher_$(1).sdc \
+	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arrival_$(1)_$(corner).txt)
+endef
 
 views:
 	test -s $(FINAL_DEF) && test -s $(FINAL_GDS)
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/flow_stitcher.gds
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/func_views.sdc
 	$(VIEWS_PNR) $(TOOLS_PROJECT)/flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 	  || (tail -20 $(VIEWS_WORK)/layout.log; exit 1)
-	for corner in $(VIEWS_CORNERS); do \
-	  VIEWS_CORNER=$$corner $(VIEWS_PNR) $(TOOLS_PROJECT)/flow/views_timing.tcl > $(VIEWS_WORK)/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_WORK)/$$corner.log; exit 1; }; \
-	  grep '^views:' $(VIEWS_WORK)/$$corner.log; \
-	done
-	tclsh $(TOOLS_PROJECT)/flow/handoff_sdc.tcl $(VIEWS_WORK)/func_written.sdc $(VIEWS_DIR)/flow_stitcher.sdc \
-	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/arrival_$(corner).txt)
+	grep '^views:' $(VIEWS_WORK)/layout.log
+	$(call views_constraints,func,$(FUNC_SDC))
+	$(call views_constraints,shift,$(SHIFT_SDC))
 	ls -l $(VIEWS_DIR)
 
 # EQUIVALENCE
