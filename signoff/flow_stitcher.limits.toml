@@ -114,3 +114,9 @@ max = 0
 [[goal]]
 figure = "bench_latency_cycles"    # merge output to record at the pins, largest without backpressure
 max = 11
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"    # 241.38 x 160.92 um, 3:2, 52% starting utilization from the frozen netlist
+max = 38843

@@ -37,7 +37,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 [[timing.offset]]
 name = ["u_tapa_capture/capture_*", "u_tapb_capture/capture_*"]
-reason = "the lane capture flops hang on a one-level tree beside their pins and are clocked about 60 ps after the forwarded clock's pin, well before its mean arrival; their window is held against the pin"
+reason = "the lane capture flops hang on a one-level tree beside their pins, behind a delay at the pin, and are clocked about 105 ps after the forwarded clock's pin; their window is held against the pin, not against the domain's mean arrival"
 
 # CROSSINGS
 
