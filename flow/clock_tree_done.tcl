@@ -97,6 +97,11 @@ source $::env(FLOW_DIR)/hold_groups.tcl
 hold_groups clock_tree_done.tcl $::env(HOLD_SLACK_MARGIN)
 
 # REPAIR
+# With placement buffering virtual only, a few wide fanouts of the connection pipeline came out of
+# placement 25 ps from the period, so repair from here on works to 40 ps of setup. The floorplan
+# stage keeps none: with 40 ps there the design was placed otherwise, and that layout needed 1,316
+# hold buffers in place of 544.
+set ::env(SETUP_SLACK_MARGIN) 40
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

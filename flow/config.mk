@@ -68,9 +68,9 @@ export LAYOUT_SDC_FILE = $(SDC_FILE)
 # The SRAM inputs need about 50 ps of hold at every corner, and the slow-corner extraction still moves
 # hold a few ps after routing.
 export HOLD_SLACK_MARGIN = 10
-# With placement buffering virtual only, a few wide fanouts of the connection pipeline came out of
-# placement 25 ps from the period, so repair after the tree works to 40 ps.
-export SETUP_SLACK_MARGIN = 40
+# The repair of the floorplan stage keeps no setup margin. The hooks of the tree and of global
+# routing raise it to 40 ps (see clock_tree_done.tcl).
+export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 # Signals route on M2 to M7 and reach their pins on M1. M8 and M9 carry the supply mesh alone.
