@@ -2,8 +2,8 @@
 
 Usage: drc_windows.py OUT_DIR...  (each the --out folder of one `signoff run --only drc --seed N`)
 
-A window is known by the centre of the smallest layer extent in its clipped GDS, rounded to 0.1 um,
-which is the same in every run that draws it. Prints each run's windows and verdict, and the number of
+A window is known by the extents of all layers in its clipped GDS, which are the same in every run
+that draws it and differ between windows. Prints each run's windows and verdict, and the number of
 distinct windows over all runs. Exits 1 when a run has no windows, no readable verdict or a failed drc check.
 """
 import glob
@@ -18,18 +18,15 @@ def window_key(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    best = None
+    extents = []
     for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
         if box.empty():
             continue
-        area = box.width() * box.height()
-        if best is None or area < best[0]:
-            best = (area, box)
-    if best is None:
-        return None
-    box = best[1]
-    return (round(box.center().x, 1), round(box.center().y, 1))
+        info = layout.get_info(index)
+        extents.append((info.layer, info.datatype, round(box.left, 3), round(box.bottom, 3),
+                        round(box.right, 3), round(box.top, 3)))
+    return tuple(sorted(extents)) or None
 
 
 def main(folders):
