@@ -2,13 +2,14 @@ Flow stitcher integration notes
 ===============================
 
 The flow stitcher is one flat ASAP7 block, one for each tapped link pair of
-the monitor. It holds ten fakeram macros and about 50,000 standard cells
-(57,012 after routing in run F3). The die is 241.38 x 160.92 um. Signals use
+the monitor. It holds ten fakeram macros and 51,966 placed standard cells
+(run G2, the signed-off layout). The die is 241.38 x 160.92 um. Signals use
 M1 to M7, which also holds narrow supply straps under the mesh. M8 and M9
 carry the supply mesh alone, with the block's supply pins (``VDD``, ``VSS``)
-on M9. What the block does at its ports
-is given in the *Flow stitcher interface*. These notes cover what the chip
-needs to place, connect, constrain and test it.
+on M9. What the block does at its ports is given in the *Flow stitcher
+interface*. These notes cover what the chip needs to place, connect,
+constrain and test it. Every figure here comes from run G2 (``make signoff``
+on a clean clone of commit e511a25) unless the text names another run.
 
 Clocks and resets
 -----------------
@@ -22,10 +23,30 @@ Clock          Pins                Functional        Shift       Source
 ``ring_clk``   north               100 MHz           100 MHz     register ring
 =============  ==================  ================  ==========  ==========================================
 
-The four clocks are asynchronous to one another in both modes. The block
-builds its own trees: a balanced core tree of at most 350 ps insertion delay
-and 80 ps skew, and for each lane a one-level tree of at most 120 ps to its
-capture flops.
+The four clocks are asynchronous to one another in both modes. Each enters
+at its pin and the block builds its own trees. The chip balances its own
+registers against the mean arrival at the block's registers of each clock,
+which the functional SDC gives in its header:
+
+=============  ========  ========  ========
+Mean arrival   SS        TT        FF
+=============  ========  ========  ========
+``core_clk``   255.6     194.1     159.7
+``ring_clk``   80.5      62.4      52.5
+``tapa_fclk``  105.2     77.9      62.7
+``tapb_fclk``  98.4      73.0      59.0
+=============  ========  ========  ========
+
+The arrivals are in ps from the pin, without the driver of the port, and the
+shift-mode SDC gives its own (the lanes read lower there, because the timer
+of the views does not pass the clock through the held-open entry gates). The core
+tree is balanced to at most 350 ps insertion delay and 80 ps skew, with two
+groups clocked early on purpose: the pass-through stage-one flops, about
+20 ps before the mean (inside the 47 ps that sign-off allows port registers),
+and the eight SRAMs of the reorder buffers and the key table, one tree level
+up. Each lane drives its 98 capture flops from one level of buffers beside its
+pins, behind a delay at the pin, at about 105 ps and at most 120 ps, and the
+FIFO write side no later than that.
 
 Each domain has an active-low reset pin. It is asserted asynchronously and
 released inside the block by a two-flop synchronizer, so the chip needs no
@@ -46,7 +67,10 @@ synchronizer of its own for it. The rules are:
 Pins
 ----
 
-The committed pin order is ``flow/pin_order.tcl``. Each group is centred at a
+The committed pin order is ``flow/pin_order.tcl``, and ``make views`` writes
+the pins of the routed block as a table (``flow_stitcher_pins.csv``: order,
+port, edge, layer, centre and direction), which the view check holds to the
+LEF and to the committed order. Each group is centred at a
 fraction of its edge, measured from the west or south end, and its pins are
 spread evenly over the span. Pins run west to east on the north and south
 edges and north to south on the west and east edges. North and south pins lie
@@ -79,9 +103,15 @@ Budgets at the ports
 --------------------
 
 The core and ring budgets count from the mean clock arrival at the block's
-registers of that clock. The lane window counts from the forwarded clock at
-its pin, because the lane tree lies inside the window. Every input is driven
-by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
+registers of that clock: an input delay of 425 ps means that the data reaches
+the pin 425 ps after the edge reaches that mean arrival. The lane window
+counts from the forwarded clock at its pin, because the lane tree lies inside
+the window. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
+drives 5 fF. The ``pt_in`` pins have no minimum delay outside the block, so
+their stage-one flops are clocked early and their port buffers are delay
+cells (``HB4xp67``). The lane port buffers are delay cells too
+(``HB3xp67``), for the shift mode, in which the lanes count from the mean
+arrival.
 
 ==================================  =====  ===========================================================
 Ports                               Mode   Budget
@@ -95,6 +125,62 @@ Ports                               Mode   Budget
 every port                          shift  40% of the 10 ns period, against the clock of its chain
 reset pins                          both   400 ps, clock latency ignored
 ==================================  =====  ===========================================================
+
+Lane capture margins
+--------------------
+
+The capture margins of both lanes come from ``make lane-margins`` on run G2
+(commit e511a25), with the sign-off extraction of each corner. Each corner is
+timed alone with the functional constraints, so with a derate of 5%, 48 ps of
+setup and 8 ps of hold uncertainty. The lane window of ±200 ps counts from the
+forwarded clock at its pin. The slack is the worst over the 98 capture flops
+of the lane, and its spread is the best less the worst. The insertion delay is
+the latest clock arrival at those flops from the ideal edge at the port, and
+the clock spread is the latest less the earliest arrival. The pointer
+crossings are bounded at 400 ps with clock latency ignored. All figures are in
+ps.
+
+========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
+Lane      Corner  Setup  Setup spread  Hold   Hold spread  Insertion  Clock spread  Write pointer  Read pointer
+========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
+``tapa``  SS      139.3  2.6           147.3  2.8          109.7      2.3           263.6          239.7
+``tapa``  FF      157.3  2.1           155.4  2.9          64.4       2.3           338.0          328.3
+``tapb``  SS      134.8  2.3           152.4  2.6          104.6      1.7           260.9          247.1
+``tapb``  FF      155.2  1.8           158.1  2.7          61.8       1.8           336.6          330.4
+========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
+
+The limits are 120 ps of insertion delay and 30 ps of clock spread at both
+corners, and every slack must be 0 or more. Every capture flop is clocked on
+the rising edge, so a duty cycle of 45% to 55% moves no slack, and it enters
+only the pulse width at the clock pins. The report ``runs/lane_margins.rst``
+names the worst and best flops and gives the pulse widths.
+
+Hold at the ports
+-----------------
+
+Flat timing at the top sees the block's port paths with the chip's own clock
+skew added. Hold inside a block read 4 to 6 ps worse in flat timing than
+alone on a comparable ASAP7 block, so the chip should keep that much of the
+margins below. They are the worst hold slack at FF of each port group in
+functional mode, from ``make path-classes`` (``runs/path_classes.rst``), with
+the budgets above and the block's own clock tree:
+
+==================================  ==========
+Ports                               Hold (ps)
+==================================  ==========
+``pt_in_*``                         +17.3
+``pt_out_*``                        +49.1
+``rec_data``, ``rec_valid``         +74.1
+``rec_ready``                       +41.7
+``ring_in_*``                       +32.7
+``ring_out_*``                      +82.6
+``tapa_lane_*``                     +155.4
+``tapb_lane_*``                     +158.1
+==================================  ==========
+
+The ``pt_in`` margin rests on the early stage-one clock and the delay cells at
+the pins (section Budgets at the ports). The lane margins count from the
+forwarded clock at the pin and include the lane trees.
 
 Constraints
 -----------
@@ -148,6 +234,20 @@ uncertainty. The exceptions:
 The crossings are listed by lane and by direction in both files. A
 constraint that matches no object stops the constraint check of the flow.
 
+Register ring
+-------------
+
+The ring is a daisy chain of the monitor's stitchers on ``ring_clk``
+(100 MHz in both modes). The chip connects ``ring_out_data`` and
+``ring_out_valid`` of one stitcher to ``ring_in_data`` and ``ring_in_valid``
+of the next, and the master to the first and the last. A request addresses a
+stitcher by its hop count, and the frames are given in the *Flow stitcher
+interface* (section Ring). The ring pins have 4 ns input and output budgets
+from the mean ``ring_clk`` arrival, so a hop between neighbours needs no more
+than the chip's own skew on ``ring_clk``. The ring reaches the core registers
+through a four-phase handshake, so ``ring_clk`` and ``core_clk`` need no
+relation, and an access takes a few cycles of each clock.
+
 Scan chains
 -----------
 
@@ -157,7 +257,7 @@ latch. The first stages of the synchronizers (58 flops) and the reset
 synchronizers are plain flops and stay off the chains.
 
 =======  =============  ======================  ===============
-Chains   Clock          Flops (runs D to F3)    Pins
+Chains   Clock          Flops (run G2)          Pins
 =======  =============  ======================  ===============
 0 to 3   ``core_clk``   1,283 each              north-west
 4 to 7   ``core_clk``   1,283 or 1,284 each     north-east
@@ -171,7 +271,9 @@ domain's scan flops are sorted west to east and cut into as many slices as
 the domain has chains, chain k taking the k-th slice from the west. A chain
 snakes from south to north through bands of 10 um, east-going and west-going
 in turn, from a buffer at its ``scan_in`` pin to a buffer at its ``scan_out``
-pin. The order is therefore known only after placement, and it is read from
+pin. The early flops of a slice (pass-through stage one, the lane capture
+flops) come last, in a band of their own, so that the chain leaves them only
+once. The order is therefore known only after placement, and it is read from
 the stitched netlist.
 
 ASAP7's scan flop has only an inverted output (QN), and each flop drives the
@@ -188,21 +290,21 @@ Power
 
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a pitch
 of 21.6 um. Static IR drop is limited to 3% of 0.63 V per rail, 18.9 mV at SS,
-and that whole share is the block's, from its M9 pins down. The drop of the
-chip's grid down to those pins adds to it and must be budgeted at the top.
-The macro power is taken as 5 mW per 256x128 and 3 mW per 256x64, 46 mW in
-all (estimates, because the fakeram views are typical only).
+and that whole share is the block's, from its M9 pins down. The block uses
+2.13% (13.4 mV on VDD, 2.05% on VSS) of it, with 97.3 mW on the workload of the testbench at SS. The drop of
+the chip's grid down to those pins adds to it and must be budgeted at the
+top. The macro power is taken as 5 mW per 256x128 and 3 mW per 256x64, 46 mW
+in all. These figures are estimates, because the fakeram views are typical
+only.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/flow/views``
-in about two minutes on two threads. It reads the final DEF and GDS that
-``make layout`` leaves in ``build/flow/final`` and never starts the layout
-itself. ``make check-views`` then compares the views with that DEF, and
-``make check-views-bad`` shows the check failing on three damaged copies. The
-figures in this section come from ``make views`` on the routed layout of
-run F3.
+``make views`` writes the views of the routed block into ``build/flow/views``.
+It reads the final DEF and GDS that ``make layout`` leaves in
+``build/flow/final`` and never starts the layout itself. ``make check-views``
+then holds the views to that DEF, and ``make check-views-bad`` shows the check
+failing on five damaged copies.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +321,10 @@ run F3.
    * - LEF abstract
      - ``flow_stitcher.lef``
      - the abstract writer of the place-and-route tool
+     - none
+   * - Pin table
+     - ``flow_stitcher_pins.csv``
+     - read from the final DEF, in the committed order
      - none
    * - Liberty timing model
      - ``flow_stitcher_slow.lib``
@@ -241,8 +347,12 @@ run F3.
      - extraction of the final DEF with the platform's rules
      - every corner
    * - Functional constraints
-     - ``flow_stitcher.sdc``
+     - ``flow_stitcher_func.sdc``
      - ``constraints/func.sdc`` read on the routed block and written out flat
+     - every corner
+   * - Shift constraints
+     - ``flow_stitcher_shift.sdc``
+     - ``constraints/shift.sdc`` read on the routed block and written out flat
      - every corner
 
 The abstract has the outline of the die, 241.38 x 160.92 um, and its 1,485
@@ -252,47 +362,49 @@ M9 straps. Every layer that the block uses (M1 to M9 and the threshold
 implants) is blocked over the whole die, so the chip routes nothing across
 the block.
 
+Each SDC holds the clocks, uncertainties, derates, drivers, loads, case
+analysis and exceptions of its mode under the names of the hand-off netlist,
+and needs neither the sign-off installation nor ``FLOW_SCAN_FREE``. The port
+budgets count from the clock pin of one named register near the mean
+arrival, so they hold at every corner in flat timing with the netlist and the
+SPEF, and the mean arrivals of each corner are given in the header. The view
+check reads each SDC on the hand-off netlist alone and compares its worst
+setup and hold slack with the layout's. In shift mode the clock gates are held
+open through their test enable, which the timer of the view check does not
+pass, so 2,208 registers behind the gates show as unconstrained there, as they
+do with the source constraints. The sign-off command times them.
+
+Timing models
+~~~~~~~~~~~~~
+
 Each timing model is written in a session that loads only the libraries of
-its corner. With several corners loaded, the fast model can take the slow
-clock-to-output, which would hide hold misses at the top. The models are
-written from a copy of the functional constraints without
-``set_driving_cell``, because the driver of the clock port would add its
-delay to every arc. The derates of the functional mode are in the models, and
-so is the latency of the block's clock trees. Exceptions given with ``-to``
-or ``-through`` are left out of the models, which can make them tighter than
-the constraints. Among them are the 400 ps bound and the hold exception on
-``scan_out``, which carries nothing in functional mode.
+its corner, from a copy of the functional constraints without
+``set_driving_cell``. With several corners loaded, the fast model can take the
+slow clock-to-output, which would hide hold misses at the top, and the driver
+of the clock port would add its delay to every arc.
 
 =======================================  ========  ========  ========
-Figure (run F3)                          SS        TT        FF
+Figure                                   SS        TT        FF
 =======================================  ========  ========  ========
-``rec_valid`` clock-to-output (ps)       473.9     346.2     273.8
-Mean ``core_clk`` arrival (ps)           262.7     200.0     165.1
-Mean ``ring_clk`` arrival (ps)           114.0     87.3      72.1
+``rec_valid`` clock-to-output (ps)       544.6     404.7     325.7
 =======================================  ========  ========  ========
 
 The clock-to-output is the late arc at the first point of its tables (no
-clock transition, 2.7 fF). Each model has 2,942 timing groups, among them
-the clock-to-output of the 703 outputs, early and late, and 762 setup and
-758 hold checks at the inputs.
+clock transition, 2.7 fF). The models do not show:
 
-The netlist holds the 57,022 instances of the layout (10 SRAMs included)
+- the shift mode, for which only the SDC is handed over;
+- exceptions given with ``-to`` or ``-through``, among them the 400 ps bound
+  and the hold exception on ``scan_out``, so the models can be tighter than
+  the constraints;
+- the crossings between the block's clocks, which the block closes inside;
+- the spread of the registers about each mean arrival (stage one about 20 ps
+  early, the lane capture flops held to their pin window), which the SDC with
+  its named reference pins and the SPEF do show;
+- anything but typical behaviour of the SRAMs, whose views are typical only
+  and carry a 10% derate; every SRAM figure is an estimate.
+
+The netlist holds the 51,976 instances of the layout (10 SRAMs included)
 with the clock trees, the repair buffers and the stitched scan chains, but no
-supply connections. The 84,970 fill, decap and tap cells have no signal pin
-and are left out.
-
-One SPEF serves every corner, because ASAP7 has one set of extraction rules.
-It is extracted with the wire values of the flow's final report.
-
-The SDC holds the clocks, uncertainties, derates, drivers, loads, case
-analysis and exceptions of the functional mode under the names of the
-hand-off netlist. It needs neither the sign-off installation nor
-``FLOW_SCAN_FREE``. The port budgets of ``core_clk`` and ``ring_clk`` count
-from the clock pin of one named register near the mean arrival, so they
-hold at every corner in flat timing with the netlist and the SPEF. A
-single number cannot stand for the arrival at both SS and FF, so the mean
-arrivals of the table above are given in the header of the file, for budgets
-at the top. The lane windows count from the forwarded clock pin.
-
-The pin order is ``flow/pin_order.tcl``. The shift-mode SDC and the capture
-margin report of each lane are not made yet, and the block is not signed off.
+supply connections. The fill, decap and tap cells have no signal pin and are
+left out. One SPEF serves every corner, because ASAP7 has one set of
+extraction rules.

@@ -118,9 +118,67 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 57,012 / 58.8%
      - ``layout_sign_off.rst``
 
+   * - X3
+     - 13851a0 placement, lane and stage-one trees by hand
+     - final report, routed
+     - flow SS +50.1
+     - 2,077 hold buffers
+     - 0 at global route
+     - not judged
+     - 53,466
+     - ``layout_closure.rst``
+   * - Y
+     - X3 with placement buffering virtual
+     - final report, routed
+     - flow SS +42.4
+     - 1,514 hold buffers
+     - 0 at global route
+     - not judged
+     - 51,546
+     - ``layout_closure.rst``
+   * - W1
+     - port delay cells, early SRAMs, early flops last on the chains
+     - routed; sign-off slack and electrical
+     - sign-off SS +77.7
+     - sign-off FF shift -1.8 (lane inputs)
+     - 0 at global route
+     - not judged
+     - 52,053
+     - ``layout_closure.rst``
+   * - W3
+     - the scripts of e511a25 on Y's placement
+     - routed; sign-off slack and electrical pass
+     - sign-off SS +93.5
+     - sign-off FF +10.2, 544 hold buffers
+     - 0 at global route
+     - not judged
+     - 51,966
+     - ``layout_closure.rst``
+   * - G
+     - bd7ad33, ``make signoff`` on a clean clone
+     - routed, stopped
+     - flow SS +67.6
+     - 1,316 hold buffers
+     - 0 at global route
+     - not judged
+     - 52,986
+     - ``layout_closure.rst``
+   * - G2
+     - e511a25, ``make signoff`` on a clean clone
+     - whole sign-off run: SIGNOFF PASS
+     - sign-off SS +93.5 / 0; flow SS +85.1
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules in nine draws
+     - 51,966 / 57.1%
+     - ``layout_closure.rst``
+
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
 buffers. Runs D, E and F3 give the sign-off command's figures where the row says sign-off. The
 utilization of runs E and F3 is the sign-off command's (cells, taps and macros over the core), and
-that of run D comes from ``make check-final-layout`` (cells and macros). ``runs/signoff.csv`` holds
-the main figures of run F3, written by the sign-off command (``make signoff SIGNOFF_FLAGS=--record``).
+that of run D comes from ``make check-final-layout`` (cells and macros). Runs X3 to G were layouts
+made while the clock structure was reworked, from the placement of an earlier run except G; W1 and
+W3 were judged by the sign-off command's slack and electrical checks alone. ``runs/signoff.csv``
+holds the main figures of run G2, written by the sign-off command
+(``make signoff SIGNOFF_FLAGS=--record``).
