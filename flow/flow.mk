@@ -11,13 +11,13 @@ FLOW_TESTS ?= $(FLOW_PROJECT)/build/flow/tests
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: layout-ci check-views check-views-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
-  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad check-outline-bad check-chains-bad
+  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad check-outline-bad check-chains-bad check-scan-enable-bad
 
 # CI
 # Layout to global placement, then both checks on it and both checks on their bad cases. The clock
 # tree check needs a routed layout, so CI runs it on its bad case alone.
 layout-ci: check-constraints check-floorplan check-constraints-bad check-floorplan-bad check-outline-bad check-vt-bad \
-  check-chains-bad check-clock-trees-bad
+  check-chains-bad check-scan-enable-bad check-clock-trees-bad
 
 # CONSTRAINTS
 # Both sign-off modes on the placed design: every pattern names something, every endpoint is timed.
@@ -33,8 +33,10 @@ check-constraints-bad: $(PLACED_DEF)
 	  test $$status -ne 0 && grep -q 'u_missing_sync/stage1\* names nothing' $(dir $(PLACED_DEF))constraints_bad.log
 
 # FLOORPLAN AND SCAN
+# The scan_en tree is built by the repair after global placement, so the routed layout's check judges it.
 check-floorplan: $(PLACED_DEF)
-	CHECK_DEF=$(PLACED_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACED_DEF) CHECK_ITEMS="outline utilization macros pins bands chains layers vt" \
+	  $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_floorplan.tcl
 
 # The bad case holds one macro turned R180 and two macros 6.8 um apart across a pin edge.
 check-floorplan-bad:
@@ -56,6 +58,14 @@ check-outline-bad:
 	  test $$status -ne 0 && grep -q 'FAIL: outline: die is 200.88 by 160.92 um, a ratio of 1.2483, not 3:2' $(FLOW_TESTS)/outline_bad.log && \
 	  grep -q 'FAIL: outline: die .* differs from DIE_AREA' $(FLOW_TESTS)/outline_bad.log && \
 	  grep -q 'FAIL: utilization: the outline gives .* from the synthesized netlist, not 52%' $(FLOW_TESTS)/outline_bad.log
+
+# The placed design, whose scan_en net still drives every scan flop, since the tree is built later.
+check-scan-enable-bad: $(PLACED_DEF)
+	mkdir -p $(FLOW_TESTS)
+	CHECK_DEF=$(PLACED_DEF) CHECK_ITEMS="scan_enable" $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_floorplan.tcl \
+	  > $(FLOW_TESTS)/scan_enable_bad.log 2>&1; \
+	  status=$$?; grep -E 'FAIL' $(FLOW_TESTS)/scan_enable_bad.log; \
+	  test $$status -ne 0 && grep -q 'FAIL: scan_enable: a net of the scan_en tree drives 13[0-9][0-9][0-9] pins, over 64' $(FLOW_TESTS)/scan_enable_bad.log
 
 # The first flop of chain 0 moved to the head of chain 1 on the placed design.
 check-chains-bad: $(PLACED_DEF)

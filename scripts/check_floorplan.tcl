@@ -1,5 +1,5 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
-set all_checks {outline utilization macros pins bands chains layers vt}
+set all_checks {outline utilization macros pins bands chains scan_enable layers vt}
 
 # SETTINGS
 set settings {}
@@ -265,8 +265,7 @@ if {"bands" in $checks} {
 # CHAINS
 # Thirteen chains from scan_in to scan_out: 0 to 7 on core_clk, 8 and 9 on tapa_fclk, 10 and 11 on
 # tapb_fclk, 12 on ring_clk. Every scan flop is on one chain, none crosses a domain, the chains of one
-# clock hold within one flop of each other, no synchronizer first stage is a scan flop, and scan_en is
-# buffered.
+# clock hold within one flop of each other, and no synchronizer first stage is a scan flop.
 # The next scan flop of a chain and whether the chain's output port follows: both are searched from a
 # net through buffers, delay cells and inverters, which hold repair puts on the chains after routing.
 proc scan_next_stage {net tail} {
@@ -344,8 +343,12 @@ if {"chains" in $checks} {
   if {$on_chain != $scan_flops} {
     fail floorplan_chains "chains: $on_chain flops on the chains, $scan_flops scan flops in the design"
   }
+}
 
-  # scan_en reaches its loads through a buffer tree in which no net drives more than 64 pins.
+# SCAN ENABLE
+# scan_en reaches its loads through a buffer tree in which no net drives more than 64 pins. Placement
+# buffers only virtually, so the tree stands from the repair after global placement on.
+if {"scan_enable" in $checks} {
   set nets [list [[$block findBTerm scan_en] getNet]]
   set widest 0
   while {[llength $nets]} {
@@ -360,7 +363,7 @@ if {"chains" in $checks} {
     set widest [expr {max($widest, $loads)}]
   }
   if {$widest > 64} {
-    fail floorplan_chains "chains: a net of the scan_en tree drives $widest pins, over 64"
+    fail floorplan_scan_enable "scan_enable: a net of the scan_en tree drives $widest pins, over 64"
   }
 }
 
