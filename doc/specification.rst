@@ -647,7 +647,10 @@ Core tree
 
 ``core_clk`` runs from its west pin as a trunk to the die centre and then as
 a balanced tree to the flops, the clock gates and the ten SRAM clock pins. The
-targets are 350 ps insertion delay and 80 ps skew, SRAM pins included. With
+targets are 350 ps insertion delay and 80 ps skew, SRAM pins included, with
+two groups judged apart because they are early on purpose: the stage-one
+flops against the port window, and the eight SRAMs moved one level up (see
+Useful skew at the core ports and SRAMs). With
 5% OCV, a 350 ps tree costs at most 17.5 ps on the part that launch and
 capture do not share. A flop-to-flop path keeps 941 - 28 (uncertainty) - 80
 (skew) - 17.5 = 815 ps for clock-to-output, logic and setup.

@@ -19,7 +19,8 @@ The sign-off command gives **SIGNOFF PASS** on run G2, the whole run of `make si
 clone of commit e511a25 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
 applicable). The project's own checks of that layout pass as well. Run G2 replaces run F3: the clock
 structure now meets the hold paths that F3 filled with 5,675 hold buffers, so the block has 544 hold
-buffers and 51,966 placed cells (`runs/layout_closure.rst`).
+buffers and 51,966 placed cells (`runs/layout_closure.rst`). Release 1.0 is commit d1074a6 (below):
+on a clean clone of it `make signoff` and `signoff run --release` both pass, with nothing open.
 
 Closed:
 
@@ -48,6 +49,15 @@ Open:
   own count in `runs/layout_closure.rst` does.
 - 405 of the 544 hold buffers sit on scan links between leaves of the core tree, whose local skew
   exceeds clock-to-output less the hold margin.
+
+## Release 1.0
+
+Release 1.0 is commit d1074a6. On a clean clone of it, `make signoff` gave SIGNOFF PASS with every
+own check passing (run R, the same DEF as run G2), and `signoff run signoff/flow_stitcher.toml
+--release` then passed on that build with nothing open. The release run, its figures and what went
+unchecked are recorded in `runs/release_1_0.rst`. The hand-off views (GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF, the SDC of each mode and the pin table) come from that database through
+`make views`, and the lane capture margin report from `make lane-margins`.
 
 ## RTL freeze
 
@@ -96,9 +106,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in order and keep
 failure: the sign-off command's lock, design and bench checks, its mutant check, the proof of the
 surviving mutant and its bad case, the coverage check, the FIFO unit test, synthesis and layout
 through global placement, the early sign-off run on the placed DEF, the constraint, floorplan,
-chain-balance and threshold-voltage checks with their bad cases, the scan shift and four-state checks
-on the placed netlist with their bad cases, and equivalence of the placed netlist with the RTL. It
-ends with a line `N passed, N failed`. On a clean clone of commit fbf904c it passed 9 of 9 steps in 17 minutes.
+chain-balance, scan-enable and threshold-voltage checks with their bad cases, the scan shift and
+four-state checks on the placed netlist with their bad cases, and equivalence of the placed netlist
+with the RTL. It ends with a line `N passed, N failed`. On a clean clone of commit d1074a6 it passed
+11 of 11 steps in 19 minutes.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS, the whole sign-off
 run (`build/signoff/full`), the own checks of the routed layout, the hand-off views of both modes
