@@ -647,13 +647,15 @@ Core tree
 
 ``core_clk`` runs from its west pin as a trunk to the die centre and then as
 a balanced tree to the flops, the clock gates and the ten SRAM clock pins. The
-targets are 350 ps insertion delay and 80 ps skew, SRAM pins included, with
-two groups judged apart because they are early on purpose: the stage-one
-flops against the port window, and the eight SRAMs moved one level up (see
-Useful skew at the core ports and SRAMs). With
-5% OCV, a 350 ps tree costs at most 17.5 ps on the part that launch and
-capture do not share. A flop-to-flop path keeps 941 - 28 (uncertainty) - 80
-(skew) - 17.5 = 815 ps for clock-to-output, logic and setup.
+targets are 350 ps insertion delay and 80 ps skew over every sink of the
+clock: the flops, the stage-one flops and all ten SRAM clock pins. Stage one
+and the eight SRAMs moved one level up are early on purpose (see Useful skew
+at the core ports and SRAMs), so they must fit within the same 80 ps as the
+rest of the tree. Stage one must also lie within the sign-off window for port
+registers. With 5% OCV, a 350 ps tree costs at most 17.5 ps on the part that
+launch and capture do not share. A flop-to-flop path keeps 941 - 28
+(uncertainty) - 80 (skew) - 17.5 = 815 ps for clock-to-output, logic and
+setup.
 
 Core port budgets count from the mean clock arrival at the registers:
 

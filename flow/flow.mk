@@ -98,14 +98,17 @@ placement-picture: $(PLACED_DEF)
 # CLOCK TREES
 # These read the final DEF of an earlier make layout and never start the layout themselves.
 # Lane insertion and spread at the capture flops, core insertion and skew over every register and
-# SRAM clock pin but the early ones, and stage one against its window, at SS on the final DEF.
+# SRAM clock pin, and stage one against its window, at SS on the final DEF.
 check-clock-trees:
 	test -s $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_clock_trees.tcl \
-	  > $(dir $(FINAL_DEF))clock_trees.log 2>&1; status=$$?; grep -E '^(tap|core|FAIL|check_)' $(dir $(FINAL_DEF))clock_trees.log; \
+	  > $(dir $(FINAL_DEF))clock_trees.log 2>&1; status=$$?; grep -E '^(tap|core|stage|FAIL|check_)' $(dir $(FINAL_DEF))clock_trees.log; \
 	  test $$status -eq 0
 
-# The bad case clocks one tapb capture flop and one core flop through chains of delay cells.
+# The first case clocks one tapb capture flop and one core flop through chains of delay cells. The
+# second clocks the SRAMs through one buffer each, the flops through a delay cell, and stage one through
+# a buffer after that delay cell: each group is tight and stage one lies 29 ps after the mean arrival,
+# inside its window, so only the skew over all core_clk sinks fails.
 check-clock-trees-bad:
 	mkdir -p $(FLOW_TESTS)
 	CHECK_DEF=$(FLOW_PROJECT)/tests/cases/clock_trees_bad.def CHECK_SDC=$(FLOW_PROJECT)/tests/cases/clock_trees_bad.sdc \
@@ -118,6 +121,11 @@ check-clock-trees-bad:
 	  grep -q 'FAIL: core_clk skew' $(FLOW_TESTS)/clock_trees_bad.log && \
 	  grep -q 'FAIL: stage one lies outside the window' $(FLOW_TESTS)/clock_trees_bad.log && \
 	  ! grep -q 'FAIL: tapa' $(FLOW_TESTS)/clock_trees_bad.log
+	CHECK_DEF=$(FLOW_PROJECT)/tests/cases/clock_trees_bad_skew.def CHECK_SDC=$(FLOW_PROJECT)/tests/cases/clock_trees_bad.sdc \
+	  $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_clock_trees.tcl > $(FLOW_TESTS)/clock_trees_bad_skew.log 2>&1; \
+	  status=$$?; grep -E '^(core|stage)|FAIL|failures' $(FLOW_TESTS)/clock_trees_bad_skew.log; \
+	  test $$status -ne 0 && test $$(grep -c FAIL $(FLOW_TESTS)/clock_trees_bad_skew.log) -eq 1 && \
+	  grep -q 'FAIL: core_clk skew [0-9.]* ps over 80.0 ps' $(FLOW_TESTS)/clock_trees_bad_skew.log
 
 # PICTURE OF THE ROUTED LAYOUT
 layout-picture:
@@ -125,11 +133,14 @@ layout-picture:
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(dir $(FINAL_DEF))layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
 
-# The small picture in the README, of the routed layout at 0.45 um a pixel.
+# The small picture in the README: the placement of the final DEF without routing, its cells coloured
+# by unit, the macros named and the pins on their edges.
+README_PICTURE ?= $(FLOW_PROJECT)/doc/images/layout.png
+PYTHON_EXE ?= python3
+
 readme-picture:
 	test -s $(FINAL_DEF)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_PROJECT)/doc/images/layout.png PICTURE_RESOLUTION=0.45 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_CHECK) $(FLOW_MK_DIR)/picture.tcl
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) $(FLOW_MK_DIR)/placement_view.py $(FINAL_DEF) $(README_PICTURE)
 
 # HAND-OFF VIEWS
 # The views of an earlier make views against the final DEF: size, pins and their layers, the pin
@@ -168,7 +179,7 @@ check-views:
 # Five damaged copies: the LEF with rec_valid renamed, rec_ready turned into an output in the LEF and
 # the typical model, the slow and fast models swapped, rec_data[0] and rec_data[1] swapped in the pin
 # table, and a shift SDC that lacks the delays of tapa_lane_data[5], names a missing register and
-# sources the sign-off helper.
+# sources the sign-off command's SDC procedures.
 check-views-bad:
 	test -s $(FINAL_DEF) && test -d $(VIEWS_DIR)
 	rm -rf $(VIEWS_BAD)

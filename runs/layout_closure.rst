@@ -152,8 +152,9 @@ Run W1 showed three misses, each fixed in W2 or W3:
   and the ``pt_in`` port delay cells grew from ``HB2xp67`` to ``HB4xp67``.
 - The core skew of the clock-tree check read 83.3 ps over its 80 ps limit,
   from stage one and the early SRAMs, which are early on purpose. The check
-  now judges them apart: stage one against its window, the eight early SRAMs
-  as a group.
+  was then changed to hold stage one to its window alone and to judge the
+  eight early SRAMs as a group as well. It left the SRAMs in the core skew,
+  though, and it now judges every sink again (see Core skew over every sink).
 - The sign-off slack check failed hold in shift mode at FF by 1.8 ps on 91 lane
   inputs, which count from the mean arrival in that mode. The layout's
   constraints hold the lanes to their functional window only, so the flow did
@@ -295,10 +296,10 @@ Own checks on the same DEF, from the same ``make signoff``:
      - 120 / 30 ps
      - 63.8 / 1.9 ps on each lane
      - 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb)
-   * - core_clk insertion delay / skew at SS, balanced sinks
+   * - core_clk insertion delay / skew at SS
      - 350 / 80 ps
-     - 315.3 / 22.5 ps, 10,323 sinks
-     - 312.9 / 60.8 ps, 9,771 sinks
+     - 315.3 / 22.5 ps, 10,323 sinks (every sink)
+     - 312.9 / 60.8 ps, 9,771 sinks (every sink but stage one)
    * - Early SRAMs, insertion / skew
      - 350 / 80 ps
      - not apart
@@ -324,10 +325,10 @@ Own checks on the same DEF, from the same ``make signoff``:
      - 4 of 4 known
      - 4 of 4 known
 
-The core skew of the balanced tree rose from 22.5 to 60.8 ps, within its
-80 ps target. The tree builder now balances the core registers without the
-stage-one flops and the early SRAMs, and its result on this placement has
-more spread than run F3's.
+The core skew rose from 22.5 to 60.8 ps, within its 80 ps target. The rise
+comes from the eight early SRAMs, which the check of run G2 still counted in
+the core skew. The flops of the balanced tree alone span 25.3 ps (see Core
+skew over every sink).
 
 Aim and outcome
 ---------------
@@ -405,6 +406,70 @@ needed a fix. The draws overlap more than independent draws of 85 would
 The seeds ran as ``signoff run signoff/flow_stitcher.toml --only drc
 -D flow=build/flow_w --seed N -j 2 --out build/drc_seeds/w3_seedN`` on run
 W3's GDS, which equals G2's (their DEFs are equal).
+
+Core skew over every sink
+-------------------------
+
+The clock-tree check as changed after run W1, and as run on G2 and release
+1.0, took the core sinks from ``all_registers``. That command returns the SRAM
+clock pins too, so the core line held every core_clk sink but stage one, all
+ten SRAMs included, and the eight early SRAMs were judged a second time as a
+group. The 60.8 ps over 9,771 sinks is the skew of that set, from an early
+SRAM (``u_key_table/u_way3/u_macro/clk``) to the latest flop. Stage one was
+held to its port window only and entered no skew figure. The printed line
+"core_clk sinks include 2 SRAM clock pins" was ten SRAMs less eight, not a
+count.
+
+The check now judges insertion delay and skew over every core_clk sink, stage
+one and the ten SRAM clock pins included. Each group is printed on a line of
+its own with the number of pins found in the design. Stage one is still held
+to its window, and the lanes are judged as before. The stage-one flops must
+match the ``pt_in`` ports in number (552), and the SRAMs must split into
+eight early and two others.
+
+The release 1.0 final DEF (equal to run G2's) was measured again by ``make
+check-clock-trees THREADS=4`` at commit ba2c0bb with the corrected check::
+
+    core_clk         10323 sinks  insertion  312.9 ps (limit 350.0)  skew   60.8 ps (limit  80.0)
+    core flops        9761 sinks  arrival  287.6 to  312.9 ps  spread   25.3 ps
+    core stage one     552 sinks  arrival  267.4 to  272.8 ps  spread    5.4 ps
+    core early SRAMs     8 sinks  arrival  252.1 to  269.9 ps  spread   17.8 ps
+    core other SRAMs     2 sinks  arrival  292.0 to  293.9 ps  spread    1.9 ps
+    stage one          552 sinks   -19.8 to  -14.7 ps from the mean arrival of 274.6 ps (window 47.1)
+    check_clock_trees: every clock target holds at SS
+
+Stage one arrives between the early SRAMs and the flops, so the skew over
+every sink is the same 60.8 ps and the target holds. The early SRAMs take
+35.5 ps of the 80 ps ahead of the earliest flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk at SS, release 1.0 final DEF
+     - Check of run G2
+     - Corrected check
+   * - Sinks in the skew
+     - 9,771, every sink but stage one
+     - 10,323, every sink
+   * - SRAM clock pins among them
+     - 10 (printed as 2)
+     - 10
+   * - Insertion delay / skew
+     - 312.9 / 60.8 ps
+     - 312.9 / 60.8 ps
+   * - Stage one
+     - window only, 14.7 to 19.8 ps early
+     - in the skew, and 14.7 to 19.8 ps early
+
+A second bad case clocks stage one through a buffer after the delay cell of
+the flops, so that it lies 29.4 ps after the mean arrival, inside its window.
+On it ``make check-clock-trees-bad`` at the same commit fails on the skew
+alone (101.6 ps over 80 ps). The check of run G2 passes that case on timing
+(48.4 ps of core skew without stage one) and fails it only on its count of
+stage-one flops.
+
+The check judges late arrivals at SS alone, as before. The core skew at FF
+was not measured.
 
 Not done
 --------

@@ -69,25 +69,30 @@ proc clock_pins {cells} {
   return $pins
 }
 
-# Prints insertion and spread (or skew) over pins and checks them against the two limits.
-proc judge {label pins clock insertion_limit spread_limit {spread_word spread}} {
-  if {![llength $pins]} {
-    fail "$label has no sinks"
-    return
-  }
+# Rising arrivals of a clock at pins as {arrival name} pairs, earliest first. A pin that the clock does
+# not reach stops the judgement with a failure.
+proc arrivals {pins clock} {
   set arrivals {}
   foreach pin $pins {
     if {[catch {lappend arrivals [list [rise_arrival $pin $clock] [get_full_name $pin]]} message]} {
       fail $message
-      return
+      return -code error $message
     }
   }
-  set arrivals [lsort -real -index 0 $arrivals]
+  return [lsort -real -index 0 $arrivals]
+}
+
+# Prints insertion and spread (or skew) of sorted arrivals and checks them against the two limits.
+proc judge {label arrivals insertion_limit spread_limit {spread_word spread}} {
+  if {![llength $arrivals]} {
+    fail "$label has no sinks"
+    return
+  }
   lassign [lindex $arrivals 0] earliest first
   lassign [lindex $arrivals end] latest last
   set spread [expr {$latest - $earliest}]
   puts [format "%-16s %5d sinks  insertion %6.1f ps (limit %5.1f)  %s %6.1f ps (limit %5.1f)" \
-    $label [llength $pins] $latest $insertion_limit $spread_word $spread $spread_limit]
+    $label [llength $arrivals] $latest $insertion_limit $spread_word $spread $spread_limit]
   puts "  earliest $first, latest $last"
   if {$latest > $insertion_limit} {
     fail "$label insertion delay [format %.1f $latest] ps over $insertion_limit ps"
@@ -107,14 +112,20 @@ foreach lane {tapa tapb} {
       lappend cells [get_cells -of_objects $pin]
     }
   }
-  judge "$lane capture" [clock_pins [lsort -unique $cells]] ${lane}_fclk $lane_insertion_limit $lane_spread_limit
+  if {![catch {arrivals [clock_pins [lsort -unique $cells]] ${lane}_fclk} lane_arrivals]} {
+    judge "$lane capture" $lane_arrivals $lane_insertion_limit $lane_spread_limit
+  }
 }
 
 # CORE REGISTERS AND SRAMS
-# Stage one of the pass-through and the SRAMs of the reorder buffers and the key table are clocked
-# early on purpose. They are judged apart from the balanced tree: stage one within the sign-off window
-# for port registers (5% of the period from the mean arrival), the eight SRAMs as a group of their own.
-set core_pins [all_registers -clock core_clk -clock_pins -edge_triggered]
+# Insertion delay and skew are judged over every core_clk sink, the SRAM clock pins and the early groups
+# included. Stage one of the pass-through and the SRAMs of the reorder buffers and the key table are
+# clocked early on purpose, so each group is printed on a line of its own, and stage one is held to the
+# sign-off window for port registers (5% of the period from the mean arrival) as well.
+set core_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
+  dict set core_pins [get_full_name $pin] $pin
+}
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend srams [get_cells [$inst getName]] }
@@ -123,29 +134,55 @@ set sram_pins [clock_pins $srams]
 if {[llength $sram_pins] != [llength $srams]} {
   fail "[llength $srams] SRAMs show [llength $sram_pins] clock pins"
 }
+set sram_names {}
+foreach pin $sram_pins {
+  dict set core_pins [get_full_name $pin] $pin
+  lappend sram_names [get_full_name $pin]
+}
+
 set balanced {}
 set stage_one {}
 set early_srams {}
-foreach pin $core_pins {
-  if {[string match "u_pass_through/pt_stage1*" [get_full_name $pin]]} {
+set other_srams {}
+dict for {name pin} $core_pins {
+  if {$name in $sram_names} {
+    if {[regexp {^u_(reorder_[ab]|key_table)/} $name]} {
+      lappend early_srams $pin
+    } else {
+      lappend other_srams $pin
+    }
+  } elseif {[string match "u_pass_through/pt_stage1*" $name]} {
     lappend stage_one $pin
   } else {
     lappend balanced $pin
   }
 }
-foreach pin $sram_pins {
-  if {[regexp {^u_(reorder_[ab]|key_table)/} [get_full_name $pin]]} {
-    lappend early_srams $pin
-  } elseif {$pin ni $balanced} {
-    lappend balanced $pin
+
+# Stage one holds one flop for each pt_in bit.
+set pt_in_ports [get_ports -quiet pt_in_*]
+if {![llength $stage_one] || [llength $stage_one] != [llength $pt_in_ports]} {
+  fail "[llength $stage_one] stage-one flops for [llength $pt_in_ports] pt_in ports"
+}
+if {[llength $early_srams] != 8 || [llength $other_srams] != 2} {
+  fail "[llength $early_srams] early and [llength $other_srams] other SRAMs, not 8 and 2"
+}
+
+if {![catch {arrivals [dict values $core_pins] core_clk} core_arrivals]} {
+  judge "core_clk" $core_arrivals $core_insertion_limit $core_skew_limit skew
+  set arrival_of [dict create {*}[concat {*}[lmap pair $core_arrivals {lreverse $pair}]]]
+  foreach {label group} [list "core flops" $balanced "core stage one" $stage_one \
+      "core early SRAMs" $early_srams "core other SRAMs" $other_srams] {
+    set times [lsort -real [lmap pin $group {dict get $arrival_of [get_full_name $pin]}]]
+    if {![llength $times]} {
+      puts [format "%-16s %5d sinks" $label 0]
+      continue
+    }
+    set earliest [lindex $times 0]
+    set latest [lindex $times end]
+    puts [format "%-16s %5d sinks  arrival %6.1f to %6.1f ps  spread %6.1f ps" \
+      $label [llength $times] $earliest $latest [expr {$latest - $earliest}]]
   }
 }
-if {[llength $stage_one] != 552 || [llength $early_srams] != 8} {
-  fail "[llength $stage_one] stage-one flops and [llength $early_srams] early SRAMs, not 552 and 8"
-}
-puts "core_clk sinks include [expr {[llength $sram_pins] - [llength $early_srams]}] SRAM clock pins"
-judge "core_clk" $balanced core_clk $core_insertion_limit $core_skew_limit skew
-judge "early SRAMs" $early_srams core_clk $core_insertion_limit $core_skew_limit skew
 
 # The window counts from the mean arrival without derates, and the arrivals above carry the late
 # derate of the constraints.
