@@ -13,8 +13,12 @@ LANE_RUN ?=
 LANE_COMMIT ?= $(shell git -C $(LANE_PROJECT) rev-parse --short HEAD)
 LANE_WINDOW ?= 200
 LANE_THREADS ?= 4
-LANE_REPORT ?= $(LANE_PROJECT)/runs/lane_margins.rst
-LANE_SUMMARY ?= $(LANE_PROJECT)/runs/lane_margins_summary.rst
+
+# The reports carry session times and the name of the run, so they are written under build/ and go to
+# runs/ only when a run is recorded (RECORD=1, or make signoff SIGNOFF_FLAGS=--record).
+LANE_REPORTS = $(if $(filter 1,$(RECORD))$(filter --record,$(SIGNOFF_FLAGS)),$(LANE_PROJECT)/runs,$(LANE_BUILD))
+LANE_REPORT ?= $(LANE_REPORTS)/lane_margins.rst
+LANE_SUMMARY ?= $(LANE_REPORTS)/lane_margins_summary.rst
 
 .PHONY: lane-margins lane-margins-bad
 

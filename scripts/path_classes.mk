@@ -9,7 +9,12 @@ PATHS_PARASITICS ?= $(PATHS_PROJECT)/build/signoff/full/parasitics
 PATHS_RUN ?= local
 PATHS_COMMIT ?= $(shell git -C $(PATHS_PROJECT) rev-parse --short HEAD)
 PATHS_THREADS ?= 4
-PATHS_REPORT ?= $(PATHS_PROJECT)/runs/path_classes.rst
+
+# The report names the run and its commit, so it is written under build/ and goes to runs/ only when a
+# run is recorded (RECORD=1, or make signoff SIGNOFF_FLAGS=--record).
+PATHS_REPORTS = $(if $(filter 1,$(RECORD))$(filter --record,$(SIGNOFF_FLAGS)),$(PATHS_PROJECT)/runs,$(PATHS_BUILD))
+PATHS_REPORT ?= $(PATHS_REPORTS)/path_classes.rst
+
 PATHS_SESSIONS := func_SS func_FF shift_SS shift_FF
 
 PATHS_SESSION = PATHS_DEF=$(PATHS_DEF) PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_THREADS=$(PATHS_THREADS) \
