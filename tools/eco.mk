@@ -1,0 +1,66 @@
+# FUNCTIONAL ECO 1 WITH THE TEAM'S TOOLS
+# Synthesis of the patched copy, and the ECO stage on release 1.0's routed database in a flow
+# variant of its own beside it. The variables come from eco/eco.mk.
+
+.PHONY: eco-synth eco-layout equivalence-eco
+
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/source.inputs $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+	$(content_stamp)
+
+$(ECO_NETLIST): $(ECO_BUILD)/synth.inputs | $(ECO_DESIGN)
+	rm -rf $(ECO_BUILD)/synth
+	mkdir -p $(ECO_BUILD)/synth
+	cd $(TOOLS_PROJECT) && FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl $(ECO_BUILD)/synth $(FUNC_SDC) \
+	  $(ECO_RTL_FILES) > $(ECO_BUILD)/synth/synth.log 2>&1 || (tail -30 $(ECO_BUILD)/synth/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(ECO_BUILD)/synth/synth.log
+
+eco-synth: $(ECO_NETLIST)
+
+# ECO STAGE
+# The ECO script edits a copy of release 1.0's final database and writes 6_1_fill.odb of the eco1
+# variant. The flow's final report and GDS merge then run on it as on any other variant.
+ECO_ORFS_RESULTS := $(ORFS_DIR)/results/asap7/flow_stitcher/eco1
+ORFS_ECO = $(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOOLS_PROJECT)/flow/config.mk \
+  WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) FLOW_VARIANT=eco1
+
+$(ECO_BUILD)/layout.inputs: $(FINAL_DEF) $(ECO_CONES) $(TOOLS_PROJECT)/flow/eco_counters.tcl $(FLOW_INPUTS)
+	$(content_stamp)
+
+$(ECO_FINAL_DEF): $(ECO_BUILD)/layout.inputs
+	rm -rf $(ECO_ORFS_RESULTS) $(ORFS_DIR)/logs/asap7/flow_stitcher/eco1 $(ORFS_DIR)/reports/asap7/flow_stitcher/eco1 \
+	  $(ORFS_DIR)/objects/asap7/flow_stitcher/eco1 $(ECO_FINAL_DIR)
+	mkdir -p $(ECO_ORFS_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.odb $(ECO_ORFS_RESULTS)/6_0_start.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_ORFS_RESULTS)/6_0_start.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(TOOLS_PROJECT)/flow/eco_counters.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_CONES=$(ECO_CONES) \
+	  > $(ECO_BUILD)/eco.log 2>&1
+	grep -E '^eco_counters.tcl:' $(ECO_BUILD)/eco.log
+	test -s $(ECO_ORFS_RESULTS)/6_1_fill.odb || (tail -20 $(ECO_BUILD)/eco.log; exit 1)
+	cp $(ECO_ORFS_RESULTS)/6_1_fill.sdc $(ECO_ORFS_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds > $(ECO_BUILD)/final.log 2>&1 || (tail -20 $(ECO_BUILD)/final.log; exit 1)
+	mkdir -p $(ECO_FINAL_DIR)
+	cp $(ECO_ORFS_RESULTS)/6_final.gds $(ECO_FINAL_GDS)
+	cp $(ECO_ORFS_RESULTS)/6_final.v $(ECO_FINAL_DIR)/flow_stitcher.v
+	cp $(ECO_ORFS_RESULTS)/6_final.def $(ECO_FINAL_DEF)
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
+
+eco-layout: $(ECO_FINAL_DEF)
+
+# EQUIVALENCE OF THE ECO
+# The ECO's final netlist against the patched RTL, in functional mode as for the placed netlist. The
+# sign-off command proves it against the resynthesized patched netlist; this is the quicker check
+# against the RTL itself.
+ECO_EQ_DIR := $(ECO_BUILD)/eqcheck
+
+equivalence-eco: $(ECO_FINAL_DEF)
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/in
+	cd $(TOOLS_PROJECT) && gatesyn ref --top flow_stitcher $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  -o $(ECO_EQ_DIR)/in/ref.v $(ECO_RTL_FILES)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1); \
+	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
+	  open(sys.argv[2], "w").write(text)' $(ECO_FINAL_DIR)/flow_stitcher.v $(ECO_EQ_DIR)/in/net.v
+	$(call eqcheck_job,$(ECO_EQ_DIR),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
