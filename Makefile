@@ -11,6 +11,8 @@ include scripts/gate_checks.mk
 include scripts/lane_margins.mk
 include scripts/mutant_proof.mk
 include scripts/path_classes.mk
+include eco/eco.mk
+include tools/eco.mk
 
 .PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed
 

@@ -432,7 +432,7 @@ Counters count up from 0 after a core reset and wrap.
 =======  ===============  ====  ============  ========================================================
 Address  Name             Type  Reset         Content
 =======  ===============  ====  ============  ========================================================
-0x00     ID               RO    0x46530001    block identifier and version
+0x00     ID               RO    0x46530002    block identifier and version (0x46530001 in release 1.0)
 0x01     HASH_SEED        RW    0x9E3779B9    hash seed
 0x02     IDLE_TIMEOUT     RW    108           bits 7:0, idle timeout in steps of 8 core cycles
 0x03     REQ_TIMEOUT      RW    0x00140080    bits 7:0 TIMEOUT in ticks, bits 20:16 SHIFT (tick = 2^SHIFT cycles)
@@ -456,7 +456,15 @@ Address  Name             Type  Reset         Content
 0x1B     REFUSED          RO    0             REQs and installs refused
 0x1C     REP_UNMATCHED    RO    0             REPs with no pending REQ
 0x1D     CM_OTHER         RO    0             CM messages other than REQ and REP
+0x1E     GAPS             RO    0             records taken by the writer with PSN status GAP
+0x1F     BEHIND           RO    0             records taken by the writer with PSN status BEHIND
 =======  ===============  ====  ============  ========================================================
+
+A record is taken when ``rec_valid`` and ``rec_ready`` are both 1 at a rising
+edge of ``core_clk``. ``RECORDS``, ``GAPS`` and ``BEHIND`` count it one core
+cycle later. ``GAPS`` and ``BEHIND`` were added in release 1.1 (functional
+ECO 1). In release 1.0 their addresses are unused and read 0, and ``ID``
+reads 0x46530001.
 
 ``DESC_A`` and ``DESC_B`` count CM messages too. ``DROP_A``, ``DROP_B``,
 ``SEQERR_A`` and ``SEQERR_B`` count events while their lane is open. An event

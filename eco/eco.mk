@@ -1,0 +1,70 @@
+# FUNCTIONAL ECO 1: GAPS AND BEHIND COUNTERS
+# The RTL, testbench and model change is a patch on a copy of the frozen sources, in build/eco1/src.
+# Its design file names the copy's files, so the ECO's sign-off reads the patched design.
+
+ECO_PROJECT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))))
+ECO_PATCH := $(ECO_PROJECT)/eco/record_status_counters.patch
+ECO_BUILD := $(ECO_PROJECT)/build/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_COPIED := design.json $(shell cd $(ECO_PROJECT) && ls rtl/*.sv tb/*.sv tb/macros/*.sv)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_PROJECT)/design.json"))["files"]))'))
+ECO_FINAL_DIR := $(ECO_BUILD)/final
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/flow_stitcher.def
+ECO_FINAL_GDS := $(ECO_FINAL_DIR)/flow_stitcher.gds
+ECO_CONFIG := signoff/flow_stitcher_eco1.toml
+ECO_NETLIST := $(ECO_BUILD)/synth/flow_stitcher.v
+ECO_CONES := $(ECO_BUILD)/cones.tcl
+
+.PHONY: eco-source eco-bench eco-layout
+
+$(ECO_BUILD)/source.inputs: $(ECO_PATCH) $(addprefix $(ECO_PROJECT)/,$(ECO_COPIED))
+	$(content_stamp)
+
+$(ECO_DESIGN): $(ECO_BUILD)/source.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cd $(ECO_PROJECT) && cp --parents $(ECO_COPIED) $(ECO_SRC)
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); src = sys.argv[2]; \
+	  design["files"] = [src + "/" + f for f in design["files"]]; \
+	  design["bench"]["files"] = [src + "/" + f for f in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [src + "/" + f for f in design["bench"]["inc"]]; \
+	  design["model"] = src + "/" + design["model"]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ build/eco1/src
+
+eco-source: $(ECO_DESIGN)
+
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1_bench
+
+# CELLS OF THE ECO
+$(ECO_CONES): $(ECO_NETLIST) $(NETLIST) $(ECO_PROJECT)/scripts/eco_cones.py
+	python3 $(ECO_PROJECT)/scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) $@
+
+# SIGN-OFF OF THE ECO
+# The ECO's own configuration on its database, then the project's checks on that database with every
+# path of release 1.0's checks pointed at the ECO's. Their results go under build/eco1.
+ECO_SIGNOFF := build/signoff/eco1
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_ON_DATABASE = $(MAKE) --no-print-directory FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) \
+  NETLIST_FINAL=$(ECO_FINAL_DIR)/flow_stitcher.v GATE_BUILD=$(ECO_BUILD)/gate_checks \
+  VIEWS_DIR=$(ECO_VIEWS) VIEWS_WORK=$(ECO_BUILD)/views_work \
+  LANE_DEF=$(ECO_FINAL_DEF) LANE_PARASITICS=$(ECO_PROJECT)/$(ECO_SIGNOFF)/parasitics LANE_BUILD=$(ECO_BUILD)/lane_margins \
+  PATHS_DEF=$(ECO_FINAL_DEF) PATHS_PARASITICS=$(ECO_PROJECT)/$(ECO_SIGNOFF)/parasitics PATHS_BUILD=$(ECO_BUILD)/path_classes
+
+.PHONY: eco-signoff-run eco-check-final-layout eco-check-clock-trees eco-check-scan-shift eco-check-four-state \
+  eco-views eco-check-views eco-lane-margins eco-path-classes eco-picture
+
+eco-signoff-run: $(ECO_FINAL_DEF) $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF)
+
+eco-check-final-layout eco-check-clock-trees eco-check-scan-shift eco-check-four-state eco-views eco-check-views \
+  eco-lane-margins eco-path-classes:
+	test -s $(ECO_FINAL_DEF)
+	$(ECO_ON_DATABASE) $(patsubst eco-%,%,$@)
+
+# The placement view of the released database, as the README shows it, written under build/eco1.
+eco-picture:
+	test -s $(ECO_FINAL_DEF)
+	$(ECO_ON_DATABASE) readme-picture README_PICTURE=$(ECO_BUILD)/placement.png

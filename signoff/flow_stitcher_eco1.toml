@@ -1,0 +1,125 @@
+include = "signoff/flow_stitcher.limits.toml"
+name = "flow_stitcher_eco1"
+
+# The patched copy of the RTL and testbench that make builds in build/eco1/src.
+design = "build/eco1/src/design.json"
+
+# The clock check of the routed layout ran past its 60-minute limit once.
+patience = 3
+
+[vars]
+eco = "build/eco1"
+frozen = "build/flow"
+
+[files]
+synth = "$eco/synth/flow_stitcher.v"
+def = "$eco/final/flow_stitcher.def"
+gds = "$eco/final/flow_stitcher.gds"
+
+# RELEASE 1.0 AS THE START
+
+[frozen]
+start = "$frozen/final/flow_stitcher.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "the ECO adds cells on release 1.0's routed database and keeps every other cell where it was; the filler cells that it removes and places again are not start cells of the placement check, so no exception is listed"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The trial ECO runs added 449 to 452 cells: 338 of the counters' cones, 74 of the read path,
+# 21 fanout and 12 scan hop buffers, and the repair's buffers.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+# The trial ECO runs rerouted 615 to 643 nets: the 492 touched by the ECO and neighbours that the
+# router moved. More would mean that the router tore up more of release 1.0 than these runs did.
+[[goal]]
+figure = "nets_rerouted"
+max = 700
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# CLOCKS
+
+[[timing.offset]]
+name = ["u_tapa_capture/capture_*", "u_tapb_capture/capture_*"]
+reason = "the lane capture flops hang on a one-level tree beside their pins, behind a delay at the pin, and are clocked about 105 ps after the forwarded clock's pin; their window is held against the pin, not against the domain's mean arrival"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tapa_rst_n", "tapb_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.wr_gray", "u_tapb_fifo.wr_gray", "u_tapa_fifo.rd_gray", "u_tapb_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, which change one bit per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.drop_gray", "u_tapb_fifo.drop_gray", "u_tapa_fifo.seq_error_gray", "u_tapb_fifo.seq_error_gray"]
+reason = "Gray-coded drop and sequence-error counts of each lane, which change one bit per event"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tapa_fifo.core_clear", "u_tapb_fifo.core_clear", "u_tapa_fifo.tap_ack", "u_tapb_fifo.tap_ack", "u_tapa_fifo.tap_in_reset", "u_tapb_fifo.tap_in_reset"]
+reason = "levels of the four-phase FIFO reset handshake between each lane and the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req", "u_control_regs.ring_ack", "u_core_reset_sync.rst_n_sync", "u_ring_reset_sync.rst_n_sync"]
+reason = "levels of the four-phase ring access handshake, and the reset state of each side, which the other side reads as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tapa_fifo.g_entry[*].entry", "u_tapb_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_write", "u_ring_node.req_wdata", "u_ring_node.req_address"]
+reason = "the access is held while the request is high and is taken by the core once its synchronizer sees the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_regs.ring_rdata"]
+reason = "the answer is held from before the acknowledge rises until the request falls, and the ring node takes it once its synchronizer sees the acknowledge"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
