@@ -46,6 +46,16 @@ proc find_inst {name} {
   return $inst
 }
 
+# New cells take escaped names like the frozen ones, so that the DEF reads them as flat names.
+proc flat_name {name} {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
+# New nets take plain names, without the brackets of a bus.
+proc net_name {name} {
+  return [regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
@@ -82,7 +92,7 @@ proc eco_net {name} {
       set net [[$inst findITerm $pin] getNet]
     }
   } else {
-    set net [odb::dbNet_create $block "eco1_$name"]
+    set net [odb::dbNet_create $block [net_name "eco1_$name"]]
   }
   dict set eco_nets $name $net
   return $net
@@ -96,7 +106,7 @@ foreach cell $eco_cells {
   } else {
     set flop 0
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [flat_name $name]]
   foreach {pin net} $pins {
     set net [eco_net $net]
     [$inst findITerm $pin] connect $net
@@ -119,7 +129,7 @@ proc flop_output {name} {
 
 proc read_gate {name master inputs} {
   global block db eco_insts
-  set inst [odb::dbInst_create $block [$db findMaster $master] "u_control_regs/eco1_read_$name"]
+  set inst [odb::dbInst_create $block [$db findMaster $master] [flat_name "u_control_regs/eco1_read_$name"]]
   set output [odb::dbNet_create $block "eco1_read_$name"]
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
@@ -566,7 +576,7 @@ proc report_new_endpoints {stage} {
   global eco_flops
   set pins {}
   foreach flop $eco_flops {
-    lappend pins [$flop getName]/D [$flop getName]/SI
+    lappend pins [plain_name $flop]/D [plain_name $flop]/SI
   }
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend pins "u_control_regs/ring_rdata\[$bit\]\$_DFFE_PP_/D"
