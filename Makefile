@@ -19,7 +19,7 @@ include tools/eco.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
-  equivalence-placed
+  equivalence-placed eco-bench
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
@@ -41,16 +41,19 @@ fifo-unit:
 	bash tests/run_fifo_unit.sh
 
 # SIGN-OFF
-# From a clean checkout: the layout to GDS, the whole sign-off run and the project's own checks of the
-# routed design, and the hand-off views. Every step runs even after a failure; the summary line counts
-# them.
-SIGNOFF_STEPS := layout signoff-run check-final-layout check-clock-trees check-scan-shift check-four-state views check-views \
-  lane-margins path-classes layout-picture
+# From a clean checkout: release 1.0's layout to GDS and its whole sign-off run, then functional ECO 1
+# on that database and the ECO's own sign-off run, the project's own checks of the ECO database, and
+# the hand-off views of release 1.1 from it. Every step runs even after a failure; the summary line
+# counts them.
+SIGNOFF_STEPS := layout signoff-run eco-layout eco-signoff-run eco-check-final-layout eco-check-clock-trees \
+  eco-check-scan-shift eco-check-four-state equivalence-eco eco-views eco-check-views eco-lane-margins eco-path-classes \
+  eco-picture
 
 signoff:
 	STEP_LOGS=build/signoff-steps bash scripts/ci.sh $(SIGNOFF_STEPS)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which CI cannot do.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv for both configurations, and the lane margin and
+# path class reports in runs/, which CI cannot do.
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL_DEF)
