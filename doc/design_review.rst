@@ -345,3 +345,71 @@ reset, and pending entries whose REP never comes, are stated as limits in the
 *Flow stitcher interface* (sections Resets and Connection table). Each model
 counterexample is a case of the top-level bench, and all of them pass (the
 *Protocol models* note, section Test cases for the top-level bench).
+
+Functional ECO 1
+----------------
+
+The ECO that adds ``GAPS`` and ``BEHIND`` (*Flow stitcher specification*,
+section Functional ECO 1) was reviewed the same way before it was made: one
+reviewer who had no part in it read the requirements, the plan and the
+released interface, register block and record output, and worked cases
+through the ECO. Four faults were shown, and the plan carries each fix. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - ``ring_rdata`` has no enable pin, so it holds through logic at D. With
+       new read data gated by the address alone, a GAPS read of 0x0000FFFF
+       held while a GAP record is counted becomes 0x0001FFFF, a count that
+       never existed, and a write to 0x1E is answered with the data ORed with
+       GAPS.
+     - serious
+     - New read data is gated by the register's own load condition (a read
+       executed at the address), built from registers in the ECO.
+     - Patched bench: reads of both counters with GAP and BEHIND records in
+       flight, held to the free order (``+test=workload``, ``backpressure``,
+       ``psn``, ``reset_ring``), and writes to 0x1E and 0x1F (``psn``). A
+       copy of the RTL that ORs a count into the held answer fails
+       ``workload``, ``psn`` and ``reset_ring``. Equivalence of the ECO
+       netlist with the patched RTL (``make equivalence-eco``, and the
+       sign-off equiv check against the resynthesized netlist).
+     - covered
+   * - E2
+     - ``ID`` cannot change if no existing function changes: at 0x00 the new
+       logic gives 0 and the old cells still answer 0x46530001.
+     - medium
+     - The same gated term turns ``ID`` bits 1:0 from 01 into 10. Reads of
+       0x00, 0x1E and 0x1F change, and nothing else does.
+     - Patched bench: ``ID`` after each reset kind (``reset_tap``,
+       ``reset_core``, ``reset_ring``, ``basic``, ``lanes_and_ring``). A copy
+       of the RTL with the old ``ID`` fails five runs. Equivalence as for E1.
+     - covered
+   * - E3
+     - Event nets routed beside the ``rec_ready`` tree move neighbouring
+       wires and the core_clk trunk, so clock arrivals and the mean that the
+       port budgets count from move. A bound on rerouted nets set from the
+       touched nets alone fails.
+     - medium
+     - Clock, lane and port-register targets are measured again on the ECO
+       database. The bound on rerouted nets comes from the trial runs.
+     - The ECO's own sign-off run (clocks, slack, goals), ``make
+       eco-check-clock-trees`` and ``make eco-lane-margins`` on the ECO
+       database.
+     - covered
+   * - E4
+     - The release database is filled, so new cells find no legal site
+       without removing fillers, which the frozen placement check would count.
+     - low
+     - Fillers are removed and placed again. The frozen check does not count
+       them as start cells, so no exception is listed.
+     - The ECO sign-off run's frozen check (placement: 0 changes).
+     - covered

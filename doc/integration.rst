@@ -2,14 +2,15 @@ Flow stitcher integration notes
 ===============================
 
 The flow stitcher is one flat ASAP7 block, one for each tapped link pair of
-the monitor. It holds ten fakeram macros and 51,966 placed standard cells
-(run G2, the signed-off layout). The die is 241.38 x 160.92 um. Signals use
+the monitor. It holds ten fakeram macros and 52,418 placed standard cells
+(release 1.1, run EC2: release 1.0's layout of run G2 with functional ECO 1). The die is 241.38 x 160.92 um. Signals use
 M1 to M7, which also holds narrow supply straps under the mesh. M8 and M9
 carry the supply mesh alone, with the block's supply pins (``VDD``, ``VSS``)
 on M9. What the block does at its ports is given in the *Flow stitcher
 interface*. These notes cover what the chip needs to place, connect,
-constrain and test it. Every figure here comes from run G2 (``make signoff``
-on a clean clone of commit e511a25) unless the text names another run.
+constrain and test it. Every figure here comes from run EC2 (the sign-off
+of functional ECO 1 and the own checks on its database, commit 6226aa1) unless
+the text names another run. Release 1.0's figures are in its records.
 
 Clocks and resets
 -----------------
@@ -129,8 +130,8 @@ reset pins                          both   400 ps, clock latency ignored
 Lane capture margins
 --------------------
 
-The capture margins of both lanes come from ``make lane-margins`` on run G2
-(commit e511a25), with the sign-off extraction of each corner. Each corner is
+The capture margins of both lanes come from ``make eco-lane-margins`` on run
+EC2 (commit 6226aa1), with the sign-off extraction of each corner. Each corner is
 timed alone with the functional constraints, so with a derate of 5%, 48 ps of
 setup and 8 ps of hold uncertainty. The lane window of ±200 ps counts from the
 forwarded clock at its pin. The slack is the worst over the 98 capture flops
@@ -143,7 +144,7 @@ ps.
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
 Lane      Corner  Setup  Setup spread  Hold   Hold spread  Insertion  Clock spread  Write pointer  Read pointer
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
-``tapa``  SS      139.3  2.6           147.3  2.8          109.7      2.3           263.6          239.7
+``tapa``  SS      139.3  2.6           147.3  2.8          109.7      2.3           263.6          239.6
 ``tapa``  FF      157.3  2.1           155.4  2.9          64.4       2.3           338.0          328.3
 ``tapb``  SS      134.8  2.3           152.4  2.6          104.6      1.7           260.9          247.1
 ``tapb``  FF      155.2  1.8           158.1  2.7          61.8       1.8           336.6          330.4
@@ -162,8 +163,9 @@ Flat timing at the top sees the block's port paths with the chip's own clock
 skew added. Hold inside a block read 4 to 6 ps worse in flat timing than
 alone on a comparable ASAP7 block, so the chip should keep that much of the
 margins below. They are the worst hold slack at FF of each port group in
-functional mode, from ``make path-classes`` (``runs/path_classes.rst``), with
-the budgets above and the block's own clock tree:
+functional mode, from ``make eco-path-classes`` on run EC2
+(``runs/path_classes.rst``), with the budgets above and the block's own clock
+tree:
 
 ==================================  ==========
 Ports                               Hold (ps)
@@ -171,9 +173,9 @@ Ports                               Hold (ps)
 ``pt_in_*``                         +17.3
 ``pt_out_*``                        +49.1
 ``rec_data``, ``rec_valid``         +74.1
-``rec_ready``                       +41.7
-``ring_in_*``                       +32.7
-``ring_out_*``                      +82.6
+``rec_ready``                       +42.4
+``ring_in_*``                       +32.8
+``ring_out_*``                      +82.4
 ``tapa_lane_*``                     +155.4
 ``tapb_lane_*``                     +158.1
 ==================================  ==========
@@ -257,10 +259,10 @@ latch. The first stages of the synchronizers (58 flops) and the reset
 synchronizers are plain flops and stay off the chains.
 
 =======  =============  ======================  ===============
-Chains   Clock          Flops (run G2)          Pins
+Chains   Clock          Flops (run EC2)         Pins
 =======  =============  ======================  ===============
-0 to 3   ``core_clk``   1,283 each              north-west
-4 to 7   ``core_clk``   1,283 or 1,284 each     north-east
+0 to 3   ``core_clk``   1,292 each              north-west
+4 to 7   ``core_clk``   1,292 (4), 1,291 each   north-east
 8, 9     ``tapa_fclk``  665 each                north-west
 10, 11   ``tapb_fclk``  665 each                north-west
 12       ``ring_clk``   174                     north-east
@@ -282,8 +284,11 @@ test patterns must be made from the stitched netlist, which holds both the
 order and the inversions.
 
 The chains of each clock are balanced within one flop of each other. The core
-chains hold 1,283 or 1,284 flops (12.8 us per load at 100 MHz), since their
-number is fixed by the 13 scan ports of the interface.
+chains hold 1,291 or 1,292 flops (12.9 us per load at 100 MHz), since their
+number is fixed by the 13 scan ports of the interface. Functional ECO 1 put its
+68 new flops into the core chains, eight or nine each, at the hop of each chain
+nearest to the new counters, so release 1.1's chain order differs from release
+1.0's there; the stitched netlist of the release holds it.
 
 Power
 -----
@@ -386,8 +391,12 @@ of the clock port would add its delay to every arc.
 =======================================  ========  ========  ========
 Figure                                   SS        TT        FF
 =======================================  ========  ========  ========
-``rec_valid`` clock-to-output (ps)       544.6     404.7     325.7
+``rec_valid`` clock-to-output (ps)       551.7     409.9     329.5
 =======================================  ========  ========  ========
+
+Release 1.0's models gave 544.6, 404.7 and 325.7 ps. Functional ECO 1 hangs
+the new event logic on the ``rec_valid`` register, whose clock-to-output grew
+by 4 to 7 ps.
 
 The clock-to-output is the late arc at the first point of its tables (no
 clock transition, 2.7 fF). The models do not show:

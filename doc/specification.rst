@@ -722,8 +722,8 @@ Useful skew at the core ports and SRAMs
 ``pt_in_*`` has no minimum delay outside the block, so the stage-one flops
 are clocked early. They hang on a branch of their own that leaves the trunk
 ahead of its last buffer (a three-buffer delay, a root over the north strip,
-four buffers along the strip and one level of leaves) and arrive about 40 ps
-before the mean at SS, inside the sign-off window for port registers of 5% of
+four buffers along the strip and one level of leaves) and arrive 15 to 20 ps
+before the mean at SS (release 1.0's DEF), inside the sign-off window for port registers of 5% of
 the period (47 ps) at every corner. The pessimism of OCV on the parts of the
 two clock paths that are not shared takes about half of that gain at FF, so
 each ``pt_in`` port buffer is a delay cell (``HB4xp67``, about 20 ps more
@@ -890,9 +890,83 @@ The chain count is fixed by the 13 scan ports of the interface, so a chain's
 length follows from the register count of its clock. The chains of one clock
 are balanced within one flop of each other. With the frozen netlist the core
 holds 10,265 scan flops, so the eight core chains hold 1,283 or 1,284
-(12.8 us per load at 100 MHz). The tap chains hold 665 each and the ring
-chain 174. The floorplan check holds the chains of each clock to the
+(12.8 us per load at 100 MHz). Release 1.1 adds 68 core flops (see
+Functional ECO 1), and its core chains hold 1,291 or 1,292. The tap chains
+hold 665 each and the ring chain 174. The floorplan check holds the chains of each clock to the
 one-flop balance.
+
+Functional ECO 1
+----------------
+
+Release 1.1 adds two read-only counters to the register map, ``GAPS`` at
+0x1E and ``BEHIND`` at 0x1F, and ``ID`` reads 0x46530002. They count records
+taken by the writer whose PSN status is GAP and BEHIND. The change is made as
+an ECO on release 1.0's routed database. Release 1.0's RTL, scripts and
+database stay as they are, and ``make`` still rebuilds that database exactly.
+
+RTL
+~~~
+
+The change to the RTL, the testbench and the model is
+``eco/record_status_counters.patch``, which ``make`` applies to a copy of the
+sources in ``build/eco1/src``.
+
+- ``record_out`` registers two events beside ``record_taken``: a record taken
+  (``rec_valid`` and ``rec_ready`` both 1) whose status field in ``rec_data``
+  is GAP, and one whose status is BEHIND. The status comes from the output
+  register, so ``rec_ready`` meets the same gates as for ``record_taken``.
+- ``control_regs`` counts them in two more instances of its counter (16-bit
+  halves with a registered carry flag), 33 flops each, and answers them at
+  0x1E and 0x1F. With the two event flops that makes 68 new flops.
+
+Layout
+~~~~~~
+
+``flow/eco_counters.tcl`` runs on a copy of release 1.0's final database.
+No cell is placed or clock-tree-built again from scratch.
+
+1. The filler cells are removed.
+2. The input cones of the new registers are copied from the synthesized
+   netlist of the patched RTL (``scripts/eco_cones.py``). Their edges are
+   registers and ports that the database has under the same names. Buffers of
+   that netlist are left out. A new load on a frozen net joins the net of that
+   net's buffer tree, of the same polarity, whose driver is nearest.
+3. ``ring_rdata`` has no enable pin: it holds through logic at D. The new
+   answer enters behind the old D of each bit, gated by the register's own
+   load condition, a read executed at 0x1E or 0x1F. The condition is built from
+   registers: core out of reset, access captured, request seen, a read, and
+   the address. At 0x00 the same condition turns ``ID`` bits 1:0 from 01 into
+   10. A held answer therefore never takes a later count, and a write is still
+   answered with the data written.
+4. Each new cell starts at the mean of what it connects to. The global placer
+   spreads the new cells and the legalizer gives them sites while every frozen
+   cell is locked.
+5. Each new flop takes the clock of the nearest flop on a free-running
+   core_clk leaf, at most two new sinks on a leaf, and the scan enable of the
+   nearest scan flop with room on its net.
+6. The new flops join the eight core chains, eight or nine each, so that the
+   chains stay within one flop of each other. Each group goes in at the
+   direct hop of its chain nearest to it. A hop of over 20 um leaves its flop
+   through a buffer, which keeps the long wire off the flop's functional net.
+7. Wires of every frozen net whose pins changed are removed. The global router
+   routes those and the new nets incrementally. The repair may then size and
+   buffer the new cells alone (every frozen cell and net is dont_touch for
+   it), to 20 ps of setup and hold margin by the router's estimate. The
+   detailed router routes the changed nets, and the rows are filled again.
+
+The router also moves neighbouring wires, so the clock, lane and port targets
+are measured again on the ECO database, not carried over from release 1.0.
+
+Sign-off
+~~~~~~~~
+
+``signoff/flow_stitcher_eco1.toml`` judges the ECO database with the same
+locked limits. Its [frozen] table starts from release 1.0's final DEF and
+keeps pins, pin order, outline and placement. The filler cells are not start
+cells of that check, so no exception is listed. Its own goals bound the cells
+added, moved, removed and resized, and the nets rerouted, the last from the
+trial runs. Equivalence is proved against the synthesized netlist of the
+patched RTL, and the bench, coverage and mutants run on the patched copy.
 
 Differences from the first plan
 -------------------------------
@@ -960,9 +1034,9 @@ them:
   covers both.
 - The install's wait for C1 to C4 to empty never binds at the present stage
   count, so a mutant that removes it can survive.
-- The eight core scan chains hold 1,283 or 1,284 flops each. The plan's first
-  estimate was about 1,000; the chains are now balanced within one flop instead
-  (see Test).
+- The eight core scan chains hold 1,283 or 1,284 flops each (1,291 or 1,292
+  in release 1.1). The plan's first estimate was about 1,000; the chains are
+  now balanced within one flop instead (see Test).
 
 Protocol models
 ---------------

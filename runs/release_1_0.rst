@@ -74,7 +74,8 @@ Each step of ``make signoff`` on the release clone (run R):
        chains balanced; scan_en tree
    * - ``check-clock-trees``
      - pass: lanes 109.7 / 2.3 ps and 104.6 / 1.7 ps; core 312.9 / 60.8 ps over
-       9,771 sinks; early SRAMs 269.9 / 17.8 ps; stage one 14.7 to 19.8 ps early
+       9,771 sinks (every sink but stage one, as that check counted; see
+       ``layout_closure.rst``, section Core skew over every sink); early SRAMs 269.9 / 17.8 ps; stage one 14.7 to 19.8 ps early
    * - ``check-scan-shift``
      - pass: 13 of 13 chains, 13,099 scan flops
    * - ``check-four-state``

@@ -172,6 +172,24 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules in nine draws
      - 51,966 / 57.1%
      - ``layout_closure.rst``
+   * - EC1
+     - d2bdca6, ``make eco-layout`` and ``make eco-signoff-run`` in the working tree
+     - functional ECO 1 on release 1.0's DEF; sign-off parasitics fail on 188 nets (new cells' names)
+     - not used
+     - not used
+     - 0 at global route
+     - 0 beyond stock rules
+     - 52,418 / 57.3%
+     - ``eco1.rst``
+   * - EC2
+     - 6226aa1, the same targets in the working tree
+     - ECO sign-off: every check but the record (no row yet)
+     - sign-off SS +88.8 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 52,418 / 57.3%
+     - ``eco1.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

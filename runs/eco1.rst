@@ -1,0 +1,208 @@
+Functional ECO 1: GAPS and BEHIND counters
+==========================================
+
+Release 1.1 adds the record-status counters ``GAPS`` (0x1E) and ``BEHIND``
+(0x1F) to release 1.0 by an ECO on its routed database (*Flow stitcher
+specification*, section Functional ECO 1). Run EC2 is ``make eco-layout`` and
+``make eco-signoff-run`` in the working tree at commit 6226aa1 (the ECO stage
+as released, with release 1.0's database rebuilt by ``make layout``, whose DEF
+equals run G2's). Run EC1, at commit d2bdca6, is recorded below because it
+failed.
+
+Change
+------
+
+The patch ``eco/record_status_counters.patch`` changes ``record_out``,
+``control_regs``, ``fs_pkg`` and the top in a copy of the sources, with the
+testbench and the model. Synthesis of the patched copy gives 45,648 cells
+against release 1.0's 45,192, with the same register names. The ECO stage
+(``flow/eco_counters.tcl``) printed::
+
+    eco_counters.tcl: 412 cells added, 68 of them scan flops
+    eco_counters.tcl: 17 new loads moved onto nearer nets of their edge's buffer tree
+    eco_counters.tcl: 21 buffers on the new nets of high fanout
+    eco_counters.tcl: 35 core_clk leaves take the new flops
+    eco_counters.tcl: 445 new cells legalized, largest move 11.3 um
+    eco_counters.tcl: 492 frozen or new nets touched, wires of 106 removed
+    eco_counters.tcl: global route, new endpoints: worst setup -26.3 ps, worst hold 17.1 ps; all endpoints: -26.3 ps and 11.0 ps
+    eco_counters.tcl: after repair, new endpoints: worst setup 62.9 ps, worst hold 20.8 ps; all endpoints: 62.9 ps and 11.0 ps
+
+The 412 cells are 338 of the new registers' cones (68 flops, 270 gates, with
+7 buffers of the synthesized netlist left out) and 74 of the read path. The
+stage added 21 fanout buffers and 12 scan hop buffers, and the repair, held
+off every frozen cell and net, added 4 setup and 3 hold buffers and sized 125
+of the new cells. The whole stage runs in under 30 s on 8 threads, and two
+runs gave the same DEF. The DEF of run EC2 has MD5
+3a3f0dea7811248bedd55adda1ad33c1.
+
+The new flops joined the eight core chains, eight or nine each, at the direct
+hop of each chain nearest to them. The chains of the west and east slices lie
+36 to 79 um from the counters, so those hops leave their flops through a
+buffer.
+
+Run EC1: unreadable names
+-------------------------
+
+The first whole sign-off of the ECO failed the parasitics check::
+
+    FAIL  parasitics   0 of 3 items passed, 177 s
+            fail SS: 188 of 54403 loaded nets have no or partial parasitics (unrouted or open?): _000119_, _000156_, clknet_leaf_238_core_trunk_3, ...
+
+The nets were routed. The new cells had been created with names such as
+``u_control_regs/low_full[14]$_DFFE_PP_``, which the DEF reads as an instance
+inside a module, while release 1.0's flat names carry escapes
+(``u_control_regs\/counters\[380\]$_DFFE_PP_``), so the extraction did not
+join the new pins to their wires. The ECO now gives new cells escaped names
+and new nets plain ones. EC1's slack figures (setup +89.9 ps, hold +10.2 ps)
+had those nets without wire load and are not used.
+
+Run EC2: sign-off of the ECO
+----------------------------
+
+``signoff run signoff/flow_stitcher_eco1.toml``: 29 checks passed, the record
+failed because ``runs/signoff.csv`` had no row for the configuration yet
+(antenna, rebuilt, levels and faults not applicable)::
+
+    PASS  frozen       4 of 4 items passed, 104 s
+    PASS  slack        42 of 42 items passed, 177 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  clocks       22 of 22 items passed, 1498 s
+    PASS  goals        9 of 9 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for flow_stitcher_eco1: run once with --record, and commit it
+
+The frozen check found 0 changes of pins, pin order, outline and placement,
+with ``cells_added=452 cells_removed=0 cells_resized=0 cells_moved=0
+nets_rerouted=615``. The filler cells that the ECO removed and placed again
+are not start cells of that check, so the table lists no exception. The
+bound of 700 rerouted nets comes from the trial runs (615 to 643): the 492
+touched nets and the neighbours that the router moved.
+
+Before and after
+----------------
+
+Release 1.0 is run G2 (sign-off) and the corrected clock check on its DEF.
+Release 1.1 is run EC2 and the own checks on the ECO database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (ECO)
+   * - Setup at SS, func / shift
+     - +93.5 / +98.1 ps
+     - +88.8 / +98.1 ps
+   * - Worst setup path, func
+     - ``rec_ready`` to ``rec_data[110]``
+     - ``counters[496]`` to ``counters[511]`` (BEHIND's upper half)
+   * - Hold at FF, both modes
+     - +10.2 ps
+     - +10.2 ps (the same scan link)
+   * - Port skew at SS (limit 47.1 ps)
+     - 25.5 ps
+     - 25.8 ps
+   * - Clock slew (limit 60 ps)
+     - 28.7 ps
+     - 33.3 ps, at a new counter flop
+   * - core_clk insertion / skew at SS, every sink
+     - 312.9 / 60.8 ps over 10,323 sinks
+     - 315.2 / 63.2 ps over 10,391 sinks
+   * - Lane insertion / spread at SS
+     - 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb)
+     - 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb)
+   * - Power at SS, IR drop
+     - 97.25 mW, 2.13% (VDD)
+     - 97.32 mW, 2.13% (VDD)
+   * - ``rec_valid`` clock-to-output in the models, SS / TT / FF
+     - 544.6 / 404.7 / 325.7 ps
+     - 551.7 / 409.9 / 329.5 ps
+   * - Placed standard cells, SLVT share
+     - 51,966, 2.9%
+     - 52,418, 2.9%
+   * - Utilization, routed
+     - 57.1%
+     - 57.3%
+   * - Core chains
+     - 1,283 or 1,284 flops
+     - 1,291 or 1,292 flops
+   * - Coverage, lines / branches
+     - 99.6 / 99.4%
+     - 99.6 / 99.4%
+   * - Mutants, all / control
+     - 96.7% / 100%
+     - 100% (30 of 30) / 100%
+
+Worst slack of each path class in func mode (``make path-classes`` on run
+G2, ``make eco-path-classes`` on run EC2), setup at SS and hold at FF, in ps.
+Only the classes that the ECO reaches moved: the new counters' carry path is
+now the worst core register path, and ``rec_ready`` and ``rec_valid`` carry
+the new loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup, release 1.0
+     - Hold, release 1.0
+     - Setup, ECO
+     - Hold, ECO
+   * - core_register
+     - +108.1
+     - +10.9
+     - +88.8
+     - +10.9
+   * - rec_ready
+     - +93.5
+     - +41.7
+     - +89.5
+     - +42.4
+   * - rec_out
+     - +134.7
+     - +74.1
+     - +127.9
+     - +74.1
+   * - pt_in
+     - +258.4
+     - +17.3
+     - +257.8
+     - +17.3
+   * - pt_out
+     - +318.1
+     - +49.1
+     - +318.7
+     - +49.1
+   * - conn_write, sram_write
+     - +105.9
+     - +24.7, +14.6
+     - +105.8
+     - +24.7, +14.6
+   * - tapa_lane, tapb_lane
+     - +139.3, +134.8
+     - +155.4, +158.1
+     - +139.3, +134.8
+     - +155.4, +158.1
+
+The key table, connection read, update and loop classes and the ring classes
+moved by 0.2 ps or less. The lane capture margins are those of release 1.0
+but for one pointer crossing (239.7 to 239.6 ps).
+
+The own checks on the ECO database pass: ``make eco-check-final-layout``
+(outline, utilization, macros, pins, bands, chains, scan enable, layers,
+SLVT), ``eco-check-clock-trees``, ``eco-check-scan-shift`` (13 of 13 chains,
+13,167 scan flops), ``eco-check-four-state`` and ``equivalence-eco``
+(equivalent to the patched RTL in 25 s).
+
+What failed or went unchecked
+-----------------------------
+
+- Run EC1 failed on parasitics, as above.
+- The patched bench takes no counter past 65,535, so the carry into the upper
+  half of ``GAPS`` and ``BEHIND`` is never simulated. The equivalence proofs
+  cover it.
+- Two extra mutant draws on the patched copy (seeds 2 and 3) gave 86.7% and
+  80% of all mutants; seed 3 is under the 85% bar. Every survivor lies in
+  release 1.0 logic (``key_table``, ``conn_update``, ``ts_merge``,
+  ``ring_node`` and a reorder SRAM write enable), and the three mutants of the
+  new RTL in those draws were caught. The sign-off command's own draw passes.
+- Core skew is judged at SS only, as for release 1.0.

@@ -7,57 +7,66 @@ one-cycle read-modify-write loop and sends a 128-bit flow record east on valid/r
 ring carries its configuration, and a 552-bit bus passes through it from north to south. The core
 runs at 1.0625 GHz with ten SRAM macros and about 52,000 placed cells.
 
-![Routed layout of run G2](doc/images/layout.png)
+![Placement of release 1.1](doc/images/layout.png)
 
-*Routed layout of run G2 (commit e511a25): the ten macros in staggered north and south rows, the
-pass-through pins along the north and south edges, the lanes and the core clock on the west edge and
-the record port on the east edge. Made by `make readme-picture`.*
+*Placement of release 1.1 (run EC2), without routing: standard cells coloured by unit, the ten SRAM
+macros named in staggered north and south rows, the pass-through pins along the north and south
+edges, the lanes and the core clock on the west edge and the record port on the east edge. Made by
+`make readme-picture FINAL_DEF=build/eco1/final/flow_stitcher.def`.*
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on run G2, the whole run of `make signoff` on a clean
-clone of commit e511a25 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable). The project's own checks of that layout pass as well. Run G2 replaces run F3: the clock
-structure now meets the hold paths that F3 filled with 5,675 hold buffers, so the block has 544 hold
-buffers and 51,966 placed cells (`runs/layout_closure.rst`). Release 1.0 is commit d1074a6 (below):
-on a clean clone of it `make signoff` and `signoff run --release` both pass, with nothing open.
+Release 1.1 adds the record-status counters `GAPS` (0x1E) and `BEHIND` (0x1F) to release 1.0 by a
+functional ECO on release 1.0's routed database, and `ID` reads 0x46530002. The ECO's own sign-off
+configuration (`signoff/flow_stitcher_eco1.toml`) passes every check on run EC2 but the record, which
+needs the first recorded run: 29 passed, record failed for want of a row in `runs/signoff.csv`
+(`runs/eco1.rst`). Release 1.0's configuration gives SIGNOFF PASS on its rebuilt database as before.
+The project's own checks of the ECO database pass.
 
 Closed:
 
-- Specification (`doc/specification.rst`, `doc/interface.rst`), review table (`doc/design_review.rst`),
+- Specification (`doc/specification.rst`, with the section Functional ECO 1), interface
+  (`doc/interface.rst`), review table with the ECO's findings E1 to E4 (`doc/design_review.rst`),
   protocol models (`doc/models.rst`) and integration notes (`doc/integration.rst`).
-- RTL of every unit at full size, frozen (below). The testbench's twelve runs pass, with a case for
-  each counterexample of the protocol models; coverage and mutants by the sign-off command as in the
-  table. The one surviving mutant (26, a bit of the write-buffer guard's sum) is proved equivalent to
-  the RTL by `make mutant-proof` (`runs/mutant_proof.rst`).
-- Layout from a clean checkout to GDS with `make signoff`: scan chains balanced within one flop per
-  clock, clock trees built for hold (`runs/layout_closure.rst`), repair at SS and FF in both modes,
-  routing on M2 to M7, fill, GDS and the hand-off views of both modes.
-- The project's own checks of the routed layout: clock-tree targets, SLVT share, utilization and
-  outline, scan shift through all thirteen chains, four-state reset, hand-off views, lane capture
-  margins (`runs/lane_margins.rst`) and the worst path of each class (`runs/path_classes.rst`).
+- Release 1.0: RTL of every unit at full size, frozen; the testbench's twelve runs; layout from a
+  clean checkout to GDS; SIGNOFF PASS with every own check (`runs/release_1_0.rst`).
+- Functional ECO 1: the RTL, testbench and model change as a patch (`eco/`), applied by make to a
+  copy in `build/eco1/src`; the ECO as a scripted stage on release 1.0's database
+  (`flow/eco_counters.tcl`, `scripts/eco_cones.py`): 452 cells added, 0 moved, removed or resized,
+  615 nets rerouted. The patched bench checks both counters in every run, with reads in flight, writes
+  to 0x1E and 0x1F, `ID` after each reset and a read in the first core cycle after a core reset.
+- The own checks of the ECO database: clock-tree targets over every core_clk sink, SLVT share,
+  utilization and outline, chains within one flop (1,291 or 1,292 core flops), scan shift through all
+  thirteen chains, four-state reset, equivalence with the patched RTL, hand-off views, lane capture
+  margins and the worst path of each class.
 - `signoff/pending` is empty and has been removed.
 
 Open:
 
-- The DRC deck runs on a fifth of the die's windows in each draw. Nine draws on run G2's GDS
-  (the sign-off run's and eight more seeds) covered 269 of the 425 windows, all clean beyond
-  stock rules. The other windows were not checked.
-- The placed cells (51,966) are 8.3% over the estimate of about 48,000. The sign-off size check
-  counts the design's cells without buffers and ties (45,094) against 1.5 times the locked
-  `cells = 96000`, a deliberate ceiling twice the estimate, so it does not bound the estimate; our
-  own count in `runs/layout_closure.rst` does.
-- 405 of the 544 hold buffers sit on scan links between leaves of the core tree, whose local skew
-  exceeds clock-to-output less the hold margin.
+- Release 1.1 is not yet released: the ECO's sign-off record and the `--release` run follow a
+  recorded `make signoff` on a clean clone.
+- The DRC deck runs on a fifth of the die's windows in each draw. On the ECO's GDS the draw of run
+  EC2 checked 85 of the 425 windows, clean beyond stock rules; the other windows are not yet checked.
+- The placed cells (52,418) are 9.2% over the estimate of about 48,000. The sign-off size check counts
+  the design's cells without buffers and ties (45,561) against 1.5 times the locked `cells = 96000`,
+  a deliberate ceiling twice the estimate, so it does not bound the estimate; our own count in
+  `runs/layout_closure.rst` does.
+- 405 of release 1.0's 544 hold buffers sit on scan links between leaves of the core tree, whose local
+  skew exceeds clock-to-output less the hold margin.
+- The `rec_valid` clock-to-output of the timing models, 551.7 ps at SS (544.6 ps in release 1.0,
+  473.9 ps on run F3), has not been traced to its cause.
+- The patched bench takes no counter past 65,535, so the carry into the upper half of `GAPS` and
+  `BEHIND` is simulated nowhere; the equivalence proofs cover it. Two extra mutant draws (seeds 2 and
+  3) on the patched copy caught 86.7% and 80% of all mutants, the second under the 85% bar, with
+  every survivor in release 1.0 logic; the sign-off command's own draw catches 30 of 30.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit d1074a6. On a clean clone of it, `make signoff` gave SIGNOFF PASS with every
-own check passing (run R, the same DEF as run G2), and `signoff run signoff/flow_stitcher.toml
---release` then passed on that build with nothing open. The release run, its figures and what went
-unchecked are recorded in `runs/release_1_0.rst`. The hand-off views (GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF, the SDC of each mode and the pin table) come from that database through
-`make views`, and the lane capture margin report from `make lane-margins`.
+Release 1.0 is commit d1074a6 (`runs/release_1_0.rst`). Its RTL, scripts and database stay as they
+are: `make layout` on any later commit rebuilds its DEF exactly (MD5 84264421c4725fc1a839058940d19ff7),
+and `make signoff-run` judges it with `signoff/flow_stitcher.toml`. Release 1.1 is the ECO database in
+`build/eco1/final`, and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC
+of each mode and the pin table), lane capture margins and path classes come from it.
 
 ## RTL freeze
 
@@ -74,31 +83,34 @@ macros):
 
 ## Targets and results
 
-Figures come from run G2, the whole run of `make signoff` on a clean clone of commit e511a25,
-recorded in `runs/layout_closure.rst` and `runs/signoff.csv`.
+Figures come from run EC2, the ECO's sign-off run and the own checks on the ECO database at commit
+6226aa1 (`runs/eco1.rst`). Every target was measured again on the ECO database; none is carried
+over from release 1.0.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941.18 ps | +93.5 ps in func, +98.1 ps in shift | sign-off slack |
+| Core clock, setup at SS, 0.63 V, 100 C | 941.18 ps | +88.8 ps in func, +98.1 ps in shift | sign-off slack |
 | Hold at SS, TT and FF, both modes | 0 ps | +10.2 ps at FF (worst) | sign-off slack |
 | Drain rate, both taps at full rate | at least 590 per 1,000 cycles | 983 | sign-off goals, `+test=workload` |
 | Dropped descriptors | 0 | 0 | sign-off goals |
 | Merge output to record at the pins | at most 11 cycles | 10 | sign-off goals |
-| Lane window at the pins, SS and FF | setup and hold at least 0 | setup +134.8 ps, hold +147.3 ps (worst flop, SS) | `make lane-margins` |
-| Lane insertion delay and spread at SS | 120 ps and 30 ps | 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb) | `make check-clock-trees` |
-| core_clk insertion delay and skew at SS | 350 ps and 80 ps | 312.9 / 60.8 ps over 9,771 sinks; stage one and 8 SRAMs early on purpose | `make check-clock-trees` |
-| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | port skew 25.5 ps (stage one) | sign-off clocks |
-| Gray pointers and other crossings | 400 ps, clock latency ignored | every bound met | sign-off slack and crossings, `make lane-margins` |
-| SLVT share | at most 32% of cells | 2.9% of 51,966 | `make check-final-layout` |
-| Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the frozen netlist, 57.1% routed | `make check-final-layout`, sign-off goals |
+| Lane window at the pins, SS and FF | setup and hold at least 0 | see `runs/eco1.rst` | `make eco-lane-margins` |
+| Lane insertion delay and spread at SS | 120 ps and 30 ps | 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb) | `make eco-check-clock-trees` |
+| core_clk insertion delay and skew at SS | 350 ps and 80 ps | 315.2 / 63.2 ps over all 10,391 sinks, stage one and the ten SRAMs included | `make eco-check-clock-trees` |
+| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | port skew 25.8 ps (stage one) | sign-off clocks |
+| Gray pointers and other crossings | 400 ps, clock latency ignored | every bound met | sign-off slack and crossings |
+| SLVT share | at most 32% of cells | 2.9% of 52,418 | `make eco-check-final-layout` |
+| Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the frozen netlist, 57.3% routed | `make eco-check-final-layout`, sign-off goals |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7; M7 straps, M8 and M9 mesh, supply pins on M9 | sign-off routing |
 | Static IR drop at SS | at most 3% per rail | 2.13% (13.4 mV) at 97.3 mW | sign-off ir and power |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules in nine draws, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,283 or 1,284, 665 and 174 flops | `make check-scan-shift`, `make check-floorplan` |
-| Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl known | `make check-four-state` |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules in every draw, LVS clean, 0 router violations | sign-off drc, lvs, routing |
+| Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,291 or 1,292, 665 and 174 flops | `make eco-check-scan-shift`, `make eco-check-final-layout` |
+| Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl known | `make eco-check-four-state` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
-| Mutants | 85% and 70% | 96.7% (29 of 30) and 100% (20 of 20); survivor 26 proved equivalent | sign-off mutants, `make mutant-proof` |
-| Cells | about 48,000 placed | 45,182 synthesized; 51,966 placed, 8.3% over | own count (`scripts/cell_causes.py`) |
+| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | sign-off mutants |
+| ECO: frozen placement, pins, outline | no change | 0 changes; 452 cells added, 0 moved, removed or resized | sign-off frozen and goals |
+| ECO: nets rerouted | at most 700, from the trial runs | 615 | sign-off goals |
+| Cells | about 48,000 placed | 45,638 synthesized; 52,418 placed, 9.2% over | own count |
 
 ## Building and testing
 
@@ -107,16 +119,20 @@ failure: the sign-off command's lock, design and bench checks, its mutant check,
 surviving mutant and its bad case, the coverage check, the FIFO unit test, synthesis and layout
 through global placement, the early sign-off run on the placed DEF, the constraint, floorplan,
 chain-balance, scan-enable and threshold-voltage checks with their bad cases, the scan shift and
-four-state checks on the placed netlist with their bad cases, and equivalence of the placed netlist
-with the RTL. It ends with a line `N passed, N failed`. On a clean clone of commit d1074a6 it passed
-11 of 11 steps in 19 minutes.
+four-state checks on the placed netlist with their bad cases, equivalence of the placed netlist
+with the RTL, and the ECO configuration's lock, design and bench checks on the patched copy
+(`make eco-bench`). It ends with a line `N passed, N failed`. On a clean clone of commit d1074a6,
+before the ECO, it passed 11 of 11 steps in 19 minutes. The ECO's layout, sign-off run and own checks
+are left to `make signoff`.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS, the whole sign-off
-run (`build/signoff/full`), the own checks of the routed layout, the hand-off views of both modes
-and their check, the lane capture margins, the worst path of each class and the layout picture. It
-took 89 minutes for run G2, most of it in the sign-off command's clock check.
-`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`; `LANE_RUN` and `PATHS_RUN`
-name the run in the generated reports.
+`make signoff` rebuilds everything from a clean checkout: synthesis and release 1.0's layout to GDS
+and its whole sign-off run (`build/signoff/full`), then the ECO (`make eco-layout`: the patched copy,
+its synthesis and the ECO stage into `build/eco1/final`), the ECO's whole sign-off run
+(`build/signoff/eco1`), the own checks of the ECO database, its equivalence with the patched RTL, the
+hand-off views of both modes and their check, the lane capture margins, the worst path of each class
+and the placement picture, all from the ECO database. `make signoff SIGNOFF_FLAGS=--record` also
+renews `runs/signoff.csv` for both configurations and writes the lane margin and path class reports
+into `runs/`; otherwise they go under `build/eco1/`. `LANE_RUN` and `PATHS_RUN` name the run in them.
 
 Other targets:
 
@@ -129,7 +145,13 @@ Other targets:
   `make check-views`, `make layout-picture` and `make readme-picture` read its results.
 - `make coverage` runs the sign-off coverage check.
 - `make lane-margins`, `make path-classes` and their `-bad` cases read the final DEF and the sign-off
-  parasitics in `build/signoff/full/parasitics`.
+  parasitics in `build/signoff/full/parasitics`, and write under `build/` unless `RECORD=1`.
+- The `eco-` targets (`eco-check-final-layout`, `eco-check-clock-trees`, `eco-check-scan-shift`,
+  `eco-check-four-state`, `eco-views`, `eco-check-views`, `eco-lane-margins`, `eco-path-classes`,
+  `eco-picture`) run the same checks on the ECO database, and `make equivalence-eco` proves its
+  netlist equal to the patched RTL.
+- `bash scripts/drc_seeds.sh CONFIG OUT [PARALLEL [SEED]]` draws further DRC windows until every
+  window is checked or ten draws add none.
 - `python3 scripts/cell_causes.py NETLIST DEF` counts the placed cells by cause, and
   `$PYTHON_EXE scripts/drc_windows.py OUT...` counts the windows that DRC draws covered.
 
@@ -152,7 +174,8 @@ never committed.
 | `flow/` | flow settings, floorplan, pin order, power grid, scan, clock tree and view scripts |
 | `tools/` | everything that names the team's tools: synthesis script, make include, wrappers |
 | `scripts/` | the project's own checks, the gate-level checks and the CI driver |
-| `signoff/` | the locked limits and the sign-off configuration |
+| `signoff/` | the locked limits and the sign-off configurations of release 1.0 and of the ECO |
+| `eco/` | functional ECO 1: the RTL, testbench and model patch and its make include |
 | `doc/` | specification, interface, review table, models, integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off record |
 | `tests/` | the gate-level testbenches and the bad inputs on which the project's checks are seen to fail |
