@@ -193,6 +193,40 @@ SLVT), ``eco-check-clock-trees``, ``eco-check-scan-shift`` (13 of 13 chains,
 13,167 scan flops), ``eco-check-four-state`` and ``equivalence-eco``
 (equivalent to the patched RTL in 25 s).
 
+Run EC3: make signoff on a clean clone
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6 LANE_RUN=EC3
+PATHS_RUN=EC3`` on a clean clone of commit 194f99b, with an empty HOME, passed
+14 of 14 steps in 80 minutes, beside DRC draws on the same machine::
+
+    PASS layout (125 s)
+    PASS signoff-run (1650 s)
+    PASS eco-layout (32 s)
+    PASS eco-signoff-run (2079 s)
+    PASS eco-check-final-layout (14 s)
+    PASS eco-check-clock-trees (111 s)
+    PASS eco-check-scan-shift (12 s)
+    PASS eco-check-four-state (7 s)
+    PASS equivalence-eco (33 s)
+    PASS eco-views (156 s)
+    PASS eco-check-views (226 s)
+    PASS eco-lane-margins (175 s)
+    PASS eco-path-classes (188 s)
+    PASS eco-picture (4 s)
+
+Both configurations gave SIGNOFF PASS, each with the record written rather
+than compared::
+
+    SIGNOFF PASS flow_stitcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS flow_stitcher_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.0's DEF came out with MD5 84264421c4725fc1a839058940d19ff7 (run G2's)
+and the ECO's with 3a3f0dea7811248bedd55adda1ad33c1 (run EC2's), and every
+figure of run EC2 above was given again. ``runs/signoff.csv`` (both
+configurations), ``runs/lane_margins.rst``, ``runs/lane_margins_summary.rst``
+and ``runs/path_classes.rst`` are that run's.
+
 What failed or went unchecked
 -----------------------------
 

@@ -190,6 +190,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules
      - 52,418 / 57.3%
      - ``eco1.rst``
+   * - EC3
+     - 194f99b, ``make signoff`` on a clean clone
+     - release 1.0 and ECO sign-off: SIGNOFF PASS for both; 14 of 14 steps
+     - sign-off SS +88.8 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 52,418 / 57.3%
+     - ``eco1.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
@@ -198,5 +207,6 @@ utilization of runs E and F3 is the sign-off command's (cells, taps and macros o
 that of run D comes from ``make check-final-layout`` (cells and macros). Runs X3 to G were layouts
 made while the clock structure was reworked, from the placement of an earlier run except G; W1 and
 W3 were judged by the sign-off command's slack and electrical checks alone. ``runs/signoff.csv``
-holds the main figures of run G2, written by the sign-off command
-(``make signoff SIGNOFF_FLAGS=--record``).
+holds the main figures of run EC3 for both configurations (release 1.0's equal
+run G2's), written by the sign-off command (``make signoff
+SIGNOFF_FLAGS=--record``).

@@ -17,3 +17,21 @@ flow_stitcher,setup_slack_ns,0.093471
 flow_stitcher,synth_cells,45182
 flow_stitcher,timed_endpoints,56449
 flow_stitcher,wire_length_um,504927
+flow_stitcher_eco1,bench_cycles,18039
+flow_stitcher_eco1,bench_drain_rate_milli,983
+flow_stitcher_eco1,bench_dropped_descriptors,0
+flow_stitcher_eco1,bench_lane_to_record_cycles,17
+flow_stitcher_eco1,bench_latency_cycles,10
+flow_stitcher_eco1,cell_area_um2,8619.36
+flow_stitcher_eco1,core_area_um2,37123.6
+flow_stitcher_eco1,die_area_um2,38842.9
+flow_stitcher_eco1,excepted_endpoints,2046
+flow_stitcher_eco1,exceptions,33
+flow_stitcher_eco1,hold_slack_ns,0.010192
+flow_stitcher_eco1,max_delays_ns,0.4
+flow_stitcher_eco1,period_ns,0.94118
+flow_stitcher_eco1,power_mw,97.3159
+flow_stitcher_eco1,setup_slack_ns,0.088779
+flow_stitcher_eco1,synth_cells,45638
+flow_stitcher_eco1,timed_endpoints,56721
+flow_stitcher_eco1,wire_length_um,509342
