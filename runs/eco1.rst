@@ -227,6 +227,21 @@ figure of run EC2 above was given again. ``runs/signoff.csv`` (both
 configurations), ``runs/lane_margins.rst``, ``runs/lane_margins_summary.rst``
 and ``runs/path_classes.rst`` are that run's.
 
+Release run
+-----------
+
+With the record of run EC3 committed (commit f2e0d23, pulled into the same
+clone), ``signoff run signoff/flow_stitcher_eco1.toml --release -j 8`` on the
+build of run EC3 passed in 28 minutes with nothing open::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS flow_stitcher_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its mutant draw left mutant 26 of ``ts_merge`` alive (a bit of the write
+buffer guard's sum), the one that ``make mutant-proof`` proves equivalent on
+release 1.0's RTL; the patch leaves ``ts_merge`` as it was. Release 1.1 is
+commit f2e0d23.
+
 What failed or went unchecked
 -----------------------------
 

@@ -9,19 +9,21 @@ runs at 1.0625 GHz with ten SRAM macros and about 52,000 placed cells.
 
 ![Placement of release 1.1](doc/images/layout.png)
 
-*Placement of release 1.1 (run EC2), without routing: standard cells coloured by unit, the ten SRAM
+*Placement of release 1.1 (run EC2, the same DEF as run EC3), without routing: standard cells coloured by unit, the ten SRAM
 macros named in staggered north and south rows, the pass-through pins along the north and south
 edges, the lanes and the core clock on the west edge and the record port on the east edge. Made by
 `make readme-picture FINAL_DEF=build/eco1/final/flow_stitcher.def`.*
 
 ## Status
 
-Release 1.1 adds the record-status counters `GAPS` (0x1E) and `BEHIND` (0x1F) to release 1.0 by a
-functional ECO on release 1.0's routed database, and `ID` reads 0x46530002. The ECO's own sign-off
-configuration (`signoff/flow_stitcher_eco1.toml`) passes every check on run EC2 but the record, which
-needs the first recorded run: 29 passed, record failed for want of a row in `runs/signoff.csv`
-(`runs/eco1.rst`). Release 1.0's configuration gives SIGNOFF PASS on its rebuilt database as before.
-The project's own checks of the ECO database pass.
+Release 1.1 is commit f2e0d23. It adds the record-status counters `GAPS` (0x1E) and `BEHIND` (0x1F)
+to release 1.0 by a functional ECO on release 1.0's routed database, and `ID` reads 0x46530002. On a
+clean clone of commit 194f99b (whose build inputs f2e0d23 keeps), `make signoff` gave **SIGNOFF PASS**
+for both configurations, release 1.0's (`signoff/flow_stitcher.toml`, 28 checks) and the ECO's
+(`signoff/flow_stitcher_eco1.toml`, 29 checks), with every own check of the ECO database passing (run
+EC3, 14 of 14 steps). `signoff run signoff/flow_stitcher_eco1.toml --release` then passed on that
+build at f2e0d23 with nothing open (30 checks, record included). The runs are recorded in
+`runs/eco1.rst`.
 
 Closed:
 
@@ -43,8 +45,6 @@ Closed:
 
 Open:
 
-- Release 1.1 is not yet released: the ECO's sign-off record and the `--release` run follow a
-  recorded `make signoff` on a clean clone.
 - The DRC deck runs on a fifth of the die's windows in each draw. On the ECO's GDS the draw of run
   EC2 checked 85 of the 425 windows, clean beyond stock rules; the other windows are not yet checked.
 - The placed cells (52,418) are 9.2% over the estimate of about 48,000. The sign-off size check counts
@@ -62,8 +62,8 @@ Open:
 
 ## Releases
 
-Release 1.0 is commit d1074a6 (`runs/release_1_0.rst`). Its RTL, scripts and database stay as they
-are: `make layout` on any later commit rebuilds its DEF exactly (MD5 84264421c4725fc1a839058940d19ff7),
+Release 1.1 is commit f2e0d23 (`runs/eco1.rst`, runs EC3 and the `--release` run). Release 1.0 is
+commit d1074a6 (`runs/release_1_0.rst`). Release 1.0's RTL, scripts and database stay as they are: `make layout` on any later commit rebuilds its DEF exactly (MD5 84264421c4725fc1a839058940d19ff7),
 and `make signoff-run` judges it with `signoff/flow_stitcher.toml`. Release 1.1 is the ECO database in
 `build/eco1/final`, and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC
 of each mode and the pin table), lane capture margins and path classes come from it.
@@ -83,9 +83,9 @@ macros):
 
 ## Targets and results
 
-Figures come from run EC2, the ECO's sign-off run and the own checks on the ECO database at commit
-6226aa1 (`runs/eco1.rst`). Every target was measured again on the ECO database; none is carried
-over from release 1.0.
+Figures come from run EC3, `make signoff` on a clean clone of commit 194f99b, which gave the same
+DEF and figures as run EC2 (`runs/eco1.rst`, `runs/signoff.csv`). Every target was measured again on
+the ECO database; none is carried over from release 1.0.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -94,7 +94,7 @@ over from release 1.0.
 | Drain rate, both taps at full rate | at least 590 per 1,000 cycles | 983 | sign-off goals, `+test=workload` |
 | Dropped descriptors | 0 | 0 | sign-off goals |
 | Merge output to record at the pins | at most 11 cycles | 10 | sign-off goals |
-| Lane window at the pins, SS and FF | setup and hold at least 0 | see `runs/eco1.rst` | `make eco-lane-margins` |
+| Lane window at the pins, SS and FF | setup and hold at least 0 | setup +134.8 ps, hold +147.3 ps (worst flop, SS) | `make eco-lane-margins` |
 | Lane insertion delay and spread at SS | 120 ps and 30 ps | 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb) | `make eco-check-clock-trees` |
 | core_clk insertion delay and skew at SS | 350 ps and 80 ps | 315.2 / 63.2 ps over all 10,391 sinks, stage one and the ten SRAMs included | `make eco-check-clock-trees` |
 | Port registers near the mean clock arrival | 5% of the period (47.1 ps) | port skew 25.8 ps (stage one) | sign-off clocks |
@@ -122,8 +122,9 @@ chain-balance, scan-enable and threshold-voltage checks with their bad cases, th
 four-state checks on the placed netlist with their bad cases, equivalence of the placed netlist
 with the RTL, and the ECO configuration's lock, design and bench checks on the patched copy
 (`make eco-bench`). It ends with a line `N passed, N failed`. On a clean clone of commit d1074a6,
-before the ECO, it passed 11 of 11 steps in 19 minutes. The ECO's layout, sign-off run and own checks
-are left to `make signoff`.
+before the ECO, it passed 11 of 11 steps in 19 minutes; on a clean clone of commit f1f628b, with the
+ECO's bench, 12 of 12 in 12 minutes. The ECO's layout, sign-off run and own checks are left to
+`make signoff`.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis and release 1.0's layout to GDS
 and its whole sign-off run (`build/signoff/full`), then the ECO (`make eco-layout`: the patched copy,
