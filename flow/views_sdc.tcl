@@ -17,7 +17,7 @@ read_spef $::env(VIEWS_DIR)/flow_stitcher.spef
 
 # CONSTRAINTS OF ONE MODE
 # Read with the tree built, each budget against a clock's mean arrival is written with the register
-# clock pin that it counts from, and the helper that the constraints source is left behind.
+# clock pin that it counts from, and the sign-off procedures that the constraints source are left behind.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SOURCE_SDC)
 set_propagated_clock [all_clocks]

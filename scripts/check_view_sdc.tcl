@@ -32,7 +32,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
 # SOURCE CONSTRAINTS ON THE LAYOUT
-# The reference for the view: the project's SDC of the mode on the final DEF, with the helper that it
+# The reference for the view: the project's SDC of the mode on the final DEF, with the sign-off procedures that it
 # sources and the tree built, as make views read it.
 if {$side eq "layout"} {
   read_def $::env(CHECK_DEF)
