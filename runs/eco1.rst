@@ -242,6 +242,81 @@ buffer guard's sum), the one that ``make mutant-proof`` proves equivalent on
 release 1.0's RTL; the patch leaves ``ts_merge`` as it was. Release 1.1 is
 commit f2e0d23.
 
+DRC windows of the released GDS
+-------------------------------
+
+The drc check runs the deck on 85 of the die's 425 windows of about 10 um (25
+columns by 17 rows) in each draw. On the ECO's GDS (run EC2's, equal to run
+EC3's) the default draw of run EC2 and 50 more draws (``--seed`` 1 to 20, 101
+to 118 and 201 to 212, by ``scripts/drc_seeds.sh`` in three loops of 2, 2 and
+4 draws side by side, each draw with its own ``--out``) all passed, with 0
+markers beyond the stock rules in every draw. ``scripts/drc_windows.py
+--def build/eco1/final/flow_stitcher.def`` placed each clipped window on the
+grid and counted them: every draw gave 85 distinct windows, and together they
+reached 375 of the 425 windows.
+
+Neither stopping rule was met. The draws do not fall evenly: the first ten
+added 85 to 9 new windows each in the order counted, the last twenty 0 to 5, and windows over the
+SRAM macros came up least. The draws were stopped for time after 51, at about
+17 minutes a draw with eight side by side. The 50 windows that no draw reached
+are listed by column and row (column 0 at the west edge, row 0 at the south
+edge) with the share of each under the SRAM macros, which the deck sees as
+black boxes. 30 lie wholly on macros, 2 more over half, and 18 have half or
+less under them. These 50 windows were not checked by the deck.
+
+::
+
+    column 24 row  0: 0% under macros
+    column  1 row  1: 0% under macros
+    column  2 row  1: 24% under macros
+    column  3 row  1: 100% under macros
+    column 18 row  1: 26% under macros
+    column  3 row  2: 100% under macros
+    column  8 row  2: 0% under macros
+    column 11 row  2: 100% under macros
+    column 17 row  2: 100% under macros
+    column  6 row  3: 100% under macros
+    column  8 row  3: 0% under macros
+    column 11 row  3: 100% under macros
+    column  3 row  4: 100% under macros
+    column  8 row  4: 0% under macros
+    column 17 row  4: 100% under macros
+    column 22 row  4: 100% under macros
+    column 23 row  4: 50% under macros
+    column 17 row  5: 100% under macros
+    column 17 row  6: 100% under macros
+    column 22 row  6: 100% under macros
+    column  6 row  7: 100% under macros
+    column 17 row  7: 100% under macros
+    column  0 row  8: 0% under macros
+    column  3 row  8: 100% under macros
+    column  6 row  8: 100% under macros
+    column 14 row  8: 100% under macros
+    column  2 row  9: 24% under macros
+    column  3 row  9: 100% under macros
+    column  9 row  9: 73% under macros
+    column 19 row  9: 100% under macros
+    column  8 row 10: 100% under macros
+    column 19 row 10: 100% under macros
+    column  3 row 11: 100% under macros
+    column 14 row 11: 100% under macros
+    column 19 row 11: 100% under macros
+    column  3 row 12: 100% under macros
+    column 14 row 12: 100% under macros
+    column  8 row 13: 100% under macros
+    column 15 row 13: 48% under macros
+    column 19 row 13: 100% under macros
+    column  6 row 14: 100% under macros
+    column  8 row 14: 100% under macros
+    column 24 row 14: 0% under macros
+    column  7 row 15: 47% under macros
+    column 10 row 15: 0% under macros
+    column 15 row 15: 48% under macros
+    column 22 row 15: 0% under macros
+    column 24 row 15: 0% under macros
+    column 19 row 16: 24% under macros
+    column 23 row 16: 0% under macros
+
 What failed or went unchecked
 -----------------------------
 
@@ -255,3 +330,5 @@ What failed or went unchecked
   ``ring_node`` and a reorder SRAM write enable), and the three mutants of the
   new RTL in those draws were caught. The sign-off command's own draw passes.
 - Core skew is judged at SS only, as for release 1.0.
+- 50 of the die's 425 DRC windows were reached by none of 51 draws on the
+  released GDS (see DRC windows of the released GDS).

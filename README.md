@@ -45,8 +45,11 @@ Closed:
 
 Open:
 
-- The DRC deck runs on a fifth of the die's windows in each draw. On the ECO's GDS the draw of run
-  EC2 checked 85 of the 425 windows, clean beyond stock rules; the other windows are not yet checked.
+- The DRC deck runs on a fifth of the die's windows in each draw. On the released GDS, 51 draws (run
+  EC2's and 50 seeds) reached 375 of the 425 windows, each draw with 0 markers beyond stock rules.
+  The draws were stopped for time, since the last twenty added 0 to 5 windows each; the 50 windows
+  that none reached, 30 of them wholly on SRAM macros, are listed in `runs/eco1.rst` and were not
+  checked.
 - The placed cells (52,418) are 9.2% over the estimate of about 48,000. The sign-off size check counts
   the design's cells without buffers and ties (45,561) against 1.5 times the locked `cells = 96000`,
   a deliberate ceiling twice the estimate, so it does not bound the estimate; our own count in
@@ -103,7 +106,7 @@ the ECO database; none is carried over from release 1.0.
 | Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the frozen netlist, 57.3% routed | `make eco-check-final-layout`, sign-off goals |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7; M7 straps, M8 and M9 mesh, supply pins on M9 | sign-off routing |
 | Static IR drop at SS | at most 3% per rail | 2.13% (13.4 mV) at 97.3 mW | sign-off ir and power |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules in every draw, LVS clean, 0 router violations | sign-off drc, lvs, routing |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules in 51 draws over 375 of 425 windows, LVS clean, 0 router violations | sign-off drc, lvs, routing, `scripts/drc_seeds.sh` |
 | Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,291 or 1,292, 665 and 174 flops | `make eco-check-scan-shift`, `make eco-check-final-layout` |
 | Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl known | `make eco-check-four-state` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
@@ -152,9 +155,9 @@ Other targets:
   `eco-picture`) run the same checks on the ECO database, and `make equivalence-eco` proves its
   netlist equal to the patched RTL.
 - `bash scripts/drc_seeds.sh CONFIG OUT [PARALLEL [SEED]]` draws further DRC windows until every
-  window is checked or ten draws add none.
-- `python3 scripts/cell_causes.py NETLIST DEF` counts the placed cells by cause, and
-  `$PYTHON_EXE scripts/drc_windows.py OUT...` counts the windows that DRC draws covered.
+  window is checked or ten draws add none, and `$PYTHON_EXE scripts/drc_windows.py [--def DEF] OUT...`
+  places the windows of any set of draws on the die's grid and lists those that none reached.
+- `python3 scripts/cell_causes.py NETLIST DEF` counts the placed cells by cause.
 
 Synthesis and layout rerun when the content of their inputs changes, not their dates.
 
