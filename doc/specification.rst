@@ -895,6 +895,12 @@ Functional ECO 1), and its core chains hold 1,291 or 1,292. The tap chains
 hold 665 each and the ring chain 174. The floorplan check holds the chains of each clock to the
 one-flop balance.
 
+A scan flop whose clock pin is driven directly by a tie cell (a spare flop)
+cannot shift, so it must stay off the chains. The layout check's chain count
+and the scan shift trace leave such flops out and report how many. Every other
+scan flop must be on a chain whatever its name, and a flop with a tied clock
+on a chain fails both checks.
+
 Functional ECO 1
 ----------------
 

@@ -11,7 +11,8 @@ FLOW_TESTS ?= $(FLOW_PROJECT)/build/flow/tests
 OPENROAD_CHECK = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit
 
 .PHONY: layout-ci check-views check-views-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad placement-picture readme-picture \
-  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad check-outline-bad check-chains-bad check-scan-enable-bad
+  check-clock-trees check-clock-trees-bad layout-picture check-final-layout check-vt-bad check-outline-bad check-chains-bad check-scan-enable-bad \
+  check-chains-tied-spare check-chains-clocked-spare-bad check-chains-tied-flop-bad
 
 # CI
 # Layout to global placement, then both checks on it and both checks on their bad cases. The clock
@@ -75,6 +76,31 @@ check-chains-bad: $(PLACED_DEF)
 	  status=$$?; grep -E '^chains_unbalanced|FAIL' $(FLOW_TESTS)/chains_bad.log; \
 	  test $$status -ne 0 && grep -q 'FAIL: chains: the core_clk chains hold 1282 to 1284 flops, not within one flop' $(FLOW_TESTS)/chains_bad.log
 
+# Spare flops on the routed layout. A flop whose clock a tie cell drives is left out of the chains, one
+# on a core_clk leaf must still be on a chain whatever its name, and one with a tied clock on a chain
+# fails.
+CHAINS_SPARE = CHECK_DEF=$(FINAL_DEF) CHAINS_CASE=$(1) $(OPENROAD_CHECK) $(FLOW_PROJECT)/tests/cases/chains_spare.tcl \
+  > $(FLOW_TESTS)/chains_$(1).log 2>&1; \
+  status=$$?; grep -E '^chains_spare|^chains: .*left out|FAIL|^check_' $(FLOW_TESTS)/chains_$(1).log
+
+check-chains-tied-spare:
+	mkdir -p $(FLOW_TESTS)
+	test -s $(FINAL_DEF)
+	$(call CHAINS_SPARE,tied-spare); \
+	  test $$status -eq 0 && grep -q '^chains: 1 scan flops with a tied clock left out, such as spare_99_flop0$$' $(FLOW_TESTS)/chains_tied-spare.log
+
+check-chains-clocked-spare-bad:
+	mkdir -p $(FLOW_TESTS)
+	test -s $(FINAL_DEF)
+	$(call CHAINS_SPARE,clocked-spare); \
+	  test $$status -ne 0 && grep -q 'FAIL: chains: .* besides the 0 with a tied clock, 1 on no chain such as spare_99_flop0$$' $(FLOW_TESTS)/chains_clocked-spare.log
+
+check-chains-tied-flop-bad:
+	mkdir -p $(FLOW_TESTS)
+	test -s $(FINAL_DEF)
+	$(call CHAINS_SPARE,tied-flop); \
+	  test $$status -ne 0 && grep -q 'FAIL: chains: chain [0-7] holds spare_99_flop0, which cannot shift, its clock is tied by spare_99_tie1$$' $(FLOW_TESTS)/chains_tied-flop.log
+
 # The SLVT share on a few cells, two of three SLVT, fill aside.
 check-vt-bad:
 	mkdir -p $(FLOW_TESTS)
@@ -87,7 +113,7 @@ check-vt-bad:
 check-final-layout:
 	test -s $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/scripts/check_floorplan.tcl \
-	  > $(dir $(FINAL_DEF))final_layout.log 2>&1; status=$$?; grep -E '^(utilization|vt|FAIL|PENDING|check_)' $(dir $(FINAL_DEF))final_layout.log; \
+	  > $(dir $(FINAL_DEF))final_layout.log 2>&1; status=$$?; grep -E '^(utilization|vt|FAIL|PENDING|check_)|^chains: .*left out' $(dir $(FINAL_DEF))final_layout.log; \
 	  test $$status -eq 0
 
 # PICTURE

@@ -266,6 +266,8 @@ if {"bands" in $checks} {
 # Thirteen chains from scan_in to scan_out: 0 to 7 on core_clk, 8 and 9 on tapa_fclk, 10 and 11 on
 # tapb_fclk, 12 on ring_clk. Every scan flop is on one chain, none crosses a domain, the chains of one
 # clock hold within one flop of each other, and no synchronizer first stage is a scan flop.
+# A scan flop whose clock pin a tie cell drives (a spare) cannot shift, so it must be on no chain and is
+# left out of the count. The tie alone decides, never the name.
 # The next scan flop of a chain and whether the chain's output port follows: both are searched from a
 # net through buffers, delay cells and inverters, which hold repair puts on the chains after routing.
 proc scan_next_stage {net tail} {
@@ -292,10 +294,23 @@ proc scan_next_stage {net tail} {
   return [list $next $reaches_tail]
 }
 
+# The tie cell that drives a register's clock pin directly, or nothing.
+proc scan_clock_tie {inst} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver getIoType] ne "OUTPUT"} continue
+    set cell [$driver getInst]
+    if {[regexp {^TIE(LO|HI)} [[$cell getMaster] getName]]} { return [$cell getName] }
+  }
+  return ""
+}
+
 if {"chains" in $checks} {
   set domains {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk tapa_fclk tapa_fclk tapb_fclk tapb_fclk ring_clk}
   set on_chain 0
   set lengths {}
+  array unset chained
   for {set number 0} {$number < 13} {incr number} {
     set domain [lindex $domains $number]
     set tail [[$block findBTerm "scan_out\[$number\]"] getNet]
@@ -310,10 +325,16 @@ if {"chains" in $checks} {
       }
       if {$next eq ""} break
       incr length
-      set found [scan_clock_domain $next]
-      if {$found ne $domain} {
-        fail floorplan_chains "chains: chain $number reaches [$next getName] on $found"
-        break
+      set chained([$next getName]) $number
+      set tie [scan_clock_tie $next]
+      if {$tie ne ""} {
+        fail floorplan_chains "chains: chain $number holds [$next getName], which cannot shift, its clock is tied by $tie"
+      } else {
+        set found [scan_clock_domain $next]
+        if {$found ne $domain} {
+          fail floorplan_chains "chains: chain $number reaches [$next getName] on $found"
+          break
+        }
       }
       set net [[$next findITerm QN] getNet]
       if {$net eq "NULL"} break
@@ -333,15 +354,29 @@ if {"chains" in $checks} {
     }
   }
   set scan_flops 0
+  set left_out {}
+  set unchained {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     incr scan_flops
     if {[scan_first_stage $inst]} {
       fail floorplan_chains "chains: [$inst getName] is a synchronizer first stage on a chain"
     }
+    if {[info exists chained([$inst getName])]} continue
+    if {[scan_clock_tie $inst] ne ""} {
+      lappend left_out [$inst getName]
+    } else {
+      lappend unchained [$inst getName]
+    }
   }
-  if {$on_chain != $scan_flops} {
-    fail floorplan_chains "chains: $on_chain flops on the chains, $scan_flops scan flops in the design"
+  set message "chains: [llength $left_out] scan flops with a tied clock left out"
+  if {[llength $left_out]} { append message ", such as [lindex $left_out 0]" }
+  puts $message
+  set expected [expr {$scan_flops - [llength $left_out]}]
+  if {$on_chain != $expected || [llength $unchained]} {
+    set message "chains: $on_chain flops on the chains, $expected scan flops in the design besides the [llength $left_out] with a tied clock"
+    if {[llength $unchained]} { append message ", [llength $unchained] on no chain such as [lindex $unchained 0]" }
+    fail floorplan_chains $message
   }
 }
 

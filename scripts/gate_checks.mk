@@ -9,7 +9,8 @@ GATE_THREADS ?= 3
 SCAN_SIMULATOR ?= simulator
 export GATE_THREADS SCAN_SIMULATOR
 
-.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad gate-netlist
+.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad gate-netlist \
+  check-scan-shift-tied-spare check-scan-shift-clocked-spare-bad check-scan-shift-tied-flop-bad
 
 # Runs check $(1) on the bad netlist $(2), made by mutation $(3), and passes only if the check fails
 # and its log matches the pattern $(4).
@@ -17,7 +18,7 @@ define expect_failure
 	mkdir -p $(GATE_BUILD)/bad
 	python3 $(GATE_PROJECT)/tests/cases/mutate_netlist.py $(3) $(NETLIST_FINAL) $(GATE_BUILD)/bad/$(2).v
 	bash $(GATE_SCRIPTS)/$(1).sh $(GATE_BUILD)/bad/$(2).v $(GATE_BUILD)/bad/$(2) > $(GATE_BUILD)/bad/$(2).log 2>&1; \
-	  status=$$?; grep -E 'FAIL' $(GATE_BUILD)/bad/$(2).log; \
+	  status=$$?; grep -E 'FAIL|^trace( chain +[0-9]+)?: ' $(GATE_BUILD)/bad/$(2).log; \
 	  test $$status -ne 0 && grep -q -E $(4) $(GATE_BUILD)/bad/$(2).log
 endef
 
@@ -32,6 +33,24 @@ check-scan-shift-bad:
 	$(call expect_failure,scan_shift,scan_swapped,swap-chains,'chain  0: chain ends at scan_out\[8\]')
 	$(call expect_failure,scan_shift,scan_broken,break-link,'chain  5: chain stops after')
 	$(call expect_failure,scan_shift,scan_enable_tied,scan-enable,'^chain  3 .* FAIL')
+
+# Spare flops. One whose every input a tie cell holds, clock included, is left out and the chains
+# shift. One clocked from a core_clk leaf must be on a chain whatever its name, and one with a tied
+# clock stitched into chain 5 cannot shift; both stop the trace. A comma splits the arguments of
+# call, so the patterns match it with a dot.
+check-scan-shift-tied-spare:
+	mkdir -p $(GATE_BUILD)/spare
+	python3 $(GATE_PROJECT)/tests/cases/mutate_netlist.py tied-spare $(NETLIST_FINAL) $(GATE_BUILD)/spare/tied_spare.v
+	bash $(GATE_SCRIPTS)/scan_shift.sh $(GATE_BUILD)/spare/tied_spare.v $(GATE_BUILD)/spare/tied_spare > $(GATE_BUILD)/spare/tied_spare.log 2>&1; \
+	  status=$$?; grep -E 'FAIL|PASS|left out' $(GATE_BUILD)/spare/tied_spare.log; \
+	  test $$status -eq 0 && grep -q '^trace: 1 scan flops with a tied clock left out, such as spare_99_flop0$$' $(GATE_BUILD)/spare/tied_spare.log && \
+	  grep -q '^scan shift PASS: 13 of 13 chains pass, .* 1 with a tied clock left out' $(GATE_BUILD)/spare/tied_spare.log
+
+check-scan-shift-clocked-spare-bad:
+	$(call expect_failure,scan_shift,clocked_spare,clocked-spare,'^trace: 1 scan flops on no chain. such as spare_99_flop0$$')
+
+check-scan-shift-tied-flop-bad:
+	$(call expect_failure,scan_shift,tied_flop,tied-flop,'^trace chain  5: spare_99_flop0 cannot shift. its clock is tied by spare_99_tie1$$')
 
 # FOUR-STATE RESET
 check-four-state:

@@ -69,6 +69,7 @@ esac
 # RESULTS
 chains=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["chains"]))' "$out/chains.json")
 flops=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["scan_flops"])' "$out/chains.json")
+tied=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["tied_clock"])' "$out/chains.json")
 awk '/^shift chain / {
   verdict = ($12 == "PASS") ? "PASS" : "FAIL"
   line = sprintf("chain %2d  %-9s  length %4d  parity %d  %s", $3, $5, $7, $9, verdict)
@@ -78,7 +79,7 @@ awk '/^shift chain / {
 passed=$(grep -c '^shift chain .* PASS$' "$out/simulate.log")
 reported=$(grep -c '^shift chain ' "$out/simulate.log")
 seconds=$(( $(date +%s) - start ))
-summary="$passed of $chains chains pass, $flops scan flops, $engine, $seconds s, log $out/simulate.log"
+summary="$passed of $chains chains pass, $flops scan flops, $tied with a tied clock left out, $engine, $seconds s, log $out/simulate.log"
 if [ "$sim_status" -ne 0 ] || [ "$reported" -ne "$chains" ] || [ "$passed" -ne "$chains" ] \
   || ! grep -q '^shift done: ' "$out/simulate.log"; then
   [ "$sim_status" -eq 0 ] || tail -5 "$out/simulate.log"

@@ -12,6 +12,7 @@ SPECIFIED_CLOCK = {index: "core_clk" for index in range(8)}
 SPECIFIED_CLOCK.update({8: "tapa_fclk", 9: "tapa_fclk", 10: "tapb_fclk", 11: "tapb_fclk", 12: "ring_clk"})
 CLOCKS = ["core_clk", "tapa_fclk", "tapb_fclk", "ring_clk"]
 SYNCHRONIZER_STAGE = re.compile(r"(^|/)u_\w*sync/stage1\b")
+TIE_CELL = re.compile(r"^TIE(LO|HI)\w*_ASAP7_75t_(R|L|SL)$")
 
 
 def scan_successors(graph, net):
@@ -34,6 +35,15 @@ def scan_successors(graph, net):
                 step = 1 if INVERTING.match(instance.cell) else 0
                 pending.append((graph.pin_net(instance, "Y"), inversions + step))
     return found
+
+
+def clock_tie(graph, instance):
+    """The tie cell that drives a flop's clock pin directly, or None."""
+    net = graph.pin_net(instance, "CLK")
+    driver = graph.drivers.get(net) if net is not None else None
+    if driver is not None and TIE_CELL.match(driver[0].cell):
+        return driver[0].name
+    return None
 
 
 def first_stages(graph, clock_of):
@@ -66,6 +76,8 @@ def trace(graph):
         return clocks[instance.name][0]
 
     scan_flops = [instance for instance in netlist.instances if SCAN_FLOP.match(instance.cell)]
+    ties = {instance.name: clock_tie(graph, instance) for instance in scan_flops}
+    tied = {name for name, tie in ties.items() if tie}
     structural_stages = first_stages(graph, clock_of)
     named_stages = {instance.name for instance in netlist.instances
                     if "CLK" in instance.pins and SYNCHRONIZER_STAGE.search(instance.name)}
@@ -105,6 +117,8 @@ def trace(graph):
                 break
             owner[target.name] = index
             chain["members"].append(target.name)
+            if target.name in tied:
+                chain["problems"].append(f"{target.name} cannot shift, its clock is tied by {ties[target.name]}")
             inversions += 1
             net = graph.pin_net(target, "QN")
             if net is None:
@@ -118,6 +132,8 @@ def trace(graph):
         # CLOCK DOMAIN
         domains = {}
         for name in chain["members"]:
+            if name in tied:
+                continue
             root, clock_inversions = graph.clock_root(graph.by_name[name])
             key = (root, clock_inversions % 2)
             domains.setdefault(key, []).append(name)
@@ -147,7 +163,10 @@ def trace(graph):
             chain["problems"].append(f"{len(on_chain)} synchronizer first stages on the chain, such as {on_chain[0]}")
 
     # COVERAGE OF THE SCAN FLOPS
-    missing = [instance.name for instance in scan_flops if instance.name not in owner]
+    # A flop whose clock pin a tie cell drives (a spare) belongs on no chain. Any other clock, whatever
+    # the flop's name, puts it on one.
+    left_out = sorted(name for name in tied if name not in owner)
+    missing = [instance.name for instance in scan_flops if instance.name not in owner and instance.name not in tied]
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
     if len(scan_in) != 13:
@@ -155,6 +174,8 @@ def trace(graph):
     plain_stages = [name for name in stages if not SCAN_FLOP.match(graph.by_name[name].cell)]
     return {
         "scan_flops": len(scan_flops),
+        "tied_clock": len(left_out),
+        "tied_clock_examples": left_out[:5],
         "first_stages": len(stages),
         "first_stages_plain": len(plain_stages),
         "first_stages_unnamed": sorted(structural_stages - named_stages)[:5],
@@ -202,6 +223,8 @@ def main():
             print(f"trace chain {chain['index']:2d}: {problem}")
     for problem in result["problems"]:
         print(f"trace: {problem}")
+    example = f", such as {result['tied_clock_examples'][0]}" if result["tied_clock"] else ""
+    print(f"trace: {result['tied_clock']} scan flops with a tied clock left out{example}")
     total = sum(chain["length"] for chain in result["chains"])
     print(f"trace: {result['scan_flops']} scan flops, {total} on chains, "
           f"{result['first_stages']} synchronizer first stages, reset synchronizers included "

@@ -71,9 +71,19 @@ def tie_low(mutation, name):
     return f"{name}_net"
 
 
+def spare_flop(mutation, clock, scan_in, scan_enable, scan_out=None):
+    """A spare-named SDFHx1 whose other inputs a tie cell holds low."""
+    tie = tie_low(mutation, "spare_99_tie1")
+    pins = {"CLK": clock or tie, "D": tie, "SE": scan_enable or tie, "SI": scan_in or tie}
+    connections = ", ".join(f".{pin}({net_text(net)})" for pin, net in pins.items())
+    mutation.add(f"SDFHx1_ASAP7_75t_L spare_99_flop0 ({connections}, .QN({scan_out or ''}));")
+    return tie
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bad copies of a layout netlist for the gate-level checks.")
-    parser.add_argument("kind", choices=["swap-chains", "break-link", "scan-enable", "hold-output"])
+    parser.add_argument("kind", choices=["swap-chains", "break-link", "scan-enable", "hold-output",
+                                         "clocked-spare", "tied-flop", "tied-spare"])
     parser.add_argument("netlist")
     parser.add_argument("target")
     parser.add_argument("--port", default="rec_valid", help="output whose flop holds itself (hold-output)")
@@ -96,6 +106,9 @@ def main():
             mutation.add(f"INVx1_ASAP7_75t_R hold_output_inverter (.A({net_text(held)}), .Y(hold_output_net));")
             mutation.connect(flop, "D", "hold_output_net")
             change = f"{flop.name} (behind {options.port}) holds its own value"
+        elif options.kind == "tied-spare":
+            tie = spare_flop(mutation, None, None, None)
+            change = f"spare_99_flop0 added on no chain, every input tied by {tie}"
         else:
             chains = {chain["index"]: chain for chain in scan_trace.trace(graph)["chains"]}
 
@@ -113,6 +126,17 @@ def main():
                 flop = member(5, 200)
                 mutation.connect(flop, "SI", tie_low(mutation, "broken_link_tie"))
                 change = f"scan input of {flop.name} (chain 5, flop 200) tied low"
+            elif options.kind == "clocked-spare":
+                leaf = graph.pin_net(member(0, 100), "CLK")
+                spare_flop(mutation, leaf, None, None)
+                change = f"spare_99_flop0 added on no chain, clocked by the core_clk leaf net {leaf}"
+            elif options.kind == "tied-flop":
+                follower = member(5, 200)
+                mutation.add("wire spare_99_flop0_out;")
+                spare_flop(mutation, None, graph.pin_net(follower, "SI"), graph.pin_net(follower, "SE"),
+                           "spare_99_flop0_out")
+                mutation.connect(follower, "SI", "spare_99_flop0_out")
+                change = f"spare_99_flop0, its clock tied, stitched into chain 5 before {follower.name} (flop 200)"
             else:
                 flop = member(3, 600)
                 mutation.connect(flop, "SE", tie_low(mutation, "scan_enable_tie"))

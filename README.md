@@ -147,6 +147,13 @@ Other targets:
   `build/flow/final/` (about four minutes on eight threads). `make check-clock-trees`,
   `make check-final-layout`, `make check-scan-shift`, `make check-four-state`, `make views`,
   `make check-views`, `make layout-picture` and `make readme-picture` read its results.
+- `make check-chains-tied-spare`, `make check-chains-clocked-spare-bad` and
+  `make check-chains-tied-flop-bad` add one spare scan flop to the final DEF and run the chain check.
+  The first passes and reports the flop left out, since a tie cell holds every input, its clock
+  included. The other two must fail: the flop is clocked from a core_clk leaf and on no chain, or its
+  clock is tied and it sits on a chain. `make check-scan-shift-tied-spare`,
+  `make check-scan-shift-clocked-spare-bad` and `make check-scan-shift-tied-flop-bad` make the same
+  three cases on the netlist of `NETLIST_FINAL` for the scan shift.
 - `make coverage` runs the sign-off coverage check.
 - `make lane-margins`, `make path-classes` and their `-bad` cases read the final DEF and the sign-off
   parasitics in `build/signoff/full/parasitics`, and write under `build/` unless `RECORD=1`.
