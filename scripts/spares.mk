@@ -1,0 +1,104 @@
+# SPARE GROUPS OF ECO 2
+# The spare check and the table of groups read the ECO 2 database and never start its layout. The
+# synthetic cases add groups in memory to release 1.1's database, which holds none.
+
+SPARES_SCRIPTS := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
+SPARES_PROJECT := $(patsubst %/,%,$(dir $(SPARES_SCRIPTS)))
+FLOW_HOME ?= /opt/orfs/flow
+SPARES_DEF ?= $(SPARES_PROJECT)/build/eco2/final/flow_stitcher.def
+SPARES_BASE_DEF ?= $(SPARES_PROJECT)/build/eco1/final/flow_stitcher.def
+SPARES_OUT ?= $(SPARES_PROJECT)/build/spares
+SPARES_MIN_GROUPS ?= 40
+SPARES_CELL_DISTANCE ?= 20.0
+SPARES_LEAF_DISTANCE ?= 25.0
+SPARES_THREADS ?= 2
+SPARES_RUN ?=
+SPARE_TABLE ?= $(SPARES_PROJECT)/doc/spare_groups.rst
+SPARES_CASES := $(SPARES_PROJECT)/tests/cases/spare_groups.tcl
+SPARES_COMMA := ,
+
+SPARES_LIMITS = SPARES_MIN_GROUPS=$(SPARES_MIN_GROUPS) SPARES_CELL_DISTANCE=$(SPARES_CELL_DISTANCE) \
+  SPARES_LEAF_DISTANCE=$(SPARES_LEAF_DISTANCE)
+SPARES_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(SPARES_THREADS) -exit $(SPARES_SCRIPTS)/check_spares.tcl
+SPARES_CHECK = $(SPARES_LIMITS) $(SPARES_OPENROAD)
+
+# The DEF as the table names it, inside the project where it can.
+SPARES_SOURCE = $(patsubst $(SPARES_PROJECT)/%,%,$(abspath $(1)))
+
+.PHONY: check-spares check-spares-bad check-spares-synthetic spare-table spare-table-synthetic
+
+check-spares:
+	test -s $(SPARES_DEF)
+	mkdir -p $(SPARES_OUT)
+	SPARES_DEF=$(SPARES_DEF) $(SPARES_CHECK) > $(SPARES_OUT)/check_spares.log 2>&1; status=$$?; \
+	  grep -E '^(contents|groups|inputs|clock pins|outputs|tie nets|compact|cell distance|leaves|leaf|FAIL|check_spares)' \
+	    $(SPARES_OUT)/check_spares.log || tail -20 $(SPARES_OUT)/check_spares.log; \
+	  test $$status -eq 0
+
+# The table is written only when the check passes. The committed one comes from the ECO 2 database.
+spare-table:
+	test -s $(SPARES_DEF)
+	mkdir -p $(SPARES_OUT)
+	SPARES_DEF=$(SPARES_DEF) SPARES_TABLE=$(SPARE_TABLE) SPARES_SOURCE=$(call SPARES_SOURCE,$(SPARES_DEF)) \
+	  SPARES_RUN='$(SPARES_RUN)' $(SPARES_CHECK) > $(SPARES_OUT)/spare_table.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_spares)' $(SPARES_OUT)/spare_table.log || tail -20 $(SPARES_OUT)/spare_table.log; \
+	  test $$status -eq 0 && test -s $(SPARE_TABLE)
+
+# SYNTHETIC GROUPS
+# An 8 x 6 grid of groups on release 1.1's database, each on the standard cell nearest its grid
+# point, and further groups until every cell has one within 19 um. The check must pass on it.
+check-spares-synthetic spare-table-synthetic: SPARES_SYNTHETIC = SPARES_DEF=$(SPARES_BASE_DEF) \
+  SPARES_SETUP=$(SPARES_CASES) SPARES_GRID=8x6 SPARES_FILL=19
+
+check-spares-synthetic:
+	test -s $(SPARES_BASE_DEF)
+	mkdir -p $(SPARES_OUT)
+	$(SPARES_SYNTHETIC) $(SPARES_CHECK) > $(SPARES_OUT)/synthetic.log 2>&1; status=$$?; \
+	  grep -E '^(spare_groups|contents|groups|inputs|clock pins|outputs|tie nets|compact|cell distance|leaves|leaf|FAIL|check_spares)' \
+	    $(SPARES_OUT)/synthetic.log || tail -20 $(SPARES_OUT)/synthetic.log; \
+	  test $$status -eq 0
+
+# The table of the synthetic groups goes under build/ alone.
+spare-table-synthetic:
+	test -s $(SPARES_BASE_DEF)
+	mkdir -p $(SPARES_OUT)
+	$(SPARES_SYNTHETIC) SPARES_TABLE=$(SPARES_OUT)/spare_groups_synthetic.rst SPARES_COMMAND='make spare-table-synthetic' \
+	  SPARES_SOURCE=$(call SPARES_SOURCE,$(SPARES_BASE_DEF)) $(SPARES_CHECK) > $(SPARES_OUT)/synthetic_table.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|check_spares)' $(SPARES_OUT)/synthetic_table.log; \
+	  test $$status -eq 0 && test -s $(SPARES_OUT)/spare_groups_synthetic.rst
+
+# BAD CASES
+# The synthetic groups with group 02 damaged: an input on the signal net of a nearby cell, the first
+# flop clocked from the leaf of a nearby core flop, an output on a net, and the XOR2 removed. Each
+# gives exactly its own failure. Then release 1.1's database without spares, and two groups alone,
+# the second moved into the north-west corner of the core with its HB4 a further 25 um east. The
+# core_clk tree is dense enough that no place in the core lies 25 um from an ungated leaf, so the
+# last case bounds the leaf distance at 10 um to see that limit fail.
+check-spares-bad:
+	test -s $(SPARES_BASE_DEF)
+	mkdir -p $(SPARES_OUT)
+	$(call spares_bad,input,8x6,19,1,'inputs: spare_02_nand0/A is on net .* driven by .*$(SPARES_COMMA) not on a tie net of group 02$$')
+	$(call spares_bad,clock,8x6,19,1,'clock pins: spare_02_flop0/CLK is on net .* driven by .*$(SPARES_COMMA) not on a tie net of group 02$$')
+	$(call spares_bad,output,8x6,19,1,'outputs: spare_02_inv0/Y is on net eco_fix_02$$')
+	$(call spares_bad,missing,8x6,19,1,'contents: group 02 lacks spare_02_xor2$$')
+	SPARES_DEF=$(SPARES_BASE_DEF) $(SPARES_CHECK) > $(SPARES_OUT)/bad_none.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_spares)' $(SPARES_OUT)/bad_none.log; \
+	  test $$status -ne 0 && test $$(grep -c '^FAIL' $(SPARES_OUT)/bad_none.log) -eq 1 && \
+	  grep -q '^FAIL: groups: no instance named spare_\*$$' $(SPARES_OUT)/bad_none.log
+	$(call spares_bad,far,2x1,0,7,'groups: 2 groups$(SPARES_COMMA) under 40$$' \
+	  'cell distance: .* lies [0-9.]* um from the nearest group (0[12])$(SPARES_COMMA) over 20.0 um$$' \
+	  'compact: spare_02_hb1 lies [0-9.]* um from its group.s centre$(SPARES_COMMA) over 10.0 um$$' \
+	  'leaf core_clk: group 02 lies [0-9.]* um from its nearest ungated core_clk leaf$(SPARES_COMMA) over 10.0 um$$' \
+	  'leaf tapa_fclk: leaf .* lies [0-9.]* um from the nearest group$(SPARES_COMMA) over 10.0 um$$' \
+	  'leaf tapb_fclk: leaf .* lies [0-9.]* um from the nearest group$(SPARES_COMMA) over 10.0 um$$' \
+	  'leaf ring_clk: leaf .* lies [0-9.]* um from the nearest group$(SPARES_COMMA) over 10.0 um$$',SPARES_LEAF_DISTANCE=10)
+
+# One damaged case: $(1) case, $(2) grid, $(3) fill distance, $(4) number of failures, $(5) the
+# expected ones, $(6) limits that differ from the defaults.
+define spares_bad
+	SPARES_DEF=$(SPARES_BASE_DEF) SPARES_SETUP=$(SPARES_CASES) SPARES_GRID=$(2) SPARES_FILL=$(3) SPARES_CASE=$(1) \
+	  $(SPARES_LIMITS) $(6) $(SPARES_OPENROAD) > $(SPARES_OUT)/bad_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_spares)' $(SPARES_OUT)/bad_$(1).log; \
+	  test $$status -ne 0 && test $$(grep -c '^FAIL' $(SPARES_OUT)/bad_$(1).log) -eq $(4) && \
+	  for message in $(5); do grep -q "^FAIL: $$message" $(SPARES_OUT)/bad_$(1).log || exit 1; done
+endef
