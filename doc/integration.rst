@@ -398,8 +398,9 @@ Release 1.0's models gave 544.6, 404.7 and 325.7 ps. Functional ECO 1 hangs
 the new event logic on the ``rec_valid`` register, whose clock-to-output grew
 by 4 to 7 ps.
 
-The clock-to-output is the late arc at the first point of its tables (no
-clock transition, 2.7 fF). The models do not show:
+The clock-to-output is the late arc at the first point of its tables: no
+clock transition, and no load but the port's own net (0.34 fF at
+``rec_valid``). The models do not show:
 
 - the shift mode, for which only the SDC is handed over;
 - exceptions given with ``-to`` or ``-through``, among them the 400 ps bound
@@ -417,3 +418,75 @@ with the clock trees, the repair buffers and the stitched scan chains, but no
 supply connections. The fill, decap and tap cells have no signal pin and are
 left out. One SPEF serves every corner, because ASAP7 has one set of
 extraction rules.
+
+The rec_valid clock-to-output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow model gives ``rec_valid`` 551.7 ps, while the 128 data bits read
+445 to 532 ps. We traced the arc in OpenSTA on the database of run EC2 (the
+same DEF as run EC3) with the SS libraries only. With the settings of the
+model (the SPEF of the views, no derate, no load outside the port and an edge
+without transition at the ``core_clk`` pin) the path arrives at 551.2 ps, so
+the figure is the real path of the block and not an effect of the model
+writer. With the settings of sign-off (its SS extraction, the 5% derate, the
+``BUFx4`` driver on every input and 5 fF at the port) the same path arrives at
+610.9 ps against 738.9 ps required, the +127.9 ps that sign-off reports for
+the 470 ps output budget of the record port.
+
+The parts of the path at SS, in ps, against two data bits. ``rec_data[127]``
+has the next output pin, beyond ``rec_ready`` and 1.9 um away, and its
+register sits 3 um from the ``rec_valid`` register. ``rec_data[69]`` is the
+worst data bit at sign-off.
+
+==========================  ===============  ==================  ===================  ==================
+Part                        rec_valid model  rec_valid sign-off  rec_data[127] model  rec_data[69] model
+==========================  ===============  ==================  ===================  ==================
+Insertion to the register   269.1            301.9               262.3                258.6
+Register clock-to-output    77.1             80.2                109.3                118.5
+Wire and inverter           39.5             40.5                26.2                 84.8
+Repair buffers and wires    144.6            153.0               0.1                  1.4
+Port buffer                 20.8             34.3                61.9                 54.1
+Wire to the port            0.0              1.0                 18.0                 11.6
+Arrival at the port         551.2            610.9               477.7                529.0
+Liberty model               551.7                                477.8                529.1
+Load at the port (fF)       0.34             5.34                18.06                15.04
+Sign-off setup slack                         +127.9              +206.8               +147.6
+==========================  ===============  ==================  ===================  ==================
+
+The repair buffers make the difference. The ``rec_valid`` register selects
+between holding and advancing each of the 128 data bits and the queue state,
+so in the placed netlist its output had 274 loads and the inverted copy, which
+also drives the port buffer, another 143. The design repair of the placement
+stage in release 1.0's layout (``repair_design``, 2,147 buffers in 1,074
+nets) split both nets into trees by slew and capacitance. The port, at the north end of the east group,
+was the farthest load, and its buffer now hangs from the deepest branch:
+``_046187_`` (INVx2, 13 loads), ``load_slew22398`` (BUFx3, 14 loads),
+``load_slew22400`` (BUFx3, 26 loads), ``load_slew22401`` (BUFx2) and
+``output1473``. The branch runs 35 um south to the inverter, 83 um east and
+86 um north along the east edge, about 230 um between cell centres against
+160 um straight from the register to the pin. ``rec_data[127]`` leaves the
+same spot through its own inverter and port buffer and reaches its pin about
+100 ps sooner.
+
+The other parts do not explain the figure. The register is clocked 13 ps
+after the mean arrival (255.7 ps), within the skew of the tree. Its
+clock-to-output is the fastest of the three registers (an SLVT flop with
+three loads), and its port buffer drives only the pin. The load of the model
+does not raise it either: the first point of 108 of the 128 data bits lies
+above 5 fF (up to 23 fF), because most of their port buffers stand by their
+registers, and ``rec_valid`` reads 563.8 ps at the 5 fF of the constraints.
+
+Release 1.0 has the same chain (145.4 ps). Functional ECO 1 added an INVx1
+(``eco1_046647_``) as the third load of the register, which adds 6.1 ps to
+its clock-to-output and 2.2 ps to the inverter. We traced release 1.0 with
+its sign-off extraction, since the SPEF of its views is not kept, and got
+543.5 ps against 544.6 ps in its model. The database of run F3 is not kept,
+so its 473.9 ps was not traced.
+
+The chain comes from a stage of the frozen flow and stays in release 1.1,
+whose record budget holds with +127.9 ps. For a later layout from RTL, the
+port should get a branch of its own before the placement repair: a buffer by
+the register that drives only the port buffer, with its net kept from the
+repair, or a second ``rec_valid`` register for the port alone, which would
+need a reason in the RTL commit. From the ``rec_data[127]`` path we expect
+about 480 ps at SS, an estimate that no layout has checked.

@@ -56,8 +56,12 @@ Open:
   `runs/layout_closure.rst` does.
 - 405 of release 1.0's 544 hold buffers sit on scan links between leaves of the core tree, whose local
   skew exceeds clock-to-output less the hold margin.
-- The `rec_valid` clock-to-output of the timing models, 551.7 ps at SS (544.6 ps in release 1.0,
-  473.9 ps on run F3), has not been traced to its cause.
+- The `rec_valid` clock-to-output of the timing models, 551.7 ps at SS (544.6 ps in release 1.0),
+  is about 100 ps over a data bit from the same spot. Its port buffer hangs behind three buffers of
+  the placement stage's design repair on the register's high-fanout net. It stays in release 1.1,
+  whose record budget holds with +127.9 ps, and the fix for a later layout is given in the
+  *Flow stitcher integration notes* (section The rec_valid clock-to-output). The 473.9 ps of run F3
+  was not traced, because its database is not kept.
 - The patched bench takes no counter past 65,535, so the carry into the upper half of `GAPS` and
   `BEHIND` is simulated nowhere; the equivalence proofs cover it. Two extra mutant draws (seeds 2 and
   3) on the patched copy caught 86.7% and 80% of all mutants, the second under the 85% bar, with
