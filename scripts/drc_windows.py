@@ -28,6 +28,11 @@ import klayout.db as db
 
 CUT_LAYERS = {35, 45, 55, 65}
 MARGIN = 0.6
+WINDOW = 10
+
+
+def grid_shape(width, height):
+    return math.ceil(width / WINDOW - 1e-6), math.ceil(height / WINDOW - 1e-6)
 
 
 def vote(low, high, pitch, count, votes):
@@ -46,8 +51,7 @@ def window_key(path):
     die = top.dbbox()
     if die.empty():
         return None, None
-    columns = math.ceil(die.width() / 10 - 1e-6)
-    rows = math.ceil(die.height() / 10 - 1e-6)
+    columns, rows = grid_shape(die.width(), die.height())
     column_votes = collections.Counter()
     row_votes = collections.Counter()
     for index in layout.layer_indexes():
@@ -106,45 +110,57 @@ def macro_boxes(def_path):
     return boxes
 
 
+def read_draw(folder):
+    paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    found = [window_key(path) for path in paths]
+    problems = []
+    unknown = sum(1 for key, size in found if key is None)
+    if unknown:
+        problems.append("{}: {} clipped files give no window".format(folder, unknown))
+    keys = {key for key, size in found if key is not None}
+    grid = None
+    for key, size in found:
+        if size is not None:
+            grid = size
+    die_size = None
+    if paths:
+        layout = db.Layout()
+        layout.read(paths[0])
+        box = layout.top_cell().dbbox()
+        die_size = (box.width(), box.height())
+    if len(keys) != len(paths):
+        problems.append("{}: {} clipped files give {} grid cells".format(folder, len(paths), len(keys)))
+    verdict = "no report"
+    failed = False
+    try:
+        with open(os.path.join(folder, "report.json")) as stream:
+            check = json.load(stream)["checks"]["drc"]
+        markers = check["figures"]["drc_violations"]["value"]
+        passed = sum(1 for item in check["items"] if item["status"] == "pass")
+        verdict = "{}, {} of {} items passed, {} markers beyond stock rules".format(
+            check["status"], passed, len(check["items"]), markers)
+        failed = check["status"] != "pass"
+    except (OSError, KeyError, TypeError, ValueError) as error:
+        verdict = "no readable verdict ({!r})".format(error)
+        failed = True
+    failures = len(problems) + (1 if failed else 0) + (0 if keys else 1)
+    return keys, grid, die_size, verdict, problems, failures
+
+
 def main(folders, def_path=None):
     every = set()
     grid = None
     die_size = None
     failures = 0
     for folder in folders:
-        paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
-        found = [window_key(path) for path in paths]
-        unknown = sum(1 for key, size in found if key is None)
-        if unknown:
-            print("{}: {} clipped files give no window".format(folder, unknown))
-            failures += 1
-        keys = {key for key, size in found if key is not None}
-        for key, size in found:
-            if size is not None:
-                grid = size
-        if paths and die_size is None:
-            layout = db.Layout()
-            layout.read(paths[0])
-            box = layout.top_cell().dbbox()
-            die_size = (box.width(), box.height())
-        if len(keys) != len(paths):
-            print("{}: {} clipped files give {} grid cells".format(folder, len(paths), len(keys)))
-            failures += 1
-        verdict = "no report"
-        try:
-            with open(os.path.join(folder, "report.json")) as stream:
-                check = json.load(stream)["checks"]["drc"]
-            markers = check["figures"]["drc_violations"]["value"]
-            passed = sum(1 for item in check["items"] if item["status"] == "pass")
-            verdict = "{}, {} of {} items passed, {} markers beyond stock rules".format(
-                check["status"], passed, len(check["items"]), markers)
-            if check["status"] != "pass":
-                failures += 1
-        except (OSError, KeyError, TypeError, ValueError) as error:
-            verdict = "no readable verdict ({!r})".format(error)
-            failures += 1
-        if not keys:
-            failures += 1
+        keys, draw_grid, draw_die, verdict, problems, draw_failures = read_draw(folder)
+        for line in problems:
+            print(line)
+        failures += draw_failures
+        if draw_grid is not None:
+            grid = draw_grid
+        if die_size is None:
+            die_size = draw_die
         print("{}: {} windows, {} new, drc {}".format(folder, len(keys), len(keys - every), verdict))
         every |= keys
     print("distinct windows over {} runs: {}".format(len(folders), len(every)))
