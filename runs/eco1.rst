@@ -317,6 +317,124 @@ less under them. These 50 windows were not checked by the deck.
     column 19 row 16: 24% under macros
     column 23 row 16: 0% under macros
 
+Windows changed by the ECO
+--------------------------
+
+A window that the ECO left alone holds the same layout as in release 1.0, so
+the draws matter most in the windows where cells or wires changed. We listed
+those with ``scripts/changed_windows.py``, run as ``make -f
+scripts/changed_windows.mk changed-windows-eco1`` on release 1.0's DEF (MD5
+84264421c4725fc1a839058940d19ff7) and release 1.1's (run EC2's, MD5
+3a3f0dea7811248bedd55adda1ad33c1) with the 51 draws above. A component counts
+when it was added, removed, moved or given another master, in every window
+its placed box touches in either DEF. A net counts when its routing statements
+differ, and then only the wire segments, vias and rectangles that one DEF
+alone holds, each by its own box with half the wire width added on every side.
+Filler, decap and tap cells are counted apart, because the ECO removes and
+refills them. The draws are read as ``scripts/drc_windows.py`` reads them, on
+the same grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change from release 1.0 to release 1.1
+     - Count
+   * - Cells added
+     - 452, none removed, moved or given another master
+   * - Filler cells
+     - 225 added, 547 removed, 119 given another master
+   * - Nets
+     - 452 new and 163 rerouted (615), special nets unchanged
+   * - Wire segments, vias and rectangles
+     - 3,070 only in release 1.0, 16,458 only in release 1.1
+   * - Windows changed
+     - 106 of 425, all with changed wires, 19 with added cells, none with fillers alone
+   * - Changed windows reached by a draw
+     - 98 of 106
+
+The changed windows are listed by row, with the 8 that no draw reached in
+parentheses. The 19 windows with added cells lie in rows 7 to 14, most of the
+cells in columns 11 to 13 of rows 12 and 13, and every one of them was
+reached.
+
+::
+
+    row  3: 16
+    row  4: 16
+    row  5: 15 16 19
+    row  6: 15 16 (17) 18 19
+    row  7: 5 8 9 12 13 14 15 16 18
+    row  8: 5 7 8 9 12 13 (14) 15 16 17 18 19 20 21 22
+    row  9: 5 6 7 8 (9) 10 11 12 13 14 15 16 17 22
+    row 10: 5 9 10 11 12 13 14 15 22
+    row 11: 5 10 11 12 13 (14) 15 16 17 18 (19) 20 21 22
+    row 12: 4 5 6 7 8 9 10 11 12 13 (14) 15 16 17 18 19 20
+    row 13: 4 5 6 7 (8) 9 10 11 12 13 14 (15) 16 17 18
+    row 14: 11 12 13
+
+Eight changed windows were reached by none of the 51 draws, so the ECO's
+wires in them have not been checked by the deck. None of them holds an added
+cell. Seven hold only M6 and M7 wires and vias of new or rerouted nets (scan
+hop nets among them), most of them across the SRAM macros. The eighth, column
+15 row 13, also holds the M3 to M5 wires and vias of ``eco1_scan_hop_4_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window (column, row)
+     - Under macros
+     - Changed shapes
+     - Nets
+     - Layers
+   * - 17, 6
+     - 100%
+     - 1
+     - 1
+     - M6
+   * - 14, 8
+     - 100%
+     - 5
+     - 2
+     - M6, M7
+   * - 9, 9
+     - 73%
+     - 5
+     - 2
+     - M6, M7 (and a decap given another master)
+   * - 14, 11
+     - 100%
+     - 2
+     - 2
+     - M6, M7
+   * - 19, 11
+     - 100%
+     - 1
+     - 1
+     - M6
+   * - 14, 12
+     - 100%
+     - 12
+     - 6
+     - M6, M7
+   * - 8, 13
+     - 100%
+     - 1
+     - 1
+     - M6
+   * - 15, 13
+     - 48%
+     - 13
+     - 3
+     - M3 to M7
+
+The script counts a changed segment in every window its box touches, so a
+wire whose end alone moved marks windows that its unchanged part crosses. A
+layer-by-layer XOR of the two DEFs read by KLayout with the platform's LEFs
+found changed metal in 105 of the 106 windows, every unreached one included.
+The 106th, column 13 row 8, holds only the unchanged part of an M6 wire of net
+``_015007_`` whose east end the ECO shortened by 0.19 um. That XOR was a
+one-off check and is not kept as a script.
+
 What failed or went unchecked
 -----------------------------
 
@@ -332,3 +450,7 @@ What failed or went unchecked
 - Core skew is judged at SS only, as for release 1.0.
 - 50 of the die's 425 DRC windows were reached by none of 51 draws on the
   released GDS (see DRC windows of the released GDS).
+- 8 of the 106 windows in which the ECO changed wires were reached by none of
+  the 51 draws (columns and rows 17 6, 14 8, 9 9, 14 11, 19 11, 14 12, 8 13
+  and 15 13), so those ECO wires were not checked by the deck (see Windows
+  changed by the ECO). Every window with an added cell was reached.
