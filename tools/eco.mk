@@ -64,3 +64,52 @@ equivalence-eco: $(ECO_FINAL_DEF)
 	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
 	  open(sys.argv[2], "w").write(text)' $(ECO_FINAL_DIR)/flow_stitcher.v $(ECO_EQ_DIR)/in/net.v
 	$(call eqcheck_job,$(ECO_EQ_DIR),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
+
+# SPARE CELLS: ECO 2 WITH THE TEAM'S TOOLS
+# The spare stage edits a copy of release 1.1's final database in a flow variant of its own, eco2,
+# which the flow's final report and GDS merge then finish.
+ECO2_ORFS_RESULTS := $(ORFS_DIR)/results/asap7/flow_stitcher/eco2
+ORFS_ECO2 = $(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOOLS_PROJECT)/flow/config.mk \
+  WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) FLOW_VARIANT=eco2
+
+.PHONY: eco2-layout equivalence-eco2
+
+$(ECO2_BUILD)/layout.inputs: $(ECO_FINAL_DEF) $(ECO2_SITES) $(ECO2_UNREACHED) $(TOOLS_PROJECT)/flow/eco_spares.tcl $(FLOW_INPUTS)
+	$(content_stamp)
+
+$(ECO2_FINAL_DEF): $(ECO2_BUILD)/layout.inputs
+	rm -rf $(ECO2_ORFS_RESULTS) $(ORFS_DIR)/logs/asap7/flow_stitcher/eco2 $(ORFS_DIR)/reports/asap7/flow_stitcher/eco2 \
+	  $(ORFS_DIR)/objects/asap7/flow_stitcher/eco2 $(ECO2_FINAL_DIR)
+	mkdir -p $(ECO2_ORFS_RESULTS)
+	cp $(ECO_ORFS_RESULTS)/6_final.odb $(ECO2_ORFS_RESULTS)/6_0_start.odb
+	cp $(ECO_ORFS_RESULTS)/6_final.sdc $(ECO2_ORFS_RESULTS)/6_0_start.sdc
+	$(ORFS_ECO2) run RUN_SCRIPT=$(TOOLS_PROJECT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPARE_SITES=$(ECO2_SITES) \
+	  ECO_UNREACHED_WINDOWS=$(ECO2_UNREACHED) > $(ECO2_BUILD)/eco.log 2>&1
+	grep -E '^eco_spares.tcl:' $(ECO2_BUILD)/eco.log
+	test -s $(ECO2_ORFS_RESULTS)/6_1_fill.odb || (tail -20 $(ECO2_BUILD)/eco.log; exit 1)
+	cp $(ECO2_ORFS_RESULTS)/6_1_fill.sdc $(ECO2_ORFS_RESULTS)/6_final.sdc
+	$(ORFS_ECO2) do-6_report do-gds > $(ECO2_BUILD)/final.log 2>&1 || (tail -20 $(ECO2_BUILD)/final.log; exit 1)
+	mkdir -p $(ECO2_FINAL_DIR)
+	cp $(ECO2_ORFS_RESULTS)/6_final.gds $(ECO2_FINAL_GDS)
+	cp $(ECO2_ORFS_RESULTS)/6_final.v $(ECO2_FINAL_DIR)/flow_stitcher.v
+	cp $(ECO2_ORFS_RESULTS)/6_final.def $(ECO2_FINAL_DEF)
+
+$(ECO2_FINAL_GDS): $(ECO2_FINAL_DEF)
+
+eco2-layout: $(ECO2_FINAL_DEF)
+
+# EQUIVALENCE OF ECO 2
+# The spares drive nothing, so the ECO 2 netlist must equal the same patched RTL as ECO 1's.
+ECO2_EQ_DIR := $(ECO2_BUILD)/eqcheck
+
+equivalence-eco2: $(ECO2_FINAL_DEF)
+	rm -rf $(ECO2_EQ_DIR)
+	mkdir -p $(ECO2_EQ_DIR)/in
+	cd $(TOOLS_PROJECT) && gatesyn ref --top flow_stitcher $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  -o $(ECO2_EQ_DIR)/in/ref.v $(ECO_RTL_FILES)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1); \
+	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
+	  open(sys.argv[2], "w").write(text)' $(ECO2_FINAL_DIR)/flow_stitcher.v $(ECO2_EQ_DIR)/in/net.v
+	$(call eqcheck_job,$(ECO2_EQ_DIR),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
