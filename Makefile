@@ -12,6 +12,9 @@ include scripts/lane_margins.mk
 include scripts/mutant_proof.mk
 include scripts/path_classes.mk
 include eco/eco.mk
+include eco/eco2.mk
+include scripts/spares.mk
+include scripts/changed_windows.mk
 include tools/eco.mk
 
 .PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed
@@ -41,19 +44,25 @@ fifo-unit:
 	bash tests/run_fifo_unit.sh
 
 # SIGN-OFF
-# From a clean checkout: release 1.0's layout to GDS and its whole sign-off run, then functional ECO 1
-# on that database and the ECO's own sign-off run, the project's own checks of the ECO database, and
-# the hand-off views of release 1.1 from it. Every step runs even after a failure; the summary line
-# counts them.
-SIGNOFF_STEPS := layout signoff-run eco-layout eco-signoff-run eco-check-final-layout eco-check-clock-trees \
-  eco-check-scan-shift eco-check-four-state equivalence-eco eco-views eco-check-views eco-lane-margins eco-path-classes \
-  eco-picture
+# From a clean checkout: release 1.0's layout to GDS, functional ECO 1 on its database, ECO 2's spare
+# groups on ECO 1's database, then ECO 2's own sign-off run, the project's own checks of the ECO 2
+# database, its equivalence with the patched RTL, and the hand-off views of release 1.2 from it.
+# SIGNOFF_EARLIER=1 also runs the sign-off of release 1.0's and ECO 1's configurations on their
+# databases, which adds about an hour. Every step runs even after a failure; the summary line counts
+# them.
+SIGNOFF_STEPS := layout eco-layout eco2-layout eco2-signoff-run eco2-check-final-layout eco2-check-clock-trees \
+  eco2-check-scan-shift eco2-check-four-state eco2-check-spares eco2-spare-table-check equivalence-eco2 eco2-views \
+  eco2-check-views eco2-lane-margins eco2-path-classes eco2-picture
+SIGNOFF_EARLIER ?=
+ifeq ($(SIGNOFF_EARLIER),1)
+SIGNOFF_STEPS += signoff-run eco-signoff-run
+endif
 
 signoff:
 	STEP_LOGS=build/signoff-steps bash scripts/ci.sh $(SIGNOFF_STEPS)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv for both configurations, and the lane margin and
-# path class reports in runs/, which CI cannot do.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv for the configurations that run, and the lane
+# margin and path class reports in runs/, which CI cannot do.
 SIGNOFF_FLAGS ?=
 
 signoff-run: $(FINAL_DEF)

@@ -24,6 +24,7 @@ NEUTRAL = [
     ("clock tree", "#3c3c3c"),
     ("other cells", "#a8a8a8"),
     ("fill and tap", "#e8e8e8"),
+    ("spare groups", "#000000"),
 ]
 PIN_GROUPS = [
     (r"^pt_(in|out)_", "pass-through"),
@@ -136,6 +137,8 @@ def classify(components, nets):
         top = plain.split("/")[0]
         if FILL.match(master):
             group[name] = "fill and tap"
+        elif plain.startswith("spare_"):
+            group[name] = "spare groups"
         elif name in clock_cells:
             group[name] = "clock tree"
         elif "/" in plain and top in unit_of_prefix:
@@ -215,7 +218,7 @@ def main():
     top = layout.create_cell(header["design"])
     colours = {label: colour for label, _, colour in UNITS}
     colours.update(dict(NEUTRAL))
-    order = ["fill and tap", "other cells", "clock tree"] + [label for label, _, _ in UNITS]
+    order = ["fill and tap", "other cells", "clock tree"] + [label for label, _, _ in UNITS] + ["spare groups"]
     layers = {label: layout.layer(index + 1, 0) for index, label in enumerate(order)}
     macro_layer = layout.layer(100, 0)
     outline_layer = layout.layer(101, 0)

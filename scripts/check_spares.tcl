@@ -140,8 +140,12 @@ if {[dict size $groups] < $min_groups} {
 }
 
 # TIES AND OUTPUTS
-# The combinational and delay cells hang on tie0, the two flops on tie1, each tie net driven by its
-# own group's tie cell. A clock pin is judged apart, since a fix clocks a spare flop from a leaf.
+# The combinational and delay cells hang on low0 from tie0, the two flops on low1 from tie1. A net
+# takes another name than its tie cell, since a netlist may not give a wire and an instance one name. A clock pin is judged apart, since a fix clocks a spare flop from a leaf.
+proc tie_net {group role} {
+  return spare_${group}_[string map {tie low} $role]
+}
+
 set tied_inputs 0
 set tied_clocks 0
 set open_outputs 0
@@ -152,14 +156,14 @@ dict for {group members} $groups {
     set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
     if {$net eq "NULL"} {
       fail "tie nets: spare_${group}_$role drives no net"
-    } elseif {[plain $net] ne "spare_${group}_$role"} {
-      fail "tie nets: spare_${group}_$role drives [plain $net], not spare_${group}_$role"
+    } elseif {[plain $net] ne [tie_net $group $role]} {
+      fail "tie nets: spare_${group}_$role drives [plain $net], not [tie_net $group $role]"
     }
   }
 
   dict for {role inst} $members {
     if {$role in $tie_roles} continue
-    set tie_net "spare_${group}_[expr {$role in $flop_roles ? {tie1} : {tie0}}]"
+    set tie_net [tie_net $group [expr {$role in $flop_roles ? {tie1} : {tie0}}]]
     foreach iterm [$inst getITerms] {
       if {![signal_pin $iterm]} continue
       set net [$iterm getNet]
@@ -210,9 +214,9 @@ puts "outputs: $open_outputs spare output pins on no net"
 set tie_nets 0
 dict for {group members} $groups {
   foreach role $tie_roles {
-    set net [$block findNet spare_${group}_$role]
+    set net [$block findNet [tie_net $group $role]]
     if {$net eq "NULL"} {
-      fail "tie nets: no net spare_${group}_$role"
+      fail "tie nets: no net [tie_net $group $role]"
       continue
     }
     incr tie_nets
@@ -227,7 +231,7 @@ dict for {group members} $groups {
     }
     foreach port [$net getBTerms] { lappend strangers "port [plain $port]" }
     if {[llength $strangers]} {
-      fail "tie nets: spare_${group}_$role also holds [join $strangers {, }]"
+      fail "tie nets: [tie_net $group $role] also holds [join $strangers {, }]"
     }
   }
 }

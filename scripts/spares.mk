@@ -10,7 +10,10 @@ SPARES_BASE_DEF ?= $(SPARES_PROJECT)/build/eco1/final/flow_stitcher.def
 SPARES_OUT ?= $(SPARES_PROJECT)/build/spares
 SPARES_MIN_GROUPS ?= 40
 SPARES_CELL_DISTANCE ?= 20.0
-SPARES_LEAF_DISTANCE ?= 25.0
+# Along the north band the nearest balanced core_clk leaf lies up to 34 um from a group, since the
+# pass-through's stage one has its own early branch there. 35 um of M4 adds about 0.7 kohm and 7 fF
+# to the leaf, about 2 ps at the fix flop, which the group's delay cells cover for hold.
+SPARES_LEAF_DISTANCE ?= 35.0
 SPARES_THREADS ?= 2
 SPARES_RUN ?=
 SPARE_TABLE ?= $(SPARES_PROJECT)/doc/spare_groups.rst

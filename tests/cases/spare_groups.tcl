@@ -45,8 +45,8 @@ proc add_group {x y} {
   global block db dbu members row_height centres
   set group [format %02d [expr {[llength $centres] + 1}]]
   lappend centres [list $x $y]
-  set tie0 [odb::dbNet_create $block spare_${group}_tie0]
-  set tie1 [odb::dbNet_create $block spare_${group}_tie1]
+  set tie0 [odb::dbNet_create $block spare_${group}_low0]
+  set tie1 [odb::dbNet_create $block spare_${group}_low1]
   set index 0
   foreach {role cell} $members {
     set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_L] spare_${group}_$role]
