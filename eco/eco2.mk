@@ -50,3 +50,8 @@ eco2-spare-table-check:
 	test -s $(ECO2_FINAL_DEF)
 	$(ECO2_ON_DATABASE) spare-table SPARE_TABLE=$(ECO2_BUILD)/spare_groups.rst
 	diff $(ECO2_BUILD)/spare_groups.rst $(ECO_PROJECT)/doc/spare_groups.rst && echo "doc/spare_groups.rst matches the ECO 2 database"
+
+# The lock and design checks of ECO 2's configuration, which need no layout.
+.PHONY: eco2-lock
+eco2-lock: $(ECO_DESIGN)
+	signoff run $(ECO2_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/eco2_lock
