@@ -413,3 +413,129 @@ requirement was eased.
        them as start cells, so no exception is listed.
      - The ECO sign-off run's frozen check (placement: 0 changes).
      - covered
+
+Recovery ECO 2, withdrawn
+-------------------------
+
+A second ECO was first planned to re-stitch the scan links that carry hold
+buffers and to recover power by threshold-voltage swaps and downsizing. It
+was reviewed the same way and withdrawn. Measured against the SS libraries,
+leakage is about 1% of the block's power, so the swaps could not pay for the
+risk, and the scan fix needs a new chain order, which belongs to a layout
+from RTL. The spare cells ECO below took its place. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 48
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+   * - P1
+     - Downsizing takes the pass-through delay cells below hold.
+       ``pt_in_data[6]`` passes one HB4xp67 (42.1 ps at FF) with +257.8 ps
+       setup and +17.3 ps hold. A setup-only guard passes HB4 to HB1
+       (17.9 ps), leaving about -7 ps hold at FF.
+     - serious
+     - Plan withdrawn. A later sizing stage keeps HB delay cells, port
+       buffers and hold buffers out of its candidates and guards FF hold in
+       both modes.
+   * - P2
+     - The link rule was judged on SS leaf order, not FF hold. Two leaves at
+       300 ps at SS, one all cell delay and one with 30 ps of wire, arrive at
+       187.5 and 198.8 ps at FF, so the capture is 11 ps late, below the
+       +10.2 ps worst link.
+     - serious
+     - Plan withdrawn. A chain order is judged on timed FF hold in both
+       modes with derates.
+   * - P3
+     - A local re-stitch cannot make the FIFO links safe. 109 of the 405
+       scan-link hold buffers are tapa and tapb FIFO entry links under
+       separate clock gates, interleaved by bit, and a non-rising order needs
+       the whole chain reordered, latest gate first.
+     - serious
+     - Plan withdrawn. The chain order by clock group is a change for the
+       next layout from RTL.
+   * - P4
+     - Rerouting moves the clock wiring that the link choice relied on. ECO 1
+       rerouted 615 nets for 492 touched, and re-stitched links are
+       functional Q nets, so leaf arrivals move after the links are chosen.
+     - medium
+     - Plan withdrawn. ECO 2 keeps the clock trees under [frozen] and times
+       every target again on its own database.
+   * - P5
+     - DRC cannot be aimed at the windows that an ECO changes. 50 of 425
+       windows were reached by none of 51 draws, one of them holding the
+       ``rec_valid`` and ``rec_ready`` pins and their port buffers.
+     - medium
+     - Carried into ECO 2: spare groups keep 5 um clear of every window that
+       no draw of release 1.1 reached (``eco/unreached_windows.txt``, checked
+       by ``flow/eco_spares.tcl``), and the changed windows are drawn again
+       on the 1.2 GDS.
+
+Spare cells, ECO 2
+------------------
+
+The spare cells ECO (*Flow stitcher specification*, section Spare cells,
+ECO 2) was reviewed the same way before it was made, including the later
+metal-only fix that the spares exist for. Four faults were shown, and the
+plan carries each fix. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - About 80 SDFHx1 spares off the chains fail the project's chain
+       checks: the layout check counts fewer flops on chains than scan flops,
+       and the scan trace stops with scan flops on no chain before any shift.
+     - serious
+     - Both checks leave out a scan flop only when a tie cell drives its
+       clock pin, never by name, and report how many.
+     - ``make eco2-check-final-layout`` and ``eco2-check-scan-shift`` on the
+       ECO 2 database (120 flops left out, 13 of 13 chains shift). Bad cases
+       each way on release 1.1: a spare-named flop on a core_clk leaf and
+       on no chain (``check-chains-clocked-spare-bad``,
+       ``check-scan-shift-clocked-spare-bad``) and a tied-clock flop stitched
+       into a chain (``check-chains-tied-flop-bad``,
+       ``check-scan-shift-tied-flop-bad``) fail both checks.
+     - covered
+   * - S2
+     - The frozen clock-tree item lists every added cell with a clock pin, so
+       every spare flop counts as a change.
+     - serious
+     - ``spare_*`` under ``except`` with its reason. The spare check proves
+       every spare clock pin is on a tie net of its own group.
+     - The ECO 2 sign-off run's frozen check (clock_tree: 120 excepted
+       changes) and ``make eco2-check-spares``. Its bad case with a spare
+       flop clocked from a leaf fails (``check-spares-bad``).
+     - covered
+   * - S3
+     - DRC checks neither the moved wires nor the same windows again. Routing
+       the tie nets can move the core_clk trunk through windows never
+       reached, and a seed draws other windows on a changed GDS.
+     - serious
+     - Every window whose cells or wires differ between the 1.1 and 1.2 DEFs
+       is listed (``scripts/changed_windows.py``) and seeds are drawn on the
+       1.2 GDS until each is reached or ten draws in a row add none.
+     - Seed draws on the 1.2 GDS, ``runs/eco2.rst`` (DRC windows).
+     - S3_STATUS
+   * - S4
+     - "Nearest leaf" hangs a fix flop on a gated or early branch. A west
+       group's nearest tapa_fclk leaf is a FIFO entry's gated branch, and a
+       stage-one leaf is up to 25.8 ps early against +10.2 ps of FF hold.
+     - serious
+     - A fix uses the nearest ungated leaf of the balanced tree (not a gate
+       output, stage-one, capture or SRAM leaf), given with its distance in
+       the table of groups. Each group holds two HB delay cells.
+     - ``make eco2-check-spares`` bounds the leaf distances, and its bad
+       cases fail; the table of groups (*Spare groups*) is checked against
+       the database by ``make eco2-spare-table-check``.
+     - covered

@@ -974,6 +974,96 @@ added, moved, removed and resized, and the nets rerouted, the last from the
 trial runs. Equivalence is proved against the synthesized netlist of the
 patched RTL, and the bench, coverage and mutants run on the patched copy.
 
+Spare cells, ECO 2
+------------------
+
+Release 1.2 adds spare cell groups to release 1.1's routed database, so that a
+later functional fix can be made in metal alone. Function, placement, clock
+trees and chains stay as they are.
+
+Groups
+~~~~~~
+
+Each group holds 15 LVT cells and two tie cells. LVT matches most of the
+logic, and a metal fix cannot change the threshold voltage.
+
+=========================  ==================  =====
+Cells                      Instance names      Count
+=========================  ==================  =====
+``INVx2``                  ``inv0``, ``inv1``      2
+``NAND2x1``                ``nand0``, ``nand1``    2
+``NOR2x1``                 ``nor0``, ``nor1``      2
+``AOI22x1``, ``OAI22x1``   ``aoi22``, ``oai22``    2
+``XOR2x1``, ``AO22x1``     ``xor2``, ``ao22``      2
+``BUFx2``                  ``buf``                 1
+``HB1xp67``, ``HB4xp67``   ``hb0``, ``hb1``        2
+``SDFHx1``                 ``flop0``, ``flop1``    2
+``TIELOx1``                ``tie0``, ``tie1``      2
+=========================  ==================  =====
+
+Every instance is named ``spare_<group>_<name>`` with a two-digit group
+number. ``tie0`` drives net ``spare_<group>_low0``, which holds every input of
+the combinational and delay cells, and ``tie1`` drives ``spare_<group>_low1``,
+which holds every input of the two flops, the clock pins included. A spare
+flop is therefore a sink of no clock tree and sits on no chain (see Test).
+Every output is left open. The nets are named apart from their tie cells
+because a netlist cannot give a wire and an instance the same name.
+
+Places
+~~~~~~
+
+``scripts/spare_sites.py`` places the groups from release 1.1's DEF. Grid
+points of a hexagonal grid are taken to the nearest standard cell, and groups
+are added where a cell is still more than 19 um from one. Of the grids tried
+(30 to 43 um, six offsets each), the one with the fewest groups wins: 57 on a
+32 um grid. Three more stand beside the register block, the record output and
+the connection update, where a functional fix is most likely. No group comes
+within 5 um of a DRC window that no draw of release 1.1's GDS reached.
+
+The plan estimated about 40 groups for a largest distance of about 20 um. The
+SRAM macros cut the standard-cell area into channels and edge strips. On
+release 1.1's database, 48 groups on a plain 8 by 6 grid (the spare check's
+synthetic case with ``SPARES_FILL=0``) leave a pin buffer 23.8 um from its
+nearest group, so we chose the distance over the count. The 60 groups hold 1,020 cells, 1.9% of
+the placed cells.
+
+Layout
+~~~~~~
+
+``flow/eco_spares.tcl`` runs on a copy of release 1.1's final database. The
+filler cells are removed, the groups are created at their sites and
+legalized while every cell of release 1.1 is locked, and the tie nets are
+routed by the global router incrementally and then by the detailed router.
+Spares and tie nets are marked dont_touch. The rows are then filled again.
+Nothing else is placed, sized or clock-tree-built again.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/flow_stitcher_eco2.toml`` judges the ECO 2 database with the same
+locked limits. Its [frozen] table starts from release 1.1's final DEF and
+keeps pins, pin order, outline, placement and the clock trees, with
+``spare_*`` excepted, since the clock-tree item counts every added cell with
+a clock pin. Cells added must be exactly 1,020, and cells moved, removed and
+resized 0. The nets rerouted are bounded at 200 from the trial run, which
+rerouted 178. Equivalence is proved against the same synthesized netlist of
+the patched RTL as ECO 1's.
+
+``make check-spares`` (``scripts/check_spares.tcl``) holds the database to
+this section. Its bounds are given once here:
+
+- every spare input and clock pin on a tie net of its own group, and no spare
+  output on a net
+- at least 40 groups, each member within 10 um of its group's centre
+- every standard cell within 20 um of a group's centre
+- each group within 35 um of an ungated leaf of the balanced core_clk tree
+- every ungated leaf of the tap and ring trees within 35 um of a group
+
+An ungated leaf is a clock net that drives register clock pins with no clock
+gate between it and its port, and that drives no stage-one, lane capture or
+SRAM clock pin. The table of groups (*Spare groups*, generated from the DEF)
+gives each group's nearest ungated leaf of every clock.
+
 Differences from the first plan
 -------------------------------
 
