@@ -38,6 +38,28 @@ eco-source: $(ECO_DESIGN)
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1_bench
 
+# CARRY RUN
+# The patched bench's run +test=carry takes GAPS and BEHIND past 65,535 with about 135,000 records. It
+# is too long for the sign-off runs, so it stands apart from the bench and from CI.
+ECO_CARRY := $(ECO_BUILD)/carry
+ECO_CARRY_BAD := $(ECO_BUILD)/carry_bad
+CARRY_JOBS ?= 4
+
+.PHONY: eco-bench-carry eco-bench-carry-bad
+
+eco-bench-carry: $(ECO_DESIGN)
+	CARRY_JOBS=$(CARRY_JOBS) bash $(ECO_PROJECT)/scripts/eco_carry.sh $(ECO_SRC) $(ECO_CARRY)
+
+# A copy whose GAPS and BEHIND never carry into their upper halves must fail at the first read after
+# the carry of GAPS.
+eco-bench-carry-bad: $(ECO_DESIGN)
+	rm -rf $(ECO_CARRY_BAD)
+	mkdir -p $(ECO_CARRY_BAD)
+	cp -r $(ECO_SRC) $(ECO_CARRY_BAD)/src
+	patch -p1 --no-backup-if-mismatch -d $(ECO_CARRY_BAD)/src < $(ECO_PROJECT)/tests/cases/counters_no_carry.patch
+	! CARRY_JOBS=$(CARRY_JOBS) bash $(ECO_PROJECT)/scripts/eco_carry.sh $(ECO_CARRY_BAD)/src $(ECO_CARRY_BAD)/run
+	grep '^ERROR .*register 1e after the carry of GAPS reads 0,' $(ECO_CARRY_BAD)/run/run.log
+
 # CELLS OF THE ECO
 $(ECO_CONES): $(ECO_NETLIST) $(NETLIST) $(ECO_PROJECT)/scripts/eco_cones.py
 	python3 $(ECO_PROJECT)/scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) $@

@@ -124,7 +124,7 @@ index 50a86a0..4b4ce84 100644
    end
  
 diff --git a/tb/flow_stitcher_tb.sv b/tb/flow_stitcher_tb.sv
-index f9edcd9..e1b5a2e 100644
+index f9edcd9..67a1280 100644
 --- a/tb/flow_stitcher_tb.sv
 +++ b/tb/flow_stitcher_tb.sv
 @@ -133,11 +133,12 @@ module flow_stitcher_tb;
@@ -186,6 +186,31 @@ index f9edcd9..e1b5a2e 100644
    endtask
  
    task automatic set_idle_timeout(bit [7:0] steps);
+@@ -646,8 +656,8 @@ module flow_stitcher_tb;
+   `include "stitch_tests.sv"
+ 
+   // Each run is a process of its own, which keeps the compiled code of each one small
+-  string test_names[12] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+-                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring"};
++  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
++                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "carry"};
+   int    selected = -2;
+ 
+   initial begin
+@@ -722,6 +732,13 @@ module flow_stitcher_tb;
+     finish_bench();
+   end
+ 
++  // The carry run takes minutes and is left out of the sign-off runs
++  initial begin
++    wait (selected == 12);
++    test_carry();
++    finish_bench();
++  end
++
+   // MAIN
+ 
+   initial begin
 diff --git a/tb/ring_master.sv b/tb/ring_master.sv
 index c252dfb..d6cb3e4 100644
 --- a/tb/ring_master.sv
@@ -422,7 +447,7 @@ index c7f6ed2..6858eb0 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 5c84062..60550f4 100644
+index 5c84062..7adeda4 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -147,6 +147,71 @@
@@ -550,7 +575,7 @@ index 5c84062..60550f4 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1280,6 +1374,16 @@
+@@ -1280,6 +1374,104 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -564,10 +589,98 @@ index 5c84062..60550f4 100644
 +    check_counters("after writes to GAPS and BEHIND");
 +
 +    tc_status_counters_in_flight();
++  endtask
++
++  // COUNTER CARRY
++
++  // Queues GAP and BEHIND requests on connections 0 and 1, one lane each, with the counts split
++  // between the lanes. Each request is a GAP or a BEHIND against the model's expected PSN.
++  task automatic status_stream(longint gaps, longint behind);
++    int tag;
++    for (int lane = 0; lane < 2; lane++) begin
++      int        ci;
++      bit        endpoint;
++      bit [23:0] next;
++      longint    lane_gaps;
++      longint    lane_behind;
++      ci = lane;
++      endpoint = source.endpoint_on(ci, lane[0]);
++      next = model.halves[model_id(ci)][endpoint].expected;
++      lane_gaps = lane ? gaps / 2 : gaps - gaps / 2;
++      lane_behind = lane ? behind / 2 : behind - behind / 2;
++      while (lane_gaps > 0 || lane_behind > 0) begin
++        if (lane_gaps > 0) begin
++          send_psn(ci, endpoint, OP_WRITE_ONLY, next + 24'd1, tag);
++          next += 24'd2;
++          lane_gaps--;
++        end
++        if (lane_behind > 0) begin
++          send_psn(ci, endpoint, OP_SEND_ONLY, next - 24'd2, tag);
++          lane_behind--;
++        end
++      end
++      source.conns[ci].next_psn[endpoint] = next;
++    end
++  endtask
++
++  // Reads GAPS and BEHIND while the lanes are busy, each against the counts shown during the read
++  task automatic read_while_streaming(string what);
++    int reads;
++    reads = 0;
++    while (!u_lane_a.idle() || !u_lane_b.idle()) begin
++      read_in_flight(reads % 2 ? REG_BEHIND : REG_GAPS, what);
++      reads++;
++    end
++    $display("counter reads %s: %0d reads", what, reads);
++  endtask
++
++  // Takes GAPS and BEHIND to the given counts and checks every counter with the lanes quiet
++  task automatic status_counts_to(longint gaps, longint behind, string what, bit read_in_traffic = 0);
++    if (scoreboard.gaps_taken > gaps || scoreboard.behind_taken > behind)
++      fail($sformatf("bench: GAPS and BEHIND are %0d and %0d, past %0d and %0d", scoreboard.gaps_taken,
++                     scoreboard.behind_taken, gaps, behind));
++    status_stream(gaps - scoreboard.gaps_taken, behind - scoreboard.behind_taken);
++    if (read_in_traffic)
++      read_while_streaming(what);
++    settle();
++    if (scoreboard.gaps_taken != gaps || scoreboard.behind_taken != behind)
++      fail($sformatf("bench: %0d GAP and %0d BEHIND records taken %s, expected %0d and %0d", scoreboard.gaps_taken,
++                     scoreboard.behind_taken, what, gaps, behind));
++    check_counters(what);
++  endtask
++
++  // Both counters pass 65,535, one at a time, so that each upper half must take its own carry. The
++  // run takes about 140,000 records and is not one of the sign-off runs.
++  task automatic test_carry();
++    int tag;
++    watchdog_ns = 400000;
++    start_up();
++    set_idle_timeout(16);
++    for (int i = 0; i < 2; i++)
++      void'(source.new_conn(i));
++    set_idle_timeout(4);
++    install_by_cm(0, 1);
++    set_idle_timeout(16);
++
++    // first request of each endpoint
++    for (int lane = 0; lane < 2; lane++)
++      send_request(lane, source.endpoint_on(lane, lane[0]), OP_WRITE_ONLY, tag);
++    settle();
++
++    case_begin("tc_counters_below_carry");
++    status_counts_to(65000, 64000, "below the carry", 1);
++    status_counts_to(65535, 65535, "with both lower halves at FFFF");
++    case_end();
++
++    case_begin("tc_counters_carry");
++    status_counts_to(65536, 65535, "after the carry of GAPS");
++    status_counts_to(65536, 65536, "after the carry of BEHIND");
++    status_counts_to(68000, 67000, "past the carry", 1);
++    case_end();
    endtask
  
    // SKEW
-@@ -1685,13 +1789,13 @@
+@@ -1685,13 +1877,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -585,7 +698,7 @@ index 5c84062..60550f4 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -1699,6 +1803,7 @@
+@@ -1699,6 +1891,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -593,7 +706,7 @@ index 5c84062..60550f4 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -1756,6 +1861,41 @@
+@@ -1756,6 +1949,41 @@
        reg_check(address, "written across a core reset");
    endtask
  
@@ -635,7 +748,7 @@ index 5c84062..60550f4 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -1814,6 +1954,19 @@
+@@ -1814,6 +2042,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -655,7 +768,7 @@ index 5c84062..60550f4 100644
    endtask
  
    // RESET OF THE RING
-@@ -1946,13 +2099,30 @@
+@@ -1946,13 +2187,30 @@
  
      tc_ring_core_reset_after_ring_reset();
  
@@ -688,7 +801,7 @@ index 5c84062..60550f4 100644
    endtask
  
    // BACKPRESSURE
-@@ -1970,7 +2140,7 @@
+@@ -1970,7 +2228,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -697,7 +810,7 @@ index 5c84062..60550f4 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -1994,6 +2164,7 @@
+@@ -1994,6 +2252,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");

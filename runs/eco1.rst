@@ -321,9 +321,10 @@ What failed or went unchecked
 -----------------------------
 
 - Run EC1 failed on parasitics, as above.
-- The patched bench takes no counter past 65,535, so the carry into the upper
-  half of ``GAPS`` and ``BEHIND`` is never simulated. The equivalence proofs
-  cover it.
+- The sign-off bench takes no counter past 65,535. The carry into the upper
+  half of ``GAPS`` and ``BEHIND`` is simulated by ``make eco-bench-carry``
+  alone, outside sign-off and CI (see Patched bench: counter carry and mutant
+  draws).
 - Two extra mutant draws on the patched copy (seeds 2 and 3) gave 86.7% and
   80% of all mutants; seed 3 is under the 85% bar. Every survivor lies in
   release 1.0 logic (``key_table``, ``conn_update``, ``ts_merge``,

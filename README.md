@@ -58,8 +58,9 @@ Open:
   skew exceeds clock-to-output less the hold margin.
 - The `rec_valid` clock-to-output of the timing models, 551.7 ps at SS (544.6 ps in release 1.0,
   473.9 ps on run F3), has not been traced to its cause.
-- The patched bench takes no counter past 65,535, so the carry into the upper half of `GAPS` and
-  `BEHIND` is simulated nowhere; the equivalence proofs cover it. Two extra mutant draws (seeds 2 and
+- The carry into the upper half of `GAPS` and `BEHIND` is simulated only by `make eco-bench-carry`
+  (about 135,000 records, 13 s of simulation), which is too long for the sign-off bench and stays out
+  of CI (`runs/mutants_eco1.rst`). Two extra mutant draws (seeds 2 and
   3) on the patched copy caught 86.7% and 80% of all mutants, the second under the 85% bar, with
   every survivor in release 1.0 logic; the sign-off command's own draw catches 30 of 30.
 
@@ -154,6 +155,9 @@ Other targets:
   `eco-check-four-state`, `eco-views`, `eco-check-views`, `eco-lane-margins`, `eco-path-classes`,
   `eco-picture`) run the same checks on the ECO database, and `make equivalence-eco` proves its
   netlist equal to the patched RTL.
+- `make eco-bench-carry` runs the patched bench's run `+test=carry`, which takes `GAPS` and `BEHIND`
+  past 65,535 and reads every counter before and after each carry, and `make eco-bench-carry-bad`
+  sees it fail on a copy whose two counters never carry.
 - `bash scripts/drc_seeds.sh CONFIG OUT [PARALLEL [SEED]]` draws further DRC windows until every
   window is checked or ten draws add none, and `$PYTHON_EXE scripts/drc_windows.py [--def DEF] OUT...`
   places the windows of any set of draws on the die's grid and lists those that none reached.
