@@ -124,7 +124,7 @@ index 50a86a0..4b4ce84 100644
    end
  
 diff --git a/tb/flow_stitcher_tb.sv b/tb/flow_stitcher_tb.sv
-index f9edcd9..67a1280 100644
+index 65c4947..fed98a7 100644
 --- a/tb/flow_stitcher_tb.sv
 +++ b/tb/flow_stitcher_tb.sv
 @@ -133,11 +133,12 @@ module flow_stitcher_tb;
@@ -154,7 +154,7 @@ index f9edcd9..67a1280 100644
      $display("FIGURE cycles %0d", core_cycle);
      if (errors + scoreboard.errors == 0) begin
        $display("test %s: no errors", test_name);
-@@ -386,6 +389,8 @@ module flow_stitcher_tb;
+@@ -389,6 +392,8 @@ module flow_stitcher_tb;
    int            ring_asked = 0;
    int            ring_answered = 0;
    bit [31:0]     ring_value;
@@ -163,7 +163,7 @@ index f9edcd9..67a1280 100644
  
    // One process makes every register access, so that its code stands once
    initial begin
-@@ -396,7 +401,11 @@ module flow_stitcher_tb;
+@@ -399,7 +404,11 @@ module flow_stitcher_tb;
        wait (ring_requests.size() > 0);
        r = ring_requests.pop_front();
        u_ring.send_frame(1'b0, 7'd0, r.write, 1'b0, r.address, r.data);
@@ -175,7 +175,7 @@ index f9edcd9..67a1280 100644
        value = 0;
        if (f.cycle < 0) begin
          fail($sformatf("no ring answer to %s of address %h", r.write ? "write" : "read", r.address));
-@@ -442,8 +451,9 @@ module flow_stitcher_tb;
+@@ -445,8 +454,9 @@ module flow_stitcher_tb;
    endtask
  
    task automatic check_counters(string what = "");
@@ -186,7 +186,7 @@ index f9edcd9..67a1280 100644
    endtask
  
    task automatic set_idle_timeout(bit [7:0] steps);
-@@ -646,8 +656,8 @@ module flow_stitcher_tb;
+@@ -649,8 +659,8 @@ module flow_stitcher_tb;
    `include "stitch_tests.sv"
  
    // Each run is a process of its own, which keeps the compiled code of each one small
@@ -197,7 +197,7 @@ index f9edcd9..67a1280 100644
    int    selected = -2;
  
    initial begin
-@@ -722,6 +732,13 @@ module flow_stitcher_tb;
+@@ -725,6 +735,13 @@ module flow_stitcher_tb;
      finish_bench();
    end
  
@@ -447,11 +447,11 @@ index c7f6ed2..6858eb0 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 5c84062..7adeda4 100644
+index e9b014c..53e746a 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
-@@ -147,6 +147,71 @@
-                      lone - direct, steps * 8, steps * 8));
+@@ -153,6 +153,71 @@
+       @(posedge core_clk);
    endtask
  
 +  // PSN STATUS COUNTERS
@@ -522,7 +522,7 @@ index 5c84062..7adeda4 100644
    // BASIC
  
    task automatic test_basic();
-@@ -258,7 +323,7 @@
+@@ -271,7 +336,7 @@
      scoreboard.latency_tracking = 1;
      traffic_start(1'b0, 9000, 0, 71);
      traffic_start(1'b1, 9000, 0, 71);
@@ -531,7 +531,7 @@ index 5c84062..7adeda4 100644
  
      // backlog in both reorder buffers
      scoreboard.latency_tracking = 0;
-@@ -288,6 +353,7 @@
+@@ -301,6 +366,7 @@
      reg_read(REG_DROP_A, drop_a);
      reg_read(REG_DROP_B, drop_b);
      check_counters("after the workload");
@@ -539,7 +539,7 @@ index 5c84062..7adeda4 100644
  
      drain_rate = drained_records * 1000 / (drain_end - release_cycle);
      $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
-@@ -1111,7 +1177,35 @@
+@@ -1124,7 +1190,35 @@
      send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
    endtask
  
@@ -575,7 +575,7 @@ index 5c84062..7adeda4 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1280,6 +1374,104 @@
+@@ -1293,6 +1387,104 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -680,7 +680,7 @@ index 5c84062..7adeda4 100644
    endtask
  
    // SKEW
-@@ -1685,13 +1877,13 @@
+@@ -1698,13 +1890,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -698,7 +698,7 @@ index 5c84062..7adeda4 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -1699,6 +1891,7 @@
+@@ -1712,6 +1904,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -706,8 +706,8 @@ index 5c84062..7adeda4 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -1756,6 +1949,41 @@
-       reg_check(address, "written across a core reset");
+@@ -1795,6 +1988,41 @@
+       fail("wrong answer to an install handed over across a core reset");
    endtask
  
 +  // Register read handed over while the core is in reset. The core takes it in its first cycle out
@@ -748,7 +748,7 @@ index 5c84062..7adeda4 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -1814,6 +2042,19 @@
+@@ -1854,6 +2082,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -768,9 +768,9 @@ index 5c84062..7adeda4 100644
    endtask
  
    // RESET OF THE RING
-@@ -1946,13 +2187,30 @@
- 
+@@ -2020,13 +2261,30 @@
      tc_ring_core_reset_after_ring_reset();
+     tc_core_reset_behind_next_request();
  
 -    // lane traffic and registers after the ring resets
 +    // ring reset in lane traffic, with a GAPS read handed over before it
@@ -801,7 +801,7 @@ index 5c84062..7adeda4 100644
    endtask
  
    // BACKPRESSURE
-@@ -1970,7 +2228,7 @@
+@@ -2044,7 +2302,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -810,7 +810,7 @@ index 5c84062..7adeda4 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -1994,6 +2252,7 @@
+@@ -2068,6 +2326,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");

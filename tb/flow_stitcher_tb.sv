@@ -261,10 +261,13 @@ module flow_stitcher_tb;
   bit           held_valid = 0;
   bit           live_last = 0;
   longint       valid_since = 0;
+  longint       live_from = 0;       // core cycle count when the core last left reset
 
   always @(posedge core_clk) begin
     bit live_now;
     live_now = core_sync[1];
+    if (live_now && !live_last)
+      live_from = core_cycle;
     scoreboard.now_cycle = core_cycle;
     if (started) begin
       if (!live_last) begin

@@ -147,6 +147,12 @@
                      lone - direct, steps * 8, steps * 8));
   endtask
 
+  // Waits until the core's cycle count, from its last reset, is eighths * 8 modulo 2048
+  task automatic wait_eighths(int eighths);
+    while ((core_cycle - live_from) % 2048 != eighths * 8)
+      @(posedge core_clk);
+  endtask
+
   // BASIC
 
   task automatic test_basic();
@@ -176,6 +182,13 @@
     check_idle_timeout(1'b0, 2, direct);
     check_idle_timeout(1'b1, 3, direct);
     set_idle_timeout(16);
+
+    // lone descriptors that arrive about 8 steps before the time count wraps, so that their timeout
+    // ends while the young window wraps past 0
+    for (int lane = 0; lane < 2; lane++) begin
+      wait_eighths(244);
+      check_idle_timeout(!lane[0], lane, direct);
+    end
 
     traffic_both(2500, 0, 5);
 
@@ -1756,6 +1769,32 @@
       reg_check(address, "written across a core reset");
   endtask
 
+  // An install handed over while the core is in reset is made after the table's clearing pass, 256
+  // cycles from the release, and only then answered. The reset clears the install registers, so the
+  // key pair is all zeros and its result is not judged. Run it just before another core reset, which
+  // clears its count.
+  task automatic install_across_core_reset();
+    ring_frame_t f;
+    longint      released;
+    u_ring.post_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h2);
+    repeat (3)
+      @(posedge ring_clk);
+    pulse_core_reset(120, 1);
+    released = u_ring.cycle;
+    u_ring.wait_sent();
+    u_ring.receive(f, 4000);
+    if (f.cycle < 0) begin
+      fail("no answer to an install handed over across a core reset");
+      return;
+    end
+    $display("install across a core reset answered %0.1f ns after the release", (f.cycle - released) * ring_period);
+    if ((f.cycle - released) * ring_period < 256 * core_period)
+      fail($sformatf("an install handed over across a core reset was answered %0.1f ns after the release, before the clearing pass ended",
+                     (f.cycle - released) * ring_period));
+    if (f.bytes[0] !== 8'h80 || f.bytes[1] !== {2'b10, REG_COMMAND})
+      fail("wrong answer to an install handed over across a core reset");
+  endtask
+
   task automatic test_reset_core();
     int tag;
     watchdog_ns = 150000;
@@ -1805,6 +1844,7 @@
     write_across_core_reset(REG_INSTALL_IP1, 32'h0102_0304, 1500, 1);
     write_across_core_reset(REG_INSTALL_QP0, 32'h0000_7777, 2, 0);
     reg_check(REG_ID);
+    install_across_core_reset();
     write_across_core_reset(REG_INSTALL_QP1, 32'h0000_5555, 1, 0);
 
     // traffic after the resets
@@ -1858,6 +1898,39 @@
         fail($sformatf("%0d frames on ring_out after a FLUSH across a ring reset", u_ring.frames.size()));
       u_ring.frames.delete();
     end
+    case_end();
+  endtask
+
+  // A second FLUSH is held across a ring reset, and the next request reaches the node before a core
+  // reset. After that reset the core takes the held FLUSH again, never the new request, which is
+  // answered once the FLUSH is made.
+  task automatic tc_core_reset_behind_next_request();
+    bit [31:0]   value;
+    ring_frame_t f;
+    case_begin("tc_core_reset_behind_next_request");
+    ring_access(1'b1, REG_COMMAND, 32'h1, value);
+    model.flush();
+    u_ring.send_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h1, 1);
+    repeat (2)
+      @(posedge ring_clk);
+    pulse_ring_reset(4);
+    wait_ring_live();
+    u_ring.send_frame(1'b0, 7'd0, 1'b0, 1'b0, REG_STATUS, 32'h5A5A_5A5A, 1);
+    repeat (2)
+      @(posedge ring_clk);
+    pulse_core_reset(4, 1);
+    u_ring.receive(f, 4000);
+    if (f.cycle < 0) begin
+      fail("no answer to a STATUS read held behind a FLUSH across a core reset");
+    end else begin
+      value = {f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]};
+      if (f.bytes[1] !== {2'b00, REG_STATUS} || !value[0])
+        fail($sformatf("STATUS read behind a held FLUSH answered %h %h with bit 0 clear: the FLUSH was lost", f.bytes[1], value));
+    end
+    wait_cycles(700);
+    if (u_ring.frames.size() != 0)
+      fail($sformatf("%0d extra frames on ring_out after a FLUSH held across both resets", u_ring.frames.size()));
+    u_ring.frames.delete();
     case_end();
   endtask
 
@@ -1945,6 +2018,7 @@
     reg_check(REG_ID, "after an answer cut by a ring reset");
 
     tc_ring_core_reset_after_ring_reset();
+    tc_core_reset_behind_next_request();
 
     // lane traffic and registers after the ring resets
     set_idle_timeout(4);
