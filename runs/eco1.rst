@@ -325,11 +325,10 @@ What failed or went unchecked
   half of ``GAPS`` and ``BEHIND`` is simulated by ``make eco-bench-carry``
   alone, outside sign-off and CI (see Patched bench: counter carry and mutant
   draws).
-- Two extra mutant draws on the patched copy (seeds 2 and 3) gave 86.7% and
-  80% of all mutants; seed 3 is under the 85% bar. Every survivor lies in
-  release 1.0 logic (``key_table``, ``conn_update``, ``ts_merge``,
-  ``ring_node`` and a reorder SRAM write enable), and the three mutants of the
-  new RTL in those draws were caught. The sign-off command's own draw passes.
+- Extra mutant draws on the patched copy (seeds 2 to 5) catch 28, 24, 25
+  and 27 of 30 mutants after three new tests, so seeds 3 and 4 stay under the
+  85% bar. The survivors and their reasons are listed in Patched bench:
+  counter carry and mutant draws. The sign-off command's own draw passes.
 - Core skew is judged at SS only, as for release 1.0.
 - 50 of the die's 425 DRC windows were reached by none of 51 draws on the
   released GDS (see DRC windows of the released GDS).

@@ -60,9 +60,12 @@ Open:
   473.9 ps on run F3), has not been traced to its cause.
 - The carry into the upper half of `GAPS` and `BEHIND` is simulated only by `make eco-bench-carry`
   (about 135,000 records, 13 s of simulation), which is too long for the sign-off bench and stays out
-  of CI (`runs/mutants_eco1.rst`). Two extra mutant draws (seeds 2 and
-  3) on the patched copy caught 86.7% and 80% of all mutants, the second under the 85% bar, with
-  every survivor in release 1.0 logic; the sign-off command's own draw catches 30 of 30.
+  of CI (`runs/mutants_eco1.rst`).
+- Extra mutant draws on the patched copy with seeds 2 to 5 catch 28, 24, 25 and 27 of 30 mutants
+  after three new tests (26, 24, 24 and 27 before), so seeds 3 and 4 stay under the 85% bar. Their
+  25 survivors are listed with reasons in `runs/mutants_eco1.rst`. All but one lie in release 1.0
+  logic, and that one (the carry flag held in reset) is caught only by `make eco-bench-carry`. The
+  sign-off command's own draws catch 30 of 30 on the patched copy and 29 of 30 on release 1.0.
 
 ## Releases
 
