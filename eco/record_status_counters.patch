@@ -124,7 +124,7 @@ index 50a86a0..4b4ce84 100644
    end
  
 diff --git a/tb/flow_stitcher_tb.sv b/tb/flow_stitcher_tb.sv
-index f9edcd9..e1b5a2e 100644
+index 65c4947..fed98a7 100644
 --- a/tb/flow_stitcher_tb.sv
 +++ b/tb/flow_stitcher_tb.sv
 @@ -133,11 +133,12 @@ module flow_stitcher_tb;
@@ -154,7 +154,7 @@ index f9edcd9..e1b5a2e 100644
      $display("FIGURE cycles %0d", core_cycle);
      if (errors + scoreboard.errors == 0) begin
        $display("test %s: no errors", test_name);
-@@ -386,6 +389,8 @@ module flow_stitcher_tb;
+@@ -389,6 +392,8 @@ module flow_stitcher_tb;
    int            ring_asked = 0;
    int            ring_answered = 0;
    bit [31:0]     ring_value;
@@ -163,7 +163,7 @@ index f9edcd9..e1b5a2e 100644
  
    // One process makes every register access, so that its code stands once
    initial begin
-@@ -396,7 +401,11 @@ module flow_stitcher_tb;
+@@ -399,7 +404,11 @@ module flow_stitcher_tb;
        wait (ring_requests.size() > 0);
        r = ring_requests.pop_front();
        u_ring.send_frame(1'b0, 7'd0, r.write, 1'b0, r.address, r.data);
@@ -175,7 +175,7 @@ index f9edcd9..e1b5a2e 100644
        value = 0;
        if (f.cycle < 0) begin
          fail($sformatf("no ring answer to %s of address %h", r.write ? "write" : "read", r.address));
-@@ -442,8 +451,9 @@ module flow_stitcher_tb;
+@@ -445,8 +454,9 @@ module flow_stitcher_tb;
    endtask
  
    task automatic check_counters(string what = "");
@@ -186,6 +186,31 @@ index f9edcd9..e1b5a2e 100644
    endtask
  
    task automatic set_idle_timeout(bit [7:0] steps);
+@@ -649,8 +659,8 @@ module flow_stitcher_tb;
+   `include "stitch_tests.sv"
+ 
+   // Each run is a process of its own, which keeps the compiled code of each one small
+-  string test_names[12] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+-                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring"};
++  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
++                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "carry"};
+   int    selected = -2;
+ 
+   initial begin
+@@ -725,6 +735,13 @@ module flow_stitcher_tb;
+     finish_bench();
+   end
+ 
++  // The carry run takes minutes and is left out of the sign-off runs
++  initial begin
++    wait (selected == 12);
++    test_carry();
++    finish_bench();
++  end
++
+   // MAIN
+ 
+   initial begin
 diff --git a/tb/ring_master.sv b/tb/ring_master.sv
 index c252dfb..d6cb3e4 100644
 --- a/tb/ring_master.sv
@@ -422,11 +447,11 @@ index c7f6ed2..6858eb0 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 5c84062..60550f4 100644
+index e9b014c..53e746a 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
-@@ -147,6 +147,71 @@
-                      lone - direct, steps * 8, steps * 8));
+@@ -153,6 +153,71 @@
+       @(posedge core_clk);
    endtask
  
 +  // PSN STATUS COUNTERS
@@ -497,7 +522,7 @@ index 5c84062..60550f4 100644
    // BASIC
  
    task automatic test_basic();
-@@ -258,7 +323,7 @@
+@@ -271,7 +336,7 @@
      scoreboard.latency_tracking = 1;
      traffic_start(1'b0, 9000, 0, 71);
      traffic_start(1'b1, 9000, 0, 71);
@@ -506,7 +531,7 @@ index 5c84062..60550f4 100644
  
      // backlog in both reorder buffers
      scoreboard.latency_tracking = 0;
-@@ -288,6 +353,7 @@
+@@ -301,6 +366,7 @@
      reg_read(REG_DROP_A, drop_a);
      reg_read(REG_DROP_B, drop_b);
      check_counters("after the workload");
@@ -514,7 +539,7 @@ index 5c84062..60550f4 100644
  
      drain_rate = drained_records * 1000 / (drain_end - release_cycle);
      $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
-@@ -1111,7 +1177,35 @@
+@@ -1124,7 +1190,35 @@
      send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
    endtask
  
@@ -550,7 +575,7 @@ index 5c84062..60550f4 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1280,6 +1374,16 @@
+@@ -1293,6 +1387,104 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -564,10 +589,98 @@ index 5c84062..60550f4 100644
 +    check_counters("after writes to GAPS and BEHIND");
 +
 +    tc_status_counters_in_flight();
++  endtask
++
++  // COUNTER CARRY
++
++  // Queues GAP and BEHIND requests on connections 0 and 1, one lane each, with the counts split
++  // between the lanes. Each request is a GAP or a BEHIND against the model's expected PSN.
++  task automatic status_stream(longint gaps, longint behind);
++    int tag;
++    for (int lane = 0; lane < 2; lane++) begin
++      int        ci;
++      bit        endpoint;
++      bit [23:0] next;
++      longint    lane_gaps;
++      longint    lane_behind;
++      ci = lane;
++      endpoint = source.endpoint_on(ci, lane[0]);
++      next = model.halves[model_id(ci)][endpoint].expected;
++      lane_gaps = lane ? gaps / 2 : gaps - gaps / 2;
++      lane_behind = lane ? behind / 2 : behind - behind / 2;
++      while (lane_gaps > 0 || lane_behind > 0) begin
++        if (lane_gaps > 0) begin
++          send_psn(ci, endpoint, OP_WRITE_ONLY, next + 24'd1, tag);
++          next += 24'd2;
++          lane_gaps--;
++        end
++        if (lane_behind > 0) begin
++          send_psn(ci, endpoint, OP_SEND_ONLY, next - 24'd2, tag);
++          lane_behind--;
++        end
++      end
++      source.conns[ci].next_psn[endpoint] = next;
++    end
++  endtask
++
++  // Reads GAPS and BEHIND while the lanes are busy, each against the counts shown during the read
++  task automatic read_while_streaming(string what);
++    int reads;
++    reads = 0;
++    while (!u_lane_a.idle() || !u_lane_b.idle()) begin
++      read_in_flight(reads % 2 ? REG_BEHIND : REG_GAPS, what);
++      reads++;
++    end
++    $display("counter reads %s: %0d reads", what, reads);
++  endtask
++
++  // Takes GAPS and BEHIND to the given counts and checks every counter with the lanes quiet
++  task automatic status_counts_to(longint gaps, longint behind, string what, bit read_in_traffic = 0);
++    if (scoreboard.gaps_taken > gaps || scoreboard.behind_taken > behind)
++      fail($sformatf("bench: GAPS and BEHIND are %0d and %0d, past %0d and %0d", scoreboard.gaps_taken,
++                     scoreboard.behind_taken, gaps, behind));
++    status_stream(gaps - scoreboard.gaps_taken, behind - scoreboard.behind_taken);
++    if (read_in_traffic)
++      read_while_streaming(what);
++    settle();
++    if (scoreboard.gaps_taken != gaps || scoreboard.behind_taken != behind)
++      fail($sformatf("bench: %0d GAP and %0d BEHIND records taken %s, expected %0d and %0d", scoreboard.gaps_taken,
++                     scoreboard.behind_taken, what, gaps, behind));
++    check_counters(what);
++  endtask
++
++  // Both counters pass 65,535, one at a time, so that each upper half must take its own carry. The
++  // run takes about 140,000 records and is not one of the sign-off runs.
++  task automatic test_carry();
++    int tag;
++    watchdog_ns = 400000;
++    start_up();
++    set_idle_timeout(16);
++    for (int i = 0; i < 2; i++)
++      void'(source.new_conn(i));
++    set_idle_timeout(4);
++    install_by_cm(0, 1);
++    set_idle_timeout(16);
++
++    // first request of each endpoint
++    for (int lane = 0; lane < 2; lane++)
++      send_request(lane, source.endpoint_on(lane, lane[0]), OP_WRITE_ONLY, tag);
++    settle();
++
++    case_begin("tc_counters_below_carry");
++    status_counts_to(65000, 64000, "below the carry", 1);
++    status_counts_to(65535, 65535, "with both lower halves at FFFF");
++    case_end();
++
++    case_begin("tc_counters_carry");
++    status_counts_to(65536, 65535, "after the carry of GAPS");
++    status_counts_to(65536, 65536, "after the carry of BEHIND");
++    status_counts_to(68000, 67000, "past the carry", 1);
++    case_end();
    endtask
  
    // SKEW
-@@ -1685,13 +1789,13 @@
+@@ -1698,13 +1890,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -585,7 +698,7 @@ index 5c84062..60550f4 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -1699,6 +1803,7 @@
+@@ -1712,6 +1904,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -593,8 +706,8 @@ index 5c84062..60550f4 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -1756,6 +1861,41 @@
-       reg_check(address, "written across a core reset");
+@@ -1795,6 +1988,41 @@
+       fail("wrong answer to an install handed over across a core reset");
    endtask
  
 +  // Register read handed over while the core is in reset. The core takes it in its first cycle out
@@ -635,7 +748,7 @@ index 5c84062..60550f4 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -1814,6 +1954,19 @@
+@@ -1854,6 +2082,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -655,9 +768,9 @@ index 5c84062..60550f4 100644
    endtask
  
    // RESET OF THE RING
-@@ -1946,13 +2099,30 @@
- 
+@@ -2020,13 +2261,30 @@
      tc_ring_core_reset_after_ring_reset();
+     tc_core_reset_behind_next_request();
  
 -    // lane traffic and registers after the ring resets
 +    // ring reset in lane traffic, with a GAPS read handed over before it
@@ -688,7 +801,7 @@ index 5c84062..60550f4 100644
    endtask
  
    // BACKPRESSURE
-@@ -1970,7 +2140,7 @@
+@@ -2044,7 +2302,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -697,7 +810,7 @@ index 5c84062..60550f4 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -1994,6 +2164,7 @@
+@@ -2068,6 +2326,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");
