@@ -290,6 +290,44 @@ number is fixed by the 13 scan ports of the interface. Functional ECO 1 put its
 nearest to the new counters, so release 1.1's chain order differs from release
 1.0's there; the stitched netlist of the release holds it.
 
+Spare groups
+------------
+
+Release 1.2 holds 60 spare groups (*Flow stitcher specification*, section
+Spare cells, ECO 2), so that a functional fix after tapeout can be made in
+metal alone. Each group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``,
+an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1``, a ``BUFx2``,
+an ``HB1xp67`` and an ``HB4xp67`` delay cell, and two ``SDFHx1`` scan flops,
+all LVT. Every input is tied low by one of the group's two ``TIELOx1`` cells,
+the flops' clock pins included, and every output is open. Every standard cell
+lies within 20 um of a group's centre. The *Spare groups* table gives each
+group's place and the nearest ungated leaf of each clock with its distance.
+
+A metal-only fix uses a group as follows.
+
+- A spare input is freed by cutting its wire to the tie net and routing the
+  new signal to it. Inputs that the fix does not use stay on the tie net, and
+  the tie cells stay.
+- A fix flop hangs on the nearest ungated leaf of its clock that the table
+  gives, never on a clock gate's output or on a leaf that drives stage-one,
+  lane capture or SRAM clock pins, which are clocked early or late on
+  purpose. The core_clk leaves lie within 34 um of every group. The tap and
+  ring trees cover their own units alone, so a fix in those domains takes a
+  group beside the unit.
+- A leaf adds a few ps at the fix flop. Its hold must be timed at FF in both
+  modes, and the group's ``HB1xp67`` and ``HB4xp67`` go ahead of D where the
+  margin is short.
+- A clocked fix flop must join a chain of its clock, with its ``SE`` pin on the
+  nearest ``scan_en`` net: the chain checks leave out only flops whose clock
+  pin a tie cell drives. It takes the hop of the shortest chain of its clock
+  nearest to it, which keeps the chains within one flop of each other for a
+  single flop.
+- The fix's own sign-off configuration starts [frozen] from release 1.2's
+  database and keeps ``base_layers`` (the same cells in the same places, fill
+  too), ``pins``, ``pin_order``, ``outline``, ``placement`` and
+  ``clock_tree``. The spares that the fix clocks are listed under ``except``
+  for the clock-tree item with their reason.
+
 Power
 -----
 
