@@ -1045,8 +1045,8 @@ locked limits. Its [frozen] table starts from release 1.1's final DEF and
 keeps pins, pin order, outline, placement and the clock trees, with
 ``spare_*`` excepted, since the clock-tree item counts every added cell with
 a clock pin. Cells added must be exactly 1,020, and cells moved, removed and
-resized 0. The nets rerouted are bounded at 200 from the trial run, which
-rerouted 178. Equivalence is proved against the same synthesized netlist of
+resized 0. The nets rerouted are bounded at 200 from the trial runs, which
+rerouted 178 and 177. Equivalence is proved against the same synthesized netlist of
 the patched RTL as ECO 1's.
 
 ``make check-spares`` (``scripts/check_spares.tcl``) holds the database to

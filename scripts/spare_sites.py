@@ -13,7 +13,7 @@ import sys
 
 import numpy
 
-TARGET = 19.0                     # um, leaves 1 um of the check's 20 um for legalization
+TARGET = 19.5                     # um, leaves 0.5 um of the check's 20 um for legalization
 WINDOW_MARGIN = 5.0               # um between a group and an unreached window
 NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL|fakeram)")
 EXTRA_UNITS = ["u_control_regs", "u_record_out", "u_conn_update"]

@@ -42,8 +42,9 @@ figure = "cells_added"
 min = 1020
 max = 1020
 
-# The trial run rerouted 178 nets: the 120 tie nets and 58 neighbours that the router moved beside
-# the groups. More would mean that the router tore up more of release 1.1 than that run did.
+# The trial runs SC0 and SC1 rerouted 178 and 177 nets: the 120 tie nets and 58 or 57 neighbours
+# that the router moved beside the groups. More would mean that the router tore up more of release
+# 1.1 than those runs did.
 [[goal]]
 figure = "nets_rerouted"
 max = 200
