@@ -2,15 +2,18 @@ Flow stitcher integration notes
 ===============================
 
 The flow stitcher is one flat ASAP7 block, one for each tapped link pair of
-the monitor. It holds ten fakeram macros and 52,418 placed standard cells
-(release 1.1, run EC2: release 1.0's layout of run G2 with functional ECO 1). The die is 241.38 x 160.92 um. Signals use
+the monitor. It holds ten fakeram macros and 53,438 placed standard cells
+(release 1.2: release 1.0's layout of run G2, functional ECO 1 of run EC2 and
+the 1,020 spare cells of ECO 2). The die is 241.38 x 160.92 um. Signals use
 M1 to M7, which also holds narrow supply straps under the mesh. M8 and M9
 carry the supply mesh alone, with the block's supply pins (``VDD``, ``VSS``)
 on M9. What the block does at its ports is given in the *Flow stitcher
 interface*. These notes cover what the chip needs to place, connect,
-constrain and test it. Every figure here comes from run EC2 (the sign-off
-of functional ECO 1 and the own checks on its database, commit 6226aa1) unless
-the text names another run. Release 1.0's figures are in its records.
+constrain and test it. Every timing, clock and power figure here was measured
+again on release 1.2's database (run SC1, the sign-off of ECO 2, and the own
+checks on its database; run SC2 gave the same DEF) and equals run EC2's on
+release 1.1 unless the text says otherwise. Release 1.0's and 1.1's figures
+are in their records.
 
 Clocks and resets
 -----------------
