@@ -133,8 +133,8 @@ reset pins                          both   400 ps, clock latency ignored
 Lane capture margins
 --------------------
 
-The capture margins of both lanes come from ``make eco-lane-margins`` on run
-EC2 (commit 6226aa1), with the sign-off extraction of each corner. Each corner is
+The capture margins of both lanes come from ``make eco2-lane-margins`` on run
+SC2 (commit 6ceb708), with the sign-off extraction of each corner. Each corner is
 timed alone with the functional constraints, so with a derate of 5%, 48 ps of
 setup and 8 ps of hold uncertainty. The lane window of ±200 ps counts from the
 forwarded clock at its pin. The slack is the worst over the 98 capture flops
@@ -147,10 +147,10 @@ ps.
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
 Lane      Corner  Setup  Setup spread  Hold   Hold spread  Insertion  Clock spread  Write pointer  Read pointer
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
-``tapa``  SS      139.3  2.6           147.3  2.8          109.7      2.3           263.6          239.6
+``tapa``  SS      139.3  2.6           147.3  2.9          109.7      2.3           263.6          239.6
 ``tapa``  FF      157.3  2.1           155.4  2.9          64.4       2.3           338.0          328.3
-``tapb``  SS      134.8  2.3           152.4  2.6          104.6      1.7           260.9          247.1
-``tapb``  FF      155.2  1.8           158.1  2.7          61.8       1.8           336.6          330.4
+``tapb``  SS      134.8  2.4           152.4  2.6          104.6      1.7           260.9          247.1
+``tapb``  FF      155.2  1.9           158.1  2.7          61.8       1.8           336.6          330.4
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
 
 The limits are 120 ps of insertion delay and 30 ps of clock spread at both
@@ -166,7 +166,7 @@ Flat timing at the top sees the block's port paths with the chip's own clock
 skew added. Hold inside a block read 4 to 6 ps worse in flat timing than
 alone on a comparable ASAP7 block, so the chip should keep that much of the
 margins below. They are the worst hold slack at FF of each port group in
-functional mode, from ``make eco-path-classes`` on run EC2
+functional mode, from ``make eco2-path-classes`` on run SC2
 (``runs/path_classes.rst``), with the budgets above and the block's own clock
 tree:
 
@@ -176,9 +176,9 @@ Ports                               Hold (ps)
 ``pt_in_*``                         +17.3
 ``pt_out_*``                        +49.1
 ``rec_data``, ``rec_valid``         +74.1
-``rec_ready``                       +42.4
+``rec_ready``                       +42.3
 ``ring_in_*``                       +32.8
-``ring_out_*``                      +82.4
+``ring_out_*``                      +82.5
 ``tapa_lane_*``                     +155.4
 ``tapb_lane_*``                     +158.1
 ==================================  ==========
@@ -350,7 +350,9 @@ Hand-off views
 It reads the final DEF and GDS that ``make layout`` leaves in
 ``build/flow/final`` and never starts the layout itself. ``make check-views``
 then holds the views to that DEF, and ``make check-views-bad`` shows the check
-failing on five damaged copies.
+failing on five damaged copies. Release 1.2's views are made the same way from
+the ECO 2 database by ``make eco2-views`` into ``build/eco2/views`` and
+checked by ``make eco2-check-views``, as in run SC2.
 
 .. list-table::
    :header-rows: 1

@@ -199,6 +199,33 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules
      - 52,418 / 57.3%
      - ``eco1.rst``
+   * - SC0
+     - working tree before 53e3ed0, spare stage, first trial
+     - frozen check only; the spare check failed (120 spare clock pins on no net)
+     - not timed
+     - not timed
+     - 0 at global route
+     - not run
+     - 53,438 / 57.6%
+     - ``eco2.rst``
+   * - SC1
+     - 53e3ed0 (working tree), the spare stage as released
+     - ECO 2 sign-off: every check but the record (no row yet)
+     - sign-off SS +88.8 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco2.rst``
+   * - SC2
+     - 6ceb708, ``make signoff SIGNOFF_EARLIER=1`` on a clean clone
+     - release 1.0, ECO 1 and ECO 2 sign-off: SIGNOFF PASS for all three; 18 of 18 steps
+     - sign-off SS +88.8 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco2.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
@@ -207,6 +234,6 @@ utilization of runs E and F3 is the sign-off command's (cells, taps and macros o
 that of run D comes from ``make check-final-layout`` (cells and macros). Runs X3 to G were layouts
 made while the clock structure was reworked, from the placement of an earlier run except G; W1 and
 W3 were judged by the sign-off command's slack and electrical checks alone. ``runs/signoff.csv``
-holds the main figures of run EC3 for both configurations (release 1.0's equal
-run G2's), written by the sign-off command (``make signoff
-SIGNOFF_FLAGS=--record``).
+holds the main figures of run SC2 for all three configurations (release 1.0's
+equal run G2's and ECO 1's run EC3's), written by the sign-off command (``make
+signoff SIGNOFF_EARLIER=1 SIGNOFF_FLAGS=--record``).

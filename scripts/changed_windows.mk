@@ -69,3 +69,15 @@ changed-windows-unreached-bad:
 	  status=$$?; cat $(CHANGED_BAD)/unreached.log; test $$status -eq 1 && \
 	  grep -q '^FAIL: 2 changed windows were reached by no draw$$' $(CHANGED_BAD)/unreached.log && \
 	  grep -qx '  column 24 row  0' $(CHANGED_BAD)/unreached.log && grep -qx '  column 24 row  1' $(CHANGED_BAD)/unreached.log
+
+# Release 1.1 against ECO 2, with the default draw of ECO 2's sign-off run and the seed draws on its GDS
+CHANGED_ECO2_DRAWS ?= $(CHANGED_DRAW_ROOT)/signoff/eco2 $(patsubst %/,%,$(wildcard $(CHANGED_DRAW_ROOT)/drc_seeds/eco2/seed*/))
+
+.PHONY: changed-windows-eco2
+changed-windows-eco2:
+	test -s $(CHANGED_PROJECT)/build/eco1/final/flow_stitcher.def && test -s $(CHANGED_PROJECT)/build/eco2/final/flow_stitcher.def
+	for draw in $(CHANGED_ECO2_DRAWS); do test -d $$draw/drc || { echo "no draw in $$draw"; exit 1; }; done
+	mkdir -p $(CHANGED_BUILD)
+	$(CHANGED_TOOL) --require-reached $(CHANGED_PROJECT)/build/eco1/final/flow_stitcher.def \
+	  $(CHANGED_PROJECT)/build/eco2/final/flow_stitcher.def --reached $(CHANGED_ECO2_DRAWS) \
+	  > $(CHANGED_BUILD)/eco2.txt; status=$$?; sed -n '/^changed windows/,$$p' $(CHANGED_BUILD)/eco2.txt; exit $$status

@@ -1,0 +1,286 @@
+Spare cells ECO 2 and release 1.2
+=================================
+
+Release 1.2 adds 60 spare groups to release 1.1's routed database
+(*Flow stitcher specification*, section Spare cells, ECO 2), so that a later
+functional fix can be made in metal alone. Run SC0 was the first trial of the
+stage, run SC1 the sign-off of the stage as released in the working tree at
+commit 53e3ed0, and run SC2 ``make signoff`` on a clean clone.
+
+Findings from reading release 1.1
+----------------------------------
+
+Four findings on release 1.1 were worked before the ECO.
+
+- Mutant survivors: the extra draws on the patched copy and their
+  survivors, before and after the new tests, are recorded in
+  ``runs/mutants_eco1.rst``.
+- Counter carry: the patched bench's run ``+test=carry`` (``make
+  eco-bench-carry``) takes ``GAPS`` and ``BEHIND`` past 65,535 and reads them
+  against the model before and after each carry; a copy whose counters never
+  carry fails it (``make eco-bench-carry-bad``). The equivalence proofs show
+  that the netlist equals the RTL, not that the RTL counts past 65,535, and the
+  records no longer say otherwise.
+- ECO 1 and the DRC windows: ECO 1 changed cells or wires in 106 of the 425
+  windows. 98 of them were reached by one of the 51 draws on release 1.1's
+  GDS, and every window with an added cell was. The 8 others hold rerouted
+  wires, mostly M6 and M7 over the SRAM macros, which the deck has not seen
+  (``runs/eco1.rst``, section Windows changed by the ECO).
+- The ``rec_valid`` clock-to-output of the models: about 145 ps of its 551.7 ps
+  at SS come from three buffers that the placement stage's design repair put
+  between the register and its port buffer, on the register's high-fanout net
+  (*Flow stitcher integration notes*, section The rec_valid clock-to-output).
+  It lies in a stage of the frozen flow and stays, with the fix for a later
+  layout from RTL.
+
+Change
+------
+
+``scripts/spare_sites.py`` read release 1.1's DEF and chose 57 grid groups
+on a 32 um hexagonal grid and three beside the register block, the record
+output and the connection update. Of the grids tried (30 to 43 um, six
+offsets each, with groups added until every standard cell lies within 19 um
+of one), the 32 um grid needed the fewest.
+``flow/eco_spares.tcl`` then printed::
+
+    eco_spares.tcl: 60 groups, 1020 cells and 120 tie nets added
+    eco_spares.tcl: groups legalized, the widest spans 8.4 um, none in an unreached window
+
+The legalizer moved 30 spares more than a row from their start, the farthest
+(``spare_42_flop1``) by 9.5 um, since the sites beside their group were
+taken. The detailed router finished the tie nets with 0 violations after four
+passes, and the whole stage, with the final report and GDS merge, takes about
+25 s on 8 threads.
+
+Run SC0: spare flop clocks on no net
+------------------------------------
+
+The first trial connected only the pins of signal type SIGNAL, so the 120
+spare clock pins (type CLOCK) were left on no net. The sign-off frozen check
+passed on it (178 nets rerouted), and ``make eco2-check-spares`` failed::
+
+    FAIL: clock pins: spare_60_flop1/CLK is on no net
+    check_spares: 120 failures
+
+The stage now ties every input pin of type SIGNAL or CLOCK. Run SC1 is the
+fixed stage.
+
+Run SC1: sign-off of ECO 2
+--------------------------
+
+``signoff run signoff/flow_stitcher_eco2.toml``: 29 checks passed, the
+record failed because ``runs/signoff.csv`` had no row for the configuration
+yet (antenna, rebuilt, levels and faults not applicable)::
+
+    PASS  frozen       6 of 6 items passed, 151 s
+    PASS  slack        42 of 42 items passed, 254 s
+    PASS  lvs          7 of 7 items passed, 277 s
+    PASS  equiv        6 of 6 items passed, 347 s
+    PASS  drc          3 of 3 items passed, 958 s
+    PASS  clocks       22 of 22 items passed, 1639 s
+    PASS  goals        10 of 10 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+
+The frozen check found 0 changes of pins, pin order, outline, placement and
+clock trees, with ``cells_added=1020 cells_removed=0 cells_resized=0
+cells_moved=0 nets_rerouted=177``. The 177 nets are the 120 tie nets and 57
+neighbours that the router moved. ``scripts/changed_windows.py`` finds their
+changed wires in 105 windows, 92 of them holding spares. The other 13 hold one
+or two changed segments of one or two nets each, so no net was held by a
+scratch-session splice.
+
+Before and after
+----------------
+
+Release 1.1 is run EC3 and the own checks on its database. Release 1.2 is run
+SC1 and the own checks on the ECO 2 database. Every target was measured
+again on the ECO 2 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (ECO 2)
+   * - Setup at SS, func / shift
+     - +88.8 / +98.1 ps
+     - +88.8 / +98.1 ps
+   * - Hold at FF, both modes (TT, SS)
+     - +10.2 ps
+     - +10.2 ps (+20.8 at TT, +34.4 at SS)
+   * - Record output setup at SS (``rec_valid``)
+     - +127.9 ps
+     - +127.2 ps
+   * - Port skew at SS (limit 47.1 ps)
+     - 25.8 ps
+     - 25.8 ps
+   * - Clock slew (limit 60 ps)
+     - 33.3 ps
+     - 33.3 ps
+   * - core_clk insertion / skew at SS, every sink
+     - 315.2 / 63.2 ps over 10,391 sinks
+     - 315.2 / 63.2 ps over 10,391 sinks
+   * - Lane insertion / spread at SS
+     - 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb)
+     - 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb)
+   * - Power at SS, IR drop (VDD / VSS)
+     - 97.32 mW, 2.13%
+     - 97.33 mW, 2.13% / 2.05%
+   * - Placed standard cells, SLVT share
+     - 52,418, 2.9%
+     - 53,438, 2.8%
+   * - Utilization, routed
+     - 57.3%
+     - 57.6%
+   * - Scan chains
+     - 13 of 13 shift, 13,167 flops
+     - 13 of 13 shift, 13,167 flops, 120 spare flops with a tied clock left out
+   * - Coverage, lines / branches
+     - 99.6 / 99.4%
+     - 99.6 / 99.4%
+   * - Mutants, all / control
+     - 100% / 100%
+     - 100% (30 of 30) / 100% (20 of 20)
+   * - LVS, routing
+     - clean
+     - clean, 0 router violations
+
+The spares drive nothing and their tie nets stay inside each group. Of the
+57 rerouted neighbours, two are core_clk leaf nets
+(``clknet_leaf_548_core_trunk_3`` and ``clknet_leaf_766_core_trunk_3``) and
+55 are signal nets. The worst slack of each sign-off check is unchanged but
+for the record output's setup, which moved by 0.7 ps, and the worst path of
+each class (``runs/path_classes.rst``, run SC2) moved by 0.8 ps or less:
+``rec_out`` setup +127.9 to +127.2 ps, ``rec_ready`` +89.5 to +90.2 ps,
+``pt_in`` +257.8 to +258.5 ps, ``pt_out`` +318.7 to +317.9 ps. Those paths
+were not traced further. The lane capture margins (``runs/lane_margins.rst``,
+run SC2) are release 1.1's within 0.1 ps. The own checks on the
+ECO 2 database pass: ``make eco2-check-final-layout`` (outline, utilization,
+macros, pins, bands, chains, scan enable, layers, SLVT),
+``eco2-check-clock-trees``, ``eco2-check-scan-shift``,
+``eco2-check-four-state``, ``eco2-check-spares``, ``eco2-spare-table-check``
+and ``equivalence-eco2`` (equivalent to the patched RTL).
+
+The spare check printed::
+
+    groups: 60 (at least 40)
+    inputs: 1980 spare input pins on the tie nets of their own groups
+    clock pins: 120 spare clock pins on the tie nets of their own groups
+    outputs: 900 spare output pins on no net
+    tie nets: 120, each holding its tie cell and inputs of its own group alone
+    compact: largest 6.5 um from a group's centre (spare_27_flop0, limit 10.0)
+    cell distance: largest 19.8 um over 52405 standard cells (_075297_ to group 53, limit 20.0)
+    leaf core_clk: group to nearest leaf 0.1 to 33.6 um (largest at group 55), leaf to nearest group at most 16.8 um (clknet_leaf_169_core_trunk_3)
+    leaf tapa_fclk: group to nearest leaf 1.1 to 206.2 um (largest at group 11), leaf to nearest group at most 11.1 um (tapa_write_leaf_2)
+    leaf tapb_fclk: group to nearest leaf 4.2 to 209.0 um (largest at group 11), leaf to nearest group at most 9.8 um (tapb_write_leaf_7)
+    leaf ring_clk: group to nearest leaf 0.1 to 158.3 um (largest at group 04), leaf to nearest group at most 16.0 um (clknet_leaf_9_ring_clk)
+    check_spares: every spare group holds
+
+Group 55 stands at the north edge, where the pass-through's stage-one flops
+have their own early branch, so its nearest balanced core_clk leaf lies
+33.6 um away. The leaf bound is 35 um: 35 um of M4 adds about 0.7 kohm and
+7 fF to a leaf, about 2 ps at the fix flop.
+
+Run SC2: make signoff on a clean clone
+--------------------------------------
+
+``make signoff SIGNOFF_EARLIER=1 SIGNOFF_FLAGS=--record LANE_RUN=SC2
+PATHS_RUN=SC2`` on a clean clone of commit 6ceb708, with an empty HOME,
+passed 18 of 18 steps in 97 minutes, beside three DRC draws and mutant runs
+on the same machine::
+
+    PASS layout (108 s)
+    PASS eco-layout (33 s)
+    PASS eco2-layout (35 s)
+    PASS eco2-signoff-run (1708 s)
+    PASS eco2-check-final-layout (9 s)
+    PASS eco2-check-clock-trees (95 s)
+    PASS eco2-check-scan-shift (10 s)
+    PASS eco2-check-four-state (4 s)
+    PASS eco2-check-spares (10 s)
+    PASS eco2-spare-table-check (12 s)
+    PASS equivalence-eco2 (27 s)
+    PASS eco2-views (140 s)
+    PASS eco2-check-views (189 s)
+    PASS eco2-lane-margins (113 s)
+    PASS eco2-path-classes (168 s)
+    PASS eco2-picture (3 s)
+    PASS signoff-run (1692 s)
+    PASS eco-signoff-run (1512 s)
+
+All three configurations gave SIGNOFF PASS, each with the record written
+rather than compared::
+
+    SIGNOFF PASS flow_stitcher_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS flow_stitcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS flow_stitcher_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.0's DEF came out with MD5 84264421c4725fc1a839058940d19ff7, release
+1.1's with 3a3f0dea7811248bedd55adda1ad33c1 and ECO 2's with
+4b512ef8defdb7358e17e82694ea2cae, the DEF of run SC1, and every figure of run
+SC1 above was given again. Its GDS differs from SC1's only in the time stamps
+of its records (KLayout's layout comparison finds them equal). The
+``flow_stitcher_eco2`` rows of ``runs/signoff.csv``,
+``runs/lane_margins.rst``, ``runs/lane_margins_summary.rst`` and
+``runs/path_classes.rst`` are that run's; the rows of the other two
+configurations were written again with the same values.
+
+DRC windows
+-----------
+
+``scripts/changed_windows.py`` on release 1.1's DEF and run SC1's (``make -f
+scripts/changed_windows.mk changed-windows-eco2``) lists the windows whose
+cells or wires differ: 128 of the 425, 92 with spare cells, 13 with changed
+wires alone (one or two segments of a rerouted neighbour each) and 23 with
+refilled filler cells alone. Seed draws run on the 1.2 GDS by
+``DRC_SEEDS_CHANGED="build/eco1/final/flow_stitcher.def
+build/eco2/final/flow_stitcher.def" bash scripts/drc_seeds.sh
+signoff/flow_stitcher_eco2.toml build/drc_seeds/eco2 3``, three side by side
+at about 19 minutes a draw, which stops once every changed window has been
+reached or ten draws in a row reach none of the rest. Every draw passed with 0
+markers beyond the stock rules.
+
+With the default draw of run SC1 and seeds 1 to 15 (16 draws), 105 of the 128
+changed windows were reached, and 23 were not (13 of them with spare cells or
+changed wires). Seeds 16 and 17 reached none of the rest. The windows that no
+draw reached are listed by column and row (column 0 at the west edge, row 0
+at the south edge) with what changed in them. Their cells and wires were not
+checked by the deck.
+
+::
+
+    column 24 row  0: 12 filler cells
+    column  1 row  1: 2 wire segments, 74 filler cells
+    column  2 row  1: 2 wire segments, 48 filler cells
+    column  8 row  1: 2 wire segments, 73 filler cells
+    column 10 row  1: 17 spare cells, 125 wire segments, 29 filler cells
+    column 23 row  3: 14 spare cells, 64 wire segments, 15 filler cells
+    column 24 row  3: 5 spare cells, 51 wire segments, 45 filler cells
+    column  9 row  4: 17 spare cells, 100 wire segments, 25 filler cells
+    column 10 row  4: 29 filler cells
+    column  8 row  5: 4 spare cells, 42 wire segments, 32 filler cells
+    column  9 row  5: 37 filler cells
+    column 10 row  5: 2 wire segments, 18 filler cells
+    column 17 row  6: 2 wire segments
+    column  1 row  9: 54 filler cells
+    column  2 row  9: 34 filler cells
+    column  2 row 10: 10 filler cells
+    column  7 row 11: 2 spare cells, 30 wire segments, 9 filler cells
+    column 17 row 13: 6 spare cells, 10 filler cells
+    column 19 row 16: 55 filler cells
+    column 20 row 16: 54 filler cells
+    column 21 row 16: 36 filler cells
+    column 22 row 16: 17 spare cells, 102 wire segments, 61 filler cells
+    column 23 row 16: 42 filler cells
+
+What failed or went unchecked
+-----------------------------
+
+- Run SC0 left every spare flop's clock pin on no net; the spare check caught
+  it, and the stage was fixed before run SC1.
+- The 60 groups are half again the plan's estimate of about 40, since the
+  SRAM channels and edge strips need more groups for the 20 um bound.
+- The tap and ring trees' leaves are judged from the leaf to the nearest
+  group, not from each group, since those trees cover their own units alone.
+- 23 of the 128 changed DRC windows were reached by none of the draws
+  on the 1.2 GDS (see DRC windows); their changes were not checked by the deck.
