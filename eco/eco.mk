@@ -39,8 +39,9 @@ eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1_bench
 
 # CARRY RUN
-# The patched bench's run +test=carry takes GAPS and BEHIND past 65,535 with about 135,000 records. It
-# is too long for the sign-off runs, so it stands apart from the bench and from CI.
+# The patched bench's run +test=carry takes GAPS and BEHIND past 65,535 with about 135,000 records. The
+# sign-off bench has its twelve runs, so there the carry follows the backpressure run (+carry). This
+# target runs it alone, and its bad case needs no sign-off.
 ECO_CARRY := $(ECO_BUILD)/carry
 ECO_CARRY_BAD := $(ECO_BUILD)/carry_bad
 CARRY_JOBS ?= 4

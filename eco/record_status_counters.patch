@@ -1,3 +1,16 @@
+diff --git a/design.json b/design.json
+index d2fa425..dabc08d 100644
+--- a/design.json
++++ b/design.json
+@@ -88,7 +88,7 @@
+       "+test=reset_tap",
+       "+test=reset_core",
+       "+test=reset_ring",
+-      "+test=backpressure",
++      "+test=backpressure +carry",
+       "+test=lanes_and_ring"
+     ]
+   },
 diff --git a/rtl/control_regs.sv b/rtl/control_regs.sv
 index fb2b9e0..761e63d 100644
 --- a/rtl/control_regs.sv
@@ -124,10 +137,19 @@ index 50a86a0..4b4ce84 100644
    end
  
 diff --git a/tb/flow_stitcher_tb.sv b/tb/flow_stitcher_tb.sv
-index 65c4947..fed98a7 100644
+index 65c4947..b92e94b 100644
 --- a/tb/flow_stitcher_tb.sv
 +++ b/tb/flow_stitcher_tb.sv
-@@ -133,11 +133,12 @@ module flow_stitcher_tb;
+@@ -113,6 +113,8 @@ module flow_stitcher_tb;
+   lane_queue     lane_b_queue;
+   rng            chooser;
+   realtime       watchdog_ns = 200000.0;
++  realtime       watchdog_more = 0.0;  // time of a further test in the same run
++  bit            carry_after = $test$plusargs("carry");
+   bit            started = 0;
+   bit            ts_base_set = 0;
+ 
+@@ -133,11 +135,12 @@ module flow_stitcher_tb;
    );
  
    ring_master u_ring (
@@ -145,7 +167,7 @@ index 65c4947..fed98a7 100644
    );
  
    // REPORTING
-@@ -147,6 +148,8 @@ module flow_stitcher_tb;
+@@ -147,6 +150,8 @@ module flow_stitcher_tb;
        fail($sformatf("%0d frames on ring_out were cut short", u_ring.broken));
      $display("test %s: %0d records checked, %0d descriptors sent on lane A and %0d on lane B", test_name,
               scoreboard.records_total, u_lane_a.completed, u_lane_b.completed);
@@ -154,7 +176,18 @@ index 65c4947..fed98a7 100644
      $display("FIGURE cycles %0d", core_cycle);
      if (errors + scoreboard.errors == 0) begin
        $display("test %s: no errors", test_name);
-@@ -389,6 +392,8 @@ module flow_stitcher_tb;
+@@ -171,8 +176,8 @@ module flow_stitcher_tb;
+ 
+   initial begin
+     wait (started);
+-    #(watchdog_ns);
+-    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
++    #(watchdog_ns + watchdog_more);
++    fail($sformatf("watchdog after %0.0f ns", watchdog_ns + watchdog_more));
+     finish_bench();
+   end
+ 
+@@ -389,6 +394,8 @@ module flow_stitcher_tb;
    int            ring_asked = 0;
    int            ring_answered = 0;
    bit [31:0]     ring_value;
@@ -163,7 +196,7 @@ index 65c4947..fed98a7 100644
  
    // One process makes every register access, so that its code stands once
    initial begin
-@@ -399,7 +404,11 @@ module flow_stitcher_tb;
+@@ -399,7 +406,11 @@ module flow_stitcher_tb;
        wait (ring_requests.size() > 0);
        r = ring_requests.pop_front();
        u_ring.send_frame(1'b0, 7'd0, r.write, 1'b0, r.address, r.data);
@@ -175,7 +208,7 @@ index 65c4947..fed98a7 100644
        value = 0;
        if (f.cycle < 0) begin
          fail($sformatf("no ring answer to %s of address %h", r.write ? "write" : "read", r.address));
-@@ -445,8 +454,9 @@ module flow_stitcher_tb;
+@@ -445,8 +456,9 @@ module flow_stitcher_tb;
    endtask
  
    task automatic check_counters(string what = "");
@@ -186,7 +219,7 @@ index 65c4947..fed98a7 100644
    endtask
  
    task automatic set_idle_timeout(bit [7:0] steps);
-@@ -649,8 +659,8 @@ module flow_stitcher_tb;
+@@ -649,8 +661,8 @@ module flow_stitcher_tb;
    `include "stitch_tests.sv"
  
    // Each run is a process of its own, which keeps the compiled code of each one small
@@ -197,11 +230,23 @@ index 65c4947..fed98a7 100644
    int    selected = -2;
  
    initial begin
-@@ -725,6 +735,13 @@ module flow_stitcher_tb;
+@@ -715,7 +727,12 @@ module flow_stitcher_tb;
+ 
+   initial begin
+     wait (selected == 10);
++    // The sign-off bench has twelve runs at most, so its backpressure run goes on with the carry
++    if (carry_after)
++      watchdog_more = 400000;
+     test_backpressure();
++    if (carry_after)
++      test_carry();
      finish_bench();
    end
  
-+  // The carry run takes minutes and is left out of the sign-off runs
+@@ -725,6 +742,12 @@ module flow_stitcher_tb;
+     finish_bench();
+   end
+ 
 +  initial begin
 +    wait (selected == 12);
 +    test_carry();
@@ -447,7 +492,7 @@ index c7f6ed2..6858eb0 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index e9b014c..53e746a 100644
+index e9b014c..96a1d4b 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -153,6 +153,71 @@
@@ -575,7 +620,7 @@ index e9b014c..53e746a 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1293,6 +1387,104 @@
+@@ -1293,6 +1387,108 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -593,9 +638,9 @@ index e9b014c..53e746a 100644
 +
 +  // COUNTER CARRY
 +
-+  // Queues GAP and BEHIND requests on connections 0 and 1, one lane each, with the counts split
-+  // between the lanes. Each request is a GAP or a BEHIND against the model's expected PSN.
-+  task automatic status_stream(longint gaps, longint behind);
++  // Queues GAP and BEHIND requests on connections first and first + 1, one lane each, with the counts
++  // split between the lanes. Each request is a GAP or a BEHIND against the model's expected PSN.
++  task automatic status_stream(int first, longint gaps, longint behind);
 +    int tag;
 +    for (int lane = 0; lane < 2; lane++) begin
 +      int        ci;
@@ -603,7 +648,7 @@ index e9b014c..53e746a 100644
 +      bit [23:0] next;
 +      longint    lane_gaps;
 +      longint    lane_behind;
-+      ci = lane;
++      ci = first + lane;
 +      endpoint = source.endpoint_on(ci, lane[0]);
 +      next = model.halves[model_id(ci)][endpoint].expected;
 +      lane_gaps = lane ? gaps / 2 : gaps - gaps / 2;
@@ -635,11 +680,11 @@ index e9b014c..53e746a 100644
 +  endtask
 +
 +  // Takes GAPS and BEHIND to the given counts and checks every counter with the lanes quiet
-+  task automatic status_counts_to(longint gaps, longint behind, string what, bit read_in_traffic = 0);
++  task automatic status_counts_to(int first, longint gaps, longint behind, string what, bit read_in_traffic = 0);
 +    if (scoreboard.gaps_taken > gaps || scoreboard.behind_taken > behind)
 +      fail($sformatf("bench: GAPS and BEHIND are %0d and %0d, past %0d and %0d", scoreboard.gaps_taken,
 +                     scoreboard.behind_taken, gaps, behind));
-+    status_stream(gaps - scoreboard.gaps_taken, behind - scoreboard.behind_taken);
++    status_stream(first, gaps - scoreboard.gaps_taken, behind - scoreboard.behind_taken);
 +    if (read_in_traffic)
 +      read_while_streaming(what);
 +    settle();
@@ -650,37 +695,41 @@ index e9b014c..53e746a 100644
 +  endtask
 +
 +  // Both counters pass 65,535, one at a time, so that each upper half must take its own carry. The
-+  // run takes about 140,000 records and is not one of the sign-off runs.
++  // run takes about 140,000 records. After another test it goes on from that test's counts, with two
++  // new connections.
 +  task automatic test_carry();
 +    int tag;
-+    watchdog_ns = 400000;
-+    start_up();
++    int first;
++    if (!started) begin
++      watchdog_ns = 400000;
++      start_up();
++    end
 +    set_idle_timeout(16);
-+    for (int i = 0; i < 2; i++)
-+      void'(source.new_conn(i));
++    first = source.new_conn(1'b0);
++    void'(source.new_conn(1'b1));
 +    set_idle_timeout(4);
-+    install_by_cm(0, 1);
++    install_by_cm(first, first + 1);
 +    set_idle_timeout(16);
 +
 +    // first request of each endpoint
 +    for (int lane = 0; lane < 2; lane++)
-+      send_request(lane, source.endpoint_on(lane, lane[0]), OP_WRITE_ONLY, tag);
++      send_request(first + lane, source.endpoint_on(first + lane, lane[0]), OP_WRITE_ONLY, tag);
 +    settle();
 +
 +    case_begin("tc_counters_below_carry");
-+    status_counts_to(65000, 64000, "below the carry", 1);
-+    status_counts_to(65535, 65535, "with both lower halves at FFFF");
++    status_counts_to(first, 65000, 64000, "below the carry", 1);
++    status_counts_to(first, 65535, 65535, "with both lower halves at FFFF");
 +    case_end();
 +
 +    case_begin("tc_counters_carry");
-+    status_counts_to(65536, 65535, "after the carry of GAPS");
-+    status_counts_to(65536, 65536, "after the carry of BEHIND");
-+    status_counts_to(68000, 67000, "past the carry", 1);
++    status_counts_to(first, 65536, 65535, "after the carry of GAPS");
++    status_counts_to(first, 65536, 65536, "after the carry of BEHIND");
++    status_counts_to(first, 68000, 67000, "past the carry", 1);
 +    case_end();
    endtask
  
    // SKEW
-@@ -1698,13 +1890,13 @@
+@@ -1698,13 +1894,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -698,7 +747,7 @@ index e9b014c..53e746a 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -1712,6 +1904,7 @@
+@@ -1712,6 +1908,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -706,7 +755,7 @@ index e9b014c..53e746a 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -1795,6 +1988,41 @@
+@@ -1795,6 +1992,41 @@
        fail("wrong answer to an install handed over across a core reset");
    endtask
  
@@ -748,7 +797,7 @@ index e9b014c..53e746a 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -1854,6 +2082,19 @@
+@@ -1854,6 +2086,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -768,7 +817,7 @@ index e9b014c..53e746a 100644
    endtask
  
    // RESET OF THE RING
-@@ -2020,13 +2261,30 @@
+@@ -2020,13 +2265,30 @@
      tc_ring_core_reset_after_ring_reset();
      tc_core_reset_behind_next_request();
  
@@ -801,7 +850,7 @@ index e9b014c..53e746a 100644
    endtask
  
    // BACKPRESSURE
-@@ -2044,7 +2302,7 @@
+@@ -2044,7 +2306,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -810,7 +859,7 @@ index e9b014c..53e746a 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -2068,6 +2326,7 @@
+@@ -2068,6 +2330,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");
