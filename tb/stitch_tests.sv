@@ -520,6 +520,7 @@
     tc_wb_hit_distance_four();
     tc_wb_back_to_back_then_idle();
     tc_install_with_buffered_record();
+    tc_wb_full();
     check_counters("after the write-buffer cases");
   endtask
 
@@ -629,6 +630,41 @@
       send(1'b1, stray_desc(), 0, 0, tag);
       settle();
       expect_kept(tag_after, ST_FIRST, -1, -1, 0, "first request after a reinstall with the same QPNs");
+    end
+    set_idle_timeout(16);
+    case_end();
+  endtask
+
+  // Bursts of one bank's connections leave the merge back to back, so that the other bank has nothing
+  // to drain and the buffer holds as many records as the merge lets in. Each connection comes twice
+  // in a row, which takes the read-modify-write loop, and then again once the buffer has filled. A
+  // few connections of the other bank in the middle drain the buffer's oldest records of that bank.
+  task automatic tc_wb_full();
+    int even[$];
+    int odd[$];
+    int pattern[$];
+    case_begin("tc_wb_full");
+    conns_by_bank(even, odd);
+    if (odd.size() < 24 || even.size() < 4) begin
+      fail($sformatf("bench: %0d connections with odd IDs and %0d with even", odd.size(), even.size()));
+      return;
+    end
+    set_idle_timeout(32);
+    for (int lane = 0; lane < 2; lane++) begin
+      pattern.delete();
+      for (int round = 0; round < 3; round++) begin
+        for (int k = 0; k < 24; k++) begin
+          int ci;
+          ci = odd[round == 1 ? 23 - k : k];
+          pattern.push_back(ci);
+          if (round < 2)
+            pattern.push_back(ci);
+        end
+        if (round == 0)
+          for (int k = 0; k < 4; k++)
+            pattern.push_back(even[k]);
+      end
+      burst_from_lane(lane[0], pattern);
     end
     set_idle_timeout(16);
     case_end();
