@@ -643,6 +643,7 @@
     int even[$];
     int odd[$];
     int pattern[$];
+    int tag;
     case_begin("tc_wb_full");
     conns_by_bank(even, odd);
     if (odd.size() < 24 || even.size() < 4) begin
@@ -666,6 +667,26 @@
       end
       burst_from_lane(lane[0], pattern);
     end
+
+    // Endpoint 0's requests on all 24 connections, then endpoint 1's ACKs of the PSN before each,
+    // which must not end the tracking, then its ACKs of the requests. Queued on both lanes, the
+    // tracked PSNs wait in the full buffer and in the bank for their ACKs.
+    ready_mode = READY_LOW;
+    for (int round = 0; round < 4; round++) begin
+      bit [23:0] first[24];
+      for (int k = 0; k < 24; k++) begin
+        first[k] = source.conns[odd[k]].next_psn[0];
+        send_request(odd[k], 1'b0, round[0] ? OP_WRITE_ONLY : OP_SEND_ONLY, tag);
+      end
+      for (int k = 0; k < 24; k++)
+        send(source.lane_of(odd[k], 1'b1), source.data_desc(odd[k], 1'b1, OP_ACK, first[k] - 24'd1), 0, 0, tag);
+      for (int k = 0; k < 24; k++)
+        send_ack(odd[(k + 5 * round) % 24], 1'b1, tag);
+    end
+    wait_lanes_idle();
+    wait_cycles(60);
+    ready_mode = READY_HIGH;
+    settle();
     set_idle_timeout(16);
     case_end();
   endtask
@@ -923,6 +944,65 @@
     case_end();
   endtask
 
+  // Three REQs on one address pair, with the oldest pending entry in a higher way than a younger one:
+  // REQ(a) and REQ(b) take ways 0 and 1, REP(a) frees way 0 and REQ(c) takes it. REP(b) must then
+  // take b, the oldest, and REP(c) takes c.
+  task automatic tc_rep_takes_oldest();
+    int ci[3];
+    int tag;
+    case_begin("tc_rep_takes_oldest");
+    ci[0] = source.new_conn(0);
+    ci[1] = source.new_conn_on_pair(ci[0]);
+    ci[2] = source.new_conn_on_pair(ci[0]);
+    send_req(ci[0], source.conns[ci[0]].qx, tag);
+    wait_stamped(source.conns[ci[0]].x_lane, tag);
+    send_req(ci[1], source.conns[ci[1]].qx, tag);
+    wait_stamped(source.conns[ci[1]].x_lane, tag);
+    send_rep(ci[0], source.conns[ci[0]].qy, tag);
+    wait_stamped(!source.conns[ci[0]].x_lane, tag);
+    send_req(ci[2], source.conns[ci[2]].qx, tag);
+    wait_stamped(source.conns[ci[2]].x_lane, tag);
+    for (int i = 1; i < 3; i++) begin
+      send_rep(ci[i], source.conns[ci[i]].qy, tag);
+      wait_stamped(!source.conns[ci[i]].x_lane, tag);
+    end
+    for (int i = 0; i < 3; i++)
+      check_same_id(ci[i], "REP with the oldest REQ in a higher way");
+    case_end();
+  endtask
+
+  // A REP that comes after its REQ has expired, but before the walk has cleared the entry, is
+  // unmatched and installs nothing. Ticks of 16 cycles and a timeout of 2 ticks let the REQ expire
+  // long before the walk comes round, for each of three address pairs. Each CM message has a packet
+  // of no connection right behind it on the other lane, so neither waits for the idle timeout and
+  // the model's estimate of each table access lies within 60 cycles.
+  task automatic tc_rep_after_expiry();
+    longint error_before;
+    int     ci;
+    int     tag;
+    case_begin("tc_rep_after_expiry");
+    error_before = model.time_error;
+    model.time_error = 60;
+    reg_write(REG_REQ_TIMEOUT, 32'h0004_0002);
+    for (int k = 0; k < 3; k++) begin
+      ci = source.new_conn(k[0]);
+      send_req(ci, source.conns[ci].qx, tag);
+      wait_stamped(source.conns[ci].x_lane, tag);
+      send(!source.conns[ci].x_lane, stray_desc(), 0, 0, tag);
+      wait_cycles(130);
+      send_rep(ci, source.conns[ci].qy, tag);
+      wait_stamped(!source.conns[ci].x_lane, tag);
+      send(source.conns[ci].x_lane, stray_desc(), 0, 0, tag);
+      wait_cycles(40);
+      send_request(ci, 0, OP_SEND_ONLY, tag);
+      send_request(ci, 1, OP_SEND_ONLY, tag);
+      settle();
+    end
+    reg_write(REG_REQ_TIMEOUT, 32'h0008_0010);
+    model.time_error = error_before;
+    case_end();
+  endtask
+
   task automatic test_cm();
     install_result_t result;
     int  tag;
@@ -1016,6 +1096,8 @@
     send_request(c[8], 0, OP_SEND_ONLY, tag);
     send_request(c[8], 1, OP_SEND_ONLY, tag);
     settle();
+    tc_rep_takes_oldest();
+    tc_rep_after_expiry();
     check_counters("after the first exchanges");
 
     // an unanswered REQ expires: REQ(qa), wait, REQ(qb), REP(qy) installs qb to qy
