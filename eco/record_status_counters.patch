@@ -320,7 +320,7 @@ index c252dfb..d6cb3e4 100644
      end
      f = frames.pop_front();
 diff --git a/tb/stitch_model.sv b/tb/stitch_model.sv
-index c7f6ed2..6858eb0 100644
+index e68be15..2fb517e 100644
 --- a/tb/stitch_model.sv
 +++ b/tb/stitch_model.sv
 @@ -90,14 +90,16 @@ package stitch_model_pkg;
@@ -351,7 +351,7 @@ index c7f6ed2..6858eb0 100644
              value = counter[address - REG_DESC_A];
          end
        endcase
-@@ -640,6 +642,7 @@ package stitch_model_pkg;
+@@ -649,6 +651,7 @@ package stitch_model_pkg;
    typedef struct {
      bit [7:0] bytes[6];
      longint   cycle;         // ring cycle of the first byte
@@ -359,7 +359,7 @@ index c7f6ed2..6858eb0 100644
    } ring_frame_t;
  
    function automatic string describe(desc_t d);
-@@ -948,6 +951,14 @@ package stitch_model_pkg;
+@@ -957,6 +960,14 @@ package stitch_model_pkg;
      desc_t        desc;
    } kept_record_t;
  
@@ -374,7 +374,7 @@ index c7f6ed2..6858eb0 100644
    // Puts sent descriptors in merge order, runs them through the model and compares the records
    class stitch_checker;
      stitch_model  model;
-@@ -958,6 +969,11 @@ package stitch_model_pkg;
+@@ -967,6 +978,11 @@ package stitch_model_pkg;
      int           slack_down[COUNTERS];
      longint       records_taken;         // since the last core reset
      longint       records_total;
@@ -386,7 +386,7 @@ index c7f6ed2..6858eb0 100644
      longint       last_record_cycle;
      longint       last_sent_cycle;
      int           unexpected_records;
-@@ -988,6 +1004,11 @@ package stitch_model_pkg;
+@@ -997,6 +1013,11 @@ package stitch_model_pkg;
        model = m;
        records_taken = 0;
        records_total = 0;
@@ -398,7 +398,7 @@ index c7f6ed2..6858eb0 100644
        last_record_cycle = 0;
        last_sent_cycle = 0;
        unexpected_records = 0;
-@@ -1080,6 +1101,10 @@ package stitch_model_pkg;
+@@ -1089,6 +1110,10 @@ package stitch_model_pkg;
        model.reset();
        clear_slack();
        records_taken = 0;
@@ -409,7 +409,7 @@ index c7f6ed2..6858eb0 100644
        have_last = 0;
        // descriptors that had just reached a lane may still be counted after the reset
        slack_up[0] += recent;
-@@ -1219,6 +1244,19 @@ package stitch_model_pkg;
+@@ -1228,6 +1253,19 @@ package stitch_model_pkg;
        entry_t held[$];
        records_taken++;
        records_total++;
@@ -429,7 +429,7 @@ index c7f6ed2..6858eb0 100644
        last_record_cycle = cycle;
        match = -1;
        foreach (order[i]) begin
-@@ -1261,10 +1299,14 @@ package stitch_model_pkg;
+@@ -1270,10 +1308,14 @@ package stitch_model_pkg;
        longint    hi;
        int        index;
        model.read_register(address, expected, mask);
@@ -445,7 +445,7 @@ index c7f6ed2..6858eb0 100644
          lo = longint'(expected) - slack_down[index];
          hi = longint'(expected) + slack_up[index];
          if (longint'(value) < lo || longint'(value) > hi)
-@@ -1276,6 +1318,45 @@ package stitch_model_pkg;
+@@ -1285,6 +1327,45 @@ package stitch_model_pkg;
        return "";
      endfunction
  
@@ -492,7 +492,7 @@ index c7f6ed2..6858eb0 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index efc4b9a..2b1183a 100644
+index 660ee9d..5715902 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -153,6 +153,71 @@
@@ -584,7 +584,7 @@ index efc4b9a..2b1183a 100644
  
      drain_rate = drained_records * 1000 / (drain_end - release_cycle);
      $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
-@@ -1242,7 +1308,35 @@
+@@ -1276,7 +1342,35 @@
      send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
    endtask
  
@@ -620,7 +620,7 @@ index efc4b9a..2b1183a 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1411,6 +1505,108 @@
+@@ -1445,6 +1539,108 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -729,7 +729,7 @@ index efc4b9a..2b1183a 100644
    endtask
  
    // SKEW
-@@ -1816,13 +2012,13 @@
+@@ -1850,13 +2046,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -747,7 +747,7 @@ index efc4b9a..2b1183a 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -1830,6 +2026,7 @@
+@@ -1864,6 +2060,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -755,7 +755,7 @@ index efc4b9a..2b1183a 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -1913,6 +2110,41 @@
+@@ -1947,6 +2144,41 @@
        fail("wrong answer to an install handed over across a core reset");
    endtask
  
@@ -797,7 +797,7 @@ index efc4b9a..2b1183a 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -1972,6 +2204,19 @@
+@@ -2006,6 +2238,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -817,7 +817,7 @@ index efc4b9a..2b1183a 100644
    endtask
  
    // RESET OF THE RING
-@@ -2138,13 +2383,30 @@
+@@ -2172,13 +2417,30 @@
      tc_ring_core_reset_after_ring_reset();
      tc_core_reset_behind_next_request();
  
@@ -850,7 +850,7 @@ index efc4b9a..2b1183a 100644
    endtask
  
    // BACKPRESSURE
-@@ -2162,7 +2424,7 @@
+@@ -2196,7 +2458,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -859,7 +859,7 @@ index efc4b9a..2b1183a 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -2186,6 +2448,7 @@
+@@ -2220,6 +2482,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");

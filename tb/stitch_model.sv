@@ -331,6 +331,15 @@ package stitch_model_pkg;
       return 0;
     endfunction
 
+    // The walk has passed every bucket since walked_from: a pending entry that had surely expired by
+    // then, judged with the present timeout, is cleared
+    function void walk_passed(longint walked_from);
+      foreach (ways[b, w])
+        if (ways[b][w].state == WAY_PENDING &&
+            walked_from - ways[b][w].req_cycle >= longint'(req_timeout + 1) * (longint'(1) << req_shift) + time_error)
+          ways[b][w].state = WAY_FREE;
+    endfunction
+
     function bit live_pending(int bucket, int way, bit [31:0] src, bit [31:0] dst, longint now);
       if (ways[bucket][way].state != WAY_PENDING)
         return 0;

@@ -1003,6 +1003,39 @@
     case_end();
   endtask
 
+  // An unanswered REQ expires after 200 ticks of 4 cycles, and the walk clears it while the lanes are
+  // quiet, since an idle pass takes 512 cycles. A REP one tick wrap (512 ticks) after the REQ, when
+  // the tick difference alone would call the entry live again, is unmatched.
+  task automatic tc_rep_after_tick_wrap();
+    longint error_before;
+    longint sent;
+    int     ci;
+    int     tag;
+    case_begin("tc_rep_after_tick_wrap");
+    error_before = model.time_error;
+    model.time_error = 60;
+    reg_write(REG_REQ_TIMEOUT, 32'h0002_00C8);
+    ci = source.new_conn(1'b0);
+    send_req(ci, source.conns[ci].qx, tag);
+    wait_stamped(source.conns[ci].x_lane, tag);
+    sent = core_cycle;
+    send(!source.conns[ci].x_lane, stray_desc(), 0, 0, tag);
+    settle();
+    wait_cycles(201 * 4 + 60 + 20 + 1100 - (core_cycle - sent));
+    model.walk_passed(core_cycle - 1100);
+    wait_cycles(512 * 4 + 60 - (core_cycle - sent));
+    send_rep(ci, source.conns[ci].qy, tag);
+    wait_stamped(!source.conns[ci].x_lane, tag);
+    send(source.conns[ci].x_lane, stray_desc(), 0, 0, tag);
+    wait_cycles(40);
+    send_request(ci, 0, OP_SEND_ONLY, tag);
+    send_request(ci, 1, OP_SEND_ONLY, tag);
+    settle();
+    reg_write(REG_REQ_TIMEOUT, 32'h0008_0010);
+    model.time_error = error_before;
+    case_end();
+  endtask
+
   task automatic test_cm();
     install_result_t result;
     int  tag;
@@ -1098,6 +1131,7 @@
     settle();
     tc_rep_takes_oldest();
     tc_rep_after_expiry();
+    tc_rep_after_tick_wrap();
     check_counters("after the first exchanges");
 
     // an unanswered REQ expires: REQ(qa), wait, REQ(qb), REP(qy) installs qb to qy
