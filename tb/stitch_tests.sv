@@ -1003,33 +1003,41 @@
     case_end();
   endtask
 
-  // An unanswered REQ expires after 200 ticks of 4 cycles, and the walk clears it while the lanes are
-  // quiet, since an idle pass takes 512 cycles. A REP one tick wrap (512 ticks) after the REQ, when
-  // the tick difference alone would call the entry live again, is unmatched.
+  // Four unanswered REQs of one address pair, one in each way of its bucket, expire after 200 ticks
+  // of 4 cycles, and the walk clears them while the lanes are quiet, since an idle pass takes 512
+  // cycles. A REP one tick wrap (512 ticks) after the REQs, when the tick difference alone would call
+  // the entries live again, is unmatched.
   task automatic tc_rep_after_tick_wrap();
     longint error_before;
     longint sent;
-    int     ci;
+    int     ci[4];
     int     tag;
     case_begin("tc_rep_after_tick_wrap");
     error_before = model.time_error;
     model.time_error = 60;
     reg_write(REG_REQ_TIMEOUT, 32'h0002_00C8);
-    ci = source.new_conn(1'b0);
-    send_req(ci, source.conns[ci].qx, tag);
-    wait_stamped(source.conns[ci].x_lane, tag);
-    sent = core_cycle;
-    send(!source.conns[ci].x_lane, stray_desc(), 0, 0, tag);
+    ci[0] = source.new_conn(1'b0);
+    for (int w = 1; w < 4; w++)
+      ci[w] = source.new_conn_on_pair(ci[0]);
+    for (int w = 0; w < 4; w++) begin
+      send_req(ci[w], source.conns[ci[w]].qx, tag);
+      wait_stamped(1'b0, tag);
+      if (w == 0)
+        sent = core_cycle;
+    end
+    send(1'b1, stray_desc(), 0, 0, tag);
     settle();
-    wait_cycles(201 * 4 + 60 + 20 + 1100 - (core_cycle - sent));
+    wait_cycles(201 * 4 + 60 + 100 + 1100 - (core_cycle - sent));
     model.walk_passed(core_cycle - 1100);
     wait_cycles(512 * 4 + 60 - (core_cycle - sent));
-    send_rep(ci, source.conns[ci].qy, tag);
-    wait_stamped(!source.conns[ci].x_lane, tag);
-    send(source.conns[ci].x_lane, stray_desc(), 0, 0, tag);
+    send_rep(ci[0], source.conns[ci[0]].qy, tag);
+    wait_stamped(1'b1, tag);
+    send(1'b0, stray_desc(), 0, 0, tag);
     wait_cycles(40);
-    send_request(ci, 0, OP_SEND_ONLY, tag);
-    send_request(ci, 1, OP_SEND_ONLY, tag);
+    for (int w = 0; w < 4; w++) begin
+      send_request(ci[w], 0, OP_SEND_ONLY, tag);
+      send_request(ci[w], 1, OP_SEND_ONLY, tag);
+    end
     settle();
     reg_write(REG_REQ_TIMEOUT, 32'h0008_0010);
     model.time_error = error_before;
