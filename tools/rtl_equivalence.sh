@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Proves two RTL versions of one module equal: rtl_equivalence.sh TOP CLOCK OUT_DIR GOLDEN... -- CANDIDATE...
+# With RESET=PORT (active low) the registers need not pair, and the outputs are compared after that reset.
 set -uo pipefail
 start=$(date +%s)
 
@@ -49,7 +50,17 @@ yosys -q -l lower.log -p "read_json in/candidate.json; hierarchy -top $top; tech
   write_verilog -noattr -noexpr in/candidate.v" > /dev/null 2>&1 || no_answer "the candidate was not lowered, see $out/lower.log"
 
 # JOB
-# Registers pair one to one and the designs start from any common state, with no reset.
+# Registers pair one to one and the designs start from any common state, with no reset. With RESET, a
+# register may differ between the designs, and both start from any state through one reset cycle.
+if [ -n "${RESET:-}" ]; then
+  claim="registers: free
+mode: reset
+reset: {$RESET: 0}
+reset_cycles: 1"
+else
+  claim="registers: paired
+mode: strict"
+fi
 cat > job.yaml <<EOF
 input_paths:
   - ['in/golden.v', 'in/golden.v.boxes']
@@ -58,8 +69,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 coarse_cells: true
 fine_cells: both
-registers: paired
-mode: strict
+$claim
 clock: ['$clock']
 report_json: report.json
 threads: ${THREADS:-4}
@@ -71,14 +81,14 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 
 # VERDICT
-# Only exit 0 with a verdict of equal, every register paired and the outputs compared passes, and
-# only exit 1 with a difference counts as not equivalent. Every other end (refused input, budget,
-# crash) is no answer.
-python3 - "$status" "$seconds" "$out" "$shown" <<'EOF'
+# Only exit 0 with a verdict of equal, every register paired (unless RESET) and the outputs compared
+# passes, and only exit 1 with a difference counts as not equivalent. Every other end (refused input,
+# budget, crash) is no answer.
+python3 - "$status" "$seconds" "$out" "$shown" "${RESET:-}" <<'EOF'
 import json
 import sys
 
-status, seconds, out, shown = int(sys.argv[1]), sys.argv[2], sys.argv[3], sys.argv[4]
+status, seconds, out, shown, reset = int(sys.argv[1]), sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5]
 try:
     report = json.load(open(f"{out}/report.json"))
 except (OSError, ValueError) as error:
@@ -92,7 +102,13 @@ stores = counted.get("stores")
 where = f"{seconds} s, log {shown}/proof.log"
 registers = report.get("registers", {})
 unpaired = sum(registers.get("unpaired", [1]))
-if status == 0 and verdict == "EQUIVALENT" and report.get("end") == "pass" and unpaired == 0 and outputs:
+if reset and status == 0 and verdict == "EQUIVALENT" and report.get("end") == "pass" and outputs:
+    print(f"rtl equivalence: equivalent after a reset on {reset}, {outputs} output bits compared, registers free, "
+          f"{stores[0]} and {stores[1]} stores, {where}")
+    for assumption in report.get("assumes", []):
+        print(f"rtl equivalence: assumes {assumption}")
+    sys.exit(0)
+if not reset and status == 0 and verdict == "EQUIVALENT" and report.get("end") == "pass" and unpaired == 0 and outputs:
     print(f"rtl equivalence: equivalent, {outputs} output bits compared, {registers.get('paired')} registers paired "
           f"one to one of {stores[0]} and {stores[1]}, {unpaired} unpaired, from any common start state, {where}")
     for assumption in report.get("assumes", []):
