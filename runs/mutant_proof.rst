@@ -89,3 +89,52 @@ driver, so the checker refused that mutant as the candidate (no answer) and foun
 the golden. A change that reaches only a register (``now_last_lsb`` taking the complement of
 ``now_eighths[0]``) was found not equivalent, with ``a_head_pop`` differing in frame 2, which shows
 that next states are compared and not only the outputs of the first frame.
+
+Mutant 95 of seed 4 on the patched copy
+---------------------------------------
+
+Seed 4's draw on the patched copy leaves mutant 95 alive (``ts_merge.sv:166``, ``admit`` stuck at 1
+as the condition of the load of ``m_lane``). The merge then loads ``m_lane`` in every cycle, not
+only at an admission. The key table takes ``m_lane`` into ``h1_lane`` only with ``m_valid`` or an
+install search, and the lane reaches ``hit_lane`` and the record only with ``hit_valid``, which
+needs a data descriptor. So only ``m_lane`` while ``m_valid`` is high can matter.
+
+A paired proof cannot show this, because ``m_lane`` is a register whose next state differs between
+the designs whenever the merge does not admit. ``tests/cases/merge_lane_view.sv`` wraps
+``ts_merge`` and shows ``m_valid && m_lane`` in place of ``m_lane``. ``make mutant-proof-lane``
+writes the mutant with ``tests/cases/replace_text.py`` (the load of ``m_lane`` moved out of
+``if (admit)``) and proves the two wrapped versions equal both ways with ``RESET=rst_n``: the
+registers are matched freely and the 196 output bits are compared in every cycle after one reset
+cycle. ``make mutant-proof-lane-bad`` must find three differences: the same mutant without the
+view, both ways, and a merge that loads the other lane at an admission, behind the view. Both
+targets ran on commit e626614 and are now prerequisites of ``mutant-proof`` and
+``mutant-proof-bad``, so CI runs them::
+
+    rtl equivalence: equivalent after a reset on rst_n, 196 output bits compared, registers free,
+      243 and 243 stores, 1 s, log build/mutant_proof/lane_every_cycle/rtl_golden/proof.log
+    rtl equivalence: equivalent after a reset on rst_n, 196 output bits compared, registers free,
+      243 and 243 stores, 1 s, log build/mutant_proof/lane_every_cycle/mutant_golden/proof.log
+    rtl equivalence: not equivalent, the designs differ at m_lane_seen in frame 4 (lane inverted, behind the view)
+    rtl equivalence: not equivalent, the designs differ at m_lane in frame 3 (no view, both ways)
+
+What is proved is the merge's side: behind the view the mutant cannot be told from the RTL after a
+reset. That the key table reads the lane only as described is our reading of ``key_table.sv``
+(lines 185 to 195 and 417 to 420), not part of the proof. The sign-off mutation run still lists the
+mutant as survived.
+
+Other survivors tried
+---------------------
+
+The two ring node survivors of seed 3 were run by hand through the same script, paired and with
+``RESET=rst_n``, with ``ring_node``, ``sync_bit`` and ``fs_pkg`` as inputs. Both are not equivalent
+at the module's pins, because the arguments for them rest on the core's side of the handshake,
+which the module proof leaves free:
+
+- Mutant 93 (``start`` inverted for ``answer_data``): ``out_data`` differs in frame 24 (paired)
+  and 56 (after a reset).
+- Mutant 97 (``start_busy`` stuck at 1 in the fall of ``req``): ``req`` differs in frame 20
+  (paired) and 52 (after a reset).
+
+The other survivors argued equivalent were not put to the checker, because a paired proof compares
+what each changes: a macro pin (the reorder SRAM's ``we``, the clearing word of way 2), the reset
+of ``tick``, or the clock of a FIFO entry. Each stays an argument.

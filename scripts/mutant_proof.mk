@@ -30,7 +30,7 @@ endef
 # gates before the proof.
 MUTANT_26_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/mutant_26/ts_merge.sv
 
-mutant-proof:
+mutant-proof: mutant-proof-lane
 	$(call mutate_merge,mutant_26,2,1)
 	$(call compare,mutant_26/rtl_golden,$(MERGE_FILES),$(MUTANT_26_FILES),0,equivalent)
 	$(call compare,mutant_26/mutant_golden,$(MUTANT_26_FILES),$(MERGE_FILES),0,equivalent)
@@ -41,7 +41,55 @@ mutant-proof:
 # a driver, and the proof refuses that mutant as a candidate instead of refuting it.
 MUTANT_BAD_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/bit_4_stuck_at_0/ts_merge.sv
 
-mutant-proof-bad:
+mutant-proof-bad: mutant-proof-lane-bad
 	$(call mutate_merge,bit_4_stuck_at_0,4,0)
 	$(call compare,bit_4_stuck_at_0/rtl_golden,$(MERGE_FILES),$(MUTANT_BAD_FILES),1,not equivalent)
 	$(call compare,bit_4_stuck_at_0/mutant_golden,$(MUTANT_BAD_FILES),$(MERGE_FILES),1,not equivalent)
+
+# MUTANT 95 OF SEED 4 ON THE PATCHED COPY
+# The merge loads m_lane in every cycle instead of at an admission. The key table takes m_lane only
+# with m_valid or an install search, and only a data hit passes it on, so the merge is compared
+# behind tests/cases/merge_lane_view.sv, which shows m_lane only while m_valid is high. m_lane then
+# has another next state in each design, so the registers are matched freely (RESET) and the outputs
+# are compared after a reset.
+LANE_VIEW := $(MUTANT_PROJECT)/tests/cases/merge_lane_view.sv
+LANE_RTL_FILES := $(MERGE_FILES) $(LANE_VIEW)
+LANE_MUTANT_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/lane_every_cycle/ts_merge.sv $(LANE_VIEW)
+
+.PHONY: mutant-proof-lane mutant-proof-lane-bad
+
+define mutate_lane
+	rm -rf $(MUTANT_BUILD)/lane_every_cycle
+	mkdir -p $(MUTANT_BUILD)/lane_every_cycle
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(MUTANT_PROJECT)/rtl/ts_merge.sv \
+	  $(MUTANT_BUILD)/lane_every_cycle/ts_merge.sv --old '      m_desc <= m_next;\n      m_lane <= !pick_a;\n    end\n' \
+	  --new '      m_desc <= m_next;\n    end\n    begin\n      m_lane <= !pick_a;\n    end\n'
+endef
+
+# Proves golden $(3) against candidate $(4) of top $(2) in $(1) from a reset, and passes only on exit
+# status $(5) with the summary line $(6).
+define compare_after_reset
+	RESET=rst_n bash $(MUTANT_COMPARE) $(2) clk $(MUTANT_BUILD)/$(1) $(3) -- $(4) > $(MUTANT_BUILD)/$(1).log 2>&1; \
+	  status=$$?; cat $(MUTANT_BUILD)/$(1).log; \
+	  test $$status -eq $(5) && grep -q '^rtl equivalence: $(6)' $(MUTANT_BUILD)/$(1).log
+endef
+
+mutant-proof-lane:
+	$(mutate_lane)
+	$(call compare_after_reset,lane_every_cycle/rtl_golden,merge_lane_view,$(LANE_RTL_FILES),$(LANE_MUTANT_FILES),0,equivalent after a reset)
+	$(call compare_after_reset,lane_every_cycle/mutant_golden,merge_lane_view,$(LANE_MUTANT_FILES),$(LANE_RTL_FILES),0,equivalent after a reset)
+
+# The same mutant with m_lane seen in every cycle must differ both ways, which shows that the view
+# and not the free matching of registers makes the proof. A merge that loads the other lane at an
+# admission must differ behind the view.
+LANE_WRONG_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/lane_inverted/ts_merge.sv $(LANE_VIEW)
+
+mutant-proof-lane-bad:
+	$(mutate_lane)
+	rm -rf $(MUTANT_BUILD)/lane_inverted
+	mkdir -p $(MUTANT_BUILD)/lane_inverted
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(MUTANT_PROJECT)/rtl/ts_merge.sv \
+	  $(MUTANT_BUILD)/lane_inverted/ts_merge.sv --old '      m_lane <= !pick_a;\n' --new '      m_lane <= pick_a;\n'
+	$(call compare_after_reset,lane_inverted/rtl_golden,merge_lane_view,$(LANE_RTL_FILES),$(LANE_WRONG_FILES),1,not equivalent)
+	$(call compare_after_reset,lane_every_cycle/bare_rtl_golden,ts_merge,$(MERGE_FILES),$(filter-out $(LANE_VIEW),$(LANE_MUTANT_FILES)),1,not equivalent)
+	$(call compare_after_reset,lane_every_cycle/bare_mutant_golden,ts_merge,$(filter-out $(LANE_VIEW),$(LANE_MUTANT_FILES)),$(MERGE_FILES),1,not equivalent)
