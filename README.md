@@ -62,14 +62,17 @@ Open:
   whose record budget holds with +127.9 ps, and the fix for a later layout is given in the
   *Flow stitcher integration notes* (section The rec_valid clock-to-output). The 473.9 ps of run F3
   was not traced, because its database is not kept.
-- The carry into the upper half of `GAPS` and `BEHIND` is simulated only by `make eco-bench-carry`
-  (about 135,000 records, 13 s of simulation), which is too long for the sign-off bench and stays out
-  of CI (`runs/mutants_eco1.rst`).
-- Extra mutant draws on the patched copy with seeds 2 to 5 catch 28, 24, 25 and 27 of 30 mutants
-  after three new tests (26, 24, 24 and 27 before), so seeds 3 and 4 stay under the 85% bar. Their
-  25 survivors are listed with reasons in `runs/mutants_eco1.rst`. All but one lie in release 1.0
-  logic, and that one (the carry flag held in reset) is caught only by `make eco-bench-carry`. The
-  sign-off command's own draws catch 30 of 30 on the patched copy and 29 of 30 on release 1.0.
+- The carry into the upper half of `GAPS` and `BEHIND` (about 135,000 records) now follows the
+  backpressure run of the patched sign-off bench, so the ECO's bench, mutant and gate checks see it.
+  It was not yet run at gate level, since the ECO's whole sign-off has not been run again. No run
+  takes another counter past 65,535.
+- Extra mutant draws on the patched copy with seeds 2 to 5 catch 28, 26, 27 and 27 of 30 mutants
+  and 19, 17, 17 and 19 of 20 in control logic after two rounds of new tests, so every draw passes
+  both bars. Their 20 survivors are listed with reasons in `runs/mutants_eco1.rst`. Seed 4's mutant
+  95 is proved equivalent (`make mutant-proof-lane`), ten rest on arguments without proof (two of
+  them on write-buffer entries 14 and 15, which the buffer never reaches), and nine have no test,
+  among them seed 4's mutant 0, the carry flag of `CM_RETRY`, which no run takes past 65,535. The
+  sign-off command's own draws catch 30 of 30 on both configurations.
 
 ## Releases
 
@@ -126,8 +129,8 @@ the ECO database; none is carried over from release 1.0.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs, in order and keeping going after a
-failure: the sign-off command's lock, design and bench checks, its mutant check, the proof of the
-surviving mutant and its bad case, the coverage check, the FIFO unit test, synthesis and layout
+failure: the sign-off command's lock, design and bench checks, its mutant check, the proofs of two
+surviving mutants and their bad cases, the coverage check, the FIFO unit test, synthesis and layout
 through global placement, the early sign-off run on the placed DEF, the constraint, floorplan,
 chain-balance, scan-enable and threshold-voltage checks with their bad cases, the scan shift and
 four-state checks on the placed netlist with their bad cases, equivalence of the placed netlist
