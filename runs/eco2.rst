@@ -225,6 +225,26 @@ of its records (KLayout's layout comparison finds them equal). The
 ``runs/path_classes.rst`` are that run's; the rows of the other two
 configurations were written again with the same values.
 
+Run SC3: the new tests on ECO 2's configuration
+-----------------------------------------------
+
+After release 1.2, commit 7feba8c brought the second round of mutant tests
+(``runs/mutants_eco1.rst``) and the counter carry into the patched sign-off
+bench, after its backpressure run. ``signoff run
+signoff/flow_stitcher_eco2.toml --only lock,design,bench,gatesim,coverage,mutants``
+in the working tree at that commit (run SC3) passed every check it ran in 11
+minutes::
+
+    PASS  bench        18 of 18 items passed, 322 s
+    PASS  coverage     3 of 3 items passed, 323 s
+    PASS  gatesim      24 of 24 items passed, 517 s
+    PASS  mutants      2 of 2 items passed, 657 s
+
+Coverage stayed at 99.6% of lines and 99.4% of branches. The mutant draw
+caught 29 of 30 and 20 of 20, with mutant 26 of ``ts_merge`` alive, the one
+that ``make mutant-proof`` proves equivalent. The layout checks of ECO 2 read
+no testbench and were not run again.
+
 DRC windows
 -----------
 

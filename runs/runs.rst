@@ -226,6 +226,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules
      - 53,438 / 57.6%
      - ``eco2.rst``
+   * - SC3
+     - 7feba8c (working tree), the new tests on ECO 2's configuration
+     - bench, gatesim, coverage and mutants pass
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 53,438 / 57.6%
+     - ``eco2.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
