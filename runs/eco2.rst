@@ -225,6 +225,21 @@ of its records (KLayout's layout comparison finds them equal). The
 ``runs/path_classes.rst`` are that run's; the rows of the other two
 configurations were written again with the same values.
 
+Release run
+-----------
+
+With the records of run SC2 committed (commit 368775d, pulled into the same
+clone), ``signoff run signoff/flow_stitcher_eco2.toml --release -j 8`` on the
+build of run SC2 passed in 29 minutes with nothing open::
+
+    PASS  frozen       6 of 6 items passed, 208 s
+    PASS  clocks       22 of 22 items passed, 1733 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS flow_stitcher_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2 is commit 368775d.
+
 Run SC3: the new tests on ECO 2's configuration
 -----------------------------------------------
 
@@ -260,12 +275,15 @@ at about 19 minutes a draw, which stops once every changed window has been
 reached or ten draws in a row reach none of the rest. Every draw passed with 0
 markers beyond the stock rules.
 
-With the default draw of run SC1 and seeds 1 to 15 (16 draws), 105 of the 128
-changed windows were reached, and 23 were not (13 of them with spare cells or
-changed wires). Seeds 16 and 17 reached none of the rest. The windows that no
-draw reached are listed by column and row (column 0 at the west edge, row 0
-at the south edge) with what changed in them. Their cells and wires were not
-checked by the deck.
+The default draw of run SC1 and seeds 1 to 24 (25 draws) reached 107 of
+the 128 changed windows and 319 of the die's 425. Seeds 22 to 24 reached none
+of the rest, and the draws were stopped for time after seed 24, at about 19
+minutes a draw with three side by side, before ten draws in a row had added
+none. The 21 changed windows that no draw reached are listed by column and row
+(column 0 at the west edge, row 0 at the south edge) with what changed in
+them; 11 of them hold spare cells or changed wires, 7 of them spares,
+and the rest refilled filler cells alone. Their changes were not checked by
+the deck.
 
 ::
 
@@ -273,14 +291,12 @@ checked by the deck.
     column  1 row  1: 2 wire segments, 74 filler cells
     column  2 row  1: 2 wire segments, 48 filler cells
     column  8 row  1: 2 wire segments, 73 filler cells
-    column 10 row  1: 17 spare cells, 125 wire segments, 29 filler cells
     column 23 row  3: 14 spare cells, 64 wire segments, 15 filler cells
     column 24 row  3: 5 spare cells, 51 wire segments, 45 filler cells
     column  9 row  4: 17 spare cells, 100 wire segments, 25 filler cells
     column 10 row  4: 29 filler cells
     column  8 row  5: 4 spare cells, 42 wire segments, 32 filler cells
     column  9 row  5: 37 filler cells
-    column 10 row  5: 2 wire segments, 18 filler cells
     column 17 row  6: 2 wire segments
     column  1 row  9: 54 filler cells
     column  2 row  9: 34 filler cells
@@ -302,5 +318,7 @@ What failed or went unchecked
   SRAM channels and edge strips need more groups for the 20 um bound.
 - The tap and ring trees' leaves are judged from the leaf to the nearest
   group, not from each group, since those trees cover their own units alone.
-- 23 of the 128 changed DRC windows were reached by none of the draws
-  on the 1.2 GDS (see DRC windows); their changes were not checked by the deck.
+- 21 of the 128 changed DRC windows (11 with spare cells or changed wires)
+  were reached by none of the 25 draws on the 1.2 GDS (see DRC windows), and
+  the draws were stopped for time before the ten-draw rule was met; those
+  changes were not checked by the deck.
