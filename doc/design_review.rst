@@ -526,8 +526,8 @@ plan carries each fix. No requirement was eased.
        is listed (``scripts/changed_windows.py``) and seeds are drawn on the
        1.2 GDS until each is reached or ten draws in a row add none.
      - Seed draws on the 1.2 GDS, ``runs/eco2.rst`` (DRC windows).
-     - open: 107 of 128 changed windows reached by 25 draws; the
-       other 21 (11 with spares or wires) are listed unchecked
+     - open: 110 of 128 changed windows reached by 32 draws; the
+       other 18 (10 with spares or wires) are listed unchecked
    * - S4
      - "Nearest leaf" hangs a fix flop on a gated or early branch. A west
        group's nearest tapa_fclk leaf is a FIFO entry's gated branch, and a

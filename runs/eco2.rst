@@ -275,15 +275,17 @@ at about 19 minutes a draw, which stops once every changed window has been
 reached or ten draws in a row reach none of the rest. Every draw passed with 0
 markers beyond the stock rules.
 
-The default draw of run SC1 and seeds 1 to 24 (25 draws) reached 107 of
-the 128 changed windows and 319 of the die's 425. Seeds 22 to 24 reached none
-of the rest, and the draws were stopped for time after seed 24, at about 19
-minutes a draw with three side by side, before ten draws in a row had added
-none. The 21 changed windows that no draw reached are listed by column and row
-(column 0 at the west edge, row 0 at the south edge) with what changed in
-them; 11 of them hold spare cells or changed wires, 7 of them spares,
-and the rest refilled filler cells alone. Their changes were not checked by
-the deck.
+The default draw of run SC1 and seeds 1 to 31 (32 draws) reached 110 of
+the 128 changed windows and 331 of the die's 425. Seeds 1 to 24 ran three
+side by side through the script; seeds 25 to 31 ran seven side by side by the
+same command, since the script counts its idle draws from its own start.
+Seeds 27 and 28 added three windows, 29 to 31 none, and the draws were
+stopped for time after seed 31, at about 19 minutes a draw, before ten draws
+in a row had added none. The 18 changed windows that no draw reached are
+listed by column and row (column 0 at the west edge, row 0 at the south edge)
+with what changed in them; 10 of them hold spare cells or changed wires,
+6 of them spares, and the rest refilled filler cells alone. Their changes
+were not checked by the deck.
 
 ::
 
@@ -295,7 +297,6 @@ the deck.
     column 24 row  3: 5 spare cells, 51 wire segments, 45 filler cells
     column  9 row  4: 17 spare cells, 100 wire segments, 25 filler cells
     column 10 row  4: 29 filler cells
-    column  8 row  5: 4 spare cells, 42 wire segments, 32 filler cells
     column  9 row  5: 37 filler cells
     column 17 row  6: 2 wire segments
     column  1 row  9: 54 filler cells
@@ -303,8 +304,6 @@ the deck.
     column  2 row 10: 10 filler cells
     column  7 row 11: 2 spare cells, 30 wire segments, 9 filler cells
     column 17 row 13: 6 spare cells, 10 filler cells
-    column 19 row 16: 55 filler cells
-    column 20 row 16: 54 filler cells
     column 21 row 16: 36 filler cells
     column 22 row 16: 17 spare cells, 102 wire segments, 61 filler cells
     column 23 row 16: 42 filler cells
@@ -318,7 +317,7 @@ What failed or went unchecked
   SRAM channels and edge strips need more groups for the 20 um bound.
 - The tap and ring trees' leaves are judged from the leaf to the nearest
   group, not from each group, since those trees cover their own units alone.
-- 21 of the 128 changed DRC windows (11 with spare cells or changed wires)
-  were reached by none of the 25 draws on the 1.2 GDS (see DRC windows), and
+- 18 of the 128 changed DRC windows (10 with spare cells or changed wires)
+  were reached by none of the 32 draws on the 1.2 GDS (see DRC windows), and
   the draws were stopped for time before the ten-draw rule was met; those
   changes were not checked by the deck.

@@ -60,8 +60,8 @@ Open:
 
 - The DRC deck runs on a fifth of the die's windows in each draw. ECO 2 changed cells or wires in 128
   of the 425 windows (92 with spares, 13 with rerouted wires alone, 23 with refilled fillers alone).
-  25 draws on the 1.2 GDS, each with 0 markers beyond stock rules, reached 107 of them. The 21 that
-  none reached (11 of them with spare cells or changed wires) are listed in `runs/eco2.rst` and were
+  32 draws on the 1.2 GDS, each with 0 markers beyond stock rules, reached 110 of them. The 18 that
+  none reached (10 of them with spare cells or changed wires) are listed in `runs/eco2.rst` and were
   not checked. The draws were stopped for time, the last three adding none, before ten in a row had
   added none. Over release 1.1's GDS, 51 draws reached 375 of the 425 windows; the 50 others are
   listed in `runs/eco1.rst`.
@@ -136,7 +136,7 @@ the ECO 2 database; none is carried over from release 1.1.
 | Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the frozen netlist, 57.6% routed | `make eco2-check-final-layout`, sign-off goals |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7; M7 straps, M8 and M9 mesh, supply pins on M9 | sign-off routing |
 | Static IR drop at SS | at most 3% per rail | 2.13% (13.4 mV) at 97.3 mW | sign-off ir and power |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules in every draw; 107 of the 128 windows that ECO 2 changed reached, LVS clean, 0 router violations | sign-off drc, lvs, routing, `scripts/drc_seeds.sh` |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules in every draw; 110 of the 128 windows that ECO 2 changed reached by 32 draws, LVS clean, 0 router violations | sign-off drc, lvs, routing, `scripts/drc_seeds.sh` |
 | Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,291 or 1,292, 665 and 174 flops; 120 spare flops with a tied clock left out | `make eco2-check-scan-shift`, `make eco2-check-final-layout` |
 | Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl known | `make eco2-check-four-state` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
