@@ -971,6 +971,47 @@
     case_end();
   endtask
 
+  // REQs and REPs on one address pair, in an order that puts the oldest pending entry in way v and the
+  // next oldest in way w at some REP, for each of the twelve pairs of different ways. A REP whose
+  // choice misses one pair's age comparison takes both entries. The keys of the connections stay out
+  // of the REQ bucket, so that only pending entries take its ways. Each REP answers the oldest REQ.
+  task automatic tc_rep_each_way_pair();
+    string     order;
+    int        first;
+    int        pending[$];
+    int        ci;
+    int        tag;
+    bit [7:0]  bucket;
+    case_begin("tc_rep_each_way_pair");
+    order = "QQQQPQPQPPPQQPQPQQPPQQPQPPQQPQPPPP";
+    first = source.new_conn(1'b0);
+    do begin
+      source.conns[first].x = source.host();
+      source.conns[first].y = source.host();
+      bucket = bucket_of(24'd1, source.conns[first].x, source.conns[first].y, model.seed);
+    end while (!bucket_empty(bucket));
+    foreach (order[i]) begin
+      if (order[i] == "Q") begin
+        ci = (i == 0) ? first : source.new_conn_on_pair(first);
+        while (bucket_of(source.conns[ci].qy, source.conns[ci].x, source.conns[ci].y, model.seed) == bucket ||
+               bucket_of(source.conns[ci].qx, source.conns[ci].y, source.conns[ci].x, model.seed) == bucket) begin
+          source.conns[ci].qx = source.new_qpn();
+          source.conns[ci].qy = source.new_qpn();
+        end
+        send_req(ci, source.conns[ci].qx, tag);
+        wait_stamped(source.conns[ci].x_lane, tag);
+        pending.push_back(ci);
+      end else begin
+        send_rep(pending[0], source.conns[pending[0]].qy, tag);
+        wait_stamped(!source.conns[first].x_lane, tag);
+        void'(pending.pop_front());
+      end
+    end
+    for (int k = first; k < source.conns.size(); k++)
+      check_same_id(k, "REP with its REQ in each pair of ways");
+    case_end();
+  endtask
+
   // A REP that comes after its REQ has expired, but before the walk has cleared the entry, is
   // unmatched and installs nothing. Ticks of 16 cycles and a timeout of 2 ticks let the REQ expire
   // long before the walk comes round, for each of three address pairs. Each CM message has a packet
@@ -1262,10 +1303,11 @@
     wait_stamped(source.conns[c[22]].x_lane, tag);
     if (core_cycle > 64000)
       fail($sformatf("bench: the REQ went at cycle %0d, too late to span cycle 65,536", core_cycle));
-    // the orphan cases use the wait, on address pairs of their own
+    // the orphan cases and the way pairs use the wait, on address pairs of their own
     tc_cm_orphan_lost_rep();
     tc_cm_orphan_refused_rep();
     tc_cm_orphan_late_req();
+    tc_rep_each_way_pair();
     while (core_cycle < 131500)
       @(posedge core_clk);
     send_rep(c[22], source.conns[c[22]].qy, tag);
@@ -1752,6 +1794,33 @@
     case_end();
   endtask
 
+  // With the lanes quiet the walk has the way ports in every cycle and finds nothing to clear, so its
+  // pass after a flush takes 512 cycles. STATUS is read back to back, about 180 cycles a read, and
+  // the first read answered 720 cycles after the flush's answer must see bit 0 clear. A walk that
+  // spent three cycles on each bucket would still be running then.
+  task automatic tc_walk_idle_pass();
+    longint    flushed;
+    longint    cleared;
+    bit [31:0] status;
+    case_begin("tc_walk_idle_pass");
+    flush_quiet();
+    flushed = core_cycle;
+    reg_read(REG_STATUS, status);
+    if (!status[0])
+      fail("STATUS bit 0 is 0 at the first read after a flush with the lanes quiet");
+    cleared = -1;
+    while (cleared < 0 && core_cycle < flushed + 720) begin
+      reg_read(REG_STATUS, status);
+      if (!status[0])
+        cleared = core_cycle;
+    end
+    if (cleared < 0 || cleared > flushed + 720)
+      fail("STATUS bit 0 still set 720 cycles after a flush with the lanes quiet, an idle pass takes 512");
+    else
+      $display("idle walk pass: STATUS bit 0 read clear %0d cycles after the flush's answer", cleared - flushed);
+    case_end();
+  endtask
+
   task automatic test_flush();
     realtime third_answer;
     int        tag;
@@ -1816,6 +1885,7 @@
 
     tc_walk_half_rate(first_new + 4, first_new + 7);
     tc_flush_during_walk_read();
+    tc_walk_idle_pass();
     check_counters("after the walk cases");
   endtask
 
