@@ -30,7 +30,7 @@ endef
 # gates before the proof.
 MUTANT_26_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/mutant_26/ts_merge.sv
 
-mutant-proof: mutant-proof-lane
+mutant-proof: mutant-proof-lane mutant-proof-writes
 	$(call mutate_merge,mutant_26,2,1)
 	$(call compare,mutant_26/rtl_golden,$(MERGE_FILES),$(MUTANT_26_FILES),0,equivalent)
 	$(call compare,mutant_26/mutant_golden,$(MUTANT_26_FILES),$(MERGE_FILES),0,equivalent)
@@ -41,7 +41,7 @@ mutant-proof: mutant-proof-lane
 # a driver, and the proof refuses that mutant as a candidate instead of refuting it.
 MUTANT_BAD_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/bit_4_stuck_at_0/ts_merge.sv
 
-mutant-proof-bad: mutant-proof-lane-bad
+mutant-proof-bad: mutant-proof-lane-bad mutant-proof-writes-bad
 	$(call mutate_merge,bit_4_stuck_at_0,4,0)
 	$(call compare,bit_4_stuck_at_0/rtl_golden,$(MERGE_FILES),$(MUTANT_BAD_FILES),1,not equivalent)
 	$(call compare,bit_4_stuck_at_0/mutant_golden,$(MUTANT_BAD_FILES),$(MERGE_FILES),1,not equivalent)
@@ -93,3 +93,50 @@ mutant-proof-lane-bad:
 	$(call compare_after_reset,lane_inverted/rtl_golden,merge_lane_view,$(LANE_RTL_FILES),$(LANE_WRONG_FILES),1,not equivalent)
 	$(call compare_after_reset,lane_every_cycle/bare_rtl_golden,ts_merge,$(MERGE_FILES),$(filter-out $(LANE_VIEW),$(LANE_MUTANT_FILES)),1,not equivalent)
 	$(call compare_after_reset,lane_every_cycle/bare_mutant_golden,ts_merge,$(filter-out $(LANE_VIEW),$(LANE_MUTANT_FILES)),$(MERGE_FILES),1,not equivalent)
+
+# KEY TABLE WRITES
+# Open-tool proof (sby, smtbmc with yices) of what the key table writes into its way macros: no write
+# makes state 11, the blocking walk after a reset writes all four ways of every bucket while nothing
+# else runs, and a lookup reads its bucket after that walk. The macros are words chosen freely in every
+# cycle (tests/cases/key_table_way.sv). The key table's eight concurrent assertions are left out of
+# the copy, because the Yosys front end cannot read them. The one that the proof needs, no lookup read
+# while a REQ writes, stands there as an assumption.
+WRITES_BUILD := $(MUTANT_BUILD)/key_table_writes
+WRITES_TOP := $(MUTANT_PROJECT)/tests/cases/key_table_writes.sv
+WRITES_WAY := $(MUTANT_PROJECT)/tests/cases/key_table_way.sv
+
+.PHONY: mutant-proof-writes mutant-proof-writes-bad
+
+# Copies rtl/key_table.sv without its concurrent assertions into $(1)/key_table.sv.
+define key_table_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	test $$(grep -c '^  assert property' $(MUTANT_PROJECT)/rtl/key_table.sv) -eq 8
+	grep -v '^  assert property' $(MUTANT_PROJECT)/rtl/key_table.sv > $(1)/key_table.sv
+endef
+
+# Runs the proof on the copy in $(1) and keeps the log in $(1)/proof.log.
+define writes_proof
+	printf '%s\n' '[options]' 'mode prove' 'depth 3' '' '[engines]' 'smtbmc yices' '' '[script]' \
+	  'read_slang fs_pkg.sv flow_hash.sv key_table.sv key_table_way.sv key_table_writes.sv --top key_table_writes' \
+	  'prep -top key_table_writes' '' '[files]' $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_PROJECT)/rtl/flow_hash.sv \
+	  $(1)/key_table.sv $(WRITES_WAY) $(WRITES_TOP) > $(1)/writes.sby
+	cd $(1) && timeout 600 sby -f writes.sby > proof.log 2>&1; grep -E 'summary|DONE' $(1)/proof.log
+endef
+
+mutant-proof-writes:
+	$(call key_table_copy,$(WRITES_BUILD)/rtl)
+	$(call writes_proof,$(WRITES_BUILD)/rtl)
+	grep -q 'successful proof by k-induction' $(WRITES_BUILD)/rtl/proof.log
+	grep -q 'DONE (PASS, rc=0)' $(WRITES_BUILD)/rtl/proof.log
+
+# A copy whose REQ writes its pending entry in state 11 must fail at the check of the writes, with a
+# trace from the proof's start.
+mutant-proof-writes-bad:
+	$(call key_table_copy,$(WRITES_BUILD)/state_11)
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(WRITES_BUILD)/state_11/key_table.sv $(WRITES_BUILD)/state_11/key_table.sv \
+	  --old '    req_entry.state = STATE_PENDING;\n' --new '    req_entry.state = STATE_UNUSED;\n'
+	$(call writes_proof,$(WRITES_BUILD)/state_11)
+	grep -q 'DONE (FAIL, rc=2)' $(WRITES_BUILD)/state_11/proof.log
+	grep -q 'counterexample trace \[basecase\]' $(WRITES_BUILD)/state_11/proof.log
+	grep -q 'failed assertion .* at key_table_writes.sv:$(shell grep -n 'wdata\[w\].state != STATE_UNUSED' $(WRITES_TOP) | cut -d: -f1)\.' $(WRITES_BUILD)/state_11/proof.log
