@@ -61,6 +61,37 @@ eco-bench-carry-bad: $(ECO_DESIGN)
 	! CARRY_JOBS=$(CARRY_JOBS) bash $(ECO_PROJECT)/scripts/eco_carry.sh $(ECO_CARRY_BAD)/src $(ECO_CARRY_BAD)/run
 	grep '^ERROR .*register 1e after the carry of GAPS reads 0,' $(ECO_CARRY_BAD)/run/run.log
 
+# MUTANT TESTS ON THE PATCHED COPY
+# Copies of the patched copy with one mutation of the key table made by hand. Each must fail its run of
+# the sign-off bench at the case written for it: tc_rep_each_way_pair with the age comparison of ways 2
+# (oldest) and 3 left out of oldest, and tc_walk_idle_pass with walk_clean stuck at 0.
+ECO_BAD_CASES := $(ECO_BUILD)/bad_cases
+
+.PHONY: eco-bench-oldest-bad eco-bench-walk-bad
+
+# Copies the patched sources into $(1)/src and replaces text $(2) of its key table with $(3).
+define eco_bad_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_SRC) $(1)/src
+	python3 $(ECO_PROJECT)/tests/cases/replace_text.py $(1)/src/rtl/key_table.sv $(1)/src/rtl/key_table.sv --old $(2) --new $(3)
+endef
+
+OLDEST_TEXT := '(v < w)))) begin'
+OLDEST_MUTATED := '(v < w))) && !((w == 2) && (v == 3))) begin'
+WALK_TEXT := "assign walk_clean = (walk_mask == 4'd0);"
+WALK_MUTATED := "assign walk_clean = 1'b0;"
+
+eco-bench-oldest-bad: $(ECO_DESIGN)
+	$(call eco_bad_copy,$(ECO_BAD_CASES)/oldest,$(OLDEST_TEXT),$(OLDEST_MUTATED))
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO_BAD_CASES)/oldest/src $(ECO_BAD_CASES)/oldest/run cm \
+	  'REP with its REQ in each pair of ways'
+
+eco-bench-walk-bad: $(ECO_DESIGN)
+	$(call eco_bad_copy,$(ECO_BAD_CASES)/walk,$(WALK_TEXT),$(WALK_MUTATED))
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO_BAD_CASES)/walk/src $(ECO_BAD_CASES)/walk/run flush \
+	  'STATUS bit 0 still set 720 cycles after a flush'
+
 # CELLS OF THE ECO
 $(ECO_CONES): $(ECO_NETLIST) $(NETLIST) $(ECO_PROJECT)/scripts/eco_cones.py
 	python3 $(ECO_PROJECT)/scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) $@
