@@ -97,8 +97,9 @@ mutant-proof-lane-bad:
 # KEY TABLE WRITES
 # Open-tool proof (sby, smtbmc with yices) of what the key table writes into its way macros: no write
 # makes state 11, the blocking walk after a reset writes all four ways of every bucket while nothing
-# else runs, and a lookup reads its bucket after that walk. The macros are words chosen freely in every
-# cycle (tests/cases/key_table_way.sv). The key table's eight concurrent assertions are left out of
+# else runs, lookups and walk reads happen outside it, and no lookup at K1 compares a word in state 11.
+# The macros are words chosen freely in every cycle (tests/cases/key_table_way.sv), except that a read
+# returns the state field that a model of the four ways holds. The key table's eight concurrent assertions are left out of
 # the copy, because the Yosys front end cannot read them. The one that the proof needs, no lookup read
 # while a REQ writes, stands there as an assumption.
 WRITES_BUILD := $(MUTANT_BUILD)/key_table_writes
@@ -130,8 +131,11 @@ mutant-proof-writes:
 	grep -q 'successful proof by k-induction' $(WRITES_BUILD)/rtl/proof.log
 	grep -q 'DONE (PASS, rc=0)' $(WRITES_BUILD)/rtl/proof.log
 
-# A copy whose REQ writes its pending entry in state 11 must fail at the check of the writes, with a
-# trace from the proof's start.
+# A copy whose REQ writes its pending entry in state 11 must fail at the check of the writes, and one
+# whose blocking walk ends after bucket 254 at the check of the walk's steps, each with a trace from the
+# proof's start.
+WRITES_LINE = $(shell grep -n '$(1)' $(WRITES_TOP) | cut -d: -f1)
+
 mutant-proof-writes-bad:
 	$(call key_table_copy,$(WRITES_BUILD)/state_11)
 	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(WRITES_BUILD)/state_11/key_table.sv $(WRITES_BUILD)/state_11/key_table.sv \
@@ -139,4 +143,12 @@ mutant-proof-writes-bad:
 	$(call writes_proof,$(WRITES_BUILD)/state_11)
 	grep -q 'DONE (FAIL, rc=2)' $(WRITES_BUILD)/state_11/proof.log
 	grep -q 'counterexample trace \[basecase\]' $(WRITES_BUILD)/state_11/proof.log
-	grep -q 'failed assertion .* at key_table_writes.sv:$(shell grep -n 'wdata\[w\].state != STATE_UNUSED' $(WRITES_TOP) | cut -d: -f1)\.' $(WRITES_BUILD)/state_11/proof.log
+	grep -q 'failed assertion .* at key_table_writes.sv:$(call WRITES_LINE,wdata\[w\].state != STATE_UNUSED)\.' $(WRITES_BUILD)/state_11/proof.log
+	$(call key_table_copy,$(WRITES_BUILD)/walk_short)
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(WRITES_BUILD)/walk_short/key_table.sv $(WRITES_BUILD)/walk_short/key_table.sv \
+	  --old "      walk_bucket <= walk_bucket + 8'd1;\n      if (walk_bucket == 8'hFF) begin\n        reset_walk <= 1'b0;" \
+	  --new "      walk_bucket <= walk_bucket + 8'd1;\n      if (walk_bucket == 8'hFE) begin\n        reset_walk <= 1'b0;"
+	$(call writes_proof,$(WRITES_BUILD)/walk_short)
+	grep -q 'DONE (FAIL, rc=2)' $(WRITES_BUILD)/walk_short/proof.log
+	grep -q 'counterexample trace \[basecase\]' $(WRITES_BUILD)/walk_short/proof.log
+	grep -q 'failed assertion .* at key_table_writes.sv:$(call WRITES_LINE,was_bucket == 8.hFF)\.' $(WRITES_BUILD)/walk_short/proof.log

@@ -108,4 +108,46 @@ module key_table_writes
       assert (!(ce[w] && we[w]) || (wdata[w].state != STATE_UNUSED));
   end
 
+  // STATES HELD BY THE WAYS
+  // The state field of every word is kept as the macros keep it, and a read outside a reset and the
+  // blocking walk returns the state held before that edge's write. No word holds state 11 except one
+  // that the blocking walk has still to clear, so no lookup at K1 compares a word in state 11.
+  logic [3:0][255:0][1:0] held_state;
+  logic [3:0][1:0]        read_state;
+  logic [3:0]             read_valid;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++) begin
+      read_state[w] <= held_state[w][addr[w]];
+      read_valid[w] <= ce[w] && rst_n && !u_table.reset_walk;
+      if (ce[w] && we[w])
+        held_state[w][addr[w]] <= wdata[w].state;
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      if (read_valid[w])
+        assume (word[w].state == read_state[w]);
+      if (first)
+        assume (!read_valid[w] || (read_state[w] != STATE_UNUSED));
+      assert (!read_valid[w] || (read_state[w] != STATE_UNUSED));
+      if (u_table.k1_valid && (u_table.k1_kind != 3'd3))
+        assert (word[w].state != STATE_UNUSED);
+    end
+    if (first)
+      assume (!u_table.k1_valid || (u_table.k1_kind == 3'd3) || (read_valid == 4'hF));
+    assert (!u_table.k1_valid || (u_table.k1_kind == 3'd3) || (read_valid == 4'hF));
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    for (genvar b = 0; b < 256; b++) begin : g_bucket
+      always_comb begin
+        if (first)
+          assume ((held_state[w][b] != STATE_UNUSED) || (u_table.reset_walk && (b >= u_table.walk_bucket)));
+        assert ((held_state[w][b] != STATE_UNUSED) || (u_table.reset_walk && (b >= u_table.walk_bucket)));
+      end
+    end
+  end
+
 endmodule
