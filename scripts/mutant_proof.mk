@@ -99,9 +99,9 @@ mutant-proof-lane-bad:
 # makes state 11, the blocking walk after a reset writes all four ways of every bucket while nothing
 # else runs, lookups and walk reads happen outside it, and no lookup at K1 compares a word in state 11.
 # The macros are words chosen freely in every cycle (tests/cases/key_table_way.sv), except that a read
-# returns the state field that a model of the four ways holds. The key table's eight concurrent assertions are left out of
-# the copy, because the Yosys front end cannot read them. The one that the proof needs, no lookup read
-# while a REQ writes, stands there as an assumption.
+# returns the state field that a model of the four ways holds. The key table's eight concurrent
+# assertions are left out of the copy, because the Yosys front end cannot read them. The one that the
+# proof needs, no lookup read while a REQ writes, stands there as an assumption.
 WRITES_BUILD := $(MUTANT_BUILD)/key_table_writes
 WRITES_TOP := $(MUTANT_PROJECT)/tests/cases/key_table_writes.sv
 WRITES_WAY := $(MUTANT_PROJECT)/tests/cases/key_table_way.sv
