@@ -260,6 +260,30 @@ caught 29 of 30 and 20 of 20, with mutant 26 of ``ts_merge`` alive, the one
 that ``make mutant-proof`` proves equivalent. The layout checks of ECO 2 read
 no testbench and were not run again.
 
+Run T1: the whole build again on a new machine
+----------------------------------------------
+
+The machine was replaced after run SC3, and the sign-off command came as
+version 1.6d. ``make signoff SIGNOFF_FLAGS=--record`` in a new checkout of
+commit ca6c455 (run T1) rebuilt release 1.0, ECO 1 and ECO 2 from the committed
+files and passed 16 of 16 steps in 45 minutes, beside DRC draws and mutant runs::
+
+    PASS layout (105 s)
+    PASS eco-layout (27 s)
+    PASS eco2-layout (32 s)
+    PASS eco2-signoff-run (1692 s)
+    PASS equivalence-eco2 (29 s)
+    PASS eco2-views (155 s)
+    PASS eco2-check-views (196 s)
+    16 passed, 0 failed
+
+    SIGNOFF PASS flow_stitcher_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The three DEFs came out with the MD5 sums of run SC2 (84264421…, 3a3f0dea…
+and 4b512ef8…). The record left ``runs/signoff.csv`` unchanged, so every
+figure of run SC2 was given again. The lane margin and path class reports
+differed only in their run name and session times and were not committed.
+
 DRC windows
 -----------
 
