@@ -492,10 +492,10 @@ index e68be15..2fb517e 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 83cbc6a..83f6cce 100644
+index ac1e7c5..46e5cb3 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
-@@ -153,6 +153,71 @@
+@@ -194,6 +194,71 @@
        @(posedge core_clk);
    endtask
  
@@ -567,7 +567,7 @@ index 83cbc6a..83f6cce 100644
    // BASIC
  
    task automatic test_basic();
-@@ -271,7 +336,7 @@
+@@ -319,7 +384,7 @@
      scoreboard.latency_tracking = 1;
      traffic_start(1'b0, 9000, 0, 71);
      traffic_start(1'b1, 9000, 0, 71);
@@ -576,7 +576,7 @@ index 83cbc6a..83f6cce 100644
  
      // backlog in both reorder buffers
      scoreboard.latency_tracking = 0;
-@@ -301,6 +366,7 @@
+@@ -349,6 +414,7 @@
      reg_read(REG_DROP_A, drop_a);
      reg_read(REG_DROP_B, drop_b);
      check_counters("after the workload");
@@ -584,7 +584,7 @@ index 83cbc6a..83f6cce 100644
  
      drain_rate = drained_records * 1000 / (drain_end - release_cycle);
      $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
-@@ -1284,7 +1350,35 @@
+@@ -1332,7 +1398,35 @@
      send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
    endtask
  
@@ -620,7 +620,7 @@ index 83cbc6a..83f6cce 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1453,6 +1547,108 @@
+@@ -1501,6 +1595,108 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -729,7 +729,7 @@ index 83cbc6a..83f6cce 100644
    endtask
  
    // SKEW
-@@ -1858,13 +2054,13 @@
+@@ -1973,13 +2169,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -747,7 +747,7 @@ index 83cbc6a..83f6cce 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -1872,6 +2068,7 @@
+@@ -1987,6 +2183,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -755,7 +755,7 @@ index 83cbc6a..83f6cce 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -1955,6 +2152,41 @@
+@@ -2070,6 +2267,41 @@
        fail("wrong answer to an install handed over across a core reset");
    endtask
  
@@ -797,7 +797,7 @@ index 83cbc6a..83f6cce 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -2014,6 +2246,19 @@
+@@ -2129,6 +2361,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -817,7 +817,7 @@ index 83cbc6a..83f6cce 100644
    endtask
  
    // RESET OF THE RING
-@@ -2180,13 +2425,30 @@
+@@ -2295,13 +2540,30 @@
      tc_ring_core_reset_after_ring_reset();
      tc_core_reset_behind_next_request();
  
@@ -850,7 +850,7 @@ index 83cbc6a..83f6cce 100644
    endtask
  
    // BACKPRESSURE
-@@ -2204,7 +2466,7 @@
+@@ -2319,7 +2581,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -859,7 +859,7 @@ index 83cbc6a..83f6cce 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -2228,6 +2490,7 @@
+@@ -2343,6 +2605,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");

@@ -145,6 +145,47 @@
     if (lone - direct < steps * 8 - 16 || lone - direct > steps * 8 + 2)
       fail($sformatf("a lone descriptor waited %0d cycles more than one that found the other lane waiting, expected %0d - 16 to %0d + 2",
                      lone - direct, steps * 8, steps * 8));
+    // The age of a lone head reaches the timeout in the cycle in which bits 10:3 of the cycle count
+    // step, and the head leaves in that cycle. The count starts from 0 at the core's release, so
+    // the record reaches the pins at 1 modulo 8 from live_from. A timeout of one step can end
+    // before the head is loaded.
+    if (steps >= 2 && (scoreboard.pins_of[tag_blocker] - live_from) % 8 != 1)
+      fail($sformatf("a lone descriptor's record reached the pins at %0d modulo 8 from the core's release, expected 1, so it did not leave in the step that aged it",
+                     (scoreboard.pins_of[tag_blocker] - live_from) % 8));
+  endtask
+
+  // Four descriptors back to back on one lane, with the other lane empty. The first leaves in the
+  // step that ages it. The four arrive within about 11 cycles, so in at most three steps, and two of
+  // them share one. The later of such a pair is old enough as soon as it reaches the head and leaves
+  // in the next cycle, whether or not the count steps there.
+  task automatic check_lone_burst(bit lane, int ci);
+    int     tags[4];
+    longint steps;
+    longint first_pins;
+    int     next_cycle;
+    steps = model.idle_timeout;
+    foreach (tags[k])
+      send(lane, source.data_desc(ci, source.endpoint_on(ci, lane), OP_CNP, 24'(chooser.next())), 0, 0, tags[k]);
+    wait_pins(tags[3], int'(steps) * 8 + 600);
+    foreach (tags[k]) begin
+      if (!scoreboard.pins_of.exists(tags[k])) begin
+        fail($sformatf("no record for descriptor %0d of a lone burst on lane %s", k, lane ? "B" : "A"));
+        return;
+      end
+    end
+    first_pins = scoreboard.pins_of[tags[0]];
+    next_cycle = 0;
+    for (int k = 1; k < 4; k++)
+      if (scoreboard.pins_of[tags[k]] == scoreboard.pins_of[tags[k - 1]] + 1)
+        next_cycle++;
+    $display("lone burst on lane %s at idle timeout %0d: records at %0d, %0d, %0d and %0d cycles after the first",
+             lane ? "B" : "A", steps, 0, scoreboard.pins_of[tags[1]] - first_pins,
+             scoreboard.pins_of[tags[2]] - first_pins, scoreboard.pins_of[tags[3]] - first_pins);
+    if ((first_pins - live_from) % 8 != 1)
+      fail($sformatf("the first record of a lone burst reached the pins at %0d modulo 8 from the core's release, expected 1, so it did not leave in the step that aged it",
+                     (first_pins - live_from) % 8));
+    if (next_cycle == 0)
+      fail("no descriptor of a lone burst left in the cycle after the one before it, so none that shared its arrival step went at once");
   endtask
 
   // Waits until the core's cycle count, from its last reset, is eighths * 8 modulo 2048
@@ -216,6 +257,13 @@
     if (last_ts(0) > 48'h8000_0000_0000)
       fail("bench: the traffic did not cross the timestamp wrap");
     settle();
+
+    // lone bursts whose timeout ends while the young window wraps past 0
+    for (int lane = 0; lane < 2; lane++) begin
+      wait_eighths(244);
+      check_lone_burst(lane[0], lane);
+      settle();
+    end
     check_counters("after traffic");
     reg_check(REG_STATUS, "after traffic");
   endtask
@@ -1821,6 +1869,68 @@
 
   // RESET OF A TAP
 
+  // A lane reset clears its input FIFO. With the reorder buffer full, descriptors that have waited
+  // in the FIFO for far longer than 24 core cycles are lost with it and never reach the buffer.
+  task automatic tc_tap_reset_full_buffer(bit lane);
+    int        tags[$];
+    int        tag;
+    int        in_fifo;
+    int        kept;
+    int        w;
+    bit [5:0]  desc_register;
+    bit [31:0] written_before;
+    bit [31:0] written;
+    bit [31:0] written_after;
+    realtime   fifo_from;
+    case_begin($sformatf("tc_tap_reset_full_buffer lane %s", lane ? "B" : "A"));
+    desc_register = lane ? REG_DESC_B : REG_DESC_A;
+    reg_read(desc_register, written_before);
+
+    // the record writer stops, so the queue, the reorder buffer and then the FIFO fill
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 280; k++) begin
+      send_request(k % 16, source.endpoint_on(k % 16, lane), OP_SEND_ONLY, tag);
+      tags.push_back(tag);
+    end
+    wait_lanes_idle();
+    wait_cycles(100);
+    reg_read(desc_register, written);
+    in_fifo = tags.size() - int'(written - written_before);
+    if (in_fifo < 1 || in_fifo > 6) begin
+      fail($sformatf("bench: %0d of %0d descriptors left outside the reorder buffer, expected 1 to 6 in the FIFO",
+                     in_fifo, tags.size()));
+      ready_mode = READY_HIGH;
+      settle();
+      return;
+    end
+
+    // the last ones sent are those in the FIFO
+    fifo_from = 1.0e15;
+    foreach (scoreboard.order[i])
+      if (scoreboard.order[i].s.tag == tags[tags.size() - in_fifo])
+        fifo_from = scoreboard.order[i].s.sent_time;
+    w = scoreboard.add_window(lane ? 2'b10 : 2'b01, fifo_from, CAUSE_RESET);
+    pulse_tap_reset(lane, 4);
+    scoreboard.windows[w].until_time = $realtime;
+    wait_cycles(100);
+    ready_mode = READY_HIGH;
+    settle();
+
+    reg_read(desc_register, written_after);
+    if (written_after != written)
+      fail($sformatf("%0d descriptors were written into lane %s's reorder buffer after a lane reset that found %0d in its FIFO, expected none",
+                     written_after - written, lane ? "B" : "A", in_fifo));
+    kept = 0;
+    for (int i = tags.size() - in_fifo; i < tags.size(); i++)
+      if (scoreboard.pins_of.exists(tags[i]))
+        kept++;
+    if (kept > 0)
+      fail($sformatf("%0d of the %0d descriptors in lane %s's FIFO at its reset gave records", kept, in_fifo, lane ? "B" : "A"));
+    $display("lane %s reset with %0d descriptors in its FIFO behind a full reorder buffer, %0d kept", lane ? "B" : "A",
+             in_fifo, kept);
+    case_end();
+  endtask
+
   task automatic test_reset_tap();
     int tag;
     watchdog_ns = 120000;
@@ -1852,6 +1962,11 @@
       end
     end
     check_counters("after resets of empty FIFOs");
+
+    // reset with the reorder buffer full and descriptors waiting in the FIFO
+    tc_tap_reset_full_buffer(1'b0);
+    tc_tap_reset_full_buffer(1'b1);
+    check_counters("after resets behind a full reorder buffer");
 
     // resets in mid-traffic, one cycle and long, with beats running on through the release
     traffic_start(1'b0, 7000, 0, 15);
