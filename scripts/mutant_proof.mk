@@ -30,7 +30,7 @@ endef
 # gates before the proof.
 MUTANT_26_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/mutant_26/ts_merge.sv
 
-mutant-proof: mutant-proof-lane
+mutant-proof: mutant-proof-lane mutant-proof-reorder
 	$(call mutate_merge,mutant_26,2,1)
 	$(call compare,mutant_26/rtl_golden,$(MERGE_FILES),$(MUTANT_26_FILES),0,equivalent)
 	$(call compare,mutant_26/mutant_golden,$(MUTANT_26_FILES),$(MERGE_FILES),0,equivalent)
@@ -41,7 +41,7 @@ mutant-proof: mutant-proof-lane
 # a driver, and the proof refuses that mutant as a candidate instead of refuting it.
 MUTANT_BAD_FILES := $(MUTANT_PROJECT)/rtl/fs_pkg.sv $(MUTANT_BUILD)/bit_4_stuck_at_0/ts_merge.sv
 
-mutant-proof-bad: mutant-proof-lane-bad
+mutant-proof-bad: mutant-proof-lane-bad mutant-proof-reorder-bad
 	$(call mutate_merge,bit_4_stuck_at_0,4,0)
 	$(call compare,bit_4_stuck_at_0/rtl_golden,$(MERGE_FILES),$(MUTANT_BAD_FILES),1,not equivalent)
 	$(call compare,bit_4_stuck_at_0/mutant_golden,$(MUTANT_BAD_FILES),$(MERGE_FILES),1,not equivalent)
@@ -93,3 +93,49 @@ mutant-proof-lane-bad:
 	$(call compare_after_reset,lane_inverted/rtl_golden,merge_lane_view,$(LANE_RTL_FILES),$(LANE_WRONG_FILES),1,not equivalent)
 	$(call compare_after_reset,lane_every_cycle/bare_rtl_golden,ts_merge,$(MERGE_FILES),$(filter-out $(LANE_VIEW),$(LANE_MUTANT_FILES)),1,not equivalent)
 	$(call compare_after_reset,lane_every_cycle/bare_mutant_golden,ts_merge,$(filter-out $(LANE_VIEW),$(LANE_MUTANT_FILES)),$(MERGE_FILES),1,not equivalent)
+
+# SEED 3, MUTANT 16 ON THE PATCHED COPY
+# The we pin of a reorder SRAM stuck at 1 also writes the FIFO's word at every read. The proof follows
+# one entry at a free address through the reorder buffer from its reset, as the macro keeps it and as
+# that mutant keeps it, and shows that every read finds the entry written since its last read and
+# gets the same word from both. The watch is included into a copy of the buffer, whose RTL assertions
+# are left out because the front end does not read them.
+REORDER_PROOF := $(MUTANT_BUILD)/reorder_reads
+REORDER_FORMAL := $(MUTANT_PROJECT)/tests/formal
+
+.PHONY: mutant-proof-reorder mutant-proof-reorder-bad
+
+define prepare_reorder
+	rm -rf $(REORDER_PROOF)
+	mkdir -p $(REORDER_PROOF)/src
+	cp $(REORDER_FORMAL)/reorder_reads.sby $(REORDER_FORMAL)/reorder_watch.svh $(REORDER_FORMAL)/sram_stub.sv \
+	  $(REORDER_FORMAL)/reorder_proof.sv $(MUTANT_PROJECT)/rtl/sram_256x64.sv $(MUTANT_PROJECT)/rtl/sram_256x128.sv \
+	  $(REORDER_PROOF)/src
+	sed '/assert property/d' $(MUTANT_PROJECT)/rtl/reorder_buffer.sv > $(REORDER_PROOF)/src/stripped.sv
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(REORDER_PROOF)/src/stripped.sv \
+	  $(REORDER_PROOF)/src/reorder_buffer.sv --old '\nendmodule\n' --new '\n`include "reorder_watch.svh"\n\nendmodule\n'
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(REORDER_PROOF)/src/reorder_buffer.sv \
+	  $(REORDER_PROOF)/src/reorder_buffer_read_twice.sv \
+	  --old 'assign available = (stored != 9'"'"'d0) && !((stored == 9'"'"'d1) && read_pending);' \
+	  --new 'assign available = (stored != 9'"'"'d0);'
+endef
+
+# Runs task $(1) and passes only when it ends with status $(2).
+define reorder_task
+	cd $(REORDER_PROOF)/src && sby -f reorder_reads.sby -d ../$(1) $(1) > ../$(1).log 2>&1; \
+	  tail -4 $(REORDER_PROOF)/$(1).log; \
+	  test "$$(head -1 $(REORDER_PROOF)/$(1)/status | cut -d' ' -f1)" = $(2)
+endef
+
+mutant-proof-reorder:
+	$(prepare_reorder)
+	$(call reorder_task,proof,PASS)
+	$(call reorder_task,reached,PASS)
+
+# A mutant whose macro returns the word being written at a read must be refuted, and so must a
+# buffer that starts a read past the last entry written. Both are searched from the reset, 12 cycles
+# deep, so a failure is a trace of the design and not a failed induction step.
+mutant-proof-reorder-bad:
+	$(prepare_reorder)
+	$(call reorder_task,write_first,FAIL)
+	$(call reorder_task,read_twice,FAIL)
