@@ -18,8 +18,8 @@ for file in "$cell_models" "$src/design.json"; do
 done
 
 # COPY
-# The RTL assertions are left out of the copy, because the sign-off's mutants run without them
-# and the bench alone must see the change.
+# The RTL assertions are left out of the copy. Some of them see these mutants at once, but the
+# draws' mutants survive them, so only the bench's own checks may count here.
 rm -rf "$out"
 mkdir -p "$out"
 cp -r "$src" "$out/src"
