@@ -492,7 +492,7 @@ index e68be15..2fb517e 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index cb6f3ce..44250e2 100644
+index 3c3211e..a21bc05 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -194,6 +194,71 @@

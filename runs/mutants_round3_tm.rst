@@ -61,7 +61,7 @@ draws' mutants survive them, so the copies are built without them::
     merge_young_wrap_step    (window of the step cycle) the same message, at the first lone descriptor
                              after the wrap of the eighths count and at the first of the lane A burst
     merge_young_wrap_between ERROR ... test basic: no descriptor of a lone burst left in the cycle after the
-                             one before it, so none that shared its arrival step went at once
+                             one before it, so none with the same arrival step went at once
 
 In the last copy the lane A burst gave records at 0, 8, 16 and 24 cycles. The
 window between steps is used only for a head that is already old when it

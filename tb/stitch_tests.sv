@@ -185,7 +185,7 @@
       fail($sformatf("the first record of a lone burst reached the pins at %0d modulo 8 from the core's release, expected 1, so it did not leave in the step that aged it",
                      (first_pins - live_from) % 8));
     if (next_cycle == 0)
-      fail("no descriptor of a lone burst left in the cycle after the one before it, so none that shared its arrival step went at once");
+      fail("no descriptor of a lone burst left in the cycle after the one before it, so none with the same arrival step went at once");
   endtask
 
   // Waits until the core's cycle count, from its last reset, is eighths * 8 modulo 2048
