@@ -14,7 +14,9 @@ Every draw ran on 2 threads, each in a fresh ``--out``::
 "Before" is commit ca6c455. Seed 2 ran in the work tree before any change,
 and seeds 3 to 5 from a clean export of that commit, so that later changes of
 the work tree could not reach them. "After" is commit 4819baf, whose bench is
-that of d447230. The lines are those of the patched copy, and the mutations
+that of d447230. Commit 4fa4459 then changed only the wording of one failure
+message, and ``make eco-bench`` passed on it (31.2 s of simulation). The
+lines are those of the patched copy, and the mutations
 are quoted from the draws' reports.
 
 Ages in the merge
