@@ -492,7 +492,7 @@ index e68be15..2fb517e 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 83cbc6a..83f6cce 100644
+index 813e03e..80b11fe 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -153,6 +153,71 @@
@@ -584,7 +584,7 @@ index 83cbc6a..83f6cce 100644
  
      drain_rate = drained_records * 1000 / (drain_end - release_cycle);
      $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
-@@ -1284,7 +1350,35 @@
+@@ -1288,7 +1354,35 @@
      send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
    endtask
  
@@ -620,7 +620,7 @@ index 83cbc6a..83f6cce 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1453,6 +1547,108 @@
+@@ -1457,6 +1551,108 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -729,7 +729,7 @@ index 83cbc6a..83f6cce 100644
    endtask
  
    // SKEW
-@@ -1858,13 +2054,13 @@
+@@ -1862,13 +2058,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -747,7 +747,7 @@ index 83cbc6a..83f6cce 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -1872,6 +2068,7 @@
+@@ -1876,6 +2072,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -755,7 +755,7 @@ index 83cbc6a..83f6cce 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -1955,6 +2152,41 @@
+@@ -1959,6 +2156,41 @@
        fail("wrong answer to an install handed over across a core reset");
    endtask
  
@@ -797,7 +797,7 @@ index 83cbc6a..83f6cce 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -2014,6 +2246,19 @@
+@@ -2018,6 +2250,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -817,7 +817,7 @@ index 83cbc6a..83f6cce 100644
    endtask
  
    // RESET OF THE RING
-@@ -2180,13 +2425,30 @@
+@@ -2184,13 +2429,30 @@
      tc_ring_core_reset_after_ring_reset();
      tc_core_reset_behind_next_request();
  
@@ -850,7 +850,7 @@ index 83cbc6a..83f6cce 100644
    endtask
  
    // BACKPRESSURE
-@@ -2204,7 +2466,7 @@
+@@ -2208,7 +2470,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -859,7 +859,7 @@ index 83cbc6a..83f6cce 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -2228,6 +2490,7 @@
+@@ -2232,6 +2494,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");

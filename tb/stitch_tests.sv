@@ -336,7 +336,7 @@
   // pins. One more descriptor on each lane, stamped after the stream, keeps the last ones of the
   // stream from waiting for the idle timeout when the other lane has run dry.
   task automatic stream_rate(int lane_a_conns[$], int lane_b_conns[$], int per_lane, int cycles_per_record,
-                             string what);
+                             string what, bit with_acks = 1);
     int     tags[$];
     longint pins[$];
     int     tag;
@@ -351,7 +351,7 @@
           continue;
         ci = lane ? lane_b_conns[k % lane_b_conns.size()] : lane_a_conns[k % lane_a_conns.size()];
         endpoint = source.endpoint_on(ci, lane[0]);
-        if (k % 5 == 4)
+        if (with_acks && k % 5 == 4)
           send_ack(ci, endpoint, tag);
         else
           send_request(ci, endpoint, k[0] ? OP_WRITE_ONLY : OP_SEND_ONLY, tag);
@@ -504,6 +504,10 @@
         lane_a_conns.push_back(even[i]);
         lane_b_conns.push_back(even[16 + i]);
       end
+
+      // Requests alone fill the write buffer first. Each one moves its connection's expected PSN, so
+      // a result that never reached the buffer shows as a GAP at that connection's next request.
+      stream_rate(lane_a_conns, lane_b_conns, 48, 2, "same-bank requests of 32 connections", 0);
       stream_rate(lane_a_conns, lane_b_conns, 200, 2, "same-bank stream of 32 connections");
     end
 
