@@ -492,7 +492,7 @@ index e68be15..2fb517e 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 813e03e..80b11fe 100644
+index 6996b5e..4c0bf9a 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -153,6 +153,71 @@
@@ -817,9 +817,9 @@ index 813e03e..80b11fe 100644
    endtask
  
    // RESET OF THE RING
-@@ -2184,13 +2429,30 @@
-     tc_ring_core_reset_after_ring_reset();
+@@ -2220,13 +2465,30 @@
      tc_core_reset_behind_next_request();
+     tc_command_withdrawn_after_capture();
  
 -    // lane traffic and registers after the ring resets
 +    // ring reset in lane traffic, with a GAPS read handed over before it
@@ -850,7 +850,7 @@ index 813e03e..80b11fe 100644
    endtask
  
    // BACKPRESSURE
-@@ -2208,7 +2470,7 @@
+@@ -2244,7 +2506,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -859,7 +859,7 @@ index 813e03e..80b11fe 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -2232,6 +2494,7 @@
+@@ -2268,6 +2530,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");

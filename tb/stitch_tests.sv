@@ -2098,6 +2098,41 @@
     case_end();
   endtask
 
+  // A second FLUSH, held behind the walk pass of the first, is taken again by the core after a
+  // one-cycle core reset and then withdrawn by the node, which has seen both resets. The core reset
+  // starts 2 ns before a ring edge and the ring reset 1 ns after it, so that edge samples the core
+  // reset while the core, out of reset again, has not yet seen the ring reset. The withdrawn FLUSH
+  // must not stay captured: the next request is answered with its own data.
+  task automatic tc_command_withdrawn_after_capture();
+    bit [31:0] value;
+    case_begin("tc_command_withdrawn_after_capture");
+    ring_access(1'b1, REG_COMMAND, 32'h1, value);
+    model.flush();
+    u_ring.send_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h1, 1);
+    repeat (4)
+      @(posedge ring_clk);
+    #(ring_period - 2.0);
+    fork
+      pulse_core_reset(1, 1);
+      begin
+        #3.0;
+        ring_rst_n = 0;
+        repeat (4)
+          @(posedge ring_clk);
+        #(ring_period * 0.3);
+        ring_rst_n = 1;
+      end
+    join
+    wait_ring_live();
+    u_ring.frames.delete();
+    reg_check(REG_ID, "first request after a FLUSH withdrawn across a core reset");
+    wait_cycles(1200);
+    if (u_ring.frames.size() != 0)
+      fail($sformatf("%0d extra frames on ring_out after a FLUSH withdrawn across a core reset", u_ring.frames.size()));
+    u_ring.frames.delete();
+    case_end();
+  endtask
+
   task automatic test_reset_ring();
     bit [31:0]   value;
     ring_frame_t f;
@@ -2183,6 +2218,7 @@
 
     tc_ring_core_reset_after_ring_reset();
     tc_core_reset_behind_next_request();
+    tc_command_withdrawn_after_capture();
 
     // lane traffic and registers after the ring resets
     set_idle_timeout(4);
