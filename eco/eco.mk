@@ -61,6 +61,26 @@ eco-bench-carry-bad: $(ECO_DESIGN)
 	! CARRY_JOBS=$(CARRY_JOBS) bash $(ECO_PROJECT)/scripts/eco_carry.sh $(ECO_CARRY_BAD)/src $(ECO_CARRY_BAD)/run
 	grep '^ERROR .*register 1e after the carry of GAPS reads 0,' $(ECO_CARRY_BAD)/run/run.log
 
+# CM_RETRY CARRY
+# The bench's run +test=retry_carry takes CM_RETRY past 65,535 with about 66,000 retransmissions of
+# one REQ, about 560,000 core cycles, so it runs outside the sign-off bench.
+ECO_RETRY := $(ECO_BUILD)/retry_carry
+ECO_RETRY_BAD := $(ECO_BUILD)/retry_carry_bad
+
+.PHONY: eco-bench-retry-carry eco-bench-retry-carry-bad
+
+eco-bench-retry-carry: $(ECO_DESIGN)
+	CARRY_JOBS=$(CARRY_JOBS) bash $(ECO_PROJECT)/scripts/eco_carry.sh $(ECO_SRC) $(ECO_RETRY) retry_carry
+
+# A copy whose CM_RETRY never sets its carry flag must fail at the first read after the carry.
+eco-bench-retry-carry-bad: $(ECO_DESIGN)
+	rm -rf $(ECO_RETRY_BAD)
+	mkdir -p $(ECO_RETRY_BAD)
+	cp -r $(ECO_SRC) $(ECO_RETRY_BAD)/src
+	patch -p1 --no-backup-if-mismatch -d $(ECO_RETRY_BAD)/src < $(ECO_PROJECT)/tests/cases/retry_no_carry.patch
+	! CARRY_JOBS=$(CARRY_JOBS) bash $(ECO_PROJECT)/scripts/eco_carry.sh $(ECO_RETRY_BAD)/src $(ECO_RETRY_BAD)/run retry_carry
+	grep '^ERROR .*register 19 after the carry of CM_RETRY reads 0,' $(ECO_RETRY_BAD)/run/run.log
+
 # CELLS OF THE ECO
 $(ECO_CONES): $(ECO_NETLIST) $(NETLIST) $(ECO_PROJECT)/scripts/eco_cones.py
 	python3 $(ECO_PROJECT)/scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) $@

@@ -137,7 +137,7 @@ index 50a86a0..4b4ce84 100644
    end
  
 diff --git a/tb/flow_stitcher_tb.sv b/tb/flow_stitcher_tb.sv
-index 65c4947..b92e94b 100644
+index 024cc4d..d8b2160 100644
 --- a/tb/flow_stitcher_tb.sv
 +++ b/tb/flow_stitcher_tb.sv
 @@ -113,6 +113,8 @@ module flow_stitcher_tb;
@@ -223,10 +223,10 @@ index 65c4947..b92e94b 100644
    `include "stitch_tests.sv"
  
    // Each run is a process of its own, which keeps the compiled code of each one small
--  string test_names[12] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
--                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring"};
-+  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
-+                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "carry"};
+-  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+-                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry"};
++  string test_names[14] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
++                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry", "carry"};
    int    selected = -2;
  
    initial begin
@@ -243,12 +243,12 @@ index 65c4947..b92e94b 100644
      finish_bench();
    end
  
-@@ -725,6 +742,12 @@ module flow_stitcher_tb;
+@@ -731,6 +748,12 @@ module flow_stitcher_tb;
      finish_bench();
    end
  
 +  initial begin
-+    wait (selected == 12);
++    wait (selected == 13);
 +    test_carry();
 +    finish_bench();
 +  end
@@ -492,7 +492,7 @@ index e68be15..2fb517e 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 6996b5e..4c0bf9a 100644
+index 502c96a..99b0efb 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -153,6 +153,71 @@

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# eco_carry.sh SRC OUT: builds the patched bench from the copy in SRC and runs +test=carry.
+# eco_carry.sh SRC OUT [TEST]: builds the patched bench from the copy in SRC and runs +test=TEST (carry by default).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 src="$1"
 out="$2"
+test="${3:-carry}"
 jobs="${CARRY_JOBS:-4}"
 cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 for file in "$cell_models" "$src/design.json"; do
@@ -35,8 +36,8 @@ echo "carry run: built in $(( $(date +%s) - build_start )) s"
 # RUN
 run_start=$(date +%s)
 status=0
-"$out/obj/bench" +verilator+seed+1 +test=carry +period_ns="$period" > "$out/run.log" 2>&1 || status=$?
-grep -E '^(CASE|ERROR|counters|counter reads|test carry|BENCH)' "$out/run.log" || true
+"$out/obj/bench" +verilator+seed+1 +test="$test" +period_ns="$period" > "$out/run.log" 2>&1 || status=$?
+grep -E "^(CASE|ERROR|counters|counter reads|test $test|BENCH)" "$out/run.log" || true
 echo "carry run: simulated in $(( $(date +%s) - run_start )) s, log $out/run.log"
 
 last=$(grep -E '^BENCH (PASS|FAIL)$' "$out/run.log" | tail -1 || true)

@@ -649,8 +649,8 @@ module flow_stitcher_tb;
   `include "stitch_tests.sv"
 
   // Each run is a process of its own, which keeps the compiled code of each one small
-  string test_names[12] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
-                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring"};
+  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry"};
   int    selected = -2;
 
   initial begin
@@ -722,6 +722,12 @@ module flow_stitcher_tb;
   initial begin
     wait (selected == 11);
     test_lanes_and_ring();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_retry_carry();
     finish_bench();
   end
 

@@ -2453,3 +2453,44 @@
     settle();
     check_counters("at the end");
   endtask
+
+  // CM RETRY CARRY
+
+  // Queues retransmissions of a pending REQ on lane A until CM_RETRY will have counted target of them,
+  // then lets them leave and reads every counter
+  task automatic retries_to(int ci, longint target, string what);
+    longint counted;
+    int     tag;
+    counted = model.counter[REG_CM_RETRY - REG_DESC_A];
+    while (counted < target) begin
+      while (queued(1'b0) >= 3)
+        @(posedge core_clk);
+      tag = source.send(1'b0, source.cm_desc(source.conns[ci].x, source.conns[ci].y, source.conns[ci].qx, CM_REQ_ATTR), 3, 0);
+      counted++;
+    end
+    settle();
+    if (model.counter[REG_CM_RETRY - REG_DESC_A] != target)
+      fail($sformatf("bench: %0d REQ retransmissions counted %s, expected %0d", model.counter[REG_CM_RETRY - REG_DESC_A],
+                     what, target));
+    check_counters(what);
+  endtask
+
+  // CM_RETRY passes 65,535 on about 66,000 retransmissions of one REQ. They go on lane A alone at an
+  // idle timeout of 0, so each head leaves at once, one every five lane beats (8.5 core cycles),
+  // which the merge keeps up with at one REQ in seven cycles.
+  task automatic test_retry_carry();
+    int ci;
+    int tag;
+    watchdog_ns = 800000;
+    start_up();
+    set_idle_timeout(0);
+    ci = source.new_conn(1'b0);
+    send_req(ci, source.conns[ci].qx, tag);
+    settle();
+    case_begin("tc_retry_carry");
+    retries_to(ci, 65000, "with CM_RETRY below the carry");
+    retries_to(ci, 65535, "with the lower half of CM_RETRY at FFFF");
+    retries_to(ci, 65536, "after the carry of CM_RETRY");
+    retries_to(ci, 66000, "past the carry of CM_RETRY");
+    case_end();
+  endtask
