@@ -12,6 +12,7 @@ include scripts/lane_margins.mk
 include scripts/mutant_proof.mk
 include scripts/path_classes.mk
 include eco/eco.mk
+include scripts/write_buffer_proof.mk
 include eco/eco2.mk
 include scripts/spares.mk
 include scripts/changed_windows.mk
