@@ -1,0 +1,271 @@
+Mutant draws, third round: write buffer, counter carry and ring withdrawal
+=========================================================================
+
+Six survivors of the extra draws on the patched copy were left from the second round (seeds 3 to 5,
+*Patched bench: counter carry and mutant draws*, section Survivors). Three lie in the write buffer of ``conn_update``,
+one in its entry allocation, one in the carry flag of ``CM_RETRY`` and one in the core side of the
+ring handshake. We reran each seed's draw before changing anything, read the mutated net of each
+survivor in the draw's netlist (the ``signoff_select`` bit that the mutant's number switches), and
+then added two cases to the sign-off bench, a run outside it and a proof.
+
+Survivors
+---------
+
+The mutation is the draw's description, and "entry" is the write-buffer entry that the mutated net
+belongs to, traced through the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 30 26 22
+
+   * - Seed, No.
+     - Unit and line
+     - Mutation as traced
+     - Added
+     - Outcome
+   * - 3, 18
+     - ``conn_update.sv:389``
+     - ``wb_older[126]`` inverted in ``!older[i][j]`` of ``oldest_bank1``. Index 126 is
+       ``older[7][14]``, so only a valid entry 14 can change the result.
+     - proof of the write-buffer bound (``make mutant-proof-write-buffer``)
+     - survives, proof undecided
+   * - 3, 20
+     - ``conn_update.sv:470``
+     - bit 0 of ``init_id`` inverted in the ``$eq`` of one entry of ``init_match``. The compared
+       register is ``wb_id[15]``, so the mutant changes ``init_match[15]`` alone, which needs a valid
+       entry 15. The second round read it as every entry's compare.
+     - the same proof
+     - survives, proof undecided
+   * - 4, 0
+     - ``control_regs.sv:207``
+     - ``rst_n`` stuck at 0 in the ``if (!rst_n)`` of ``low_full``, for the counter read at 0x19
+       (``CM_RETRY``), so its upper half never steps
+     - ``+test=retry_carry``, ``make eco-bench-retry-carry`` and its bad case
+     - killed outside the sign-off bench, still counted as survived by the draw
+   * - 4, 3
+     - ``conn_update.sv:369``
+     - bit 0 of the ``$mux`` inverted in the lowest-free-entry loop. The net is bit 13 of the loop's
+       vector from entry 12 up, so with entries 0 to 12 valid and entry 13 free an allocation takes
+       no entry, and the record is lost.
+     - requests alone before the same-bank stream of ``+test=forwarding``
+     - killed in the sign-off bench
+   * - 4, 107 (control)
+     - ``conn_update.sv:493``
+     - ``buffer_write[15]`` stuck at 0 as the write enable of ``wb_id[15]``
+     - the same proof as mutants 18 and 20
+     - survives, proof undecided
+   * - 5, 96 (control)
+     - ``control_regs.sv:106``
+     - ``req_sync`` stuck at 1 in ``!req_sync``, so ``captured`` is not cleared when the request
+       falls
+     - ``tc_command_withdrawn_after_capture`` (``+test=reset_ring``)
+     - killed in the sign-off bench
+
+The tests of mutants 3 and 96 were first run on copies of the patched RTL with the mutation made by
+hand and the RTL's assertions commented out, since the draw's netlist has none. The carry run's bad
+case is a hand-made copy of mutant 0. On the hand-made copy of mutant 3
+the assertion ``$countones(wb_valid) == wb_count`` fails at once, which the draw cannot see.
+
+Allocation of entry 13 (seed 4, mutant 3)
+-----------------------------------------
+
+A probe of the true RTL (a ``$display`` in a build copy, not committed) showed that entry 13 is
+allocated with entries 0 to 12 valid 318 times in ``+test=forwarding``, the first time in the
+same-bank stream of 32 connections, with a drain of entry 0 in the same cycle. On the mutant the
+first such record is lost and ``wb_count`` stays one above the valid entries until the next core
+reset, which holds the buffer to 12 records, so the event never comes again. In the old bench that
+first record was an ACK that changed nothing, so the loss did not show.
+
+The forwarding run now sends the same stream with requests alone first (48 per lane on the same 32
+connections). Each request moves its connection's expected PSN, so a lost result shows as a GAP at
+the connection's next request. On the hand-made copy::
+
+    ERROR 13907.346 ns cycle 14776: record mismatch for lane B descriptor ts=f645aa3b2617 src=a7d937cd dst=a73931bb qp=b987f0 psn=07414b op=04
+
+The true RTL passes, with the first allocation of entry 13 in the new stream.
+
+Withdrawn command (seed 5, mutant 96)
+-------------------------------------
+
+The core keeps a captured access only while ``req_sync`` is up. The ring node withdraws a request
+when it sees both resets, and its view of the core reset lags by two ring cycles, so a command can
+be captured again after a short core reset and then withdrawn. The bench's reset cases start the
+core reset at or after the end of the ring reset, and the mutant survived them.
+
+``tc_command_withdrawn_after_capture`` holds a second FLUSH behind the walk pass of the first. It
+starts a one-cycle core reset 2 ns before a ring edge and a ring reset 1 ns after it. That edge
+samples the core reset, and the core's own reset ends before it sees the ring reset, so its
+acknowledge stays 0 and it takes the FLUSH again. Two ring cycles later the node withdraws it. A
+probe of the true RTL showed ``captured`` high with ``req_sync`` low in exactly one cycle of the run.
+The next request is a read of ``ID``, which must be answered with its own data. On the hand-made
+copy it was answered with the withdrawn FLUSH's data, once the FLUSH that the copy raised again had
+started::
+
+    ERROR 17588.400 ns cycle 18688 test reset_ring: register 00 first request after a FLUSH withdrawn across a core reset reads 00000001, expected 46530002 under mask ffffffff
+
+Carry of CM_RETRY (seed 4, mutant 0)
+------------------------------------
+
+A REQ blocks the merge until its ``cm_done``, so REQs are admitted at most once in seven core cycles,
+and 65,536 retransmissions take at least 460,000 cycles. That is too long for the sign-off bench, whose
+patched runs already take 32.6 s of the 40 s. The run ``+test=retry_carry`` is in release 1.0's
+bench, so both configurations have it, and ``make eco-bench-retry-carry`` runs it on the patched copy
+through ``scripts/eco_carry.sh``, which now takes the run's name. It sends about 66,000
+retransmissions of one pending REQ on lane A at an idle timeout of 0, one every five lane beats (8.5
+core cycles), and reads every counter at 65,000, 65,535, 65,536 and 66,000 retransmissions.
+
+``make eco-bench-retry-carry-bad`` applies ``tests/cases/retry_no_carry.patch``, which keeps the
+carry flag of counter 9 at 0 as the mutant does, and passes only when the run fails at the first read
+after the carry. Both ran on commit d46fe9a with ``CARRY_JOBS=2``:
+
+=====================================  ========  =========  ==========  ======================
+Target                                 Build     Run        Whole       Result
+=====================================  ========  =========  ==========  ======================
+``make eco-bench-retry-carry``         76 s      35 s       111 s       BENCH PASS, 541 us
+``make eco-bench-retry-carry-bad``     90 s      34 s       125 s       BENCH FAIL, as
+                                                                        required
+=====================================  ========  =========  ==========  ======================
+
+The bad copy failed where it should::
+
+    ERROR 533098.400 ns cycle 566415 test retry_carry: register 19 after the carry of CM_RETRY reads 0, expected 65536 to 65536
+    ERROR 539838.400 ns cycle 573576 test retry_carry: register 19 past the carry of CM_RETRY reads 464, expected 66000 to 66000
+
+The draw still counts mutant 0 as survived, because the run is not one of the twelve.
+
+The write-buffer bound
+----------------------
+
+Mutants 18 and 20 of seed 3 and control mutant 107 of seed 4 change logic that only a valid entry
+14 or 15 reaches: ``oldest_bank1`` with entry 14 as a candidate, ``init_match[15]``, and the
+``wb_id[15]`` write. A lowest-free allocation writes entry 14 only with entries 0 to 13 valid, so
+all three are dead if the buffer never holds more than 13 records. The second round saw at most 13
+in a probe and argued the bound from the merge's guard ``in_flight + wb_count + 1 <= 16``: after the
+last admission before the buffer fills, C1 is empty in at least three cycles before that
+descriptor's own write, and each of them drains a record. We set out to prove it, in three parts under
+``scripts/formal/``, with SymbiYosys (``sby``), smtbmc and yices on the patched copy's RTL
+(``make mutant-proof-write-buffer``). Each part takes the others' properties as given, and each
+property is proved by induction over all steps, so the circle closes step by step.
+
+=============  ===========================================  ==================================  ====================
+Part (task)    Model                                        Proved                              Taken as given
+=============  ===========================================  ==================================  ====================
+``table``      ``ts_merge``, ``key_table``, ``conn_update``  a hit at K2 was admitted five      commands held until
+               as wired in the core                         cycles before, an init comes only   the table takes them
+                                                            with C1 to C4 empty and no hit
+``bound``      ``ts_merge``, ``conn_update``, key table's   in_flight + wb_count <= 16,         the first part, the
+               outputs free                                 wb_count <= 13, entries 14 and 15   bookkeeping
+                                                            never valid or written, no
+                                                            allocation into a full buffer
+``books``      ``conn_update`` alone, inputs free           wb_count equals the valid entries,  the first part, no
+                                                            IDs distinct, ages ordered          allocation when full
+=============  ===========================================  ==================================  ====================
+
+Every input outside the model is free in every step, among them the reorder-buffer heads, the
+record queue's count, the configuration and the cycle count. The SRAM macros are replaced by models
+whose read data is free (``fakeram_free.sv``), and ``cutpoint`` frees the key table's reset walk,
+bucket hash and way-compare registers and the connection update's record data. Each of these only
+widens the behaviour, so a property that holds in the model holds in the core. The one assumption
+about the environment is that ``control_regs`` holds a flush or install request until the table
+reports its start or end, which its command block does (lines 128 to 148 of ``control_regs.sv``).
+The first step is in reset. The RTL's own assertions are left out, because the reader does not take
+their ``$past`` and ``$onehot`` forms.
+
+The ``table`` part needed four steps of its argument as further properties (a REQ or REP between M
+and K2 holds the merge, a ring install runs with its request up, a REP's install runs with the CM
+hold set, and no ``cm_done`` comes during an install), after a first try without them failed
+induction on ``install_shut``. Its cover run (``table_cover``) reaches a hit at step 7 and an init at
+step 10, so its assumptions do not rule out what it checks. ``books`` compares the buffer with the
+proof's own ranks of age, over the whole buffer and over each bank. With a bare total order of
+``wb_older`` the solver must find the oldest of up to sixteen entries itself, and the ranks name it.
+
+The bad case (``make mutant-proof-write-buffer-bad``) runs the ``bound`` model on a copy of
+``conn_update`` that takes the highest free entry instead of the lowest. It must fail, and it failed
+at step 10 on "no entry above 13 is written", the cycle of the first write::
+
+    summary:   failed assertion merge_update_check._witness_.check_assert_merge_update_check_v_46_10892 at merge_update_check.v:46.7-46.24 step 10
+    DONE (FAIL, rc=2)
+
+Results of ``make mutant-proof-write-buffer`` (30.5 minutes in all, ending in failure) and its bad
+case on commit 919485d, one thread each:
+
+===============  ==============================================  ==========
+Task             Result                                          Time
+===============  ==============================================  ==========
+``table``        PASS, k-induction (depth 12)                    3 s
+``table_cover``  PASS, hit at step 7, init at step 10            3 s
+``bound``        PASS, k-induction (depth 12)                    22 s
+``books``        TIMEOUT, no answer (PDR)                        1,800 s
+``bad``          FAIL at step 10, as required                    13 s
+===============  ==============================================  ==========
+
+The bookkeeping part reached no answer. PDR (``abc pdr``) and k-induction with yices ran on three
+forms of it, and k-induction with z3 on one, each for 5 to 30 minutes: a bare total order of
+``wb_older`` with transitivity, a queue of entries in age order, and ranks of age (the committed form
+keeps a rank over the whole buffer and one over each bank). PDR proved the order and transitivity
+of the first form and left the count and distinct IDs open. Even the distinct IDs alone, which one
+allocation step keeps, found no answer by 1-induction in five minutes on the connection update alone, so the difficulty seems to lie in the model of ``conn_update`` and not in
+the order. We did not find the cause. The bound with the bookkeeping asserted instead of assumed ran
+15 minutes without an answer too.
+
+The target therefore fails, and mutants 18, 20 and 107 are not proved. What stands is that the
+bound holds in every run of the merge and connection update whose buffer keeps its count, its IDs
+distinct and its ages ordered. Those three are checked in every bench run by the RTL's own
+assertions (``$countones(wb_valid) == wb_count``, no duplicate IDs, ``$onehot0(drain)`` and
+``drain_any == |drain``), which is simulation and not proof.
+
+Draws
+-----
+
+Each draw ran in a fresh ``--out`` with two threads::
+
+    signoff run signoff/flow_stitcher_eco1.toml --only mutants --seed N -j 2 --out build/mut/seedN_before
+    signoff run signoff/flow_stitcher_eco1.toml --only mutants --seed N -j 2 --out build/mut/seedN_after
+
+"Before" is commit ca6c455 and "after" is commit d46fe9a, the last change to the bench. The draws
+depend on the RTL alone, so each seed drew the same mutants both times.
+
+======  ============  ============  ============  ============  ==================================
+Seed    All, before   All, after    Control,      Control,      Survivors after (all; control)
+                                    before        after
+======  ============  ============  ============  ============  ==================================
+3       26 of 30      26 of 30      17 of 20      17 of 20      16, 17, 18, 20; 90, 93, 97
+4       27 of 30      28 of 30      17 of 20      17 of 20      0, 5; 91, 95, 107
+5       27 of 30      27 of 30      19 of 20      20 of 20      12, 18, 28; none
+======  ============  ============  ============  ============  ==================================
+
+Every draw passes both bars before and after. The new cases in the sign-off bench caught seed 4's
+mutant 3 and seed 5's control mutant 96. Seed 3's control draw and seed 4's draw of all modules each
+have two more mutants that the sign-off command proved equivalent, outside the caught figures. The
+draws took 572, 617 and 447 s before and 942, 670 and 553 s after, for seeds 3, 4 and 5, on two
+threads beside the proofs and benches of this round.
+
+Sign-off bench
+--------------
+
+``make bench`` and ``make eco-bench`` pass on commit d46fe9a with 18 of 18 items each. The two new
+cases add 2,561 core cycles to the 705,592 of the patched bench's twelve runs (forwarding 33,626 to
+34,455, reset_ring 25,519 to 27,251). The sign-off command reported 32.6 s of simulation for the
+patched bench and 15.9 s for release 1.0's, on two threads with other jobs on the machine. The second
+round's figures were 25.8 s and 13.8 s on four threads. The difference is most likely the machine's
+load, since the simulated cycles grew by 0.4%, but the patched figure now lies 7.4 s under its limit
+of 40 s.
+
+What failed or was left open
+----------------------------
+
+- Seed 3's mutants 18 and 20 and seed 4's control mutant 107 still survive. Their proof rests on the
+  bookkeeping part, which is undecided (The write-buffer bound). No test can kill them if the bound
+  holds.
+- Seed 4's mutant 0 is killed only by ``make eco-bench-retry-carry``, outside the sign-off bench, so
+  every draw still counts it as survived. That target and the proof targets are not CI steps.
+- The proofs' assumption that ``control_regs`` holds a command until the table takes it is our
+  reading of its command block, not proved, and the proofs read the RTL without its own assertions.
+- The second round read mutant 20 as a change to every entry's ``init_match`` and proposed a test
+  with an install behind a full buffer. The draw changes entry 15 alone, so that test was not written.
+- The hand-made mutant copies are ours and match the draws' descriptions as traced in the netlist.
+  Only the "after" draws show that the tests catch the draws' own mutants 3 and 96.
+- The probes of ``wb_valid`` and ``captured`` were build copies and are not committed, since the
+  sign-off bench must not reach inside the design.
+- The gate-level runs of the ECO's sign-off, coverage and ``make ci`` were not run on these commits.
+- The simulation figure of the patched bench (32.6 s of 40 s) was measured once, under load.
