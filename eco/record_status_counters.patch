@@ -137,7 +137,7 @@ index 50a86a0..4b4ce84 100644
    end
  
 diff --git a/tb/flow_stitcher_tb.sv b/tb/flow_stitcher_tb.sv
-index 65c4947..b92e94b 100644
+index 024cc4d..d8b2160 100644
 --- a/tb/flow_stitcher_tb.sv
 +++ b/tb/flow_stitcher_tb.sv
 @@ -113,6 +113,8 @@ module flow_stitcher_tb;
@@ -223,10 +223,10 @@ index 65c4947..b92e94b 100644
    `include "stitch_tests.sv"
  
    // Each run is a process of its own, which keeps the compiled code of each one small
--  string test_names[12] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
--                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring"};
-+  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
-+                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "carry"};
+-  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+-                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry"};
++  string test_names[14] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
++                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry", "carry"};
    int    selected = -2;
  
    initial begin
@@ -243,12 +243,12 @@ index 65c4947..b92e94b 100644
      finish_bench();
    end
  
-@@ -725,6 +742,12 @@ module flow_stitcher_tb;
+@@ -731,6 +748,12 @@ module flow_stitcher_tb;
      finish_bench();
    end
  
 +  initial begin
-+    wait (selected == 12);
++    wait (selected == 13);
 +    test_carry();
 +    finish_bench();
 +  end
@@ -492,7 +492,7 @@ index e68be15..2fb517e 100644
      function string expect_record(int tag, bit [1:0] status, int latency_valid, longint latency, int gap);
        foreach (kept[i]) begin
 diff --git a/tb/stitch_tests.sv b/tb/stitch_tests.sv
-index 6720993..2918117 100644
+index efd3586..1373549 100644
 --- a/tb/stitch_tests.sv
 +++ b/tb/stitch_tests.sv
 @@ -194,6 +194,71 @@
@@ -584,7 +584,7 @@ index 6720993..2918117 100644
  
      drain_rate = drained_records * 1000 / (drain_end - release_cycle);
      $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
-@@ -1374,7 +1440,35 @@
+@@ -1378,7 +1444,35 @@
      send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
    endtask
  
@@ -620,7 +620,7 @@ index 6720993..2918117 100644
      int        tag;
      int        tags[16];
      bit [23:0] p;
-@@ -1543,6 +1637,108 @@
+@@ -1547,6 +1641,108 @@
      expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
  
      check_counters("after the PSN cases");
@@ -729,7 +729,7 @@ index 6720993..2918117 100644
    endtask
  
    // SKEW
-@@ -2043,13 +2239,13 @@
+@@ -2047,13 +2243,13 @@
      traffic_start(1'b1, 7000, 0, 15);
      wait_cycles(800);
      pulse_tap_reset(1'b0, 1);
@@ -747,7 +747,7 @@ index 6720993..2918117 100644
      pulse_tap_reset(1'b0, 1);
      pulse_tap_reset(1'b1, 1);
      wait_cycles(700);
-@@ -2057,6 +2253,7 @@
+@@ -2061,6 +2257,7 @@
      traffic_wait();
      settle();
      check_counters("after resets in traffic");
@@ -755,7 +755,7 @@ index 6720993..2918117 100644
  
      // a first beat, then a second beat alone, in the first cycle after the reset
      for (int lane = 0; lane < 2; lane++) begin
-@@ -2140,6 +2337,41 @@
+@@ -2144,6 +2341,41 @@
        fail("wrong answer to an install handed over across a core reset");
    endtask
  
@@ -797,7 +797,7 @@ index 6720993..2918117 100644
    task automatic test_reset_core();
      int tag;
      watchdog_ns = 150000;
-@@ -2199,6 +2431,19 @@
+@@ -2203,6 +2435,19 @@
      traffic_both(1500, 0, 7);
      settle();
      check_counters("after traffic");
@@ -817,9 +817,9 @@ index 6720993..2918117 100644
    endtask
  
    // RESET OF THE RING
-@@ -2365,13 +2610,30 @@
-     tc_ring_core_reset_after_ring_reset();
+@@ -2405,13 +2650,30 @@
      tc_core_reset_behind_next_request();
+     tc_command_withdrawn_after_capture();
  
 -    // lane traffic and registers after the ring resets
 +    // ring reset in lane traffic, with a GAPS read handed over before it
@@ -850,7 +850,7 @@ index 6720993..2918117 100644
    endtask
  
    // BACKPRESSURE
-@@ -2389,7 +2651,7 @@
+@@ -2429,7 +2691,7 @@
      traffic_start(1'b1, 9000, 0, 23);
      ready_mode = READY_RANDOM;
      ready_percent = 85;
@@ -859,7 +859,7 @@ index 6720993..2918117 100644
      ready_mode = READY_TOGGLE;
      wait_cycles(1000);
      ready_mode = READY_RANDOM;
-@@ -2413,6 +2675,7 @@
+@@ -2453,6 +2715,7 @@
      source.idle_percent = 0;
      settle();
      check_counters("after backpressure");

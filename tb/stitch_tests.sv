@@ -384,7 +384,7 @@
   // pins. One more descriptor on each lane, stamped after the stream, keeps the last ones of the
   // stream from waiting for the idle timeout when the other lane has run dry.
   task automatic stream_rate(int lane_a_conns[$], int lane_b_conns[$], int per_lane, int cycles_per_record,
-                             string what);
+                             string what, bit with_acks = 1);
     int     tags[$];
     longint pins[$];
     int     tag;
@@ -399,7 +399,7 @@
           continue;
         ci = lane ? lane_b_conns[k % lane_b_conns.size()] : lane_a_conns[k % lane_a_conns.size()];
         endpoint = source.endpoint_on(ci, lane[0]);
-        if (k % 5 == 4)
+        if (with_acks && k % 5 == 4)
           send_ack(ci, endpoint, tag);
         else
           send_request(ci, endpoint, k[0] ? OP_WRITE_ONLY : OP_SEND_ONLY, tag);
@@ -552,6 +552,10 @@
         lane_a_conns.push_back(even[i]);
         lane_b_conns.push_back(even[16 + i]);
       end
+
+      // Requests alone fill the write buffer first. Each one moves its connection's expected PSN, so
+      // a result that never reached the buffer shows as a GAP at that connection's next request.
+      stream_rate(lane_a_conns, lane_b_conns, 48, 2, "same-bank requests of 32 connections", 0);
       stream_rate(lane_a_conns, lane_b_conns, 200, 2, "same-bank stream of 32 connections");
     end
 
@@ -2279,6 +2283,41 @@
     case_end();
   endtask
 
+  // A second FLUSH, held behind the walk pass of the first, is taken again by the core after a
+  // one-cycle core reset and then withdrawn by the node, which has seen both resets. The core reset
+  // starts 2 ns before a ring edge and the ring reset 1 ns after it, so that edge samples the core
+  // reset while the core, out of reset again, has not yet seen the ring reset. The withdrawn FLUSH
+  // must not stay captured: the next request is answered with its own data.
+  task automatic tc_command_withdrawn_after_capture();
+    bit [31:0] value;
+    case_begin("tc_command_withdrawn_after_capture");
+    ring_access(1'b1, REG_COMMAND, 32'h1, value);
+    model.flush();
+    u_ring.send_frame(1'b0, 7'd0, 1'b1, 1'b0, REG_COMMAND, 32'h1, 1);
+    repeat (4)
+      @(posedge ring_clk);
+    #(ring_period - 2.0);
+    fork
+      pulse_core_reset(1, 1);
+      begin
+        #3.0;
+        ring_rst_n = 0;
+        repeat (4)
+          @(posedge ring_clk);
+        #(ring_period * 0.3);
+        ring_rst_n = 1;
+      end
+    join
+    wait_ring_live();
+    u_ring.frames.delete();
+    reg_check(REG_ID, "first request after a FLUSH withdrawn across a core reset");
+    wait_cycles(1200);
+    if (u_ring.frames.size() != 0)
+      fail($sformatf("%0d extra frames on ring_out after a FLUSH withdrawn across a core reset", u_ring.frames.size()));
+    u_ring.frames.delete();
+    case_end();
+  endtask
+
   task automatic test_reset_ring();
     bit [31:0]   value;
     ring_frame_t f;
@@ -2364,6 +2403,7 @@
 
     tc_ring_core_reset_after_ring_reset();
     tc_core_reset_behind_next_request();
+    tc_command_withdrawn_after_capture();
 
     // lane traffic and registers after the ring resets
     set_idle_timeout(4);
@@ -2597,4 +2637,45 @@
     traffic_both(1000, 0, 7);
     settle();
     check_counters("at the end");
+  endtask
+
+  // CM RETRY CARRY
+
+  // Queues retransmissions of a pending REQ on lane A until CM_RETRY will have counted target of them,
+  // then lets them leave and reads every counter
+  task automatic retries_to(int ci, longint target, string what);
+    longint counted;
+    int     tag;
+    counted = model.counter[REG_CM_RETRY - REG_DESC_A];
+    while (counted < target) begin
+      while (queued(1'b0) >= 3)
+        @(posedge core_clk);
+      tag = source.send(1'b0, source.cm_desc(source.conns[ci].x, source.conns[ci].y, source.conns[ci].qx, CM_REQ_ATTR), 3, 0);
+      counted++;
+    end
+    settle();
+    if (model.counter[REG_CM_RETRY - REG_DESC_A] != target)
+      fail($sformatf("bench: %0d REQ retransmissions counted %s, expected %0d", model.counter[REG_CM_RETRY - REG_DESC_A],
+                     what, target));
+    check_counters(what);
+  endtask
+
+  // CM_RETRY passes 65,535 on about 66,000 retransmissions of one REQ. They go on lane A alone at an
+  // idle timeout of 0, so each head leaves at once, one every five lane beats (8.5 core cycles),
+  // which the merge keeps up with at one REQ in seven cycles.
+  task automatic test_retry_carry();
+    int ci;
+    int tag;
+    watchdog_ns = 800000;
+    start_up();
+    set_idle_timeout(0);
+    ci = source.new_conn(1'b0);
+    send_req(ci, source.conns[ci].qx, tag);
+    settle();
+    case_begin("tc_retry_carry");
+    retries_to(ci, 65000, "with CM_RETRY below the carry");
+    retries_to(ci, 65535, "with the lower half of CM_RETRY at FFFF");
+    retries_to(ci, 65536, "after the carry of CM_RETRY");
+    retries_to(ci, 66000, "past the carry of CM_RETRY");
+    case_end();
   endtask
