@@ -284,6 +284,25 @@ and 4b512ef8…). The record left ``runs/signoff.csv`` unchanged, so every
 figure of run SC2 was given again. The lane margin and path class reports
 differed only in their run name and session times and were not committed.
 
+Run T2: the third round of mutant tests on ECO 2's configuration
+----------------------------------------------------------------
+
+Commit e5f33e1 merged the third round of mutant tests (``runs/mutants_eco1.rst``,
+section Third round). ``signoff run signoff/flow_stitcher_eco2.toml --only
+lock,design,bench,gatesim,coverage,mutants -j 4`` on the build of run T1 in the
+working tree at that commit (run T2) passed every check it ran in 12 minutes,
+beside DRC draws::
+
+    PASS  bench        18 of 18 items passed, 175 s
+    PASS  coverage     3 of 3 items passed, 244 s
+    PASS  gatesim      24 of 24 items passed, 560 s
+    PASS  mutants      2 of 2 items passed, 687 s
+
+The bench simulated 26.7 s against its limit of 40 s, coverage stayed at 99.6%
+of lines and 99.4% of branches, and the draw caught 30 of 30 (two more proved
+equivalent by the sign-off command) and 20 of 20. The layout checks of ECO 2
+read no testbench and were not run again.
+
 DRC windows
 -----------
 

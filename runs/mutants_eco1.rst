@@ -210,11 +210,67 @@ with the carry, on commit 6b86517, reported 30.9 s. The gate-level runs of
 the ECO's sign-off, which repeat the longer backpressure run eight times,
 have not been run since the carry joined it.
 
+Third round
+-----------
+
+The third round took up every survivor of the second round, unit by unit,
+each with a test written from the specification, a proof in an open formal
+tool, or both. The notes *Mutant draws, third round: key table survivors*,
+*Patched bench: third round of mutant tests* and *Mutant draws, third round:
+write buffer, counter carry and ring withdrawal* give each mutation as the
+draw's report states it, the traced net, the hand-made copy and its failure.
+The new cases are in release 1.0's testbench, so both configurations run
+them, and the ECO patch's testbench hunks were regenerated with its RTL hunks
+byte for byte as before.
+
+Of the 19 survivors that were not proved before, seven are now caught by
+the sign-off bench, one by a run of its own outside it (``make
+eco-bench-retry-carry``, which the draw cannot see), and two are proved
+equivalent by k-induction in sby (``make mutant-proof-writes`` and ``make
+mutant-proof-reorder``, each with bad cases in ``make mutant-proof-bad``).
+Nine survive:
+
+- Seed 3's mutants 18 and 20 and seed 4's control mutant 107 need a valid
+  write-buffer entry 14 or 15. ``make mutant-proof-write-buffer`` splits the
+  bound of 13 records into three parts. The part that proves the buffer's
+  bookkeeping (count, distinct IDs, age order) timed out after 30 minutes,
+  so the target fails and the bound stays unproved. It is not a CI step.
+- Seed 2's control mutant 101 and seed 3's mutant 17 rest on arguments. A
+  paired proof of the key table against each mutated copy gave no answer.
+- Seed 3's control mutant 90 is not equivalent, since it lengthens one walk
+  pass by two cycles, and no test at the pins resolves that.
+- Seed 3's control mutants 93 and 97 in the ring node rest on arguments. A
+  proof would need the core's side of the handshake and both clocks, and was
+  not built.
+- Seed 5's mutant 12 writes a lane FIFO entry half a cycle early with the
+  same word, which zero-delay simulation cannot tell. A two-clock proof
+  decided nothing.
+
+The draws were run again on the merged tests (commit e5f33e1), each on two
+threads in a fresh ``--out``, beside DRC draws. "Before" is the second
+round's "after" (commit a769642, whose bench ca6c455 keeps).
+
+======  ============  ============  ============  ============  ======================================
+Seed    All, before   All, after    Control,      Control,      Survivors after (all; control)
+                                    before        after
+======  ============  ============  ============  ============  ======================================
+2       28 of 30      30 of 30      19 of 20      19 of 20      none; 101
+3       26 of 30      26 of 30      17 of 20      17 of 20      16, 17, 18, 20; 90, 93, 97
+4       27 of 30      29 of 30      17 of 20      18 of 20      0; 95, 107
+5       27 of 30      28 of 30      19 of 20      20 of 20      12, 18; none
+======  ============  ============  ============  ============  ======================================
+
+Seed 3's draw stays at 86.7%, just over the bar, since its survivors are
+those that need write-buffer entries 14 and 15, the ring node and the key
+table's clearing word, and its mutant 16 is proved but still counts. Of the
+survivors in the table, seed 3's 16, seed 4's 0 and 95 and seed 5's 18 are
+caught outside the draw or proved.
+
 Survivors
 ---------
 
 Every survivor of the four draws before the first round's tests, with its
-state after the second round: caught in round 1 or 2, proved, or surviving.
+state after the third round: caught in round 1, 2 or 3, proved, or surviving.
 Lines are those of the patched copy. A reason marked "argument" is our
 reading of the RTL and has no proof behind it. A proved mutant still counts
 as survived in the sign-off command's draw.
@@ -233,17 +289,14 @@ as survived in the sign-off command's draw.
      - 2
      - ``key_table.sv:387``
      - age comparison stuck at 0 in ``oldest``
-     - survives
-     - A REP must meet two live pending REQs of one key with different ages in the ways that the
-       mutated pair of the unrolled loop compares. ``tc_rep_takes_oldest`` orders ways 0 and
-       1 only, and which pair was mutated was not traced.
+     - caught (3)
+     - ``tc_rep_each_way_pair`` (``+test=cm``) makes each of the twelve pairs of different ways the oldest and the next oldest at some REP. Hand copies, one per pair, all fail.
    * - 2
      - 20
      - ``ts_merge.sv:85``
      - ``now_stepped`` stuck at 0
-     - survives
-     - Ages a head one cycle late in a step cycle. The idle-timeout check allows -16 to +2 cycles
-       for the lanes' phases, so it needs a model of the exact arrival cycle.
+     - caught (3)
+     - ``check_idle_timeout`` requires a lone descriptor's record at 1 modulo 8 cycles from the core's release (``+test=workload``).
    * - 2
      - 25
      - ``key_table.sv:462``
@@ -269,15 +322,13 @@ as survived in the sign-off command's draw.
      - survives
      - Every use of ``tick`` is a difference with a stored tick, and the table is cleared after
        each core reset. Argument. A paired proof would compare the reset itself, and a proof
-       after a reset would leave the stored ticks of the way SRAMs free.
+       after a reset would leave the stored ticks of the way SRAMs free. A paired proof of the table against the mutated copy in sby gave no answer in 15 minutes (third round).
    * - 3
      - 16
      - ``sram_256x64.sv:11``
      - ``we`` of lane A's high reorder SRAM stuck at 1
-     - survives
-     - A read then also writes the lane's FIFO word into the entry being read. The macro reads
-       before it writes, and that entry is free from then on, so it is written again before
-       any read. Argument; a proof would compare the macro's pins, which differ.
+     - proved (3)
+     - ``make mutant-proof-reorder``, a k-induction in sby over one free address of the reorder buffer. It assumes that the macro model reads before it writes.
    * - 3
      - 17
      - ``key_table.sv:769``
@@ -285,13 +336,13 @@ as survived in the sign-off command's draw.
      - survives
      - Bit 6 is bit 1 of the ID field of an entry that the reset walk clears to free, and no
        lookup, install or walk reads the ID of a free entry. Argument; a proof would compare
-       the macro's pins.
+       the macro's pins. A paired proof in sby gave no answer (third round).
    * - 3
      - 18
      - ``conn_update.sv:389``
      - ``wb_older`` of entries 7 and 14 inverted
      - survives
-     - Entry 14 is never written: the buffer holds 13 records at most (Second round). Argument.
+     - Entry 14 is never written: the buffer holds 13 records at most (Second round). Argument. ``make mutant-proof-write-buffer`` proves the bound only under the buffer's bookkeeping, whose own part timed out after 30 minutes: undecided.
    * - 3
      - 20
      - ``conn_update.sv:470``
@@ -300,7 +351,7 @@ as survived in the sign-off command's draw.
      - Needs an install's fresh record while the connection's record, or its bank neighbour's, is
        still buffered. The install's search and writes take about ten cycles with C1 empty,
        in which the buffer drains one record a cycle, so it is nearly empty by the init. Not
-       killed.
+       killed. Traced in the third round to ``init_match[15]`` alone, which needs a valid entry 15. The same proof is undecided.
    * - 3
      - 21
      - ``conn_update.sv:491``
@@ -318,7 +369,7 @@ as survived in the sign-off command's draw.
      - ``key_table.sv:721``
      - install bucket equal to walk bucket stuck at 1
      - survives
-     - Makes the walk read a bucket again after any install, which only slows it. Argument.
+     - Makes the walk read a bucket again after any install, which only slows it. Argument. Not equivalent: a walk pass takes two cycles longer when an install follows a walk read of a bucket that needs clearing. Register reads resolve about 180 cycles, so no test at the pins was found.
    * - 3
      - 93 (control)
      - ``ring_node.sv:215``
@@ -339,26 +390,20 @@ as survived in the sign-off command's draw.
      - 0
      - ``control_regs.sv:207``
      - ``low_full`` held in reset
-     - survives
-     - This is the carry flag of ``CM_RETRY`` (0x19), release 1.0 logic, not of ``GAPS`` or
-       ``BEHIND`` as first written: in the draw's netlist the flag feeds the counter read at
-       0x19. The carry in the sign-off bench does not reach it, and a test would need 65,536
-       REQ retransmissions. Not killed.
+     - caught outside the bench (3)
+     - ``make eco-bench-retry-carry`` takes ``CM_RETRY`` past 65,535 with about 66,000 REQ retransmissions. It runs outside the sign-off bench, whose draw still counts the mutant as survived.
    * - 4
      - 3
      - ``conn_update.sv:369``
      - allocation of a free buffer entry
-     - survives
-     - Not caught by ``tc_wb_full``. Which entry the mutated bit of the loop's multiplexer belongs
-       to was not traced; if it is 14 or 15, no test can reach it.
+     - caught (3)
+     - Traced to entry 13's allocation. The forwarding run now sends requests alone first, so a lost update shows as a GAP.
    * - 4
      - 5
      - ``ts_merge.sv:93``
      - ``arrival > low`` stuck at 1 in ``a_young``
-     - survives
-     - The probes at the wrap of the eighths count did not catch it. If the changed comparison is
-       only the window of the step cycle, the head ages one cycle late, as for seed 2's
-       mutant 20. Not confirmed.
+     - caught (3)
+     - ``check_lone_burst`` (``+test=basic``) sends four descriptors back to back at the wrap of the age count.
    * - 4
      - 18
      - ``control_regs.sv:83``
@@ -384,10 +429,8 @@ as survived in the sign-off command's draw.
      - 91 (control)
      - ``async_fifo.sv:114``
      - lane A's ``tap_in_reset`` stuck at 0
-     - survives
-     - A tap reset alone then starts no clearing round, so the FIFO keeps its pointers and the
-       descriptors in it across the reset. The bench's reset windows accept a descriptor in
-       the FIFO at a tap reset whether it is lost or kept. Not killed.
+     - caught (3)
+     - ``tc_tap_reset_full_buffer`` (``+test=reset_tap``). A lane reset clears the FIFO, so no record of the five waiting descriptors may come out.
    * - 4
      - 95 (control)
      - ``ts_merge.sv:166``
@@ -400,36 +443,29 @@ as survived in the sign-off command's draw.
      - ``conn_update.sv:493``
      - ``buffer_write[15]`` stuck at 0 for ``wb_id``
      - survives
-     - Entry 15 is never written (Second round). Argument.
+     - Entry 15 is never written (Second round). Argument. The same undecided proof of the write-buffer bound.
    * - 5
      - 12
      - ``clock_gate.sv:9``
      - clock of a lane B FIFO entry's gate inverted
      - survives
      - The entry is written half a cycle later, long before its pointer crosses to the core.
-       Argument.
+       Argument. A two-clock proof in sby gave only a trace from an uncleared start state and decided nothing (third round).
    * - 5
      - 18
      - ``key_table.sv:288``
      - a state bit of way 1 stuck at 0 in ``way_installed``
-     - survives
-     - Bit 0 of the state. Only state 11 (unused) would then read as installed, and no write makes
-       it: the reset walk clears every entry before the merge is let go, and REQ, install
-       and walk writes use 00, 01 and 10. Argument.
+     - proved (3)
+     - ``make mutant-proof-writes``: no write makes state 11, and no lookup compares a word in state 11 after a reset. It assumes the key table's own assertion that no lookup reads while a REQ writes, which the bench checks in every run.
    * - 5
      - 28
      - ``key_table.sv:717``
      - ``walk_clean`` stuck at 0
-     - survives
-     - The walk then writes every bucket, three cycles each, so an idle pass takes 768 cycles
-       instead of 512. The flush test's bound of 1,500 cycles, set for traffic at full rate,
-       allows that. Not killed.
+     - caught (3)
+     - ``tc_walk_idle_pass`` (``+test=flush``) requires STATUS bit 0 clear within 720 cycles of a flush with the lanes quiet.
    * - 5
      - 96 (control)
      - ``control_regs.sv:106``
      - ``captured`` not cleared when the request falls
-     - survives
-     - Matters only when the core captures a request after its own reset and the ring node then
-       withdraws it, because the node saw the core reset late. The next request then runs
-       with the withdrawn payload. The bench's reset tests do not make that order. Not
-       killed.
+     - caught (3)
+     - ``tc_command_withdrawn_after_capture`` (``+test=reset_ring``).
