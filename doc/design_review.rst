@@ -526,8 +526,9 @@ plan carries each fix. No requirement was eased.
        is listed (``scripts/changed_windows.py``) and seeds are drawn on the
        1.2 GDS until each is reached or ten draws in a row add none.
      - Seed draws on the 1.2 GDS, ``runs/eco2.rst`` (DRC windows).
-     - open: 110 of 128 changed windows reached by 32 draws; the
-       other 18 (10 with spares or wires) are listed unchecked
+     - stop rule met: 124 of 128 changed windows reached by 74
+       draws, the last ten adding none; the other 4 (one with spares,
+       one with wires) are listed unchecked
    * - S4
      - "Nearest leaf" hangs a fix flop on a gated or early branch. A west
        group's nearest tapa_fclk leaf is a FIFO entry's gated branch, and a

@@ -322,34 +322,47 @@ The default draw of run SC1 and seeds 1 to 31 (32 draws) reached 110 of
 the 128 changed windows and 331 of the die's 425. Seeds 1 to 24 ran three
 side by side through the script; seeds 25 to 31 ran seven side by side by the
 same command, since the script counts its idle draws from its own start.
-Seeds 27 and 28 added three windows, 29 to 31 none, and the draws were
-stopped for time after seed 31, at about 19 minutes a draw, before ten draws
-in a row had added none. The 18 changed windows that no draw reached are
-listed by column and row (column 0 at the west edge, row 0 at the south edge)
-with what changed in them; 10 of them hold spare cells or changed wires,
-6 of them spares, and the rest refilled filler cells alone. Their changes
-were not checked by the deck.
+Seeds 27 and 28 added three windows and 29 to 31 none before that session
+ended, which left 18 changed windows unreached.
 
-::
+On the new machine of run T1, whose 1.2 GDS came from the same DEF, seeds 32
+to 73 were drawn on it in batches of four to nine side by side, each by
+``signoff run signoff/flow_stitcher_eco2.toml --only drc --seed N -j 2``, at
+20 to 37 minutes a draw with the machine loaded. After each batch,
+``scripts/changed_windows.py`` with ``--reached`` marked which of the 18 each
+draw reached. Every draw passed with 0 markers beyond the stock rules.
 
-    column 24 row  0: 12 filler cells
-    column  1 row  1: 2 wire segments, 74 filler cells
-    column  2 row  1: 2 wire segments, 48 filler cells
-    column  8 row  1: 2 wire segments, 73 filler cells
-    column 23 row  3: 14 spare cells, 64 wire segments, 15 filler cells
-    column 24 row  3: 5 spare cells, 51 wire segments, 45 filler cells
-    column  9 row  4: 17 spare cells, 100 wire segments, 25 filler cells
-    column 10 row  4: 29 filler cells
-    column  9 row  5: 37 filler cells
+======  =======================================
+Seed    Changed windows first reached (column, row)
+======  =======================================
+32      9 5
+33      2 10
+34      8 1
+35      23 3
+45      2 1, 24 3
+47      10 4
+48      1 1
+50      7 11
+53      2 9
+55      9 4
+56      23 16
+60      22 16
+63      24 0
+======  =======================================
+
+Seeds 64 to 73, ten in a row, reached none of the four left, so the draws
+stopped there by the rule. The 74 draws (the default and seeds 1 to 73)
+reached 124 of the 128 changed windows. The 43 draws of this machine alone
+(run T1's default and seeds 32 to 73) reached 368 of the die's 425 windows
+and 118 of the changed ones. The four changed windows that no draw reached
+are listed by column and row (column 0 at the west edge, row 0 at the south
+edge) with what changed in them. Two hold spare cells or changed wires, and
+their changes were not checked by the deck::
+
     column 17 row  6: 2 wire segments
     column  1 row  9: 54 filler cells
-    column  2 row  9: 34 filler cells
-    column  2 row 10: 10 filler cells
-    column  7 row 11: 2 spare cells, 30 wire segments, 9 filler cells
     column 17 row 13: 6 spare cells, 10 filler cells
     column 21 row 16: 36 filler cells
-    column 22 row 16: 17 spare cells, 102 wire segments, 61 filler cells
-    column 23 row 16: 42 filler cells
 
 What failed or went unchecked
 -----------------------------
@@ -360,7 +373,8 @@ What failed or went unchecked
   SRAM channels and edge strips need more groups for the 20 um bound.
 - The tap and ring trees' leaves are judged from the leaf to the nearest
   group, not from each group, since those trees cover their own units alone.
-- 18 of the 128 changed DRC windows (10 with spare cells or changed wires)
-  were reached by none of the 32 draws on the 1.2 GDS (see DRC windows), and
-  the draws were stopped for time before the ten-draw rule was met; those
-  changes were not checked by the deck.
+- 4 of the 128 changed DRC windows (one with 6 spare cells, one with two
+  wire segments of a rerouted net, two with refilled fillers alone) were
+  reached by none of the 74 draws on the 1.2 GDS, after which ten draws in a
+  row added none (see DRC windows). Those changes were not checked by the
+  deck.

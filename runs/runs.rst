@@ -235,6 +235,24 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - 53,438 / 57.6%
      - ``eco2.rst``
+   * - T1
+     - ca6c455, ``make signoff SIGNOFF_FLAGS=--record`` on a new machine, sign-off 1.6d
+     - release 1.0, ECO 1 and ECO 2 rebuilt, ECO 2 sign-off: SIGNOFF PASS; 16 of 16 steps
+     - sign-off SS +88.8 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules in the default draw and seeds 32 to 73
+     - 53,438 / 57.6%
+     - ``eco2.rst``
+   * - T2
+     - e5f33e1 (working tree), the third round of mutant tests on ECO 2's configuration
+     - bench, gatesim, coverage and mutants pass
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 53,438 / 57.6%
+     - ``eco2.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

@@ -26,6 +26,13 @@ check of the ECO 2 database passing (run SC2, 18 of 18 steps). `signoff run
 signoff/flow_stitcher_eco2.toml --release` then passed on that build at 368775d with nothing
 open (30 checks, record included). The runs are recorded in `runs/eco2.rst`.
 
+Since release 1.2, on a new machine with version 1.6d of the sign-off command, `make signoff
+SIGNOFF_FLAGS=--record` on commit ca6c455 (run T1) rebuilt all three databases with the same DEFs
+and gave SIGNOFF PASS for ECO 2's configuration with every own check passing and every figure of run
+SC2 again. The DRC draws on the 1.2 GDS then met their stop rule, and a third round of mutant tests
+landed (commit e5f33e1), whose bench, gate-level, coverage and mutant checks pass on ECO 2's
+configuration (run T2).
+
 Closed:
 
 - Specification (`doc/specification.rst`, with the sections Functional ECO 1 and Spare cells, ECO 2),
@@ -47,6 +54,14 @@ Closed:
   cell lies within 19.8 um of a group, and every group within 33.6 um of an ungated core_clk leaf.
   The spare check (`make eco2-check-spares`) and both chain checks, which leave out only scan flops
   whose clock a tie cell drives, pass with their bad cases.
+- DRC windows of ECO 2: 74 draws on the 1.2 GDS, each with 0 markers beyond stock rules, reached
+  124 of the 128 windows that ECO 2 changed, and the last ten added none, which is the stop rule
+  (`runs/eco2.rst`, section DRC windows; the four left are under Open).
+- Third round of mutant tests (`runs/mutants_eco1.rst`, section Third round): of the 19 unproved
+  survivors of the extra draws, seven are now caught by the sign-off bench, seed 4's mutant 0 (the
+  carry flag of `CM_RETRY`) by `make eco-bench-retry-carry` outside it, and two are proved equivalent
+  by k-induction (`make mutant-proof-writes`, `make mutant-proof-reorder`), each test and proof with
+  a bad case that fails.
 - The own checks of the ECO 2 database: clock-tree targets over every core_clk sink, SLVT share,
   utilization and outline, chains within one flop, scan shift through all thirteen chains, four-state
   reset, spare groups, equivalence with the patched RTL, hand-off views, lane capture margins and the
@@ -59,12 +74,11 @@ Closed:
 Open:
 
 - The DRC deck runs on a fifth of the die's windows in each draw. ECO 2 changed cells or wires in 128
-  of the 425 windows (92 with spares, 13 with rerouted wires alone, 23 with refilled fillers alone).
-  32 draws on the 1.2 GDS, each with 0 markers beyond stock rules, reached 110 of them. The 18 that
-  none reached (10 of them with spare cells or changed wires) are listed in `runs/eco2.rst` and were
-  not checked. The draws were stopped for time, the last three adding none, before ten in a row had
-  added none. Over release 1.1's GDS, 51 draws reached 375 of the 425 windows; the 50 others are
-  listed in `runs/eco1.rst`.
+  of the 425 windows. Four of them were reached by none of the 74 draws on the 1.2 GDS, and their
+  changes were not checked by the deck: column 17 row 13 (6 spare cells of one group), column 17
+  row 6 (two wire segments of a rerouted net) and columns 1 row 9 and 21 row 16 (refilled fillers
+  alone). Over release 1.1's GDS, 51 draws reached 375 of the 425 windows; the 50 others are listed
+  in `runs/eco1.rst`. Listed in `signoff/pending` as `drc_changed_windows`.
 - 8 of the 106 windows in which ECO 1 changed wires (column and row 17 6, 14 8, 9 9, 14 11, 19 11,
   14 12, 8 13 and 15 13, mostly M6 and M7 over the SRAM macros) were reached by none of the 51 DRC
   draws on release 1.1's GDS, so those wires were not checked by the deck; every window with a cell
@@ -77,16 +91,19 @@ Open:
   not bound the estimate; our own count in `runs/layout_closure.rst` does.
 - 405 of release 1.0's 544 hold buffers sit on scan links between leaves of the core tree, whose local
   skew exceeds clock-to-output less the hold margin.
-- Extra mutant draws on the patched copy with seeds 2 to 5 catch 28, 26, 27 and 27 of 30 mutants
-  and 19, 17, 17 and 19 of 20 in control logic after two rounds of new tests, so every draw passes
-  both bars. Their 20 survivors are listed with reasons in `runs/mutants_eco1.rst`: seed 4's mutant
-  95 is proved equivalent (`make mutant-proof-lane`), ten rest on arguments without proof (two of
-  them on write-buffer entries 14 and 15, which the buffer never reaches), and nine have no test,
-  among them seed 4's mutant 0, the carry flag of `CM_RETRY`, which no run takes past 65,535. The
-  sign-off command's own draws catch 29 or 30 of 30 on both configurations, the one left being
-  mutant 26 of `ts_merge`, which `make mutant-proof` proves equivalent. These tests landed after
-  release 1.2 (commit 7feba8c); the patched bench now also runs the counter carry after its
-  backpressure run.
+- Extra mutant draws on the patched copy with seeds 2 to 5 catch 30, 26, 29 and 28 of 30 mutants
+  and 19, 17, 18 and 20 of 20 in control logic after three rounds of new tests (commit e5f33e1), so
+  every draw passes both bars, seed 3's at 86.7% just over the bar of 85%. Nine of the 20 survivors
+  have neither a test nor a proof, each with its cause in `runs/mutants_eco1.rst` (section Third
+  round), and are listed in `signoff/pending` as `mutant_survivors`: seed 3's mutants 18 and 20 and
+  seed 4's 107 need write-buffer entry 14 or 15, seed 2's 101 and seed 3's 17 rest on arguments,
+  seed 3's 90 only lengthens a walk pass by two cycles, seed 3's 93 and 97 sit in the ring node's
+  handshake, and seed 5's 12 writes a lane FIFO entry half a cycle early with the same word.
+- `make mutant-proof-write-buffer`, the proof that write-buffer entries 14 and 15 are never written,
+  fails: the part that proves the buffer's bookkeeping timed out after 30 minutes, so the bound stays
+  unproved. It is not a CI step. Listed in `signoff/pending` as `write_buffer_proof`.
+- The patched bench simulates 26.7 to 34.5 s against the sign-off limit of 40 s, depending on the
+  machine's load (runs T2 and the third round's own runs).
 
 ## Releases
 
@@ -117,7 +134,7 @@ macros):
 ## Targets and results
 
 Figures come from run SC2, `make signoff` on a clean clone of commit 6ceb708, which gave the same
-DEF and figures as run SC1 (`runs/eco2.rst`, `runs/signoff.csv`). Every target was measured again on
+DEF and figures as run SC1 and as run T1 on commit ca6c455; coverage and mutants are run T2's (`runs/eco2.rst`, `runs/signoff.csv`). Every target was measured again on
 the ECO 2 database; none is carried over from release 1.1.
 
 | Target | Limit | Measured | Where |
@@ -136,7 +153,7 @@ the ECO 2 database; none is carried over from release 1.1.
 | Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the frozen netlist, 57.6% routed | `make eco2-check-final-layout`, sign-off goals |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7; M7 straps, M8 and M9 mesh, supply pins on M9 | sign-off routing |
 | Static IR drop at SS | at most 3% per rail | 2.13% (13.4 mV) at 97.3 mW | sign-off ir and power |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules in every draw; 110 of the 128 windows that ECO 2 changed reached by 32 draws, LVS clean, 0 router violations | sign-off drc, lvs, routing, `scripts/drc_seeds.sh` |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules in every draw; 124 of the 128 windows that ECO 2 changed reached by 74 draws, the last ten adding none, LVS clean, 0 router violations | sign-off drc, lvs, routing, `scripts/drc_seeds.sh` |
 | Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,291 or 1,292, 665 and 174 flops; 120 spare flops with a tied clock left out | `make eco2-check-scan-shift`, `make eco2-check-final-layout` |
 | Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl known | `make eco2-check-four-state` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
@@ -149,8 +166,8 @@ the ECO 2 database; none is carried over from release 1.1.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs, in order and keeping going after a
-failure: the sign-off command's lock, design and bench checks, its mutant check, the proofs of two
-surviving mutants and their bad cases, the coverage check, the FIFO unit test, synthesis and layout
+failure: the sign-off command's lock, design and bench checks, its mutant check, the proofs of four
+surviving mutants and their bad cases (two by the equivalence checker, two by k-induction in sby), the coverage check, the FIFO unit test, synthesis and layout
 through global placement, the early sign-off run on the placed DEF, the constraint, floorplan,
 chain-balance, scan-enable and threshold-voltage checks with their bad cases, the scan shift and
 four-state checks on the placed netlist with their bad cases, equivalence of the placed netlist
@@ -207,6 +224,14 @@ Other targets:
 - `make eco-bench-carry` runs the patched bench's run `+test=carry`, which takes `GAPS` and `BEHIND`
   past 65,535 and reads every counter before and after each carry, and `make eco-bench-carry-bad`
   sees it fail on a copy whose two counters never carry.
+- `make eco-bench-retry-carry` runs `+test=retry_carry`, which takes `CM_RETRY` past 65,535 with
+  about 66,000 retransmissions of one REQ, and `make eco-bench-retry-carry-bad` sees it fail on a copy
+  whose `CM_RETRY` never carries. `make eco-bench-oldest-bad` and `make eco-bench-walk-bad` see two
+  new bench cases fail on hand-mutated copies of the key table, and `make mutant-tests` and `make
+  mutant-tests-bad` do so for the merge, FIFO and ring cases (each mutant copy is a build of its own,
+  about eight minutes together).
+- `make mutant-proof-write-buffer` and its bad case run the three-part proof of the write-buffer
+  bound; the good target fails, as listed under Open.
 - `bash scripts/drc_seeds.sh CONFIG OUT [PARALLEL [SEED]]` draws further DRC windows until every
   window is checked or ten draws add none (with `DRC_SEEDS_CHANGED="BEFORE_DEF AFTER_DEF"`, only the
   windows in which the two DEFs differ count), and `$PYTHON_EXE scripts/drc_windows.py [--def DEF] OUT...`
@@ -217,7 +242,7 @@ Synthesis and layout rerun when the content of their inputs changes, not their d
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed
 off), the OpenROAD flow scripts with the ASAP7 platform at `$FLOW_HOME`, OpenROAD, KLayout, Yosys,
-Verilator, and the team's synthesis, layout, simulation and equivalence tools. `tools/README.rst`
+Verilator, SymbiYosys (`sby`) with Yices, and the team's synthesis, layout, simulation and equivalence tools. `tools/README.rst`
 names those tools, their versions and which one runs each step. `build/` is made by the flow and
 never committed.
 
@@ -232,7 +257,7 @@ never committed.
 | `flow/` | flow settings, floorplan, pin order, power grid, scan, clock tree and view scripts |
 | `tools/` | everything that names the team's tools: synthesis script, make include, wrappers |
 | `scripts/` | the project's own checks, the gate-level checks and the CI driver |
-| `signoff/` | the locked limits and the sign-off configurations of release 1.0 and of both ECOs |
+| `signoff/` | the locked limits, the sign-off configurations of release 1.0 and of both ECOs, and `pending`, the open items |
 | `eco/` | functional ECO 1's RTL, testbench and model patch, ECO 2's make include and the DRC windows that its groups avoid |
 | `doc/` | specification, interface, review table, models, integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, the sign-off record |
