@@ -303,6 +303,23 @@ of lines and 99.4% of branches, and the draw caught 30 of 30 (two more proved
 equivalent by the sign-off command) and 20 of 20. The layout checks of ECO 2
 read no testbench and were not run again.
 
+Run T3: release run on the new tests
+------------------------------------
+
+With the third round of mutant tests and the rows of ``signoff/pending``
+committed, ``signoff run signoff/flow_stitcher_eco2.toml --release -j 6`` at
+commit 464a21a on the build of run T1 (run T3) passed in 35 minutes, beside a
+CI run on a clean clone. The project's own rows of ``signoff/pending`` name no
+check of the sign-off command and left its verdict alone::
+
+    PASS  bench        18 of 18 items passed, 443 s
+    PASS  gatesim      24 of 24 items passed, 1227 s
+    PASS  drc          3 of 3 items passed, 1255 s
+    PASS  mutants      2 of 2 items passed, 1385 s
+    PASS  clocks       22 of 22 items passed, 2064 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS flow_stitcher_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 DRC windows
 -----------
 

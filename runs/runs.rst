@@ -253,6 +253,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - 53,438 / 57.6%
      - ``eco2.rst``
+   * - T3
+     - 464a21a, ``signoff run ... --release`` on the build of run T1
+     - ECO 2 release bars: SIGNOFF PASS, 30 checks, nothing open
+     - sign-off SS +88.8 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco2.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

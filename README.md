@@ -31,7 +31,8 @@ SIGNOFF_FLAGS=--record` on commit ca6c455 (run T1) rebuilt all three databases w
 and gave SIGNOFF PASS for ECO 2's configuration with every own check passing and every figure of run
 SC2 again. The DRC draws on the 1.2 GDS then met their stop rule, and a third round of mutant tests
 landed (commit e5f33e1), whose bench, gate-level, coverage and mutant checks pass on ECO 2's
-configuration (run T2).
+configuration (run T2). `signoff run signoff/flow_stitcher_eco2.toml --release` then passed at commit
+464a21a with those tests, on run T1's build (run T3, 30 checks).
 
 Closed:
 
@@ -173,7 +174,7 @@ chain-balance, scan-enable and threshold-voltage checks with their bad cases, th
 four-state checks on the placed netlist with their bad cases, equivalence of the placed netlist
 with the RTL, ECO 1's lock, design and bench checks on the patched copy (`make eco-bench`), ECO 2's
 lock and design checks (`make eco2-lock`), and the changed-window script on its own small case and
-bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 45b5048 it passed 15 of 15 steps in 13 minutes. The layouts of
+bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 464a21a, with an empty HOME, it passed 15 of 15 steps in 16 minutes. The layouts of
 the ECOs, their sign-off runs and the own checks of their databases need release 1.0's routed
 database, which CI does not build, so they are left to `make signoff`.
 
