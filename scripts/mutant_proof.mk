@@ -198,3 +198,58 @@ mutant-proof-reorder-bad:
 	$(prepare_reorder)
 	$(call reorder_task,write_first,FAIL)
 	$(call reorder_task,read_twice,FAIL)
+
+# SEED 5, MUTANT 12 ON THE PATCHED COPY
+# The CLK pin of lane B's FIFO entry 2 gate sees the inverted lane clock. The proof (sby, abc pdr,
+# multiclock) takes lane B's reset synchronizer, capture and FIFO and the core's reset synchronizer
+# from the RTL, with the kit's gate function of tests/gate/clock_gate_cells.v (latch open while CLK
+# is low, GCLK = CLK and latch). Beside entry 2 it keeps that entry as the mutant writes it, and the
+# word the read side would load from it, and checks that every word delivered with rd_valid is the
+# mutant's word. Entries feed nothing but rd_data, so the FIFO's other outputs are the same logic
+# in both. These rules of the interface are assumed and nothing else:
+# - scan_en is 0 (functional mode);
+# - at power-on both resets are low together for 40 ns, taken as at least 24 lane and 42 core edges;
+# - every later reset stays low for at least four rising edges of its own clock, and is asserted and
+#   released at any time;
+# - a lane period (1.6 ns) holds at most two core edges (941 ps) and a core period at most one lane
+#   edge, with phase and duty cycle free.
+# The lane pins and rd_pop are free. The FIFO is 2 bits wide (bit 8 and bit 96 of the descriptor,
+# one from each beat) instead of 184, because no data bit steers the control and every bit is
+# stored the same way. The RTL assertions are left out of the copy, as for the reorder proof.
+GATE_PROOF := $(MUTANT_BUILD)/gate_entry
+
+.PHONY: mutant-proof-gate mutant-proof-gate-bad
+
+define prepare_gate
+	rm -rf $(GATE_PROOF)
+	mkdir -p $(GATE_PROOF)/src
+	cp $(REORDER_FORMAL)/gate_entry.sby $(REORDER_FORMAL)/gate_watch.svh $(REORDER_FORMAL)/gate_proof.sv \
+	  $(REORDER_FORMAL)/clock_reset_rules.sv $(MUTANT_PROJECT)/tests/gate/clock_gate_cells.v \
+	  $(MUTANT_PROJECT)/rtl/clock_gate.sv $(MUTANT_PROJECT)/rtl/reset_sync.sv $(MUTANT_PROJECT)/rtl/sync_bit.sv \
+	  $(MUTANT_PROJECT)/rtl/tap_capture.sv $(GATE_PROOF)/src
+	sed '/assert property/d' $(MUTANT_PROJECT)/rtl/async_fifo.sv > $(GATE_PROOF)/src/stripped.sv
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(GATE_PROOF)/src/stripped.sv \
+	  $(GATE_PROOF)/src/async_fifo.sv --old '\nendmodule\n' --new '\n`include "gate_watch.svh"\n\nendmodule\n'
+endef
+
+# Runs task $(1) for at most 600 s and passes only when it ends with status $(2). A time-out
+# leaves no PASS or FAIL and fails.
+define gate_task
+	cd $(GATE_PROOF)/src && timeout 600 sby -f gate_entry.sby -d ../$(1) $(1) > ../$(1).log 2>&1; \
+	  grep -E 'summary|DONE' $(GATE_PROOF)/$(1).log; \
+	  test "$$(head -1 $(GATE_PROOF)/$(1)/status | cut -d' ' -f1)" = $(2)
+endef
+
+mutant-proof-gate:
+	$(prepare_gate)
+	$(call gate_task,proof,PASS)
+	grep -q 'engine_0 (abc pdr) returned PASS' $(GATE_PROOF)/proof.log
+
+# A mutant gate that opens for slot 3's write, and one that never closes and so loads entry 2 at
+# every falling lane edge, must each fail the same check with a trace from the power-on reset.
+mutant-proof-gate-bad:
+	$(prepare_gate)
+	$(call gate_task,other_slot,FAIL)
+	grep -q 'failed assertion .* at gate_watch.svh' $(GATE_PROOF)/other_slot.log
+	$(call gate_task,never_closed,FAIL)
+	grep -q 'failed assertion .* at gate_watch.svh' $(GATE_PROOF)/never_closed.log
