@@ -1,4 +1,4 @@
-// Lane B's input FIFO from the power-on reset, with free clocks, resets and lane pins around it.
+// Lane B's input FIFO from the power-on reset, under the interface's clock and reset rules.
 module gate_proof (
   input  logic        tapb_fclk,
   input  logic        tapb_rst_n,
