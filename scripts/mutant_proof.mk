@@ -198,3 +198,68 @@ mutant-proof-reorder-bad:
 	$(prepare_reorder)
 	$(call reorder_task,write_first,FAIL)
 	$(call reorder_task,read_twice,FAIL)
+
+# SEED 3, MUTANTS 93 AND 97 ON THE PATCHED COPY
+# Mutant 93 loads answer_data in every cycle but the start of a response, and mutant 97 lowers req one
+# ring cycle after the start of an answer instead of at it. The proof composes the ring node with the
+# core's side of the handshake (control_regs of the patched copy) and both reset synchronizers, once as
+# the RTL and once with the mutated node, and compares ring_out_valid, ring_out_data while it is valid
+# and every output of control_regs, with both clocks free (multiclock). Inputs are free but for these
+# documented rules: both resets are low together for four ring cycles at power-on, every reset input
+# stays low for four cycles of its own clock, and at least one core rising edge falls between two ring
+# rising edges (the clocks are 1.0625 GHz and 100 MHz). Every flop of both copies powers up at 0, which
+# lets signal correspondence pair the two copies before pdr runs. The concurrent assertions of
+# control_regs are left out, because the front end does not read them. Synchronizers are zero-delay
+# flops, so a metastable first stage is not modelled.
+RING_PROOF := $(MUTANT_BUILD)/ring_handshake
+RING_RTL := fs_pkg sync_bit reset_sync ring_node
+
+.PHONY: mutant-proof-ring mutant-proof-ring-bad
+
+# Writes a copy of ring_node named ring_node_mutant into $(1) with text $(2) replaced by $(3).
+define ring_mutant
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(ECO_SRC)/rtl/ring_node.sv $(RING_PROOF)/src/$(1).tmp \
+	  --old '$(2)' --new '$(3)'
+	sed 's/^module ring_node (/module ring_node_mutant (/' $(RING_PROOF)/src/$(1).tmp > $(RING_PROOF)/src/$(1)
+	rm $(RING_PROOF)/src/$(1).tmp
+endef
+
+RING_ANSWER := if (start && !start_busy) begin\n      answer_data
+RING_REQ_FALL := ack_sync && (!handed || (start && !start_busy))
+
+define prepare_ring
+	rm -rf $(RING_PROOF)
+	mkdir -p $(RING_PROOF)/src
+	cp $(REORDER_FORMAL)/ring_handshake.sby $(REORDER_FORMAL)/ring_pair.sv \
+	  $(addprefix $(ECO_SRC)/rtl/,$(addsuffix .sv,$(RING_RTL))) $(RING_PROOF)/src
+	test $$(grep -c '^  assert property' $(ECO_SRC)/rtl/control_regs.sv) -eq 3
+	grep -v '^  assert property' $(ECO_SRC)/rtl/control_regs.sv > $(RING_PROOF)/src/control_regs.sv
+	$(call ring_mutant,ring_node_93.sv,$(RING_ANSWER),if (!start && !start_busy) begin\n      answer_data)
+	$(call ring_mutant,ring_node_97.sv,$(RING_REQ_FALL),ack_sync && (!handed || (start && !1'"'"'b1)))
+	$(call ring_mutant,ring_node_93_bad.sv,$(RING_ANSWER),if (start && start_busy) begin\n      answer_data)
+	$(call ring_mutant,ring_node_97_bad.sv,$(RING_REQ_FALL),ack_sync && (!handed || (start && start_busy)))
+endef
+
+# Builds the model of task $(1) in sby, where a one-step check must pass, and runs signal correspondence
+# and pdr on its AIG under a limit of 560 s. Passes only when pdr ends with the line $(2).
+define ring_task
+	cd $(RING_PROOF)/src && sby -f ring_handshake.sby -d ../$(1) $(1) > ../$(1).log 2>&1; \
+	  tail -n 1 $(RING_PROOF)/$(1).log; grep -q 'DONE (PASS, rc=0)' $(RING_PROOF)/$(1).log
+	cd $(RING_PROOF)/$(1) && timeout 600 yosys-abc -c 'read_aiger model/design_aiger.aig; fold; strash; scorr; \
+	  pdr -T 560; write_cex -a trace.aiw' > pdr.log 2>&1; tail -n 3 pdr.log; grep -q '$(2)' pdr.log
+endef
+
+mutant-proof-ring: $(ECO_DESIGN)
+	$(prepare_ring)
+	$(call ring_task,proof_93,^Property proved)
+	$(call ring_task,proof_97,^Property proved)
+	cd $(RING_PROOF)/src && timeout 600 sby -f ring_handshake.sby -d ../reached reached > ../reached.log 2>&1; \
+	  tail -n 4 $(RING_PROOF)/reached.log; grep -q 'DONE (PASS, rc=0)' $(RING_PROOF)/reached.log
+
+# Inverting start_busy in the same two places must be refuted by the same proof: loading answer_data
+# only at the start of a busy answer sends stale data, and lowering req at the start of a busy answer
+# loses the acknowledge of the access handed over, so its answer never leaves.
+mutant-proof-ring-bad: $(ECO_DESIGN)
+	$(prepare_ring)
+	$(call ring_task,bad_93,^Output [0-9]* of miter .* was asserted in frame)
+	$(call ring_task,bad_97,^Output [0-9]* of miter .* was asserted in frame)
