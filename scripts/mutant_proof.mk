@@ -204,11 +204,12 @@ mutant-proof-reorder-bad:
 # ring cycle after the start of an answer instead of at it. The proof composes the ring node with the
 # core's side of the handshake (control_regs of the patched copy) and both reset synchronizers, once as
 # the RTL and once with the mutated node, and compares ring_out_valid, ring_out_data while it is valid
-# and every output of control_regs, with both clocks free (multiclock). Inputs are free but for these
+# and every other output of control_regs, with both clocks free (multiclock). Inputs are free but for these
 # documented rules: both resets are low together for four ring cycles at power-on, every reset input
 # stays low for four cycles of its own clock, and at least one core rising edge falls between two ring
 # rising edges (the clocks are 1.0625 GHz and 100 MHz). Every flop of both copies powers up at 0, which
-# lets signal correspondence pair the two copies before pdr runs. The concurrent assertions of
+# lets signal correspondence pair the two copies before pdr runs. That is a restriction of the proof and
+# not a rule of the interface, and a proof from free power-up states did not finish. The assertions of
 # control_regs are left out, because the front end does not read them. Synchronizers are zero-delay
 # flops, so a metastable first stage is not modelled.
 RING_PROOF := $(MUTANT_BUILD)/ring_handshake
