@@ -1,3 +1,4 @@
+// The ring node and the core side of its handshake, once as the RTL and once with a mutated node.
 module ring_pair #(
   parameter int CORE_EDGES = 1     // least core rising edges between two ring rising edges
 ) (
