@@ -228,7 +228,10 @@ endef
 RING_ANSWER := if (start && !start_busy) begin\n      answer_data
 RING_REQ_FALL := ack_sync && (!handed || (start && !start_busy))
 
+# The patched copy is made by eco/eco.mk, which is included after this file, so it is built here
+# instead of being named as a prerequisite.
 define prepare_ring
+	$(MAKE) --no-print-directory -C $(MUTANT_PROJECT) eco-source
 	rm -rf $(RING_PROOF)
 	mkdir -p $(RING_PROOF)/src
 	cp $(REORDER_FORMAL)/ring_handshake.sby $(REORDER_FORMAL)/ring_pair.sv \
@@ -250,7 +253,7 @@ define ring_task
 	  pdr -T 560; write_cex -a trace.aiw' > pdr.log 2>&1; tail -n 3 pdr.log; grep -q '$(2)' pdr.log
 endef
 
-mutant-proof-ring: $(ECO_DESIGN)
+mutant-proof-ring:
 	$(prepare_ring)
 	$(call ring_task,proof_93,^Property proved)
 	$(call ring_task,proof_97,^Property proved)
@@ -260,7 +263,7 @@ mutant-proof-ring: $(ECO_DESIGN)
 # Inverting start_busy in the same two places must be refuted by the same proof: loading answer_data
 # only at the start of a busy answer sends stale data, and lowering req at the start of a busy answer
 # loses the acknowledge of the access handed over, so its answer never leaves.
-mutant-proof-ring-bad: $(ECO_DESIGN)
+mutant-proof-ring-bad:
 	$(prepare_ring)
 	$(call ring_task,bad_93,^Output [0-9]* of miter .* was asserted in frame)
 	$(call ring_task,bad_97,^Output [0-9]* of miter .* was asserted in frame)
