@@ -74,8 +74,8 @@ stage that settles a cycle late is not modelled.
 Flow
 ----
 
-``make mutant-proof-ring`` and ``make mutant-proof-ring-bad`` write the
-mutated copies with ``tests/cases/replace_text.py``. For each task sby builds
+``make mutant-proof-ring`` and ``make mutant-proof-ring-bad`` run ``make
+eco-source`` first and write the mutated copies with ``tests/cases/replace_text.py``. For each task sby builds
 the AIG and runs a one-step check, and ABC then runs ``scorr`` and ``pdr -T
 560`` on that AIG under ``timeout 600``. A proof passes only on ``Property
 proved``, a bad case only on an asserted output. ``mutant-proof-ring`` also
@@ -95,7 +95,9 @@ The bad cases invert ``start_busy`` in the same two expressions:
 Results
 -------
 
-Runs on commit bbbd1d7, each task on one thread beside other runs.
+Runs on commit bbbd1d7, each task on one thread beside other runs. Commit
+012e1b5 changed only how the targets reach the patched copy, and both
+targets were run again on it.
 
 =============  =====================================================  ==========
 Task           Result                                                 pdr time
@@ -112,18 +114,34 @@ From ABC's log of ``proof_97``::
     Verification of invariant with 5814 clauses was successful.  Time =     0.30 sec
     Property proved.  Time =   187.90 sec
 
-``make mutant-proof-ring`` passed in 4 min 21 s (the cover took about 32 s)
-and ``make mutant-proof-ring-bad`` in 2 min 28 s. Each pdr time excludes the
-model build in sby and ``scorr``, which took up to 12 s. The counterexamples
-start at power-on and run through the reset, a request frame, the core's
-handshake and the response, so they are traces of the design and not failed
-induction steps.
+On commit 012e1b5, from a removed patched copy, the results were the same
+with pdr times of 20 s and 194 s for the proofs and 1.3 s and 127 s for the
+bad cases:
+
+=============================  ================  ================
+Target                         Commit bbbd1d7    Commit 012e1b5
+=============================  ================  ================
+``make mutant-proof-ring``     4 min 21 s        4 min 39 s
+``make mutant-proof-ring-bad`` 2 min 28 s        2 min 34 s
+=============================  ================  ================
+
+The cover task took about 32 s of each run of ``mutant-proof-ring``. Each
+pdr time excludes the model build in sby and ``scorr``, about 10 s at most.
+pdr's counterexamples start at power-on, so they are traces of the design
+and not failed induction steps. We did not read them in detail.
 
 The clock rule is needed. With ``CORE_EDGES`` set to 0 in a copy of the model,
 so that the core clock may stop, pdr refutes mutant 97 at step 97 in 62 s,
 at the outputs of ``control_regs``. We did not read that trace in detail. A
 later fall of ``ack`` that delays the next hand-over would explain it. This
 probe is not a make target.
+
+We also ran the proofs with only the flops of ``control_regs`` at 0 at
+power-up, so that both ring nodes and the synchronizers start free. ABC
+proved mutant 97 so in 557.7 s of its limit of 560 s. That is too close to
+the limit for a make target, so it stays a probe, and no bad case was run
+with that setting. The same run of mutant 93 had decided nothing after
+235 s (frame 42), and we stopped it for time.
 
 Earlier forms of the model left every flop free at power-up. sby's own ``abc
 pdr`` decided neither the proof of mutant 97 nor its bad case in about three
@@ -135,7 +153,8 @@ until the core reset clears them.
 Not checked
 -----------
 
-- Power-up states other than all flops at 0. The reset clears every control
+- Power-up states other than all flops at 0, except the probe of mutant 97
+  above with free ring nodes. The reset clears every control
   flop of both units, and the data flops that are not reset are loaded before
   they are read, but that is our reading, not part of the proof.
 - Metastability in ``sync_bit`` and ``reset_sync``.
