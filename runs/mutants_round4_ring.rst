@@ -52,7 +52,7 @@ Assumptions
 Every input is free except for these rules:
 
 - At power-on both resets are low together for at least four ``ring_clk``
-  cycles (interface, section Clocks and resets).
+  cycles (*Flow stitcher interface*, section Clocks and resets).
 - Every reset input, once low, stays low for at least four rising edges of
   its own clock (same section).
 - At least one rising edge of ``core_clk`` falls between two rising edges of
@@ -75,8 +75,9 @@ Flow
 ----
 
 ``make mutant-proof-ring`` and ``make mutant-proof-ring-bad`` run ``make
-eco-source`` first and write the mutated copies with ``tests/cases/replace_text.py``. For each task sby builds
-the AIG and runs a one-step check, and ABC then runs ``scorr`` and ``pdr -T
+eco-source`` first and write the mutated copies with
+``tests/cases/replace_text.py``. For each task sby builds the AIG and runs a
+one-step check, and ABC then runs ``scorr`` and ``pdr -T
 560`` on that AIG under ``timeout 600``. A proof passes only on ``Property
 proved``, a bad case only on an asserted output. ``mutant-proof-ring`` also
 runs a cover task (smtbmc with yices, 90 steps) that must reach a cycle in
