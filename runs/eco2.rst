@@ -14,7 +14,9 @@ Four findings on release 1.1 were worked before the ECO.
 
 - Mutant survivors: the extra draws on the patched copy and their
   survivors, before and after the new tests, are recorded in
-  ``runs/mutants_eco1.rst``.
+  ``runs/mutants_eco1.rst``. After release 1.2, a third and a fourth round
+  (sections Third round and Fourth round there) left 8 of the 20 survivors
+  open, which ``signoff/pending`` lists.
 - Counter carry: the patched bench's run ``+test=carry`` (``make
   eco-bench-carry``) takes ``GAPS`` and ``BEHIND`` past 65,535 and reads them
   against the model before and after each carry; a copy whose counters never

@@ -266,11 +266,34 @@ table's clearing word, and its mutant 16 is proved but still counts. Of the
 survivors in the table, seed 3's 16, seed 4's 0 and 95 and seed 5's 18 are
 caught outside the draw or proved.
 
+Fourth round
+------------
+
+A fourth attempt took up the survivors whose arguments rest on two clocks.
+The notes *Mutant draws, fourth round: lane B's FIFO entry 2 clock gate* and
+*Mutant proof, fourth round: ring node handshake* give the models, the assumptions
+and the bad cases. Both proofs run ``abc pdr`` with ``multiclock on`` under the
+reset and clock rules of the *Flow stitcher interface* (section Clocks and
+resets). Neither target is a CI step, since each takes minutes.
+
+- Seed 5's mutant 12 is proved equivalent from the power-on reset with every
+  flop starting at any value (``make mutant-proof-gate``, 409 to 589 s against
+  its time-out of 600 s). Its two bad cases, entry 2 loaded at slot 3's write
+  and a gate that never closes, are refuted with traces from the reset
+  (``make mutant-proof-gate-bad``). The FIFO in the model is two bits wide,
+  which rests on the argument that no data bit steers its control.
+- Seed 3's control mutants 93 and 97 are proved equivalent with the core's
+  side of the handshake (``control_regs`` and both reset synchronizers) and
+  both clocks free, but only from an all-zero power-up of every flop, which is
+  no rule of the interface (``make mutant-proof-ring``, about 4.5 minutes; bad
+  cases refuted by ``make mutant-proof-ring-bad``). With every flop free at
+  power-up nothing was decided in about three minutes, so both stay survivors.
+
 Survivors
 ---------
 
 Every survivor of the four draws before the first round's tests, with its
-state after the third round: caught in round 1, 2 or 3, proved, or surviving.
+state after the fourth round: caught in round 1, 2 or 3, proved, or surviving.
 Lines are those of the patched copy. A reason marked "argument" is our
 reading of the RTL and has no proof behind it. A proved mutant still counts
 as survived in the sign-off command's draw.
@@ -377,7 +400,7 @@ as survived in the sign-off command's draw.
      - survives
      - ``rdata`` changes only at an execute, which needs a request that the node cannot hand over
        during a response. Argument. Not equivalent at the module's pins, where the core's
-       side is free (``runs/mutant_proof.rst``).
+       side is free (``runs/mutant_proof.rst``). Proved in the fourth round only from an all-zero power-up (``make mutant-proof-ring``).
    * - 3
      - 97 (control)
      - ``ring_node.sv:201``
@@ -385,7 +408,7 @@ as survived in the sign-off command's draw.
      - survives
      - ``req`` falls one ring cycle later, and the next request cannot reach the node before the
        acknowledge falls in either case. Argument. Not equivalent at the module's pins
-       (``runs/mutant_proof.rst``).
+       (``runs/mutant_proof.rst``). Proved in the fourth round only from an all-zero power-up (``make mutant-proof-ring``).
    * - 4
      - 0
      - ``control_regs.sv:207``
@@ -448,9 +471,8 @@ as survived in the sign-off command's draw.
      - 12
      - ``clock_gate.sv:9``
      - clock of a lane B FIFO entry's gate inverted
-     - survives
-     - The entry is written half a cycle later, long before its pointer crosses to the core.
-       Argument. A two-clock proof in sby gave only a trace from an uncleared start state and decided nothing (third round).
+     - proved (4)
+     - ``make mutant-proof-gate``, from the power-on reset with every flop free, both clocks free within the interface's ratio. The FIFO in the model is two bits wide.
    * - 5
      - 18
      - ``key_table.sv:288``

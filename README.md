@@ -62,7 +62,9 @@ Closed:
   survivors of the extra draws, seven are now caught by the sign-off bench, seed 4's mutant 0 (the
   carry flag of `CM_RETRY`) by `make eco-bench-retry-carry` outside it, and two are proved equivalent
   by k-induction (`make mutant-proof-writes`, `make mutant-proof-reorder`), each test and proof with
-  a bad case that fails.
+  a bad case that fails. A fourth round proved seed 5's mutant 12, a lane FIFO entry's clock gate,
+  equivalent from the power-on reset with two free clocks (`make mutant-proof-gate`, about seven to
+  ten minutes against its time-out of ten, so not a CI step).
 - The own checks of the ECO 2 database: clock-tree targets over every core_clk sink, SLVT share,
   utilization and outline, chains within one flop, scan shift through all thirteen chains, four-state
   reset, spare groups, equivalence with the patched RTL, hand-off views, lane capture margins and the
@@ -94,12 +96,13 @@ Open:
   skew exceeds clock-to-output less the hold margin.
 - Extra mutant draws on the patched copy with seeds 2 to 5 catch 30, 26, 29 and 28 of 30 mutants
   and 19, 17, 18 and 20 of 20 in control logic after three rounds of new tests (commit e5f33e1), so
-  every draw passes both bars, seed 3's at 86.7% just over the bar of 85%. Nine of the 20 survivors
-  have neither a test nor a proof, each with its cause in `runs/mutants_eco1.rst` (section Third
-  round), and are listed in `signoff/pending` as `mutant_survivors`: seed 3's mutants 18 and 20 and
-  seed 4's 107 need write-buffer entry 14 or 15, seed 2's 101 and seed 3's 17 rest on arguments,
-  seed 3's 90 only lengthens a walk pass by two cycles, seed 3's 93 and 97 sit in the ring node's
-  handshake, and seed 5's 12 writes a lane FIFO entry half a cycle early with the same word.
+  every draw passes both bars, seed 3's at 86.7% just over the bar of 85%. Of the 20 survivors,
+  eight are open, each with its cause in `runs/mutants_eco1.rst` (sections Third round and Fourth
+  round), and are listed in `signoff/pending` as `mutant_survivors`. Six have neither a test nor a
+  proof: seed 3's mutants 18 and 20 and seed 4's 107 need write-buffer entry 14 or 15, seed 2's 101
+  and seed 3's 17 rest on arguments, and seed 3's 90 only lengthens a walk pass by two cycles. Seed
+  3's 93 and 97 in the ring node's handshake are proved equivalent only from an all-zero power-up
+  (`make mutant-proof-ring`), which is no rule of the interface.
 - `make mutant-proof-write-buffer`, the proof that write-buffer entries 14 and 15 are never written,
   fails: the part that proves the buffer's bookkeeping timed out after 30 minutes, so the bound stays
   unproved. It is not a CI step. Listed in `signoff/pending` as `write_buffer_proof`.
@@ -233,6 +236,8 @@ Other targets:
   about eight minutes together).
 - `make mutant-proof-write-buffer` and its bad case run the three-part proof of the write-buffer
   bound; the good target fails, as listed under Open.
+- `make mutant-proof-gate` and `make mutant-proof-ring`, with their `-bad` cases, run the two-clock
+  proofs of the fourth round (minutes each; the ring proof holds only from an all-zero power-up).
 - `bash scripts/drc_seeds.sh CONFIG OUT [PARALLEL [SEED]]` draws further DRC windows until every
   window is checked or ten draws add none (with `DRC_SEEDS_CHANGED="BEFORE_DEF AFTER_DEF"`, only the
   windows in which the two DEFs differ count), and `$PYTHON_EXE scripts/drc_windows.py [--def DEF] OUT...`
