@@ -177,7 +177,7 @@ chain-balance, scan-enable and threshold-voltage checks with their bad cases, th
 four-state checks on the placed netlist with their bad cases, equivalence of the placed netlist
 with the RTL, ECO 1's lock, design and bench checks on the patched copy (`make eco-bench`), ECO 2's
 lock and design checks (`make eco2-lock`), and the changed-window script on its own small case and
-bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit 464a21a, with an empty HOME, it passed 15 of 15 steps in 16 minutes. The layouts of
+bad inputs. It ends with a line `N passed, N failed`. On a clean clone of commit f226286, with an empty HOME, it passed 15 of 15 steps in 16 minutes. The layouts of
 the ECOs, their sign-off runs and the own checks of their databases need release 1.0's routed
 database, which CI does not build, so they are left to `make signoff`.
 
