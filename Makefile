@@ -15,6 +15,7 @@ include eco/eco.mk
 include scripts/mutant_tests.mk
 include scripts/write_buffer_proof.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include scripts/spares.mk
 include scripts/changed_windows.mk
 include tools/eco.mk
