@@ -28,3 +28,8 @@ eco3-bench: $(ECO3_DESIGN)
 
 eco3-lock: $(ECO3_DESIGN)
 	signoff run $(ECO3_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/eco3_lock
+
+# LAYOUT OF ECO 3
+ECO3_FINAL_DIR := $(ECO3_BUILD)/final
+ECO3_FINAL_DEF := $(ECO3_FINAL_DIR)/flow_stitcher.def
+ECO3_FINAL_GDS := $(ECO3_FINAL_DIR)/flow_stitcher.gds
