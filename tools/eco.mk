@@ -113,3 +113,77 @@ equivalence-eco2: $(ECO2_FINAL_DEF)
 	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
 	  open(sys.argv[2], "w").write(text)' $(ECO2_FINAL_DIR)/flow_stitcher.v $(ECO2_EQ_DIR)/in/net.v
 	$(call eqcheck_job,$(ECO2_EQ_DIR),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
+
+# METAL-ONLY ECO 3 WITH THE TEAM'S TOOLS
+# Synthesis of ECO 3's patched copy, which the sign-off's equivalence takes as its reference, and the
+# ECO stage on a copy of release 1.2's final database in a flow variant of its own, eco3. The flow's
+# final report and GDS merge then finish it.
+ECO3_NETLIST := $(ECO3_BUILD)/synth/flow_stitcher.v
+ECO3_ORFS_RESULTS := $(ORFS_DIR)/results/asap7/flow_stitcher/eco3
+ORFS_ECO3 = $(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOOLS_PROJECT)/flow/config.mk \
+  WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) FLOW_VARIANT=eco3
+
+.PHONY: eco3-synth eco3-layout equivalence-eco3
+
+$(ECO3_BUILD)/synth.inputs: $(ECO3_BUILD)/source.inputs $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+	$(content_stamp)
+
+$(ECO3_NETLIST): $(ECO3_BUILD)/synth.inputs | $(ECO3_DESIGN)
+	rm -rf $(ECO3_BUILD)/synth
+	mkdir -p $(ECO3_BUILD)/synth
+	cd $(TOOLS_PROJECT) && FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) gatesyn $(TOOLS_DIR)/synth.tcl $(ECO3_BUILD)/synth $(FUNC_SDC) \
+	  $(ECO3_RTL_FILES) > $(ECO3_BUILD)/synth/synth.log 2>&1 || (tail -30 $(ECO3_BUILD)/synth/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(ECO3_BUILD)/synth/synth.log
+
+eco3-synth: $(ECO3_NETLIST)
+
+$(ECO3_BUILD)/layout.inputs: $(ECO2_FINAL_DEF) $(TOOLS_PROJECT)/flow/eco_sequence.tcl $(FLOW_INPUTS)
+	$(content_stamp)
+
+$(ECO3_FINAL_DEF): $(ECO3_BUILD)/layout.inputs
+	rm -rf $(ECO3_ORFS_RESULTS) $(ORFS_DIR)/logs/asap7/flow_stitcher/eco3 $(ORFS_DIR)/reports/asap7/flow_stitcher/eco3 \
+	  $(ORFS_DIR)/objects/asap7/flow_stitcher/eco3 $(ECO3_FINAL_DIR)
+	mkdir -p $(ECO3_ORFS_RESULTS)
+	cp $(ECO2_ORFS_RESULTS)/6_final.odb $(ECO3_ORFS_RESULTS)/6_0_start.odb
+	cp $(ECO2_ORFS_RESULTS)/6_final.sdc $(ECO3_ORFS_RESULTS)/6_0_start.sdc
+	$(ORFS_ECO3) run RUN_SCRIPT=$(TOOLS_PROJECT)/flow/eco_sequence.tcl RUN_LOG_NAME_STEM=6_0_eco > $(ECO3_BUILD)/eco.log 2>&1
+	grep -E '^eco_sequence.tcl:' $(ECO3_BUILD)/eco.log
+	test -s $(ECO3_ORFS_RESULTS)/6_1_fill.odb || (tail -20 $(ECO3_BUILD)/eco.log; exit 1)
+	cp $(ECO3_ORFS_RESULTS)/6_1_fill.sdc $(ECO3_ORFS_RESULTS)/6_final.sdc
+	$(ORFS_ECO3) do-6_report do-gds > $(ECO3_BUILD)/final.log 2>&1 || (tail -20 $(ECO3_BUILD)/final.log; exit 1)
+	mkdir -p $(ECO3_FINAL_DIR)
+	cp $(ECO3_ORFS_RESULTS)/6_final.gds $(ECO3_FINAL_GDS)
+	cp $(ECO3_ORFS_RESULTS)/6_final.v $(ECO3_FINAL_DIR)/flow_stitcher.v
+	cp $(ECO3_ORFS_RESULTS)/6_final.def $(ECO3_FINAL_DEF)
+
+$(ECO3_FINAL_GDS): $(ECO3_FINAL_DEF)
+
+eco3-layout: $(ECO3_FINAL_DEF)
+
+# A trial of the ECO stage that stops after global routing, with the database and the reports of the
+# new endpoints in the eco3 variant's folders.
+.PHONY: eco3-trial
+eco3-trial:
+	rm -rf $(ECO3_ORFS_RESULTS) $(ORFS_DIR)/logs/asap7/flow_stitcher/eco3 $(ORFS_DIR)/reports/asap7/flow_stitcher/eco3
+	mkdir -p $(ECO3_ORFS_RESULTS) $(ECO3_BUILD)
+	cp $(ECO2_ORFS_RESULTS)/6_final.odb $(ECO3_ORFS_RESULTS)/6_0_start.odb
+	cp $(ECO2_ORFS_RESULTS)/6_final.sdc $(ECO3_ORFS_RESULTS)/6_0_start.sdc
+	$(ORFS_ECO3) run RUN_SCRIPT=$(TOOLS_PROJECT)/flow/eco_sequence.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_STOP_AT_GLOBAL_ROUTE=1 \
+	  > $(ECO3_BUILD)/trial.log 2>&1 || (tail -20 $(ECO3_BUILD)/trial.log; exit 1)
+	grep -E '^eco_sequence.tcl:' $(ECO3_BUILD)/trial.log
+
+# EQUIVALENCE OF ECO 3
+# The ECO 3 netlist against ECO 3's patched RTL, in functional mode.
+ECO3_EQ_DIR := $(ECO3_BUILD)/eqcheck
+
+equivalence-eco3: $(ECO3_FINAL_DEF)
+	rm -rf $(ECO3_EQ_DIR)
+	mkdir -p $(ECO3_EQ_DIR)/in
+	cd $(TOOLS_PROJECT) && gatesyn ref --top flow_stitcher $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  -o $(ECO3_EQ_DIR)/in/ref.v $(ECO3_RTL_FILES)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1); \
+	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
+	  open(sys.argv[2], "w").write(text)' $(ECO3_FINAL_DIR)/flow_stitcher.v $(ECO3_EQ_DIR)/in/net.v
+	$(call eqcheck_job,$(ECO3_EQ_DIR),"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
