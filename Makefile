@@ -48,17 +48,17 @@ fifo-unit:
 
 # SIGN-OFF
 # From a clean checkout: release 1.0's layout to GDS, functional ECO 1 on its database, ECO 2's spare
-# groups on ECO 1's database, then ECO 2's own sign-off run, the project's own checks of the ECO 2
-# database, its equivalence with the patched RTL, and the hand-off views of release 1.2 from it.
-# SIGNOFF_EARLIER=1 also runs the sign-off of release 1.0's and ECO 1's configurations on their
-# databases, which adds about an hour. Every step runs even after a failure; the summary line counts
-# them.
-SIGNOFF_STEPS := layout eco-layout eco2-layout eco2-signoff-run eco2-check-final-layout eco2-check-clock-trees \
-  eco2-check-scan-shift eco2-check-four-state eco2-check-spares eco2-spare-table-check equivalence-eco2 eco2-views \
-  eco2-check-views eco2-lane-margins eco2-path-classes eco2-picture
+# groups on ECO 1's database, and metal-only ECO 3 on ECO 2's database. Then ECO 3's own sign-off
+# run, the project's own checks of the ECO 3 database, its equivalence with ECO 3's patched RTL, and
+# the hand-off views of release 1.3 from it. SIGNOFF_EARLIER=1 also runs the sign-off of release
+# 1.0's, ECO 1's and ECO 2's configurations on their databases, which adds about an hour and a half.
+# Every step runs even after a failure; the summary line counts them.
+SIGNOFF_STEPS := layout eco-layout eco2-layout eco3-layout eco3-signoff-run eco3-check-final-layout \
+  eco3-check-clock-trees eco3-check-scan-shift eco3-check-four-state eco3-check-spares eco3-spare-table-check \
+  equivalence-eco3 eco3-views eco3-check-views eco3-lane-margins eco3-path-classes eco3-picture
 SIGNOFF_EARLIER ?=
 ifeq ($(SIGNOFF_EARLIER),1)
-SIGNOFF_STEPS += signoff-run eco-signoff-run
+SIGNOFF_STEPS += signoff-run eco-signoff-run eco2-signoff-run
 endif
 
 signoff:

@@ -33,3 +33,53 @@ eco3-lock: $(ECO3_DESIGN)
 ECO3_FINAL_DIR := $(ECO3_BUILD)/final
 ECO3_FINAL_DEF := $(ECO3_FINAL_DIR)/flow_stitcher.def
 ECO3_FINAL_GDS := $(ECO3_FINAL_DIR)/flow_stitcher.gds
+ECO3_SPARES_USED := $(ECO_PROJECT)/eco/eco3_spares.txt
+
+# SIGN-OFF OF ECO 3
+# The configuration of ECO 3 on its database, then the project's checks with every path pointed at it.
+ECO3_SIGNOFF := build/signoff/eco3
+ECO3_VIEWS := $(ECO3_BUILD)/views
+ECO3_ON_DATABASE = $(MAKE) --no-print-directory FINAL_DEF=$(ECO3_FINAL_DEF) FINAL_GDS=$(ECO3_FINAL_GDS) \
+  NETLIST_FINAL=$(ECO3_FINAL_DIR)/flow_stitcher.v GATE_BUILD=$(ECO3_BUILD)/gate_checks \
+  VIEWS_DIR=$(ECO3_VIEWS) VIEWS_WORK=$(ECO3_BUILD)/views_work \
+  LANE_DEF=$(ECO3_FINAL_DEF) LANE_PARASITICS=$(ECO_PROJECT)/$(ECO3_SIGNOFF)/parasitics LANE_BUILD=$(ECO3_BUILD)/lane_margins \
+  PATHS_DEF=$(ECO3_FINAL_DEF) PATHS_PARASITICS=$(ECO_PROJECT)/$(ECO3_SIGNOFF)/parasitics PATHS_BUILD=$(ECO3_BUILD)/path_classes \
+  SPARES_DEF=$(ECO3_FINAL_DEF) SPARES_OUT=$(ECO3_BUILD)/spares PATHS_EXTRA=$(ECO_PROJECT)/eco/eco3_path_classes.tcl
+
+.PHONY: eco3-signoff-run eco3-check-final-layout eco3-check-clock-trees eco3-check-scan-shift eco3-views \
+  eco3-check-views eco3-lane-margins eco3-path-classes eco3-picture
+
+eco3-signoff-run: $(ECO3_FINAL_DEF) $(ECO3_DESIGN) $(ECO3_NETLIST)
+	signoff run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO3_SIGNOFF)
+
+eco3-check-final-layout eco3-check-clock-trees eco3-check-scan-shift eco3-views eco3-check-views eco3-lane-margins \
+  eco3-path-classes:
+	test -s $(ECO3_FINAL_DEF)
+	$(ECO3_ON_DATABASE) $(patsubst eco3-%,%,$@)
+
+eco3-picture:
+	test -s $(ECO3_FINAL_DEF)
+	$(ECO3_ON_DATABASE) readme-picture README_PICTURE=$(ECO3_BUILD)/placement.png
+
+# DRC WINDOWS OF ECO 3
+# Every DRC window in which the wires of release 1.2 and ECO 3 differ must be reached by the default
+# draw of ECO 3's sign-off run or by a seed draw on its GDS. The draws go on until each has been
+# reached or ten draws in a row reach none of the rest.
+ECO3_DRC_SEEDS := $(ECO_PROJECT)/build/drc_seeds/eco3
+ECO3_DRC_PARALLEL ?= 4
+ECO3_DRC_FIRST_SEED ?= 1
+ECO3_DRAWS = $(ECO_PROJECT)/$(ECO3_SIGNOFF) $(patsubst %/,%,$(wildcard $(ECO3_DRC_SEEDS)/seed*/))
+
+.PHONY: eco3-drc-seeds changed-windows-eco3
+
+eco3-drc-seeds: $(ECO3_FINAL_DEF)
+	test -d $(ECO3_SIGNOFF)/drc
+	DRC_SEEDS_START=$(ECO_PROJECT)/$(ECO3_SIGNOFF) DRC_SEEDS_CHANGED="$(ECO2_FINAL_DEF) $(ECO3_FINAL_DEF)" PYTHON_EXE=$(PYTHON_EXE) \
+	  bash $(ECO_PROJECT)/scripts/drc_seeds.sh $(ECO3_CONFIG) $(ECO3_DRC_SEEDS) $(ECO3_DRC_PARALLEL) $(ECO3_DRC_FIRST_SEED)
+
+changed-windows-eco3:
+	test -s $(ECO2_FINAL_DEF) && test -s $(ECO3_FINAL_DEF)
+	for draw in $(ECO3_DRAWS); do test -d $$draw/drc || { echo "no draw in $$draw"; exit 1; }; done
+	mkdir -p $(ECO3_BUILD)
+	$(CHANGED_TOOL) --require-reached $(ECO2_FINAL_DEF) $(ECO3_FINAL_DEF) --reached $(ECO3_DRAWS) \
+	  > $(ECO3_BUILD)/changed_windows.txt; status=$$?; sed -n '/^changed windows/,$$p' $(ECO3_BUILD)/changed_windows.txt; exit $$status

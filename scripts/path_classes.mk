@@ -17,8 +17,10 @@ PATHS_REPORT ?= $(PATHS_REPORTS)/path_classes.rst
 
 PATHS_SESSIONS := func_SS func_FF shift_SS shift_FF
 
+# PATHS_EXTRA names a file of further classes for a database that has them, such as an ECO's.
+PATHS_EXTRA ?=
 PATHS_SESSION = PATHS_DEF=$(PATHS_DEF) PATHS_PARASITICS=$(PATHS_PARASITICS) PATHS_THREADS=$(PATHS_THREADS) \
-  FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(PATHS_THREADS) -exit $(PATHS_SCRIPTS)/path_classes.tcl
+  PATHS_EXTRA=$(PATHS_EXTRA) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(PATHS_THREADS) -exit $(PATHS_SCRIPTS)/path_classes.tcl
 
 .PHONY: path-classes path-classes-bad
 

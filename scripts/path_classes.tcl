@@ -71,6 +71,9 @@ set func_classes {
 set shift_classes {
   {all {every endpoint} {setup hold} {} {}}
 }
+if {[info exists ::env(PATHS_EXTRA)] && $::env(PATHS_EXTRA) ne ""} {
+  source $::env(PATHS_EXTRA)
+}
 
 # One term of a side as timer objects, an error where it names nothing. Registers and register clocks
 # take the edge-triggered registers under instance patterns, flops and flop clocks those of a clock,

@@ -22,8 +22,8 @@ gds = "$eco/final/flow_stitcher.gds"
 [frozen]
 start = "$frozen/final/flow_stitcher.def"
 keep = ["pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["FIX_FLOP"]
-reason = "the fix flop of the sequence bit is a spare flop that now hangs on a core_clk leaf, which the clock-tree item counts as a new sink; it was placed with release 1.2 and has not moved"
+except = ["spare_30_flop0"]
+reason = "the fix flop of the record sequence bit is a spare of release 1.2 that now hangs on the core_clk leaf of the record output's rec_data flops, which the clock-tree item counts as a new sink; it has not moved, as the placement and base_layers items show"
 
 [[goal]]
 figure = "cells_added"
@@ -41,9 +41,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The trial run E3-1 rerouted 19 nets: the 18 whose pins the stage changed and one neighbour. A few
+# more neighbours are allowed; more would mean that the router tore up more of release 1.2 than the
+# change needs.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 24
 
 # MODES
 
