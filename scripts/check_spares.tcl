@@ -139,6 +139,86 @@ if {[dict size $groups] < $min_groups} {
   fail "groups: [dict size $groups] groups, under $min_groups"
 }
 
+# SPARES IN USE
+# A fix lists every signal pin of each spare that it uses, with the net that the pin must be on. A
+# spare on the list is judged by the list alone, and every other spare by the rules that follow.
+set used_list [setting SPARES_USED ""]
+set used_pins [dict create]
+set used_spares [dict create]
+if {$used_list ne ""} {
+  set used_source [setting SPARES_USED_SOURCE $used_list]
+  set lines {}
+  if {[catch {open $used_list} used_file]} {
+    fail "used spares: cannot read $used_list"
+  } else {
+    set lines [split [read $used_file] \n]
+    close $used_file
+  }
+  set line_number 0
+  foreach line $lines {
+    incr line_number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] != 3 || ![regexp {^spare_([0-9]{2})_([a-z0-9]+)$} [lindex $words 0] -> group role]} {
+      fail "used spares: line $line_number of $used_source is not 'spare pin net': $line"
+      continue
+    }
+    lassign $words spare pin net
+    if {[dict exists $used_pins $spare $pin]} {
+      fail "used spares: line $line_number of $used_source names $spare/$pin again"
+      continue
+    }
+    dict set used_pins $spare $pin $net
+  }
+  if {![dict size $used_pins]} {
+    fail "used spares: $used_source lists no spare"
+  }
+
+  set tie_net_names {}
+  dict for {group members} $groups {
+    foreach role $tie_roles { lappend tie_net_names spare_${group}_[string map {tie low} $role] }
+  }
+  set checked_pins 0
+  dict for {spare pins} $used_pins {
+    if {![dict exists $spare_names $spare]} {
+      fail "used spares: $used_source names $spare, which the database does not hold"
+      continue
+    }
+    regexp {^spare_([0-9]{2})_([a-z0-9]+)$} $spare -> group role
+    if {$role in $tie_roles} {
+      fail "used spares: $used_source names $spare, a tie cell"
+      continue
+    }
+    dict set used_spares $spare $group
+    set inst [dict get $groups $group $role]
+    dict for {pin net} $pins {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || ![signal_pin $iterm]} {
+        fail "used spares: $spare has no signal pin $pin"
+      } elseif {$net in $tie_net_names} {
+        fail "used spares: $used_source puts $spare/$pin on the tie net $net"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {![signal_pin $iterm]} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [plain [$iterm getNet]]}]
+      set on [expr {$net eq "" ? "on no net" : "on net $net"}]
+      if {![dict exists $pins $pin]} {
+        fail "used spares: $spare/$pin is $on, and $used_source names no net for it"
+      } elseif {$net ne [dict get $pins $pin]} {
+        fail "used spares: $spare/$pin is $on, not on [dict get $pins $pin]"
+      } else {
+        incr checked_pins
+      }
+    }
+  }
+  set used_groups [lsort -unique [dict values $used_spares]]
+  puts [format "used spares: %d spares of %d groups (%s) from %s, %d pins on their listed nets" \
+    [dict size $used_spares] [llength $used_groups] [join $used_groups {, }] $used_source $checked_pins]
+}
+
 # TIES AND OUTPUTS
 # The combinational and delay cells hang on low0 from tie0, the two flops on low1 from tie1. A net
 # takes another name than its tie cell, since a netlist may not give a wire and an instance one name. A clock pin is judged apart, since a fix clocks a spare flop from a leaf.
@@ -162,7 +242,7 @@ dict for {group members} $groups {
   }
 
   dict for {role inst} $members {
-    if {$role in $tie_roles} continue
+    if {$role in $tie_roles || [dict exists $used_spares spare_${group}_$role]} continue
     set tie_net [tie_net $group [expr {$role in $flop_roles ? {tie1} : {tie0}}]]
     foreach iterm [$inst getITerms] {
       if {![signal_pin $iterm]} continue
@@ -577,6 +657,15 @@ if {$table ne ""} {
       set members [dict get $groups $group]
       set row [list $group [format "%.2f, %.2f" [um $x] [um $y]] \
         [format "%d + %d ties" [expr {[dict size $members] - [llength $tie_roles]}] [llength $tie_roles]]]
+      if {$used_list ne ""} {
+        set cells [expr {[dict size $members] - [llength $tie_roles]}]
+        set in_use {}
+        foreach {role master} $contents {
+          if {[dict exists $used_spares spare_${group}_$role]} { lappend in_use $role }
+        }
+        lappend row "[expr {$cells - [llength $in_use]}] of $cells" \
+          [expr {[llength $in_use] ? [join $in_use {, }] : "none"}]
+      }
       foreach clock $clocks {
         lassign [dict get $leaf_table $group $clock] net d
         lappend row $net [format %.1f $d]
@@ -587,10 +676,12 @@ if {$table ne ""} {
     set run [setting SPARES_RUN ""]
     set made [expr {$run eq "" ? "" : " of run $run"}]
     set out [open $table w]
-    puts $out ".. Generated by [setting SPARES_COMMAND {make spare-table}] (scripts/check_spares.tcl) from $source; do not edit."
+    set inputs [expr {$used_list eq "" ? $source : "$source and $used_source"}]
+    puts $out ".. Generated by [setting SPARES_COMMAND {make spare-table}] (scripts/check_spares.tcl) from $inputs; do not edit."
     puts $out ""
-    puts $out "Spare groups"
-    puts $out "============"
+    set title [expr {$used_list eq "" ? "Spare groups" : "Spare groups and used spares"}]
+    puts $out $title
+    puts $out [string repeat = [string length $title]]
     puts $out ""
     puts $out [wrap "The table lists every spare group of the database $source$made, with the centre of\
       the group, its cells and the nearest ungated leaf of each clock's balanced tree. A leaf is a clock\
@@ -603,6 +694,12 @@ if {$table ne ""} {
       shows a long distance to their leaves. A fix in those domains uses a group near the unit: every\
       ungated leaf of the tapa_fclk, tapb_fclk and ring_clk trees has a group within\
       [format %.1f $leaf_limit] um."]
+    if {$used_list ne ""} {
+      puts $out ""
+      puts $out [wrap "The spares that $used_source lists are in use by a fix, and their roles are\
+        named under In use. Free cells counts the other spares of the group, which still hang on\
+        their tie nets."]
+    }
     if {$setup ne ""} {
       puts $out ""
       puts $out [wrap "The groups of this table were added in memory by [file tail $setup] and are not in the\
@@ -613,6 +710,7 @@ if {$table ne ""} {
     puts $out "   :header-rows: 1"
     puts $out ""
     set header [list Group "Centre (um)" Cells]
+    if {$used_list ne ""} { lappend header "Free cells" "In use" }
     foreach clock $clocks { lappend header "$clock leaf" "um" }
     puts $out "   * - [join $header "\n     - "]"
     foreach row $rows {

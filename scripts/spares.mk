@@ -17,24 +17,27 @@ SPARES_LEAF_DISTANCE ?= 35.0
 SPARES_THREADS ?= 2
 SPARES_RUN ?=
 SPARE_TABLE ?= $(SPARES_PROJECT)/doc/spare_groups.rst
+# A list of the spares that a fix uses, with every signal pin and its net. Empty for ECO 2.
+SPARES_USED ?=
 SPARES_CASES := $(SPARES_PROJECT)/tests/cases/spare_groups.tcl
 SPARES_COMMA := ,
 
 SPARES_LIMITS = SPARES_MIN_GROUPS=$(SPARES_MIN_GROUPS) SPARES_CELL_DISTANCE=$(SPARES_CELL_DISTANCE) \
   SPARES_LEAF_DISTANCE=$(SPARES_LEAF_DISTANCE)
 SPARES_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(SPARES_THREADS) -exit $(SPARES_SCRIPTS)/check_spares.tcl
-SPARES_CHECK = $(SPARES_LIMITS) $(SPARES_OPENROAD)
+SPARES_CHECK = $(SPARES_LIMITS) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED) \
+  SPARES_USED_SOURCE=$(call SPARES_SOURCE,$(SPARES_USED))) $(SPARES_OPENROAD)
 
 # The DEF as the table names it, inside the project where it can.
 SPARES_SOURCE = $(patsubst $(SPARES_PROJECT)/%,%,$(abspath $(1)))
 
-.PHONY: check-spares check-spares-bad check-spares-synthetic spare-table spare-table-synthetic
+.PHONY: check-spares check-spares-bad check-spares-synthetic spare-table spare-table-synthetic check-spares-used-bad
 
 check-spares:
 	test -s $(SPARES_DEF)
 	mkdir -p $(SPARES_OUT)
 	SPARES_DEF=$(SPARES_DEF) $(SPARES_CHECK) > $(SPARES_OUT)/check_spares.log 2>&1; status=$$?; \
-	  grep -E '^(contents|groups|inputs|clock pins|outputs|tie nets|compact|cell distance|leaves|leaf|FAIL|check_spares)' \
+	  grep -E '^(contents|groups|used spares|inputs|clock pins|outputs|tie nets|compact|cell distance|leaves|leaf|FAIL|check_spares)' \
 	    $(SPARES_OUT)/check_spares.log || tail -20 $(SPARES_OUT)/check_spares.log; \
 	  test $$status -eq 0
 
@@ -104,4 +107,46 @@ define spares_bad
 	  grep -E '^(FAIL|check_spares)' $(SPARES_OUT)/bad_$(1).log; \
 	  test $$status -ne 0 && test $$(grep -c '^FAIL' $(SPARES_OUT)/bad_$(1).log) -eq $(4) && \
 	  for message in $(5); do grep -q "^FAIL: $$message" $(SPARES_OUT)/bad_$(1).log || exit 1; done
+endef
+
+# SPARES IN USE: BAD CASES
+# Run on ECO 3's database with its list. A used spare's input back on its tie net, one left open, a
+# pin missing from the list, a listed net that is not the pin's, a free spare's input on a signal net,
+# a spare that does not exist, a line that does not parse, and the database judged without the list.
+# Each gives exactly its own failures.
+SPARES_USED_CASES := $(SPARES_PROJECT)/tests/cases/spares_used.tcl
+
+check-spares-used-bad:
+	test -s $(SPARES_DEF) && test -s "$(SPARES_USED)"
+	mkdir -p $(SPARES_OUT)/used
+	$(call spares_used_bad,tied,SPARES_USED=$(SPARES_USED) SPARES_SETUP=$(SPARES_USED_CASES) SPARES_CASE=tied,1, \
+	  'used spares: spare_30_nor0/A is on net spare_30_low0$(SPARES_COMMA) not on net23452$$')
+	$(call spares_used_bad,open,SPARES_USED=$(SPARES_USED) SPARES_SETUP=$(SPARES_USED_CASES) SPARES_CASE=open,1, \
+	  'used spares: spare_30_inv0/A is on no net$(SPARES_COMMA) not on eco3_sequence_n$$')
+	grep -v '^spare_30_nor1 B ' $(SPARES_USED) > $(SPARES_OUT)/used/unlisted.txt
+	$(call spares_used_bad,unlisted,SPARES_USED=$(SPARES_OUT)/used/unlisted.txt,1, \
+	  'used spares: spare_30_nor1/B is on net eco3_sequence_clear$(SPARES_COMMA) and .*unlisted.txt names no net for it$$')
+	sed 's/^spare_30_xor2 B .*/spare_30_xor2 B rec_valid/' $(SPARES_USED) > $(SPARES_OUT)/used/wrong_net.txt
+	$(call spares_used_bad,wrong_net,SPARES_USED=$(SPARES_OUT)/used/wrong_net.txt,1, \
+	  'used spares: spare_30_xor2/B is on net .*$(SPARES_COMMA) not on rec_valid$$')
+	$(call spares_used_bad,free,SPARES_USED=$(SPARES_USED) SPARES_SETUP=$(SPARES_USED_CASES) SPARES_CASE=free,1, \
+	  'inputs: spare_30_nand0/A is on net eco3_sequence_n driven by spare_30_flop0/QN$(SPARES_COMMA) not on a tie net of group 30$$')
+	(cat $(SPARES_USED); echo 'spare_61_inv0 A eco3_sequence') > $(SPARES_OUT)/used/missing.txt
+	$(call spares_used_bad,missing,SPARES_USED=$(SPARES_OUT)/used/missing.txt,1, \
+	  'used spares: .*missing.txt names spare_61_inv0$(SPARES_COMMA) which the database does not hold$$')
+	(cat $(SPARES_USED); echo 'spare_30_nand0 A') > $(SPARES_OUT)/used/unparsed.txt
+	$(call spares_used_bad,unparsed,SPARES_USED=$(SPARES_OUT)/used/unparsed.txt,1, \
+	  'used spares: line [0-9]* of .*unparsed.txt is not .spare pin net.: spare_30_nand0 A$$')
+	$(call spares_used_bad,no_list,SPARES_USED=,21, \
+	  'inputs: spare_30_nor0/A is on net net23452 driven by .*$(SPARES_COMMA) not on a tie net of group 30$$' \
+	  'clock pins: spare_30_flop0/CLK is on net clknet_leaf_441_core_trunk_3 driven by .*$(SPARES_COMMA) not on a tie net of group 30$$' \
+	  'outputs: spare_58_ao22/Y is on net eco3_read_data_0$$')
+
+# One case on the database given: $(1) case, $(2) its settings, $(3) number of failures, $(4) the
+# expected ones.
+define spares_used_bad
+	SPARES_DEF=$(SPARES_DEF) SPARES_USED_SOURCE= $(2) $(SPARES_LIMITS) $(SPARES_OPENROAD) > $(SPARES_OUT)/used/bad_$(1).log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|check_spares)' $(SPARES_OUT)/used/bad_$(1).log; \
+	  test $$status -ne 0 && test $$(grep -c '^FAIL' $(SPARES_OUT)/used/bad_$(1).log) -eq $(3) && \
+	  for message in $(4); do grep -q "^FAIL: $$message" $(SPARES_OUT)/used/bad_$(1).log || exit 1; done
 endef
