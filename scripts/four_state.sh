@@ -6,6 +6,7 @@ netlist="${1:-$project/build/flow/final/flow_stitcher.v}"
 out="${2:-$project/build/gate_checks/four_state}"
 flow_home="${FLOW_HOME:-/opt/orfs/flow}"
 start=$(date +%s)
+sequence="${FOUR_STATE_SEQUENCE:-0}"
 
 fail() {
   echo "four state FAIL: $1"
@@ -15,6 +16,13 @@ fail() {
 : "${SIMULATE_GATE:?SIMULATE_GATE is not set; it is defined with the simulator in tools/}"
 [ -s "$netlist" ] || fail "no netlist at $netlist"
 netlist="$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")"
+
+# From release 1.3 the record sequence bit is a fifth control output.
+case "$sequence" in
+  0) outputs=4; options=() ;;
+  1) outputs=5; options=(+sequence_bit) ;;
+  *) fail "FOUR_STATE_SEQUENCE is '$sequence', not 0 or 1" ;;
+esac
 mkdir -p "$out" || fail "cannot make $out"
 out="$(cd "$out" && pwd)"
 rm -f "$out"/*.log "$out/netlist.v"
@@ -28,7 +36,7 @@ python3 "$project/scripts/gate_netlist.py" "$netlist" "$out/netlist.v" --rename-
   --models "${cells[@]}" "${macros[@]}" > "$out/prepare.log" 2>&1 || { cat "$out/prepare.log"; fail "no simulation copy"; }
 
 # SIMULATION
-(cd "$out" && "$SIMULATE_GATE" four_state_tb "$project/tests/gate/four_state_tb.sv" "$out/netlist.v" \
+(cd "$out" && "$SIMULATE_GATE" four_state_tb "${options[@]}" "$project/tests/gate/four_state_tb.sv" "$out/netlist.v" \
   "${cells[@]}" "${macros[@]}") > "$out/simulate.log" 2>&1
 sim_status=$?
 
@@ -43,8 +51,8 @@ awk '/^control / {
 checked=$(grep -c '^control ' "$out/simulate.log")
 passed=$(grep -c '^control .* PASS$' "$out/simulate.log")
 seconds=$(( $(date +%s) - start ))
-summary="$passed of 4 control outputs known after reset, $seconds s, log $out/simulate.log"
-if [ "$sim_status" -ne 0 ] || [ "$checked" -ne 4 ] || [ "$passed" -ne 4 ] \
+summary="$passed of $outputs control outputs known after reset, $seconds s, log $out/simulate.log"
+if [ "$sim_status" -ne 0 ] || [ "$checked" -ne "$outputs" ] || [ "$passed" -ne "$outputs" ] \
   || ! grep -q '^four state done: ' "$out/simulate.log"; then
   [ "$sim_status" -eq 0 ] || tail -5 "$out/simulate.log"
   fail "$summary"

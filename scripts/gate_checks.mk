@@ -7,9 +7,11 @@ GATE_BUILD := $(GATE_PROJECT)/build/gate_checks
 NETLIST_FINAL ?= build/flow/final/flow_stitcher.v
 GATE_THREADS ?= 3
 SCAN_SIMULATOR ?= simulator
-export GATE_THREADS SCAN_SIMULATOR
+# 1 adds the record sequence bit of release 1.3 to the four-state check.
+FOUR_STATE_SEQUENCE ?= 0
+export GATE_THREADS SCAN_SIMULATOR FOUR_STATE_SEQUENCE
 
-.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad gate-netlist \
+.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-four-state-sequence-bad gate-netlist \
   check-scan-shift-tied-spare check-scan-shift-clocked-spare-bad check-scan-shift-tied-flop-bad
 
 # Runs check $(1) on the bad netlist $(2), made by mutation $(3), and passes only if the check fails
@@ -59,6 +61,13 @@ check-four-state:
 # The flop behind rec_valid holds its own value instead of taking its reset.
 check-four-state-bad:
 	$(call expect_failure,four_state,reset_removed,hold-output --port rec_valid,'^rec_valid .* FAIL')
+
+# Release 1.3's sequence bit: the fix flop behind rec_data[48] holds its own value, or the clear
+# never reaches its hold gate. Either leaves the bit unknown through reset.
+check-four-state-sequence-bad: FOUR_STATE_SEQUENCE = 1
+check-four-state-sequence-bad:
+	$(call expect_failure,four_state,sequence_held,hold-output --port 'rec_data[48]','^rec_data\[48\] .* FAIL .not 0 at the end of reset')
+	$(call expect_failure,four_state,sequence_not_cleared,tie-low --pin spare_30_nor1/B,'^rec_data\[48\] .* FAIL .not 0 at the end of reset')
 
 # NETLIST FROM THE FINAL DEF
 # make layout copies the routed netlist beside the final DEF. Where only the DEF is at hand, this

@@ -83,10 +83,11 @@ def spare_flop(mutation, clock, scan_in, scan_enable, scan_out=None):
 def main():
     parser = argparse.ArgumentParser(description="Bad copies of a layout netlist for the gate-level checks.")
     parser.add_argument("kind", choices=["swap-chains", "break-link", "scan-enable", "hold-output",
-                                         "clocked-spare", "tied-flop", "tied-spare"])
+                                         "clocked-spare", "tied-flop", "tied-spare", "tie-low"])
     parser.add_argument("netlist")
     parser.add_argument("target")
     parser.add_argument("--port", default="rec_valid", help="output whose flop holds itself (hold-output)")
+    parser.add_argument("--pin", help="INSTANCE/PIN that a tie cell holds low (tie-low)")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     options = parser.parse_args()
 
@@ -106,6 +107,14 @@ def main():
             mutation.add(f"INVx1_ASAP7_75t_R hold_output_inverter (.A({net_text(held)}), .Y(hold_output_net));")
             mutation.connect(flop, "D", "hold_output_net")
             change = f"{flop.name} (behind {options.port}) holds its own value"
+        elif options.kind == "tie-low":
+            if not options.pin or "/" not in options.pin:
+                raise NetlistError("tie-low needs --pin INSTANCE/PIN")
+            name, pin = options.pin.rsplit("/", 1)
+            if name not in graph.by_name:
+                raise NetlistError(f"no instance {name}")
+            mutation.connect(graph.by_name[name], pin, tie_low(mutation, "tie_low_mutation"))
+            change = f"{options.pin} tied low"
         elif options.kind == "tied-spare":
             tie = spare_flop(mutation, None, None, None)
             change = f"spare_99_flop0 added on no chain, every input tied by {tie}"

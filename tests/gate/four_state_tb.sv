@@ -114,11 +114,31 @@ module four_state_tb;
     end
   end
 
+  // RECORD SEQUENCE BIT
+  // From release 1.3 rec_data[48] comes from a spare flop without a reset pin, which the core reset
+  // clears synchronously. With +sequence_bit it must read 0 at the last sample before release and
+  // stay known after it. On earlier releases the bit is data without a reset.
+  bit check_sequence;
+  logic sequence_in_reset;
+  real sequence_bad = -1, sequence_reset_bad = -1;
+
+  initial check_sequence = $test$plusargs("sequence_bit");
+
+  always @(negedge core_clk) begin
+    if (phase == 1) begin
+      sequence_in_reset = rec_data[48];
+      sequence_reset_bad = rec_data[48] === 1'b0 ? -1 : $realtime;
+    end else if (phase == 2) begin
+      if ($isunknown(rec_data[48]) && sequence_bad < 0) sequence_bad = $realtime;
+    end
+  end
+
   // REPORT
   int failed = 0;
 
-  task automatic report(string name, int width, logic [63:0] in_reset, logic [63:0] after, real bad);
-    string verdict = bad < 0 ? "PASS" : $sformatf("FAIL: unknown or not 0 from %0.3f ns", bad);
+  task automatic report(string name, int width, logic [63:0] in_reset, logic [63:0] after, real bad,
+                        string fault = "unknown or not 0 from");
+    string verdict = bad < 0 ? "PASS" : $sformatf("FAIL: %s %0.3f ns", fault, bad);
     if (bad >= 0) failed++;
     $display("control %s width %0d in reset %0h after reset %0h %s", name, width, in_reset, after, verdict);
   endtask
@@ -137,10 +157,18 @@ module four_state_tb;
     report("ring_out_valid", 1, 64'(ring_out_valid_in_reset), 64'(ring_out_valid), ring_out_valid_bad);
     report("ring_out_data", 8, 64'(ring_out_data_in_reset), 64'(ring_out_data), ring_out_data_bad);
     report("pt_out_ctrl", 40, 64'(pt_out_ctrl_in_reset), 64'(pt_out_ctrl), pt_out_ctrl_bad);
+    if (check_sequence) begin
+      if (sequence_reset_bad >= 0) begin
+        report("rec_data[48]", 1, 64'(sequence_in_reset), 64'(rec_data[48]), sequence_reset_bad,
+               "not 0 at the end of reset, last sampled at");
+      end else begin
+        report("rec_data[48]", 1, 64'(sequence_in_reset), 64'(rec_data[48]), sequence_bad, "unknown from");
+      end
+    end
     $display("data rec_data width 128 unknown bits %0d", unknown_bits(512'(rec_data), 128));
     $display("data pt_out_data width 512 unknown bits %0d", unknown_bits(pt_out_data, 512));
-    $display("four state done: 4 control outputs, %0d failed, released at %0.1f ns, sampled to %0.1f ns",
-             failed, RESET_RELEASE, RESET_RELEASE + RUN_AFTER);
+    $display("four state done: %0d control outputs, %0d failed, released at %0.1f ns, sampled to %0.1f ns",
+             check_sequence ? 5 : 4, failed, RESET_RELEASE, RESET_RELEASE + RUN_AFTER);
     $finish;
   end
 
