@@ -40,13 +40,18 @@ check-scan-shift-bad:
 # shift. One clocked from a core_clk leaf must be on a chain whatever its name, and one with a tied
 # clock stitched into chain 5 cannot shift; both stop the trace. A comma splits the arguments of
 # call, so the patterns match it with a dot.
+# From release 1.2 the netlist holds spare flops of its own, so the tied-spare case counts the flops
+# left out of the netlist as given and expects one more.
 check-scan-shift-tied-spare:
 	mkdir -p $(GATE_BUILD)/spare
+	python3 $(GATE_SCRIPTS)/scan_trace.py $(NETLIST_FINAL) --json $(GATE_BUILD)/spare/given.json > $(GATE_BUILD)/spare/given.log 2>&1 \
+	  || (tail -5 $(GATE_BUILD)/spare/given.log; exit 1)
 	python3 $(GATE_PROJECT)/tests/cases/mutate_netlist.py tied-spare $(NETLIST_FINAL) $(GATE_BUILD)/spare/tied_spare.v
 	bash $(GATE_SCRIPTS)/scan_shift.sh $(GATE_BUILD)/spare/tied_spare.v $(GATE_BUILD)/spare/tied_spare > $(GATE_BUILD)/spare/tied_spare.log 2>&1; \
 	  status=$$?; grep -E 'FAIL|PASS|left out' $(GATE_BUILD)/spare/tied_spare.log; \
-	  test $$status -eq 0 && grep -q '^trace: 1 scan flops with a tied clock left out, such as spare_99_flop0$$' $(GATE_BUILD)/spare/tied_spare.log && \
-	  grep -q '^scan shift PASS: 13 of 13 chains pass, .* 1 with a tied clock left out' $(GATE_BUILD)/spare/tied_spare.log
+	  tied=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["tied_clock"] + 1)' $(GATE_BUILD)/spare/given.json) && \
+	  test $$status -eq 0 && grep -q "^trace: $$tied scan flops with a tied clock left out, such as spare_[0-9][0-9]_flop[01]$$" $(GATE_BUILD)/spare/tied_spare.log && \
+	  grep -q "^scan shift PASS: 13 of 13 chains pass, .* $$tied with a tied clock left out" $(GATE_BUILD)/spare/tied_spare.log
 
 check-scan-shift-clocked-spare-bad:
 	$(call expect_failure,scan_shift,clocked_spare,clocked-spare,'^trace: 1 scan flops on no chain. such as spare_99_flop0$$')
