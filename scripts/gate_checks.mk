@@ -7,9 +7,11 @@ GATE_BUILD := $(GATE_PROJECT)/build/gate_checks
 NETLIST_FINAL ?= build/flow/final/flow_stitcher.v
 GATE_THREADS ?= 3
 SCAN_SIMULATOR ?= simulator
-export GATE_THREADS SCAN_SIMULATOR
+# 1 adds the record sequence bit of release 1.3 to the four-state check.
+FOUR_STATE_SEQUENCE ?= 0
+export GATE_THREADS SCAN_SIMULATOR FOUR_STATE_SEQUENCE
 
-.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad gate-netlist \
+.PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-four-state-sequence-bad gate-netlist \
   check-scan-shift-tied-spare check-scan-shift-clocked-spare-bad check-scan-shift-tied-flop-bad
 
 # Runs check $(1) on the bad netlist $(2), made by mutation $(3), and passes only if the check fails
@@ -38,13 +40,18 @@ check-scan-shift-bad:
 # shift. One clocked from a core_clk leaf must be on a chain whatever its name, and one with a tied
 # clock stitched into chain 5 cannot shift; both stop the trace. A comma splits the arguments of
 # call, so the patterns match it with a dot.
+# From release 1.2 the netlist holds spare flops of its own, so the tied-spare case counts the flops
+# left out of the netlist as given and expects one more.
 check-scan-shift-tied-spare:
 	mkdir -p $(GATE_BUILD)/spare
+	python3 $(GATE_SCRIPTS)/scan_trace.py $(NETLIST_FINAL) --json $(GATE_BUILD)/spare/given.json > $(GATE_BUILD)/spare/given.log 2>&1 \
+	  || (tail -5 $(GATE_BUILD)/spare/given.log; exit 1)
 	python3 $(GATE_PROJECT)/tests/cases/mutate_netlist.py tied-spare $(NETLIST_FINAL) $(GATE_BUILD)/spare/tied_spare.v
 	bash $(GATE_SCRIPTS)/scan_shift.sh $(GATE_BUILD)/spare/tied_spare.v $(GATE_BUILD)/spare/tied_spare > $(GATE_BUILD)/spare/tied_spare.log 2>&1; \
 	  status=$$?; grep -E 'FAIL|PASS|left out' $(GATE_BUILD)/spare/tied_spare.log; \
-	  test $$status -eq 0 && grep -q '^trace: 1 scan flops with a tied clock left out, such as spare_99_flop0$$' $(GATE_BUILD)/spare/tied_spare.log && \
-	  grep -q '^scan shift PASS: 13 of 13 chains pass, .* 1 with a tied clock left out' $(GATE_BUILD)/spare/tied_spare.log
+	  tied=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["tied_clock"] + 1)' $(GATE_BUILD)/spare/given.json) && \
+	  test $$status -eq 0 && grep -q "^trace: $$tied scan flops with a tied clock left out, such as spare_[0-9][0-9]_flop[01]$$" $(GATE_BUILD)/spare/tied_spare.log && \
+	  grep -q "^scan shift PASS: 13 of 13 chains pass, .* $$tied with a tied clock left out" $(GATE_BUILD)/spare/tied_spare.log
 
 check-scan-shift-clocked-spare-bad:
 	$(call expect_failure,scan_shift,clocked_spare,clocked-spare,'^trace: 1 scan flops on no chain. such as spare_99_flop0$$')
@@ -59,6 +66,13 @@ check-four-state:
 # The flop behind rec_valid holds its own value instead of taking its reset.
 check-four-state-bad:
 	$(call expect_failure,four_state,reset_removed,hold-output --port rec_valid,'^rec_valid .* FAIL')
+
+# Release 1.3's sequence bit: the fix flop behind rec_data[48] holds its own value, or the clear
+# never reaches its hold gate. Either leaves the bit unknown through reset.
+check-four-state-sequence-bad: FOUR_STATE_SEQUENCE = 1
+check-four-state-sequence-bad:
+	$(call expect_failure,four_state,sequence_held,hold-output --port 'rec_data[48]','^rec_data\[48\] .* FAIL .not 0 at the end of reset')
+	$(call expect_failure,four_state,sequence_not_cleared,tie-low --pin spare_30_nor1/B,'^rec_data\[48\] .* FAIL .not 0 at the end of reset')
 
 # NETLIST FROM THE FINAL DEF
 # make layout copies the routed netlist beside the final DEF. Where only the DEF is at hand, this
