@@ -14,6 +14,7 @@ include scripts/path_classes.mk
 include eco/eco.mk
 include scripts/mutant_tests.mk
 include scripts/write_buffer_proof.mk
+include scripts/fill_probe.mk
 include eco/eco2.mk
 include eco/eco3.mk
 include scripts/spares.mk
