@@ -262,6 +262,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules
      - 53,438 / 57.6%
      - ``eco2.rst``
+   * - FP1
+     - 85b8c4e, ``make fill-probe`` and ``make fill-probe-bad``
+     - patched bench's twelve runs with the fill probe: queue 16 of 16, write buffer 13 of 16
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - release 1.2's netlist: 1,099 cells in write-buffer entries 14 and 15
+     - ``fill_probe.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
@@ -273,3 +282,6 @@ W3 were judged by the sign-off command's slack and electrical checks alone. ``ru
 holds the main figures of run SC2 for all three configurations (release 1.0's
 equal run G2's and ECO 1's run EC3's), written by the sign-off command (``make
 signoff SIGNOFF_EARLIER=1 SIGNOFF_FLAGS=--record``).
+
+The status of each release, what was closed on the way and the open items in
+full are kept in *Release history*.
