@@ -533,3 +533,20 @@ the register that drives only the port buffer, with its net kept from the
 repair, or a second ``rec_valid`` register for the port alone, which would
 need a reason in the RTL commit. From the ``rec_data[127]`` path we expect
 about 480 ps at SS, an estimate that no layout has checked.
+
+Unused write-buffer entries
+---------------------------
+
+The connection update's write buffer has 16 entries, but the merge's
+admission rule and the drains behind it hold it to 13 records, so entries 14
+and 15 are never written (*Flow stitcher specification*, section Record
+update). Their registers and their part of the search, allocation and drain
+logic serve no function. In release 1.2 they take 1,099 cells, 338 registers
+and at least 761 gates, 2.1% of the block's placed cells, counted by name and
+connection in the netlist of release 1.2's database (run FP1). The bound is seen
+in simulation and argued, and its proof is undecided. The frozen layout keeps
+the two entries. A later layout from RTL should take a buffer depth of 14, or
+an admission rule that counts the drains, with the bound proved again.
+
+The record queue is not affected. It fills all 16 places while ``rec_ready``
+is low, as the record writer may hold it, and then holds the merge (run FP1).

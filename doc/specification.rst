@@ -340,6 +340,24 @@ and ``wb_count[4:0]``. RTL assertions check that the buffer holds at most 16
 entries and no two entries with one ID, and that a drain never uses the bank
 of C1.
 
+The buffer never holds more than 13 records, so entries 14 and 15 are never
+written and serve no function. The merge's guard keeps ``in_flight +
+wb_count`` within 16 (section Admission at the merge). Once it stops
+admitting, C1 is empty in at least three cycles before the last admitted
+descriptor writes at C4, and each of those cycles drains a record. A
+lowest-free allocation can take entry 13 while 13 entries are valid, because
+an entry that drains in the same cycle is freed only at its end, but it takes
+entry 14 only with entries 0 to 13 valid. The bound is an argument, seen in
+simulation (13 records at most, run FP1) and proved only under the buffer's
+own bookkeeping, whose part of the proof is undecided (*Mutant draws, third
+round: write buffer, counter carry and ring withdrawal*, section The
+write-buffer bound). In release 1.2 the two entries, with their part of the
+search, allocation, age order and drain, take 1,099 cells (338 registers and
+at least 761 gates, run FP1). The frozen layout keeps them. A later layout
+from RTL should set ``WB_DEPTH`` to 14 under the present guard, or keep 16
+entries and let the guard count the three drains, and either way prove the
+bound again.
+
 Record queue
 ~~~~~~~~~~~~
 
@@ -356,6 +374,12 @@ once for a head that is taken and once for a head that is held. ``rec_ready``
 only selects between the two in front of each register. The prepared values
 are kept as nets in synthesis, so that ``rec_ready`` stays the last select and
 reaches the queue through one 2:1 select inside its 520 ps budget.
+
+Unlike the write buffer, the queue uses all of its 16 places. A record leaves
+only with ``rec_ready`` high, which the record writer may hold low for any
+time, so the credit rule is the queue's only bound. The patched testbench
+filled the head and all 15 store places in six of its twelve runs, and a
+merge with one more credit overfilled the queue at once (run FP1).
 
 Sizes and margins
 -----------------
@@ -389,7 +413,9 @@ Write buffer and record credits
 A descriptor adds at most one buffer entry, at C4, and at most nine
 descriptors are in M to C4 (cycles 0 to 8). Admitting only while
 ``in_flight + wb_count + 1 <= 16`` keeps the buffer plus everything that can
-still reach it within 16. With nine in flight the buffer may hold six.
+still reach it within 16. With nine in flight the buffer may hold six. The
+drains behind the last admission hold the buffer to 13 (section Record
+update).
 
 Each descriptor gives at most one record. The same rule with
 ``queue_count`` therefore keeps the 16-entry record queue from overflowing when
