@@ -1,0 +1,211 @@
+Release history
+===============
+
+The flow stitcher has three releases, each a database that ``make`` rebuilds
+from its own commit, and each signed off by the sign-off command with its own
+configuration. This note keeps the status of each release, what was closed on
+the way and the open items in full. The README keeps a short form of the
+status and the open list. Each run named here has its row in *Runs* and its
+record.
+
+Releases
+--------
+
+============  ========  ====================================  ======================================
+Release       Commit    Database and DEF MD5                  Record
+============  ========  ====================================  ======================================
+1.0           d1074a6   ``build/flow/final``,                 *Release 1.0*
+                        84264421c4725fc1a839058940d19ff7
+1.1           f2e0d23   ``build/eco1/final``,                 *Functional ECO 1: GAPS and BEHIND
+                        3a3f0dea7811248bedd55adda1ad33c1      counters*
+1.2           368775d   ``build/eco2/final``,                 *Spare cells ECO 2 and release 1.2*,
+                        4b512ef8defdb7358e17e82694ea2cae      run SC2 and the ``--release`` run
+1.3           (open)    metal-only ECO 3 from the spare
+                        cells of release 1.2
+============  ========  ====================================  ======================================
+
+Release 1.2 is the ECO 2 database, and its hand-off views (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF, the SDC of each mode and the pin table), lane
+capture margins, path classes and placement picture come from it. ``make
+eco2-layout`` rebuilds it. The RTL, scripts and databases of releases 1.0 and
+1.1 stay as they are. On any later commit ``make layout`` rebuilds release
+1.0's DEF exactly and ``make eco-layout`` release 1.1's, as run SC2 did, and
+``make signoff-run`` and ``make eco-signoff-run`` judge them with their own
+configurations.
+
+Release 1.3 is made from the spare cells of release 1.2. Its status and runs
+are entered here and in *Runs* when they exist.
+
+Status of release 1.2
+---------------------
+
+Release 1.2 is commit 368775d. It adds 60 spare cell groups to release 1.1 by
+an ECO on release 1.1's routed database (spare cells ECO 2), so that a later
+functional fix can be made in metal alone. Function, placement, clock trees
+and chains are those of release 1.1.
+
+On a clean clone of commit 6ceb708, whose build inputs 368775d keeps (it adds
+the records), ``make signoff SIGNOFF_EARLIER=1 SIGNOFF_FLAGS=--record`` gave
+SIGNOFF PASS for all three configurations: release 1.0's
+(``signoff/flow_stitcher.toml``), ECO 1's (``signoff/flow_stitcher_eco1.toml``)
+and ECO 2's (``signoff/flow_stitcher_eco2.toml``). Every own check of the ECO 2
+database passed (run SC2, 18 of 18 steps). ``signoff run
+signoff/flow_stitcher_eco2.toml --release`` then passed on that build at
+368775d with nothing open (30 checks, record included).
+
+The README's table of targets takes its figures from run SC2, which gave the
+same DEF and figures as run SC1 and as run T1 on commit ca6c455. Coverage and
+mutants are run T2's. Every target was measured again on the ECO 2 database,
+and none is carried over from release 1.1.
+
+Since release 1.2
+-----------------
+
+- Run T1: on a new machine with version 1.6d of the sign-off command, ``make
+  signoff SIGNOFF_FLAGS=--record`` on commit ca6c455 rebuilt all three
+  databases with the same DEFs and gave SIGNOFF PASS for ECO 2's configuration,
+  with every own check passing and every figure of run SC2 again.
+- The DRC draws on the 1.2 GDS met their stop rule (section DRC windows of
+  *Spare cells ECO 2 and release 1.2*).
+- Run T2: a third round of mutant tests landed (commit e5f33e1), and the bench,
+  gate-level, coverage and mutant checks pass on ECO 2's configuration.
+- Run T3: ``signoff run signoff/flow_stitcher_eco2.toml --release`` passed at
+  commit 464a21a with those tests, on run T1's build (30 checks).
+- A fourth round of mutant proofs landed (commit f226286).
+- CI: on a clean clone of commit f226286, with an empty HOME, ``make ci``
+  passed 15 of 15 steps in 16 minutes.
+- Run FP1 (commit 85b8c4e): the fill probe of the patched bench saw the write
+  buffer at 13 records at most and the record queue at all 16 of its places,
+  and release 1.2's netlist spends 1,099 cells on write-buffer entries 14 and
+  15, which serve no function (*Fill probe of the write buffer and the record
+  queue*).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 36f1747, and no RTL file has changed since. From
+there an RTL change needs a reason from a report, a review or a failing test,
+written in its commit. The outline is sized for 52% starting utilization from
+the frozen netlist (45,192 cells, 6,685.4 um2 of cells and 12,640.3 um2 of
+macros):
+
+====================  ==============================================
+Figure                Value
+====================  ==============================================
+Die                   241.38 x 160.92 um, 3:2, 38,842.9 um2
+Core                  237.06 x 156.60 um, 37,123.6 um2, 2.16 um margin
+Starting utilization  52.06% of the core, cells and macros
+====================  ==============================================
+
+Closed
+------
+
+- Documents: the *Flow stitcher specification* (with the sections Functional
+  ECO 1 and Spare cells, ECO 2), the *Flow stitcher interface*, the *Flow
+  stitcher design review* with the findings E1 to E4 of ECO 1, P1 to P5 of the
+  withdrawn recovery ECO and S1 to S4 of ECO 2, the *Protocol models*, the
+  *Flow stitcher integration notes* and the table of spare groups (generated
+  from the DEF and checked against it).
+- Release 1.0: RTL of every unit at full size, frozen; the testbench's runs;
+  layout from a clean checkout to GDS; SIGNOFF PASS with every own check
+  (*Release 1.0*).
+- Functional ECO 1 (release 1.1): ``GAPS`` and ``BEHIND`` by a patch
+  (``eco/``) and a scripted stage on release 1.0's database
+  (``flow/eco_counters.tcl``); 452 cells added, 0 moved, removed or resized
+  (*Functional ECO 1: GAPS and BEHIND counters*). The carry of both counters
+  past 65,535 is simulated by ``make eco-bench-carry`` and seen to fail on a
+  copy whose counters never carry (*Patched bench: counter carry and mutant
+  draws*). Since commit 7feba8c the patched sign-off bench runs it too, after
+  its backpressure run, and ECO 2's bench, coverage and gate-level checks
+  passed with it (run SC3).
+- Spare cells ECO 2 (release 1.2): 60 groups of 15 LVT spares and two tie
+  cells, 1,020 cells in all, by a scripted stage on release 1.1's database
+  (``flow/eco_spares.tcl``, ``scripts/spare_sites.py``). 0 cells were moved,
+  removed or resized, and 177 nets rerouted (120 of them the new tie nets).
+  Every standard cell lies within 19.8 um of a group, and every group within
+  33.6 um of an ungated core_clk leaf. The spare check (``make
+  eco2-check-spares``) and both chain checks, which leave out only scan flops
+  whose clock a tie cell drives, pass with their bad cases.
+- DRC windows of ECO 2: 74 draws on the 1.2 GDS, each with 0 markers beyond
+  stock rules, reached 124 of the 128 windows that ECO 2 changed, and the last
+  ten added none, which is the stop rule (*Spare cells ECO 2 and release 1.2*,
+  section DRC windows). The four left are under Open.
+- Third round of mutant tests (*Patched bench: counter carry and mutant
+  draws*, section Third round): of the 19 unproved survivors of the extra
+  draws, seven are now caught by the sign-off bench, seed 4's mutant 0 (the
+  carry flag of ``CM_RETRY``) by ``make eco-bench-retry-carry`` outside it, and
+  two are proved equivalent by k-induction (``make mutant-proof-writes``,
+  ``make mutant-proof-reorder``), each test and proof with a bad case that
+  fails.
+- Fourth round of mutant proofs: seed 5's mutant 12, a lane FIFO entry's clock
+  gate, is proved equivalent from the power-on reset with two free clocks
+  (``make mutant-proof-gate``, about seven to ten minutes against its time-out
+  of ten, so not a CI step).
+- The own checks of the ECO 2 database: clock-tree targets over every core_clk
+  sink, SLVT share, utilization and outline, chains within one flop, scan
+  shift through all thirteen chains, four-state reset, spare groups,
+  equivalence with the patched RTL, hand-off views, lane capture margins and
+  the worst path of each class.
+- The ``rec_valid`` clock-to-output of the timing models (551.7 ps at SS in
+  release 1.1) is traced to three buffers of the placement stage's design
+  repair on the register's high-fanout net, about 145 ps. The fix for a later
+  layout from RTL is in the *Flow stitcher integration notes* (section The
+  rec_valid clock-to-output). It stays in the frozen layout, whose record
+  budget holds.
+
+Open
+----
+
+- The DRC deck runs on a fifth of the die's windows in each draw. ECO 2
+  changed cells or wires in 128 of the 425 windows. Four of them were reached
+  by none of the 74 draws on the 1.2 GDS, and their changes were not checked
+  by the deck: column 17 row 13 (6 spare cells of one group), column 17 row 6
+  (two wire segments of a rerouted net) and columns 1 row 9 and 21 row 16
+  (refilled fillers alone). Over release 1.1's GDS, 51 draws reached 375 of
+  the 425 windows, and the 50 others are listed in *Functional ECO 1: GAPS
+  and BEHIND counters*. Listed in ``signoff/pending`` as
+  ``drc_changed_windows``.
+- 8 of the 106 windows in which ECO 1 changed wires (column and row 17 6, 14
+  8, 9 9, 14 11, 19 11, 14 12, 8 13 and 15 13, mostly M6 and M7 over the SRAM
+  macros) were reached by none of the 51 DRC draws on release 1.1's GDS, so
+  those wires were not checked by the deck. Every window with a cell that
+  ECO 1 added was reached (*Functional ECO 1: GAPS and BEHIND counters*,
+  section Windows changed by the ECO).
+- The 60 spare groups are half again the plan's estimate of about 40, since
+  the SRAM channels and edge strips need more groups to keep every cell within
+  about 20 um of one (*Spare cells ECO 2 and release 1.2*).
+- The placed cells (53,438 with the spares, 52,418 without) are 11.3% and
+  9.2% over the estimate of about 48,000. The sign-off size check counts the
+  design's cells without buffers and ties (45,561) against 1.5 times the
+  locked ``cells = 96000``, a deliberate ceiling twice the estimate, so it does
+  not bound the estimate. Our own count in *Closure: hold buffers at their
+  cause* does.
+- 405 of release 1.0's 544 hold buffers sit on scan links between leaves of
+  the core tree, whose local skew exceeds clock-to-output less the hold
+  margin (*Closure: hold buffers at their cause*).
+- Extra mutant draws on the patched copy with seeds 2 to 5 catch 30, 26, 29
+  and 28 of 30 mutants and 19, 17, 18 and 20 of 20 in control logic after
+  three rounds of new tests (commit e5f33e1), so every draw passes both bars,
+  seed 3's at 86.7% just over the bar of 85%. Of the 20 survivors, eight are
+  open, each with its cause in *Patched bench: counter carry and mutant draws*
+  (sections Third round and Fourth round), and are listed in
+  ``signoff/pending`` as ``mutant_survivors``. Six have neither a test nor a
+  proof: seed 3's mutants 18 and 20 and seed 4's 107 need write-buffer entry 14
+  or 15, seed 2's 101 and seed 3's 17 rest on arguments, and seed 3's 90 only
+  lengthens a walk pass by two cycles. Seed 3's 93 and 97 in the ring node's
+  handshake are proved equivalent only from an all-zero power-up (``make
+  mutant-proof-ring``), which is no rule of the interface.
+- ``make mutant-proof-write-buffer``, the proof that write-buffer entries 14
+  and 15 are never written, fails: the part that proves the buffer's
+  bookkeeping timed out after 30 minutes, so the bound stays unproved. It is
+  not a CI step. Listed in ``signoff/pending`` as ``write_buffer_proof``.
+- Write-buffer entries 14 and 15 serve no function. The merge's guard holds
+  the buffer to 13 records, in entries 0 to 13, so the two entries with their
+  storage and search logic cost 1,099 cells of release 1.2's netlist (338
+  registers and at least 761 gates, run FP1) for nothing. A later layout from RTL
+  should take a depth of 14 or an admission rule that counts the drains
+  (*Flow stitcher specification*, section Record update, and *Fill probe of
+  the write buffer and the record queue*).
+- The patched bench simulates 26.7 to 34.5 s against the sign-off limit of
+  40 s, depending on the machine's load (run T2 and the third round's own
+  runs).
