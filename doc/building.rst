@@ -158,8 +158,9 @@ Folder            Contents
                   driver
 ``signoff/``      the locked limits, the sign-off configurations of release 1.0
                   and of the ECOs, and ``pending``, the open items
-``eco/``          functional ECO 1's RTL, testbench and model patch, the ECO
-                  make includes and the DRC windows that ECO 2's groups avoid
+``eco/``          the RTL, testbench and model patches of the functional ECOs,
+                  their make includes and the DRC windows that ECO 2's groups
+                  avoid
 ``doc/``          specification, interface, review table, models, integration
                   notes, spare groups, these targets
 ``runs/``         the table of runs, a record of each run that decided

@@ -20,8 +20,7 @@ Release       Commit    Database and DEF MD5                  Record
                         3a3f0dea7811248bedd55adda1ad33c1      counters*
 1.2           368775d   ``build/eco2/final``,                 *Spare cells ECO 2 and release 1.2*,
                         4b512ef8defdb7358e17e82694ea2cae      run SC2 and the ``--release`` run
-1.3           (open)    metal-only ECO 3 from the spare
-                        cells of release 1.2
+1.3                     metal-only ECO 3
 ============  ========  ====================================  ======================================
 
 Release 1.2 is the ECO 2 database, and its hand-off views (GDS, LEF, Liberty at
@@ -33,8 +32,8 @@ eco2-layout`` rebuilds it. The RTL, scripts and databases of releases 1.0 and
 ``make signoff-run`` and ``make eco-signoff-run`` judge them with their own
 configurations.
 
-Release 1.3 is made from the spare cells of release 1.2. Its status and runs
-are entered here and in *Runs* when they exist.
+Release 1.3 keeps its row here and in the README's status for its own
+commits to fill.
 
 Status of release 1.2
 ---------------------
