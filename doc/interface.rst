@@ -358,12 +358,22 @@ Bits       Width  Field
 82         1      latency valid
 81:62      20     request-to-response latency in timestamp units (0 when not valid)
 61:54      8      opcode
-53:48      6      0
+53:49      5      0
+48         1      record sequence bit (0 in releases 1.0 to 1.2)
 47:0       48     timestamp of the descriptor
 =========  =====  ==============================================================
 
 The gap count of a response is that of the response's own endpoint, which the
 response does not change.
+
+The record sequence bit is 0 in the first record after a core reset and is
+inverted in each later record, so it is the number of records taken since the
+last core reset, modulo 2. A record writer that merges several stitchers can
+see from it whether a record of one stitcher was lost or taken twice. The bit
+belongs to its record: it holds with ``rec_data`` while the record waits and
+changes only when a record is taken. A record taken at an edge at which the
+core reset is already asserted does not count, since the bit is 0 again
+before the reset ends. The bit was added in release 1.3 (metal-only ECO 3).
 
 Records leave on ``rec_data`` with ``rec_valid``. A record is taken on a rising
 edge of ``core_clk`` with ``rec_valid`` and ``rec_ready`` both 1. Once
@@ -432,7 +442,7 @@ Counters count up from 0 after a core reset and wrap.
 =======  ===============  ====  ============  ========================================================
 Address  Name             Type  Reset         Content
 =======  ===============  ====  ============  ========================================================
-0x00     ID               RO    0x46530002    block identifier and version (0x46530001 in release 1.0)
+0x00     ID               RO    0x46530003    block identifier and version (see below)
 0x01     HASH_SEED        RW    0x9E3779B9    hash seed
 0x02     IDLE_TIMEOUT     RW    108           bits 7:0, idle timeout in steps of 8 core cycles
 0x03     REQ_TIMEOUT      RW    0x00140080    bits 7:0 TIMEOUT in ticks, bits 20:16 SHIFT (tick = 2^SHIFT cycles)
@@ -463,8 +473,10 @@ Address  Name             Type  Reset         Content
 A record is taken when ``rec_valid`` and ``rec_ready`` are both 1 at a rising
 edge of ``core_clk``. ``RECORDS``, ``GAPS`` and ``BEHIND`` count it one core
 cycle later. ``GAPS`` and ``BEHIND`` were added in release 1.1 (functional
-ECO 1). In release 1.0 their addresses are unused and read 0, and ``ID``
-reads 0x46530001.
+ECO 1). In release 1.0 their addresses are unused and read 0.
+
+``ID`` reads 0x46530001 in release 1.0, 0x46530002 in releases 1.1 and 1.2,
+and 0x46530003 from release 1.3.
 
 ``DESC_A`` and ``DESC_B`` count CM messages too. ``DROP_A``, ``DROP_B``,
 ``SEQERR_A`` and ``SEQERR_B`` count events while their lane is open. An event
@@ -549,7 +561,8 @@ A core reset alone (``core_rst_n``):
 
 - It clears every core unit, the configuration and the counters, and empties
   the reorder buffers, both lane FIFOs, the record queue and the table.
-  ``rec_valid`` is 0 until records flow again. ``pt_out_ctrl`` is 0 from the
+  ``rec_valid`` is 0 until records flow again, and the record sequence bit
+  is 0 before the reset ends. ``pt_out_ctrl`` is 0 from the
   reset until two cycles after the core leaves reset, and then follows
   ``pt_in_ctrl`` as usual.
 - Both lanes close two to three cycles of their clocks after the reset

@@ -1013,19 +1013,19 @@ Groups
 Each group holds 15 LVT cells and two tie cells. LVT matches most of the
 logic, and a metal fix cannot change the threshold voltage.
 
-=========================  ==================  =====
-Cells                      Instance names      Count
-=========================  ==================  =====
-``INVx2``                  ``inv0``, ``inv1``      2
-``NAND2x1``                ``nand0``, ``nand1``    2
-``NOR2x1``                 ``nor0``, ``nor1``      2
-``AOI22x1``, ``OAI22x1``   ``aoi22``, ``oai22``    2
-``XOR2x1``, ``AO22x1``     ``xor2``, ``ao22``      2
-``BUFx2``                  ``buf``                 1
-``HB1xp67``, ``HB4xp67``   ``hb0``, ``hb1``        2
-``SDFHx1``                 ``flop0``, ``flop1``    2
-``TIELOx1``                ``tie0``, ``tie1``      2
-=========================  ==================  =====
+=========================  ======================  =====
+Cells                      Instance names          Count
+=========================  ======================  =====
+``INVx2``                  ``inv0``, ``inv1``          2
+``NAND2x1``                ``nand0``, ``nand1``        2
+``NOR2x1``                 ``nor0``, ``nor1``          2
+``AOI22x1``, ``OAI22x1``   ``aoi22``, ``oai22``        2
+``XOR2x1``, ``AO22x1``     ``xor2``, ``ao22``          2
+``BUFx2``                  ``buf``                     1
+``HB1xp67``, ``HB4xp67``   ``hb0``, ``hb1``            2
+``SDFHx1``                 ``flop0``, ``flop1``        2
+``TIELOx1``                ``tie0``, ``tie1``          2
+=========================  ======================  =====
 
 Every instance is named ``spare_<group>_<name>`` with a two-digit group
 number. ``tie0`` drives net ``spare_<group>_low0``, which holds every input of
@@ -1089,6 +1089,99 @@ An ungated leaf is a clock net that drives register clock pins with no clock
 gate between it and its port, and that drives no stage-one, lane capture or
 SRAM clock pin. The table of groups (*Spare groups*, generated from the DEF)
 gives each group's nearest ungated leaf of every clock.
+
+Metal-only ECO 3
+----------------
+
+Release 1.3 adds the record sequence bit and a new ``ID`` to release 1.2's
+routed database in metal alone. No cell is added, removed, moved or resized,
+the filler cells stay, and only wires change.
+
+Function
+~~~~~~~~
+
+Record bit 48 is the record sequence bit (*Flow stitcher interface*, section
+Flow record), and ``ID`` reads 0x46530003. In ``record_out`` the bit is the
+register ``rec_sequence``:
+
+- a take (``rec_valid`` and ``rec_ready`` at an edge, the core out of reset)
+  inverts it
+- at an edge with the core reset asserted and ``rec_valid`` 0 it is cleared
+- otherwise it holds
+
+The spare flop has no reset pin, so the clear is synchronous. It waits for
+``rec_valid`` to fall because the reset reaches the fix flop and the
+``rec_valid`` flop by different wires, and its assertion is asynchronous, so
+the two can see it at different edges. A clear that does not wait could
+change the bit of a record that is still offered, and the writer would then
+report a duplicate. ``rec_valid`` is 0 from the second edge of a core reset
+and a core reset lasts at least four cycles, so the bit is 0 before the reset
+ends. The take term is the D of ``record_taken``, which already holds the core
+reset, ``rec_valid`` and ``rec_ready``. An assertion in ``record_out`` holds
+that the bit changes only after a take or while ``rec_valid`` was 0.
+
+Logic
+~~~~~
+
+With the bit in the flop and ``QN`` its inverse, the next state is
+``(bit & !(!reset_n & !rec_valid)) ^ take``. A take needs ``rec_valid``, so it
+never meets the clear. Group 30, beside the record output, gives the cells:
+
+==================  =====================================================
+Spare               Use
+==================  =====================================================
+``spare_30_nor0``   clear, from the take term's core reset and ``rec_valid``
+``spare_30_nor1``   the bit unless cleared, from ``QN`` and the clear
+``spare_30_xor2``   next state, inverted by the take term
+``spare_30_flop0``  the bit, on the core_clk leaf of the nearest ``rec_data`` flop
+``spare_30_inv0``   the bit, into the port buffer of ``rec_data[48]``
+``spare_58_ao22``   ECO 1's read term of ``ID`` ORed into ``ring_rdata[0]``
+==================  =====================================================
+
+The port buffer of ``rec_data[48]`` stays and takes the bit. The old source,
+the ``rec_data[48]`` flop of the record queue, stays in place with its
+inverter and drives only its own hold loop. ``ID`` bit 0 becomes 1 through
+``ring_rdata[0]``, which has no enable pin and holds through logic at D. The
+term ORed in behind ECO 1's gate is ECO 1's read term of ``ID`` (the access
+runs, is a read and addresses ``ID``), never a decode of the address alone,
+which would load the bit while the register holds. The fix flop's ``SE``
+takes the nearest ``scan_en`` net, and the flop joins chain 7, one of the
+three shortest core_clk chains, at the link that it lengthens least, so every
+core chain holds 1,291 or 1,292 flops.
+
+Layout
+~~~~~~
+
+``flow/eco_sequence.tcl`` runs on a copy of release 1.2's final database. It
+finds every net and cell by query: the take term and its three inputs, the
+group with the shortest sum of distances to the take term and to the nearest
+``rec_data`` flop, that flop's clock leaf (which must reach ``core_clk``
+through buffers alone), the nearest ``scan_en`` net, the chain link, the port
+buffer and ECO 1's read term. It clears the wires of the 18 nets whose pins
+change and routes them again with the global router incrementally and the
+detailed router. A delay cell of the group goes ahead of ``D`` or ``SI`` only
+where the estimate after global routing leaves less than the flow's hold
+margin of 10 ps at either corner, and none was needed. The stage stops on an
+antenna violation, since diodes would be new cells, and it compares every
+instance's master, place and orientation with release 1.2's before it writes
+the database.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/flow_stitcher_eco3.toml`` judges the ECO 3 database with the same
+locked limits. Its [frozen] table starts from release 1.2's final DEF and
+keeps pins, pin order, outline, placement, base layers and the clock trees,
+with ``spare_30_flop0`` excepted from the clock-tree item, which counts it as
+a new sink. Cells added, removed, moved and resized must be 0, and the nets
+rerouted at most 24, from the trial run. Equivalence is proved against the
+synthesized netlist of ECO 3's patched RTL.
+
+``eco/eco3_spares.txt`` lists the spares in use with every signal pin and its
+net. The spare check holds them to the list and every other spare to ECO 2's
+rules, and the table of groups with used spares (*Spare groups and used
+spares*) gives each group's free cells. The four-state check also requires
+``rec_data[48]`` to be 0 at the end of reset.
 
 Differences from the first plan
 -------------------------------
