@@ -83,3 +83,33 @@ changed-windows-eco3:
 	mkdir -p $(ECO3_BUILD)
 	$(CHANGED_TOOL) --require-reached $(ECO2_FINAL_DEF) $(ECO3_FINAL_DEF) --reached $(ECO3_DRAWS) \
 	  > $(ECO3_BUILD)/changed_windows.txt; status=$$?; sed -n '/^changed windows/,$$p' $(ECO3_BUILD)/changed_windows.txt; exit $$status
+
+# OWN CHECKS OF THE SPARES, THE RESET AND THE CHAINS ON THE ECO 3 DATABASE
+# The spares in use are held to the committed list, every other spare to ECO 2's rules. The
+# four-state check also requires the sequence bit, which the earlier releases leave as unreset data.
+.PHONY: eco3-check-spares eco3-check-spares-bad eco3-spare-table-check eco3-check-four-state eco3-check-four-state-bad \
+  eco3-check-scan-shift-bad
+
+eco3-check-spares eco3-check-spares-bad:
+	test -s $(ECO3_FINAL_DEF)
+	$(ECO3_ON_DATABASE) $(if $(filter %-bad,$@),check-spares-used-bad,check-spares) SPARES_USED=$(ECO3_SPARES_USED)
+
+# The committed table of groups and used spares must match the database that make rebuilds.
+eco3-spare-table-check:
+	test -s $(ECO3_FINAL_DEF)
+	$(ECO3_ON_DATABASE) spare-table SPARES_USED=$(ECO3_SPARES_USED) SPARE_TABLE=$(ECO3_BUILD)/spare_groups.rst
+	diff $(ECO3_BUILD)/spare_groups.rst $(ECO_PROJECT)/doc/spare_groups_eco3.rst && echo "doc/spare_groups_eco3.rst matches the ECO 3 database"
+
+eco3-check-four-state:
+	test -s $(ECO3_FINAL_DEF)
+	$(ECO3_ON_DATABASE) check-four-state FOUR_STATE_SEQUENCE=1
+
+eco3-check-four-state-bad:
+	test -s $(ECO3_FINAL_DEF)
+	$(ECO3_ON_DATABASE) check-four-state-sequence-bad
+	$(ECO3_ON_DATABASE) check-four-state-bad FOUR_STATE_SEQUENCE=1
+
+eco3-check-scan-shift-bad:
+	test -s $(ECO3_FINAL_DEF)
+	$(ECO3_ON_DATABASE) check-scan-shift-bad check-scan-shift-tied-spare check-scan-shift-clocked-spare-bad \
+	  check-scan-shift-tied-flop-bad
