@@ -28,3 +28,91 @@ eco3-bench: $(ECO3_DESIGN)
 
 eco3-lock: $(ECO3_DESIGN)
 	signoff run $(ECO3_CONFIG) --only lock,design -j $(SIGNOFF_JOBS) --out build/signoff/eco3_lock
+
+# BAD CASES OF THE SEQUENCE BIT AND ID
+# Copies of the patched copy with one change made by hand. The sequence bit's assertion in the record
+# output is commented out first, because drawn mutants are simulated without assertions and it would
+# stop the run before the bench's own check. Each copy must fail its run at the check written for it.
+ECO3_BAD_CASES := $(ECO3_BUILD)/bad_cases
+ECO3_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(ECO_PROJECT)/design.json"))["clocks"][0]["period_ns"])')
+SEQUENCE_ASSERTION := 'assert property (@(posedge clk) (rec_sequence'
+
+.PHONY: eco3-bench-bad eco3-bench-clear-bad eco3-bench-valid-toggle-bad eco3-bench-ready-toggle-bad eco3-bench-reset-take-bad \
+  eco3-bench-no-toggle-bad eco3-bench-no-clear-bad eco3-bench-id-bad eco3-bench-assertion-bad
+
+# Copies the patched sources into $(1)/src, comments out the assertion if $(2) is 1, and replaces text
+# $(4) of rtl/$(3) with $(5).
+define eco3_bad_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO3_SRC) $(1)/src
+	$(if $(filter 1,$(2)),python3 $(ECO_PROJECT)/tests/cases/replace_text.py $(1)/src/rtl/record_out.sv \
+	  $(1)/src/rtl/record_out.sv --old $(SEQUENCE_ASSERTION) --new '// '$(SEQUENCE_ASSERTION))
+	python3 $(ECO_PROJECT)/tests/cases/replace_text.py $(1)/src/rtl/$(3) $(1)/src/rtl/$(3) --old $(4) --new $(5)
+endef
+
+eco3-bench-bad: eco3-bench-clear-bad eco3-bench-valid-toggle-bad eco3-bench-ready-toggle-bad eco3-bench-reset-take-bad \
+  eco3-bench-no-toggle-bad eco3-bench-no-clear-bad eco3-bench-id-bad eco3-bench-assertion-bad
+
+# The clear does not wait for rec_valid to fall, so a record waiting at a core reset loses its bit.
+eco3-bench-clear-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/clear,1,record_out.sv,'if (!rec_valid) begin',"if (1'b1) begin")
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/clear/src $(ECO3_BAD_CASES)/clear/run reset_core \
+	  'rec_data\[48\] changed from 1 to 0 after an edge in core reset at which'
+	grep '^ERROR .*CASE tc_reset_record_waiting edge 1 bit 1 FAIL' $(ECO3_BAD_CASES)/clear/run/run.log
+
+# The bit toggles on rec_valid alone, so it moves under backpressure.
+eco3-bench-valid-toggle-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/valid_toggle,1,record_out.sv,'end else if (rec_valid && rec_ready) begin',\
+	  'end else if (rec_valid) begin')
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/valid_toggle/src $(ECO3_BAD_CASES)/valid_toggle/run \
+	  workload 'rec_data\[48\] changed from . to . after an edge at which its record waited with rec_ready 0'
+
+# The bit toggles on rec_ready alone, so it moves while no record is offered.
+eco3-bench-ready-toggle-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/ready_toggle,1,record_out.sv,'end else if (rec_valid && rec_ready) begin',\
+	  'end else if (rec_ready) begin')
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/ready_toggle/src $(ECO3_BAD_CASES)/ready_toggle/run \
+	  basic 'rec_data\[48\] changed from . to . after an edge with rec_valid 0 outside core reset'
+
+# A take at an edge in core reset toggles the bit.
+eco3-bench-reset-take-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/reset_take,1,record_out.sv,'end else if (rec_valid && rec_ready) begin',\
+	  'end\n    if (rec_valid && rec_ready) begin')
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/reset_take/src $(ECO3_BAD_CASES)/reset_take/run \
+	  reset_core 'rec_data\[48\] changed from . to . after an edge in core reset at which a record was taken'
+
+# The bit never toggles: the record comparison sees 0 in the second record.
+eco3-bench-no-toggle-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/no_toggle,1,record_out.sv,'rec_sequence <= !rec_sequence;',\
+	  'rec_sequence <= rec_sequence;')
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/no_toggle/src $(ECO3_BAD_CASES)/no_toggle/run basic \
+	  'record mismatch .*, bit 48 is 0 in record 2 after the core reset'
+
+# The core reset never clears the bit.
+eco3-bench-no-clear-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/no_clear,1,record_out.sv,"rec_sequence <= 1'b0;",'rec_sequence <= rec_sequence;')
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/no_clear/src $(ECO3_BAD_CASES)/no_clear/run reset_core \
+	  'rec_data\[48\] is 1 in the first cycle out of core reset, expected 0'
+	grep '^ERROR .*record mismatch .*, bit 48 is 1 in record 1 after the core reset' $(ECO3_BAD_CASES)/no_clear/run/run.log
+
+# ID left at release 1.2's value, read after reset, next to other reads and, in the second run, in the
+# first cycle after a core reset.
+eco3-bench-id-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/id,0,fs_pkg.sv,"32'h4653_0003","32'h4653_0002")
+	bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/id/src $(ECO3_BAD_CASES)/id/run basic \
+	  'register 00 after reset reads 46530002, expected 46530003'
+	grep '^ERROR .*register 00 read next to other reads reads 46530002, expected 46530003' $(ECO3_BAD_CASES)/id/run/run.log
+	$(ECO3_BAD_CASES)/id/run/obj/bench +verilator+seed+1 +test=reset_core +period_ns=$(ECO3_PERIOD) \
+	  > $(ECO3_BAD_CASES)/id/run/reset_core.log 2>&1 || true
+	grep -x 'BENCH FAIL' $(ECO3_BAD_CASES)/id/run/reset_core.log
+	grep '^ERROR .*register 00 read in the first cycle after a core reset reads 46530002, expected 46530003' \
+	  $(ECO3_BAD_CASES)/id/run/reset_core.log
+
+# The clear that does not wait for rec_valid, with the assertion of the record output left in: the
+# assertion stops the run at the first core reset that finds a record waiting.
+eco3-bench-assertion-bad: $(ECO3_DESIGN)
+	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/assertion,0,record_out.sv,'if (!rec_valid) begin',"if (1'b1) begin")
+	! bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/assertion/src $(ECO3_BAD_CASES)/assertion/run \
+	  reset_core 'no pattern'
+	grep 'Assertion failed in .*u_record_out' $(ECO3_BAD_CASES)/assertion/run/run.log
