@@ -109,8 +109,9 @@ eco3-bench-id-bad: $(ECO3_DESIGN)
 	grep '^ERROR .*register 00 read in the first cycle after a core reset reads 46530002, expected 46530003' \
 	  $(ECO3_BAD_CASES)/id/run/reset_core.log
 
-# The clear that does not wait for rec_valid, with the assertion of the record output left in: the
-# assertion stops the run at the first core reset that finds a record waiting.
+# The clear that does not wait for rec_valid, with the assertion of the record output left in. The
+# assertion stops the run with no verdict, which the bad-case script reports as not seen, so its
+# result is inverted and the assertion's message is required instead.
 eco3-bench-assertion-bad: $(ECO3_DESIGN)
 	$(call eco3_bad_copy,$(ECO3_BAD_CASES)/assertion,0,record_out.sv,'if (!rec_valid) begin',"if (1'b1) begin")
 	! bash $(ECO_PROJECT)/scripts/eco_bad_case.sh $(ECO3_BAD_CASES)/assertion/src $(ECO3_BAD_CASES)/assertion/run \
