@@ -26,7 +26,7 @@ include tools/eco.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
-  equivalence-placed eco-bench eco2-lock changed-windows-case changed-windows-bad
+  equivalence-placed eco-bench eco2-lock eco3-bench changed-windows-case changed-windows-bad
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)

@@ -541,3 +541,57 @@ plan carries each fix. No requirement was eased.
        cases fail; the table of groups (*Spare groups*) is checked against
        the database by ``make eco2-spare-table-check``.
      - covered
+
+Metal-only ECO 3
+----------------
+
+The record sequence bit and the new ``ID`` (*Flow stitcher specification*,
+section Metal-only ECO 3) were reviewed the same way before the change was
+made, with record traffic with and without backpressure, a core reset with a
+record waiting, the other resets, scan shift, a ring read of ``ID`` next to
+other accesses, and the budgets of the new paths. Two faults were shown, and
+the plan carries each fix. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The revision bit is ORed in without the load condition of the read
+       data register. A read of ``IDLE_TIMEOUT`` leaves 0x6C in
+       ``ring_rdata``; an ``ID`` access is captured and a core reset begins
+       before it runs, so the RTL's register holds 0x6C while a term of
+       address 0 and a read alone loads bit 0 = 1. Equivalence fails on
+       ``ring_rdata[0]``.
+     - serious
+     - The term is ECO 1's gated read term of ``ID`` (the access runs, is a
+       read and addresses ``ID``), ORed into the D of ``ring_rdata[0]``
+       behind ECO 1's gate. The stage checks that it finds exactly that net.
+     - The ECO 3 sign-off run's equiv and rtl checks against the patched RTL.
+       The bench reads ``ID`` right after four other reads (``basic``) and in
+       the first cycle after a core reset, after a read of ``IDLE_TIMEOUT``
+       (``reset_core``). A copy of the RTL that loads the bit on the address
+       alone still passes those runs, since the fault cannot be seen at the
+       ports, so equivalence alone covers it.
+     - covered by equivalence
+   * - M2
+     - The sequence bit can clear one edge before ``rec_valid`` falls. The
+       reset reaches the fix flop and ``rec_valid`` by different wires, so a
+       record waiting under backpressure with bit 1 is offered with bit 0
+       for one edge, the writer takes it and reports a duplicate.
+     - medium
+     - The clear is taken only at an edge at which the core reset is asserted
+       and ``rec_valid`` is 0, from the take term's own reset and
+       ``rec_valid`` inputs. The patch carries the same rule.
+     - An assertion in the patched ``record_out``; the bench judges
+       ``rec_data[48]`` in every cycle and ``reset_core`` starts four core
+       resets with a record waiting, raising ``rec_ready`` at the first,
+       second or third edge (run record *ECO 3 bench*). A copy whose clear
+       does not wait fails. Equivalence of the ECO 3 netlist.
+     - covered
