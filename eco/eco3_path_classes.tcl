@@ -8,4 +8,5 @@ lappend func_classes \
   {eco3_revision {revision bit, into ring_rdata[0]} {setup hold} {} {{pins u_control_regs/ring_rdata\[0\]$_DFFE_PP_/D}}}
 lappend shift_classes \
   {eco3_scan_in {scan link into the fix flop} {setup hold} {} {{pins spare_30_flop0/SI}}} \
-  {eco3_scan_out {scan link out of the fix flop} {setup hold} {{cells spare_30_flop0}} {}}
+  {eco3_scan_out {scan link out of the fix flop} {setup hold} {{cells spare_30_flop0}}
+    {{pins u_conn_update/wb_data\[1273\]$_DFFE_PP_/SI}}}
