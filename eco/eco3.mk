@@ -7,6 +7,8 @@ ECO3_SRC := $(ECO3_BUILD)/src
 ECO3_DESIGN := $(ECO3_SRC)/design.json
 ECO3_RTL_FILES = $(addprefix $(ECO3_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_PROJECT)/design.json"))["files"]))'))
 ECO3_CONFIG := signoff/flow_stitcher_eco3.toml
+# The resynthesized patched RTL, the reference of the sign-off's equivalence (built in tools/eco.mk).
+ECO3_NETLIST := $(ECO3_BUILD)/synth/flow_stitcher.v
 
 .PHONY: eco3-source eco3-bench eco3-lock
 
