@@ -118,7 +118,6 @@ equivalence-eco2: $(ECO2_FINAL_DEF)
 # Synthesis of ECO 3's patched copy, which the sign-off's equivalence takes as its reference, and the
 # ECO stage on a copy of release 1.2's final database in a flow variant of its own, eco3. The flow's
 # final report and GDS merge then finish it.
-ECO3_NETLIST := $(ECO3_BUILD)/synth/flow_stitcher.v
 ECO3_ORFS_RESULTS := $(ORFS_DIR)/results/asap7/flow_stitcher/eco3
 ORFS_ECO3 = $(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOOLS_PROJECT)/flow/config.mk \
   WORK_HOME=$(ORFS_DIR) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=/usr/local/bin/laypnr NUM_CORES=$(THREADS) \
