@@ -53,3 +53,21 @@ flow_stitcher_eco2,setup_slack_ns,0.088768
 flow_stitcher_eco2,synth_cells,45638
 flow_stitcher_eco2,timed_endpoints,56721
 flow_stitcher_eco2,wire_length_um,510140
+flow_stitcher_eco3,bench_cycles,18039
+flow_stitcher_eco3,bench_drain_rate_milli,983
+flow_stitcher_eco3,bench_dropped_descriptors,0
+flow_stitcher_eco3,bench_lane_to_record_cycles,17
+flow_stitcher_eco3,bench_latency_cycles,10
+flow_stitcher_eco3,cell_area_um2,8746.21
+flow_stitcher_eco3,core_area_um2,37123.6
+flow_stitcher_eco3,die_area_um2,38842.9
+flow_stitcher_eco3,excepted_endpoints,2046
+flow_stitcher_eco3,exceptions,33
+flow_stitcher_eco3,hold_slack_ns,0.010192
+flow_stitcher_eco3,max_delays_ns,0.4
+flow_stitcher_eco3,period_ns,0.94118
+flow_stitcher_eco3,power_mw,97.3316
+flow_stitcher_eco3,setup_slack_ns,0.050981
+flow_stitcher_eco3,synth_cells,45491
+flow_stitcher_eco3,timed_endpoints,56725
+flow_stitcher_eco3,wire_length_um,510334
