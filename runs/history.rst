@@ -1,7 +1,7 @@
 Release history
 ===============
 
-The flow stitcher has three releases, each a database that ``make`` rebuilds
+The flow stitcher has four releases, each a database that ``make`` rebuilds
 from its own commit, and each signed off by the sign-off command with its own
 configuration. This note keeps the status of each release, what was closed on
 the way and the open items in full. The README keeps a short form of the
@@ -20,7 +20,8 @@ Release       Commit    Database and DEF MD5                  Record
                         3a3f0dea7811248bedd55adda1ad33c1      counters*
 1.2           368775d   ``build/eco2/final``,                 *Spare cells ECO 2 and release 1.2*,
                         4b512ef8defdb7358e17e82694ea2cae      run SC2 and the ``--release`` run
-1.3                     metal-only ECO 3
+1.3           0d96bb7   ``build/eco3/final``,                 *Metal-only ECO 3 and release 1.3*,
+                        28acad90ead7dade405d2c4fbae8d2ba      runs E3-3 and E3-4
 ============  ========  ====================================  ======================================
 
 Release 1.2 is the ECO 2 database, and its hand-off views (GDS, LEF, Liberty at
@@ -32,8 +33,26 @@ eco2-layout`` rebuilds it. The RTL, scripts and databases of releases 1.0 and
 ``make signoff-run`` and ``make eco-signoff-run`` judge them with their own
 configurations.
 
-Release 1.3 keeps its row here and in the README's status for its own
-commits to fill.
+Status of release 1.3
+---------------------
+
+Release 1.3 is commit 0d96bb7, whose build inputs are those of 916cfba (it
+adds the records). It makes record bit 48 the record sequence
+bit and sets ``ID`` to 0x46530003 by a metal-only ECO on release 1.2's routed
+database (ECO 3), with six spares of groups 30 and 58. No cell was added,
+removed, moved or resized, and only 19 nets were routed again. Its hand-off
+views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode
+and the pin table), lane capture margins, path classes and placement picture
+come from the ECO 3 database, and ``make eco3-layout`` rebuilds it.
+
+On a clean clone, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt releases 1.0
+to 1.3 with their DEF MD5s and gave SIGNOFF PASS for ECO 3's configuration
+(``signoff/flow_stitcher_eco3.toml``) with every own check of the ECO 3
+database passing (run E3-3, 17 of 17 steps; its first pass at commit 7e684c1
+lacked the resynthesized netlist, and the second ran at 916cfba). ``signoff run
+signoff/flow_stitcher_eco3.toml --release`` then passed on that build at 0d96bb7 with nothing open (30 checks, record
+included)
+(run E3-4). The README's table of targets takes its figures from run E3-3.
 
 Status of release 1.2
 ---------------------
@@ -59,6 +78,13 @@ and none is carried over from release 1.1.
 
 Since release 1.2
 -----------------
+
+- The README was cut to its short form. Its history went here and its list
+  of make targets to *Flow stitcher build and test targets*.
+- ECO 3 and release 1.3 (above, and *Metal-only ECO 3 and release 1.3*). CI
+  runs ECO 3's lock, design and bench checks on its patched copy; on a clean
+  clone of commit 916cfba, with an empty HOME, ``make ci`` passed 16 of 16
+  steps in 13 minutes.
 
 - Run T1: on a new machine with version 1.6d of the sign-off command, ``make
   signoff SIGNOFF_FLAGS=--record`` on commit ca6c455 rebuilt all three
@@ -155,6 +181,16 @@ Closed
 Open
 ----
 
+- The DRC deck runs on a fifth of the die's windows in each draw. ECO 3
+  changed the wires of 38 of the 425 windows. Three of them were reached by
+  none of the 29 draws on the 1.3 GDS (run E3-D), and their wires were not
+  checked by the deck: column 18 row 1 (one segment), column 17 row 7 (10
+  segments of one net) and column 17 row 8 (11 segments of three nets).
+  Listed in ``signoff/pending`` as ``drc_changed_windows``.
+- ECO 3's revision path is the worst setup path at SS, +51.0 ps against
+  +88.8 ps before, since ECO 1's read data of ``ring_rdata[0]`` now runs to
+  the AO22 of group 58 and back. Its load condition (review finding M1) can't
+  be seen at the ports, so equivalence alone covers it.
 - The DRC deck runs on a fifth of the die's windows in each draw. ECO 2
   changed cells or wires in 128 of the 425 windows. Four of them were reached
   by none of the 74 draws on the 1.2 GDS, and their changes were not checked

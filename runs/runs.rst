@@ -271,6 +271,51 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - release 1.2's netlist: 1,099 cells in write-buffer entries 14 and 15
      - ``fill_probe.rst``
+   * - E3-1
+     - ba69d98 (stage), ``make eco3-layout`` and ECO 3's sign-off with the old bench
+     - ECO 3 on release 1.2: equiv, rtl, frozen, slack, clocks, routing, LVS, DRC pass; bench, gatesim, power, IR fail on the bench's old expectations
+     - sign-off SS +51.0 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%, 0 cells changed, 19 nets rerouted
+     - ``eco3.rst``
+   * - E3-2
+     - 4a3597c, ECO 3's sign-off with the updated bench
+     - 29 checks pass; record fails (no row before a recorded run)
+     - sign-off SS +51.0 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco3.rst``, ``eco3_bench.rst``
+   * - E3-3
+     - 7e684c1, then 916cfba in the same clone, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
+     - releases 1.0 to 1.3 rebuilt with their DEF MD5s, ECO 3 sign-off: SIGNOFF PASS; 17 of 17 steps (second pass)
+     - sign-off SS +51.0 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco3.rst``
+   * - E3-4
+     - 0d96bb7 on run E3-3's build, ``signoff run signoff/flow_stitcher_eco3.toml --release``
+     - ECO 3 release bars: SIGNOFF PASS, 30 checks, nothing open
+     - sign-off SS +51.0 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco3.rst``
+   * - E3-D
+     - 4a3597c's database (DEF MD5 28acad90...), ``make eco3-drc-seeds``, seeds 1 to 28
+     - DRC draws on the 1.3 GDS: 35 of the 38 windows that ECO 3 changed reached, stop rule met
+     - not timed
+     - not timed
+     - not routed again
+     - 0 beyond stock rules in 29 draws
+     - 53,438 / 57.6%
+     - ``eco3.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
