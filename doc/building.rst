@@ -33,7 +33,9 @@ and keeping going after a failure:
 - the scan shift and four-state checks on the placed netlist with their bad
   cases, and equivalence of the placed netlist with the RTL;
 - ECO 1's lock, design and bench checks on the patched copy (``make
-  eco-bench``) and ECO 2's lock and design checks (``make eco2-lock``);
+  eco-bench``), ECO 2's lock and design checks (``make eco2-lock``) and
+  ECO 3's lock, design and bench checks on its own patched copy (``make
+  eco3-bench``);
 - the changed-window script on its own small case and bad inputs.
 
 It ends with a line ``N passed, N failed``. The layouts of the ECOs, their
@@ -47,15 +49,22 @@ Sign-off
 release 1.0's layout to GDS, ECO 1 (``make eco-layout``: the patched copy, its
 synthesis and the ECO stage into ``build/eco1/final``), ECO 2 (``make
 eco2-layout``: the spare sites and the spare stage into ``build/eco2/final``),
-ECO 2's whole sign-off run (``build/signoff/eco2``), the own checks of the
-ECO 2 database and its table of groups, its equivalence with the patched RTL,
-the hand-off views of both modes and their check, the lane capture margins,
-the worst path of each class and the placement picture, all from the ECO 2
-database.
+ECO 3 (``make eco3-layout``: the metal-only stage into ``build/eco3/final``),
+ECO 3's whole sign-off run (``build/signoff/eco3``), the own checks of the
+ECO 3 database and its table of groups with used spares, its equivalence with
+ECO 3's patched RTL, the hand-off views of both modes and their check, the
+lane capture margins, the worst path of each class and the placement picture,
+all from the ECO 3 database. The ``eco3-`` targets run each of these alone,
+``make eco3-trial`` stops the stage after global routing, ``make
+eco3-drc-seeds`` draws DRC windows on the 1.3 GDS and ``make
+changed-windows-eco3`` lists the changed windows that no draw reached. The bad
+cases of ECO 3 are ``eco3-bench-bad``, ``eco3-check-spares-bad``,
+``eco3-check-four-state-bad`` and ``eco3-check-scan-shift-bad``.
 
-With ``SIGNOFF_EARLIER=1`` it also runs the sign-off of release 1.0's and
-ECO 1's configurations on their databases (``build/signoff/full``,
-``build/signoff/eco1``), which adds about an hour. Run SC2 took 97 minutes
+With ``SIGNOFF_EARLIER=1`` it also runs the sign-off of release 1.0's, ECO
+1's and ECO 2's configurations on their databases (``build/signoff/full``,
+``build/signoff/eco1``, ``build/signoff/eco2``), which adds about an hour and
+a half. Run SC2 took 97 minutes
 with it. ``make signoff SIGNOFF_FLAGS=--record`` also renews
 ``runs/signoff.csv`` for the configurations that run and writes the lane
 margin and path class reports into ``runs/``. Otherwise they go under
