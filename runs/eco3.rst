@@ -102,6 +102,30 @@ build at commit 0d96bb7, passed with nothing open in 29 minutes::
 On a clean clone of commit 916cfba with an empty HOME, ``make ci`` passed 16
 of 16 steps in 13 minutes, ``eco3-bench`` among them.
 
+Rebuild on a new machine
+------------------------
+
+The machine was replaced after release 1.3. On the new one, with the same
+sign-off 1.6d, ``make signoff`` on a clean clone of commit b0ddaaf with an
+empty HOME (run N1) rebuilt releases 1.0 to 1.3 with the same DEF MD5s
+(84264421..., 3a3f0dea..., 4b512ef8..., 28acad90...) and passed 17 of 17
+steps in 49 minutes. Its sign-off figures equal those that run E3-3 recorded
+in ``runs/signoff.csv``, and the record check passed 20 of 20::
+
+    PASS eco3-signoff-run (1914 s, log build/signoff-steps/eco3-signoff-run.log)
+    figures: ... setup_slack_ns=0.050981 hold_slack_ns=0.010192 ... power_mw=97.332
+    SIGNOFF PASS flow_stitcher_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    17 passed, 0 failed
+
+Run N2, ``signoff run signoff/flow_stitcher_eco3.toml --release`` on run N1's
+build, passed with nothing open in 31 minutes. Its mutant draw caught 29 of 30
+and 20 of 20 control mutants. The survivor, mutant 26 on the merge's admission
+guard, is proved equivalent to the RTL in *Mutant 26: proof that it is
+equivalent*. Coverage was 99.6% of lines and 99.4% of branches. ``make ci``
+on another clean clone of b0ddaaf passed 16 of 16 steps in 17 minutes while run N1 shared the machine.
+The lane margins and path classes were not written again, since these runs
+did not record.
+
 Targets before and after
 ------------------------
 

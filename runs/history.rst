@@ -50,9 +50,11 @@ to 1.3 with their DEF MD5s and gave SIGNOFF PASS for ECO 3's configuration
 (``signoff/flow_stitcher_eco3.toml``) with every own check of the ECO 3
 database passing (run E3-3, 17 of 17 steps; its first pass at commit 7e684c1
 lacked the resynthesized netlist, and the second ran at 916cfba). ``signoff run
-signoff/flow_stitcher_eco3.toml --release`` then passed on that build at 0d96bb7 with nothing open (30 checks, record
-included)
-(run E3-4). The README's table of targets takes its figures from run E3-3.
+signoff/flow_stitcher_eco3.toml --release`` then passed on that build at
+0d96bb7 with nothing open (30 checks, record included) (run E3-4). The
+README's table of targets takes its figures from run E3-3. After the machine
+was replaced, the same two runs on a clean clone of b0ddaaf (runs N1 and N2)
+gave the same DEF MD5s, the same recorded figures and SIGNOFF PASS in both.
 
 Status of release 1.2
 ---------------------

@@ -316,6 +316,24 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules in 29 draws
      - 53,438 / 57.6%
      - ``eco3.rst``
+   * - N1
+     - b0ddaaf, ``make signoff`` on a clean clone on a new machine, sign-off 1.6d
+     - releases 1.0 to 1.3 rebuilt with their DEF MD5s, ECO 3 sign-off: SIGNOFF PASS; 17 of 17 steps in 49 minutes
+     - sign-off SS +51.0 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco3.rst``
+   * - N2
+     - b0ddaaf on run N1's build, ``signoff run signoff/flow_stitcher_eco3.toml --release``
+     - ECO 3 release bars: SIGNOFF PASS, 30 checks, nothing open, 31 minutes
+     - sign-off SS +51.0 / 0 (func), +98.1 (shift)
+     - sign-off FF +10.2 (both modes)
+     - 0 at global route
+     - 0 beyond stock rules
+     - 53,438 / 57.6%
+     - ``eco3.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

@@ -19,7 +19,7 @@ release 1.2's.*
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 1.3, metal-only ECO 3 | 0d96bb7 | E3-3, `make signoff` on a clean clone of 916cfba; then `--release` (run E3-4) | SIGNOFF PASS for ECO 3's configuration, 17 of 17 steps; `--release` 30 checks, nothing open |
+| 1.3, metal-only ECO 3 | 0d96bb7 | E3-3, `make signoff` on a clean clone of 916cfba; then `--release` (run E3-4); again on a new machine at b0ddaaf (runs N1, N2) | SIGNOFF PASS for ECO 3's configuration, 17 of 17 steps; `--release` 30 checks, nothing open |
 | 1.2, spare cells ECO 2 | 368775d | SC2, `make signoff` on a clean clone, then `--release`; T1 and T3 later | SIGNOFF PASS for releases 1.0, 1.1 and 1.2; `--release` 30 checks, nothing open |
 
 Release 1.3 makes record bit 48 the record sequence bit (0 in the first record after a core reset,
@@ -28,7 +28,7 @@ database. Six spares of groups 30 and 58 are wired in, and no cell was added, re
 resized (*Metal-only ECO 3 and release 1.3* in `runs/`). On any later commit `make layout`,
 `make eco-layout`, `make eco2-layout` and `make eco3-layout` rebuild the DEFs of releases 1.0 to
 1.3 exactly (MD5 84264421..., 3a3f0dea..., 4b512ef8... and 28acad90ead7dade405d2c4fbae8d2ba,
-run E3-3), and `make signoff SIGNOFF_EARLIER=1` also signs off releases 1.0 to 1.2 with their own
+runs E3-3 and N1), and `make signoff SIGNOFF_EARLIER=1` also signs off releases 1.0 to 1.2 with their own
 configurations.
 
 The figures below come from run E3-3 (commit 916cfba) on the ECO 3 database that release 1.3
@@ -93,8 +93,8 @@ runs.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the mutant proofs, the flow through global placement with the
 early sign-off run and the project's own checks with their bad cases, and ends with a line
-`N passed, N failed`. On a clean clone of commit 916cfba, with an empty HOME, it passed 16 of 16
-steps in 13 minutes. `make signoff` rebuilds every release from a clean checkout and signs off the
+`N passed, N failed`. On a clean clone of commit b0ddaaf, with an empty HOME, it passed 16 of 16
+steps in 17 minutes beside run N1. `make signoff` rebuilds every release from a clean checkout and signs off the
 ECO 3 database. Every target is described in *Flow stitcher build and test targets* in `doc/`.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
