@@ -144,8 +144,9 @@ in a probe and argued the bound from the merge's guard ``in_flight + wb_count + 
 last admission before the buffer fills, C1 is empty in at least three cycles before that
 descriptor's own write, and each of them drains a record. We set out to prove it, in three parts under
 ``scripts/formal/``, with SymbiYosys (``sby``), smtbmc and yices on the patched copy's RTL
-(``make mutant-proof-write-buffer``). Each part takes the others' properties as given, and each
-property is proved by induction over all steps, so the circle closes step by step.
+(``make mutant-proof-write-buffer``). Each part takes the others' properties as given. The circle
+closes step by step only where a part's properties in one step rest on the others' properties in
+earlier steps, which the bookkeeping part does not yet meet (see the end of this section).
 
 =============  ===========================================  ==================================  ====================
 Part (task)    Model                                        Proved                              Taken as given
@@ -203,16 +204,115 @@ The bookkeeping part reached no answer. PDR (``abc pdr``) and k-induction with y
 forms of it, and k-induction with z3 on one, each for 5 to 30 minutes: a bare total order of
 ``wb_older`` with transitivity, a queue of entries in age order, and ranks of age (the committed form
 keeps a rank over the whole buffer and one over each bank). PDR proved the order and transitivity
-of the first form and left the count and distinct IDs open. Even the distinct IDs alone, which one
-allocation step keeps, found no answer by 1-induction in five minutes on the connection update alone, so the difficulty seems to lie in the model of ``conn_update`` and not in
-the order. We did not find the cause. The bound with the bookkeeping asserted instead of assumed ran
-15 minutes without an answer too.
+of the first form and left the count and distinct IDs open. The bound with the bookkeeping asserted
+instead of assumed ran 15 minutes without an answer too.
 
-The target therefore fails, and mutants 18, 20 and 107 are not proved. What stands is that the
+Run WB1
+~~~~~~~
+
+Run WB1 repeated both targets on commit b0ddaaf, whose proof files are those of 919485d, and then
+tried to make the bookkeeping part decide by k-induction with stronger properties. The RTL was not
+changed. Each attempt below ran on the connection update alone with the same assumptions, one solver
+thread for the induction. Some were also run with ``WB_DEPTH`` lowered in a copy of ``fs_pkg.sv``, to
+see how the time grows with the number of entries. Those copies only measure and prove nothing.
+
+===============  ==============================================  ==========
+Task             Result                                          Time
+===============  ==============================================  ==========
+``table``        PASS, k-induction (depth 12)                    5 s
+``table_cover``  PASS, hit at step 7, init at step 10            4 s
+``bound``        PASS, k-induction (depth 12)                    34 s
+``books``        TIMEOUT, no answer (PDR)                        1,800 s
+``bad``          FAIL at step 10, as required                    15 s
+===============  ==============================================  ==========
+
+``make mutant-proof-write-buffer`` took 30.8 minutes in all and failed on ``books`` with ``DONE (TIMEOUT, rc=8)``. The bad case
+failed where it must::
+
+    summary:   failed assertion merge_update_check._witness_.check_assert_merge_update_check_v_46_12596 at merge_update_check.v:46.7-46.24 step 10
+    DONE (FAIL, rc=2)
+
+The second round read the stall of yices on the distinct IDs as a property of the model. It is the
+solver's. The same 1-induction, which one allocation step keeps, is proved by z3 in under a second,
+while yices gave no answer in 4 minutes. The order is not the cause either. Given as a plain formula,
+"a nonempty set of 16 entries under a strict total order has an entry that no other is older than"
+was left unanswered for 2 minutes by z3 and by yices alike, so a solver cannot find the oldest entry
+from the order alone. Every form therefore needs a witness for the oldest entry of each set, which
+the drain takes, and the count stays open without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - Form (properties in one induction unless noted)
+     - Entries
+     - Result
+   * - order alone (exactly one of two valid entries older, transitive)
+     - 16
+     - PASS, yices 77 s, z3 77 s
+   * - distinct IDs alone
+     - 16
+     - PASS, z3 under 1 s, yices none in 240 s
+   * - committed ranks, ranks alone
+     - 4
+     - PASS, z3 3 s
+   * - committed ranks, ranks alone
+     - 8, 16
+     - none in 150 s (8) and 300 s (16), z3
+   * - committed ranks, count with the rest assumed
+     - 16
+     - none in 300 s, z3
+   * - order, distinct IDs, count
+     - 16
+     - none in 900 s (yices) and 300 s (z3)
+   * - order, distinct IDs, count, oldest and next entry of each set found from the order
+     - 4
+     - PASS, z3 1 s
+   * - the same
+     - 8, 16
+     - none in 150 s (8) and 600 s (16), z3
+   * - the same, oldest and next with the rest assumed
+     - 8
+     - PASS, z3 141 s
+   * - pointers: the proof's own oldest and next entry of each set, with order, IDs, count and single leaving
+     - 4, 5
+     - PASS, z3 4 s (4) and 29 s (5)
+   * - pointers, as above
+     - 6
+     - PASS, yices 99 s, z3 none in 200 s
+   * - pointers, as above
+     - 8, 16
+     - none in 200 s to 400 s (z3, yices, PDR)
+   * - pointers, one property a task, all of them assumed in the step before
+     - 6
+     - PASS, yices 3 s to 24 s each
+   * - pointers, one property a task, as above
+     - 16
+     - count PASS, yices 13 s. Transitivity, oldest and next none in 400 s
+
+The pointer form replaces the ranks with registers of the proof: for each set (the buffer and each
+bank) the oldest entry, and for each entry the next younger one. An entry that leaves hands its
+place to its next, and a new entry becomes the next of the youngest. Every property then asks for
+one named entry, and none needs a count, so the solver should never have to search for the oldest.
+It proves at up to six entries, but the time grows several times over with each entry added, so
+sixteen entries lie out of reach at this rate. Splitting the induction into one task for each property,
+each assuming all of them in the step before, is sound by induction on the step, and it cut the
+six-entry time from 99 s to 24 s for the slowest task. At sixteen entries only the count decided.
+None of these forms is committed, because none decides at the buffer's real depth.
+
+The target therefore still fails, and mutants 18, 20 and 107 are not proved. What stands is that the
 bound holds in every run of the merge and connection update whose buffer keeps its count, its IDs
 distinct and its ages ordered. Those three are checked in every bench run by the RTL's own
 assertions (``$countones(wb_valid) == wb_count``, no duplicate IDs, ``$onehot0(drain)`` and
 ``drain_any == |drain``), which is simulation and not proof.
+
+The three parts also do not yet close their circle. ``books`` assumes "no allocation into a full
+buffer" (``room``) in the same step in which it asserts the bookkeeping, and ``bound`` assumes the
+bookkeeping in the same step in which it proves ``room``. ``room`` depends on the registers alone,
+so a step in which both failed together would be cut from both proofs. ``books`` must take ``room``
+from the step before (a register of it), which is all its induction uses, since a step's allocation
+only changes the next step's registers. This was not changed, because the part cannot be run to an
+answer either way. ``init_alone`` has no such gap, since an init can always be left out of a step.
 
 Draws
 -----
@@ -255,8 +355,10 @@ What failed or was left open
 ----------------------------
 
 - Seed 3's mutants 18 and 20 and seed 4's control mutant 107 still survive. Their proof rests on the
-  bookkeeping part, which is undecided (The write-buffer bound). No test can kill them if the bound
-  holds.
+  bookkeeping part, which is undecided in runs of up to 30 minutes and in the forms of run WB1 (The
+  write-buffer bound). No test can kill them if the bound holds.
+- The bookkeeping part assumes ``room`` in the same step as its assertions, while ``bound`` proves
+  ``room`` from them, so the three parts' circle does not close as written (The write-buffer bound).
 - Seed 4's mutant 0 is killed only by ``make eco-bench-retry-carry``, outside the sign-off bench, so
   every draw still counts it as survived. That target and the proof targets are not CI steps.
 - The proofs' assumption that ``control_regs`` holds a command until the table takes it is our
