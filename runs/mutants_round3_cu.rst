@@ -1,5 +1,5 @@
 Mutant draws, third round: write buffer, counter carry and ring withdrawal
-=========================================================================
+==========================================================================
 
 Six survivors of the extra draws on the patched copy were left from the second round (seeds 3 to 5,
 *Patched bench: counter carry and mutant draws*, section Survivors). Three lie in the write buffer of ``conn_update``,
@@ -146,21 +146,29 @@ descriptor's own write, and each of them drains a record. We set out to prove it
 ``scripts/formal/``, with SymbiYosys (``sby``), smtbmc and yices on the patched copy's RTL
 (``make mutant-proof-write-buffer``). Each part takes the others' properties as given. The circle
 closes step by step only where a part's properties in one step rest on the others' properties in
-earlier steps, which the bookkeeping part does not yet meet (see the end of this section).
+earlier steps. The bookkeeping part first broke that rule and now keeps it (see the end of this
+section).
 
-=============  ===========================================  ==================================  ====================
-Part (task)    Model                                        Proved                              Taken as given
-=============  ===========================================  ==================================  ====================
-``table``      ``ts_merge``, ``key_table``, ``conn_update``  a hit at K2 was admitted five      commands held until
-               as wired in the core                         cycles before, an init comes only   the table takes them
-                                                            with C1 to C4 empty and no hit
-``bound``      ``ts_merge``, ``conn_update``, key table's   in_flight + wb_count <= 16,         the first part, the
-               outputs free                                 wb_count <= 13, entries 14 and 15   bookkeeping
-                                                            never valid or written, no
-                                                            allocation into a full buffer
-``books``      ``conn_update`` alone, inputs free           wb_count equals the valid entries,  the first part, no
-                                                            IDs distinct, ages ordered          allocation when full
-=============  ===========================================  ==================================  ====================
+.. list-table::
+   :header-rows: 1
+
+   * - Part (task)
+     - Model
+     - Proved
+     - Taken as given
+   * - ``table``
+     - ``ts_merge``, ``key_table``, ``conn_update`` as wired in the core
+     - a hit at K2 was admitted five cycles before, an init comes only with C1 to C4 empty and no hit
+     - commands held until the table takes them
+   * - ``bound``
+     - ``ts_merge``, ``conn_update``, key table's outputs free
+     - in_flight + wb_count <= 16, wb_count <= 13, entries 14 and 15 never valid or written, no
+       allocation into a full buffer
+     - the first part, the bookkeeping
+   * - ``books``
+     - ``conn_update`` alone, inputs free
+     - wb_count equals the valid entries, IDs distinct, ages ordered
+     - the first part, no allocation when full in the step before
 
 Every input outside the model is free in every step, among them the reorder-buffer heads, the
 record queue's count, the configuration and the cycle count. The SRAM macros are replaced by models
@@ -311,8 +319,11 @@ buffer" (``room``) in the same step in which it asserts the bookkeeping, and ``b
 bookkeeping in the same step in which it proves ``room``. ``room`` depends on the registers alone,
 so a step in which both failed together would be cut from both proofs. ``books`` must take ``room``
 from the step before (a register of it), which is all its induction uses, since a step's allocation
-only changes the next step's registers. This was not changed, because the part cannot be run to an
-answer either way. ``init_alone`` has no such gap, since an init can always be left out of a step.
+only changes the next step's registers. ``update_check.v`` now does so. The
+part still has no answer: a bounded run of the changed part with z3 found no violation in its
+first 11 steps and was stopped after 15 minutes in step 12, which shows only that the change
+elaborates and rules out no short trace by itself. ``init_alone`` has no such gap, since an init
+can always be left out of a step.
 
 Draws
 -----
@@ -357,8 +368,9 @@ What failed or was left open
 - Seed 3's mutants 18 and 20 and seed 4's control mutant 107 still survive. Their proof rests on the
   bookkeeping part, which is undecided in runs of up to 30 minutes and in the forms of run WB1 (The
   write-buffer bound). No test can kill them if the bound holds.
-- The bookkeeping part assumes ``room`` in the same step as its assertions, while ``bound`` proves
-  ``room`` from them, so the three parts' circle does not close as written (The write-buffer bound).
+- The bookkeeping part assumed ``room`` in the same step as its assertions, while ``bound`` proves
+  ``room`` from them, so the three parts' circle did not close. It now takes ``room`` from the step
+  before, but it is still undecided, so the circle is closed only on paper (The write-buffer bound).
 - Seed 4's mutant 0 is killed only by ``make eco-bench-retry-carry``, outside the sign-off bench, so
   every draw still counts it as survived. That target and the proof targets are not CI steps.
 - The proofs' assumption that ``control_regs`` holds a command until the table takes it is our

@@ -18,11 +18,21 @@ module update_check (
     .books      (books)
   );
 
+  // The bound proves room from this part's properties in the same step, so this part takes room only
+  // from the step before, which is all that the next step's registers depend on.
+  reg room_before;
+
+  initial room_before = 1'b1;
+
+  always @(posedge clk) begin
+    room_before <= room;
+  end
+
   always @* begin
     if (first)
       assume (!rst_n);
     else
-      assume (init_alone && room);
+      assume (init_alone && room_before);
   end
 
   genvar p;
