@@ -119,12 +119,12 @@ On commit 012e1b5, from a removed patched copy, the results were the same
 with pdr times of 20 s and 194 s for the proofs and 1.3 s and 127 s for the
 bad cases:
 
-=============================  ================  ================
-Target                         Commit bbbd1d7    Commit 012e1b5
-=============================  ================  ================
-``make mutant-proof-ring``     4 min 21 s        4 min 39 s
-``make mutant-proof-ring-bad`` 2 min 28 s        2 min 34 s
-=============================  ================  ================
+================================  ================  ================
+Target                            Commit bbbd1d7    Commit 012e1b5
+================================  ================  ================
+``make mutant-proof-ring``        4 min 21 s        4 min 39 s
+``make mutant-proof-ring-bad``    2 min 28 s        2 min 34 s
+================================  ================  ================
 
 The cover task took about 32 s of each run of ``mutant-proof-ring``. Each
 pdr time excludes the model build in sby and ``scorr``, about 10 s at most.
