@@ -334,6 +334,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules
      - 53,438 / 57.6%
      - ``eco3.rst``
+   * - WB1
+     - b0ddaaf, ``make mutant-proof-write-buffer`` and its bad case, then k-induction forms of the bookkeeping part
+     - table, cover and bound pass; bookkeeping part times out at 1,800 s, no form decides at 16 entries
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``mutants_round3_cu.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair
