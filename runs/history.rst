@@ -234,8 +234,12 @@ Open
   mutant-proof-ring``), which is no rule of the interface.
 - ``make mutant-proof-write-buffer``, the proof that write-buffer entries 14
   and 15 are never written, fails: the part that proves the buffer's
-  bookkeeping timed out after 30 minutes, so the bound stays unproved. It is
-  not a CI step. Listed in ``signoff/pending`` as ``write_buffer_proof``.
+  bookkeeping timed out after 30 minutes, so the bound stays unproved. Run
+  WB1 timed it out again and tried stronger k-induction forms, the best of
+  which decides with at most 6 of the 16 entries. It also found that the
+  bookkeeping part assumed in one step what the bound proves from it in that
+  step, which is now fixed. It is not a CI step. Listed in
+  ``signoff/pending`` as ``write_buffer_proof``.
 - Write-buffer entries 14 and 15 serve no function. The merge's guard holds
   the buffer to 13 records, in entries 0 to 13, so the two entries with their
   storage and search logic cost 1,099 cells of release 1.2's netlist (338
