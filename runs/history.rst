@@ -214,9 +214,11 @@ Open
 - The placed cells (53,438 with the spares, 52,418 without) are 11.3% and
   9.2% over the estimate of about 48,000. The sign-off size check counts the
   design's cells without buffers and ties (45,561) against 1.5 times the
-  locked ``cells = 96000``, a deliberate ceiling twice the estimate, so it does
-  not bound the estimate. Our own count in *Closure: hold buffers at their
-  cause* does.
+  locked ``cells = 96000``, twice the estimate, so it does not bound the
+  estimate. Our own count in *Closure: hold buffers at their cause* does. The
+  limit misstates the statement of work's estimate, so it stands in
+  ``signoff/pending`` as ``limits_cells`` again (it had been dropped as a
+  deliberate ceiling).
 - 405 of release 1.0's 544 hold buffers sit on scan links between leaves of
   the core tree, whose local skew exceeds clock-to-output less the hold
   margin (*Closure: hold buffers at their cause*).

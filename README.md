@@ -32,10 +32,9 @@ runs E3-3 and N1), and `make signoff SIGNOFF_EARLIER=1` also signs off releases 
 configurations.
 
 The figures below come from run E3-3 (commit 916cfba) on the ECO 3 database that release 1.3
-hands off. The closed items are the RTL (frozen at 36f1747), the documents in `doc/`, releases 1.0
-to 1.3 with every target below and every own check of the ECO 3 database, and four rounds of mutant
-tests and proofs. *Release history* in `runs/` gives each item with its run, and *Runs* lists the
-runs.
+hands off. Closed: the RTL (frozen at 36f1747), `doc/`, releases 1.0 to 1.3 with every target below
+and every own check of the ECO 3 database, and four rounds of mutant tests and proofs (*Release
+history* and *Runs* in `runs/`).
 
 ## Targets and results
 
@@ -83,7 +82,8 @@ runs.
 - ECO 3's revision bit is now the worst setup path at SS (+51.0 ps, from +88.8 ps in release 1.2),
   and its load condition is covered by equivalence alone, since the bench cannot see it.
 - 60 spare groups against the plan's estimate of about 40, and 53,438 placed cells, 11.3% over the
-  estimate of about 48,000.
+  estimate of about 48,000. `limits_cells`: the locked `cells = 96000` is twice that estimate, so
+  only our own count holds the design to it.
 - 405 of release 1.0's 544 hold buffers sit on scan links between core leaves.
 - The patched bench simulates 25.1 to 34.5 s against the sign-off limit of 40 s, with the load (runs
   E3-3 and T2).
