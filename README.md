@@ -94,7 +94,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 bench, mutant and coverage checks, the mutant proofs, the flow through global placement with the
 early sign-off run and the project's own checks with their bad cases, and ends with a line
 `N passed, N failed`. On a clean clone of commit 98d94cd, with an empty HOME, it passed 16 of 16
-steps in 22 minutes beside another CI run (13 minutes alone at 916cfba). `make signoff` rebuilds every release from a clean checkout and signs off the
+steps in 22 minutes beside another CI run. `make signoff` rebuilds every release from a clean checkout and signs off the
 ECO 3 database. Every target is described in *Flow stitcher build and test targets* in `doc/`.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
