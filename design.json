@@ -88,7 +88,7 @@
       "+test=reset_tap",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=backpressure",
+      "+test=backpressure +carry",
       "+test=lanes_and_ring"
     ]
   },

@@ -52,10 +52,12 @@ module control_regs
   input  logic         ev_install,
   input  logic         ev_refused,
   input  logic         ev_rep_unmatched,
-  input  logic         ev_cm_other
+  input  logic         ev_cm_other,
+  input  logic         ev_gap,
+  input  logic         ev_behind
 );
 
-  localparam int COUNTERS = 14;
+  localparam int COUNTERS = 16;
 
   // RING HANDSHAKE
   logic        req_sync;
@@ -197,7 +199,7 @@ module control_regs
   logic [COUNTERS-1:0][31:0] counters;
   logic [COUNTERS-1:0]       low_full;
 
-  assign events = {ev_cm_other, ev_rep_unmatched, ev_refused, ev_install, ev_cm_retry, ev_cm_req, ev_miss,
+  assign events = {ev_behind, ev_gap, ev_cm_other, ev_rep_unmatched, ev_refused, ev_install, ev_cm_retry, ev_cm_req, ev_miss,
                    ev_record, ev_seqerr_b, ev_seqerr_a, ev_drop_b, ev_drop_a, ev_desc_b, ev_desc_a};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -302,6 +304,12 @@ module control_regs
       end
       REG_CM_OTHER: begin
         read_value = counters[13];
+      end
+      REG_GAPS: begin
+        read_value = counters[14];
+      end
+      REG_BEHIND: begin
+        read_value = counters[15];
       end
       default: begin
         read_value = '0;

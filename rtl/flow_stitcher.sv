@@ -320,6 +320,8 @@ module flow_stitcher #(
   logic         record_valid;
   logic [127:0] record_data;
   logic         record_taken;
+  logic         gap_taken;
+  logic         behind_taken;
 
   conn_update u_conn_update (
     .clk           (core_clk),
@@ -346,9 +348,11 @@ module flow_stitcher #(
     .record_data  (record_data),
     .queue_count  (queue_count),
     .rec_valid    (rec_valid),
-    .rec_data     (rec_data),
+    .rec_word     (rec_data),
     .rec_ready    (rec_ready),
-    .record_taken (record_taken)
+    .record_taken (record_taken),
+    .gap_taken    (gap_taken),
+    .behind_taken (behind_taken)
   );
 
   // RING AND REGISTERS
@@ -416,7 +420,9 @@ module flow_stitcher #(
     .ev_install       (ev_install),
     .ev_refused       (ev_refused),
     .ev_rep_unmatched (ev_rep_unmatched),
-    .ev_cm_other      (ev_cm_other)
+    .ev_cm_other      (ev_cm_other),
+    .ev_gap           (gap_taken),
+    .ev_behind        (behind_taken)
   );
 
   // PASS-THROUGH

@@ -222,9 +222,11 @@ package fs_pkg;
   localparam logic [5:0] REG_REFUSED       = 6'h1B;
   localparam logic [5:0] REG_REP_UNMATCHED = 6'h1C;
   localparam logic [5:0] REG_CM_OTHER      = 6'h1D;
+  localparam logic [5:0] REG_GAPS          = 6'h1E;
+  localparam logic [5:0] REG_BEHIND        = 6'h1F;
 
   // register reset values
-  localparam logic [31:0] RESET_ID           = 32'h4653_0001;
+  localparam logic [31:0] RESET_ID           = 32'h4653_0003;
   localparam logic [31:0] RESET_HASH_SEED    = 32'h9E37_79B9;
   localparam logic [7:0]  RESET_IDLE_TIMEOUT = 8'd108;
   localparam logic [7:0]  RESET_REQ_TIMEOUT  = 8'h80;

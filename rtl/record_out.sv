@@ -8,13 +8,16 @@ module record_out
   input  logic [127:0] record_data,
   output logic [4:0]   queue_count,   // records held, output register included
   output logic         rec_valid,
-  output logic [127:0] rec_data,
+  output logic [127:0] rec_word,      // rec_data with the sequence bit
   input  logic         rec_ready,
-  output logic         record_taken   // one cycle after each transfer
+  output logic         record_taken,  // one cycle after each transfer
+  output logic         gap_taken,     // the same, for a record with PSN status GAP
+  output logic         behind_taken   // the same, for a record with PSN status BEHIND
 );
 
   localparam int STORE_DEPTH = QUEUE_DEPTH - 1;
 
+  logic [127:0]                  rec_data;
   logic [STORE_DEPTH-1:0][127:0] store;
   logic [3:0]                    read_index;
   logic [3:0]                    write_index;
@@ -92,6 +95,24 @@ module record_out
     rec_data <= rec_ready ? advance_data : stall_data;
   end
 
+  // SEQUENCE BIT
+  // Bit 48 of the record counts the records taken since the last core reset, modulo 2. Its flop has
+  // no reset pin, so the clear is synchronous, and it waits for rec_valid to fall: the reset reaches
+  // this flop and rec_valid by different wires, and a record still offered must keep its bit.
+  logic rec_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (!rec_valid) begin
+        rec_sequence <= 1'b0;
+      end
+    end else if (rec_valid && rec_ready) begin
+      rec_sequence <= !rec_sequence;
+    end
+  end
+
+  assign rec_word = {rec_data[127:49], rec_sequence, rec_data[47:0]};
+
   // QUEUE STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,16 +121,21 @@ module record_out
       store_count <= '0;
       queue_count <= '0;
       record_taken <= 1'b0;
+      gap_taken <= 1'b0;
+      behind_taken <= 1'b0;
     end else begin
       read_index <= rec_ready ? advance_read_index : stall_read_index;
       write_index <= rec_ready ? advance_write_index : stall_write_index;
       store_count <= rec_ready ? advance_store_count : stall_store_count;
       queue_count <= rec_ready ? ready_queue_count : stall_queue_count;
       record_taken <= rec_valid && rec_ready;
+      gap_taken <= rec_valid && rec_ready && (rec_data[FLOW_STATUS_LSB +: 2] == STATUS_GAP);
+      behind_taken <= rec_valid && rec_ready && (rec_data[FLOW_STATUS_LSB +: 2] == STATUS_BEHIND);
     end
   end
 
   // ASSERTIONS
+  assert property (@(posedge clk) (rec_sequence != $past(rec_sequence)) |-> $past(!rec_valid || rec_ready));
   assert property (@(posedge clk) disable iff (!rst_n) queue_count <= 5'(QUEUE_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) !(record_valid && rec_valid && !rec_ready && (store_count == 4'(STORE_DEPTH))));
   assert property (@(posedge clk) disable iff (!rst_n) queue_count == {1'b0, store_count} + {4'd0, rec_valid});

@@ -113,6 +113,8 @@ module flow_stitcher_tb;
   lane_queue     lane_b_queue;
   rng            chooser;
   realtime       watchdog_ns = 200000.0;
+  realtime       watchdog_more = 0.0;  // time of a further test in the same run
+  bit            carry_after = $test$plusargs("carry");
   bit            started = 0;
   bit            ts_base_set = 0;
 
@@ -133,11 +135,12 @@ module flow_stitcher_tb;
   );
 
   ring_master u_ring (
-    .ring_clk  (ring_clk),
-    .in_data   (ring_in_data),
-    .in_valid  (ring_in_valid),
-    .out_data  (ring_out_data),
-    .out_valid (ring_out_valid)
+    .ring_clk   (ring_clk),
+    .core_cycle (core_cycle),
+    .in_data    (ring_in_data),
+    .in_valid   (ring_in_valid),
+    .out_data   (ring_out_data),
+    .out_valid  (ring_out_valid)
   );
 
   // REPORTING
@@ -147,6 +150,10 @@ module flow_stitcher_tb;
       fail($sformatf("%0d frames on ring_out were cut short", u_ring.broken));
     $display("test %s: %0d records checked, %0d descriptors sent on lane A and %0d on lane B", test_name,
              scoreboard.records_total, u_lane_a.completed, u_lane_b.completed);
+    $display("test %s: %0d records with status GAP and %0d with status BEHIND taken", test_name,
+             scoreboard.gaps_total, scoreboard.behind_total);
+    $display("test %s: bit 48 compared in every record, %0d of them first after a core reset; %0d changes of rec_data[48] judged in %0d cycles",
+             test_name, scoreboard.first_records, sequence_changes, sequence_cycles);
     $display("FIGURE cycles %0d", core_cycle);
     if (errors + scoreboard.errors == 0) begin
       $display("test %s: no errors", test_name);
@@ -171,8 +178,8 @@ module flow_stitcher_tb;
 
   initial begin
     wait (started);
-    #(watchdog_ns);
-    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+    #(watchdog_ns + watchdog_more);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns + watchdog_more));
     finish_bench();
   end
 
@@ -263,6 +270,25 @@ module flow_stitcher_tb;
   longint       valid_since = 0;
   longint       live_from = 0;       // core cycle count when the core last left reset
 
+  // The sequence bit may change only at a take outside core reset, or at an edge in core reset at
+  // which rec_valid is 0. A take at an edge in core reset is not counted.
+  typedef enum int { EDGE_RESET_TAKE, EDGE_RESET_WAIT, EDGE_WAIT, EDGE_IDLE } sequence_edge_e;
+
+  bit             sequence_last;
+  bit             sequence_hold = 0;   // the edge before left rec_data[48] as it was
+  sequence_edge_e sequence_edge;
+  longint         sequence_changes = 0;
+  longint         sequence_cycles = 0;
+
+  function automatic string edge_name(sequence_edge_e kind);
+    case (kind)
+      EDGE_RESET_TAKE: return "an edge in core reset at which a record was taken";
+      EDGE_RESET_WAIT: return "an edge in core reset at which rec_valid was 1";
+      EDGE_WAIT:       return "an edge at which its record waited with rec_ready 0";
+      default:         return "an edge with rec_valid 0 outside core reset";
+    endcase
+  endfunction
+
   always @(posedge core_clk) begin
     bit live_now;
     live_now = core_sync[1];
@@ -270,6 +296,23 @@ module flow_stitcher_tb;
       live_from = core_cycle;
     scoreboard.now_cycle = core_cycle;
     if (started) begin
+      // sequence bit
+      if (sequence_hold && rec_data[48] !== sequence_last)
+        fail($sformatf("rec_data[48] changed from %b to %b after %s", sequence_last, rec_data[48], edge_name(sequence_edge)));
+      if (live_now && !live_last && rec_data[48] !== 1'b0)
+        fail($sformatf("rec_data[48] is %b in the first cycle out of core reset, expected 0", rec_data[48]));
+      if (rec_data[48] !== sequence_last)
+        sequence_changes++;
+      sequence_cycles++;
+      sequence_last = rec_data[48];
+      if (!live_now) begin
+        sequence_hold = rec_valid === 1'b1;
+        sequence_edge = (rec_ready === 1'b1) ? EDGE_RESET_TAKE : EDGE_RESET_WAIT;
+      end else begin
+        sequence_hold = !(rec_valid === 1'b1 && rec_ready === 1'b1);
+        sequence_edge = (rec_valid === 1'b1) ? EDGE_WAIT : EDGE_IDLE;
+      end
+
       if (!live_last) begin
         if (rec_valid !== 1'b0)
           fail($sformatf("rec_valid is %b after an edge in core reset", rec_valid));
@@ -389,6 +432,8 @@ module flow_stitcher_tb;
   int            ring_asked = 0;
   int            ring_answered = 0;
   bit [31:0]     ring_value;
+  longint        ring_handover_cycle;  // core cycle count when the last access was handed over
+  longint        ring_answer_cycle;    // the same when its answer was launched
 
   // One process makes every register access, so that its code stands once
   initial begin
@@ -399,7 +444,11 @@ module flow_stitcher_tb;
       wait (ring_requests.size() > 0);
       r = ring_requests.pop_front();
       u_ring.send_frame(1'b0, 7'd0, r.write, 1'b0, r.address, r.data);
+      // the node hands the request over one ring cycle after its sixth byte
+      @(posedge ring_clk);
+      ring_handover_cycle = core_cycle;
       u_ring.receive(f, 4000);
+      ring_answer_cycle = f.core_cycle;
       value = 0;
       if (f.cycle < 0) begin
         fail($sformatf("no ring answer to %s of address %h", r.write ? "write" : "read", r.address));
@@ -445,8 +494,9 @@ module flow_stitcher_tb;
   endtask
 
   task automatic check_counters(string what = "");
-    for (int a = REG_DESC_A; a <= REG_CM_OTHER; a++)
+    for (int a = REG_DESC_A; a <= REG_BEHIND; a++)
       reg_check(6'(a), what);
+    $display("counters %s: GAPS and BEHIND read against %0d and %0d", what, scoreboard.gaps_taken, scoreboard.behind_taken);
   endtask
 
   task automatic set_idle_timeout(bit [7:0] steps);
@@ -649,8 +699,8 @@ module flow_stitcher_tb;
   `include "stitch_tests.sv"
 
   // Each run is a process of its own, which keeps the compiled code of each one small
-  string test_names[13] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
-                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry"};
+  string test_names[14] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry", "carry"};
   int    selected = -2;
 
   initial begin
@@ -715,7 +765,12 @@ module flow_stitcher_tb;
 
   initial begin
     wait (selected == 10);
+    // The sign-off bench has twelve runs at most, so its backpressure run goes on with the carry
+    if (carry_after)
+      watchdog_more = 400000;
     test_backpressure();
+    if (carry_after)
+      test_carry();
     finish_bench();
   end
 
@@ -728,6 +783,12 @@ module flow_stitcher_tb;
   initial begin
     wait (selected == 12);
     test_retry_carry();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 13);
+    test_carry();
     finish_bench();
   end
 

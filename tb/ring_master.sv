@@ -1,5 +1,6 @@
 module ring_master (
   input  logic       ring_clk,
+  input  longint     core_cycle,
   output logic [7:0] in_data,
   output logic       in_valid,
   input  logic [7:0] out_data,
@@ -10,6 +11,8 @@ module ring_master (
   ring_frame_t frames[$];        // frames seen on ring_out
   bit [7:0]    partial[$];
   longint      partial_cycle;
+  longint      partial_core_cycle;
+  longint      edge_core_cycle;  // core cycle count at the previous rising edge
   longint      cycle;
   int          broken;           // output frames cut short
   bit          in_reset;         // bench view of the ring reset, set by the top
@@ -21,6 +24,7 @@ module ring_master (
     in_data = 0;
     in_valid = 0;
     cycle = 0;
+    edge_core_cycle = 0;
     broken = 0;
     in_reset = 1;
     trace = $test$plusargs("ring_trace");
@@ -33,14 +37,17 @@ module ring_master (
     if (trace && (in_valid || out_valid))
       $display("ring cycle %0d: in %b %h out %b %h", cycle, in_valid, in_data, out_valid, out_data);
     if (out_valid === 1'b1) begin
-      if (partial.size() == 0)
+      if (partial.size() == 0) begin
         partial_cycle = cycle;
+        partial_core_cycle = edge_core_cycle;
+      end
       partial.push_back(out_data);
       if (partial.size() == 6) begin
         ring_frame_t f;
         foreach (f.bytes[i])
           f.bytes[i] = partial[i];
         f.cycle = partial_cycle;
+        f.core_cycle = partial_core_cycle;
         frames.push_back(f);
         partial.delete();
       end
@@ -51,6 +58,7 @@ module ring_master (
       end
       partial.delete();
     end
+    edge_core_cycle = core_cycle;
   end
 
   // SENDING
@@ -126,6 +134,7 @@ module ring_master (
     #0.1;
     if (frames.size() == 0) begin
       f.cycle = -1;
+      f.core_cycle = -1;
       return;
     end
     f = frames.pop_front();

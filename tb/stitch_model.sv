@@ -23,7 +23,8 @@ package stitch_model_pkg;
     logic        latency_valid;
     logic [19:0] latency;
     logic [7:0]  opcode;
-    logic [5:0]  zero;
+    logic [4:0]  zero;
+    logic        sequence_bit;   // records taken since the core reset, modulo 2
     logic [47:0] ts;
   } flow_record_t;
 
@@ -90,14 +91,16 @@ package stitch_model_pkg;
   localparam bit [5:0] REG_REFUSED       = 6'h1B;
   localparam bit [5:0] REG_REP_UNMATCHED = 6'h1C;
   localparam bit [5:0] REG_CM_OTHER      = 6'h1D;
+  localparam bit [5:0] REG_GAPS          = 6'h1E;
+  localparam bit [5:0] REG_BEHIND        = 6'h1F;
 
-  localparam bit [31:0] ID_VALUE          = 32'h4653_0001;
+  localparam bit [31:0] ID_VALUE          = 32'h4653_0003;
   localparam bit [31:0] SEED_RESET        = 32'h9E37_79B9;
   localparam bit [7:0]  IDLE_RESET        = 8'd108;
   localparam bit [31:0] REQ_TIMEOUT_RESET = 32'h0014_0080;
 
   // counter index is the address less 0x10
-  localparam int COUNTERS = 14;
+  localparam int COUNTERS = 16;
 
   typedef enum int {
     CLASS_FIRST, CLASS_MIDDLE, CLASS_LAST, CLASS_ONLY, CLASS_RESPONSE, CLASS_OTHER
@@ -302,7 +305,7 @@ package stitch_model_pkg;
           mask = 32'h00FF_FFFF;
         end
         default: begin
-          if (address >= REG_DESC_A && address <= REG_CM_OTHER)
+          if (address >= REG_DESC_A && address <= REG_BEHIND)
             value = counter[address - REG_DESC_A];
         end
       endcase
@@ -618,6 +621,7 @@ package stitch_model_pkg;
       record.latency = latency;
       record.opcode = d.opcode;
       record.zero = 0;
+      record.sequence_bit = 0;
       record.ts = d.ts;
     endfunction
   endclass
@@ -649,6 +653,7 @@ package stitch_model_pkg;
   typedef struct {
     bit [7:0] bytes[6];
     longint   cycle;         // ring cycle of the first byte
+    longint   core_cycle;    // core cycle count at the ring edge that launched the first byte
   } ring_frame_t;
 
   function automatic string describe(desc_t d);
@@ -656,9 +661,9 @@ package stitch_model_pkg;
   endfunction
 
   function automatic string describe_record(flow_record_t r);
-    return $sformatf("id=%0d ep=%0d lane=%0d status=%0d psn=%h gap=%0d lat=%0d/%0d op=%h zero=%h ts=%h",
+    return $sformatf("id=%0d ep=%0d lane=%0d status=%0d psn=%h gap=%0d lat=%0d/%0d op=%h zero=%h seq=%b ts=%h",
                      r.id, r.endpoint, r.lane, r.status, r.psn, r.gap, r.latency_valid, r.latency,
-                     r.opcode, r.zero, r.ts);
+                     r.opcode, r.zero, r.sequence_bit, r.ts);
   endfunction
 
   // LANE TRAFFIC
@@ -957,6 +962,14 @@ package stitch_model_pkg;
     desc_t        desc;
   } kept_record_t;
 
+  // Taken counts as the counters show them from a core cycle on
+  typedef struct {
+    longint cycle;
+    longint records;
+    longint gaps;
+    longint behind;
+  } count_step_t;
+
   // Puts sent descriptors in merge order, runs them through the model and compares the records
   class stitch_checker;
     stitch_model  model;
@@ -967,6 +980,12 @@ package stitch_model_pkg;
     int           slack_down[COUNTERS];
     longint       records_taken;         // since the last core reset
     longint       records_total;
+    longint       first_records;         // first records after a core reset, compared with their bit 48
+    longint       gaps_taken;            // records taken with status GAP, since the last core reset
+    longint       behind_taken;          // the same with status BEHIND
+    longint       gaps_total;
+    longint       behind_total;
+    count_step_t  count_steps[$];
     longint       last_record_cycle;
     longint       last_sent_cycle;
     int           unexpected_records;
@@ -997,6 +1016,12 @@ package stitch_model_pkg;
       model = m;
       records_taken = 0;
       records_total = 0;
+      first_records = 0;
+      gaps_taken = 0;
+      behind_taken = 0;
+      gaps_total = 0;
+      behind_total = 0;
+      count_steps.push_back('{cycle: 0, records: 0, gaps: 0, behind: 0});
       last_record_cycle = 0;
       last_sent_cycle = 0;
       unexpected_records = 0;
@@ -1089,6 +1114,10 @@ package stitch_model_pkg;
       model.reset();
       clear_slack();
       records_taken = 0;
+      gaps_taken = 0;
+      behind_taken = 0;
+      count_steps.delete();
+      count_steps.push_back('{cycle: now_cycle, records: 0, gaps: 0, behind: 0});
       have_last = 0;
       // descriptors that had just reached a lane may still be counted after the reset
       slack_up[0] += recent;
@@ -1216,9 +1245,16 @@ package stitch_model_pkg;
       sent_of[e.s.tag] = e.s.sent_cycle;
       if (keep_records)
         kept.push_back('{tag: e.s.tag, record: seen, desc: e.s.desc});
+      // bit 48 of the record being taken: records taken before it since the core reset, modulo 2
+      expected.sequence_bit = !records_taken[0];
+      if (records_taken == 1)
+        first_records++;
       if (seen !== expected)
-        error($sformatf("record mismatch for lane %s descriptor %s\n      seen     %s\n      expected %s",
-                        lane_name, describe(e.s.desc), describe_record(seen), describe_record(expected)));
+        error($sformatf("record mismatch for lane %s descriptor %s%s\n      seen     %s\n      expected %s",
+                        lane_name, describe(e.s.desc),
+                        (seen.sequence_bit !== expected.sequence_bit) ?
+                          $sformatf(", bit 48 is %b in record %0d after the core reset", seen.sequence_bit, records_taken) : "",
+                        describe_record(seen), describe_record(expected)));
       if (latency_tracking)
         merge_bound(e, 1, pins_cycle, taken_at_once);
     endfunction
@@ -1228,6 +1264,19 @@ package stitch_model_pkg;
       entry_t held[$];
       records_taken++;
       records_total++;
+      if (seen.status == ST_GAP) begin
+        gaps_taken++;
+        gaps_total++;
+      end
+      if (seen.status == ST_BEHIND) begin
+        behind_taken++;
+        behind_total++;
+      end
+      // A record taken at edge n shows in the counters from the bench's cycle n + 2 on, one edge for
+      // the event flag and one for the counter
+      count_steps.push_back('{cycle: cycle + 2, records: records_taken, gaps: gaps_taken, behind: behind_taken});
+      if (count_steps.size() > 4096)
+        void'(count_steps.pop_front());
       last_record_cycle = cycle;
       match = -1;
       foreach (order[i]) begin
@@ -1270,10 +1319,14 @@ package stitch_model_pkg;
       longint    hi;
       int        index;
       model.read_register(address, expected, mask);
-      if (address >= REG_DESC_A && address <= REG_CM_OTHER) begin
+      if (address >= REG_DESC_A && address <= REG_BEHIND) begin
         index = address - REG_DESC_A;
         if (address == REG_RECORDS)
           expected = 32'(records_taken);
+        if (address == REG_GAPS)
+          expected = 32'(gaps_taken);
+        if (address == REG_BEHIND)
+          expected = 32'(behind_taken);
         lo = longint'(expected) - slack_down[index];
         hi = longint'(expected) + slack_up[index];
         if (longint'(value) < lo || longint'(value) > hi)
@@ -1282,6 +1335,45 @@ package stitch_model_pkg;
       end
       if ((value & mask) !== (expected & mask))
         return $sformatf("register %h %s reads %h, expected %h under mask %h", address, what, value, expected, mask);
+      return "";
+    endfunction
+
+    function longint step_count(count_step_t step, bit [5:0] address);
+      case (address)
+        REG_RECORDS: return step.records;
+        REG_GAPS:    return step.gaps;
+        default:     return step.behind;
+      endcase
+    endfunction
+
+    // Checks a read of RECORDS, GAPS or BEHIND made while records are taken. The value must be the
+    // count shown in some core cycle from the hand-over to the launch of the answer. Sets moved when
+    // the count changed in that span.
+    function string check_in_flight(bit [5:0] address, bit [31:0] value, longint from_cycle, longint to_cycle,
+                                    string what, output bit moved);
+      longint first;
+      longint last;
+      int     start;
+      bit     found;
+      moved = 0;
+      start = -1;
+      foreach (count_steps[i])
+        if (count_steps[i].cycle <= from_cycle)
+          start = i;
+      if (start < 0)
+        return $sformatf("bench: no taken count is kept for core cycle %0d", from_cycle);
+      first = step_count(count_steps[start], address);
+      last = first;
+      found = 32'(first) == value;
+      for (int i = start + 1; i < count_steps.size() && count_steps[i].cycle <= to_cycle; i++) begin
+        last = step_count(count_steps[i], address);
+        if (32'(last) == value)
+          found = 1;
+      end
+      moved = last != first;
+      if (!found)
+        return $sformatf("register %h %s reads %0d (%h), but the count from core cycle %0d to %0d ran from %0d to %0d",
+                         address, what, value, value, from_cycle, to_cycle, first, last);
       return "";
     endfunction
 

@@ -194,7 +194,74 @@
       @(posedge core_clk);
   endtask
 
+  // PSN STATUS COUNTERS
+
+  int moving_reads[64];   // per address, in-flight reads whose count changed between hand-over and answer
+
+  task automatic read_in_flight(bit [5:0] address, string what);
+    bit [31:0] value;
+    bit        moved;
+    string     message;
+    reg_read(address, value);
+    message = scoreboard.check_in_flight(address, value, ring_handover_cycle, ring_answer_cycle, what, moved);
+    if (message != "")
+      fail(message);
+    if (moved)
+      moving_reads[address]++;
+  endtask
+
+  // Reads GAPS, BEHIND and RECORDS in turn while traffic runs, with a write to GAPS or BEHIND now and
+  // then, and returns at cycle end_cycle. Every read must give a count that existed while it was made.
+  // With need_moves the traffic must step GAPS and BEHIND during some of these reads.
+  task automatic counters_in_traffic(longint end_cycle, string what, bit need_moves = 0);
+    bit [5:0]  addresses[5] = '{REG_GAPS, REG_BEHIND, REG_RECORDS, REG_GAPS, REG_BEHIND};
+    bit [31:0] patterns[4] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h8001_0000};
+    int        reads;
+    int        writes;
+    int        k;
+    int        moved_before[64];
+    reads = 0;
+    writes = 0;
+    k = 0;
+    moved_before = moving_reads;
+    while (core_cycle + 400 < end_cycle) begin
+      if (k % 7 == 6) begin
+        reg_write(writes % 2 ? REG_BEHIND : REG_GAPS, patterns[(writes / 2) % 4]);
+        writes++;
+      end else begin
+        read_in_flight(addresses[k % 5], what);
+        reads++;
+      end
+      k++;
+    end
+    while (core_cycle < end_cycle)
+      @(posedge core_clk);
+    $display("counter reads %s: %0d reads and %0d writes, the count moved during %0d reads of GAPS, %0d of BEHIND and %0d of RECORDS",
+             what, reads, writes, moving_reads[REG_GAPS] - moved_before[REG_GAPS], moving_reads[REG_BEHIND] - moved_before[REG_BEHIND],
+             moving_reads[REG_RECORDS] - moved_before[REG_RECORDS]);
+    if (need_moves && (moving_reads[REG_GAPS] == moved_before[REG_GAPS] || moving_reads[REG_BEHIND] == moved_before[REG_BEHIND]))
+      fail($sformatf("bench: no read of GAPS or of BEHIND %s met a record of its status in flight", what));
+  endtask
+
+  // Reads ID, then waits until cycles have passed since the call
+  task automatic check_id_within(int cycles, string what);
+    longint from;
+    from = core_cycle;
+    reg_check(REG_ID, what);
+    while (core_cycle < from + cycles)
+      @(posedge core_clk);
+  endtask
+
+  // A run that counts on GAP and BEHIND records stops when it has taken none
+  function automatic void expect_status_records(string what);
+    if (scoreboard.gaps_taken == 0 || scoreboard.behind_taken == 0)
+      fail($sformatf("bench: %0d GAP and %0d BEHIND records taken %s, both must be above 0",
+                     scoreboard.gaps_taken, scoreboard.behind_taken, what));
+  endfunction
+
   // BASIC
+
+  bit [5:0] id_neighbours[4] = '{REG_IDLE_TIMEOUT, REG_HASH_SEED, REG_STATUS, REG_RECORDS};
 
   task automatic test_basic();
     longint direct;
@@ -206,6 +273,12 @@
     // reset values and the unused addresses below the counters
     for (int a = 0; a < 32; a++)
       reg_check(6'(a), "after reset");
+
+    // ID between reads of other registers, back to back on the ring
+    foreach (id_neighbours[i]) begin
+      reg_check(id_neighbours[i], "read next to other reads");
+      reg_check(REG_ID, "read next to other reads");
+    end
 
     // timestamps cross the 48-bit wrap during the traffic
     source.lanes[0].ts_base = 48'(-(longint'($realtime) + 6000));
@@ -319,7 +392,7 @@
     scoreboard.latency_tracking = 1;
     traffic_start(1'b0, 9000, 0, 71);
     traffic_start(1'b1, 9000, 0, 71);
-    wait_cycles(2500);
+    counters_in_traffic(core_cycle + 2500, "in the workload");
 
     // backlog in both reorder buffers
     scoreboard.latency_tracking = 0;
@@ -349,6 +422,7 @@
     reg_read(REG_DROP_A, drop_a);
     reg_read(REG_DROP_B, drop_b);
     check_counters("after the workload");
+    expect_status_records("in the workload");
 
     drain_rate = drained_records * 1000 / (drain_end - release_cycle);
     $display("drain: %0d records in %0d cycles after rec_ready rose", drained_records, drain_end - release_cycle);
@@ -1378,7 +1452,35 @@
     send(source.lane_of(ci, endpoint), source.data_desc(ci, endpoint, opcode, psn), 0, 0, tag);
   endtask
 
+  // Both lanes send requests at full rate that are by turns GAP and BEHIND, while GAPS, BEHIND and
+  // RECORDS are read
+  task automatic tc_status_counters_in_flight();
+    int        tag;
+    int        conn_of[2] = '{0, 1};
+    case_begin("tc_status_counters_in_flight");
+    settle();
+    for (int lane = 0; lane < 2; lane++) begin
+      int        ci;
+      bit        endpoint;
+      bit [23:0] next;
+      ci = conn_of[lane];
+      endpoint = source.endpoint_on(ci, lane[0]);
+      next = model.halves[model_id(ci)][endpoint].expected;
+      for (int k = 0; k < 300; k++) begin
+        send_psn(ci, endpoint, OP_WRITE_ONLY, next + 24'd1, tag);
+        send_psn(ci, endpoint, OP_SEND_ONLY, next, tag);
+        next += 24'd2;
+      end
+      source.conns[ci].next_psn[endpoint] = next;
+    end
+    counters_in_traffic(core_cycle + 1800, "in GAP and BEHIND streams", 1);
+    settle();
+    check_counters("after GAP and BEHIND streams");
+    case_end();
+  endtask
+
   task automatic test_psn();
+    bit [31:0] patterns[4] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_0001, 32'h0001_0000};
     int        tag;
     int        tags[16];
     bit [23:0] p;
@@ -1547,6 +1649,108 @@
     expect_kept(tag, ST_GAP, 0, 0, 255, "gap count after 261 gaps");
 
     check_counters("after the PSN cases");
+    expect_status_records("in the PSN cases");
+
+    // writes to GAPS and BEHIND are answered with their data and change nothing
+    foreach (patterns[i]) begin
+      reg_write(REG_GAPS, patterns[i]);
+      reg_write(REG_BEHIND, ~patterns[i]);
+    end
+    check_counters("after writes to GAPS and BEHIND");
+
+    tc_status_counters_in_flight();
+  endtask
+
+  // COUNTER CARRY
+
+  // Queues GAP and BEHIND requests on connections first and first + 1, one lane each, with the counts
+  // split between the lanes. Each request is a GAP or a BEHIND against the model's expected PSN.
+  task automatic status_stream(int first, longint gaps, longint behind);
+    int tag;
+    for (int lane = 0; lane < 2; lane++) begin
+      int        ci;
+      bit        endpoint;
+      bit [23:0] next;
+      longint    lane_gaps;
+      longint    lane_behind;
+      ci = first + lane;
+      endpoint = source.endpoint_on(ci, lane[0]);
+      next = model.halves[model_id(ci)][endpoint].expected;
+      lane_gaps = lane ? gaps / 2 : gaps - gaps / 2;
+      lane_behind = lane ? behind / 2 : behind - behind / 2;
+      while (lane_gaps > 0 || lane_behind > 0) begin
+        if (lane_gaps > 0) begin
+          send_psn(ci, endpoint, OP_WRITE_ONLY, next + 24'd1, tag);
+          next += 24'd2;
+          lane_gaps--;
+        end
+        if (lane_behind > 0) begin
+          send_psn(ci, endpoint, OP_SEND_ONLY, next - 24'd2, tag);
+          lane_behind--;
+        end
+      end
+      source.conns[ci].next_psn[endpoint] = next;
+    end
+  endtask
+
+  // Reads GAPS and BEHIND while the lanes are busy, each against the counts shown during the read
+  task automatic read_while_streaming(string what);
+    int reads;
+    reads = 0;
+    while (!u_lane_a.idle() || !u_lane_b.idle()) begin
+      read_in_flight(reads % 2 ? REG_BEHIND : REG_GAPS, what);
+      reads++;
+    end
+    $display("counter reads %s: %0d reads", what, reads);
+  endtask
+
+  // Takes GAPS and BEHIND to the given counts and checks every counter with the lanes quiet
+  task automatic status_counts_to(int first, longint gaps, longint behind, string what, bit read_in_traffic = 0);
+    if (scoreboard.gaps_taken > gaps || scoreboard.behind_taken > behind)
+      fail($sformatf("bench: GAPS and BEHIND are %0d and %0d, past %0d and %0d", scoreboard.gaps_taken,
+                     scoreboard.behind_taken, gaps, behind));
+    status_stream(first, gaps - scoreboard.gaps_taken, behind - scoreboard.behind_taken);
+    if (read_in_traffic)
+      read_while_streaming(what);
+    settle();
+    if (scoreboard.gaps_taken != gaps || scoreboard.behind_taken != behind)
+      fail($sformatf("bench: %0d GAP and %0d BEHIND records taken %s, expected %0d and %0d", scoreboard.gaps_taken,
+                     scoreboard.behind_taken, what, gaps, behind));
+    check_counters(what);
+  endtask
+
+  // Both counters pass 65,535, one at a time, so that each upper half must take its own carry. The
+  // run takes about 140,000 records. After another test it goes on from that test's counts, with two
+  // new connections.
+  task automatic test_carry();
+    int tag;
+    int first;
+    if (!started) begin
+      watchdog_ns = 400000;
+      start_up();
+    end
+    set_idle_timeout(16);
+    first = source.new_conn(1'b0);
+    void'(source.new_conn(1'b1));
+    set_idle_timeout(4);
+    install_by_cm(first, first + 1);
+    set_idle_timeout(16);
+
+    // first request of each endpoint
+    for (int lane = 0; lane < 2; lane++)
+      send_request(first + lane, source.endpoint_on(first + lane, lane[0]), OP_WRITE_ONLY, tag);
+    settle();
+
+    case_begin("tc_counters_below_carry");
+    status_counts_to(first, 65000, 64000, "below the carry", 1);
+    status_counts_to(first, 65535, 65535, "with both lower halves at FFFF");
+    case_end();
+
+    case_begin("tc_counters_carry");
+    status_counts_to(first, 65536, 65535, "after the carry of GAPS");
+    status_counts_to(first, 65536, 65536, "after the carry of BEHIND");
+    status_counts_to(first, 68000, 67000, "past the carry", 1);
+    case_end();
   endtask
 
   // SKEW
@@ -2047,13 +2251,13 @@
     traffic_start(1'b1, 7000, 0, 15);
     wait_cycles(800);
     pulse_tap_reset(1'b0, 1);
-    wait_cycles(700);
+    check_id_within(700, "after a lane A reset in traffic");
     pulse_tap_reset(1'b1, 1);
-    wait_cycles(700);
+    check_id_within(700, "after a lane B reset in traffic");
     pulse_tap_reset(1'b0, 200);
-    wait_cycles(700);
+    check_id_within(700, "after a long lane A reset in traffic");
     pulse_tap_reset(1'b1, 200);
-    wait_cycles(700);
+    check_id_within(700, "after a long lane B reset in traffic");
     pulse_tap_reset(1'b0, 1);
     pulse_tap_reset(1'b1, 1);
     wait_cycles(700);
@@ -2061,6 +2265,7 @@
     traffic_wait();
     settle();
     check_counters("after resets in traffic");
+    expect_status_records("with lane resets in traffic");
 
     // a first beat, then a second beat alone, in the first cycle after the reset
     for (int lane = 0; lane < 2; lane++) begin
@@ -2144,6 +2349,117 @@
       fail("wrong answer to an install handed over across a core reset");
   endtask
 
+  // Register read handed over while the core is in reset. The core takes it in its first cycle out
+  // of reset and answers with the reset value.
+  task automatic read_across_core_reset(bit [5:0] address, int reset_cycles, string what);
+    bit [31:0]   value;
+    ring_frame_t f;
+    string       message;
+    longint      released;
+    u_ring.post_frame(1'b0, 7'd0, 1'b0, 1'b0, address, 32'h5A5A_5A5A);
+    repeat (3)
+      @(posedge ring_clk);
+    pulse_core_reset(reset_cycles, 1);
+    released = core_cycle;
+    if (u_ring.outgoing.size() != 0)
+      fail($sformatf("bench: the read of %h was still being sent when the core reset ended", address));
+    u_ring.wait_sent();
+    u_ring.receive(f, 4000);
+    if (f.cycle < 0) begin
+      fail($sformatf("no answer to a read of %h handed over across a core reset", address));
+      return;
+    end
+    $display("read of %h across a core reset answered %0d core cycles after the release", address, f.core_cycle - released);
+    value = {f.bytes[2], f.bytes[3], f.bytes[4], f.bytes[5]};
+    if (f.bytes[0] !== 8'h80 || f.bytes[1] !== {2'b00, address})
+      fail($sformatf("answer to a read of %h across a core reset has header %h %h", address, f.bytes[0], f.bytes[1]));
+    message = scoreboard.check_register(address, value, what);
+    if (message != "")
+      fail(message);
+    repeat (40)
+      @(posedge ring_clk);
+    if (u_ring.frames.size() != 0)
+      fail($sformatf("%0d extra ring frames after a read across a core reset", u_ring.frames.size()));
+    u_ring.frames.delete();
+    wait_cycles(300);
+  endtask
+
+  // Takes exactly one record: rec_ready is high at one rising edge. Called just after a rising edge
+  // at which a record waited.
+  task automatic take_one_record();
+    #(core_period * 0.1);
+    ready_mode = READY_HIGH;
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    ready_mode = READY_LOW;
+  endtask
+
+  // Waits for a rising edge at which a record waits with rec_ready low; 0 after limit cycles
+  task automatic wait_record_waiting(int limit, output bit found);
+    found = 0;
+    repeat (limit) begin
+      @(posedge core_clk);
+      if (rec_valid === 1'b1 && rec_ready === 1'b0 && core_sync[1]) begin
+        found = 1;
+        break;
+      end
+    end
+  endtask
+
+  // A core reset that starts while a record waits with rec_ready low and bit 48 equal to held_bit.
+  // rec_ready rises for edge raise_edge of the reset, where edge 1 is the first edge at which the
+  // reset is asserted, so with 1 the record is taken in reset and is not counted. The bit must hold
+  // while rec_valid is 1 and be 0 before the reset ends (rules checked by the record monitor), and
+  // the first records after the reset, those of the fence, carry 0 and then 1.
+  task automatic tc_reset_record_waiting(int raise_edge, bit held_bit);
+    int tag;
+    bit found;
+    case_begin($sformatf("tc_reset_record_waiting edge %0d bit %0d", raise_edge, held_bit));
+    settle();
+
+    // records queue behind rec_ready and are let through one at a time until the head carries held_bit
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 4; k++)
+      send_request(0, source.endpoint_on(0, 1'b0), OP_SEND_ONLY, tag);
+    wait_record_waiting(2000, found);
+    while (found && scoreboard.records_taken[0] != held_bit) begin
+      take_one_record();
+      wait_record_waiting(2000, found);
+    end
+    if (!found) begin
+      fail("bench: no record waited with rec_ready low before the core reset");
+      ready_mode = READY_HIGH;
+      settle();
+      return;
+    end
+    if (rec_data[48] !== held_bit)
+      fail($sformatf("the record waiting at the core reset carries bit 48 = %b after %0d records, expected %b",
+                     rec_data[48], scoreboard.records_taken, held_bit));
+
+    // the reset is asserted 0.2 cycles after the next falling edge
+    #(core_period * 0.1);
+    if (raise_edge <= 1)
+      ready_mode = READY_HIGH;
+    fork
+      pulse_core_reset(6);
+      begin
+        @(negedge core_clk);
+        repeat (raise_edge - 1)
+          @(posedge core_clk);
+        #(core_period * 0.1);
+        ready_mode = READY_HIGH;
+      end
+    join
+    wait_cycles(300);
+
+    // connection 0 again; its fence gives the first two records after the reset
+    set_idle_timeout(4);
+    install_by_cm(0, 0);
+    set_idle_timeout(16);
+    settle();
+    case_end();
+  endtask
+
   task automatic test_reset_core();
     int tag;
     watchdog_ns = 150000;
@@ -2203,6 +2519,26 @@
     traffic_both(1500, 0, 7);
     settle();
     check_counters("after traffic");
+    expect_status_records("after the core resets");
+
+    // core resets that start with a record waiting under backpressure
+    for (int edge_number = 1; edge_number <= 3; edge_number++)
+      tc_reset_record_waiting(edge_number, 1'b1);
+    tc_reset_record_waiting(1, 1'b0);
+
+    // reads made in the first cycles after a core reset see the counters cleared
+    read_across_core_reset(REG_GAPS, 120, "read in the first cycle after a core reset");
+    set_idle_timeout(4);
+    install_by_cm(0, 7);
+    set_idle_timeout(16);
+    traffic_both(1500, 0, 7);
+    settle();
+    expect_status_records("before the last core resets");
+    read_across_core_reset(REG_BEHIND, 1500, "read in the first cycle after a long core reset");
+    // IDLE_TIMEOUT leaves bit 0 of the read data at 0 before ID is handed over in reset
+    reg_check(REG_IDLE_TIMEOUT, "before ID read across a core reset");
+    read_across_core_reset(REG_ID, 120, "read in the first cycle after a core reset");
+    check_counters("after reads across core resets");
   endtask
 
   // RESET OF THE RING
@@ -2405,13 +2741,30 @@
     tc_core_reset_behind_next_request();
     tc_command_withdrawn_after_capture();
 
-    // lane traffic and registers after the ring resets
+    // ring reset in lane traffic, with a GAPS read handed over before it
     set_idle_timeout(4);
     install_by_cm(0, 3);
     set_idle_timeout(16);
-    traffic_both(1500, 0, 3);
+    source.gap_percent = 25;
+    source.behind_percent = 20;
+    traffic_start(1'b0, 4000, 0, 3);
+    traffic_start(1'b1, 4000, 0, 3);
+    wait_cycles(600);
+    u_ring.send_frame(1'b0, 7'd0, 1'b0, 1'b0, REG_GAPS, 32'h0, 1);
+    @(posedge ring_clk);
+    pulse_ring_reset(2);
+    u_ring.frames.delete();
+    wait_ring_live();
+    reg_check(REG_ID, "first request after a ring reset in traffic");
+    counters_in_traffic(core_cycle + 2800, "after a ring reset in traffic", 1);
+    traffic_wait();
+    source.gap_percent = 3;
+    source.behind_percent = 2;
     settle();
+    if (u_ring.frames.size() != 0)
+      fail("an answer came after a ring reset in traffic");
     check_counters("after ring resets");
+    expect_status_records("with a ring reset in traffic");
   endtask
 
   // BACKPRESSURE
@@ -2429,7 +2782,7 @@
     traffic_start(1'b1, 9000, 0, 23);
     ready_mode = READY_RANDOM;
     ready_percent = 85;
-    wait_cycles(2000);
+    counters_in_traffic(core_cycle + 2000, "under backpressure");
     ready_mode = READY_TOGGLE;
     wait_cycles(1000);
     ready_mode = READY_RANDOM;
@@ -2453,6 +2806,7 @@
     source.idle_percent = 0;
     settle();
     check_counters("after backpressure");
+    expect_status_records("under backpressure");
   endtask
 
   // LANES AND RING
