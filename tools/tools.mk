@@ -14,7 +14,7 @@ ORFS_DIR := $(FLOW_BUILD)/orfs
 PLACED_DEF := $(ORFS_DIR)/results/asap7/flow_stitcher/base/3_3_place_gp.def
 PLACED_NETLIST := $(ORFS_DIR)/results/asap7/flow_stitcher/base/3_3_place_gp.v
 
-.PHONY: synth place layout layout-from equivalence equivalence-placed
+.PHONY: synth place layout layout-from equivalence equivalence-placed equivalence-final
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates, so a fresh checkout beside
@@ -65,9 +65,11 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 
 # LAYOUT TO GDS
 # The same flow goes on from global placement through the clock trees, repair at both corners, global
-# and detailed routing, fill and the final report. Each stage leaves its database in the results
-# folder. The final DEF and GDS are copied to $(FLOW_BUILD)/final for sign-off, which cannot read the
-# place and route tool's own database.
+# and detailed routing. The spare stage then adds the spare groups to the routed database and routes
+# their tie nets (5_3_spares.odb), and places the fill cells (5_3_fillcell.odb), after which the flow
+# runs its final report. Each stage leaves its database in the results folder. The final DEF, GDS
+# and netlist are copied to $(FLOW_BUILD)/final for sign-off, which cannot read the place and route
+# tool's own database.
 ORFS_RESULTS := $(ORFS_DIR)/results/asap7/flow_stitcher/base
 FINAL_DIR := $(FLOW_BUILD)/final
 FINAL_DEF := $(FINAL_DIR)/flow_stitcher.def
@@ -77,18 +79,48 @@ ORFS_LAYOUT = $(MAKE) -C $(ORFS_DIR) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TO
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc -o $(ORFS_RESULTS)/3_3_place_gp.odb
 
+# SPARE STAGE
+# Both scripts run through the flow's run target, whose environment loads the libraries and the
+# constraints. The flow's own fill stage would start again from 5_2_route.odb and drop the spares,
+# so the final report is started with 5_3_fillcell.odb taken as given.
+SPARES_STAGE_INPUTS := $(TOOLS_PROJECT)/flow/spares.tcl $(TOOLS_PROJECT)/flow/spare_fill.tcl \
+  $(TOOLS_PROJECT)/scripts/spare_sites.py
+
+$(FLOW_BUILD)/spares.inputs: $(SPARES_STAGE_INPUTS)
+	$(content_stamp)
+
+# The timer of the flow's own stages is put in front, so that its elapsed report lists these two.
+ORFS_RUN = $(ORFS_LAYOUT) run OPENROAD_CMD='$$(TIME_CMD) $$(OPENROAD_EXE) -exit $$(OPENROAD_ARGS)'
+
+define spare_stage
+	test -s $(ORFS_RESULTS)/5_3_spares.odb || { \
+	  $(ORFS_RUN) RUN_SCRIPT=$(TOOLS_PROJECT)/flow/spares.tcl RUN_LOG_NAME_STEM=5_3_spares \
+	    > $(FLOW_BUILD)/spares.log 2>&1 || { tail -20 $(FLOW_BUILD)/spares.log; exit 1; }; \
+	  grep -E '^spare_sites.py:|^spares.tcl:' $(FLOW_BUILD)/spares.log; \
+	  test -s $(ORFS_RESULTS)/5_3_spares.odb; }
+	test -s $(ORFS_RESULTS)/5_3_fillcell.odb || { \
+	  $(ORFS_RUN) RUN_SCRIPT=$(TOOLS_PROJECT)/flow/spare_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell \
+	    > $(FLOW_BUILD)/spare_fill.log 2>&1 || { tail -20 $(FLOW_BUILD)/spare_fill.log; exit 1; }; \
+	  test -s $(ORFS_RESULTS)/5_3_fillcell.odb; }
+endef
+
 define finish_layout
-	$(ORFS_LAYOUT) finish
+	$(ORFS_LAYOUT) $(ORFS_RESULTS)/5_2_route.odb
+	$(spare_stage)
+	$(ORFS_LAYOUT) -o $(ORFS_RESULTS)/5_3_fillcell.odb finish
 	mkdir -p $(FINAL_DIR)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/flow_stitcher.v
+	spares=$$(grep -c -E '^ *- spare_[0-9]+_[a-z0-9]+ [A-Za-z0-9]+_ASAP7_75t_L ' $(FINAL_DEF)); \
+	  echo "final DEF: $$spares spare cells"; test $$spares -gt 0
 	$(ORFS_LAYOUT) elapsed
 endef
 
 layout: $(FINAL_DEF)
 
-$(FINAL_DEF): $(PLACED_DEF)
+$(FINAL_DEF): $(PLACED_DEF) $(FLOW_BUILD)/spares.inputs
+	cd $(ORFS_RESULTS) && rm -f $(addsuffix *,$(stages_from_spares))
 	$(finish_layout)
 
 $(FINAL_GDS): $(FINAL_DEF)
@@ -100,7 +132,8 @@ stages_from_resize := 3_4_ 3_5_ 3_place 4_ 5_ 6_
 stages_from_cts := 4_ 5_ 6_
 stages_from_grt := 5_ 6_
 stages_from_route := 5_2_ 5_3_ 5_route 6_
-stages_from_fill := 5_3_ 5_route 6_
+stages_from_spares := 5_3_ 5_route 6_
+stages_from_fill := 5_3_fillcell 5_route 6_
 stages_from_final := 6_
 
 layout-from:
@@ -215,3 +248,18 @@ equivalence-placed: $(PLACED_NETLIST)
 	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
 	  open(sys.argv[2], "w").write(text)' $(PLACED_NETLIST) $(EQ_DIR)/placed/in/net.v
 	$(call eqcheck_job,$(EQ_DIR)/placed,"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
+
+# The final netlist, chains stitched and spare groups in, in functional mode as for the placed
+# netlist. The spares drive nothing, and the tap cells carry no logic. It reads the netlist of an
+# earlier make layout and never starts the layout.
+equivalence-final:
+	test -s $(FINAL_DIR)/flow_stitcher.v
+	rm -rf $(EQ_DIR)/final
+	mkdir -p $(EQ_DIR)/final/in
+	cd $(TOOLS_PROJECT) && gatesyn ref --top flow_stitcher $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	  -o $(EQ_DIR)/final/in/ref.v $(RTL_FILES)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1); \
+	  text = re.sub(r"\boutput\s+\[12:0\]\s+scan_out\s*;", "wire [12:0] scan_out;", text); \
+	  open(sys.argv[2], "w").write(text)' $(FINAL_DIR)/flow_stitcher.v $(EQ_DIR)/final/in/net.v
+	$(call eqcheck_job,$(EQ_DIR)/final,"constants: {scan_en: 0}" "ignored_cells: ['TAPCELL_ASAP7_75t_L']")
