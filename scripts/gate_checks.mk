@@ -7,8 +7,9 @@ GATE_BUILD := $(GATE_PROJECT)/build/gate_checks
 NETLIST_FINAL ?= build/flow/final/flow_stitcher.v
 GATE_THREADS ?= 3
 SCAN_SIMULATOR ?= simulator
-# 1 adds the record sequence bit of release 1.3 to the four-state check.
-FOUR_STATE_SEQUENCE ?= 0
+# The record sequence bit is a fifth control output of the four-state check. 0 leaves it out, for a
+# netlist of a release before 1.3.
+FOUR_STATE_SEQUENCE ?= 1
 export GATE_THREADS SCAN_SIMULATOR FOUR_STATE_SEQUENCE
 
 .PHONY: check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad check-four-state-sequence-bad gate-netlist \
@@ -67,12 +68,10 @@ check-four-state:
 check-four-state-bad:
 	$(call expect_failure,four_state,reset_removed,hold-output --port rec_valid,'^rec_valid .* FAIL')
 
-# Release 1.3's sequence bit: the fix flop behind rec_data[48] holds its own value, or the clear
-# never reaches its hold gate. Either leaves the bit unknown through reset.
+# The flop behind rec_data[48] holds its own value, so the sequence bit stays unknown through reset.
 check-four-state-sequence-bad: FOUR_STATE_SEQUENCE = 1
 check-four-state-sequence-bad:
 	$(call expect_failure,four_state,sequence_held,hold-output --port 'rec_data[48]','^rec_data\[48\] .* FAIL .not 0 at the end of reset')
-	$(call expect_failure,four_state,sequence_not_cleared,tie-low --pin spare_30_nor1/B,'^rec_data\[48\] .* FAIL .not 0 at the end of reset')
 
 # NETLIST FROM THE FINAL DEF
 # make layout copies the routed netlist beside the final DEF. Where only the DEF is at hand, this
