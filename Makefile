@@ -11,22 +11,17 @@ include scripts/gate_checks.mk
 include scripts/lane_margins.mk
 include scripts/mutant_proof.mk
 include scripts/path_classes.mk
-include eco/eco.mk
 include scripts/mutant_tests.mk
 include scripts/write_buffer_proof.mk
 include scripts/fill_probe.mk
-include eco/eco2.mk
-include eco/eco3.mk
 include scripts/spares.mk
-include scripts/changed_windows.mk
-include tools/eco.mk
 
-.PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed
+.PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed picture
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
-  equivalence-placed eco-bench eco2-lock eco3-bench changed-windows-case changed-windows-bad
+  equivalence-placed
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
@@ -48,19 +43,13 @@ fifo-unit:
 	bash tests/run_fifo_unit.sh
 
 # SIGN-OFF
-# From a clean checkout: release 1.0's layout to GDS, functional ECO 1 on its database, ECO 2's spare
-# groups on ECO 1's database, and metal-only ECO 3 on ECO 2's database. Then ECO 3's own sign-off
-# run, the project's own checks of the ECO 3 database, its equivalence with ECO 3's patched RTL, and
-# the hand-off views of release 1.3 from it. SIGNOFF_EARLIER=1 also runs the sign-off of release
-# 1.0's, ECO 1's and ECO 2's configurations on their databases, which adds about an hour and a half.
-# Every step runs even after a failure; the summary line counts them.
-SIGNOFF_STEPS := layout eco-layout eco2-layout eco3-layout eco3-signoff-run eco3-check-final-layout \
-  eco3-check-clock-trees eco3-check-scan-shift eco3-check-four-state eco3-check-spares eco3-spare-table-check \
-  equivalence-eco3 eco3-views eco3-check-views eco3-lane-margins eco3-path-classes eco3-picture
-SIGNOFF_EARLIER ?=
-ifeq ($(SIGNOFF_EARLIER),1)
-SIGNOFF_STEPS += signoff-run eco-signoff-run eco2-signoff-run
-endif
+# From a clean checkout: the layout from RTL with its spare groups, its whole sign-off run, the
+# project's own checks of the final database and its table of spare groups, equivalence of the final
+# netlist with the RTL, the hand-off views and their check, the lane capture margins, the worst path
+# of each class and the placement picture. Every step runs even after a failure; the summary line
+# counts them.
+SIGNOFF_STEPS := layout signoff-run check-final-layout check-clock-trees check-scan-shift check-four-state \
+  check-spares spare-table-check equivalence-final views check-views lane-margins path-classes picture
 
 signoff:
 	STEP_LOGS=build/signoff-steps bash scripts/ci.sh $(SIGNOFF_STEPS)
@@ -78,7 +67,12 @@ early: $(PLACED_DEF)
 
 # The scan shift and four-state checks on the placed netlist, whose chains are already stitched.
 gate-placed: $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad NETLIST_FINAL=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
+	  check-four-state-sequence-bad NETLIST_FINAL=$(PLACED_NETLIST)
+
+# The placement view of the final DEF, as the README shows it, written under build/flow.
+picture:
+	$(MAKE) --no-print-directory readme-picture README_PICTURE=$(FLOW_BUILD)/placement.png
 
 clean:
 	rm -rf build/*

@@ -257,7 +257,7 @@ mutant-proof-gate-bad:
 # SEED 3, MUTANTS 93 AND 97 ON THE PATCHED COPY
 # Mutant 93 loads answer_data in every cycle but the start of a response, and mutant 97 lowers req one
 # ring cycle after the start of an answer instead of at it. The proof composes the ring node with the
-# core's side of the handshake (control_regs of the patched copy) and both reset synchronizers, once as
+# core's side of the handshake (control_regs) and both reset synchronizers, once as
 # the RTL and once with the mutated node, and compares ring_out_valid, ring_out_data while it is valid
 # and every other output of control_regs, with both clocks free (multiclock). Inputs are free but for these
 # documented rules: both resets are low together for four ring cycles at power-on, every reset input
@@ -274,7 +274,7 @@ RING_RTL := fs_pkg sync_bit reset_sync ring_node
 
 # Writes a copy of ring_node named ring_node_mutant into $(1) with text $(2) replaced by $(3).
 define ring_mutant
-	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(ECO_SRC)/rtl/ring_node.sv $(RING_PROOF)/src/$(1).tmp \
+	python3 $(MUTANT_PROJECT)/tests/cases/replace_text.py $(MUTANT_PROJECT)/rtl/ring_node.sv $(RING_PROOF)/src/$(1).tmp \
 	  --old '$(2)' --new '$(3)'
 	sed 's/^module ring_node (/module ring_node_mutant (/' $(RING_PROOF)/src/$(1).tmp > $(RING_PROOF)/src/$(1)
 	rm $(RING_PROOF)/src/$(1).tmp
@@ -283,16 +283,13 @@ endef
 RING_ANSWER := if (start && !start_busy) begin\n      answer_data
 RING_REQ_FALL := ack_sync && (!handed || (start && !start_busy))
 
-# The patched copy is made by eco/eco.mk, which is included after this file, so it is built here
-# instead of being named as a prerequisite.
 define prepare_ring
-	$(MAKE) --no-print-directory -C $(MUTANT_PROJECT) eco-source
 	rm -rf $(RING_PROOF)
 	mkdir -p $(RING_PROOF)/src
 	cp $(REORDER_FORMAL)/ring_handshake.sby $(REORDER_FORMAL)/ring_pair.sv \
-	  $(addprefix $(ECO_SRC)/rtl/,$(addsuffix .sv,$(RING_RTL))) $(RING_PROOF)/src
-	test $$(grep -c '^  assert property' $(ECO_SRC)/rtl/control_regs.sv) -eq 3
-	grep -v '^  assert property' $(ECO_SRC)/rtl/control_regs.sv > $(RING_PROOF)/src/control_regs.sv
+	  $(addprefix $(MUTANT_PROJECT)/rtl/,$(addsuffix .sv,$(RING_RTL))) $(RING_PROOF)/src
+	test $$(grep -c '^  assert property' $(MUTANT_PROJECT)/rtl/control_regs.sv) -eq 3
+	grep -v '^  assert property' $(MUTANT_PROJECT)/rtl/control_regs.sv > $(RING_PROOF)/src/control_regs.sv
 	$(call ring_mutant,ring_node_93.sv,$(RING_ANSWER),if (!start && !start_busy) begin\n      answer_data)
 	$(call ring_mutant,ring_node_97.sv,$(RING_REQ_FALL),ack_sync && (!handed || (start && !1'"'"'b1)))
 	$(call ring_mutant,ring_node_93_bad.sv,$(RING_ANSWER),if (start && start_busy) begin\n      answer_data)

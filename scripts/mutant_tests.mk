@@ -1,15 +1,16 @@
-# Bench tests aimed at surviving mutants of the patched copy, included by the project's Makefile.
-# Each mutant is a patch under tests/cases on a copy of the patched sources, written under
-# build/mutant_tests, and the bench must fail on it with the named message.
+# Bench tests aimed at surviving mutants, included by the project's Makefile. Each mutant is a patch
+# under tests/cases on a copy of the sources, written under build/mutant_tests, and the bench must
+# fail on it with the named message.
 
-MUTANT_TESTS_BUILD := $(ECO_PROJECT)/build/mutant_tests
-MUTANT_BENCH := bash $(ECO_PROJECT)/scripts/mutant_bench.sh $(ECO_SRC)
-MUTANT_CASES := $(ECO_PROJECT)/tests/cases
+MUTANT_TESTS_PROJECT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))))
+MUTANT_TESTS_BUILD := $(MUTANT_TESTS_PROJECT)/build/mutant_tests
+MUTANT_BENCH := bash $(MUTANT_TESTS_PROJECT)/scripts/mutant_bench.sh $(MUTANT_TESTS_PROJECT)
+MUTANT_CASES := $(MUTANT_TESTS_PROJECT)/tests/cases
 
 .PHONY: mutant-tests mutant-tests-bad
 
 # The runs that hold the tests, on the copy without a mutation.
-mutant-tests: $(ECO_DESIGN)
+mutant-tests:
 	$(MUTANT_BENCH) $(MUTANT_TESTS_BUILD)/none none basic,reset_tap none
 
 # SEED 2, MUTANT 20; SEED 4, MUTANT 5
@@ -17,7 +18,7 @@ mutant-tests: $(ECO_DESIGN)
 # young while it wraps, in the step cycle or between steps. Each makes a lone head leave late.
 # SEED 4, MUTANT 91
 # Lane A's FIFO keeps its descriptors across a lane reset, because the flag starts no clearing round.
-mutant-tests-bad: $(ECO_DESIGN)
+mutant-tests-bad:
 	$(MUTANT_BENCH) $(MUTANT_TESTS_BUILD)/merge_step_stuck $(MUTANT_CASES)/merge_step_stuck.patch basic \
 	  'did not leave in the step that aged it'
 	$(MUTANT_BENCH) $(MUTANT_TESTS_BUILD)/merge_young_wrap_step $(MUTANT_CASES)/merge_young_wrap_step.patch basic \

@@ -1,12 +1,13 @@
-# SPARE GROUPS OF ECO 2
-# The spare check and the table of groups read the ECO 2 database and never start its layout. The
-# synthetic cases add groups in memory to release 1.1's database, which holds none.
+# SPARE GROUPS
+# The spare check and the table of groups read the final DEF and never start the layout. The
+# synthetic cases add groups in memory to the routed DEF that the spare stage writes before it adds
+# its groups (5_2_route.def), which holds none.
 
 SPARES_SCRIPTS := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
 SPARES_PROJECT := $(patsubst %/,%,$(dir $(SPARES_SCRIPTS)))
 FLOW_HOME ?= /opt/orfs/flow
-SPARES_DEF ?= $(SPARES_PROJECT)/build/eco2/final/flow_stitcher.def
-SPARES_BASE_DEF ?= $(SPARES_PROJECT)/build/eco1/final/flow_stitcher.def
+SPARES_DEF ?= $(SPARES_PROJECT)/build/flow/final/flow_stitcher.def
+SPARES_BASE_DEF ?= $(SPARES_PROJECT)/build/flow/orfs/results/asap7/flow_stitcher/base/5_2_route.def
 SPARES_OUT ?= $(SPARES_PROJECT)/build/spares
 SPARES_MIN_GROUPS ?= 40
 SPARES_CELL_DISTANCE ?= 20.0
@@ -17,7 +18,7 @@ SPARES_LEAF_DISTANCE ?= 35.0
 SPARES_THREADS ?= 2
 SPARES_RUN ?=
 SPARE_TABLE ?= $(SPARES_PROJECT)/doc/spare_groups.rst
-# A list of the spares that a fix uses, with every signal pin and its net. Empty for ECO 2.
+# A list of the spares that a fix uses, with every signal pin and its net. Empty while no fix uses one.
 SPARES_USED ?=
 SPARES_CASES := $(SPARES_PROJECT)/tests/cases/spare_groups.tcl
 SPARES_COMMA := ,
@@ -31,7 +32,8 @@ SPARES_CHECK = $(SPARES_LIMITS) $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED) \
 # The DEF as the table names it, inside the project where it can.
 SPARES_SOURCE = $(patsubst $(SPARES_PROJECT)/%,%,$(abspath $(1)))
 
-.PHONY: check-spares check-spares-bad check-spares-synthetic spare-table spare-table-synthetic check-spares-used-bad
+.PHONY: check-spares check-spares-bad check-spares-synthetic spare-table spare-table-check spare-table-synthetic \
+  check-spares-used-bad
 
 check-spares:
 	test -s $(SPARES_DEF)
@@ -41,7 +43,7 @@ check-spares:
 	    $(SPARES_OUT)/check_spares.log || tail -20 $(SPARES_OUT)/check_spares.log; \
 	  test $$status -eq 0
 
-# The table is written only when the check passes. The committed one comes from the ECO 2 database.
+# The table is written only when the check passes. The committed one comes from the final DEF.
 spare-table:
 	test -s $(SPARES_DEF)
 	mkdir -p $(SPARES_OUT)
@@ -50,8 +52,14 @@ spare-table:
 	  grep -E '^(FAIL|check_spares)' $(SPARES_OUT)/spare_table.log || tail -20 $(SPARES_OUT)/spare_table.log; \
 	  test $$status -eq 0 && test -s $(SPARE_TABLE)
 
+# The committed table must match the final DEF that make rebuilds.
+spare-table-check:
+	test -s $(SPARES_DEF)
+	$(MAKE) --no-print-directory spare-table SPARE_TABLE=$(SPARES_OUT)/spare_groups.rst
+	diff $(SPARES_OUT)/spare_groups.rst $(SPARES_PROJECT)/doc/spare_groups.rst && echo "doc/spare_groups.rst matches $(call SPARES_SOURCE,$(SPARES_DEF))"
+
 # SYNTHETIC GROUPS
-# An 8 x 6 grid of groups on release 1.1's database, each on the standard cell nearest its grid
+# An 8 x 6 grid of groups on the routed DEF without spares, each on the standard cell nearest its grid
 # point, and further groups until every cell has one within 19 um. The check must pass on it.
 check-spares-synthetic spare-table-synthetic: SPARES_SYNTHETIC = SPARES_DEF=$(SPARES_BASE_DEF) \
   SPARES_SETUP=$(SPARES_CASES) SPARES_GRID=8x6 SPARES_FILL=19
@@ -76,7 +84,7 @@ spare-table-synthetic:
 # BAD CASES
 # The synthetic groups with group 02 damaged: an input on the signal net of a nearby cell, the first
 # flop clocked from the leaf of a nearby core flop, an output on a net, and the XOR2 removed. Each
-# gives exactly its own failure. Then release 1.1's database without spares, and two groups alone,
+# gives exactly its own failure. Then the routed DEF without spares, and two groups alone,
 # the second moved into the north-west corner of the core with its HB4 a further 25 um east. The
 # core_clk tree is dense enough that no place in the core lies 25 um from an ungated leaf, so the
 # last case bounds the leaf distance at 10 um to see that limit fail.

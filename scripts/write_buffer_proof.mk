@@ -1,6 +1,5 @@
 # Proof that write-buffer entries 14 and 15 are never written, included by the project's Makefile. It
-# reads the patched copy of the RTL, on which the mutant draws are made, and writes under
-# build/mutant_proof/write_buffer.
+# reads the RTL and writes under build/mutant_proof/write_buffer.
 
 WB_PROOF_SCRIPTS := $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))
 WB_PROOF_PROJECT := $(patsubst %/,%,$(dir $(WB_PROOF_SCRIPTS)))
@@ -13,7 +12,7 @@ WB_PROOF_RTL := fs_pkg sram_256x128 flow_hash ts_merge key_table conn_update
 define write_buffer_sources
 	rm -rf $(1)
 	mkdir -p $(1)
-	cp $(addprefix $(ECO_SRC)/rtl/,$(addsuffix .sv,$(WB_PROOF_RTL))) $(WB_PROOF_SCRIPTS)/formal/* $(1)
+	cp $(addprefix $(WB_PROOF_PROJECT)/rtl/,$(addsuffix .sv,$(WB_PROOF_RTL))) $(WB_PROOF_SCRIPTS)/formal/* $(1)
 endef
 
 # Runs task $(2) in $(1) and passes only on the status $(3) in its summary
@@ -26,7 +25,7 @@ endef
 # connection update alone, the key table's outputs on the merge, key table and connection update, and
 # the bound on the merge and connection update. A cover run shows that the second part's assumptions
 # leave hits and inits to check.
-mutant-proof-write-buffer: $(ECO_DESIGN)
+mutant-proof-write-buffer:
 	$(call write_buffer_sources,$(WB_PROOF_BUILD)/rtl)
 	$(call write_buffer_task,$(WB_PROOF_BUILD)/rtl,table,PASS)
 	$(call write_buffer_task,$(WB_PROOF_BUILD)/rtl,table_cover,PASS)
@@ -36,9 +35,9 @@ mutant-proof-write-buffer: $(ECO_DESIGN)
 # BAD INPUT
 # A connection update that takes the highest free entry instead of the lowest writes entry 15 with its
 # first record, which the bound must refute at the assertion that no entry above 13 is written.
-mutant-proof-write-buffer-bad: $(ECO_DESIGN)
+mutant-proof-write-buffer-bad:
 	$(call write_buffer_sources,$(WB_PROOF_BUILD)/highest)
-	python3 $(WB_PROOF_PROJECT)/tests/cases/replace_text.py $(ECO_SRC)/rtl/conn_update.sv \
+	python3 $(WB_PROOF_PROJECT)/tests/cases/replace_text.py $(WB_PROOF_PROJECT)/rtl/conn_update.sv \
 	  $(WB_PROOF_BUILD)/highest/conn_update_highest.sv \
 	  --old '    for (int i = DEPTH - 1; i >= 0; i--) begin\n      if (!wb_valid[i]) begin' \
 	  --new '    for (int i = 0; i < DEPTH; i++) begin\n      if (!wb_valid[i]) begin'
