@@ -35,8 +35,12 @@ module reorder_buffer (
   // is taken in the next cycle. A lane popped on every cycle then holds one head and
   // one read in flight. The merge's pop only steers the heads, to keep it off the
   // SRAM and counter paths.
+  // A descriptor that finds the SRAM empty and a head free skips the SRAM. The lane
+  // then counts as waiting only while it offers a head, and the merge does not hold
+  // the other lane for the two cycles of an SRAM round trip.
   logic         available;
   logic         room;
+  logic         bypass;
   logic         write;
   logic         read;
   logic         ram_ce;
@@ -50,9 +54,10 @@ module reorder_buffer (
   assign available = (stored != 9'd0) && !((stored == 9'd1) && read_pending);
   assign room = !head2_valid && !(head1_valid && read_pending);
 
-  assign write = fifo_valid && !stored[8];
+  assign bypass = fifo_valid && (stored == 9'd0) && !read_pending && !head2_valid;
+  assign write = fifo_valid && !stored[8] && !bypass;
   assign read = !write && available && room;
-  assign fifo_pop = write;
+  assign fifo_pop = write || bypass;
 
   assign ram_ce = write || read;
   assign ram_address = write ? write_address : read_address;
@@ -98,13 +103,17 @@ module reorder_buffer (
   end
 
   // HEADS
-  // A returning read goes behind the heads that stay. The pop comes late from the
-  // merge, so it only picks between the shifted and the loaded value.
+  // A returning read or a bypass goes behind the heads that stay. The pop comes late
+  // from the merge, so it only picks between the shifted and the loaded value.
+  logic         incoming;
+  logic [191:0] incoming_desc;
   logic [191:0] head0_shift;
   logic [191:0] head1_shift;
 
-  assign head0_shift = head1_valid ? head1 : ram_desc;
-  assign head1_shift = head2_valid ? head2 : ram_desc;
+  assign incoming = read_pending || bypass;
+  assign incoming_desc = bypass ? {fifo_desc[191:8], now_eighths} : ram_desc;
+  assign head0_shift = head1_valid ? head1 : incoming_desc;
+  assign head1_shift = head2_valid ? head2 : incoming_desc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,25 +121,25 @@ module reorder_buffer (
       head1_valid <= 1'b0;
       head2_valid <= 1'b0;
     end else if (head_pop) begin
-      head0_valid <= head1_valid || read_pending;
-      head1_valid <= head2_valid || (head1_valid && read_pending);
+      head0_valid <= head1_valid || incoming;
+      head1_valid <= head2_valid || (head1_valid && incoming);
       head2_valid <= 1'b0;
     end else begin
-      head0_valid <= head0_valid || read_pending;
-      head1_valid <= head1_valid || (head0_valid && read_pending);
-      head2_valid <= head2_valid || (head1_valid && read_pending);
+      head0_valid <= head0_valid || incoming;
+      head1_valid <= head1_valid || (head0_valid && incoming);
+      head2_valid <= head2_valid || (head1_valid && incoming);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_pop ? (head1_valid || read_pending) : (!head0_valid && read_pending)) begin
-      head0 <= head_pop ? head0_shift : ram_desc;
+    if (head_pop ? (head1_valid || incoming) : (!head0_valid && incoming)) begin
+      head0 <= head_pop ? head0_shift : incoming_desc;
     end
-    if (head_pop ? (head2_valid || read_pending) : (!head1_valid && read_pending)) begin
-      head1 <= head_pop ? head1_shift : ram_desc;
+    if (head_pop ? (head2_valid || incoming) : (!head1_valid && incoming)) begin
+      head1 <= head_pop ? head1_shift : incoming_desc;
     end
-    if (!head_pop && head1_valid && read_pending) begin
-      head2 <= ram_desc;
+    if (!head_pop && head1_valid && incoming) begin
+      head2 <= incoming_desc;
     end
   end
 
@@ -145,7 +154,8 @@ module reorder_buffer (
   assert property (@(posedge clk) disable iff (!rst_n) head_pop |-> head0_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head1_valid |-> head0_valid);
   assert property (@(posedge clk) disable iff (!rst_n) head2_valid |-> head1_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) read_pending |-> !head2_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) incoming |-> !head2_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) bypass |-> ((stored == 9'd0) && !read_pending && !read));
   assert property (@(posedge clk) disable iff (!rst_n) stored <= 9'd256);
 
 endmodule

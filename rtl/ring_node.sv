@@ -50,13 +50,15 @@ module ring_node (
   );
 
   // RESPONSE START
-  // A response waits for a forwarded frame to pass. A new frame yields to it.
+  // A response waits for a forwarded frame to pass. A new frame yields to it. The gap
+  // that cuts a forwarded frame still counts as forwarding, so the cut frame keeps
+  // its gap on the way out and the response follows one cycle later.
   logic forwarding;
   logic answer_ready;
   logic start;
   logic start_busy;
 
-  assign forwarding = in_valid && (in_index != 3'd0) && (in_kind == FRAME_FORWARD);
+  assign forwarding = (in_index != 3'd0) && (in_kind == FRAME_FORWARD);
   assign answer_ready = req && ack_sync && handed;
   assign start = rst_n && (busy_pending || answer_ready) && !responding && !forwarding;
   assign start_busy = start && busy_pending;
