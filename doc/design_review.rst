@@ -283,15 +283,15 @@ Protocol models and RTL
      - Covered by
      - Status
    * - 1
-     - A lane at full rate fills its reorder buffer in 255 to 257 descriptor
-       times (867 to 874 core cycles). The full exit does not wait for the
-       timeout, so with ``IDLE_TIMEOUT`` at 109 or more and a skew between
-       the fill time and the timeout, the full lane's head leaves ahead of an
-       older descriptor of the other lane.
+     - A lane at full rate fills its reorder buffer and heads in 877 or 878
+       core cycles. The full exit does not wait for the timeout, so with
+       ``IDLE_TIMEOUT`` at 110 or more and a skew between the fill time and
+       the timeout, the full lane's head leaves ahead of an older descriptor
+       of the other lane.
      - serious above the reset value
      - The interface bounds the skew that keeps order by both the idle
-       timeout and 868 core cycles (three head registers). At the reset value
-       the timeout is the smaller bound.
+       timeout and 877 core cycles (*Flow stitcher specification*, section
+       Idle timeout). At the reset value the timeout is the smaller bound.
      - Message model, lanes part (clean with skew, timeout and fill time at
        one bound). The rule as first written fails as expected (probe
        ``lanes-buffer-full-exit``). ``+test=skew`` (passes):

@@ -176,12 +176,12 @@ less than both of these bounds after the other lane's descriptors of the same
 timestamp:
 
 - the idle timeout, 8 x ``IDLE_TIMEOUT`` - 7 core cycles
-- 868 core cycles, just under the 256 descriptor times (870 core cycles) in
-  which a lane at full rate can fill its reorder buffer
+- 877 core cycles, just under the time in which a lane at full rate fills its
+  reorder buffer and its three head registers
 
 At the reset value of 108 the first bound, 857 cycles (806.6 ns), is the
 smaller. It covers 800 ns of skew between the taps plus the difference
-between the two lanes' latencies into the core. Above 108 the second bound
+between the two lanes' latencies into the core. Above 110 the second bound
 decides, and a larger timeout no longer widens the skew that keeps order.
 
 Each lane holds 256 descriptors in its reorder buffer, three in its head

@@ -452,13 +452,24 @@ rate, each descriptor waits the whole timeout. That lane holds
 
 A head also leaves when its buffer holds 256 besides the heads, so that a lane
 beyond the specified skew and rate gives up order rather than drop
-descriptors. This exit does not wait for the timeout. A lane at full rate
-fills its buffer in 256 to 258 descriptor times, 870 to 877 core cycles, so
-order holds only while the skew stays below the fill time as well as below the
-timeout. At the reset value the timeout is the smaller bound. From
-``IDLE_TIMEOUT`` = 109 (at least 865 cycles) on, the fill time comes into
-play, and the interface gives 868 cycles as the second bound. The *Protocol models*
-note (finding 1) gives the trace.
+descriptors. This exit does not wait for the timeout.
+
+A lane at full rate brings one descriptor per 3.2 ns (two beats of the 625 MHz
+forwarded clock, +/-100 ppm), which is 3.4 core cycles. From the cycle its
+oldest descriptor is written, the lane holds 259 (256 in the buffer and three
+in the heads) once 258 more have been written, 877.2 core cycles later. The
+clock tolerance moves this by less than 0.1 cycle. Each write falls on the core
+cycle in which the synchronized write pointer is seen, so the 259th descriptor
+is written 877 or 878 cycles after the oldest. A pointer change close to a core
+edge can be seen one cycle late, but not at both ends of the interval, because
+877.1 to 877.3 cycles lies well away from a whole number. The full flag is
+registered, so the oldest can leave one cycle after that write.
+
+Order therefore holds only while the skew stays below the fill time as well as
+below the timeout. The interface gives 877 cycles, just under the fill time, as
+the second bound. Up to ``IDLE_TIMEOUT`` = 110 (at least 873 cycles) the
+timeout is the smaller bound, and from 111 (at least 881 cycles) the fill time
+is. The *Protocol models* note (finding 1) gives the trace.
 
 The age wraps after 256 steps (2,048 cycles). A head held longer than that by
 backpressure may look young and wait up to one more timeout. Because it is
@@ -1233,9 +1244,9 @@ them:
   while the merge drains a backlog at one per cycle. A flush then waits, and a
   pending entry that is still uncleared 512 ticks after its REQ (505 ms at the
   reset values, far less with a small ``SHIFT``) looks live again.
-- With ``IDLE_TIMEOUT`` above 108 the skew that keeps order is bounded by the
-  time in which a lane fills its reorder buffer (868 cycles), not by the
-  timeout.
+- With ``IDLE_TIMEOUT`` above 110 the skew that keeps order is bounded by the
+  time in which a lane fills its reorder buffer and heads (877 cycles), not by
+  the timeout.
 - A pending entry whose REP never reaches the stitcher takes the next REP on
   its address pair until it expires, 126 ms at the reset values.
 - Ring and core resets that overlap, or start less than 40 ns after the other
