@@ -10,7 +10,7 @@ registers. The internal structure is in the specification.
 Clocks and resets
 -----------------
 
-All four clocks are asynchronous to one another.
+All four clocks are asynchronous to one another and must run continuously.
 
 ============  ==========================  =============================================
 Clock         Frequency                   Logic
@@ -25,9 +25,8 @@ Each clock domain has its own active-low reset input (``core_rst_n``,
 ``tapa_rst_n``, ``tapb_rst_n``, ``ring_rst_n``). A reset is asserted
 asynchronously and released through a two-flop synchronizer in its own
 domain, so the logic behind it leaves reset on the second rising edge of its
-clock after the input rises. Its clock must run while the reset is low, and
-the reset must stay low for at least four cycles of its clock. The rules under
-Resets hold for resets of that length.
+clock after the input rises. The reset must stay low for at least four cycles
+of its clock. The rules under Resets hold for resets of that length.
 
 At power-on all four resets must be low together for at least four cycles of
 ``ring_clk`` (40 ns), the slowest clock.
@@ -119,7 +118,7 @@ Descriptor
 =========  =====  ===================================================================
 Bits       Width  Field
 =========  =====  ===================================================================
-191:144    48     timestamp, in the monitor's timestamp units
+191:144    48     timestamp (any unit)
 143:112    32     source IPv4 address
 111:80     32     destination IPv4 address
 79:56      24     destination QP
@@ -161,7 +160,8 @@ not count.
 
 - While both lanes wait, the descriptor with the smaller timestamp goes first.
   Timestamps are compared as a 48-bit signed difference, so the comparison
-  holds across a wrap. On equal timestamps lane A goes first.
+  holds across a wrap. On equal timestamps, and on timestamps exactly 2^47
+  apart, lane A goes first.
 - While only one lane waits, its oldest descriptor goes once it is old enough,
   or at once if its reorder buffer is full (256 descriptors besides the three in
   the head registers). The age counts in steps of 8 core cycles, so a
@@ -237,14 +237,15 @@ An install through the registers (``COMMAND.INSTALL``) does the same from
 
 An install first looks for both keys in their buckets:
 
-- If both keys are installed already as endpoints 0 and 1 of one connection,
-  that connection ID is kept.
+- If (qy, X, Y) is installed already as endpoint 0 and (qx, Y, X) as endpoint
+  1 of one connection, that connection ID is kept.
 - Otherwise a key that is installed already is rewritten in its way, a key that
   is not takes the lowest free way of its bucket (the next lowest when both
   keys fall in one bucket), and both get the next connection ID.
-- Connection IDs are handed out from 0 upwards. After 512 IDs, with no free
-  way for a key, or with two equal keys (X = Y and qx = qy), the install is
-  refused, counted in ``REFUSED`` and nothing is written.
+- Connection IDs are handed out from 0 upwards. An install that does not keep
+  an ID is refused after 512 IDs, with no free way for a key, or with two equal
+  keys (X = Y and qx = qy). It is then counted in ``REFUSED`` and nothing is
+  written. An install that keeps its ID is never refused.
 - Every install, the kept ID included, writes a fresh connection record (all
   fields 0) and is counted in ``INSTALLS``.
 
@@ -282,9 +283,9 @@ become free, and connection IDs start again at 0.
 A flush first waits, with traffic running, until the background walk has
 visited every bucket since the last flush or core reset. It then holds the
 merge until no descriptor is between the merge and the table's decision and no
-install is running, and flips the epoch. The merge admits nothing for about
-seven core cycles. Every descriptor before the flush in merge order sees the
-old table and every one after it sees the empty table.
+install is running, and flips the epoch. The hold is bounded under Where
+requests meet. Every descriptor before the flush in merge order sees the old
+table and every one after it sees the empty table.
 
 The background walk then clears the old epoch's entries. It runs all the time
 in cycles in which the table is neither looked up nor written, and never
@@ -428,8 +429,12 @@ made. It is answered with busy = 1 and its own write bit, address and data.
 A response starts only when no frame is being passed on, and a busy answer
 goes before a waiting answer. With nothing in its way, the first byte of a
 busy answer is on ``ring_out`` two ``ring_clk`` cycles after the sixth byte of
-its request. A frame that arrives while a response is being sent is dropped,
-and so is a request that is still arriving when a response starts.
+its request. With nothing in its way and the core out of reset, the answer to
+any access except a ``COMMAND`` flush or install starts within 8 ``ring_clk``
+cycles of the sixth byte. A frame that arrives while a response is being sent
+is dropped, and so is a request that is still arriving when a response starts.
+A response can start in the cycle in which a frame's first byte arrives, and
+that frame is then dropped.
 
 Registers
 ---------
@@ -479,9 +484,10 @@ ECO 1). In release 1.0 their addresses are unused and read 0.
 and 0x46530003 from release 1.3.
 
 ``DESC_A`` and ``DESC_B`` count CM messages too. ``DROP_A``, ``DROP_B``,
-``SEQERR_A`` and ``SEQERR_B`` count events while their lane is open. An event
-in the last three cycles of the forwarded clock before a lane reset may be
-missing from them.
+``SEQERR_A`` and ``SEQERR_B`` count events while their lane is open. They
+count an event within 24 core cycles of the rising edge of the forwarded clock
+that takes its beat. An event in the last three cycles of the forwarded clock
+before a lane reset may be missing from them.
 
 ``STATUS`` holds:
 
@@ -508,10 +514,10 @@ A ``COMMAND`` write is answered on the ring once its command has started. A
 flush starts when it flips the epoch (see Flush). An install holds the merge
 from the write on, starts once no descriptor is between the merge and the
 table's decision and no other install runs, and is answered when it has
-finished, with ``STATUS`` updated. The merge admits nothing for about 20 core
-cycles. Writing FLUSH and INSTALL together runs the flush first. A ``COMMAND``
-write with neither bit set is answered at once. A read of ``COMMAND`` returns
-0.
+finished, with ``STATUS`` updated. Where requests meet bounds how long each
+of them stops admission. Writing FLUSH and INSTALL together runs the flush
+first. A ``COMMAND`` write with neither bit set is answered at once. A read of
+``COMMAND`` returns 0.
 
 Where requests meet
 -------------------
@@ -538,6 +544,10 @@ Where requests meet
   the count at some core cycle between the request's hand-over and its answer.
 - A lane's FIFO write and the merge's read of the same reorder buffer: the
   write takes the buffer's port first. This changes only latency.
+
+A REQ or REP stops admission for at most 20 core cycles, a ``COMMAND`` install
+for at most 20 and a flush for at most seven, once any install ahead of it has
+finished.
 
 Resets
 ------
@@ -584,7 +594,8 @@ succession too.
 A ring reset alone (``ring_rst_n``):
 
 - It clears the ring node. A frame being received or sent is dropped, and an
-  answer being sent is cut short.
+  answer being sent is cut short. A request that has arrived whole but has
+  not been handed over is dropped, with no access and no answer.
 - A register access already handed to the core is made there once and its
   answer is discarded. The node waits for it before it hands over the next
   request. A request that arrives in that wait is held and handed over after
@@ -597,8 +608,8 @@ A ring reset and the core reset together:
   other's reset through a synchronizer.
 - With overlapping resets, an access that was handed over before them is made
   at most once and gets no answer, so the ring master repeats it if it must.
-  A flush or install that it had started in the core still runs, and the next
-  ``COMMAND`` waits for it.
+  A flush or install that the core started for it after the core reset still
+  runs, and the next ``COMMAND`` waits for it.
 
 A reset of one side never repeats, loses or invents a register access, and
 overlapping resets never repeat or invent one.

@@ -226,11 +226,12 @@ reads and compares serve it as well.
 2. Search. The keys enter H1 in two consecutive cycles while M is empty: key 1
    (qy, X, Y), then key 2 (qx, Y, X). Their K2 results are kept.
 3. Decide by the rules of the *Flow stitcher interface* (section Connection
-   table). The ID is kept when both keys are installed as endpoints 0 and 1
-   of one connection. A key found is rewritten in place and a key not found
-   takes the lowest free way. The install is refused after 512 IDs, with no
-   free way for a key, or when the two keys are equal. The pending entry that
-   the REP consumes was live at the search, so it is not a free way.
+   table). The ID is kept when key 1 is installed as endpoint 0 and key 2 as
+   endpoint 1 of one connection. A key found is rewritten in place and a key
+   not found takes the lowest free way. An install that does not keep the ID
+   is refused after 512 IDs, with no free way for a key, or when the two keys
+   are equal. The pending entry that the REP consumes was live at the search,
+   so it is not a free way.
 4. Write. For a REP the pending entry is cleared first. Then key 1 and key 2
    are written, unless the ID is kept, in which case both keys stand already.
    A refusal writes nothing and leaves the pending entry.
@@ -258,7 +259,7 @@ A flush runs as follows:
 4. Release the merge and report the start to ``control_regs``, which answers
    the ring.
 
-Steps 2 to 4 take about seven cycles without admission. Descriptors already in
+Steps 2 to 4 stop admission for at most seven cycles. Descriptors already in
 C1 to C4 finish with their old IDs. Their records are not read again, because
 an install writes a fresh record first.
 
@@ -1228,7 +1229,7 @@ drop and error counts     carried to core, scheme open        8-bit Gray counter
 walk                      in cycles with no admission         keeps its read until any free port cycle, so
                                                               alternating traffic cannot starve it
 flush                     waits for the walk                  waits for the walk with traffic running, then
-                                                              holds the merge for about seven cycles
+                                                              holds the merge for at most seven cycles
 ========================  ==================================  ===================================================
 
 Known limits
@@ -1253,7 +1254,7 @@ them:
   ends, can lose a handed-over access, which then gets no answer.
 - A drop or sequence error in the last three tap cycles before a lane reset
   can be missing from the counters.
-- A REP or a ring install stops admission for about 20 cycles.
+- A REQ, a REP or a ring install stops admission for up to 20 cycles.
 - In a four-state simulation the FIFO handshake leaves its unknown start only
   through a core reset of 16 core cycles or more, and the ring handshake only
   when both sides are reset together. The power-on rule of the interface
