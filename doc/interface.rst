@@ -156,7 +156,8 @@ processed as if the descriptors were handled one at a time in that order.
 A descriptor waits in the core from the cycle in which it is written into its
 lane's reorder buffer. A lane waits while its reorder buffer, head registers
 included, holds a descriptor. Descriptors still in the lane's input FIFO do
-not count.
+not count. A descriptor that finds its lane's reorder buffer empty is written
+straight into a head register and can go in the next cycle.
 
 - While both lanes wait, the descriptor with the smaller timestamp goes first.
   Timestamps are compared as a 48-bit signed difference, so the comparison
@@ -183,6 +184,15 @@ At the reset value of 108 the first bound, 857 cycles (806.6 ns), is the
 smaller. It covers 800 ns of skew between the taps plus the difference
 between the two lanes' latencies into the core. Above 110 the second bound
 decides, and a larger timeout no longer widens the skew that keeps order.
+
+Past these bounds the lane whose reorder buffer is full gives up order, and
+no descriptor is lost. Neither lane drops a descriptor while ``rec_ready`` is
+high and the stitcher takes descriptors as fast as both lanes bring them (see
+Flow record), whatever the skew and however long the runs of equal timestamps
+on both lanes. Both lanes at full rate bring 0.59 descriptors per core cycle.
+After ``rec_ready`` has been held low, a lane whose reorder buffer is full can
+keep dropping until the merge has taken the other lane's older descriptors,
+because order is kept there.
 
 Each lane holds 256 descriptors in its reorder buffer, three in its head
 registers and ``FIFO_DEPTH`` in its input FIFO, 265 at the default depth.
@@ -418,8 +428,8 @@ most one frame on the ring. A seventh valid byte in a row starts a new frame.
 
 A gap in ``ring_in_valid`` before the sixth byte ends a frame. A request cut
 short this way is dropped with no answer and no access. A frame that is being
-passed on leaves byte by byte, so it is cut at the same point and the next
-node drops it.
+passed on leaves byte by byte, so it is cut at the same point, with its gap,
+and the next node drops it.
 
 A request is handed to the core one ``ring_clk`` cycle after its sixth byte is
 taken, as soon as the handshake of the previous access has finished. A request
@@ -427,7 +437,9 @@ that arrives complete while an earlier one is waiting or handed over is not
 made. It is answered with busy = 1 and its own write bit, address and data.
 
 A response starts only when no frame is being passed on, and a busy answer
-goes before a waiting answer. With nothing in its way, the first byte of a
+goes before a waiting answer. The gap that cuts a frame being passed on still
+counts as passing it on, so a response never follows a cut frame's last byte
+without an idle cycle. With nothing in its way, the first byte of a
 busy answer is on ``ring_out`` two ``ring_clk`` cycles after the sixth byte of
 its request. With nothing in its way and the core out of reset, the answer to
 any access except a ``COMMAND`` flush or install starts within 8 ``ring_clk``

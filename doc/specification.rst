@@ -110,12 +110,12 @@ these hold:
   requested or running, or the blocking walk after a core reset).
 
 With both heads valid the smaller timestamp goes, compared as a 48-bit signed
-difference, and lane A wins a tie. A head goes alone only while the other
-lane has nothing waiting, which the reorder buffer reports as ``waiting``: a
-descriptor in its SRAM or its heads. A head register that is refilling for a
-cycle after a pop therefore still holds the other lane back. The lone head
-goes once its age reaches ``IDLE_TIMEOUT`` or its reorder buffer holds 256
-descriptors besides the heads. The age is ``(now_eighths - arrival byte) mod
+difference, and lane A wins a tie and a difference of exactly 2^47. A head goes
+alone only while the other lane has nothing waiting, which the reorder buffer
+reports as ``waiting``: a descriptor in its SRAM or its heads. A head register
+that is refilling from the SRAM therefore still holds the other lane back. The
+lone head goes once its age reaches ``IDLE_TIMEOUT`` or its reorder buffer
+holds 256 descriptors besides the heads. The age is ``(now_eighths - arrival byte) mod
 256`` with ``now_eighths`` = ``cycle_count[10:3]``.
 
 A head is young while its arrival byte lies in the window ``(now_eighths -
@@ -174,6 +174,17 @@ never reaches the SRAM pins or the counters. With two heads, two pops in a
 row left the lane without a head for one cycle, which the bench measured as
 398 records in 432 cycles with the lanes alternating two by two. A core reset
 empties it.
+
+A FIFO pop that finds the SRAM empty, no read in flight and a head free skips
+the SRAM and loads the head registers directly, with its arrival byte. A lane
+whose descriptors are taken as they come then waits only in the cycles in
+which it offers a head. Through the SRAM it would wait about three of every
+3.4 cycles at full rate while offering a head in one, and the other lane's
+lone head could leave only in the few cycles left. A lagging lane at full rate
+then held a full lane to 0.12 to 0.2 exits per cycle against the 0.294 it
+brings, and the full lane dropped with ``rec_ready`` high. A lane with a
+backlog in its SRAM still waits while its heads refill, so after a
+``rec_ready`` stall the merge keeps order between two full buffers.
 
 Key table operations
 --------------------
