@@ -190,9 +190,12 @@ no descriptor is lost. Neither lane drops a descriptor while ``rec_ready`` is
 high and the stitcher takes descriptors as fast as both lanes bring them (see
 Flow record), whatever the skew and however long the runs of equal timestamps
 on both lanes. Both lanes at full rate bring 0.59 descriptors per core cycle.
-After ``rec_ready`` has been held low, a lane whose reorder buffer is full can
-keep dropping until the merge has taken the other lane's older descriptors,
-because order is kept there.
+A lane whose reorder buffer is full has only its input FIFO left, so a stop of
+admission (see Where requests meet) costs it about 0.3 descriptors per stopped
+cycle beyond the FIFO's margin: at full rate and ``FIFO_DEPTH`` 6, a stop of
+20 cycles drops up to six. After ``rec_ready`` has been held low, a lane whose
+reorder buffer is full can keep dropping until the merge has taken the other
+lane's older and equal descriptors, because order is kept there.
 
 Each lane holds 256 descriptors in its reorder buffer, three in its head
 registers and ``FIFO_DEPTH`` in its input FIFO, 265 at the default depth.
