@@ -21,6 +21,8 @@ set func_classes {
     {{flop_clocks core_clk}} {{flops core_clk}}}
   {key_compare {key table SRAM read into the key compare} {setup hold}
     {{pins u_key_table/u_way*/u_macro/clk}} {{registers u_key_table/*}}}
+  {reorder_heads {reorder-buffer SRAM read and FIFO bypass into the head registers} {setup hold}
+    {{pins u_reorder_*/u_ram_*/u_macro/clk} {register_clocks u_tap*_fifo/rd_data*}} {{registers u_reorder_*/head*}}}
   {conn_read {connection SRAM read into stage C3} {setup hold}
     {{pins u_conn_update/u_bank*/u_macro/clk}} {{registers u_conn_update/c3_data*}}}
   {conn_update {connection update from stage C3 into the C4 record} {setup hold}
