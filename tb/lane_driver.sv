@@ -45,8 +45,10 @@ module lane_driver #(
 
   function automatic bit [47:0] stamp_now(longint offset);
     longint ns;
-    ns = longint'($realtime);
-    return q.ts_base + 48'(ns + offset);
+    ns = longint'($realtime) + offset;
+    if (q.ts_step > 1)
+      ns = ns / q.ts_step * q.ts_step;
+    return q.ts_base + 48'(ns);
   endfunction
 
   task automatic drive_idle();

@@ -675,11 +675,13 @@ package stitch_model_pkg;
     int         last_stamped_tag;    // tag of the last item whose first beat was driven
     bit [47:0]  last_stamped_ts;
     bit [47:0]  ts_base;
+    longint     ts_step;             // timestamps are rounded down to a multiple of this, in nanoseconds
 
     function new();
       last_stamped_tag = 0;
       last_stamped_ts = 0;
       ts_base = 0;
+      ts_step = 1;
     endfunction
 
     function void push(lane_item_t it);
@@ -1002,6 +1004,8 @@ package stitch_model_pkg;
     entry_t       last_resolved;         // the latest descriptor placed in merge order
     bit           have_last;
     bit           free_order_tags[int];  // tags whose place in merge order the interface leaves open
+    int           free_order_from;       // and the tags of this range
+    int           free_order_to;
 
     // latency bound from the ports
     bit           latency_tracking;
@@ -1031,6 +1035,8 @@ package stitch_model_pkg;
       errors = 0;
       now_cycle = 0;
       have_last = 0;
+      free_order_from = 1;
+      free_order_to = 0;
       latency_tracking = 0;
       lane_to_merge = 0;
       merge_bound_last = 0;
@@ -1079,7 +1085,7 @@ package stitch_model_pkg;
       e.s = s;
       e.may_drop = 0;
       e.cause = CAUSE_NONE;
-      e.free_order = free_order_tags.exists(s.tag);
+      e.free_order = free_order_tags.exists(s.tag) || (s.tag >= free_order_from && s.tag <= free_order_to);
       e = apply_windows(e);
       at = order.size();
       while (at > 0 && merge_before(e, order[at-1]))
