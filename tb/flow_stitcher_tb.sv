@@ -699,8 +699,9 @@ module flow_stitcher_tb;
   `include "stitch_tests.sv"
 
   // Each run is a process of its own, which keeps the compiled code of each one small
-  string test_names[14] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
-                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry", "carry"};
+  string test_names[15] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+                            "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry", "carry",
+                            "stall"};
   int    selected = -2;
 
   initial begin
@@ -789,6 +790,12 @@ module flow_stitcher_tb;
   initial begin
     wait (selected == 13);
     test_carry();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 14);
+    test_stall();
     finish_bench();
   end
 

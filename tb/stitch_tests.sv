@@ -1899,6 +1899,129 @@
     case_end();
   endtask
 
+  // Both lanes at full rate on connections 0 to 15, lane B starting skew_ns after lane A with its
+  // timestamps skew_ns behind, and every timestamp rounded down to a multiple of step_ns. Past the order
+  // bounds, or with long runs of equal timestamps that lane A wins, a full reorder buffer must give up
+  // order rather than drop, so the order between the lanes is not judged here. Neither lane may drop,
+  // every descriptor must give its record, and each lane's records must keep that lane's order.
+  task automatic tc_full_rate_no_drops(string name, longint skew_ns, bit [7:0] timeout, longint step_ns, longint cycles);
+    bit [31:0] drops_before[2];
+    bit [31:0] drops_after[2];
+    longint    sent_before[2];
+    longint    sent[2];
+    int        first_tag;
+    int        last_tag;
+    longint    traffic_start_cycle;
+    case_begin(name);
+    set_idle_timeout(timeout);
+    reg_read(REG_DROP_A, drops_before[0]);
+    reg_read(REG_DROP_B, drops_before[1]);
+    // a lane's timestamps must not fall, so lane B starts once its offset has passed, and rounding
+    // starts once a whole step has passed since the last descriptor
+    if (step_ns > 1)
+      #(real'(step_ns));
+    source.lanes[0].ts_step = step_ns;
+    source.lanes[1].ts_step = step_ns;
+    source.lane_offset[1] = -skew_ns;
+    first_tag = source.next_tag;
+    scoreboard.free_order_from = first_tag;
+    scoreboard.free_order_to = 32'h7FFF_FFFF;
+    sent_before[0] = u_lane_a.completed;
+    sent_before[1] = u_lane_b.completed;
+    traffic_start_cycle = core_cycle;
+    traffic_start(1'b0, cycles, 0, 15);
+    #(real'(skew_ns));
+    traffic_start(1'b1, cycles, 0, 15);
+
+    // the drop counters are read during the traffic, so that the first drop is reported before the
+    // records that miss it
+    while (core_cycle < traffic_until[1] && errors + scoreboard.errors == case_errors) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        reg_read(lane ? REG_DROP_B : REG_DROP_A, drops_after[lane]);
+        if (drops_after[lane] != drops_before[lane])
+          fail($sformatf("%s: the drop count of lane %s rose by %0d in the first %0d cycles of full-rate traffic with rec_ready high",
+                         name, lane ? "B" : "A", drops_after[lane] - drops_before[lane], core_cycle - traffic_start_cycle));
+      end
+    end
+    traffic_wait();
+    last_tag = source.next_tag - 1;
+    scoreboard.free_order_to = last_tag;
+    source.lane_offset[1] = 0;
+    wait_lanes_idle();
+    source.lanes[0].ts_step = 1;
+    source.lanes[1].ts_step = 1;
+    sent[0] = u_lane_a.completed - sent_before[0];
+    sent[1] = u_lane_b.completed - sent_before[1];
+
+    reg_read(REG_DROP_A, drops_after[0]);
+    reg_read(REG_DROP_B, drops_after[1]);
+    for (int lane = 0; lane < 2; lane++)
+      if (drops_after[lane] != drops_before[lane])
+        fail($sformatf("%s: lane %s dropped %0d of %0d descriptors with rec_ready high", name, lane ? "B" : "A",
+                       drops_after[lane] - drops_before[lane], sent[lane]));
+    set_idle_timeout(16);
+    settle();
+
+    for (int lane = 0; lane < 2; lane++) begin
+      longint records;
+      int     previous;
+      records = 0;
+      previous = 0;
+      foreach (scoreboard.survivors[lane][i]) begin
+        int tag;
+        tag = scoreboard.survivors[lane][i];
+        if (tag < first_tag || tag > last_tag || !scoreboard.pins_of.exists(tag))
+          continue;
+        if (tag < previous)
+          fail($sformatf("%s: the record of lane %s descriptor %0d left after that of the lane's later descriptor %0d",
+                         name, lane ? "B" : "A", tag, previous));
+        previous = tag;
+        records++;
+      end
+      $display("%s: lane %s sent %0d descriptors and gave %0d records, %0d dropped", name, lane ? "B" : "A",
+               sent[lane], records, drops_after[lane] - drops_before[lane]);
+      if (records != sent[lane])
+        fail($sformatf("%s: lane %s gave %0d records for %0d descriptors", name, lane ? "B" : "A", records, sent[lane]));
+    end
+    scoreboard.free_order_from = 1;
+    scoreboard.free_order_to = 0;
+    case_end();
+  endtask
+
+  // Both lanes at full rate from the same cycle, lane B's timestamps skew_ns behind and inside the order
+  // bounds. The record writer stops long enough for both reorder buffers and FIFOs to fill and both lanes
+  // to drop. Once it takes records again, lane B's older backlog leaves first while lane A stays full, and
+  // every record must leave in timestamp order.
+  task automatic tc_order_after_stall(longint skew_ns);
+    int dropped_before[2];
+    int w;
+    case_begin("tc_order_after_stall");
+    set_idle_timeout(IDLE_RESET);
+    for (int lane = 0; lane < 2; lane++)
+      dropped_before[lane] = scoreboard.dropped_tags[lane].size();
+    source.lane_offset[1] = -skew_ns;
+    traffic_start(1'b0, 2600, 0, 15);
+    traffic_start(1'b1, 2600, 0, 15);
+    wait_cycles(100);
+    ready_mode = READY_LOW;
+    w = scoreboard.add_window(2'b11, $realtime, CAUSE_OVERFLOW);
+    wait_cycles(1500);
+    ready_mode = READY_HIGH;
+    // the FIFOs stay full for a while after rec_ready rises
+    wait_cycles(300);
+    scoreboard.windows[w].until_time = $realtime;
+    traffic_wait();
+    source.lane_offset[1] = 0;
+    settle();
+    for (int lane = 0; lane < 2; lane++)
+      if (scoreboard.dropped_tags[lane].size() == dropped_before[lane])
+        fail($sformatf("bench: lane %s dropped nothing while rec_ready was low for 1500 cycles, so its reorder buffer did not fill",
+                       lane ? "B" : "A"));
+    $display("tc_order_after_stall: lane B %0d ns behind, %0d and %0d descriptors dropped while rec_ready was low",
+             skew_ns, scoreboard.dropped_tags[0].size() - dropped_before[0], scoreboard.dropped_tags[1].size() - dropped_before[1]);
+    case_end();
+  endtask
+
   task automatic test_skew();
     bit [31:0] value;
     watchdog_ns = 120000;
@@ -1940,6 +2063,27 @@
     tc_order_skew_boundary();
     tc_order_fill_limit();
     check_counters("after the order bounds");
+
+    // full lanes past the order bounds, and order after a stall inside them
+    tc_full_rate_no_drops("tc_full_rate_skew_926", 871, 255, 1, 2000);
+    tc_full_rate_no_drops("tc_full_rate_skew_1391", 1309, IDLE_RESET, 1, 2000);
+    tc_full_rate_no_drops("tc_full_rate_equal_timestamps", 0, IDLE_RESET, 1200, 2000);
+    tc_order_after_stall(400);
+    check_counters("after full lanes");
+  endtask
+
+  // The stall case alone, for builds with another FIFO depth
+  task automatic test_stall();
+    watchdog_ns = 40000;
+    start_up();
+    for (int i = 0; i < 16; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(0, 15);
+    set_idle_timeout(IDLE_RESET);
+    settle();
+    tc_order_after_stall(400);
+    check_counters("after a stall");
   endtask
 
   // FLUSH
