@@ -2955,6 +2955,94 @@
 
   // LANES AND RING
 
+  // A read of ID, then after gap idle cycles a frame for another node that stops after cut bytes. The
+  // cut frame may pass before the answer, and must then be followed by at least one idle cycle, or be
+  // dropped when the answer starts first. The answer is one whole frame.
+  task automatic ring_answer_after_cut_frame(int gap, int cut);
+    bit [7:0]  request[$];
+    bit [7:0]  frame[$];
+    bit [7:0]  expected[$];
+    bit [7:0]  answer[$];
+    bit [31:0] id;
+    bit [31:0] mask;
+    int        runs[$];
+    bit [7:0]  bytes[$];
+    string     seen;
+    int        broken_before;
+    int        run;
+    int        idle;
+    bit        last_valid;
+    model.read_register(REG_ID, id, mask);
+    u_ring.make_frame(request, 1'b0, 7'd0, 1'b0, 1'b0, REG_ID, 32'h0);
+    // a done frame passes unchanged, a request for a node further on loses one hop
+    if (gap == 1)
+      u_ring.make_frame(frame, 1'b1, 7'h24, 1'b0, 1'b0, 6'h25, 32'h1357_9BDF);
+    else
+      u_ring.make_frame(frame, 1'b0, 7'd5, 1'b1, 1'b0, 6'h25, 32'h1357_9BDF);
+    frame = frame[0:cut - 1];
+    expected = frame;
+    if (!frame[0][7])
+      expected[0] = frame[0] - 8'd1;
+    u_ring.make_frame(answer, 1'b1, 7'd0, 1'b0, 1'b0, REG_ID, id);
+
+    u_ring.frames.delete();
+    broken_before = u_ring.broken;
+    u_ring.post_bytes(request, gap);
+    u_ring.post_bytes(frame, 1);
+
+    // ring_out as lengths of runs of valid bytes, over 40 ring cycles from the request's first byte
+    run = 0;
+    idle = 0;
+    last_valid = 0;
+    seen = "";
+    repeat (40) begin
+      @(posedge ring_clk);
+      if (ring_out_valid === 1'b1) begin
+        if (seen != "")
+          repeat (idle)
+            seen = {seen, " -"};
+        idle = 0;
+        bytes.push_back(ring_out_data);
+        seen = {seen, $sformatf(" %h", ring_out_data)};
+        run++;
+      end else begin
+        if (last_valid)
+          runs.push_back(run);
+        idle++;
+        run = 0;
+      end
+      last_valid = ring_out_valid === 1'b1;
+    end
+    if (run > 0)
+      runs.push_back(run);
+    $display("ring: read of ID, gap of %0d cycles, frame cut after %0d of 6 bytes: ring_out%s", gap, cut, seen);
+    // the cut frame on ring_out is expected, not a fault of the node
+    u_ring.broken = broken_before;
+    u_ring.frames.delete();
+
+    if (runs.size() == 2 && runs[0] == cut && runs[1] == 6) begin
+      if (bytes[0:cut - 1] != expected || bytes[cut:cut + 5] != answer)
+        fail($sformatf("ring: a read of ID and, after a gap of %0d cycles, a frame cut after %0d of 6 bytes came out as%s",
+                       gap, cut, seen));
+    end else if (runs.size() == 1 && runs[0] == 6) begin
+      if (bytes != answer)
+        fail($sformatf("ring: the answer to a read of ID followed, after a gap of %0d cycles, by a frame cut after %0d of 6 bytes came out as%s",
+                       gap, cut, seen));
+    end else begin
+      fail($sformatf("ring: a read of ID and, after a gap of %0d cycles, a frame cut after %0d of 6 bytes gave ring_out%s, expected the cut frame, an idle cycle and the 6 bytes of the answer, or the answer alone",
+                     gap, cut, seen));
+    end
+  endtask
+
+  task automatic tc_ring_answer_after_cut_frame();
+    case_begin("tc_ring_answer_after_cut_frame");
+    for (int gap = 1; gap <= 2; gap++)
+      for (int cut = 1; cut <= 5; cut++)
+        ring_answer_after_cut_frame(gap, cut);
+    reg_check(REG_ID, "after answers behind cut frames");
+    case_end();
+  endtask
+
   task automatic test_lanes_and_ring();
     int          tag;
     bit [31:0]   value;
@@ -3086,6 +3174,8 @@
       u_ring.frames.delete();
       reg_check(REG_INSTALL_QP1, "after a frame with a gap");
     end
+
+    tc_ring_answer_after_cut_frame();
 
     // a frame that arrives while an answer goes out is dropped
     u_ring.post_frame(1'b0, 7'd0, 1'b0, 1'b0, REG_ID, 32'h0, 1);
