@@ -110,12 +110,12 @@ these hold:
   requested or running, or the blocking walk after a core reset).
 
 With both heads valid the smaller timestamp goes, compared as a 48-bit signed
-difference, and lane A wins a tie. A head goes alone only while the other
-lane has nothing waiting, which the reorder buffer reports as ``waiting``: a
-descriptor in its SRAM or its heads. A head register that is refilling for a
-cycle after a pop therefore still holds the other lane back. The lone head
-goes once its age reaches ``IDLE_TIMEOUT`` or its reorder buffer holds 256
-descriptors besides the heads. The age is ``(now_eighths - arrival byte) mod
+difference, and lane A wins a tie and a difference of exactly 2^47. A head goes
+alone only while the other lane has nothing waiting, which the reorder buffer
+reports as ``waiting``: a descriptor in its SRAM or its heads. A head register
+that is refilling from the SRAM therefore still holds the other lane back. The
+lone head goes once its age reaches ``IDLE_TIMEOUT`` or its reorder buffer
+holds 256 descriptors besides the heads. The age is ``(now_eighths - arrival byte) mod
 256`` with ``now_eighths`` = ``cycle_count[10:3]``.
 
 A head is young while its arrival byte lies in the window ``(now_eighths -
@@ -175,6 +175,17 @@ row left the lane without a head for one cycle, which the bench measured as
 398 records in 432 cycles with the lanes alternating two by two. A core reset
 empties it.
 
+A FIFO pop that finds the SRAM empty, no read in flight and a head free skips
+the SRAM and loads the head registers directly, with its arrival byte. A lane
+whose descriptors are taken as they come then waits only in the cycles in
+which it offers a head. Through the SRAM it would wait about three of every
+3.4 cycles at full rate while offering a head in one, and the other lane's
+lone head could leave only in the few cycles left. A lagging lane at full rate
+then held a full lane to 0.12 to 0.2 exits per cycle against the 0.294 it
+brings, and the full lane dropped with ``rec_ready`` high. A lane with a
+backlog in its SRAM still waits while its heads refill, so after a
+``rec_ready`` stall the merge keeps order between two full buffers.
+
 Key table operations
 --------------------
 
@@ -226,11 +237,12 @@ reads and compares serve it as well.
 2. Search. The keys enter H1 in two consecutive cycles while M is empty: key 1
    (qy, X, Y), then key 2 (qx, Y, X). Their K2 results are kept.
 3. Decide by the rules of the *Flow stitcher interface* (section Connection
-   table). The ID is kept when both keys are installed as endpoints 0 and 1
-   of one connection. A key found is rewritten in place and a key not found
-   takes the lowest free way. The install is refused after 512 IDs, with no
-   free way for a key, or when the two keys are equal. The pending entry that
-   the REP consumes was live at the search, so it is not a free way.
+   table). The ID is kept when key 1 is installed as endpoint 0 and key 2 as
+   endpoint 1 of one connection. A key found is rewritten in place and a key
+   not found takes the lowest free way. An install that does not keep the ID
+   is refused after 512 IDs, with no free way for a key, or when the two keys
+   are equal. The pending entry that the REP consumes was live at the search,
+   so it is not a free way.
 4. Write. For a REP the pending entry is cleared first. Then key 1 and key 2
    are written, unless the ID is kept, in which case both keys stand already.
    A refusal writes nothing and leaves the pending entry.
@@ -258,7 +270,7 @@ A flush runs as follows:
 4. Release the merge and report the start to ``control_regs``, which answers
    the ring.
 
-Steps 2 to 4 take about seven cycles without admission. Descriptors already in
+Steps 2 to 4 stop admission for at most seven cycles. Descriptors already in
 C1 to C4 finish with their old IDs. Their records are not read again, because
 an install writes a fresh record first.
 
@@ -452,13 +464,24 @@ rate, each descriptor waits the whole timeout. That lane holds
 
 A head also leaves when its buffer holds 256 besides the heads, so that a lane
 beyond the specified skew and rate gives up order rather than drop
-descriptors. This exit does not wait for the timeout. A lane at full rate
-fills its buffer in 256 to 258 descriptor times, 870 to 877 core cycles, so
-order holds only while the skew stays below the fill time as well as below the
-timeout. At the reset value the timeout is the smaller bound. From
-``IDLE_TIMEOUT`` = 109 (at least 865 cycles) on, the fill time comes into
-play, and the interface gives 868 cycles as the second bound. The *Protocol models*
-note (finding 1) gives the trace.
+descriptors. This exit does not wait for the timeout.
+
+A lane at full rate brings one descriptor per 3.2 ns (two beats of the 625 MHz
+forwarded clock, +/-100 ppm), which is 3.4 core cycles. From the cycle its
+oldest descriptor is written, the lane holds 259 (256 in the buffer and three
+in the heads) once 258 more have been written, 877.2 core cycles later. The
+clock tolerance moves this by less than 0.1 cycle. Each write falls on the core
+cycle in which the synchronized write pointer is seen, so the 259th descriptor
+is written 877 or 878 cycles after the oldest. A pointer change close to a core
+edge can be seen one cycle late, but not at both ends of the interval, because
+877.1 to 877.3 cycles lies well away from a whole number. The full flag is
+registered, so the oldest can leave one cycle after that write.
+
+Order therefore holds only while the skew stays below the fill time as well as
+below the timeout. The interface gives 877 cycles, just under the fill time, as
+the second bound. Up to ``IDLE_TIMEOUT`` = 110 (at least 873 cycles) the
+timeout is the smaller bound, and from 111 (at least 881 cycles) the fill time
+is. The *Protocol models* note (finding 1) gives the trace.
 
 The age wraps after 256 steps (2,048 cycles). A head held longer than that by
 backpressure may look young and wait up to one more timeout. Because it is
@@ -1217,7 +1240,7 @@ drop and error counts     carried to core, scheme open        8-bit Gray counter
 walk                      in cycles with no admission         keeps its read until any free port cycle, so
                                                               alternating traffic cannot starve it
 flush                     waits for the walk                  waits for the walk with traffic running, then
-                                                              holds the merge for about seven cycles
+                                                              holds the merge for at most seven cycles
 ========================  ==================================  ===================================================
 
 Known limits
@@ -1233,16 +1256,16 @@ them:
   while the merge drains a backlog at one per cycle. A flush then waits, and a
   pending entry that is still uncleared 512 ticks after its REQ (505 ms at the
   reset values, far less with a small ``SHIFT``) looks live again.
-- With ``IDLE_TIMEOUT`` above 108 the skew that keeps order is bounded by the
-  time in which a lane fills its reorder buffer (868 cycles), not by the
-  timeout.
+- With ``IDLE_TIMEOUT`` above 110 the skew that keeps order is bounded by the
+  time in which a lane fills its reorder buffer and heads (877 cycles), not by
+  the timeout.
 - A pending entry whose REP never reaches the stitcher takes the next REP on
   its address pair until it expires, 126 ms at the reset values.
 - Ring and core resets that overlap, or start less than 40 ns after the other
   ends, can lose a handed-over access, which then gets no answer.
 - A drop or sequence error in the last three tap cycles before a lane reset
   can be missing from the counters.
-- A REP or a ring install stops admission for about 20 cycles.
+- A REQ, a REP or a ring install stops admission for up to 20 cycles.
 - In a four-state simulation the FIFO handshake leaves its unknown start only
   through a core reset of 16 core cycles or more, and the ring handshake only
   when both sides are reset together. The power-on rule of the interface
