@@ -103,6 +103,11 @@ module flow_stitcher_tb;
 
   // BENCH STATE
 
+  // Fewest core cycles from the lane edge that takes a descriptor's second beat to the cycle in which
+  // the merge output register holds it. The latency probe (make latency-probe) measures it and fails
+  // when it differs.
+  localparam int LANE_TO_MERGE_CYCLES = 6;
+
   longint        core_cycle = 0;
   string         test_name;
   int            errors = 0;

@@ -385,7 +385,10 @@
     $display("FIGURE lane_to_record_cycles %0d", highest);
     if (samples.size() < 8)
       fail("lane-to-record latency could not be measured");
-    scoreboard.lane_to_merge = lowest - 9;
+    // The merge cycle is bounded from the lane side alone, so a stage after the merge raises the
+    // figure. The bench numbers a record's pins cycle one before the first cycle that shows it, and
+    // numbers the bound the same way.
+    scoreboard.lane_to_merge = LANE_TO_MERGE_CYCLES - 1;
 
     // full-rate traffic on both lanes at the reset idle timeout
     set_idle_timeout(IDLE_RESET);
