@@ -19,6 +19,7 @@ include eco/eco2.mk
 include eco/eco3.mk
 include scripts/spares.mk
 include scripts/changed_windows.mk
+include scripts/latency_probe.mk
 include tools/eco.mk
 
 .PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed
@@ -26,7 +27,8 @@ include tools/eco.mk
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
-  equivalence-placed eco-bench eco2-lock eco3-bench changed-windows-case changed-windows-bad
+  equivalence-placed eco-bench eco2-lock eco3-bench changed-windows-case changed-windows-bad latency-probe \
+  latency-probe-bad
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
