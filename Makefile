@@ -28,7 +28,7 @@ include tools/eco.mk
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
   equivalence-placed eco-bench eco2-lock eco3-bench changed-windows-case changed-windows-bad latency-probe \
-  latency-probe-bad
+  latency-probe-bad stall-fifo-depth stall-fifo-depth-bad
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)

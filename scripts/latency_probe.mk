@@ -1,5 +1,6 @@
-# Merge-to-pins latency probe, included by the project's Makefile. It runs the bench in the simulator
-# outside the sign-off bench, which may not look inside the design.
+# Merge-to-pins latency probe, and the stall case at another FIFO depth, included by the project's
+# Makefile. Both run the bench in the simulator outside the sign-off bench, which may not look inside
+# the design.
 #
 # The probe (tests/latency/latency_probe.sv) is bound into the stitcher. It numbers core cycles as the
 # bench does, by its count of rising edges, and matches every descriptor three times: at the lane pins
@@ -33,7 +34,7 @@ export LATENCY_LIMIT := 11
 LATENCY_PROBE_RUNS ?= workload,skew,backpressure,forwarding
 LATENCY_PROBE_BAD_RUNS ?= skew,backpressure,forwarding
 
-.PHONY: latency-probe latency-probe-bad
+.PHONY: latency-probe latency-probe-bad stall-fifo-depth stall-fifo-depth-bad
 
 latency-probe:
 	bash $(LATENCY_PROBE_PROJECT)/scripts/latency_probe.sh $(LATENCY_PROBE_PROJECT)/build/latency_probe \
@@ -44,3 +45,19 @@ latency-probe-bad:
 	  "$(LATENCY_PROBE_BAD_RUNS)" latency $(LATENCY_PROBE_PROJECT)/tests/cases/record_stages.patch EXTRA_RECORD_STAGES=3
 	bash $(LATENCY_PROBE_PROJECT)/scripts/latency_probe.sh $(LATENCY_PROBE_PROJECT)/build/latency_probe_bad/lane_stage \
 	  "$(LATENCY_PROBE_BAD_RUNS)" lane $(LATENCY_PROBE_PROJECT)/tests/cases/lane_stage.patch
+
+# The stall case of the skew run (tc_order_after_stall) at FIFO_DEPTH 10, on a copy whose parameter
+# default is changed, since the sign-off bench overrides no parameter. Order after a stall depends on
+# how long the FIFOs keep the reorder buffers full, and a merge change that lets a full lane leave
+# whenever the other lane offers no head was first seen to break it at this depth. The bad case applies
+# that change (tests/cases/full_lane_leaves.patch) and expects the case to fail on the order of the
+# records. The skew run catches the same change at the default depth of 6.
+STALL_FIFO_DEPTH ?= 10
+
+stall-fifo-depth:
+	bash $(LATENCY_PROBE_PROJECT)/scripts/stall_fifo_depth.sh $(LATENCY_PROBE_PROJECT)/build/stall_fifo_depth \
+	  $(STALL_FIFO_DEPTH) pass
+
+stall-fifo-depth-bad:
+	bash $(LATENCY_PROBE_PROJECT)/scripts/stall_fifo_depth.sh $(LATENCY_PROBE_PROJECT)/build/stall_fifo_depth_bad \
+	  $(STALL_FIFO_DEPTH) order $(LATENCY_PROBE_PROJECT)/tests/cases/full_lane_leaves.patch
