@@ -595,3 +595,83 @@ the plan carries each fix. No requirement was eased.
        second or third edge (run record *ECO 3 bench*). A copy whose clear
        does not wait fails. Equivalence of the ECO 3 netlist.
      - covered
+
+Release 2.0: lane drops and the ring gap
+----------------------------------------
+
+Two faults of release 1.3 were shown after its release, each with an input
+that fails at the ports (D1 and D2). Both are repaired in RTL for release 2.0,
+and the repair was reviewed the same way before its layout: one reviewer who
+had no part in it read the requirements, the specification, the interface and
+the change, and worked cases through the RTL with a harness of the FIFO,
+reorder buffer and merge. It found no fault in the repair and three risks,
+D3 to D5. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - Both lanes at full rate, ``rec_ready`` high, ``IDLE_TIMEOUT`` 255,
+       lane B 926 cycles behind lane A. A lane counted as waiting from its
+       SRAM write on but offered its head two cycles later, so lane B waited
+       about three of every 3.4 cycles and lane A, full, left only in the
+       rest: 0.12 to 0.2 exits per cycle against 0.294 brought, 236 drops
+       in 17,000 cycles. Equal timestamps on both lanes dropped on lane B
+       the same way.
+     - serious
+     - A descriptor that finds the SRAM empty, no read in flight and a head
+       free goes straight into the heads. The merge rule is unchanged, so a
+       lane with a backlog in its SRAM still holds the other lane's lone
+       head and order after a stall is kept.
+     - ``+test=skew``: ``tc_full_rate_skew_926``, ``tc_full_rate_skew_1391``,
+       ``tc_full_rate_equal_timestamps`` (no drops, every record, lane order)
+       and ``tc_order_after_stall``; ``make stall-fifo-depth`` at
+       ``FIFO_DEPTH`` 10, whose bad case with the full lane leaving whenever
+       the other offers no head fails on order.
+     - covered
+   * - D2
+     - A read of ``ID``, one idle cycle, then a frame for a later node cut
+       after two bytes. The gap cycle had ``ring_in_valid`` low, so the
+       answer started at once and ``ring_out`` carried ``a4 25 80 00 46 53 00
+       03`` with no gap; the next node took six of them as a frame.
+     - serious
+     - The gap cycle that cuts a forwarded frame counts as forwarding.
+     - ``+test=lanes_and_ring``: ``tc_ring_answer_after_cut_frame``, cuts
+       after 1 to 5 bytes following the request by 1 or 2 idle cycles.
+     - covered
+   * - D3
+     - Past the order bound, or in a long run of equal timestamps, a full
+       lane has only its input FIFO left. A stop of admission of 20 cycles
+       (a REQ or REP) dropped five or six descriptors at ``FIFO_DEPTH`` 6,
+       7 or 8 at depth 4.
+     - medium
+     - None short of more storage. The *Flow stitcher interface* (Ordering)
+       states the cost, about 0.3 descriptors per stopped cycle beyond the
+       FIFO's margin.
+     - Reviewer's harness only; no bench run.
+     - stated
+   * - D4
+     - After a ``rec_ready`` stall with both buffers full and equal
+       timestamps, lane B keeps dropping after ``rec_ready`` rises until lane
+       A's equal descriptors have gone.
+     - low
+     - None: order is kept there. The interface names older and equal
+       descriptors.
+     - ``tc_order_after_stall`` checks the order; the drops are not judged.
+     - stated
+   * - D5
+     - The bypass adds a 192-bit mux in front of the head registers and makes
+       the SRAM enables depend on the ``stored == 0`` test.
+     - low
+     - The new paths start from flops (the FIFO's read register and its
+       valid, the SRAM output). A path class times them.
+     - Path class ``reorder_heads`` in ``make path-classes`` on the release
+       2.0 database.
+     - see *Path classes*
