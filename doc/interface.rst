@@ -373,7 +373,7 @@ Bits       Width  Field
 81:62      20     request-to-response latency in timestamp units (0 when not valid)
 61:54      8      opcode
 53:49      5      0
-48         1      record sequence bit (0 in releases 1.0 to 1.2)
+48         1      record sequence bit
 47:0       48     timestamp of the descriptor
 =========  =====  ==============================================================
 
@@ -387,7 +387,7 @@ see from it whether a record of one stitcher was lost or taken twice. The bit
 belongs to its record: it holds with ``rec_data`` while the record waits and
 changes only when a record is taken. A record taken at an edge at which the
 core reset is already asserted does not count, since the bit is 0 again
-before the reset ends. The bit was added in release 1.3 (metal-only ECO 3).
+before the reset ends.
 
 Records leave on ``rec_data`` with ``rec_valid``. A record is taken on a rising
 edge of ``core_clk`` with ``rec_valid`` and ``rec_ready`` both 1. Once
@@ -492,11 +492,10 @@ Address  Name             Type  Reset         Content
 
 A record is taken when ``rec_valid`` and ``rec_ready`` are both 1 at a rising
 edge of ``core_clk``. ``RECORDS``, ``GAPS`` and ``BEHIND`` count it one core
-cycle later. ``GAPS`` and ``BEHIND`` were added in release 1.1 (functional
-ECO 1). In release 1.0 their addresses are unused and read 0.
+cycle later.
 
-``ID`` reads 0x46530001 in release 1.0, 0x46530002 in releases 1.1 and 1.2,
-and 0x46530003 from release 1.3.
+Releases 1.0 to 1.3 read ``ID`` as 0x46530001, 0x46530002, 0x46530002 and
+0x46530003.
 
 ``DESC_A`` and ``DESC_B`` count CM messages too. ``DROP_A``, ``DROP_B``,
 ``SEQERR_A`` and ``SEQERR_B`` count events while their lane is open. They

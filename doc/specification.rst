@@ -13,8 +13,11 @@ pass-through bus crosses the block from north to south in two register
 stages.
 
 What is seen at the ports and registers is given in the *Flow stitcher
-interface*. This note covers how the block is built and why it is sized as it
-is. Figures marked as estimates rest on the typical-only SRAM views.
+interface*. This note covers how release 2.0, one layout from the RTL, is
+built and why it is sized as it is. Releases 1.1 to 1.3 were built by ECOs on
+the database of release 1.0, and their records are kept with the runs
+(*Release history*). Figures marked as estimates rest on the typical-only
+SRAM views.
 
 Units and clocks
 ----------------
@@ -32,7 +35,7 @@ reorder_buffer     u_reorder_a, u_reorder_b            core         256 descript
 ts_merge           u_merge                             core         timestamp merge, idle timeout, admission rules
 key_table          u_key_table                         core         hash (flow_hash), four ways, CM handling, install, flush, walk
 conn_update        u_conn_update                       core         record banks, one-cycle update loop, write buffer
-record_out         u_record_out                        core         16-entry record queue, credits to the merge
+record_out         u_record_out                        core         16-entry record queue, credits, record sequence bit
 control_regs       u_control_regs                      core         registers, counters, cycle counter, commands
 ring_node          u_ring_node                         ring         frames, register handshake to the core
 pass_through       u_pass_through                      core         two stages of the 552-bit bus
@@ -363,12 +366,11 @@ entry 14 only with entries 0 to 13 valid. The bound is an argument, seen in
 simulation (13 records at most, run FP1) and proved only under the buffer's
 own bookkeeping, whose part of the proof is undecided (*Mutant draws, third
 round: write buffer, counter carry and ring withdrawal*, section The
-write-buffer bound). In release 1.2 the two entries, with their part of the
-search, allocation, age order and drain, take 1,099 cells (338 registers and
-at least 761 gates, run FP1). The frozen layout keeps them. A later layout
-from RTL should set ``WB_DEPTH`` to 14 under the present guard, or keep 16
-entries and let the guard count the three drains, and either way prove the
-bound again.
+write-buffer bound). The RTL keeps ``WB_DEPTH`` at 16, so the two entries are
+built with their part of the search, allocation, age order and drain (1,099
+cells in release 1.2, run FP1). A depth of 14 under the present guard, or a
+guard that counts the three drains and so puts all 16 entries to use, would
+end that waste, and either change needs the bound proved again.
 
 Record queue
 ~~~~~~~~~~~~
@@ -389,9 +391,48 @@ reaches the queue through one 2:1 select inside its 520 ps budget.
 
 Unlike the write buffer, the queue uses all of its 16 places. A record leaves
 only with ``rec_ready`` high, which the record writer may hold low for any
-time, so the credit rule is the queue's only bound. The patched testbench
-filled the head and all 15 store places in six of its twelve runs, and a
-merge with one more credit overfilled the queue at once (run FP1).
+time, so the credit rule is the queue's only bound. In run FP1, on the
+testbench of release 1.1, the head and all 15 store places filled in six of
+its twelve runs, and a merge with one more credit overfilled the queue at
+once.
+
+Record sequence bit
+~~~~~~~~~~~~~~~~~~~
+
+Record bit 48 is the record sequence bit (*Flow stitcher interface*, section
+Flow record). The queue carries the bit as 0, and ``record_out`` puts the
+register ``rec_sequence`` in its place at the pins:
+
+- a take (``rec_valid`` and ``rec_ready`` at an edge, the core out of reset)
+  inverts it
+- at an edge with the core reset asserted and ``rec_valid`` 0 it is cleared
+- otherwise it holds
+
+The clear waits for ``rec_valid`` to fall. The reset is asserted
+asynchronously and reaches ``rec_sequence`` and the ``rec_valid`` flop by
+different wires, so the two can see it at different edges. A clear that did
+not wait could change the bit of a record that is still offered, and the
+writer would then report a duplicate. ``rec_valid`` is 0 from the second edge
+of a core reset and a core reset lasts at least four cycles, so the bit is 0
+before the reset ends. An assertion in ``record_out`` holds that the bit
+changes only after a take or while ``rec_valid`` was 0, and the four-state
+check requires ``rec_data[48]`` to be 0 at the end of reset.
+
+Register block
+--------------
+
+``control_regs`` holds the configuration, the 16 event counters, the
+cycle counter and the core side of the ring handshake (see Ring and core
+handshake). ``ID`` is the package constant ``RESET_ID``.
+
+Each event counter is 32 bits wide, in two 16-bit halves. The upper half steps
+on a registered flag that the lower half is all ones, so no carry runs through
+32 bits in one cycle, and a counter takes 33 flops. A counter steps by one in
+each core cycle in which its event signal is high. ``record_out`` registers
+the three record events (``record_taken``, ``gap_taken`` and
+``behind_taken``) at the edge of the take, and takes the PSN status for
+``GAPS`` and ``BEHIND`` from its output register, so ``rec_ready`` meets the
+same gates in all three.
 
 Sizes and margins
 -----------------
@@ -818,13 +859,14 @@ height is
 
 which gives a core of (W - 2m) x (H - 2m) = S. With m = 0 this is
 H = sqrt(S / 1.5). The early estimate of 6,000 um2 of cells (48,000 cells)
-gave a core of about 232 x 155 um. The outline is frozen at RTL freeze.
+gave a core of about 232 x 155 um. The outline was fixed at the first full
+synthesis and has not changed since.
 
 The first full synthesis (``make synth``) gave A = 6,655.2 um2. With m =
 2.16 um (eight rows) the die is 241.38 x 160.92 um and the core 237.06 x
 156.60 um, both on the site and row grids, which puts cells and macros at
-52.0% of the core. After placement of the current netlist (``make place``,
-``FIFO_DEPTH`` 6) the utilization is 57%, because the scan flops, the
+52.0% of the core. After placement of release 1.0's netlist (``make place``,
+``FIFO_DEPTH`` 6) the utilization was 57%, because the scan flops, the
 buffers and the placement repair add area.
 
 Macro rows
@@ -937,104 +979,26 @@ ASAP7 scan flop has only an inverted output. The chain order is given in the
 
 The chain count is fixed by the 13 scan ports of the interface, so a chain's
 length follows from the register count of its clock. The chains of one clock
-are balanced within one flop of each other. With the frozen netlist the core
-holds 10,265 scan flops, so the eight core chains hold 1,283 or 1,284
-(12.8 us per load at 100 MHz). Release 1.1 adds 68 core flops (see
-Functional ECO 1), and its core chains hold 1,291 or 1,292. The tap chains
-hold 665 each and the ring chain 174. The floorplan check holds the chains of each clock to the
-one-flop balance.
+are balanced within one flop of each other, and the floorplan check holds
+them to it. Release 1.0's netlist had 10,265 core scan flops, so its eight
+core chains held 1,283 or 1,284 (12.8 us per load at 100 MHz), and its tap
+chains 665 each and its ring chain 174. Spare flops stay off the chains (see
+Spare cells).
 
-A scan flop whose clock pin is driven directly by a tie cell (a spare flop)
-cannot shift, so it must stay off the chains. The layout check's chain count
-and the scan shift trace leave such flops out and report how many. Every other
-scan flop must be on a chain whatever its name, and a flop with a tied clock
-on a chain fails both checks.
+Spare cells
+-----------
 
-Functional ECO 1
-----------------
-
-Release 1.1 adds two read-only counters to the register map, ``GAPS`` at
-0x1E and ``BEHIND`` at 0x1F, and ``ID`` reads 0x46530002. They count records
-taken by the writer whose PSN status is GAP and BEHIND. The change is made as
-an ECO on release 1.0's routed database. Release 1.0's RTL, scripts and
-database stay as they are, and ``make`` still rebuilds that database exactly.
-
-RTL
-~~~
-
-The change to the RTL, the testbench and the model is
-``eco/record_status_counters.patch``, which ``make`` applies to a copy of the
-sources in ``build/eco1/src``.
-
-- ``record_out`` registers two events beside ``record_taken``: a record taken
-  (``rec_valid`` and ``rec_ready`` both 1) whose status field in ``rec_data``
-  is GAP, and one whose status is BEHIND. The status comes from the output
-  register, so ``rec_ready`` meets the same gates as for ``record_taken``.
-- ``control_regs`` counts them in two more instances of its counter (16-bit
-  halves with a registered carry flag), 33 flops each, and answers them at
-  0x1E and 0x1F. With the two event flops that makes 68 new flops.
-
-Layout
-~~~~~~
-
-``flow/eco_counters.tcl`` runs on a copy of release 1.0's final database.
-No cell is placed or clock-tree-built again from scratch.
-
-1. The filler cells are removed.
-2. The input cones of the new registers are copied from the synthesized
-   netlist of the patched RTL (``scripts/eco_cones.py``). Their edges are
-   registers and ports that the database has under the same names. Buffers of
-   that netlist are left out. A new load on a frozen net joins the net of that
-   net's buffer tree, of the same polarity, whose driver is nearest.
-3. ``ring_rdata`` has no enable pin: it holds through logic at D. The new
-   answer enters behind the old D of each bit, gated by the register's own
-   load condition, a read executed at 0x1E or 0x1F. The condition is built from
-   registers: core out of reset, access captured, request seen, a read, and
-   the address. At 0x00 the same condition turns ``ID`` bits 1:0 from 01 into
-   10. A held answer therefore never takes a later count, and a write is still
-   answered with the data written.
-4. Each new cell starts at the mean of what it connects to. The global placer
-   spreads the new cells and the legalizer gives them sites while every frozen
-   cell is locked.
-5. Each new flop takes the clock of the nearest flop on a free-running
-   core_clk leaf, at most two new sinks on a leaf, and the scan enable of the
-   nearest scan flop with room on its net.
-6. The new flops join the eight core chains, eight or nine each, so that the
-   chains stay within one flop of each other. Each group goes in at the
-   direct hop of its chain nearest to it. A hop of over 20 um leaves its flop
-   through a buffer, which keeps the long wire off the flop's functional net.
-7. Wires of every frozen net whose pins changed are removed. The global router
-   routes those and the new nets incrementally. The repair may then size and
-   buffer the new cells alone (every frozen cell and net is dont_touch for
-   it), to 20 ps of setup and hold margin by the router's estimate. The
-   detailed router routes the changed nets, and the rows are filled again.
-
-The router also moves neighbouring wires, so the clock, lane and port targets
-are measured again on the ECO database, not carried over from release 1.0.
-
-Sign-off
-~~~~~~~~
-
-``signoff/flow_stitcher_eco1.toml`` judges the ECO database with the same
-locked limits. Its [frozen] table starts from release 1.0's final DEF and
-keeps pins, pin order, outline and placement. The filler cells are not start
-cells of that check, so no exception is listed. Its own goals bound the cells
-added, moved, removed and resized, and the nets rerouted, the last from the
-trial runs. Equivalence is proved against the synthesized netlist of the
-patched RTL, and the bench, coverage and mutants run on the patched copy.
-
-Spare cells, ECO 2
-------------------
-
-Release 1.2 adds spare cell groups to release 1.1's routed database, so that a
-later functional fix can be made in metal alone. Function, placement, clock
-trees and chains stay as they are.
+The layout carries 60 groups of spare cells, so that a later functional fix
+can be made in metal alone. The groups are added to the routed database after
+detailed routing and before the fill cells, and they change no function,
+placement, clock tree or chain.
 
 Groups
 ~~~~~~
 
-Each group holds 15 LVT cells and two tie cells. LVT matches most of the
-logic, and a metal fix cannot change the threshold voltage.
+Each group holds 15 LVT cells and two tie cells, and the 60 groups hold 1,020
+cells. LVT matches most of the logic, and a metal fix cannot change the
+threshold voltage.
 
 =========================  ======================  =====
 Cells                      Instance names          Count
@@ -1054,52 +1018,55 @@ Every instance is named ``spare_<group>_<name>`` with a two-digit group
 number. ``tie0`` drives net ``spare_<group>_low0``, which holds every input of
 the combinational and delay cells, and ``tie1`` drives ``spare_<group>_low1``,
 which holds every input of the two flops, the clock pins included. A spare
-flop is therefore a sink of no clock tree and sits on no chain (see Test).
-Every output is left open. The nets are named apart from their tie cells
-because a netlist cannot give a wire and an instance the same name.
+flop is therefore a sink of no clock tree. Every output is left open. The nets
+are named apart from their tie cells because a netlist cannot give a wire and
+an instance the same name.
 
-Places
-~~~~~~
+A fix takes the inputs of the spares it uses off their tie net. A fix flop
+takes its clock from the nearest ungated core_clk leaf, which the spare check
+keeps within reach of every group (see Checks).
 
-``scripts/spare_sites.py`` places the groups from release 1.1's DEF. Grid
-points of a hexagonal grid are taken to the nearest standard cell, and groups
-are added where a cell is still more than 19 um from one. Of the grids tried
-(30 to 43 um, six offsets each), the one with the fewest groups wins: 57 on a
-32 um grid. Three more stand beside the register block, the record output and
-the connection update, where a functional fix is most likely. No group comes
-within 5 um of a DRC window that no draw of release 1.1's GDS reached.
+Sites
+~~~~~
+
+``scripts/spare_sites.py`` chooses the sites on the routed database, which the
+spare stage writes out as DEF. It tries hexagonal grids of 30 to 43 um with
+six offsets each, and takes each grid point to the nearest standard cell or
+tap cell with room for a group. Tap cells count because they also line the
+channels between the SRAMs. A site has room when free sites for twice the
+group's area lie within 4 um in x and y, and a free stretch for each flop
+lies within 9 um. Without that rule the legalizer can carry the flops of a
+group in a narrow channel beyond the check's 10 um from the group's centre.
+
+Groups are added where a cell is still more than 19.5 um from one, and each
+grid is then topped up to 57 groups on the cells farthest from a group. A
+grid that needs more is passed over, and the grid whose farthest cell lies
+nearest a group wins. Three more groups stand beside the register block, the
+record output and the connection update, where a functional fix is most
+likely.
 
 The plan estimated about 40 groups for a largest distance of about 20 um. The
-SRAM macros cut the standard-cell area into channels and edge strips. On
-release 1.1's database, 48 groups on a plain 8 by 6 grid (the spare check's
-synthetic case with ``SPARES_FILL=0``) leave a pin buffer 23.8 um from its
-nearest group, so we chose the distance over the count. The 60 groups hold 1,020 cells, 1.9% of
-the placed cells.
+SRAM macros cut the standard-cell area into channels and edge strips, where a
+plain grid leaves cells far from any group. On release 1.1's database, 48
+groups on an 8 by 6 grid left a pin buffer 23.8 um from its nearest group, so
+we hold the distance and take 60 groups.
 
-Layout
+Spare stage
+~~~~~~~~~~~
+
+``flow/spares.tcl`` runs on the routed database. Each group starts as a block
+of two rows at its site, and the legalizer takes every spare to the nearest
+free sites while every routed cell is locked. Spares and tie nets are marked
+dont_touch, and the tie nets are routed by the global router incrementally and
+then by the detailed router. The stage stops if a net is left unrouted.
+Nothing else is placed, sized or clock-tree-built again.
+``flow/spare_fill.tcl`` then fills the rows.
+
+Checks
 ~~~~~~
 
-``flow/eco_spares.tcl`` runs on a copy of release 1.1's final database. The
-filler cells are removed, the groups are created at their sites and
-legalized while every cell of release 1.1 is locked, and the tie nets are
-routed by the global router incrementally and then by the detailed router.
-Spares and tie nets are marked dont_touch. The rows are then filled again.
-Nothing else is placed, sized or clock-tree-built again.
-
-Sign-off and checks
-~~~~~~~~~~~~~~~~~~~
-
-``signoff/flow_stitcher_eco2.toml`` judges the ECO 2 database with the same
-locked limits. Its [frozen] table starts from release 1.1's final DEF and
-keeps pins, pin order, outline, placement and the clock trees, with
-``spare_*`` excepted, since the clock-tree item counts every added cell with
-a clock pin. Cells added must be exactly 1,020, and cells moved, removed and
-resized 0. The nets rerouted are bounded at 200 from the trial runs, which
-rerouted 178 and 177. Equivalence is proved against the same synthesized netlist of
-the patched RTL as ECO 1's.
-
-``make check-spares`` (``scripts/check_spares.tcl``) holds the database to
-this section. Its bounds are given once here:
+``make check-spares`` (``scripts/check_spares.tcl``) holds the final
+database to this section. Its bounds are given once here:
 
 - every spare input and clock pin on a tie net of its own group, and no spare
   output on a net
@@ -1110,101 +1077,18 @@ this section. Its bounds are given once here:
 
 An ungated leaf is a clock net that drives register clock pins with no clock
 gate between it and its port, and that drives no stage-one, lane capture or
-SRAM clock pin. The table of groups (*Spare groups*, generated from the DEF)
-gives each group's nearest ungated leaf of every clock.
+SRAM clock pin. The table of groups (*Spare groups*, generated from the final
+DEF) gives each group's nearest ungated leaf of every clock. A fix that uses
+spares comes with a list of them, with every signal pin and its net, and the
+check then holds the listed spares to that list and every other spare to the
+bounds above.
 
-Metal-only ECO 3
-----------------
-
-Release 1.3 adds the record sequence bit and a new ``ID`` to release 1.2's
-routed database in metal alone. No cell is added, removed, moved or resized,
-the filler cells stay, and only wires change.
-
-Function
-~~~~~~~~
-
-Record bit 48 is the record sequence bit (*Flow stitcher interface*, section
-Flow record), and ``ID`` reads 0x46530003. In ``record_out`` the bit is the
-register ``rec_sequence``:
-
-- a take (``rec_valid`` and ``rec_ready`` at an edge, the core out of reset)
-  inverts it
-- at an edge with the core reset asserted and ``rec_valid`` 0 it is cleared
-- otherwise it holds
-
-The spare flop has no reset pin, so the clear is synchronous. It waits for
-``rec_valid`` to fall because the reset reaches the fix flop and the
-``rec_valid`` flop by different wires, and its assertion is asynchronous, so
-the two can see it at different edges. A clear that does not wait could
-change the bit of a record that is still offered, and the writer would then
-report a duplicate. ``rec_valid`` is 0 from the second edge of a core reset
-and a core reset lasts at least four cycles, so the bit is 0 before the reset
-ends. The take term is the D of ``record_taken``, which already holds the core
-reset, ``rec_valid`` and ``rec_ready``. An assertion in ``record_out`` holds
-that the bit changes only after a take or while ``rec_valid`` was 0.
-
-Logic
-~~~~~
-
-With the bit in the flop and ``QN`` its inverse, the next state is
-``(bit & !(!reset_n & !rec_valid)) ^ take``. A take needs ``rec_valid``, so it
-never meets the clear. Group 30, beside the record output, gives the cells:
-
-==================  =====================================================
-Spare               Use
-==================  =====================================================
-``spare_30_nor0``   clear, from the take term's core reset and ``rec_valid``
-``spare_30_nor1``   the bit unless cleared, from ``QN`` and the clear
-``spare_30_xor2``   next state, inverted by the take term
-``spare_30_flop0``  the bit, on the core_clk leaf of the nearest ``rec_data`` flop
-``spare_30_inv0``   the bit, into the port buffer of ``rec_data[48]``
-``spare_58_ao22``   ECO 1's read term of ``ID`` ORed into ``ring_rdata[0]``
-==================  =====================================================
-
-The port buffer of ``rec_data[48]`` stays and takes the bit. The old source,
-the ``rec_data[48]`` flop of the record queue, stays in place with its
-inverter and drives only its own hold loop. ``ID`` bit 0 becomes 1 through
-``ring_rdata[0]``, which has no enable pin and holds through logic at D. The
-term ORed in behind ECO 1's gate is ECO 1's read term of ``ID`` (the access
-runs, is a read and addresses ``ID``), never a decode of the address alone,
-which would load the bit while the register holds. The fix flop's ``SE``
-takes the nearest ``scan_en`` net, and the flop joins chain 7, one of the
-three shortest core_clk chains, at the link that it lengthens least, so every
-core chain holds 1,291 or 1,292 flops.
-
-Layout
-~~~~~~
-
-``flow/eco_sequence.tcl`` runs on a copy of release 1.2's final database. It
-finds every net and cell by query: the take term and its three inputs, the
-group with the shortest sum of distances to the take term and to the nearest
-``rec_data`` flop, that flop's clock leaf (which must reach ``core_clk``
-through buffers alone), the nearest ``scan_en`` net, the chain link, the port
-buffer and ECO 1's read term. It clears the wires of the 18 nets whose pins
-change and routes them again with the global router incrementally and the
-detailed router. A delay cell of the group goes ahead of ``D`` or ``SI`` only
-where the estimate after global routing leaves less than the flow's hold
-margin of 10 ps at either corner, and none was needed. The stage stops on an
-antenna violation, since diodes would be new cells, and it compares every
-instance's master, place and orientation with release 1.2's before it writes
-the database.
-
-Sign-off and checks
-~~~~~~~~~~~~~~~~~~~
-
-``signoff/flow_stitcher_eco3.toml`` judges the ECO 3 database with the same
-locked limits. Its [frozen] table starts from release 1.2's final DEF and
-keeps pins, pin order, outline, placement, base layers and the clock trees,
-with ``spare_30_flop0`` excepted from the clock-tree item, which counts it as
-a new sink. Cells added, removed, moved and resized must be 0, and the nets
-rerouted at most 24, from the trial run. Equivalence is proved against the
-synthesized netlist of ECO 3's patched RTL.
-
-``eco/eco3_spares.txt`` lists the spares in use with every signal pin and its
-net. The spare check holds them to the list and every other spare to ECO 2's
-rules, and the table of groups with used spares (*Spare groups and used
-spares*) gives each group's free cells. The four-state check also requires
-``rec_data[48]`` to be 0 at the end of reset.
+A scan flop whose clock pin is driven directly by a tie cell (a spare flop)
+cannot shift, so it must stay off the chains. The layout check's chain count
+and the scan shift trace leave such flops out and report how many. Every other
+scan flop must be on a chain whatever its name, and a flop with a tied clock
+on a chain fails both checks. The equivalence check of the final netlist takes
+the spares in, and since no spare output drives a net they add no logic.
 
 Differences from the first plan
 -------------------------------
@@ -1272,9 +1156,9 @@ them:
   covers both.
 - The install's wait for C1 to C4 to empty never binds at the present stage
   count, so a mutant that removes it can survive.
-- The eight core scan chains hold 1,283 or 1,284 flops each (1,291 or 1,292
-  in release 1.1). The plan's first estimate was about 1,000; the chains are
-  now balanced within one flop instead (see Test).
+- The core scan chains are longer than the plan's first estimate of about
+  1,000 flops (1,283 or 1,284 in release 1.0), because the 13 scan ports fix
+  their count (see Test).
 
 Protocol models
 ---------------
