@@ -350,7 +350,7 @@ Functional ECO 1
 ----------------
 
 The ECO that adds ``GAPS`` and ``BEHIND`` (*Flow stitcher specification*,
-section Functional ECO 1) was reviewed the same way before it was made: one
+section Register block) was reviewed the same way before it was made: one
 reviewer who had no part in it read the requirements, the plan and the
 released interface, register block and record output, and worked cases
 through the ECO. Four faults were shown, and the plan carries each fix. No
@@ -477,8 +477,8 @@ from RTL. The spare cells ECO below took its place. No requirement was eased.
 Spare cells, ECO 2
 ------------------
 
-The spare cells ECO (*Flow stitcher specification*, section Spare cells,
-ECO 2) was reviewed the same way before it was made, including the later
+The spare cells ECO (*Flow stitcher specification*, section Spare
+cells) was reviewed the same way before it was made, including the later
 metal-only fix that the spares exist for. Four faults were shown, and the
 plan carries each fix. No requirement was eased.
 
@@ -546,7 +546,7 @@ Metal-only ECO 3
 ----------------
 
 The record sequence bit and the new ``ID`` (*Flow stitcher specification*,
-section Metal-only ECO 3) were reviewed the same way before the change was
+section Record sequence bit) were reviewed the same way before the change was
 made, with record traffic with and without backpressure, a core reset with a
 record waiting, the other resets, scan shift, a ring read of ``ID`` next to
 other accesses, and the budgets of the new paths. Two faults were shown, and

@@ -297,7 +297,7 @@ Spare groups
 ------------
 
 Release 1.2 holds 60 spare groups (*Flow stitcher specification*, section
-Spare cells, ECO 2), so that a functional fix after tapeout can be made in
+Spare cells), so that a functional fix after tapeout can be made in
 metal alone. Each group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``,
 an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1``, a ``BUFx2``,
 an ``HB1xp67`` and an ``HB4xp67`` delay cell, and two ``SDFHx1`` scan flops,

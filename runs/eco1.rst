@@ -3,7 +3,7 @@ Functional ECO 1: GAPS and BEHIND counters
 
 Release 1.1 adds the record-status counters ``GAPS`` (0x1E) and ``BEHIND``
 (0x1F) to release 1.0 by an ECO on its routed database (*Flow stitcher
-specification*, section Functional ECO 1). Run EC2 is ``make eco-layout`` and
+specification*, section Register block). Run EC2 is ``make eco-layout`` and
 ``make eco-signoff-run`` in the working tree at commit 6226aa1 (the ECO stage
 as released, with release 1.0's database rebuilt by ``make layout``, whose DEF
 equals run G2's). Run EC1, at commit d2bdca6, is recorded below because it

@@ -2,7 +2,7 @@ Spare cells ECO 2 and release 1.2
 =================================
 
 Release 1.2 adds 60 spare groups to release 1.1's routed database
-(*Flow stitcher specification*, section Spare cells, ECO 2), so that a later
+(*Flow stitcher specification*, section Spare cells), so that a later
 functional fix can be made in metal alone. Run SC0 was the first trial of the
 stage, run SC1 the sign-off of the stage as released in the working tree at
 commit 53e3ed0, and run SC2 ``make signoff`` on a clean clone.

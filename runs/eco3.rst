@@ -3,7 +3,7 @@ Metal-only ECO 3 and release 1.3
 
 Release 1.3 makes record bit 48 the record sequence bit and sets ``ID`` to
 0x46530003, in metal alone on release 1.2's routed database
-(*Flow stitcher specification*, section Metal-only ECO 3). It is the first
+(*Flow stitcher specification*, section Record sequence bit). It is the first
 change made with the spare groups of ECO 2. Run E3-1 was the first layout of
 the stage (commit ba69d98) and the first sign-off run of ECO 3's
 configuration, with the bench not yet updated. Run E3-2 is the sign-off run

@@ -127,8 +127,8 @@ Starting utilization  52.06% of the core, cells and macros
 Closed
 ------
 
-- Documents: the *Flow stitcher specification* (with the sections Functional
-  ECO 1 and Spare cells, ECO 2), the *Flow stitcher interface*, the *Flow
+- Documents: the *Flow stitcher specification* (with the sections Register
+  block and Spare cells), the *Flow stitcher interface*, the *Flow
   stitcher design review* with the findings E1 to E4 of ECO 1, P1 to P5 of the
   withdrawn recovery ECO and S1 to S4 of ECO 2, the *Protocol models*, the
   *Flow stitcher integration notes* and the table of spare groups (generated
