@@ -15,13 +15,14 @@ include scripts/mutant_tests.mk
 include scripts/write_buffer_proof.mk
 include scripts/fill_probe.mk
 include scripts/spares.mk
+include scripts/latency_probe.mk
 
 .PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed picture
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
-  equivalence-placed
+  equivalence-placed latency-probe latency-probe-bad stall-fifo-depth stall-fifo-depth-bad
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)
