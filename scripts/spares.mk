@@ -85,9 +85,9 @@ spare-table-synthetic:
 # The synthetic groups with group 02 damaged: an input on the signal net of a nearby cell, the first
 # flop clocked from the leaf of a nearby core flop, an output on a net, and the XOR2 removed. Each
 # gives exactly its own failure. Then the routed DEF without spares, and two groups alone,
-# the second moved into the north-west corner of the core with its HB4 a further 25 um east. The
+# the second moved to the middle of the core's west edge with its HB4 a further 25 um east. The
 # core_clk tree is dense enough that no place in the core lies 25 um from an ungated leaf, so the
-# last case bounds the leaf distance at 10 um to see that limit fail.
+# last case bounds the leaf distance at 10 um to see that limit fail (group 02 lies 15.8 um from one).
 check-spares-bad:
 	test -s $(SPARES_BASE_DEF)
 	mkdir -p $(SPARES_OUT)

@@ -150,11 +150,12 @@ switch -- $damage {
     odb::dbInst_destroy [$block findInst spare_02_xor2]
   }
   far {
-    # The whole group into the north-west corner of the core, among the lane capture and stage-one
-    # flops, and its HB4 a further 25 um east.
+    # The whole group to the middle of the core's west edge, among the lane capture flops, and its
+    # HB4 a further 25 um east. On the layout from RTL a balanced core_clk leaf lies 1 um from the
+    # north-west corner, where this case stood before.
     lassign [lindex $centres 1] x y
     set shift_x [expr {[$core xMin] + 6 * $dbu - $x}]
-    set shift_y [expr {[$core yMax] - 2 * $dbu - $y}]
+    set shift_y [expr {([$core yMin] + [$core yMax]) / 2 - $y}]
     foreach inst [$block getInsts] {
       if {![string match spare_02_* [$inst getName]]} continue
       lassign [$inst getLocation] x y
