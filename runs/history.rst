@@ -1,7 +1,7 @@
 Release history
 ===============
 
-The flow stitcher has four releases, each a database that ``make`` rebuilds
+The flow stitcher has five releases, each a database that ``make`` rebuilds
 from its own commit, and each signed off by the sign-off command with its own
 configuration. This note keeps the status of each release, what was closed on
 the way and the open items in full. The README keeps a short form of the
@@ -22,16 +22,24 @@ Release       Commit    Database and DEF MD5                  Record
                         4b512ef8defdb7358e17e82694ea2cae      run SC2 and the ``--release`` run
 1.3           0d96bb7   ``build/eco3/final``,                 *Metal-only ECO 3 and release 1.3*,
                         28acad90ead7dade405d2c4fbae8d2ba      runs E3-3 and E3-4
+2.0           RELEASE2  ``build/flow/final``,                 *Release 2.0: lane drops and the ring
+                        cdae2eb94aadcea42f437b4bcd3034e9      gap, repaired in RTL*, run R2
 ============  ========  ====================================  ======================================
 
-Release 1.2 is the ECO 2 database, and its hand-off views (GDS, LEF, Liberty at
-SS, TT and FF, netlist, SPEF, the SDC of each mode and the pin table), lane
-capture margins, path classes and placement picture come from it. ``make
-eco2-layout`` rebuilds it. The RTL, scripts and databases of releases 1.0 and
-1.1 stay as they are. On any later commit ``make layout`` rebuilds release
-1.0's DEF exactly and ``make eco-layout`` release 1.1's, as run SC2 did, and
-``make signoff-run`` and ``make eco-signoff-run`` judge them with their own
-configurations.
+Release 2.0 is one layout from RTL. Releases 1.1 to 1.3 were ECOs on release
+1.0's database, and their RTL and test changes were patches on copies. From
+commit 4c2bd74 the sources hold those patches, so the ECO builds no longer
+apply: ``eco/``, ``flow/eco_*.tcl``, ``tools/eco.mk``,
+``scripts/changed_windows.mk`` and ``signoff/flow_stitcher_eco*.toml`` stay in
+the tree, outside ``make`` and CI. At commit fd09954 ``make layout``, ``make
+eco-layout``, ``make eco2-layout`` and ``make eco3-layout`` rebuild the DEFs of
+releases 1.0 to 1.3 exactly, as runs E3-3 and N1 showed, and ``make signoff``
+signs off release 1.3.
+
+Status of release 2.0
+---------------------
+
+STATUS2
 
 Status of release 1.3
 ---------------------
@@ -43,7 +51,7 @@ database (ECO 3), with six spares of groups 30 and 58. No cell was added,
 removed, moved or resized, and only 19 nets were routed again. Its hand-off
 views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode
 and the pin table), lane capture margins, path classes and placement picture
-come from the ECO 3 database, and ``make eco3-layout`` rebuilds it.
+come from the ECO 3 database, and ``make eco3-layout`` rebuilds it at commit fd09954.
 
 On a clean clone, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt releases 1.0
 to 1.3 with their DEF MD5s and gave SIGNOFF PASS for ECO 3's configuration
