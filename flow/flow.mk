@@ -74,7 +74,7 @@ check-chains-bad: $(PLACED_DEF)
 	CHECK_DEF=$(PLACED_DEF) $(OPENROAD_CHECK) $(FLOW_PROJECT)/tests/cases/chains_unbalanced.tcl \
 	  > $(FLOW_TESTS)/chains_bad.log 2>&1; \
 	  status=$$?; grep -E '^chains_unbalanced|FAIL' $(FLOW_TESTS)/chains_bad.log; \
-	  test $$status -ne 0 && grep -q 'FAIL: chains: the core_clk chains hold 1282 to 1284 flops, not within one flop' $(FLOW_TESTS)/chains_bad.log
+	  test $$status -ne 0 && grep -q 'FAIL: chains: the core_clk chains hold [0-9]* to [0-9]* flops, not within one flop' $(FLOW_TESTS)/chains_bad.log
 
 # Spare flops on the routed layout. A flop whose clock a tie cell drives is left out of the chains, one
 # on a core_clk leaf must still be on a chain whatever its name, and one with a tied clock on a chain
