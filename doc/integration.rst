@@ -2,18 +2,21 @@ Flow stitcher integration notes
 ===============================
 
 The flow stitcher is one flat ASAP7 block, one for each tapped link pair of
-the monitor. It holds ten fakeram macros and 53,438 placed standard cells
-(release 1.2: release 1.0's layout of run G2, functional ECO 1 of run EC2 and
-the 1,020 spare cells of ECO 2). The die is 241.38 x 160.92 um. Signals use
-M1 to M7, which also holds narrow supply straps under the mesh. M8 and M9
-carry the supply mesh alone, with the block's supply pins (``VDD``, ``VSS``)
-on M9. What the block does at its ports is given in the *Flow stitcher
-interface*. These notes cover what the chip needs to place, connect,
-constrain and test it. Every timing, clock and power figure here was measured
-again on release 1.2's database (run SC1, the sign-off of ECO 2, and the own
-checks on its database; run SC2 gave the same DEF) and equals run EC2's on
-release 1.1 unless the text says otherwise. Release 1.0's and 1.1's figures
-are in their records.
+the monitor. Release 2.0 is one layout from the RTL, which holds the ``GAPS``
+and ``BEHIND`` counters, the record sequence bit and ``ID`` 0x46530003. A
+spare stage after detailed routing adds 60 spare groups. The block holds ten
+fakeram macros and 53,967 placed standard cells, 1,020 of them spares. The die
+is 241.38 x 160.92 um. Signals use M1 to M7, which also holds narrow supply
+straps under the mesh. M8 and M9 carry the supply mesh alone, with the
+block's supply pins (``VDD``, ``VSS``) on M9. What the block does at its ports
+is given in the *Flow stitcher interface*. These notes cover what the chip
+needs to place, connect, constrain and test it.
+
+Every timing, clock and power figure here comes from release 2.0's database
+in run R2 (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+206fa1c, DEF MD5 cdae2eb94aadcea42f437b4bcd3034e9) unless the text says
+otherwise. Releases 1.0 to 1.3 build at commit fd09954, and their figures are
+in their records (*Release history*).
 
 Clocks and resets
 -----------------
@@ -29,28 +32,34 @@ Clock          Pins                Functional        Shift       Source
 
 The four clocks are asynchronous to one another in both modes. Each enters
 at its pin and the block builds its own trees. The chip balances its own
-registers against the mean arrival at the block's registers of each clock,
-which the functional SDC gives in its header:
+registers against the mean arrival at the block's registers of each clock:
 
 =============  ========  ========  ========
 Mean arrival   SS        TT        FF
 =============  ========  ========  ========
-``core_clk``   255.6     194.1     159.7
-``ring_clk``   80.5      62.4      52.5
-``tapa_fclk``  105.2     77.9      62.7
-``tapb_fclk``  98.4      73.0      59.0
+``core_clk``   246.8     189.0     157.0
+``ring_clk``   71.1      56.5      48.7
+``tapa_fclk``  105.8     78.4      63.2
+``tapb_fclk``  103.8     76.7      61.7
 =============  ========  ========  ========
 
-The arrivals are in ps from the pin, without the driver of the port, and the
-shift-mode SDC gives its own (the lanes read lower there, because the timer
-of the views does not pass the clock through the held-open entry gates). The core
-tree is balanced to at most 350 ps insertion delay and 80 ps skew, with two
-groups clocked early on purpose: the pass-through stage-one flops, about
-20 ps before the mean (inside the 47 ps that sign-off allows port registers),
-and the eight SRAMs of the reorder buffers and the key table, one tree level
-up. Each lane drives its 98 capture flops from one level of buffers beside its
-pins, behind a delay at the pin, at about 105 ps and at most 120 ps, and the
-FIFO write side no later than that.
+The arrivals are in ps from the pin, without the driver of the port, as
+``make views`` measures them in functional mode. The header of each hand-off
+SDC repeats the arrivals of the clocks whose budgets count from a register:
+``core_clk`` and ``ring_clk`` in the functional SDC, all four in the shift
+SDC. The lanes read lower in shift mode (92.0 and 95.9 ps at SS), because the
+timer of the views does not pass the clock through the held-open entry gates.
+
+The core tree is balanced to at most 350 ps insertion delay and 80 ps skew,
+and reaches 308.9 ps and 69.3 ps at SS over its 10,376 sinks. Two groups are
+clocked early on purpose. The pass-through stage-one flops arrive 13.4 to
+18.5 ps before the mean at SS, and sign-off puts the farthest port register
+24.2 ps from the mean, inside the 47.1 ps that it allows port registers. The
+eight SRAMs of the reorder buffers and the key table hang one tree level up.
+Each lane drives its 98 capture flops from one level of buffers beside its
+pins, behind a delay at the pin. They are clocked at most 106.8 ps (``tapa``)
+and 106.2 ps (``tapb``) after the pin at SS, against a limit of 120 ps, and
+the FIFO write side no later than that.
 
 Each domain has an active-low reset pin. It is asserted asynchronously and
 released inside the block by a two-flop synchronizer, so the chip needs no
@@ -133,31 +142,30 @@ reset pins                          both   400 ps, clock latency ignored
 Lane capture margins
 --------------------
 
-The capture margins of both lanes come from ``make eco2-lane-margins`` on run
-SC2 (commit 6ceb708), with the sign-off extraction of each corner. Each corner is
-timed alone with the functional constraints, so with a derate of 5%, 48 ps of
-setup and 8 ps of hold uncertainty. The lane window of ±200 ps counts from the
-forwarded clock at its pin. The slack is the worst over the 98 capture flops
-of the lane, and its spread is the best less the worst. The insertion delay is
-the latest clock arrival at those flops from the ideal edge at the port, and
-the clock spread is the latest less the earliest arrival. The pointer
-crossings are bounded at 400 ps with clock latency ignored. All figures are in
-ps.
+The capture margins of both lanes come from ``make lane-margins`` on run R2,
+with the sign-off extraction of each corner. Each corner is timed alone with
+the functional constraints, so with a derate of 5%, 48 ps of setup and 8 ps
+of hold uncertainty. The lane window of ±200 ps counts from the forwarded
+clock at its pin. The slack is the worst over the 98 capture flops of the
+lane, and its spread is the best less the worst. The insertion delay is the
+latest clock arrival at those flops from the ideal edge at the port, and the
+clock spread is the latest less the earliest arrival. The pointer crossings
+are bounded at 400 ps with clock latency ignored. All figures are in ps.
 
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
 Lane      Corner  Setup  Setup spread  Hold   Hold spread  Insertion  Clock spread  Write pointer  Read pointer
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
-``tapa``  SS      139.3  2.6           147.3  2.9          109.7      2.3           263.6          239.6
-``tapa``  FF      157.3  2.1           155.4  2.9          64.4       2.3           338.0          328.3
-``tapb``  SS      134.8  2.4           152.4  2.6          104.6      1.7           260.9          247.1
-``tapb``  FF      155.2  1.9           158.1  2.7          61.8       1.8           336.6          330.4
+``tapa``  SS      136.2  3.0           150.0  3.2          106.8      1.9           260.6          256.7
+``tapa``  FF      156.0  2.1           156.9  3.0          62.8       2.0           336.2          335.0
+``tapb``  SS      136.5  2.2           150.8  2.1          106.2      1.5           238.5          257.7
+``tapb``  FF      156.1  1.6           157.4  2.2          62.6       1.7           326.7          334.7
 ========  ======  =====  ============  =====  ===========  =========  ============  =============  ============
 
 The limits are 120 ps of insertion delay and 30 ps of clock spread at both
 corners, and every slack must be 0 or more. Every capture flop is clocked on
 the rising edge, so a duty cycle of 45% to 55% moves no slack, and it enters
-only the pulse width at the clock pins. The report ``runs/lane_margins.rst``
-names the worst and best flops and gives the pulse widths.
+only the pulse width at the clock pins. The *Lane capture margins* report in
+``runs/`` names the worst and best flops and gives the pulse widths.
 
 Hold at the ports
 -----------------
@@ -166,21 +174,21 @@ Flat timing at the top sees the block's port paths with the chip's own clock
 skew added. Hold inside a block read 4 to 6 ps worse in flat timing than
 alone on a comparable ASAP7 block, so the chip should keep that much of the
 margins below. They are the worst hold slack at FF of each port group in
-functional mode, from ``make eco2-path-classes`` on run SC2
-(``runs/path_classes.rst``), with the budgets above and the block's own clock
+functional mode, from ``make path-classes`` on run R2 (the *Worst paths by
+class* report in ``runs/``), with the budgets above and the block's own clock
 tree:
 
 ==================================  ==========
 Ports                               Hold (ps)
 ==================================  ==========
-``pt_in_*``                         +17.3
-``pt_out_*``                        +49.1
-``rec_data``, ``rec_valid``         +74.1
-``rec_ready``                       +42.3
-``ring_in_*``                       +32.8
-``ring_out_*``                      +82.5
-``tapa_lane_*``                     +155.4
-``tapb_lane_*``                     +158.1
+``pt_in_*``                         +20.4
+``pt_out_*``                        +49.5
+``rec_data``, ``rec_valid``         +70.3
+``rec_ready``                       +31.4
+``ring_in_*``                       +19.9
+``ring_out_*``                      +82.7
+``tapa_lane_*``                     +156.9
+``tapb_lane_*``                     +157.4
 ==================================  ==========
 
 The ``pt_in`` margin rests on the early stage-one clock and the delay cells at
@@ -258,14 +266,15 @@ Scan chains
 
 The block has 13 chains, one clock each, shifting at 100 MHz with
 ``scan_en`` held at 1. No chain crosses a domain, so none needs a lockup
-latch. The first stages of the synchronizers (58 flops) and the reset
-synchronizers are plain flops and stay off the chains.
+latch. The first stages of the synchronizers and the reset synchronizers, 62
+plain flops in all, stay off the chains, and so do the 120 spare flops, whose
+clock pins are tied.
 
 =======  =============  ======================  ===============
-Chains   Clock          Flops (run EC2)         Pins
+Chains   Clock          Flops (run R2)          Pins
 =======  =============  ======================  ===============
-0 to 3   ``core_clk``   1,292 each              north-west
-4 to 7   ``core_clk``   1,292 (4), 1,291 each   north-east
+0 to 3   ``core_clk``   1,289 (0), 1,290 each   north-west
+4 to 7   ``core_clk``   1,289 (4), 1,290 each   north-east
 8, 9     ``tapa_fclk``  665 each                north-west
 10, 11   ``tapb_fclk``  665 each                north-west
 12       ``ring_clk``   174                     north-east
@@ -287,24 +296,22 @@ test patterns must be made from the stitched netlist, which holds both the
 order and the inversions.
 
 The chains of each clock are balanced within one flop of each other. The core
-chains hold 1,291 or 1,292 flops (12.9 us per load at 100 MHz), since their
-number is fixed by the 13 scan ports of the interface. Functional ECO 1 put its
-68 new flops into the core chains, eight or nine each, at the hop of each chain
-nearest to the new counters, so release 1.1's chain order differs from release
-1.0's there; the stitched netlist of the release holds it.
+chains hold 1,289 or 1,290 flops (12.9 us per load at 100 MHz), since their
+number is fixed by the 13 scan ports of the interface.
 
 Spare groups
 ------------
 
-Release 1.2 holds 60 spare groups (*Flow stitcher specification*, section
-Spare cells), so that a functional fix after tapeout can be made in
-metal alone. Each group holds two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``,
-an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1``, a ``BUFx2``,
-an ``HB1xp67`` and an ``HB4xp67`` delay cell, and two ``SDFHx1`` scan flops,
-all LVT. Every input is tied low by one of the group's two ``TIELOx1`` cells,
-the flops' clock pins included, and every output is open. Every standard cell
-lies within 20 um of a group's centre. The *Spare groups* table gives each
-group's place and the nearest ungated leaf of each clock with its distance.
+Release 2.0 holds 60 spare groups (*Flow stitcher specification*, section
+Spare cells), so that a functional fix after tapeout can be made in metal
+alone. No spare is in use. Each group holds two ``INVx2``, two ``NAND2x1``,
+two ``NOR2x1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1``,
+a ``BUFx2``, an ``HB1xp67`` and an ``HB4xp67`` delay cell, and two ``SDFHx1``
+scan flops, all LVT. Every input is tied low by one of the group's two
+``TIELOx1`` cells, the flops' clock pins included, and every output is open.
+Every standard cell lies within 20 um of a group's centre (19.0 um at most).
+The *Spare groups* table gives each group's place and the nearest ungated
+leaf of each clock with its distance.
 
 A metal-only fix uses a group as follows.
 
@@ -314,7 +321,7 @@ A metal-only fix uses a group as follows.
 - A fix flop hangs on the nearest ungated leaf of its clock that the table
   gives, never on a clock gate's output or on a leaf that drives stage-one,
   lane capture or SRAM clock pins, which are clocked early or late on
-  purpose. The core_clk leaves lie within 34 um of every group. The tap and
+  purpose. The core_clk leaves lie within 29.0 um of every group. The tap and
   ring trees cover their own units alone, so a fix in those domains takes a
   group beside the unit.
 - A leaf adds a few ps at the fix flop. Its hold must be timed at FF in both
@@ -325,7 +332,7 @@ A metal-only fix uses a group as follows.
   pin a tie cell drives. It takes the hop of the shortest chain of its clock
   nearest to it, which keeps the chains within one flop of each other for a
   single flop.
-- The fix's own sign-off configuration starts [frozen] from release 1.2's
+- The fix's own sign-off configuration starts [frozen] from release 2.0's
   database and keeps ``base_layers`` (the same cells in the same places, fill
   too), ``pins``, ``pin_order``, ``outline``, ``placement`` and
   ``clock_tree``. The spares that the fix clocks are listed under ``except``
@@ -337,11 +344,16 @@ Power
 The supply pins are the M9 straps of the block's mesh, 1.6 um wide at a pitch
 of 21.6 um. Static IR drop is limited to 3% of 0.63 V per rail, 18.9 mV at SS,
 and that whole share is the block's, from its M9 pins down. The block uses
-2.13% (13.4 mV on VDD, 2.05% on VSS) of it, with 97.3 mW on the workload of the testbench at SS. The drop of
-the chip's grid down to those pins adds to it and must be budgeted at the
-top. The macro power is taken as 5 mW per 256x128 and 3 mW per 256x64, 46 mW
-in all. These figures are estimates, because the fakeram views are typical
-only.
+2.14% (13.5 mV) on ``VDD`` and 2.06% (13.0 mV) on ``VSS``, both worst at the
+SRAM ``u_reorder_a/u_ram_high``, with 97.0 mW on the workload of the testbench
+at SS. The drop of the chip's grid down to those pins adds to it and must be
+budgeted at the top.
+
+The SRAMs take 76.2 mW of the total: 46 mW taken as their own (5 mW per
+256x128 and 3 mW per 256x64) and 30.2 mW from their Liberty views. The power
+and IR figures are estimates, because the fakeram views are typical only. The
+activity comes from a simulation without cell delays, so glitch power is left
+out.
 
 Hand-off views
 --------------
@@ -350,9 +362,7 @@ Hand-off views
 It reads the final DEF and GDS that ``make layout`` leaves in
 ``build/flow/final`` and never starts the layout itself. ``make check-views``
 then holds the views to that DEF, and ``make check-views-bad`` shows the check
-failing on five damaged copies. Release 1.2's views are made the same way from
-the ECO 2 database by ``make eco2-views`` into ``build/eco2/views`` and
-checked by ``make eco2-check-views``, as in run SC2.
+failing on five damaged copies.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +429,9 @@ SPEF, and the mean arrivals of each corner are given in the header. The view
 check reads each SDC on the hand-off netlist alone and compares its worst
 setup and hold slack with the layout's. In shift mode the clock gates are held
 open through their test enable, which the timer of the view check does not
-pass, so 2,208 registers behind the gates show as unconstrained there, as they
-do with the source constraints. The sign-off command times them.
+pass, so 2,208 endpoints show as unconstrained there (2,190 of them in the
+lane FIFOs and capture registers), as they do with the source constraints.
+The sign-off command times them.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -434,15 +445,11 @@ of the clock port would add its delay to every arc.
 =======================================  ========  ========  ========
 Figure                                   SS        TT        FF
 =======================================  ========  ========  ========
-``rec_valid`` clock-to-output (ps)       551.7     409.9     329.5
+``rec_valid`` clock-to-output (ps)       477.3     346.8     277.4
 =======================================  ========  ========  ========
 
-Release 1.0's models gave 544.6, 404.7 and 325.7 ps. Functional ECO 1 hangs
-the new event logic on the ``rec_valid`` register, whose clock-to-output grew
-by 4 to 7 ps.
-
 The clock-to-output is the late arc at the first point of its tables: no
-clock transition, and no load but the port's own net (0.34 fF at
+clock transition, and no load but the port's own net (3.35 fF at
 ``rec_valid``). The models do not show:
 
 - the shift mode, for which only the SDC is handed over;
@@ -450,103 +457,46 @@ clock transition, and no load but the port's own net (0.34 fF at
   and the hold exception on ``scan_out``, so the models can be tighter than
   the constraints;
 - the crossings between the block's clocks, which the block closes inside;
-- the spread of the registers about each mean arrival (stage one about 20 ps
+- the spread of the registers about each mean arrival (stage one 13 to 19 ps
   early, the lane capture flops held to their pin window), which the SDC with
   its named reference pins and the SPEF do show;
 - anything but typical behaviour of the SRAMs, whose views are typical only
-  and carry a 10% derate; every SRAM figure is an estimate.
+  and carry a 10% derate. Every figure that rests on an SRAM path is an
+  estimate.
 
-The netlist holds the 51,976 instances of the layout (10 SRAMs included)
-with the clock trees, the repair buffers and the stitched scan chains, but no
-supply connections. The fill, decap and tap cells have no signal pin and are
-left out. One SPEF serves every corner, because ASAP7 has one set of
-extraction rules.
+The netlist holds the 53,977 instances of the layout (the 10 SRAMs and the
+1,020 spare cells included) with the clock trees, the repair buffers and the
+stitched scan chains, but no supply connections. The fill, decap and tap
+cells have no signal pin and are left out. One SPEF serves every corner,
+because ASAP7 has one set of extraction rules.
 
 The rec_valid clock-to-output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slow model gives ``rec_valid`` 551.7 ps, while the 128 data bits read
-445 to 532 ps. We traced the arc in OpenSTA on the database of run EC2 (the
-same DEF as run EC3) with the SS libraries only. With the settings of the
-model (the SPEF of the views, no derate, no load outside the port and an edge
-without transition at the ``core_clk`` pin) the path arrives at 551.2 ps, so
-the figure is the real path of the block and not an effect of the model
-writer. With the settings of sign-off (its SS extraction, the 5% derate, the
-``BUFx4`` driver on every input and 5 fF at the port) the same path arrives at
-610.9 ps against 738.9 ps required, the +127.9 ps that sign-off reports for
-the 470 ps output budget of the record port.
-
-The parts of the path at SS, in ps, against two data bits. ``rec_data[127]``
-has the next output pin, beyond ``rec_ready`` and 1.9 um away, and its
-register sits 3 um from the ``rec_valid`` register. ``rec_data[69]`` is the
-worst data bit at sign-off.
-
-==========================  ===============  ==================  ===================  ==================
-Part                        rec_valid model  rec_valid sign-off  rec_data[127] model  rec_data[69] model
-==========================  ===============  ==================  ===================  ==================
-Insertion to the register   269.1            301.9               262.3                258.6
-Register clock-to-output    77.1             80.2                109.3                118.5
-Wire and inverter           39.5             40.5                26.2                 84.8
-Repair buffers and wires    144.6            153.0               0.1                  1.4
-Port buffer                 20.8             34.3                61.9                 54.1
-Wire to the port            0.0              1.0                 18.0                 11.6
-Arrival at the port         551.2            610.9               477.7                529.0
-Liberty model               551.7                                477.8                529.1
-Load at the port (fF)       0.34             5.34                18.06                15.04
-Sign-off setup slack                         +127.9              +206.8               +147.6
-==========================  ===============  ==================  ===================  ==================
-
-The repair buffers make the difference. The ``rec_valid`` register selects
-between holding and advancing each of the 128 data bits and the queue state,
-so in the placed netlist its output had 274 loads and the inverted copy, which
-also drives the port buffer, another 143. The design repair of the placement
-stage in release 1.0's layout (``repair_design``, 2,147 buffers in 1,074
-nets) split both nets into trees by slew and capacitance. The port, at the north end of the east group,
-was the farthest load, and its buffer now hangs from the deepest branch:
-``_046187_`` (INVx2, 13 loads), ``load_slew22398`` (BUFx3, 14 loads),
-``load_slew22400`` (BUFx3, 26 loads), ``load_slew22401`` (BUFx2) and
-``output1473``. The branch runs 35 um south to the inverter, 83 um east and
-86 um north along the east edge, about 230 um between cell centres against
-160 um straight from the register to the pin. ``rec_data[127]`` leaves the
-same spot through its own inverter and port buffer and reaches its pin about
-100 ps sooner.
-
-The other parts do not explain the figure. The register is clocked 13 ps
-after the mean arrival (255.7 ps), within the skew of the tree. Its
-clock-to-output is the fastest of the three registers (an SLVT flop with
-three loads), and its port buffer drives only the pin. The load of the model
-does not raise it either: the first point of 108 of the 128 data bits lies
-above 5 fF (up to 23 fF), because most of their port buffers stand by their
-registers, and ``rec_valid`` reads 563.8 ps at the 5 fF of the constraints.
-
-Release 1.0 has the same chain (145.4 ps). Functional ECO 1 added an INVx1
-(``eco1_046647_``) as the third load of the register, which adds 6.1 ps to
-its clock-to-output and 2.2 ps to the inverter. We traced release 1.0 with
-its sign-off extraction, since the SPEF of its views is not kept, and got
-543.5 ps against 544.6 ps in its model. The database of run F3 is not kept,
-so its 473.9 ps was not traced.
-
-The chain comes from a stage of the frozen flow and stays in release 1.1,
-whose record budget holds with +127.9 ps. For a later layout from RTL, the
-port should get a branch of its own before the placement repair: a buffer by
-the register that drives only the port buffer, with its net kept from the
-repair, or a second ``rec_valid`` register for the port alone, which would
-need a reason in the RTL commit. From the ``rec_data[127]`` path we expect
-about 480 ps at SS, an estimate that no layout has checked.
+In releases 1.0 to 1.3 the slow model gave ``rec_valid`` a clock-to-output
+well above that of every data bit, because its port buffer hung from the
+deepest branch of the placement repair's tree on the register's high-fanout
+net (*Release history*). In release 2.0 the slow model gives ``rec_valid``
+477.3 ps, inside the 428.2 to 524.3 ps of the 128 ``rec_data`` bits, whose
+worst is ``rec_data[70]``. The record port keeps +143.1 ps of setup at SS in
+sign-off, also at ``rec_data[70]``. We have not traced the ``rec_valid`` path
+on this database.
 
 Unused write-buffer entries
 ---------------------------
 
-The connection update's write buffer has 16 entries, but the merge's
-admission rule and the drains behind it hold it to 13 records, so entries 14
-and 15 are never written (*Flow stitcher specification*, section Record
-update). Their registers and their part of the search, allocation and drain
-logic serve no function. In release 1.2 they take 1,099 cells, 338 registers
-and at least 761 gates, 2.1% of the block's placed cells, counted by name and
-connection in the netlist of release 1.2's database (run FP1). The bound is seen
-in simulation and argued, and its proof is undecided. The frozen layout keeps
-the two entries. A later layout from RTL should take a buffer depth of 14, or
-an admission rule that counts the drains, with the bound proved again.
+The connection update's write buffer has 16 entries (``WB_DEPTH``), but the
+merge's admission rule and the drains behind it hold it to 13 records, so
+entries 14 and 15 are never written (*Flow stitcher specification*, section
+Record update). Their registers and their part of the search, allocation and
+drain logic serve no function. Release 2.0 keeps both entries, since this
+release made no change to them. In run R2's final netlist they take 1,061
+cells, 338 registers and at least 723 gates, 2.0% of the block's placed cells,
+counted by name and connection with ``scripts/entry_cells.py``. The bound is
+seen in simulation and argued, and its proof is undecided, because the
+bookkeeping part of ``make mutant-proof-write-buffer`` times out.
 
 The record queue is not affected. It fills all 16 places while ``rec_ready``
-is low, as the record writer may hold it, and then holds the merge (run FP1).
+is low, as the record writer may hold it, and then holds the merge. Run FP1
+saw this on the testbench of release 1.1, and the probe has not been run on
+release 2.0's RTL.
