@@ -367,8 +367,8 @@ simulation (13 records at most, run FP1) and proved only under the buffer's
 own bookkeeping, whose part of the proof is undecided (*Mutant draws, third
 round: write buffer, counter carry and ring withdrawal*, section The
 write-buffer bound). The RTL keeps ``WB_DEPTH`` at 16, so the two entries are
-built with their part of the search, allocation, age order and drain (1,099
-cells in release 1.2, run FP1). A depth of 14 under the present guard, or a
+built with their part of the search, allocation, age order and drain (1,061
+cells of release 2.0's netlist, run R2). A depth of 14 under the present guard, or a
 guard that counts the three drains and so puts all 16 entries to use, would
 end that waste, and either change needs the bound proved again.
 
@@ -812,8 +812,8 @@ Useful skew at the core ports and SRAMs
 ``pt_in_*`` has no minimum delay outside the block, so the stage-one flops
 are clocked early. They hang on a branch of their own that leaves the trunk
 ahead of its last buffer (a three-buffer delay, a root over the north strip,
-four buffers along the strip and one level of leaves) and arrive 15 to 20 ps
-before the mean at SS (release 1.0's DEF), inside the sign-off window for port registers of 5% of
+four buffers along the strip and one level of leaves) and arrive 13.4 to 18.5 ps
+before the mean at SS (run R2), inside the sign-off window for port registers of 5% of
 the period (47 ps) at every corner. The pessimism of OCV on the parts of the
 two clock paths that are not shared takes about half of that gain at FF, so
 each ``pt_in`` port buffer is a delay cell (``HB4xp67``, about 20 ps more

@@ -183,10 +183,10 @@ Closed
   the worst path of each class.
 - The ``rec_valid`` clock-to-output of the timing models (551.7 ps at SS in
   release 1.1) is traced to three buffers of the placement stage's design
-  repair on the register's high-fanout net, about 145 ps. The fix for a later
-  layout from RTL is in the *Flow stitcher integration notes* (section The
-  rec_valid clock-to-output). It stays in the frozen layout, whose record
-  budget holds.
+  repair on the register's high-fanout net, about 145 ps. It stayed in the
+  frozen layout, whose record budget held. In release 2.0 the slow model
+  gives 477.3 ps (*Flow stitcher integration notes*, section The rec_valid
+  clock-to-output).
 
 Open
 ----
