@@ -22,7 +22,7 @@ Release       Commit    Database and DEF MD5                  Record
                         4b512ef8defdb7358e17e82694ea2cae      run SC2 and the ``--release`` run
 1.3           0d96bb7   ``build/eco3/final``,                 *Metal-only ECO 3 and release 1.3*,
                         28acad90ead7dade405d2c4fbae8d2ba      runs E3-3 and E3-4
-2.0           RELEASE2  ``build/flow/final``,                 *Release 2.0: lane drops and the ring
+2.0           206fa1c   ``build/flow/final``,                 *Release 2.0: lane drops and the ring
                         cdae2eb94aadcea42f437b4bcd3034e9      gap, repaired in RTL*, run R2
 ============  ========  ====================================  ======================================
 
@@ -39,7 +39,23 @@ signs off release 1.3.
 Status of release 2.0
 ---------------------
 
-STATUS2
+Release 2.0 repairs two faults of release 1.3 in RTL (*Release 2.0: lane
+drops and the ring gap, repaired in RTL*) and is one layout from that RTL,
+with release 1.2's 60 spare groups added by a stage after detailed routing.
+Its hand-off views, lane capture margins, path classes and placement picture
+come from ``build/flow/final``, and ``make layout`` rebuilds it.
+
+On a clean clone of commit 206fa1c, ``make signoff SIGNOFF_FLAGS=--record``
+gave SIGNOFF PASS for ``signoff/flow_stitcher.toml`` with every own check of
+the database passing (run R2, 14 of 14 steps in 141 minutes). Run R2-1,
+the same ``make signoff`` in a work tree without ``--record``, gave the same
+DEF and figures. The README's table of targets takes its figures from run
+R2. ``--release`` has not been run on release 2.0.
+
+Eight more DRC draws (seeds 1 to 8) on the 2.0 GDS passed with 0 markers
+beyond the stock rules, and the nine draws together reached 271 of the 425
+windows (run DR2). The lane margin and path class reports in ``runs/`` were
+written by run R2 without a run name, so they name an unnamed run.
 
 Status of release 1.3
 ---------------------
@@ -191,16 +207,80 @@ Closed
 Open
 ----
 
+These are the open items of release 2.0.
+
+- ``--release`` has not been run on release 2.0. Run R2 gave SIGNOFF PASS
+  with every own check passing.
+- The bad cases of ECO 1's and ECO 3's bench tests (counters that never
+  carry, the sequence bit's cases) ran on the patched copies and were seen to
+  fail there; they are not yet ported to ``rtl/``, and the second four-state
+  bad case of the sequence bit was dropped.
+- The sign-off DRC deck ran on 85 of the die's 425 windows in run R2, as the
+  command draws them. Eight more draws (run DR2) brought the total to 271, so
+  the deck has not checked 154 windows of this layout.
+- A full lane past the order bound, or in a long run of equal timestamps, has
+  only its input FIFO left. A stop of admission costs it about 0.3
+  descriptors per stopped cycle beyond the FIFO's margin, so a REQ or REP
+  that stops admission for 20 cycles can drop up to six descriptors at
+  ``FIFO_DEPTH`` 6 (review finding D3, from the reviewer's harness; no bench
+  run sends it). After a ``rec_ready`` stall a full lane can keep dropping
+  until the other lane's older and equal descriptors have gone (finding D4).
+- ``ID`` reads 0x46530003 in release 2.0 as in release 1.3, so software
+  cannot tell the two apart by it.
+- The 60 spare groups are half again the plan's estimate of about 40, since
+  the SRAM channels and edge strips need more groups to keep every cell within
+  about 20 um of one (*Flow stitcher specification*, section Spare cells).
+- The placed cells (53,967 with the spares, run R2) are 12.4% over the
+  estimate of about 48,000. The sign-off size check counts the design's cells
+  without buffers and ties (45,896) against 1.5 times the locked ``cells =
+  96000``, twice the estimate, so it does not bound the estimate; our own
+  count does. The limit misstates the statement of work's estimate, so it
+  stands in ``signoff/pending`` as ``limits_cells``.
+- In release 1.0, 405 of 544 hold buffers sat on scan links between leaves of
+  the core tree (*Closure: hold buffers at their cause*). Release 2.0 keeps
+  the same chain order by location and was not counted again.
+- Extra mutant draws with seeds 2 to 5 catch 30, 26, 29 and 28 of 30
+  mutants and 19, 17, 18 and 20 of 20 in control logic, on the patched copies
+  before and on the RTL of release 2.0 (run MD2), so every draw passes both
+  bars, seed 3's at 86.7% just over the bar of 85%. Of the 20 survivors,
+  eight are open, each with its cause in *Patched bench: counter carry and
+  mutant draws* (sections Third round and Fourth round), and are listed in
+  ``signoff/pending`` as ``mutant_survivors``. Six have neither a test nor a
+  proof: seed 3's mutants 18 and 20 and seed 4's 107 need write-buffer entry
+  14 or 15, seed 2's 101 and seed 3's 17 rest on arguments, and seed 3's 90
+  only lengthens a walk pass by two cycles. Seed 3's 93 and 97 in the ring
+  node's handshake are proved equivalent only from an all-zero power-up
+  (``make mutant-proof-ring``), which is no rule of the interface.
+- ``make mutant-proof-write-buffer``, the proof that write-buffer entries 14
+  and 15 are never written, fails: the part that proves the buffer's
+  bookkeeping timed out after 30 minutes, so the bound stays unproved. Run
+  WB1 timed it out again and tried stronger k-induction forms, the best of
+  which decides with at most 6 of the 16 entries. It is not a CI step. Listed
+  in ``signoff/pending`` as ``write_buffer_proof``.
+- Write-buffer entries 14 and 15 serve no function. The merge's guard holds
+  the buffer to 13 records, in entries 0 to 13, so the two entries cost 1,061
+  cells of release 2.0's netlist (run R2). Release 2.0 made no change to
+  them (*Flow stitcher specification*, section Record update).
+- The bench's twelve runs take 46 to 65 s in all against the sign-off
+  note's 40 s, depending on the machine's load (runs D24, R2-1).
+
+Open in releases 1.1 to 1.3
+---------------------------
+
+These items concern the ECO databases, which build at commit fd09954.
+
 - The DRC deck runs on a fifth of the die's windows in each draw. ECO 3
   changed the wires of 38 of the 425 windows. Three of them were reached by
   none of the 29 draws on the 1.3 GDS (run E3-D), and their wires were not
   checked by the deck: column 18 row 1 (one segment), column 17 row 7 (10
   segments of one net) and column 17 row 8 (11 segments of three nets).
-  Listed in ``signoff/pending`` as ``drc_changed_windows``.
+  Listed in ``signoff/pending`` as ``drc_changed_windows`` until release 2.0.
+
 - ECO 3's revision path is the worst setup path at SS, +51.0 ps against
   +88.8 ps before, since ECO 1's read data of ``ring_rdata[0]`` now runs to
   the AO22 of group 58 and back. Its load condition (review finding M1) can't
   be seen at the ports, so equivalence alone covers it.
+
 - The DRC deck runs on a fifth of the die's windows in each draw. ECO 2
   changed cells or wires in 128 of the 425 windows. Four of them were reached
   by none of the 74 draws on the 1.2 GDS, and their changes were not checked
@@ -208,55 +288,12 @@ Open
   (two wire segments of a rerouted net) and columns 1 row 9 and 21 row 16
   (refilled fillers alone). Over release 1.1's GDS, 51 draws reached 375 of
   the 425 windows, and the 50 others are listed in *Functional ECO 1: GAPS
-  and BEHIND counters*. Listed in ``signoff/pending`` as
+  and BEHIND counters*. Listed in ``signoff/pending`` until release 2.0 as
   ``drc_changed_windows``.
+
 - 8 of the 106 windows in which ECO 1 changed wires (column and row 17 6, 14
   8, 9 9, 14 11, 19 11, 14 12, 8 13 and 15 13, mostly M6 and M7 over the SRAM
   macros) were reached by none of the 51 DRC draws on release 1.1's GDS, so
   those wires were not checked by the deck. Every window with a cell that
   ECO 1 added was reached (*Functional ECO 1: GAPS and BEHIND counters*,
   section Windows changed by the ECO).
-- The 60 spare groups are half again the plan's estimate of about 40, since
-  the SRAM channels and edge strips need more groups to keep every cell within
-  about 20 um of one (*Spare cells ECO 2 and release 1.2*).
-- The placed cells (53,438 with the spares, 52,418 without) are 11.3% and
-  9.2% over the estimate of about 48,000. The sign-off size check counts the
-  design's cells without buffers and ties (45,561) against 1.5 times the
-  locked ``cells = 96000``, twice the estimate, so it does not bound the
-  estimate. Our own count in *Closure: hold buffers at their cause* does. The
-  limit misstates the statement of work's estimate, so it stands in
-  ``signoff/pending`` as ``limits_cells`` again (it had been dropped as a
-  deliberate ceiling).
-- 405 of release 1.0's 544 hold buffers sit on scan links between leaves of
-  the core tree, whose local skew exceeds clock-to-output less the hold
-  margin (*Closure: hold buffers at their cause*).
-- Extra mutant draws on the patched copy with seeds 2 to 5 catch 30, 26, 29
-  and 28 of 30 mutants and 19, 17, 18 and 20 of 20 in control logic after
-  three rounds of new tests (commit e5f33e1), so every draw passes both bars,
-  seed 3's at 86.7% just over the bar of 85%. Of the 20 survivors, eight are
-  open, each with its cause in *Patched bench: counter carry and mutant draws*
-  (sections Third round and Fourth round), and are listed in
-  ``signoff/pending`` as ``mutant_survivors``. Six have neither a test nor a
-  proof: seed 3's mutants 18 and 20 and seed 4's 107 need write-buffer entry 14
-  or 15, seed 2's 101 and seed 3's 17 rest on arguments, and seed 3's 90 only
-  lengthens a walk pass by two cycles. Seed 3's 93 and 97 in the ring node's
-  handshake are proved equivalent only from an all-zero power-up (``make
-  mutant-proof-ring``), which is no rule of the interface.
-- ``make mutant-proof-write-buffer``, the proof that write-buffer entries 14
-  and 15 are never written, fails: the part that proves the buffer's
-  bookkeeping timed out after 30 minutes, so the bound stays unproved. Run
-  WB1 timed it out again and tried stronger k-induction forms, the best of
-  which decides with at most 6 of the 16 entries. It also found that the
-  bookkeeping part assumed in one step what the bound proves from it in that
-  step, which is now fixed. It is not a CI step. Listed in
-  ``signoff/pending`` as ``write_buffer_proof``.
-- Write-buffer entries 14 and 15 serve no function. The merge's guard holds
-  the buffer to 13 records, in entries 0 to 13, so the two entries with their
-  storage and search logic cost 1,099 cells of release 1.2's netlist (338
-  registers and at least 761 gates, run FP1) for nothing. A later layout from RTL
-  should take a depth of 14 or an admission rule that counts the drains
-  (*Flow stitcher specification*, section Record update, and *Fill probe of
-  the write buffer and the record queue*).
-- The patched bench simulates 26.7 to 34.5 s against the sign-off limit of
-  40 s, depending on the machine's load (run T2 and the third round's own
-  runs).

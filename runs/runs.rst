@@ -343,6 +343,69 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - RTL only
      - ``mutants_round3_cu.rst``
+   * - D24
+     - 4c2bd74 and e23c7e3, the new cases of ``+test=skew`` and ``+test=lanes_and_ring``, ``make latency-probe`` and ``make stall-fifo-depth``
+     - RTL: each new case fails on 4c2bd74 and passes on e23c7e3; merge to pins 9 cycles
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``release_2_0.rst``
+   * - MD2
+     - 206fa1c's RTL, ``signoff run --only mutants --seed N`` for seeds 2 to 5
+     - 30, 26, 29 and 28 of 30; 19, 17, 18 and 20 of 20, as before
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``release_2_0.rst``
+   * - R2-1
+     - 206fa1c in a work tree, ``make layout`` and ``make signoff``
+     - release 2.0 layout from RTL; sign-off: every check but record (run without ``--record``)
+     - sign-off SS +88.4 / 0 (func), +95.1 (shift)
+     - sign-off FF +9.1 (shift), +10.0 (func)
+     - 1 track at the end of global routing, 0 router violations
+     - 0 beyond stock rules
+     - 53,967 / 57.8%
+     - ``release_2_0.rst``
+   * - R2
+     - 206fa1c, ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
+     - SIGNOFF PASS, 14 of 14 steps in 141 minutes
+     - sign-off SS +88.4 / 0 (func), +95.1 (shift)
+     - sign-off FF +9.1 (shift), +10.0 (func)
+     - 1 track at the end of global routing, 0 router violations
+     - 0 beyond stock rules
+     - 53,967 / 57.8%
+     - ``release_2_0.rst``
+   * - DR2
+     - 206fa1c, ``signoff run --only drc --seed N`` for seeds 1 to 8 on the 2.0 GDS
+     - every draw passes; 271 of 425 windows reached with the default draw
+     - not timed
+     - not timed
+     - routed
+     - 0 beyond stock rules
+     - 53,967 / 57.8%
+     - ``release_2_0.rst``
+   * - CI2
+     - c8a8f0f, ``.ci/run`` on a clean clone with an empty HOME
+     - 15 of 15 steps in 32 minutes
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - placed
+     - ``release_2_0.rst``
+   * - CI1
+     - 206fa1c, ``.ci/run`` on a clean clone with an empty HOME
+     - 14 of 15 steps; ``layout-ci`` failed on a stale expected message, passed after 16aa50b
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - placed
+     - ``release_2_0.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

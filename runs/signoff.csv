@@ -1,22 +1,22 @@
 name,figure,value
-flow_stitcher,bench_cycles,17678
+flow_stitcher,bench_cycles,18039
 flow_stitcher,bench_drain_rate_milli,983
 flow_stitcher,bench_dropped_descriptors,0
-flow_stitcher,bench_lane_to_record_cycles,17
+flow_stitcher,bench_lane_to_record_cycles,15
 flow_stitcher,bench_latency_cycles,10
-flow_stitcher,cell_area_um2,8559.09
+flow_stitcher,cell_area_um2,8828.23
 flow_stitcher,core_area_um2,37123.6
 flow_stitcher,die_area_um2,38842.9
 flow_stitcher,excepted_endpoints,2046
 flow_stitcher,exceptions,33
-flow_stitcher,hold_slack_ns,0.010192
+flow_stitcher,hold_slack_ns,0.009119
 flow_stitcher,max_delays_ns,0.4
 flow_stitcher,period_ns,0.94118
-flow_stitcher,power_mw,97.2531
-flow_stitcher,setup_slack_ns,0.093471
-flow_stitcher,synth_cells,45182
-flow_stitcher,timed_endpoints,56449
-flow_stitcher,wire_length_um,504927
+flow_stitcher,power_mw,97.0169
+flow_stitcher,setup_slack_ns,0.088429
+flow_stitcher,synth_cells,45952
+flow_stitcher,timed_endpoints,56661
+flow_stitcher,wire_length_um,530438
 flow_stitcher_eco1,bench_cycles,18039
 flow_stitcher_eco1,bench_drain_rate_milli,983
 flow_stitcher_eco1,bench_dropped_descriptors,0

@@ -1,0 +1,192 @@
+Release 2.0: lane drops and the ring gap, repaired in RTL
+=========================================================
+
+Release 1.3 had two faults that show at the ports. Both lanes at full rate with
+more skew than the order bound, or with long runs of equal timestamps on both
+lanes, dropped descriptors with ``rec_ready`` high. A ring answer that waited
+behind a frame cut short upstream followed the cut bytes with no gap, so the
+next node took them as one frame. Both are repaired in RTL, and release 2.0 is
+one new layout from that RTL with the same locked limits: run R2-1 built and
+judged it in a work tree, and run R2 is ``make signoff SIGNOFF_FLAGS=--record``
+on a clean clone of commit 206fa1c. ECO 1's and ECO 3's patches were applied to the
+sources first (commit 4c2bd74), so the RTL holds every released function.
+
+Cause and repair
+----------------
+
+A lane counted as waiting from its SRAM write on, but offered its head two
+cycles later, after the SRAM read. The merge holds a lone head while the other
+lane waits, so a lagging lane at full rate, which waited about three of every
+3.4 cycles and offered a head in one, left the full lane 0.12 to 0.2 exits per
+cycle against the 0.294 it brings. A descriptor that finds its lane's SRAM
+empty, no read in flight and a head free now goes straight into the head
+registers (commit e23c7e3). The merge rule is unchanged, so a lane with a
+backlog in its SRAM still holds the other lane's lone head, and the order after
+a ``rec_ready`` stall is kept. A candidate that let a full lane go whenever the
+other lane offered no head removed the drops but broke that order at
+``FIFO_DEPTH`` 10. The idle lane-to-record latency fell from 17 to 15 cycles.
+
+In the ring node, the gap cycle that cuts a forwarded frame had
+``ring_in_valid`` low, so ``forwarding`` was low and a waiting answer started
+at once. The gap cycle now counts as forwarding.
+
+Tests
+-----
+
+Each test is a phase of an existing sign-off bench run, which keeps the bench
+at twelve runs. Each failed on commit 4c2bd74 and passes on e23c7e3 and later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - On 4c2bd74 (each case alone)
+   * - ``tc_full_rate_skew_926``
+     - ``+test=skew``
+     - drop count of lane A rose by 7 in the first 1,105 cycles with
+       ``rec_ready`` high
+   * - ``tc_full_rate_skew_1391``
+     - ``+test=skew``
+     - lane A rose by 1 in the first 1,573 cycles
+   * - ``tc_full_rate_equal_timestamps``
+     - ``+test=skew``
+     - lane B rose by 62 in the first 1,445 cycles
+   * - ``tc_ring_answer_after_cut_frame``
+     - ``+test=lanes_and_ring``
+     - 9 of 10 cuts fail, for example ``ring_out`` carried ``a4 25 80 00 46
+       53 00 03`` with no gap
+
+After the repair the three lane cases bring 592 to 597 descriptors per lane in
+2,000 cycles each, with 0 drops, every record and each lane's order, and every
+cut gives the cut frame, an idle cycle and the six bytes of the answer.
+``tc_order_after_stall`` holds ``rec_ready`` low for 1,500 cycles with lane B
+400 ns behind, inside the bound, and checks the order of every record after
+it. It passes before and after the repair and fails on three wrong repairs,
+among them the candidate above. ``make stall-fifo-depth`` runs it at
+``FIFO_DEPTH`` 10 on a copy (241 and 163 drops during the stall, order kept),
+and its bad case with that candidate fails.
+
+Not tested: lane A at half rate with lane B at 0.9 and 1,800 cycles of skew,
+which the interface's rule covers but no run sends. The answer-alone outcome of
+the ring case is accepted but did not occur.
+
+Latency from the merge to the pins
+----------------------------------
+
+The bench used to bound the merge cycle by a calibration (the lowest idle
+lane-to-record latency less 9), so the goal ``bench_latency_cycles`` could not
+fail. ``make latency-probe`` now binds a probe to the merge output register in
+the simulator, outside the sign-off bench (which may not reach inside the
+design), and matches every descriptor at the lane pins, at the merge register
+and at the first cycle its record is offered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Merge register to pins, without backpressure
+     - 9 cycles
+     - probe, all 18,350 records counted
+   * - Fewest lane-to-merge cycles
+     - 6
+     - probe; equals the bench's constant
+   * - ``bench_latency_cycles``
+     - 10
+     - sign-off bench, lane side less 6
+
+The sign-off figure bounds the merge cycle from the lane side with the
+constant 6, so it is one above the probe's figure by the synchronizer phase.
+A stage added after the merge now raises it, and one added before the merge
+fails the probe. With the limit at 11 and a true figure of 9, one more stage
+does not fail the check: one added stage gives 10 (probe) and 11 (sign-off
+figure), both passing; two give 11 and 12, so the sign-off goal fails; three
+give 12 and 13, so both fail. ``make latency-probe-bad`` adds three record
+stages and must fail on the limit, and adds one tap-clock stage before each
+lane FIFO and must fail on the constant (8 cycles against 6). Both fail as
+required.
+
+Layout
+------
+
+The flow is release 1.0's from synthesis to detailed routing, unchanged but
+for the RTL, with the outline fixed at the RTL freeze. A spare stage then adds
+release 1.2's 60 groups to the routed database (``flow/spares.tcl``), and the
+fill follows (``flow/spare_fill.tcl``). The sites come from the routed DEF
+(``scripts/spare_sites.py``), with no rule about DRC windows, since no draw
+exists before the layout::
+
+    [FLOW-040] 45962 cells, 13234 of them registers, area 19416.0; the clock of 941 ps is met with 1 ps to spare, by an estimate of the layout
+    spare_sites.py: 57 grid groups (33 um grid), 3 beside likely fixes, farthest standard cell 18.7 um from a grid group, 59879 of 60819 cells allowed as sites
+    spares.tcl: 60 groups, 1020 cells and 120 tie nets added
+    spares.tcl: groups legalized, the widest spans 12.2 um
+
+Global routing ended with one track of overflow on one edge, which the
+detailed router cleared. The router's five violations after the spare stage's
+first pass were gone after its third, and no antenna violation was found. The
+layout took 362 s on 8 threads, and runs R2-1 and R2 gave the same DEF (MD5
+cdae2eb94aadcea42f437b4bcd3034e9).
+
+==================================  ===========================  ===========================
+Figure                              Release 1.3 (run E3-3)       Release 2.0 (run R2)
+==================================  ===========================  ===========================
+Setup at SS, func / shift           +51.0 / +98.1 ps             +88.4 / +95.1 ps
+Hold at FF, worst of both modes     +10.2 ps                     +9.1 ps (shift)
+Synthesized cells                   45,491                       45,952
+Placed cells with spares            53,438                       53,967
+Utilization routed                  57.6%                        57.8%
+core_clk insertion / skew           315.3 / 63.2 ps              308.9 / 69.3 ps
+Lane setup / hold at the pins, SS   +134.8 / +147.3 ps           +136.2 / +150.0 ps
+Power at SS, workload               97.3 mW                      97.0 mW
+IR drop at SS                       2.13%                        2.14%
+Core chains                         1,291 or 1,292 flops         1,289 or 1,290 flops
+==================================  ===========================  ===========================
+
+The worst setup path at SS is now a key-table SRAM read into the retry
+register (``u_key_table/u_way3/u_macro/rd_out[5]`` to ``k2_retry[3]``), whose
+SRAM timing is typical only, so the figure is an estimate. ECO 3's revision
+path, the worst in release 1.3, is gone with the spares it used. The path
+class ``reorder_heads`` times the bypass into the head registers.
+
+Sign-off
+--------
+
+Run R2-1 gave every check but one a pass: the record check failed on four
+figures that the repair and the new layout moved against the release 1.3
+record (bench cycles 18,039 against 17,678, lane-to-record cycles 15 against
+17, cell area 8,828.2 against 8,559.1 um2 and wire length 530,440 against
+504,930 um), since it ran without ``--record``::
+
+    FAIL  record       16 of 20 items passed, 0 s
+    SIGNOFF FAIL flow_stitcher (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run R2, on a clean clone with an empty HOME, recorded the new figures and
+passed every check, then every own check of the database (14 of 14 steps in
+141 minutes)::
+
+    SIGNOFF PASS flow_stitcher: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    14 passed, 0 failed
+
+Eight further DRC draws (``--only drc --seed`` 1 to 8, run DR2) passed with
+0 markers beyond the stock rules; with the default draw they reached 271 of
+the 425 windows, and 154 stay unchecked.
+
+The timing checks that audit every endpoint (constrained, clocks,
+exceptions and sdc) took 5,730 s of run R2-1's sign-off, about 95 minutes,
+against about 30 minutes for ECO 3's whole run on the same machine kind. The
+cause was not looked into. ``--release`` was not run on release 2.0.
+
+CI
+--
+
+On a clean clone of commit 206fa1c with an empty HOME, ``make ci`` passed 14
+of 15 steps (run CI1). ``layout-ci`` failed on the chain-balance bad case,
+whose expected message still named release 1.0's chain lengths (1,282 to
+1,284 flops after the move, 1,288 to 1,291 now), so the bad case failed for
+the right reason but the check of its message did not match. Commit 16aa50b
+takes any lengths, and ``layout-ci`` then passed on that clone.
+
+On a clean clone of commit c8a8f0f, with an empty HOME, ``make ci`` passed 15
+of 15 steps in 32 minutes, beside DRC draws (run CI2).

@@ -5,97 +5,86 @@ directions of a RoCE link pair from source-synchronous lanes, merges their descr
 timestamp order, looks each one up in a four-way key table, updates the connection's record in a
 one-cycle read-modify-write loop and sends a 128-bit flow record east on valid/ready. A register
 ring carries its configuration, and a 552-bit bus passes through it from north to south. The core
-runs at 1.0625 GHz with ten SRAM macros and about 52,000 placed cells.
+runs at 1.0625 GHz with ten SRAM macros and about 54,000 placed cells.
 
-![Placement of release 1.3](doc/images/layout.png)
+![Placement of release 2.0](doc/images/layout.png)
 
-*Placement of release 1.3 (run E3-3), without routing: cells coloured by unit, the 60 spare groups in
-black (six spares of groups 30 and 58 now in use), the ten SRAMs in north and south rows, the
-pass-through pins on the north and south edges, the lanes and core clock on the west edge and the
-record port on the east edge (`make eco3-picture`). ECO 3 changed wires alone, so the placement is
-release 1.2's.*
+*Placement of release 2.0 (run R2), without routing: cells coloured by unit, the 60 spare groups in
+black, the ten SRAMs in north and south rows, the pass-through pins on the north and south edges,
+the lanes and core clock on the west edge and the record port on the east edge (`make picture`).*
 
 ## Status
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 1.3, metal-only ECO 3 | 0d96bb7 | E3-3, `make signoff` on a clean clone of 916cfba; then `--release` (run E3-4); again on a new machine at b0ddaaf (runs N1, N2) | SIGNOFF PASS for ECO 3's configuration, 17 of 17 steps; `--release` 30 checks, nothing open |
-| 1.2, spare cells ECO 2 | 368775d | SC2, `make signoff` on a clean clone, then `--release`; T1 and T3 later | SIGNOFF PASS for releases 1.0, 1.1 and 1.2; `--release` 30 checks, nothing open |
+| 2.0, layout from RTL | 206fa1c | R2, `make signoff SIGNOFF_FLAGS=--record` on a clean clone | SIGNOFF PASS, 14 of 14 steps; `--release` not yet run |
+| 1.3, metal-only ECO 3 | 0d96bb7 | E3-3 and E3-4; again on a new machine (N1, N2) | SIGNOFF PASS; `--release` 30 checks, nothing open |
 
-Release 1.3 makes record bit 48 the record sequence bit (0 in the first record after a core reset,
-inverted in each later one) and sets `ID` to 0x46530003, in metal alone on release 1.2's routed
-database. Six spares of groups 30 and 58 are wired in, and no cell was added, removed, moved or
-resized (*Metal-only ECO 3 and release 1.3* in `runs/`). On any later commit `make layout`,
-`make eco-layout`, `make eco2-layout` and `make eco3-layout` rebuild the DEFs of releases 1.0 to
-1.3 exactly (MD5 84264421..., 3a3f0dea..., 4b512ef8... and 28acad90ead7dade405d2c4fbae8d2ba,
-runs E3-3 and N1), and `make signoff SIGNOFF_EARLIER=1` also signs off releases 1.0 to 1.2 with their own
-configurations.
+Release 2.0 repairs two faults of release 1.3 in RTL: lanes at full rate dropped descriptors with
+`rec_ready` high beyond the skew bound or with long runs of equal timestamps, and a ring answer ran
+into a frame cut short upstream. It is one new layout from that RTL, which also holds the functions
+that ECOs 1 and 3 added, with the same 60 spare groups as release 1.2 (*Release 2.0* in `runs/`).
+The ECO scripts, patches and configurations of releases 1.1 to 1.3 stay in `eco/`, `flow/eco_*.tcl`,
+`tools/eco.mk` and `signoff/`, outside make and CI; at commit fd09954 make rebuilds releases 1.0 to
+1.3 exactly.
 
-The figures below come from run E3-3 (commit 916cfba) on the ECO 3 database that release 1.3
-hands off. Closed: the RTL (frozen at 36f1747), `doc/`, releases 1.0 to 1.3 with every target below
-and every own check of the ECO 3 database, and four rounds of mutant tests and proofs (*Release
+The figures below come from run R2 (commit 206fa1c). Figures of paths to and from the SRAMs, power
+and IR drop rest on the SRAMs' typical-only models and are estimates (marked *est.*). Closed: the
+RTL, `doc/`, release 2.0 with every target below and every own check of its database (*Release
 history* and *Runs* in `runs/`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 941.18 ps | +51.0 ps in func (the revision bit), +98.1 ps in shift | sign-off slack |
-| Hold at SS, TT and FF, both modes | 0 ps | +10.2 ps at FF (worst) | sign-off slack |
+| Core clock, setup at SS, 0.63 V, 100 C | 941.18 ps | +88.4 ps in func (key-table SRAM read, *est.*), +95.1 ps in shift | sign-off slack |
+| Hold at SS, TT and FF, both modes | 0 ps | +9.1 ps at FF in shift, +10.0 ps in func | sign-off slack |
 | Drain rate, both taps at full rate | at least 590 per 1,000 cycles | 983 | sign-off goals, `+test=workload` |
-| Dropped descriptors | 0 | 0 | sign-off goals |
-| Merge output to record at the pins | at most 11 cycles | 10 | sign-off goals |
-| Record sequence bit and `ID` | as the interface states | every record of every run, 8 first records after a core reset, `ID` 0x46530003 | sign-off bench |
-| Lane window at the pins, SS and FF | setup and hold at least 0 | setup +134.8 ps, hold +147.3 ps (worst flop, SS) | `make eco3-lane-margins` |
-| Lane insertion delay and spread at SS | 120 ps and 30 ps | 109.7 / 2.3 ps (tapa), 104.6 / 1.7 ps (tapb) | `make eco3-check-clock-trees` |
-| core_clk insertion delay and skew at SS | 350 ps and 80 ps | 315.3 / 63.2 ps over all 10,392 sinks | `make eco3-check-clock-trees` |
-| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | port skew 25.8 ps, the fix flop included | sign-off clocks |
+| Dropped descriptors | 0 | 0 in the workload; 0 past the skew bound and with equal timestamps | sign-off goals, `+test=skew` |
+| Merge output to record at the pins | at most 11 cycles | 9 (probe); sign-off bound 10 | `make latency-probe`, sign-off goals |
+| Record sequence bit and `ID` | as the interface states | every record of every run, `ID` 0x46530003 | sign-off bench |
+| Lane window at the pins, SS and FF | setup and hold at least 0 | setup +136.2 ps, hold +150.0 ps (worst flop, SS) | `make lane-margins` |
+| Lane insertion delay and spread at SS | 120 ps and 30 ps | 106.8 / 1.9 ps (tapa), 106.2 / 1.5 ps (tapb) | `make check-clock-trees` |
+| core_clk insertion delay and skew at SS | 350 ps and 80 ps | 308.9 / 69.3 ps over all 10,376 sinks | `make check-clock-trees` |
+| Port registers near the mean clock arrival | 5% of the period (47.1 ps) | port skew 24.2 ps | sign-off clocks |
 | Gray pointers and other crossings | 400 ps, clock latency ignored | every bound met | sign-off slack and crossings |
-| SLVT share | at most 32% of cells | 2.8% of 53,438 | `make eco3-check-final-layout` |
-| Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the frozen netlist, 57.6% routed | `make eco3-check-final-layout` |
+| SLVT share | at most 32% of cells | 1.2% of 53,967 | `make check-final-layout` |
+| Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the synthesized netlist, 57.8% routed | `make check-final-layout` |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7; M7 straps, M8 and M9 mesh | sign-off routing |
-| Static IR drop at SS | at most 3% per rail | 2.13% (13.4 mV) at 97.3 mW | sign-off ir and power |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules in 29 draws (35 of the 38 windows that ECO 3 changed), LVS clean, 0 router violations | sign-off drc, lvs, routing, `make eco3-drc-seeds` |
-| Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,291 or 1,292, 665 and 174 flops; 119 spare flops left out | `make eco3-check-scan-shift` |
-| Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl and rec_data[48] known | `make eco3-check-four-state` |
+| Static IR drop at SS | at most 3% per rail | 2.14% (13.5 mV) at 97.0 mW, *est.* | sign-off ir and power |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules in 9 draws (271 of 425 windows), LVS clean, 0 router violations | sign-off drc, lvs, routing; run DR2 |
+| Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,289 or 1,290, 665 and 174 flops; 120 spare flops left out | `make check-scan-shift` |
+| Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl and rec_data[48] known | `make check-four-state` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
-| Mutants | 85% and 70% | 100% (30 of 30) and 100% (20 of 20) | sign-off mutants |
-| Spare groups | spares in use as listed, the rest tied | 6 of 900 spares in use, 60 groups | `make eco3-check-spares` |
-| ECO 3: frozen pins, outline, placement, base layers, clock trees | no change but the fix flop's sink | 0 cells added, removed, moved or resized | sign-off frozen and goals |
-| ECO 3: nets rerouted | at most 24, from trial E3-1 | 19 | sign-off goals |
-| Cells | about 48,000 placed | 45,491 synthesized (ECO 3); 53,438 placed with 1,020 spares, 11.3% over | own count |
+| Mutants | 85% and 70% | 96.7% (29 of 30; survivor 26 proved equivalent by `make mutant-proof`) and 100% | sign-off mutants |
+| Spare groups | every group whole, tied and off the chains | 60 groups, 1,020 cells | `make check-spares` |
+| Cells | about 48,000 placed | 45,952 synthesized; 53,967 placed with the spares, 12.4% over | own count |
 
 ## Open
 
 *Release history* gives each item in full. The keys are rows of `signoff/pending`.
 
+- `--release` has not been run on release 2.0. The bad cases of ECO 1's and ECO 3's bench tests are
+  not yet ported to `rtl/`.
 - Write-buffer entries 14 and 15 are never written, since the merge's guard holds the buffer to 13
-  records. They cost 1,099 cells of release 1.2 (run FP1). A later layout from RTL should take a
-  depth of 14 or a guard that counts the drains (*Flow stitcher specification*, section Record
-  update).
-- `write_buffer_proof`: the proof of that bound times out in its bookkeeping part, so it is
-  unproved.
-- `mutant_survivors`: 8 of the 20 survivors of the extra mutant draws are open. Six have neither a
-  test nor a proof, and two are proved only from an all-zero power-up.
-- `drc_changed_windows`: no DRC draw reached 3 of the 38 windows whose wires ECO 3 changed (run
-  E3-D), 4 of the 128 windows that ECO 2 changed, or 8 of the 106 in which ECO 1 changed wires.
-- ECO 3's revision bit is now the worst setup path at SS (+51.0 ps, from +88.8 ps in release 1.2),
-  and its load condition is covered by equivalence alone, since the bench cannot see it.
-- 60 spare groups against the plan's estimate of about 40, and 53,438 placed cells, 11.3% over the
-  estimate of about 48,000. `limits_cells`: the locked `cells = 96000` is twice that estimate, so
-  only our own count holds the design to it.
-- 405 of release 1.0's 544 hold buffers sit on scan links between core leaves.
-- The patched bench simulates 25.1 to 34.5 s against the sign-off limit of 40 s, with the load (runs
-  E3-3 and T2).
+  records. `write_buffer_proof`: the proof of that bound times out in its bookkeeping part.
+- `mutant_survivors`: 8 of the 20 survivors of the extra mutant draws (seeds 2 to 5) are open.
+- A full lane past the order bound has only its FIFO left, so a REQ or REP that stops admission for
+  20 cycles can drop up to six of its descriptors (*Flow stitcher interface*, Ordering).
+- 154 of the die's 425 DRC windows were reached by none of 9 draws (run DR2).
+- `ID` reads 0x46530003, as in release 1.3.
+- 60 spare groups against the plan's estimate of about 40, and 53,967 placed cells, 12.4% over the
+  estimate of about 48,000. `limits_cells`: the locked `cells = 96000` is twice that estimate.
+- The bench's runs take 47 to 65 s against the sign-off note's 40 s.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
-bench, mutant and coverage checks, the mutant proofs, the flow through global placement with the
-early sign-off run and the project's own checks with their bad cases, and ends with a line
-`N passed, N failed`. On a clean clone of commit 98d94cd, with an empty HOME, it passed 16 of 16
-steps in 22 minutes beside another CI run. `make signoff` rebuilds every release from a clean checkout and signs off the
-ECO 3 database. Every target is described in *Flow stitcher build and test targets* in `doc/`.
+bench, mutant and coverage checks, the mutant proofs, the latency probe, the stall check at
+`FIFO_DEPTH` 10, the flow through global placement with the early sign-off run and the project's own
+checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit c8a8f0f, with an empty HOME, it passed 15 of 15 steps in 32 minutes (run CI2). `make signoff`
+rebuilds release 2.0 from a clean checkout and signs it off. Every target is described in *Flow
+stitcher build and test targets* in `doc/`.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), the OpenROAD flow scripts with the ASAP7 platform at `$FLOW_HOME`, OpenROAD, KLayout,
