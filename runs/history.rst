@@ -231,11 +231,11 @@ These are the open items of release 2.0.
   the SRAM channels and edge strips need more groups to keep every cell within
   about 20 um of one (*Flow stitcher specification*, section Spare cells).
 - The placed cells (53,967 with the spares, run R2) are 12.4% over the
-  estimate of about 48,000. The sign-off size check counts the design's cells
-  without buffers and ties (45,896) against 1.5 times the locked ``cells =
-  96000``, twice the estimate, so it does not bound the estimate; our own
-  count does. The limit misstates the statement of work's estimate, so it
-  stands in ``signoff/pending`` as ``limits_cells``.
+  estimate of about 48,000. The sign-off size check counts the design's
+  synthesized cells without buffers and ties (45,896) against 1.5 times the
+  locked ``cells = 48000``, the estimate, so at most 72,000, and passes (run
+  S30); the placed count, with clock tree, repair buffers and spares, is
+  our own.
 - In release 1.0, 405 of 544 hold buffers sat on scan links between leaves of
   the core tree (*Closure: hold buffers at their cause*). Release 2.0 keeps
   the same chain order by location and was not counted again.

@@ -178,6 +178,25 @@ exceptions and sdc) took 5,730 s of run R2-1's sign-off, about 95 minutes,
 against about 30 minutes for ECO 3's whole run on the same machine kind. The
 cause was not looked into. ``--release`` was not run on release 2.0.
 
+Size limit
+----------
+
+The locked limits now give ``cells = 48000``, the statement of work's
+estimate, where they gave 96,000, so the size check admits at most 72,000
+synthesized cells, buffers and ties aside. Run S30 ran the checks that the
+planned size enters, ``signoff run --only size,lock`` with the new limits
+on run R2's synthesized netlist of release 2.0 (``-D flow`` naming run R2's
+build folder)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 59 s
+            pass mapped: 0 cell types with no Liberty and no [[macro]] entry
+            pass cells: 45896 cells (at most 72000), buffers and ties aside; 48000 planned
+    figures: synth_cells=45952 logic_cells=45896 registers=13234
+
+The size check is the only sign-off check whose bar names the planned size
+(``signoff help limits`` and ``logic``).
+
 CI
 --
 

@@ -379,6 +379,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules
      - 53,967 / 57.8%
      - ``release_2_0.rst``
+   * - S30
+     - 206fa1c's netlist from run R2, with the locked ``cells = 48000``; ``signoff run --only size,lock``
+     - size and lock pass: 45,896 cells of at most 72,000
+     - not timed
+     - not timed
+     - routed
+     - not run
+     - 45,952 synthesized
+     - ``release_2_0.rst``
    * - DR2
      - 206fa1c, ``signoff run --only drc --seed N`` for seeds 1 to 8 on the 2.0 GDS
      - every draw passes; 271 of 425 windows reached with the default draw

@@ -1,7 +1,7 @@
 # RoCE flow stitcher, one flat level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 96000                      # twice the estimate of 48,000 placed cells
+cells = 48000                      # the estimate of 48,000 placed cells
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail

@@ -58,7 +58,7 @@ history* and *Runs* in `runs/`).
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
 | Mutants | 85% and 70% | 96.7% (29 of 30; survivor 26 proved equivalent by `make mutant-proof`) and 100% | sign-off mutants |
 | Spare groups | every group whole, tied and off the chains | 60 groups, 1,020 cells | `make check-spares` |
-| Cells | about 48,000 placed | 45,952 synthesized; 53,967 placed with the spares, 12.4% over | own count |
+| Cells | about 48,000 placed | 45,952 synthesized (45,896 of 72,000 for the size check, run S30); 53,967 placed with the spares, 12.4% over | `signoff` size; own count |
 
 ## Open
 
@@ -74,7 +74,8 @@ history* and *Runs* in `runs/`).
 - 154 of the die's 425 DRC windows were reached by none of 9 draws (run DR2).
 - `ID` reads 0x46530003, as in release 1.3.
 - 60 spare groups against the plan's estimate of about 40, and 53,967 placed cells, 12.4% over the
-  estimate of about 48,000. `limits_cells`: the locked `cells = 96000` is twice that estimate.
+  estimate of about 48,000. The sign-off size check, which bounds synthesized cells at 1.5 times the
+  locked `cells = 48000`, passes with 45,896 of 72,000 (run S30).
 - The bench's runs take 47 to 65 s against the sign-off note's 40 s.
 
 ## Building and testing
