@@ -283,14 +283,15 @@ Protocol models and RTL
      - Covered by
      - Status
    * - 1
-     - A lane at full rate fills its reorder buffer and heads in 877 or 878
-       core cycles. The full exit does not wait for the timeout, so with
-       ``IDLE_TIMEOUT`` at 110 or more and a skew between the fill time and
-       the timeout, the full lane's head leaves ahead of an older descriptor
-       of the other lane.
+     - A lane at full rate whose reorder buffer is full lets up to three
+       heads go together, the third 873 or more core cycles after it was
+       written. The full exit does not wait for the timeout, so with
+       ``IDLE_TIMEOUT`` at 110 or more and a skew between that wait and the
+       timeout, the full lane's head leaves ahead of an older descriptor of
+       the other lane.
      - serious above the reset value
      - The interface bounds the skew that keeps order by both the idle
-       timeout and 877 core cycles (*Flow stitcher specification*, section
+       timeout and 873 core cycles (*Flow stitcher specification*, section
        Idle timeout). At the reset value the timeout is the smaller bound.
      - Message model, lanes part (clean with skew, timeout and fill time at
        one bound). The rule as first written fails as expected (probe

@@ -164,10 +164,12 @@ straight into a head register and can go in the next cycle.
   holds across a wrap. On equal timestamps, and on timestamps exactly 2^47
   apart, lane A goes first.
 - While only one lane waits, its oldest descriptor goes once it is old enough,
-  or at once if its reorder buffer is full (256 descriptors besides the three in
-  the head registers). The age counts in steps of 8 core cycles, so a
-  descriptor is old enough between 8 x ``IDLE_TIMEOUT`` - 7 and 8 x
-  ``IDLE_TIMEOUT`` core cycles after it was written. With ``IDLE_TIMEOUT`` = 0
+  or at once while its reorder buffer holds 256 descriptors besides the head
+  registers. The heads refill two cycles after a head leaves, so up to three go
+  together, and a lane alone at full rate keeps 256 to 259. The age counts in
+  steps of 8 core cycles, so a descriptor is old enough between 8 x
+  ``IDLE_TIMEOUT`` - 7 and 8 x ``IDLE_TIMEOUT`` core cycles after it was
+  written. With ``IDLE_TIMEOUT`` = 0
   it goes at once.
 - The age is kept modulo 2,048 core cycles. A descriptor that has waited
   longer than that can be judged young again and wait up to one more timeout.
@@ -177,13 +179,14 @@ less than both of these bounds after the other lane's descriptors of the same
 timestamp:
 
 - the idle timeout, 8 x ``IDLE_TIMEOUT`` - 7 core cycles
-- 877 core cycles, just under the time in which a lane at full rate fills its
-  reorder buffer and its three head registers
+- 873 core cycles, the shortest wait of a head that leaves because its lane's
+  reorder buffer holds 256 descriptors, with the lane at full rate
 
 At the reset value of 108 the first bound, 857 cycles (806.6 ns), is the
 smaller. It covers 800 ns of skew between the taps plus the difference
-between the two lanes' latencies into the core. Above 110 the second bound
-decides, and a larger timeout no longer widens the skew that keeps order.
+between the two lanes' latencies into the core. From 110, where both bounds
+are 873 cycles, the second bound decides, and a larger timeout no longer widens
+the skew that keeps order.
 
 Past these bounds the lane whose reorder buffer is full gives up order, and
 no descriptor is lost. Neither lane drops a descriptor while ``rec_ready`` is

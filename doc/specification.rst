@@ -507,22 +507,38 @@ A head also leaves when its buffer holds 256 besides the heads, so that a lane
 beyond the specified skew and rate gives up order rather than drop
 descriptors. This exit does not wait for the timeout.
 
-A lane at full rate brings one descriptor per 3.2 ns (two beats of the 625 MHz
-forwarded clock, +/-100 ppm), which is 3.4 core cycles. From the cycle its
-oldest descriptor is written, the lane holds 259 (256 in the buffer and three
-in the heads) once 258 more have been written, 877.2 core cycles later. The
-clock tolerance moves this by less than 0.1 cycle. Each write falls on the core
-cycle in which the synchronized write pointer is seen, so the 259th descriptor
-is written 877 or 878 cycles after the oldest. A pointer change close to a core
-edge can be seen one cycle late, but not at both ends of the interval, because
-877.1 to 877.3 cycles lies well away from a whole number. The full flag is
-registered, so the oldest can leave one cycle after that write.
+The full flag is bit 8 of the SRAM count, which is registered and which a
+read lowers only when it returns to the heads. A write that brings the count
+to 256 while the three heads are held sets the flag in the next cycle, and the
+merge takes a head. The read that refills the heads starts in the cycle after,
+the first with a head register free, and returns one cycle later, so the flag
+stays set for three cycles and the merge takes a head in each. Up to three
+heads therefore go together, the writes wait for those three cycles, and a
+lane alone at full rate keeps 256 to 259 descriptors.
 
-Order therefore holds only while the skew stays below the fill time as well as
-below the timeout. The interface gives 877 cycles, just under the fill time, as
-the second bound. Up to ``IDLE_TIMEOUT`` = 110 (at least 873 cycles) the
-timeout is the smaller bound, and from 111 (at least 881 cycles) the fill time
-is. The *Protocol models* note (finding 1) gives the trace.
+The third head of such a group waits least. 256 descriptors were written
+after it, those in the SRAM, the last by the write that set the flag. A
+lane at full rate brings one descriptor per 3.2 ns (two beats of the 625 MHz
+forwarded clock, +/-100 ppm), which is 3.4 core cycles, so those 256 take
+256 x 3.4 = 870.4 core cycles. The clock tolerance moves this by less than 0.1
+cycle. Each write falls on a core cycle a fixed delay after the synchronized
+write pointer shows the descriptor, unless the flag holds it back. The three
+held cycles delay only the next write, by at most one cycle, and since 256 = 3
+x 85 + 1 the third head and the write that sets the flag are the second and
+third writes of their groups of three, neither of them held. The write that
+sets the flag therefore comes 870 or 871 cycles after the third head's. A
+pointer change close to a core edge can be seen one cycle late, but not at
+both ends of the interval, because 870.3 to 870.5 cycles lies well away from a
+whole number. The first head goes in the cycle after that write and the third
+two cycles later, so the third head leaves 873 or 874 cycles after it was
+written, the second 875 or 876 and the first 878 or 879.
+
+A descriptor of the other lane counts as waiting from the cycle after its
+write. Order therefore holds only while the skew stays below 873 cycles as well
+as below the timeout, and the interface gives 873 cycles as the second bound.
+Up to ``IDLE_TIMEOUT`` = 109 (at least 865 cycles) the timeout is the smaller
+bound. At 110 both are 873 cycles, and from 110 on the second bound decides.
+The *Protocol models* note (finding 1) gives the trace.
 
 The age wraps after 256 steps (2,048 cycles). A head held longer than that by
 backpressure may look young and wait up to one more timeout. Because it is
@@ -1140,9 +1156,9 @@ them:
   while the merge drains a backlog at one per cycle. A flush then waits, and a
   pending entry that is still uncleared 512 ticks after its REQ (505 ms at the
   reset values, far less with a small ``SHIFT``) looks live again.
-- With ``IDLE_TIMEOUT`` above 110 the skew that keeps order is bounded by the
-  time in which a lane fills its reorder buffer and heads (877 cycles), not by
-  the timeout.
+- From ``IDLE_TIMEOUT`` 110 on the skew that keeps order is bounded by the
+  shortest wait of a head that leaves a full reorder buffer (873 cycles), not
+  by the timeout.
 - A pending entry whose REP never reaches the stitcher takes the next REP on
   its address pair until it expires, 126 ms at the reset values.
 - Ring and core resets that overlap, or start less than 40 ns after the other
