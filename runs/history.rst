@@ -54,8 +54,8 @@ R2. ``--release`` has not been run on release 2.0.
 
 Eight more DRC draws (seeds 1 to 8) on the 2.0 GDS passed with 0 markers
 beyond the stock rules, and the nine draws together reached 271 of the 425
-windows (run DR2). The lane margin and path class reports in ``runs/`` were
-written by run R2 without a run name, so they name an unnamed run.
+windows (run DR2). The lane margin and path class reports in ``runs/`` are
+those of run R2's database (run RN2).
 
 Status of release 1.3
 ---------------------

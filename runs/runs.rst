@@ -388,6 +388,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - 45,952 synthesized
      - ``release_2_0.rst``
+   * - RN2
+     - 206fa1c, ``make lane-margins LANE_RUN=R2 RECORD=1`` and ``make path-classes PATHS_RUN=R2 RECORD=1`` on run R2's database and extraction
+     - both pass; every figure as in run R2's reports, which named no run
+     - see ``path_classes.rst``
+     - see ``path_classes.rst``
+     - routed
+     - not run
+     - 53,967 / 57.8%
+     - ``lane_margins.rst``, ``path_classes.rst``
    * - DR2
      - 206fa1c, ``signoff run --only drc --seed N`` for seeds 1 to 8 on the 2.0 GDS
      - every draw passes; 271 of 425 windows reached with the default draw
