@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# eco_carry.sh SRC OUT [TEST]: builds the patched bench from the copy in SRC and runs +test=TEST (carry by default).
+# bench_carry.sh SRC OUT [TEST]: builds the bench from the copy of the sources in SRC and runs +test=TEST
+# (carry by default), which must pass.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 src="$1"
 out="$2"
 test="${3:-carry}"
-jobs="${CARRY_JOBS:-4}"
+jobs="${BENCH_CASE_JOBS:-4}"
 cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 for file in "$cell_models" "$src/design.json"; do
   if [ ! -f "$file" ]; then
@@ -16,11 +17,9 @@ for file in "$cell_models" "$src/design.json"; do
 done
 
 # SOURCES
-# The file list and the core period come from the project's design file, with each file taken
-# from the copy.
-files=$(python3 -c 'import json, sys; design = json.load(open("design.json")); \
+files=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1] + "/design.json")); \
   print(" ".join(sys.argv[1] + "/" + f for f in design["files"] + design["bench"]["files"]))' "$src")
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/design.json"))["clocks"][0]["period_ns"])' "$src")
 
 # BUILD
 # The options of the sign-off bench. The kit's cell models give the clock gate cell.

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# eco_bad_case.sh SRC OUT TEST PATTERN: builds the patched bench from a mutated copy in SRC, runs
-# +TEST and passes only when the run fails with an ERROR line that matches PATTERN.
+# bench_bad_case.sh SRC OUT TEST PATTERN: builds the bench from a mutated copy of the sources in SRC, runs
+# +test=TEST and passes only when the run fails with a first ERROR line that matches PATTERN.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +8,7 @@ src="$1"
 out="$2"
 test_name="$3"
 pattern="$4"
-jobs="${BAD_CASE_JOBS:-2}"
+jobs="${BENCH_CASE_JOBS:-4}"
 cell_models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 for file in "$cell_models" "$src/design.json"; do
   if [ ! -f "$file" ]; then
@@ -18,12 +18,12 @@ for file in "$cell_models" "$src/design.json"; do
 done
 
 # SOURCES
-files=$(python3 -c 'import json, sys; design = json.load(open("design.json")); \
+files=$(python3 -c 'import json, sys; design = json.load(open(sys.argv[1] + "/design.json")); \
   print(" ".join(sys.argv[1] + "/" + f for f in design["files"] + design["bench"]["files"]))' "$src")
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/design.json"))["clocks"][0]["period_ns"])' "$src")
 
 # BUILD
-# The options of the sign-off bench, as in eco_carry.sh.
+# The options of the sign-off bench, as in bench_carry.sh.
 rm -rf "$out"
 mkdir -p "$out"
 build_start=$(date +%s)
@@ -37,7 +37,7 @@ echo "bad case: built in $(( $(date +%s) - build_start )) s"
 run_start=$(date +%s)
 status=0
 "$out/obj/bench" +verilator+seed+1 +test="$test_name" +period_ns="$period" > "$out/run.log" 2>&1 || status=$?
-grep -E '^(CASE|ERROR|BENCH)' "$out/run.log" || true
+grep -E '^(CASE|ERROR|BENCH)|Assertion failed' "$out/run.log" | head -20 || true
 echo "bad case: simulated in $(( $(date +%s) - run_start )) s, log $out/run.log"
 
 # A crash or a run without its verdict is no answer, and neither is a failure for another reason.
