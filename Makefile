@@ -16,6 +16,7 @@ include scripts/write_buffer_proof.mk
 include scripts/fill_probe.mk
 include scripts/spares.mk
 include scripts/latency_probe.mk
+include scripts/bench_cases.mk
 
 .PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed picture
 
