@@ -68,10 +68,12 @@ check-four-state:
 check-four-state-bad:
 	$(call expect_failure,four_state,reset_removed,hold-output --port rec_valid,'^rec_valid .* FAIL')
 
-# The flop behind rec_data[48] holds its own value, so the sequence bit stays unknown through reset.
+# The flop behind rec_data[48] holds its own value, or its input logic never sees the core reset, so
+# the clear is cut off. Either leaves the sequence bit unknown through reset.
 check-four-state-sequence-bad: FOUR_STATE_SEQUENCE = 1
 check-four-state-sequence-bad:
 	$(call expect_failure,four_state,sequence_held,hold-output --port 'rec_data[48]','^rec_data\[48\] .* FAIL .not 0 at the end of reset')
+	$(call expect_failure,four_state,sequence_not_cleared,cut-clear --port 'rec_data[48]','^rec_data\[48\] .* FAIL .not 0 at the end of reset')
 
 # NETLIST FROM THE FINAL DEF
 # make layout copies the routed netlist beside the final DEF. Where only the DEF is at hand, this

@@ -80,13 +80,52 @@ def spare_flop(mutation, clock, scan_in, scan_enable, scan_out=None):
     return tie
 
 
+def cut_clear(mutation, graph, flop, reset):
+    """Ties each pin in the input logic of flop that reset drives to its value out of reset."""
+    stack = [graph.pin_net(flop, "D")]
+    visited = set()
+    cut = []
+    while stack:
+        net = stack.pop()
+        driver = graph.drivers.get(net)
+        if driver is None or driver[0].name in visited:
+            continue
+        gate = driver[0]
+        visited.add(gate.name)
+        if "D" in gate.pins or "CLK" in gate.pins:
+            continue
+        for pin, bits in gate.pins.items():
+            if pin == driver[1] or len(bits) != 1:
+                continue
+            source, _, inversions = graph.source(graph.pin_net(gate, pin))
+            if source is not None and source[0].name.startswith(reset):
+                # The synchronizer's Q is 1 out of reset.
+                high = (source[1] != "QN") != (inversions % 2 == 1)
+                tie = f"cut_clear_tie{len(cut)}"
+                if high:
+                    mutation.add(f"wire {tie}_net;")
+                    mutation.add(f"TIEHIx1_ASAP7_75t_R {tie} (.H({tie}_net));")
+                    mutation.connect(gate, pin, f"{tie}_net")
+                else:
+                    mutation.connect(gate, pin, tie_low(mutation, tie))
+                cut.append(f"{gate.name}/{pin} {int(high)}")
+            else:
+                stack.append(graph.pin_net(gate, pin))
+    if not cut:
+        raise NetlistError(f"no pin of the input logic of {flop.name} is driven by {reset}")
+    return cut
+
+
 def main():
     parser = argparse.ArgumentParser(description="Bad copies of a layout netlist for the gate-level checks.")
     parser.add_argument("kind", choices=["swap-chains", "break-link", "scan-enable", "hold-output",
-                                         "clocked-spare", "tied-flop", "tied-spare", "tie-low"])
+                                         "clocked-spare", "tied-flop", "tied-spare", "tie-low", "cut-clear"])
     parser.add_argument("netlist")
     parser.add_argument("target")
-    parser.add_argument("--port", default="rec_valid", help="output whose flop holds itself (hold-output)")
+    parser.add_argument("--port", default="rec_valid",
+                        help="output whose flop holds itself (hold-output) or loses its clear (cut-clear)")
+    parser.add_argument("--reset", default="u_core_reset_sync/rst_n_sync",
+                        help="flop of the reset synchronizer whose clear is cut off (cut-clear)")
     parser.add_argument("--pin", help="INSTANCE/PIN that a tie cell holds low (tie-low)")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     options = parser.parse_args()
@@ -107,6 +146,15 @@ def main():
             mutation.add(f"INVx1_ASAP7_75t_R hold_output_inverter (.A({net_text(held)}), .Y(hold_output_net));")
             mutation.connect(flop, "D", "hold_output_net")
             change = f"{flop.name} (behind {options.port}) holds its own value"
+        elif options.kind == "cut-clear":
+            # Every pin of the flop's input logic that the reset synchronizer drives is tied to the
+            # value it takes out of reset, so the flop never sees its synchronous clear.
+            driver, _, _ = graph.source(netlist.net(options.port))
+            if driver is None or "D" not in driver[0].pins:
+                raise NetlistError(f"{options.port} is not driven from a flop")
+            flop = driver[0]
+            cut = cut_clear(mutation, graph, flop, options.reset)
+            change = f"{flop.name} (behind {options.port}) loses its clear: {', '.join(cut)} tied off"
         elif options.kind == "tie-low":
             if not options.pin or "/" not in options.pin:
                 raise NetlistError("tie-low needs --pin INSTANCE/PIN")
