@@ -48,10 +48,12 @@ fifo-unit:
 # From a clean checkout: the layout from RTL with its spare groups, its whole sign-off run, the
 # project's own checks of the final database and its table of spare groups, equivalence of the final
 # netlist with the RTL, the hand-off views and their check, the lane capture margins, the worst path
-# of each class and the placement picture. Every step runs even after a failure; the summary line
-# counts them.
+# of each class and the placement picture. Then the bench's two long counter runs and its bad cases,
+# which build the bench once per copy and take too long for CI. Every step runs even after a failure;
+# the summary line counts them.
 SIGNOFF_STEPS := layout signoff-run check-final-layout check-clock-trees check-scan-shift check-four-state \
-  check-spares spare-table-check equivalence-final views check-views lane-margins path-classes picture
+  check-spares spare-table-check equivalence-final views check-views lane-margins path-classes picture \
+  bench-carry bench-retry-carry bench-bad-cases
 
 signoff:
 	STEP_LOGS=build/signoff-steps bash scripts/ci.sh $(SIGNOFF_STEPS)

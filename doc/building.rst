@@ -77,7 +77,15 @@ Step                     Work
 ``lane-margins``         the capture margins of both lanes with the sign-off extraction
 ``path-classes``         the worst path of each class with the sign-off extraction
 ``picture``              the placement picture of the final DEF in ``build/flow``
+``bench-carry``          ``+test=carry`` on a copy of the sources, ``GAPS`` and ``BEHIND`` past 65,535
+``bench-retry-carry``    ``+test=retry_carry`` on a copy, ``CM_RETRY`` past 65,535
+``bench-bad-cases``      the twelve bad cases of the bench (*Bench bad cases* below)
 =======================  ========================================================================
+
+The last three steps need no layout. They run in ``make signoff`` and not in
+CI, because each copy builds the bench anew. On four build threads the three
+took about 23 minutes (run BC1), well past the five minutes that CI can
+spare.
 
 ``make signoff SIGNOFF_FLAGS=--record`` passes ``--record`` to the sign-off
 run, which then renews ``runs/signoff.csv`` for the configuration, and it
@@ -87,6 +95,45 @@ the commit is that of the checkout. Without ``--record`` the sign-off run's
 record check holds its figures to ``runs/signoff.csv`` within their
 tolerances, so it fails on a build whose figures have moved since the last
 recorded run.
+
+Bench bad cases
+---------------
+
+Each bad case copies ``rtl/``, ``tb/`` and ``design.json`` under
+``build/bench_cases``, changes one thing, builds the bench with the options of
+the sign-off bench and runs one test (``scripts/bench_cases.mk``,
+``scripts/bench_bad_case.sh``). It passes only when the run ends in BENCH FAIL
+with the first error written for that change, and some cases require later
+lines too. The sequence bit's assertion is commented out in every copy but
+that of ``bench-assertion-bad``, because drawn mutants are simulated without
+assertions. ``make bench-bad-cases`` runs all twelve, keeps going after a miss,
+leaves one log per case in ``build/bench_cases/logs`` and ends with a line
+``bench bad cases: N of 12 seen``. ``BENCH_CASE_JOBS`` sets the build threads
+(4 by default), also for ``bench-carry`` and ``bench-retry-carry``.
+
+===========================  ===========================================  ============
+Target                       Change in the copy                           Run
+===========================  ===========================================  ============
+``bench-carry-bad``          ``GAPS`` and ``BEHIND`` never carry into     carry
+                             their upper halves
+                             (``tests/cases/counters_no_carry.patch``)
+``bench-retry-carry-bad``    ``CM_RETRY`` never sets its carry flag       retry_carry
+                             (``tests/cases/retry_no_carry.patch``)
+``bench-oldest-bad``         the key table's oldest leaves out the age    cm
+                             comparison of ways 2 and 3
+``bench-walk-bad``           ``walk_clean`` stuck at 0                    flush
+``bench-clear-bad``          the clear of the sequence bit does not wait  reset_core
+                             for ``rec_valid``
+``bench-valid-toggle-bad``   the bit toggles on ``rec_valid`` alone       workload
+``bench-ready-toggle-bad``   the bit toggles on ``rec_ready`` alone       basic
+``bench-reset-take-bad``     a take in core reset toggles the bit         reset_core
+``bench-no-toggle-bad``      the bit never toggles                        basic
+``bench-no-clear-bad``       the core reset never clears the bit          reset_core
+``bench-id-bad``             ``RESET_ID`` left at 0x46530002              basic,
+                                                                          reset_core
+``bench-assertion-bad``      as ``bench-clear-bad``, with the assertion   reset_core
+                             left in
+===========================  ===========================================  ============
 
 Other targets
 -------------
@@ -111,7 +158,9 @@ Other targets
   readme-picture`` read the results of ``make layout`` and never start it.
   ``make check-views-bad``, ``make check-scan-shift-bad``, ``make
   check-four-state-bad`` and ``make check-four-state-sequence-bad`` see those
-  checks fail on damaged copies. ``make gate-netlist`` writes the netlist from
+  checks fail on damaged copies. The sequence bit's case has two copies, one
+  whose flop holds its own value and one whose input logic never sees the
+  core reset. ``make gate-netlist`` writes the netlist from
   the final DEF where only the DEF is at hand.
 - ``make check-chains-tied-spare``, ``make check-chains-clocked-spare-bad``
   and ``make check-chains-tied-flop-bad`` add one spare scan flop to the final
@@ -166,7 +215,8 @@ sign-off configurations (``signoff/flow_stitcher_eco*.toml``) stay in the
 tree, but the Makefile no longer includes them, and they run at commit
 fd09954. There ``make layout``, ``make eco-layout``, ``make eco2-layout`` and
 ``make eco3-layout`` build releases 1.0 to 1.3, and ``make signoff`` signs off
-release 1.3.
+release 1.3. The bench's carry runs and bad cases of ECO 1 and ECO 3 now run
+on copies of ``rtl/`` and ``tb/`` (*Bench bad cases*).
 
 Layout of the repository
 ------------------------
