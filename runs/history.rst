@@ -203,6 +203,12 @@ Closed
   frozen layout, whose record budget held. In release 2.0 the slow model
   gives 477.3 ps (*Flow stitcher integration notes*, section The rec_valid
   clock-to-output).
+- The bench's carry runs and the twelve bad cases of ECO 1's and ECO 3's
+  bench tests run on copies of ``rtl/`` and ``tb/`` in ``make signoff``, and
+  every case failed as required (run BC1). Two expected messages follow the
+  RTL of e23c7e3. The four-state bad case whose clear never reaches the
+  sequence bit is back in ``gate-placed`` (*Bench bad cases on the main
+  sources*).
 
 Open
 ----
@@ -211,10 +217,10 @@ These are the open items of release 2.0.
 
 - ``--release`` has not been run on release 2.0. Run R2 gave SIGNOFF PASS
   with every own check passing.
-- The bad cases of ECO 1's and ECO 3's bench tests (counters that never
-  carry, the sequence bit's cases) ran on the patched copies and were seen to
-  fail there; they are not yet ported to ``rtl/``, and the second four-state
-  bad case of the sequence bit was dropped.
+- Since the reorder-buffer bypass, ``bench-no-clear-bad`` stops at the
+  bench's error limit before a record after a core reset is compared, so no
+  bad case shows the record comparison failing on the first record after a
+  reset (*Bench bad cases on the main sources*).
 - The sign-off DRC deck ran on 85 of the die's 425 windows in run R2, as the
   command draws them. Eight more draws (run DR2) brought the total to 271, so
   the deck has not checked 154 windows of this layout.

@@ -415,6 +415,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - placed
      - ``release_2_0.rst``
+   * - BC1
+     - 8d5c01c in a work tree, ``make bench-carry``, ``bench-retry-carry`` and ``bench-bad-cases`` with ``BENCH_CASE_JOBS=4``; the four-state bad cases on run CI2's placed netlist
+     - both carry runs pass (125 s, 156 s); 12 of 12 bad cases seen in 1,118 s; 3 of 3 four-state bad cases seen
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``bad_cases.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

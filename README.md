@@ -64,8 +64,9 @@ history* and *Runs* in `runs/`).
 
 *Release history* gives each item in full. The keys are rows of `signoff/pending`.
 
-- `--release` has not been run on release 2.0. The bad cases of ECO 1's and ECO 3's bench tests are
-  not yet ported to `rtl/`.
+- `--release` has not been run on release 2.0.
+- No bench bad case shows the record comparison failing on the first record after a core reset,
+  since `bench-no-clear-bad` now stops at the error limit first (run BC1).
 - Write-buffer entries 14 and 15 are never written, since the merge's guard holds the buffer to 13
   records. `write_buffer_proof`: the proof of that bound times out in its bookkeeping part.
 - `mutant_survivors`: 8 of the 20 survivors of the extra mutant draws (seeds 2 to 5) are open.
@@ -84,7 +85,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off comma
 bench, mutant and coverage checks, the mutant proofs, the latency probe, the stall check at
 `FIFO_DEPTH` 10, the flow through global placement with the early sign-off run and the project's own
 checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit c8a8f0f, with an empty HOME, it passed 15 of 15 steps in 32 minutes (run CI2). `make signoff`
-rebuilds release 2.0 from a clean checkout and signs it off. Every target is described in *Flow
+rebuilds release 2.0 from a clean checkout and signs it off, then runs the bench's two counter carry
+runs and its twelve bad cases, which are too long for CI (23 minutes and every case seen in run BC1;
+run R2 predates these three steps). Every target is described in *Flow
 stitcher build and test targets* in `doc/`.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
