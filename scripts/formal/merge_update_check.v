@@ -8,7 +8,7 @@ module merge_update_check (
   wire       hit_admitted;
   wire       init_alone;
   wire       room;
-  wire [3:0] books;
+  wire [5:0] books;
   wire [5:0] holds;
 
   merge_update_env env (

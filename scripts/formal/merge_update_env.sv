@@ -10,7 +10,7 @@ module merge_update_env
   output logic       hit_admitted, // a hit at K2 was admitted five cycles before
   output logic       init_alone, // an init comes only with C1 to C4 empty and no hit
   output logic       room,       // C4 allocates only while an entry is free
-  output logic [3:0] books,      // bookkeeping of the buffer, proved on the connection update alone
+  output logic [5:0] books,      // bookkeeping of the buffer, proved on the connection update alone
   output logic [5:0] holds       // one bit for each property of this model
 );
 
@@ -120,16 +120,15 @@ module merge_update_env
   assign room = !(u_conn_update.allocating && (&wb_valid));
 
   write_buffer_books u_books (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .wb_valid     (wb_valid),
-    .wb_id        (u_conn_update.wb_id),
-    .wb_older     (u_conn_update.wb_older),
-    .wb_count     (wb_count),
-    .buffer_write (buffer_write),
-    .drain        (u_conn_update.drain),
-    .init_match   (u_conn_update.init_match),
-    .holds        (books)
+    .wb_valid   (wb_valid),
+    .wb_id      (u_conn_update.wb_id),
+    .wb_older   (u_conn_update.wb_older),
+    .wb_count   (wb_count),
+    .oldest     ({u_conn_update.oldest_bank1, u_conn_update.oldest_bank0, u_conn_update.oldest_any}),
+    .drain      (u_conn_update.drain),
+    .drain_any  (u_conn_update.drain_any),
+    .holds      (books),
+    .tree_holds ()
   );
 
   // ADMISSIONS IN FLIGHT

@@ -1,11 +1,15 @@
 // Connection update alone, with its inputs from the key table free.
-module update_env (
+module update_env
+  import fs_pkg::*;
+(
   input  logic       clk,
   output logic       first,      // first step of the run, in which the state is still free
   output logic       rst_n,
   output logic       init_alone, // an init comes only with C1 to C4 empty and no hit
   output logic       room,       // C4 allocates only while an entry is free
-  output logic [3:0] books
+  output logic [5:0] books,      // bookkeeping of the buffer, one bit for each property
+  output logic [2:0][WB_DEPTH-2:0] tree_holds, // each node of the trees that name the oldest entries
+  output logic [2:0] seen        // events for the cover run
 );
 
   // FREE INPUTS
@@ -52,17 +56,23 @@ module update_env (
   assign init_alone = !init_valid || (c_empty && !hit_valid);
   assign room = !(u_conn_update.allocating && (&u_conn_update.wb_valid));
 
+  // COVER
+  // A drain in the same step as an allocation, an init that clears an entry, and a drain from bank 1
+  // with the oldest entry in bank 0.
+  assign seen[0] = u_conn_update.allocating && u_conn_update.drain_removes;
+  assign seen[1] = u_conn_update.init_removes;
+  assign seen[2] = u_conn_update.drain_bank1 && !u_conn_update.any_drain_bank1;
+
   write_buffer_books u_books (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .wb_valid     (u_conn_update.wb_valid),
-    .wb_id        (u_conn_update.wb_id),
-    .wb_older     (u_conn_update.wb_older),
-    .wb_count     (wb_count),
-    .buffer_write (u_conn_update.buffer_write),
-    .drain        (u_conn_update.drain),
-    .init_match   (u_conn_update.init_match),
-    .holds        (books)
+    .wb_valid   (u_conn_update.wb_valid),
+    .wb_id      (u_conn_update.wb_id),
+    .wb_older   (u_conn_update.wb_older),
+    .wb_count   (wb_count),
+    .oldest     ({u_conn_update.oldest_bank1, u_conn_update.oldest_bank0, u_conn_update.oldest_any}),
+    .drain      (u_conn_update.drain),
+    .drain_any  (u_conn_update.drain_any),
+    .holds      (books),
+    .tree_holds (tree_holds)
   );
 
 endmodule
