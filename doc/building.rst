@@ -12,7 +12,7 @@ Tools
 The project needs the sign-off command ``signoff`` (the project's sign-off;
 only SIGNOFF PASS is signed off), the OpenROAD flow scripts with the ASAP7
 platform at ``$FLOW_HOME``, OpenROAD, KLayout, Yosys, Verilator, SymbiYosys
-(``sby``) with Yices, and the team's synthesis, layout, simulation and
+(``sby``) with Yices and Z3, and the team's synthesis, layout, simulation and
 equivalence tools. The *Tools* note in ``tools/`` names those tools, their
 versions and which one runs each step.
 
@@ -139,8 +139,8 @@ Other targets
   mutated copies of the merge (three) and of lane A's FIFO (one). Each copy
   is a build of its own.
 - ``make mutant-proof-write-buffer`` and its bad case run the three-part
-  proof of the write-buffer bound. The good target fails, as the open items
-  list.
+  proof of the write-buffer bound. The good target passes in about six
+  minutes (run WB2) and is not a CI step.
 - ``make mutant-proof-gate`` and ``make mutant-proof-ring``, with their
   ``-bad`` cases, run the two-clock proofs of the fourth round (minutes each;
   the ring proof holds only from an all-zero power-up).

@@ -493,8 +493,8 @@ drain logic serve no function. Release 2.0 keeps both entries, since this
 release made no change to them. In run R2's final netlist they take 1,061
 cells, 338 registers and at least 723 gates, 2.0% of the block's placed cells,
 counted by name and connection with ``scripts/entry_cells.py``. The bound is
-seen in simulation and argued, and its proof is undecided, because the
-bookkeeping part of ``make mutant-proof-write-buffer`` times out.
+seen in simulation and proved by ``make mutant-proof-write-buffer`` (run
+WB2).
 
 The record queue is not affected. It fills all 16 places while ``rec_ready``
 is low, as the record writer may hold it, and then holds the merge. Run FP1

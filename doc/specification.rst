@@ -362,11 +362,11 @@ admitting, C1 is empty in at least three cycles before the last admitted
 descriptor writes at C4, and each of those cycles drains a record. A
 lowest-free allocation can take entry 13 while 13 entries are valid, because
 an entry that drains in the same cycle is freed only at its end, but it takes
-entry 14 only with entries 0 to 13 valid. The bound is an argument, seen in
-simulation (13 records at most, run FP1) and proved only under the buffer's
-own bookkeeping, whose part of the proof is undecided (*Mutant draws, third
-round: write buffer, counter carry and ring withdrawal*, section The
-write-buffer bound). The RTL keeps ``WB_DEPTH`` at 16, so the two entries are
+entry 14 only with entries 0 to 13 valid. The bound is seen in simulation
+(13 records at most, run FP1) and proved from reset by k-induction, taking as
+given only that the register block holds a command until the key table takes
+it (run WB2; *Mutant draws, third round: write buffer, counter carry and ring
+withdrawal*, section The write-buffer bound). The RTL keeps ``WB_DEPTH`` at 16, so the two entries are
 built with their part of the search, allocation, age order and drain (1,061
 cells of release 2.0's netlist, run R2). A depth of 14 under the present guard, or a
 guard that counts the three drains and so puts all 16 entries to use, would

@@ -188,6 +188,14 @@ Closed
   two are proved equivalent by k-induction (``make mutant-proof-writes``,
   ``make mutant-proof-reorder``), each test and proof with a bad case that
   fails.
+- The write-buffer bound: ``make mutant-proof-write-buffer`` passes in about
+  six minutes on commit 6958ce9 (run WB2), so write-buffer entries 14 and 15
+  are never written and the buffer holds 13 records at most. The bookkeeping
+  part now decides at 16 entries as one 1-induction task for each property,
+  and both bad cases fail where they must. This proves seed 3's mutants 18
+  and 20 and seed 4's 107, which the draws still count as survived. The
+  target is not a CI step, and it rests on our reading that ``control_regs``
+  holds a command until the key table takes it.
 - Fourth round of mutant proofs: seed 5's mutant 12, a lane FIFO entry's clock
   gate, is proved equivalent from the power-on reset with two free clocks
   (``make mutant-proof-gate``, about seven to ten minutes against its time-out
@@ -243,22 +251,17 @@ These are the open items of release 2.0.
   mutants and 19, 17, 18 and 20 of 20 in control logic, on the patched copies
   before and on the RTL of release 2.0 (run MD2), so every draw passes both
   bars, seed 3's at 86.7% just over the bar of 85%. Of the 20 survivors,
-  eight are open, each with its cause in *Patched bench: counter carry and
+  five are open, each with its cause in *Patched bench: counter carry and
   mutant draws* (sections Third round and Fourth round), and are listed in
-  ``signoff/pending`` as ``mutant_survivors``. Six have neither a test nor a
-  proof: seed 3's mutants 18 and 20 and seed 4's 107 need write-buffer entry
-  14 or 15, seed 2's 101 and seed 3's 17 rest on arguments, and seed 3's 90
+  ``signoff/pending`` as ``mutant_survivors``. Three have neither a test nor
+  a proof: seed 2's 101 and seed 3's 17 rest on arguments, and seed 3's 90
   only lengthens a walk pass by two cycles. Seed 3's 93 and 97 in the ring
   node's handshake are proved equivalent only from an all-zero power-up
-  (``make mutant-proof-ring``), which is no rule of the interface.
-- ``make mutant-proof-write-buffer``, the proof that write-buffer entries 14
-  and 15 are never written, fails: the part that proves the buffer's
-  bookkeeping timed out after 30 minutes, so the bound stays unproved. Run
-  WB1 timed it out again and tried stronger k-induction forms, the best of
-  which decides with at most 6 of the 16 entries. It is not a CI step. Listed
-  in ``signoff/pending`` as ``write_buffer_proof``.
+  (``make mutant-proof-ring``), which is no rule of the interface. Seed 3's
+  18 and 20 and seed 4's 107 are proved (run WB2, under Closed).
 - Write-buffer entries 14 and 15 serve no function. The merge's guard holds
-  the buffer to 13 records, in entries 0 to 13, so the two entries cost 1,061
+  the buffer to 13 records, in entries 0 to 13 (proved in run WB2), so the
+  two entries cost 1,061
   cells of release 2.0's netlist (run R2). Release 2.0 made no change to
   them (*Flow stitcher specification*, section Record update).
 - The bench's twelve runs take 46 to 65 s in all against the sign-off

@@ -235,6 +235,10 @@ Nine survive:
   bound of 13 records into three parts. The part that proves the buffer's
   bookkeeping (count, distinct IDs, age order) timed out after 30 minutes,
   so the target fails and the bound stays unproved. It is not a CI step.
+  Run WB2 later split that part into one task for each property, and the
+  target now passes in about six minutes, which proves all three (*Mutant
+  draws, third round: write buffer, counter carry and ring withdrawal*,
+  section The write-buffer bound).
 - Seed 2's control mutant 101 and seed 3's mutant 17 rest on arguments. A
   paired proof of the key table against each mutated copy gave no answer.
 - Seed 3's control mutant 90 is not equivalent, since it lengthens one walk
@@ -293,7 +297,8 @@ Survivors
 ---------
 
 Every survivor of the four draws before the first round's tests, with its
-state after the fourth round: caught in round 1, 2 or 3, proved, or surviving.
+state after the fourth round and run WB2: caught in round 1, 2 or 3, proved,
+or surviving.
 Lines are those of the patched copy. A reason marked "argument" is our
 reading of the RTL and has no proof behind it. A proved mutant still counts
 as survived in the sign-off command's draw.
@@ -364,8 +369,8 @@ as survived in the sign-off command's draw.
      - 18
      - ``conn_update.sv:389``
      - ``wb_older`` of entries 7 and 14 inverted
-     - survives
-     - Entry 14 is never written: the buffer holds 13 records at most (Second round). Argument. ``make mutant-proof-write-buffer`` proves the bound only under the buffer's bookkeeping, whose own part timed out after 30 minutes: undecided.
+     - proved (WB2)
+     - The inverted bit is read only with entry 14 valid, and entry 14 is never written, since the buffer holds 13 records at most. ``make mutant-proof-write-buffer`` proves the bound (run WB2).
    * - 3
      - 20
      - ``conn_update.sv:470``
@@ -374,7 +379,7 @@ as survived in the sign-off command's draw.
      - Needs an install's fresh record while the connection's record, or its bank neighbour's, is
        still buffered. The install's search and writes take about ten cycles with C1 empty,
        in which the buffer drains one record a cycle, so it is nearly empty by the init. Not
-       killed. Traced in the third round to ``init_match[15]`` alone, which needs a valid entry 15. The same proof is undecided.
+       killed. Traced in the third round to ``init_match[15]`` alone, which needs a valid entry 15. ``make mutant-proof-write-buffer`` proves that entry 15 is never valid (run WB2).
    * - 3
      - 21
      - ``conn_update.sv:491``
@@ -465,8 +470,8 @@ as survived in the sign-off command's draw.
      - 107 (control)
      - ``conn_update.sv:493``
      - ``buffer_write[15]`` stuck at 0 for ``wb_id``
-     - survives
-     - Entry 15 is never written (Second round). Argument. The same undecided proof of the write-buffer bound.
+     - proved (WB2)
+     - Entry 15 is never written, which ``make mutant-proof-write-buffer`` proves (run WB2).
    * - 5
      - 12
      - ``clock_gate.sv:9``

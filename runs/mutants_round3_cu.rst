@@ -325,6 +325,128 @@ first 11 steps and was stopped after 15 minutes in step 12, which shows only tha
 elaborates and rules out no short trace by itself. ``init_alone`` has no such gap, since an init
 can always be left out of a step.
 
+Run WB2
+~~~~~~~
+
+Run WB2 replaced the bookkeeping part with the split that run WB1 had tried only on the pointer
+form, this time on plain properties of the buffer's own registers and at the buffer's real depth of
+16 entries. The RTL was not changed.
+
+We first read from the RTL what the count's update needs. An allocation adds one valid entry
+while room holds. An init removes the entries of its ID, at most one while IDs are distinct, and C4
+is empty during an init (``init_alone``), so no write keeps that entry. A drain removes the entry in
+``drain`` unless C4 writes it, but ``wb_count`` falls on ``drain_any``, which comes from the
+banks' ready flags. The count therefore needs ``drain`` to be at most one-hot and ``drain_any ==
+|drain``, and the second holds only if ``oldest_of`` finds an entry in every set that has one (the
+buffer and each bank). That is the fact that no solver found from the order alone in run WB1. The
+bound needs only the count.
+
+The bookkeeping is now six properties, with no ranks or pointers:
+
+===  ==============================================================  ====================  ======
+Bit  Property                                                        Task                  Solver
+===  ==============================================================  ====================  ======
+0    ``wb_count`` equals the number of valid entries                 ``books_count``       yices
+1    no two valid entries have one ID                                ``books_ids``         z3
+2    of two valid entries exactly one is older (order)               ``books_order``       yices
+3    the order is transitive over valid entries                      ``books_transitive``  yices
+4    ``oldest_any``, ``oldest_bank0`` and ``oldest_bank1`` each      ``books_oldest``      yices
+     name an entry while their set holds one
+5    ``drain`` at most one-hot and ``drain_any == |drain``           ``books_oldest``      yices
+===  ==============================================================  ====================  ======
+
+Each task for bits 0 to 3 is a 1-induction (``depth 1``) that asserts its own bit in a step and
+assumes all six bits and room in the step before, through a register of them in
+``update_check.v``, and ``init_alone`` in its own step. The register holds ones in the step after
+reset, so that step is checked from the reset alone. ``books_oldest`` assumes order and
+transitivity in its own step and asserts bits 4 and 5. It names the oldest entry of each set by a
+tournament tree in ``write_buffer_books.sv``: each node keeps the older of its two children's
+winners and is asserted to be older than every other member below it, so each node rests on its
+children and one use of transitivity. The solver then never has to find the oldest of sixteen
+entries by itself.
+
+The parts close their circle step by step. Take a run of the core from reset in which all six bits
+and room hold in every step before step t. The table part gives ``hit_admitted`` and
+``init_alone`` in every step on its own. Bits 0 to 3 hold in step t, since their tasks take only
+``init_alone`` from step t and everything else from the step before. Bits 4 and 5 then hold in step t
+from bits 2 and 3 of step t, and the bound, which assumes all six bits up to step t, gives room in
+step t. No part takes a property in the step in which that property is proved from it. Run WB1's
+form had already taken room from the step before (``room_before``), which was sound in the same
+way. Room is now one bit of the same register, and the room of the reset step, whose state is free,
+is no longer sampled.
+
+Results on commit 6958ce9, one thread each, beside two other jobs of ours and other long runs on the
+machine:
+
+====================  ======================================================  ==========
+Task                  Result                                                  Time
+====================  ======================================================  ==========
+``table``             PASS, k-induction (depth 12)                            7 s
+``table_cover``       PASS, hit at step 7, init at step 10                    7 s
+``bound``             PASS, k-induction (depth 12)                            33 s
+``books_count``       PASS, 1-induction                                       24 s
+``books_ids``         PASS, 1-induction                                       82 s
+``books_order``       PASS, 1-induction                                       20 s
+``books_transitive``  PASS, 1-induction                                       99 s
+``books_oldest``      PASS, 1-induction, decided on one free step             51 s
+``books_cover``       PASS, steps 6, 6 and 7                                  37 s
+``bad``               FAIL at step 10, as required                            35 s
+``books_bad``         FAIL at step 7, as required                             28 s
+====================  ======================================================  ==========
+
+The times include about 20 s of reading the RTL in each task. ``make mutant-proof-write-buffer``
+passed in 6 minutes 8 seconds, and ``make mutant-proof-write-buffer-bad`` in 66 seconds. The target
+is not a CI step.
+
+``books_cover`` reaches, under the same assumptions, an allocation with a drain in the same step,
+an init that clears an entry and a drain from bank 1 while the buffer's oldest entry is in bank 0.
+The new bad case is a copy of ``conn_update`` whose drains never lower the count. A bounded run of
+the count's task from reset must fail, and it failed one step after the first drain::
+
+    summary:   failed assertion update_check._witness_.check_assert_update_check_v_46_17987 at update_check.v:46.11-46.35 step 7
+    DONE (FAIL, rc=2)
+
+Two probes, not committed, showed that the inductions lean on what they should. The count's task
+on that copy failed induction (``DONE (UNKNOWN, rc=4)``), and ``books_oldest`` without the
+transitivity assumption failed induction at the tree.
+
+Forms tried in this run, all at 16 entries with the real ``fs_pkg.sv``. The single tasks ran first
+in a scratch copy with the same files, and their times include reading the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 10 34
+
+   * - Form
+     - Entries
+     - Result
+   * - order, one task
+     - 16
+     - PASS, yices 33 s
+   * - distinct IDs, one task
+     - 16
+     - PASS, z3 112 s
+   * - count, one task
+     - 16
+     - PASS, yices 49 s
+   * - transitivity, one task
+     - 16
+     - PASS, yices 146 s
+   * - oldest entries by tree, assumed and asserted in every step including the reset step
+     - 16
+     - z3: induction proved in 22 s, base case none in 11 minutes (stopped); yices PASS 62 s
+   * - the committed form, whole target
+     - 16
+     - PASS, 6 minutes (above)
+
+The bound and its three mutants now rest on proof rather than argument, with the caveats that
+remain: the model starts in reset, ``control_regs`` is taken to hold a command until the table takes
+it (our reading of its command block), and the RTL's own assertions are not read. Seed 3's mutants
+18 and 20 and seed 4's control mutant 107 are proved: 18 inverts ``wb_older`` between entries 7
+and 14 in ``oldest_of``, which only a valid entry 14 reaches, 20 was traced to ``init_match[15]``,
+which needs a valid entry 15, and 107 keeps ``wb_id[15]`` from a write that never comes. The
+sign-off command's draws still count all three as survived.
+
 Draws
 -----
 
@@ -365,12 +487,12 @@ of 40 s.
 What failed or was left open
 ----------------------------
 
-- Seed 3's mutants 18 and 20 and seed 4's control mutant 107 still survive. Their proof rests on the
-  bookkeeping part, which is undecided in runs of up to 30 minutes and in the forms of run WB1 (The
-  write-buffer bound). No test can kill them if the bound holds.
+- Seed 3's mutants 18 and 20 and seed 4's control mutant 107 are proved by ``make
+  mutant-proof-write-buffer`` since run WB2, but every draw still counts them as survived. No test
+  can kill them.
 - The bookkeeping part assumed ``room`` in the same step as its assertions, while ``bound`` proves
-  ``room`` from them, so the three parts' circle did not close. It now takes ``room`` from the step
-  before, but it is still undecided, so the circle is closed only on paper (The write-buffer bound).
+  ``room`` from them. It has taken ``room`` from the step before since run WB1, and since run WB2 it
+  decides, so the three parts' circle closes step by step (The write-buffer bound, run WB2).
 - Seed 4's mutant 0 is killed only by ``make eco-bench-retry-carry``, outside the sign-off bench, so
   every draw still counts it as survived. That target and the proof targets are not CI steps.
 - The proofs' assumption that ``control_regs`` holds a command until the table takes it is our

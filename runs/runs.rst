@@ -343,6 +343,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - RTL only
      - ``mutants_round3_cu.rst``
+   * - WB2
+     - 6958ce9, ``make mutant-proof-write-buffer`` and its bad case, the bookkeeping split into one 1-induction task per property
+     - PASS in 6 minutes 8 seconds, every task decided at 16 entries (longest 99 s); both bad cases fail where required; seed 3's mutants 18 and 20 and seed 4's 107 proved
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``mutants_round3_cu.rst``
    * - D24
      - 4c2bd74 and e23c7e3, the new cases of ``+test=skew`` and ``+test=lanes_and_ring``, ``make latency-probe`` and ``make stall-fifo-depth``
      - RTL: each new case fails on 4c2bd74 and passes on e23c7e3; merge to pins 9 cycles

@@ -31,7 +31,8 @@ The ECO scripts, patches and configurations of releases 1.1 to 1.3 stay in `eco/
 The figures below come from run R2 (commit 206fa1c). Figures of paths to and from the SRAMs, power
 and IR drop rest on the SRAMs' typical-only models and are estimates (marked *est.*). Closed: the
 RTL, `doc/`, release 2.0 with every target below and every own check of its database (*Release
-history* and *Runs* in `runs/`).
+history* and *Runs* in `runs/`), and the proof that write-buffer entries 14 and 15 are never
+written (run WB2, commit 6958ce9).
 
 ## Targets and results
 
@@ -66,9 +67,10 @@ history* and *Runs* in `runs/`).
 
 - `--release` has not been run on release 2.0. The bad cases of ECO 1's and ECO 3's bench tests are
   not yet ported to `rtl/`.
-- Write-buffer entries 14 and 15 are never written, since the merge's guard holds the buffer to 13
-  records. `write_buffer_proof`: the proof of that bound times out in its bookkeeping part.
-- `mutant_survivors`: 8 of the 20 survivors of the extra mutant draws (seeds 2 to 5) are open.
+- `mutant_survivors`: 5 of the 20 survivors of the extra mutant draws (seeds 2 to 5) are open.
+  Seed 3's mutants 18 and 20 and seed 4's 107 are proved by `make mutant-proof-write-buffer` (run
+  WB2, commit 6958ce9, about 6 minutes, not a CI step), which shows that write-buffer entries 14
+  and 15 are never written, but the draws still count them as survived.
 - A full lane past the order bound has only its FIFO left, so a REQ or REP that stops admission for
   20 cycles can drop up to six of its descriptors (*Flow stitcher interface*, Ordering).
 - 154 of the die's 425 DRC windows were reached by none of 9 draws (run DR2).
@@ -89,6 +91,7 @@ stitcher build and test targets* in `doc/`.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
 signed off), the OpenROAD flow scripts with the ASAP7 platform at `$FLOW_HOME`, OpenROAD, KLayout,
-Yosys, Verilator, SymbiYosys (`sby`) with Yices, and the team's synthesis, layout, simulation and
-equivalence tools. `tools/` holds everything that names them, and its README.rst gives their
-versions and which one runs each step. `build/` is made by the flow and never committed.
+Yosys, Verilator, SymbiYosys (`sby`) with Yices and Z3, and the team's synthesis, layout,
+simulation and equivalence tools. `tools/` holds everything that names them, and its README.rst
+gives their versions and which one runs each step. `build/` is made by the flow and never
+committed.
