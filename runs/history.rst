@@ -23,7 +23,8 @@ Release       Commit    Database and DEF MD5                  Record
 1.3           0d96bb7   ``build/eco3/final``,                 *Metal-only ECO 3 and release 1.3*,
                         28acad90ead7dade405d2c4fbae8d2ba      runs E3-3 and E3-4
 2.0           206fa1c   ``build/flow/final``,                 *Release 2.0: lane drops and the ring
-                        cdae2eb94aadcea42f437b4bcd3034e9      gap, repaired in RTL*, run R2
+                        cdae2eb94aadcea42f437b4bcd3034e9      gap, repaired in RTL*, runs R2 and
+                                                              RL2
 ============  ========  ====================================  ======================================
 
 Release 2.0 is one layout from RTL. Releases 1.1 to 1.3 were ECOs on release
@@ -50,11 +51,14 @@ gave SIGNOFF PASS for ``signoff/flow_stitcher.toml`` with every own check of
 the database passing (run R2, 14 of 14 steps in 141 minutes). Run R2-1,
 the same ``make signoff`` in a work tree without ``--record``, gave the same
 DEF and figures. The README's table of targets takes its figures from run
-R2. ``--release`` has not been run on release 2.0.
+R2. ``signoff run --release`` on run R2's database, with the locked limits
+of commit c366287 (planned size 48,000 cells), gave SIGNOFF PASS with 29
+checks passing (run RL2).
 
 Eight more DRC draws (seeds 1 to 8) on the 2.0 GDS passed with 0 markers
 beyond the stock rules, and the nine draws together reached 271 of the 425
-windows (run DR2). The lane margin and path class reports in ``runs/`` are
+windows (run DR2). Two more (seeds 9 and 10, run DR3) passed too and brought
+the total to 286. The lane margin and path class reports in ``runs/`` are
 those of run R2's database (run RN2).
 
 Status of release 1.3
@@ -223,15 +227,14 @@ Open
 
 These are the open items of release 2.0.
 
-- ``--release`` has not been run on release 2.0. Run R2 gave SIGNOFF PASS
-  with every own check passing.
 - Since the reorder-buffer bypass, ``bench-no-clear-bad`` stops at the
   bench's error limit before a record after a core reset is compared, so no
   bad case shows the record comparison failing on the first record after a
   reset (*Bench bad cases on the main sources*).
 - The sign-off DRC deck ran on 85 of the die's 425 windows in run R2, as the
-  command draws them. Eight more draws (run DR2) brought the total to 271, so
-  the deck has not checked 154 windows of this layout.
+  command draws them. Ten more draws (runs DR2 and DR3) brought the total to
+  286, so the deck has not checked 139 windows of this layout, 58 of them
+  wholly under SRAM macros.
 - A full lane past the order bound, or in a long run of equal timestamps, has
   only its input FIFO left. A stop of admission costs it about 0.3
   descriptors per stopped cycle beyond the FIFO's margin, so a REQ or REP

@@ -171,12 +171,30 @@ passed every check, then every own check of the database (14 of 14 steps in
 
 Eight further DRC draws (``--only drc --seed`` 1 to 8, run DR2) passed with
 0 markers beyond the stock rules; with the default draw they reached 271 of
-the 425 windows, and 154 stay unchecked.
+the 425 windows. Seeds 9 and 10 (run DR3) passed too and added 6 and 9
+windows, 286 in all, so 139 stay unchecked, 58 of them wholly under SRAM
+macros (``scripts/drc_windows.py --def``). Each draw now adds fewer than ten.
 
 The timing checks that audit every endpoint (constrained, clocks,
 exceptions and sdc) took 5,730 s of run R2-1's sign-off, about 95 minutes,
 against about 30 minutes for ECO 3's whole run on the same machine kind. The
-cause was not looked into. ``--release`` was not run on release 2.0.
+cause was not looked into.
+
+Run RL2 applied the release bars to the same database: ``signoff run
+--release`` on a clean clone of commit c366287, whose only change to the
+sign-off inputs is the locked ``cells = 48000``, with ``-D flow`` naming run
+R2's build folder (DEF MD5 cdae2eb94aadcea42f437b4bcd3034e9). It passed every
+check in 91 minutes, the audit of every endpoint taking about 52 of them. The
+project's own rows in ``signoff/pending`` (then ``mutant_survivors`` and
+``write_buffer_proof``) are not sign-off keys, and the release bars did not
+count them::
+
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  drc          3 of 3 items passed, 2159 s
+    PASS  mutants      2 of 2 items passed, 2325 s
+    PASS  clocks       22 of 22 items passed, 5441 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS flow_stitcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Size limit
 ----------

@@ -406,6 +406,24 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - 53,967 / 57.8%
      - ``lane_margins.rst``, ``path_classes.rst``
+   * - RL2
+     - c366287 (locked ``cells = 48000``), ``signoff run --release`` on a clean clone, on run R2's database
+     - SIGNOFF PASS with the release bars, 29 checks, 91 minutes
+     - sign-off SS +88.4 (func)
+     - sign-off FF +9.1
+     - routed
+     - 0 beyond stock rules
+     - 53,967 / 57.8%
+     - ``release_2_0.rst``
+   * - DR3
+     - 206fa1c, ``signoff run --only drc --seed N`` for seeds 9 and 10 on the 2.0 GDS
+     - both pass; 6 and 9 new windows, 286 of 425 reached with the earlier draws
+     - not timed
+     - not timed
+     - routed
+     - 0 beyond stock rules
+     - 53,967 / 57.8%
+     - ``release_2_0.rst``
    * - DR2
      - 206fa1c, ``signoff run --only drc --seed N`` for seeds 1 to 8 on the 2.0 GDS
      - every draw passes; 271 of 425 windows reached with the default draw

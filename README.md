@@ -17,7 +17,7 @@ the lanes and core clock on the west edge and the record port on the east edge (
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 2.0, layout from RTL | 206fa1c | R2, `make signoff SIGNOFF_FLAGS=--record` on a clean clone | SIGNOFF PASS, 14 of 14 steps; `--release` not yet run |
+| 2.0, layout from RTL | 206fa1c | R2, `make signoff SIGNOFF_FLAGS=--record` on a clean clone; RL2, `--release` on R2's database with the limits of c366287 | SIGNOFF PASS, 14 of 14 steps; `--release` SIGNOFF PASS, 29 checks |
 | 1.3, metal-only ECO 3 | 0d96bb7 | E3-3 and E3-4; again on a new machine (N1, N2) | SIGNOFF PASS; `--release` 30 checks, nothing open |
 
 Release 2.0 repairs two faults of release 1.3 in RTL: lanes at full rate dropped descriptors with
@@ -65,7 +65,6 @@ written (run WB2, commit 6958ce9).
 
 *Release history* gives each item in full. The keys are rows of `signoff/pending`.
 
-- `--release` has not been run on release 2.0.
 - No bench bad case shows the record comparison failing on the first record after a core reset,
   since `bench-no-clear-bad` now stops at the error limit first (run BC1).
 - `mutant_survivors`: 5 of the 20 survivors of the extra mutant draws (seeds 2 to 5) are open.
@@ -74,7 +73,8 @@ written (run WB2, commit 6958ce9).
   and 15 are never written, but the draws still count them as survived.
 - A full lane past the order bound has only its FIFO left, so a REQ or REP that stops admission for
   20 cycles can drop up to six of its descriptors (*Flow stitcher interface*, Ordering).
-- 154 of the die's 425 DRC windows were reached by none of 9 draws (run DR2).
+- 139 of the die's 425 DRC windows were reached by none of 11 draws (runs DR2 and DR3), 58 of them
+  wholly under SRAM macros.
 - `ID` reads 0x46530003, as in release 1.3.
 - 60 spare groups against the plan's estimate of about 40, and 53,967 placed cells, 12.4% over the
   estimate of about 48,000. The sign-off size check, which bounds synthesized cells at 1.5 times the
