@@ -704,9 +704,9 @@ module flow_stitcher_tb;
   `include "stitch_tests.sv"
 
   // Each run is a process of its own, which keeps the compiled code of each one small
-  string test_names[15] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+  string test_names[17] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
                             "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry", "carry",
-                            "stall"};
+                            "stall", "stop_drops", "slow_lanes"};
   int    selected = -2;
 
   initial begin
@@ -801,6 +801,18 @@ module flow_stitcher_tb;
   initial begin
     wait (selected == 14);
     test_stall();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 15);
+    test_stop_drops();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 16);
+    test_slow_lanes();
     finish_bench();
   end
 

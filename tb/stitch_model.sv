@@ -714,6 +714,8 @@ package stitch_model_pkg;
     int        idle_percent;
     int        gap_percent;
     int        behind_percent;
+    int        rate_tenths[2];       // lane rate in tenths of the full rate, paced by idle beats
+    int        idle_owed[2];         // idle beats owed, in units of 1 / rate_tenths of a beat
 
     function new(rng r, lane_queue a, lane_queue b);
       chooser = r;
@@ -724,6 +726,8 @@ package stitch_model_pkg;
       idle_percent = 0;
       gap_percent = 3;
       behind_percent = 2;
+      rate_tenths = '{10, 10};
+      idle_owed = '{0, 0};
     endfunction
 
     function bit [31:0] host();
@@ -830,10 +834,21 @@ package stitch_model_pkg;
       return it;
     endfunction
 
+    // Idle beats in front of the next descriptor that hold the lane to its rate on average
+    function int pace(bit lane);
+      int beats;
+      if (rate_tenths[lane] >= 10)
+        return 0;
+      idle_owed[lane] += 2 * (10 - rate_tenths[lane]);
+      beats = idle_owed[lane] / rate_tenths[lane];
+      idle_owed[lane] -= beats * rate_tenths[lane];
+      return beats;
+    endfunction
+
     function int send(bit lane, desc_t d, int idle_before, int idle_between);
       lane_item_t it;
       it = make_item(d, lane);
-      it.idle_before = idle_before;
+      it.idle_before = idle_before + pace(lane);
       it.idle_between = idle_between;
       lanes[lane].push(it);
       return it.tag;

@@ -1902,12 +1902,14 @@
     case_end();
   endtask
 
-  // Both lanes at full rate on connections 0 to 15, lane B starting skew_ns after lane A with its
-  // timestamps skew_ns behind, and every timestamp rounded down to a multiple of step_ns. Past the order
-  // bounds, or with long runs of equal timestamps that lane A wins, a full reorder buffer must give up
-  // order rather than drop, so the order between the lanes is not judged here. Neither lane may drop,
-  // every descriptor must give its record, and each lane's records must keep that lane's order.
-  task automatic tc_full_rate_no_drops(string name, longint skew_ns, bit [7:0] timeout, longint step_ns, longint cycles);
+  // Both lanes on connections 0 to 15, at full rate unless rate_a and rate_b (in tenths) say less, the
+  // late lane (B unless told) starting skew_ns after the other with its timestamps skew_ns behind, and
+  // every timestamp rounded down to a multiple of step_ns. Past the order bounds, or with long runs of
+  // equal timestamps that lane A wins, a full reorder buffer must give up order rather than drop, so the
+  // order between the lanes is not judged here. Neither lane may drop, every descriptor must give its
+  // record, and each lane's records must keep that lane's order.
+  task automatic tc_full_rate_no_drops(string name, longint skew_ns, bit [7:0] timeout, longint step_ns, longint cycles,
+                                       bit late = 1'b1, int rate_a = 10, int rate_b = 10);
     bit [31:0] drops_before[2];
     bit [31:0] drops_after[2];
     longint    sent_before[2];
@@ -1925,31 +1927,34 @@
       #(real'(step_ns));
     source.lanes[0].ts_step = step_ns;
     source.lanes[1].ts_step = step_ns;
-    source.lane_offset[1] = -skew_ns;
+    source.lane_offset[late] = -skew_ns;
+    source.rate_tenths = '{rate_a, rate_b};
+    source.idle_owed = '{0, 0};
     first_tag = source.next_tag;
     scoreboard.free_order_from = first_tag;
     scoreboard.free_order_to = 32'h7FFF_FFFF;
     sent_before[0] = u_lane_a.completed;
     sent_before[1] = u_lane_b.completed;
     traffic_start_cycle = core_cycle;
-    traffic_start(1'b0, cycles, 0, 15);
+    traffic_start(!late, cycles, 0, 15);
     #(real'(skew_ns));
-    traffic_start(1'b1, cycles, 0, 15);
+    traffic_start(late, cycles, 0, 15);
 
     // the drop counters are read during the traffic, so that the first drop is reported before the
     // records that miss it
-    while (core_cycle < traffic_until[1] && errors + scoreboard.errors == case_errors) begin
+    while (core_cycle < traffic_until[late] && errors + scoreboard.errors == case_errors) begin
       for (int lane = 0; lane < 2; lane++) begin
         reg_read(lane ? REG_DROP_B : REG_DROP_A, drops_after[lane]);
         if (drops_after[lane] != drops_before[lane])
-          fail($sformatf("%s: the drop count of lane %s rose by %0d in the first %0d cycles of full-rate traffic with rec_ready high",
+          fail($sformatf("%s: the drop count of lane %s rose by %0d in the first %0d cycles of traffic with rec_ready high",
                          name, lane ? "B" : "A", drops_after[lane] - drops_before[lane], core_cycle - traffic_start_cycle));
       end
     end
     traffic_wait();
     last_tag = source.next_tag - 1;
     scoreboard.free_order_to = last_tag;
-    source.lane_offset[1] = 0;
+    source.lane_offset[late] = 0;
+    source.rate_tenths = '{10, 10};
     wait_lanes_idle();
     source.lanes[0].ts_step = 1;
     source.lanes[1].ts_step = 1;
@@ -1967,8 +1972,10 @@
 
     for (int lane = 0; lane < 2; lane++) begin
       longint records;
+      longint longest;
       int     previous;
       records = 0;
+      longest = 0;
       previous = 0;
       foreach (scoreboard.survivors[lane][i]) begin
         int tag;
@@ -1980,9 +1987,11 @@
                          name, lane ? "B" : "A", tag, previous));
         previous = tag;
         records++;
+        if (scoreboard.pins_of[tag] - scoreboard.sent_of[tag] > longest)
+          longest = scoreboard.pins_of[tag] - scoreboard.sent_of[tag];
       end
-      $display("%s: lane %s sent %0d descriptors and gave %0d records, %0d dropped", name, lane ? "B" : "A",
-               sent[lane], records, drops_after[lane] - drops_before[lane]);
+      $display("%s: lane %s sent %0d descriptors and gave %0d records, %0d dropped, longest wait %0d cycles", name,
+               lane ? "B" : "A", sent[lane], records, drops_after[lane] - drops_before[lane], longest);
       if (records != sent[lane])
         fail($sformatf("%s: lane %s gave %0d records for %0d descriptors", name, lane ? "B" : "A", records, sent[lane]));
     end
@@ -2087,6 +2096,240 @@
     settle();
     tc_order_after_stall(400);
     check_counters("after a stall");
+  endtask
+
+  // STOPS OF ADMISSION ON A FULL LANE
+
+  // A REQ or REP stops admission for at most 20 cycles, and at full rate and FIFO_DEPTH 6 such a stop
+  // drops up to six descriptors of a lane whose reorder buffer is full (Flow stitcher interface,
+  // sections Ordering and Where requests meet).
+  localparam int STOP_CYCLES = 20;
+  localparam int STOP_DROPS = 6;
+  // Drops of one stop come from beats taken within this many cycles of the REP's second beat: 24 to
+  // reach the merge, 20 stopped, about 9 for lane B's backlog and 11 for a freed FIFO place to reach
+  // the write side, with room to spare.
+  localparam int STOP_WINDOW = 100;
+
+  // Largest gap between records at the pins within 120 cycles after the REP's second beat, and the
+  // stop that it bounds. The REP holds the merge register in cycle m, at least LANE_TO_MERGE_CYCLES
+  // after its second beat, and the next descriptor in cycle m + stop + 1. A record is first shown 9
+  // cycles after its merge cycle, and the bench numbers it one cycle before that. The record before the
+  // gap left the merge in cycle m - 1 at the latest, so the stop is at most the gap less 2, and at most
+  // the gap's end less the REP's beat less LANE_TO_MERGE_CYCLES less 9.
+  function automatic longint stop_bound(longint rep_cycle, output longint gap);
+    longint cycles[$];
+    longint gap_end;
+    longint bound;
+    foreach (scoreboard.pins_of[tag])
+      if (scoreboard.pins_of[tag] > rep_cycle && scoreboard.pins_of[tag] <= rep_cycle + 120)
+        cycles.push_back(scoreboard.pins_of[tag]);
+    cycles.sort();
+    gap = 0;
+    gap_end = 0;
+    for (int i = 1; i < cycles.size(); i++)
+      if (cycles[i] - cycles[i-1] > gap) begin
+        gap = cycles[i] - cycles[i-1];
+        gap_end = cycles[i];
+      end
+    bound = gap - 2;
+    if (gap_end - rep_cycle - LANE_TO_MERGE_CYCLES - 9 < bound)
+      bound = gap_end - rep_cycle - LANE_TO_MERGE_CYCLES - 9;
+    return bound;
+  endfunction
+
+  // Fewest cycles from the second beat to the pins among lane A's records of that span
+  function automatic longint lane_a_wait(longint from_cycle);
+    longint fewest;
+    int     tag;
+    fewest = -1;
+    foreach (scoreboard.survivors[0][i]) begin
+      tag = scoreboard.survivors[0][i];
+      if (scoreboard.pins_of.exists(tag) && scoreboard.pins_of[tag] > from_cycle && scoreboard.pins_of[tag] <= from_cycle + 120)
+        if (fewest < 0 || scoreboard.pins_of[tag] - scoreboard.sent_of[tag] < fewest)
+          fewest = scoreboard.pins_of[tag] - scoreboard.sent_of[tag];
+    end
+    return fewest;
+  endfunction
+
+  // Both lanes at full rate on connections 0 to 15, lane B skew_ns behind, past the order bounds, with
+  // IDLE_TIMEOUT 255, so lane A's reorder buffer stays full and its heads leave by the full exit while
+  // lane B's are taken as they come. A stretch without a stop comes first and must drop nothing. Then
+  // each of the REPs of connections first to first + stops - 1, whose REQs were sent before, installs
+  // its connection and stops admission. Lane A may drop at most STOP_DROPS per stop, only from beats in
+  // the stop's window, and lane B, whose buffer has room, nothing. Every other descriptor must give its
+  // record, each lane in its own order. The stop is bounded from the pins by the gap in the records.
+  task automatic tc_stop_drops(longint skew_ns, int first, int stops);
+    bit [31:0] drops_from[2];
+    bit [31:0] drops_to[2];
+    longint    sent[2];
+    longint    sent_before[2];
+    longint    rep_cycle;
+    realtime   rep_time;
+    longint    gap;
+    longint    stop;
+    longint    waited;
+    longint    most_drops;
+    longint    longest_stop;
+    longint    dropped;
+    int        first_tag;
+    int        last_tag;
+    int        tag;
+    int        w;
+    case_begin("tc_stop_drops");
+    set_idle_timeout(255);
+    source.lane_offset[1] = -skew_ns;
+    first_tag = source.next_tag;
+    scoreboard.free_order_from = first_tag;
+    scoreboard.free_order_to = 32'h7FFF_FFFF;
+    sent_before[0] = u_lane_a.completed;
+    sent_before[1] = u_lane_b.completed;
+    traffic_start(1'b0, 40000, 0, 15);
+    #(real'(skew_ns));
+    traffic_start(1'b1, 40000, 0, 15);
+
+    // no stop
+    wait_cycles(300);
+    reg_read(REG_DROP_A, drops_from[0]);
+    reg_read(REG_DROP_B, drops_from[1]);
+    wait_cycles(1000);
+    reg_read(REG_DROP_A, drops_to[0]);
+    reg_read(REG_DROP_B, drops_to[1]);
+    for (int lane = 0; lane < 2; lane++)
+      if (drops_to[lane] != drops_from[lane])
+        fail($sformatf("tc_stop_drops: lane %s dropped %0d descriptors with no stop of admission", lane ? "B" : "A",
+                       drops_to[lane] - drops_from[lane]));
+
+    most_drops = 0;
+    longest_stop = 0;
+    dropped = 0;
+    for (int k = 0; k < stops; k++) begin
+      int ci;
+      ci = first + k;
+      reg_read(REG_DROP_A, drops_from[0]);
+      reg_read(REG_DROP_B, drops_from[1]);
+      w = scoreboard.add_window(2'b01, $realtime, CAUSE_OVERFLOW);
+      tag = source.send(1'b1, source.cm_desc(source.conns[ci].y, source.conns[ci].x, source.conns[ci].qy, CM_REP_ATTR), 0, 0);
+      rep_cycle = -1;
+      while (rep_cycle < 0) begin
+        @(posedge core_clk);
+        foreach (scoreboard.order[i])
+          if (scoreboard.order[i].s.tag == tag) begin
+            rep_cycle = scoreboard.order[i].s.sent_cycle;
+            rep_time = scoreboard.order[i].s.sent_time;
+          end
+      end
+      scoreboard.windows[w].until_time = rep_time + STOP_WINDOW * core_period;
+      while (core_cycle < rep_cycle + 150)
+        @(posedge core_clk);
+      reg_read(REG_DROP_A, drops_to[0]);
+      reg_read(REG_DROP_B, drops_to[1]);
+
+      stop = stop_bound(rep_cycle, gap);
+      // a head that leaves by the full exit has waited at least 873 cycles (interface, Ordering)
+      waited = lane_a_wait(rep_cycle);
+      $display("tc_stop_drops: REP %0d at cycle %0d, record gap %0d cycles, stop at most %0d, lane A dropped %0d and lane B %0d, lane A records %0d cycles after their beats",
+               k + 1, rep_cycle, gap, stop, drops_to[0] - drops_from[0], drops_to[1] - drops_from[1], waited);
+      if (waited < 873)
+        fail($sformatf("bench: lane A's records left %0d cycles after their beats at REP %0d, so its reorder buffer was not full",
+                       waited, k + 1));
+      if (drops_to[0] - drops_from[0] > STOP_DROPS)
+        fail($sformatf("tc_stop_drops: lane A dropped %0d descriptors at one stop of admission, at most %0d allowed",
+                       drops_to[0] - drops_from[0], STOP_DROPS));
+      if (drops_to[1] != drops_from[1])
+        fail($sformatf("tc_stop_drops: lane B, whose reorder buffer has room, dropped %0d descriptors at a stop of admission",
+                       drops_to[1] - drops_from[1]));
+      if (stop > STOP_CYCLES)
+        fail($sformatf("tc_stop_drops: records stopped for %0d cycles at REP %0d, so admission stopped for up to %0d cycles, more than %0d",
+                       gap, k + 1, stop, STOP_CYCLES));
+      dropped += drops_to[0] - drops_from[0];
+      if (drops_to[0] - drops_from[0] > most_drops)
+        most_drops = drops_to[0] - drops_from[0];
+      if (stop > longest_stop)
+        longest_stop = stop;
+      wait_cycles(200);
+    end
+
+    traffic_until[0] = core_cycle;
+    traffic_until[1] = core_cycle;
+    traffic_wait();
+    last_tag = source.next_tag - 1;
+    scoreboard.free_order_to = last_tag;
+    source.lane_offset[1] = 0;
+    wait_lanes_idle();
+    sent[0] = u_lane_a.completed - sent_before[0];
+    sent[1] = u_lane_b.completed - sent_before[1];
+    set_idle_timeout(16);
+    settle();
+
+    for (int lane = 0; lane < 2; lane++) begin
+      longint records;
+      int     previous;
+      records = 0;
+      previous = 0;
+      foreach (scoreboard.survivors[lane][i]) begin
+        int survivor;
+        survivor = scoreboard.survivors[lane][i];
+        if (survivor < first_tag || survivor > last_tag || !scoreboard.pins_of.exists(survivor))
+          continue;
+        if (survivor < previous)
+          fail($sformatf("tc_stop_drops: the record of lane %s descriptor %0d left after that of the lane's later descriptor %0d",
+                         lane ? "B" : "A", survivor, previous));
+        previous = survivor;
+        records++;
+      end
+      $display("tc_stop_drops: lane %s sent %0d descriptors and gave %0d records, %0d dropped", lane ? "B" : "A",
+               sent[lane], records, lane ? 0 : dropped);
+      // each REP of lane B gives no record
+      if (records != sent[lane] - (lane ? stops : dropped))
+        fail($sformatf("tc_stop_drops: lane %s gave %0d records for %0d descriptors, %0d of them %s",
+                       lane ? "B" : "A", records, sent[lane], lane ? stops : dropped, lane ? "REPs" : "dropped"));
+    end
+    $display("tc_stop_drops: %0d stops, at most %0d drops of lane A and %0d stopped cycles at one stop",
+             stops, most_drops, longest_stop);
+    scoreboard.free_order_from = 1;
+    scoreboard.free_order_to = 0;
+    case_end();
+  endtask
+
+  task automatic test_stop_drops();
+    int tag;
+    watchdog_ns = 60000;
+    start_up();
+    for (int i = 0; i < 16; i++)
+      void'(source.new_conn(i % 2));
+    for (int i = 16; i < 32; i++)
+      void'(source.new_conn(1'b0));
+    set_idle_timeout(4);
+    install_by_cm(0, 15);
+    for (int ci = 16; ci < 32; ci++) begin
+      tag = source.send_req(ci, source.conns[ci].qx);
+      wait_stamped(1'b0, tag);
+    end
+    fence(0);
+    set_idle_timeout(IDLE_RESET);
+    settle();
+    tc_stop_drops(871, 16, 16);
+    fence(31);
+    check_counters("after the stops");
+  endtask
+
+  // Lane A at half rate and lane B at 0.9 with 1,800 cycles (1,694 ns) of skew, past both order
+  // bounds, at the reset timeout and at 255, with either lane late. Both lanes bring 0.41 descriptors
+  // per cycle, below the merge's slowest rate of one per two cycles, so neither may drop.
+  task automatic test_slow_lanes();
+    watchdog_ns = 60000;
+    start_up();
+    for (int i = 0; i < 16; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(0, 15);
+    set_idle_timeout(IDLE_RESET);
+    settle();
+    tc_full_rate_no_drops("tc_slow_lanes_b_late", 1694, IDLE_RESET, 1, 4000, 1'b1, 5, 9);
+    tc_full_rate_no_drops("tc_slow_lanes_b_late_timeout_255", 1694, 255, 1, 4000, 1'b1, 5, 9);
+    tc_full_rate_no_drops("tc_slow_lanes_a_late", 1694, IDLE_RESET, 1, 4000, 1'b0, 5, 9);
+    tc_full_rate_no_drops("tc_slow_lanes_a_late_timeout_255", 1694, 255, 1, 4000, 1'b0, 5, 9);
+    check_counters("after slow lanes");
   endtask
 
   // FLUSH
