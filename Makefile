@@ -17,13 +17,15 @@ include scripts/fill_probe.mk
 include scripts/spares.mk
 include scripts/latency_probe.mk
 include scripts/bench_cases.mk
+include scripts/lane_drops.mk
 
 .PHONY: ci lock bench mutants coverage fifo-unit early clean signoff signoff-run gate-placed picture
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
-  equivalence-placed latency-probe latency-probe-bad stall-fifo-depth stall-fifo-depth-bad
+  equivalence-placed latency-probe latency-probe-bad stall-fifo-depth stall-fifo-depth-bad stop-drops stop-drops-bad \
+  slow-lanes slow-lanes-bad
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)

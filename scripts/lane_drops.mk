@@ -1,0 +1,35 @@
+# Drops of a full lane at a stop of admission, and lanes below full rate past the order bounds, included
+# by the project's Makefile. Each target runs one bench test in the simulator on a copy of the design.
+# Neither test is a run of the sign-off bench, whose runs already take longer than its note allows.
+#
+# stop-drops (+test=stop_drops, tc_stop_drops) keeps lane A's reorder buffer full with lane B 926 cycles
+# behind at an idle timeout of 255, sends 16 REPs on lane B that each install a connection, and holds
+# lane A to the interface's six drops per stop, lane B to none and every other descriptor to its record.
+# A stretch of the same traffic without a stop must drop nothing. The bad case holds the merge for 20
+# more cycles after each REQ or REP (tests/cases/cm_stop_longer.patch), a stop of 38 cycles, which the
+# interface's 0.3 descriptors per stopped cycle puts well above six. It must fail on the drop bound first
+# and on the stop that the bench measures at the pins.
+#
+# slow-lanes (+test=slow_lanes) runs lane A at half rate and lane B at 0.9 with 1,800 cycles of skew,
+# each lane late in turn, at the reset timeout and at 255. Neither lane may drop, every descriptor must
+# give its record and each lane must keep its own order. The bad case removes the full exit of the merge
+# (tests/cases/no_full_exit.patch), so lane A, full before lane B starts at a timeout of 255, must drop.
+
+LANE_DROPS_PROJECT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))))
+
+.PHONY: stop-drops stop-drops-bad slow-lanes slow-lanes-bad
+
+stop-drops:
+	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/stop_drops stop_drops
+
+stop-drops-bad:
+	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/stop_drops_bad stop_drops \
+	  $(LANE_DROPS_PROJECT)/tests/cases/cm_stop_longer.patch 'lane A dropped [0-9]+ descriptors at one stop of admission' \
+	  'admission stopped for up to [0-9]+ cycles, more than 20'
+
+slow-lanes:
+	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/slow_lanes slow_lanes
+
+slow-lanes-bad:
+	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/slow_lanes_bad slow_lanes \
+	  $(LANE_DROPS_PROJECT)/tests/cases/no_full_exit.patch 'tc_slow_lanes_b_late_timeout_255: the drop count of lane A rose'
