@@ -656,8 +656,14 @@ D3 to D5. No requirement was eased.
      - None short of more storage. The *Flow stitcher interface* (Ordering)
        states the cost, about 0.3 descriptors per stopped cycle beyond the
        FIFO's margin.
-     - Reviewer's harness only; no bench run.
-     - stated
+     - ``make stop-drops`` (``+test=stop_drops``, ``tc_stop_drops``): 16
+       REPs, each an install, with lane A full past the order bound. At most
+       six drops of lane A per stop, none of lane B, none without a stop and
+       every other record. The stop, bounded from the records at the pins,
+       is at most 20 cycles. Run DT1 saw 3 to 5 drops and stops of at most
+       18 or 19 cycles. ``make stop-drops-bad`` holds the merge 20 cycles
+       longer and fails on the drop bound.
+     - covered
    * - D4
      - After a ``rec_ready`` stall with both buffers full and equal
        timestamps, lane B keeps dropping after ``rec_ready`` rises until lane
