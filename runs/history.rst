@@ -221,6 +221,14 @@ Closed
   RTL of e23c7e3. The four-state bad case whose clear never reaches the
   sequence bit is back in ``gate-placed`` (*Bench bad cases on the main
   sources*).
+- Review finding D3 has a bench case: ``make stop-drops`` keeps lane A full
+  past the order bound through 16 REPs that each stop admission, and holds it
+  to the interface's six drops per stop. Run DT1 saw 3 to 5 per stop, stops of
+  at most 19 cycles bounded from the pins, and no other loss, and the bad case
+  with a stop 20 cycles longer fails. ``make slow-lanes`` sends lane A at half
+  rate and lane B at 0.9 with 1,800 cycles of skew, each lane late in turn, at
+  two timeouts, with no drop, every record and each lane's order (*Release
+  2.0*, section Stops of admission and slow lanes).
 
 Open
 ----
@@ -239,9 +247,12 @@ These are the open items of release 2.0.
   only its input FIFO left. A stop of admission costs it about 0.3
   descriptors per stopped cycle beyond the FIFO's margin, so a REQ or REP
   that stops admission for 20 cycles can drop up to six descriptors at
-  ``FIFO_DEPTH`` 6 (review finding D3, from the reviewer's harness; no bench
-  run sends it). After a ``rec_ready`` stall a full lane can keep dropping
-  until the other lane's older and equal descriptors have gone (finding D4).
+  ``FIFO_DEPTH`` 6 with ``rec_ready`` high (review finding D3). ``make
+  stop-drops`` holds the skew form to that bound (3 to 5 per stop, run DT1);
+  the form with equal timestamps is not sent with a stop. After a
+  ``rec_ready`` stall a full lane can keep dropping until the other lane's
+  older and equal descriptors have gone (finding D4), and no bench judges
+  those drops.
 - ``ID`` reads 0x46530003 in release 2.0 as in release 1.3, so software
   cannot tell the two apart by it.
 - The 60 spare groups are half again the plan's estimate of about 40, since

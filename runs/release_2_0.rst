@@ -67,9 +67,90 @@ among them the candidate above. ``make stall-fifo-depth`` runs it at
 ``FIFO_DEPTH`` 10 on a copy (241 and 163 drops during the stall, order kept),
 and its bad case with that candidate fails.
 
-Not tested: lane A at half rate with lane B at 0.9 and 1,800 cycles of skew,
-which the interface's rule covers but no run sends. The answer-alone outcome of
-the ring case is accepted but did not occur.
+Lane A at half rate with lane B at 0.9 and 1,800 cycles of skew, which the
+interface's rule covers, is now sent by ``make slow-lanes`` outside the
+sign-off bench, and review finding D3 has its own case in ``make stop-drops``
+(run DT1, below). The answer-alone outcome of the ring case is accepted but
+did not occur.
+
+Stops of admission and slow lanes (run DT1)
+-------------------------------------------
+
+Two gaps were left after the repair: the drops that a stop of admission costs a
+full lane (finding D3) had been seen only in the reviewer's harness, and no run
+sent lanes below full rate past the order bounds. Both are bench tests of their
+own, run in the simulator on a copy of the design on commit 7e6b43c, because
+they would add about 10 s to the sign-off bench's runs in Verilator (4.9 s and
+6.9 s measured there).
+
+``tc_stop_drops`` keeps lane A full with lane B 926 cycles behind at an idle
+timeout of 255, so its heads leave by the full exit after 887 to 890 cycles.
+After 1,000 cycles with no stop and no drop, 16 REPs on lane B install one
+connection each. The interface allows lane A six drops per stop at
+``FIFO_DEPTH`` 6 and lane B none. The bench cannot see the merge, so it bounds
+each stop from the gap in the records at the pins, both from the gap itself
+and from the REP's second beat::
+
+    tc_stop_drops: REP 3 at cycle 8015, record gap 23 cycles, stop at most 19, lane A dropped 5 and lane B 0, lane A records 887 cycles after their beats
+    tc_stop_drops: lane A sent 6009 descriptors and gave 5945 records, 64 dropped
+    tc_stop_drops: lane B sent 5734 descriptors and gave 5718 records, 0 dropped
+    tc_stop_drops: 16 stops, at most 5 drops of lane A and 19 stopped cycles at one stop
+    CASE tc_stop_drops PASS
+
+Lane B's 16 missing records are the REPs. A probe bound into a scratch copy
+(not committed) counted 18 stopped cycles after every REP, so the bound from
+the pins is exact or one above. The drops depend on where in lane A's groups
+of three exits the stop falls. We also ran the case, outside any target, on
+copies built at other depths:
+
+=====  ======================  ==========================================
+Depth  Lane A drops per stop   Against the bound of six
+=====  ======================  ==========================================
+4      5 to 7                  fails on 5 of 16 stops
+6      3 to 5                  passes (run DT1, ``make stop-drops``)
+10     0 or 1                  passes
+=====  ======================  ==========================================
+
+The interface states six for depth 6 only. Its rule charges a smaller FIFO
+the places of margin that it lacks, two at depth 4, so seven drops there do
+not break it, and the depth-4 copy is not used as a bad case. The bad case
+instead holds the merge 20 cycles longer after each REQ or REP, a stop of
+38 cycles, which the rule puts near 6 + 0.3 x 18, about 11::
+
+    ERROR 6878.400 ns cycle 7308 test stop_drops: tc_stop_drops: lane A dropped 13 descriptors at one stop of admission, at most 6 allowed
+    ERROR 6878.400 ns cycle 7308 test stop_drops: tc_stop_drops: records stopped for 42 cycles at REP 1, so admission stopped for up to 39 cycles, more than 20
+
+``make slow-lanes`` runs lane A at half rate and lane B at 0.9 on 16
+connections with 1,800 cycles (1,694 ns) of skew, each lane late in turn, at
+the reset timeout and at 255. Together the lanes bring 0.41 descriptors per
+cycle, below the merge's slowest rate of one per two cycles, so the interface
+allows no drop, and past both order bounds it promises only each lane's own
+order. At 255 with lane B late, lane A's buffer fills after about 1,740
+cycles, before lane B starts, and its heads leave by the full exit. Every case
+gave every record once, in each lane's order, with no drop:
+
+======================================  ==========  ==========  ==============
+Case                                    Lane A      Lane B      Longest wait
+                                        records     records     A / B (cycles)
+======================================  ==========  ==========  ==============
+``tc_slow_lanes_b_late``                593         1,071       879 / 878
+``tc_slow_lanes_b_late_timeout_255``    593         1,064       2,048 / 16
+``tc_slow_lanes_a_late``                594         1,065       878 / 879
+``tc_slow_lanes_a_late_timeout_255``    598         1,068       741 / 1,822
+======================================  ==========  ==========  ==============
+
+The longest waits at 255 are those of the early lane's last descriptors, which
+wait for the timeout once its traffic ends. The bad case removes the merge's
+full exit, and lane A then drops with lane B late at 255::
+
+    ERROR 11568.400 ns cycle 12291 test slow_lanes: tc_slow_lanes_b_late_timeout_255: the drop count of lane A rose by 2 in the first 1976 cycles of traffic with rec_ready high
+
+On commit 7e6b43c the four targets passed in 12 s (``scripts/ci.sh`` with the
+four steps), each 3 s. In the simulator the twelve sign-off runs give the
+same output as on dc42614 but for the new longest-wait figures of the skew
+run, so no sign-off figure moves, and the skew run passes in Verilator. Not checked: the long run of equal timestamps with a stop (the
+case stops on the skew form only), and finding D4, whose drops after a
+``rec_ready`` stall are still not judged.
 
 Latency from the merge to the pins
 ----------------------------------

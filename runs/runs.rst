@@ -460,6 +460,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - RTL only
      - ``bad_cases.rst``
+   * - DT1
+     - 7e6b43c, ``make stop-drops``, ``stop-drops-bad``, ``slow-lanes`` and ``slow-lanes-bad``; ``+test=stop_drops`` on copies at depths 4 and 10
+     - all four pass in 12 s; at depth 6 lane A drops 3 to 5 per stop of at most 19 cycles (bound six), the slow lanes drop nothing; depth 4 drops up to 7
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``release_2_0.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

@@ -41,7 +41,7 @@ written (run WB2, commit 6958ce9).
 | Core clock, setup at SS, 0.63 V, 100 C | 941.18 ps | +88.4 ps in func (key-table SRAM read, *est.*), +95.1 ps in shift | sign-off slack |
 | Hold at SS, TT and FF, both modes | 0 ps | +9.1 ps at FF in shift, +10.0 ps in func | sign-off slack |
 | Drain rate, both taps at full rate | at least 590 per 1,000 cycles | 983 | sign-off goals, `+test=workload` |
-| Dropped descriptors | 0 | 0 in the workload; 0 past the skew bound and with equal timestamps | sign-off goals, `+test=skew` |
+| Dropped descriptors | 0 | 0 in the workload; 0 past the skew bound and with equal timestamps; 0 with lanes at half and 0.9 rate 1,800 cycles apart (run DT1) | sign-off goals, `+test=skew`; `make slow-lanes` |
 | Merge output to record at the pins | at most 11 cycles | 9 (probe); sign-off bound 10 | `make latency-probe`, sign-off goals |
 | Record sequence bit and `ID` | as the interface states | every record of every run, `ID` 0x46530003 | sign-off bench |
 | Lane window at the pins, SS and FF | setup and hold at least 0 | setup +136.2 ps, hold +150.0 ps (worst flop, SS) | `make lane-margins` |
@@ -72,7 +72,9 @@ written (run WB2, commit 6958ce9).
   WB2, commit 6958ce9, about 6 minutes, not a CI step), which shows that write-buffer entries 14
   and 15 are never written, but the draws still count them as survived.
 - A full lane past the order bound has only its FIFO left, so a REQ or REP that stops admission for
-  20 cycles can drop up to six of its descriptors (*Flow stitcher interface*, Ordering).
+  20 cycles can drop up to six of its descriptors (*Flow stitcher interface*, Ordering). `make
+  stop-drops` holds it to that bound, 3 to 5 per stop of at most 19 cycles (run DT1, commit 7e6b43c);
+  the form with equal timestamps is not sent with a stop.
 - 139 of the die's 425 DRC windows were reached by none of 11 draws (runs DR2 and DR3), 58 of them
   wholly under SRAM macros.
 - `ID` reads 0x46530003, as in release 1.3.
@@ -85,7 +87,7 @@ written (run WB2, commit 6958ce9).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the mutant proofs, the latency probe, the stall check at
-`FIFO_DEPTH` 10, the flow through global placement with the early sign-off run and the project's own
+`FIFO_DEPTH` 10, the drop cases of a stop of admission and of slow lanes, the flow through global placement with the early sign-off run and the project's own
 checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit c8a8f0f, with an empty HOME, it passed 15 of 15 steps in 32 minutes (run CI2). `make signoff`
 rebuilds release 2.0 from a clean checkout and signs it off, then runs the bench's two counter carry
 runs and its twelve bad cases, which are too long for CI (23 minutes and every case seen in run BC1;
