@@ -308,3 +308,13 @@ takes any lengths, and ``layout-ci`` then passed on that clone.
 
 On a clean clone of commit c8a8f0f, with an empty HOME, ``make ci`` passed 15
 of 15 steps in 32 minutes, beside DRC draws (run CI2).
+
+On a clean clone of commit dc42614, with the four-state bad case of the
+sequence bit's cut clear back in ``gate-placed``, ``make ci`` passed 15 of 15
+steps in 36 minutes (run CI3). On a clean clone of commit 2616fb8, which adds
+``stop-drops``, ``slow-lanes`` and their bad cases, it passed 19 of 19 steps
+in 35 minutes (run CI4)::
+
+    PASS stop-drops (3 s, log build/ci/stop-drops.log)
+    PASS slow-lanes-bad (2 s, log build/ci/slow-lanes-bad.log)
+    19 passed, 0 failed

@@ -433,6 +433,24 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - 0 beyond stock rules
      - 53,967 / 57.8%
      - ``release_2_0.rst``
+   * - CI4
+     - 2616fb8, ``.ci/run`` on a clean clone with an empty HOME
+     - 19 of 19 steps in 35 minutes
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - placed
+     - ``release_2_0.rst``
+   * - CI3
+     - dc42614, ``.ci/run`` on a clean clone with an empty HOME
+     - 15 of 15 steps in 36 minutes
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - placed
+     - ``release_2_0.rst``
    * - CI2
      - c8a8f0f, ``.ci/run`` on a clean clone with an empty HOME
      - 15 of 15 steps in 32 minutes

@@ -88,7 +88,7 @@ written (run WB2, commit 6958ce9).
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the mutant proofs, the latency probe, the stall check at
 `FIFO_DEPTH` 10, the drop cases of a stop of admission and of slow lanes, the flow through global placement with the early sign-off run and the project's own
-checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit c8a8f0f, with an empty HOME, it passed 15 of 15 steps in 32 minutes (run CI2). `make signoff`
+checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit 2616fb8, with an empty HOME, it passed 19 of 19 steps in 35 minutes (run CI4). `make signoff`
 rebuilds release 2.0 from a clean checkout and signs it off, then runs the bench's two counter carry
 runs and its twelve bad cases, which are too long for CI (23 minutes and every case seen in run BC1;
 run R2 predates these three steps). Every target is described in *Flow
