@@ -81,7 +81,7 @@ written (run WB2, commit 6958ce9).
 - 60 spare groups against the plan's estimate of about 40, and 53,967 placed cells, 12.4% over the
   estimate of about 48,000. The sign-off size check, which bounds synthesized cells at 1.5 times the
   locked `cells = 48000`, passes with 45,896 of 72,000 (run S30).
-- The bench's runs take 47 to 65 s against the sign-off note's 40 s.
+- The bench's runs take 63 s (run RL2) and 69 s (run CI4) in all against the sign-off note's 40 s.
 
 ## Building and testing
 
