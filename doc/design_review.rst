@@ -283,16 +283,17 @@ Protocol models and RTL
      - Covered by
      - Status
    * - 1
-     - A lane at full rate whose reorder buffer is full lets up to three
-       heads go together, the third 873 or more core cycles after it was
-       written. The full exit does not wait for the timeout, so with
-       ``IDLE_TIMEOUT`` at 110 or more and a skew between that wait and the
-       timeout, the full lane's head leaves ahead of an older descriptor of
-       the other lane.
+     - A lane at full rate whose reorder buffer is full lets up to three heads
+       go together, the youngest 872 or more core cycles after it reached the
+       core (871 with ``IDLE_TIMEOUT`` 110 or less). The full exit does not
+       wait for the timeout, so with ``IDLE_TIMEOUT`` at 110 or more and a
+       skew between that wait and the timeout, the full lane's head leaves
+       ahead of an older descriptor of the other lane.
      - serious above the reset value
      - The interface bounds the skew that keeps order by both the idle
-       timeout and 873 core cycles (*Flow stitcher specification*, section
-       Idle timeout). At the reset value the timeout is the smaller bound.
+       timeout and 872 core cycles, 871 at ``IDLE_TIMEOUT`` 110 (*Flow
+       stitcher specification*, section Idle timeout). At the reset value the
+       timeout is the smaller bound.
      - Message model, lanes part (clean with skew, timeout and fill time at
        one bound). The rule as first written fails as expected (probe
        ``lanes-buffer-full-exit``). ``+test=skew`` (passes):

@@ -179,14 +179,17 @@ less than both of these bounds after the other lane's descriptors of the same
 timestamp:
 
 - the idle timeout, 8 x ``IDLE_TIMEOUT`` - 7 core cycles
-- 873 core cycles, the shortest wait of a head that leaves because its lane's
-  reorder buffer holds 256 descriptors, with the lane at full rate
+- 872 core cycles, the shortest time from the cycle in which a descriptor
+  reaches the core to the cycle in which it leaves because its lane's reorder
+  buffer holds 256 descriptors, with the lane at full rate and
+  ``IDLE_TIMEOUT`` 111 or more. With ``IDLE_TIMEOUT`` 110 or less it is 871
+  cycles.
 
 At the reset value of 108 the first bound, 857 cycles (806.6 ns), is the
 smaller. It covers 800 ns of skew between the taps plus the difference
-between the two lanes' latencies into the core. From 110, where both bounds
-are 873 cycles, the second bound decides, and a larger timeout no longer widens
-the skew that keeps order.
+between the two lanes' latencies into the core. From 110, where the bounds are
+873 and 871 cycles, the second bound decides. From 111 on it is 872 cycles,
+and a larger timeout no longer widens the skew that keeps order.
 
 Past these bounds the lane whose reorder buffer is full gives up order, and
 no descriptor is lost. Neither lane drops a descriptor while ``rec_ready`` is

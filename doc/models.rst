@@ -209,8 +209,9 @@ Findings
 ==  ===========================================  =========================================  ===============================================
 1   Order holds while the skew is below the      A lane fills its reorder buffer before     Order holds while the skew is below both the
     idle timeout (Flow stitcher interface,       the timeout, and its head leaves ahead of  timeout and the shortest wait of a head that
-    Ordering).                                   an older descriptor on the other lane.     leaves a full buffer (873 core cycles in the
-                                                                                            design, where up to three heads go together).
+    Ordering).                                   an older descriptor on the other lane.     leaves a full buffer (872 core cycles in the
+                                                                                            design, where up to three heads go together,
+                                                                                            871 with ``IDLE_TIMEOUT`` 110 or less).
 2   The core leaves ``core_clear`` on            A core reset right after another FIFO      A new clear waits until ``tap_ack_sync`` is 0;
     ``tap_ack_sync = 1``.                        handshake takes the old acknowledge. The   a pending flag holds reads off meanwhile.
                                                  pointers end out of step and the core
@@ -240,8 +241,8 @@ other cycle. Findings 1, 3 and 4 change the interface text, and the others
 change microarchitecture rules. All eight are adopted (*Flow stitcher
 specification*, section Protocol models). The interface states the ordering
 bound, the overlap of ring and core resets and the mispairing of pending
-entries, with 873 cycles for the shortest wait of a head that leaves a full
-reorder buffer and 40 ns for the overlap as its own bounds. The RTL has the FIFO handshake, drain, walk and flush rules, the
+entries, with 872 cycles for the shortest wait of a head that leaves a full
+reorder buffer (871 with ``IDLE_TIMEOUT`` 110 or less) and 40 ns for the overlap as its own bounds. The RTL has the FIFO handshake, drain, walk and flush rules, the
 drain in a form of its own (*Flow stitcher specification*, section Record update).
 
 The models also show that two rules must hold as written for the design to be

@@ -509,36 +509,72 @@ descriptors. This exit does not wait for the timeout.
 
 The full flag is bit 8 of the SRAM count, which is registered and which a
 read lowers only when it returns to the heads. A write that brings the count
-to 256 while the three heads are held sets the flag in the next cycle, and the
-merge takes a head. The read that refills the heads starts in the cycle after,
-the first with a head register free, and returns one cycle later, so the flag
-stays set for three cycles and the merge takes a head in each. Up to three
-heads therefore go together, the writes wait for those three cycles, and a
-lane alone at full rate keeps 256 to 259 descriptors.
+to 256 sets the flag in the next cycle. The write holds the SRAM port in its
+own cycle, so no read starts in it. While the other lane offers no head, the
+merge takes one of the full lane's heads in each cycle that the flag is set.
+The read that refills the heads starts in the first flagged cycle with a head
+register free and returns one cycle later, when the count falls to 255. The
+flag therefore stays set for three cycles when it finds three heads and for
+two when it finds one or two. Up to three heads go together, the writes wait
+while the flag is set, and a lane alone at full rate keeps 256 to 259
+descriptors.
 
-The third head of such a group waits least. 256 descriptors were written
-after it, those in the SRAM, the last by the write that set the flag. A
-lane at full rate brings one descriptor per 3.2 ns (two beats of the 625 MHz
-forwarded clock, +/-100 ppm), which is 3.4 core cycles, so those 256 take
+Waits in this section count from the cycle in which a descriptor reaches the
+reorder buffer: the fixed delay after the synchronized write pointer shows it.
+It is written in that cycle unless the flag holds the write back.
+
+The youngest head that the flag finds waits least. The 256 descriptors in the
+SRAM came after it, the last by the write that set the flag. A lane at full
+rate brings one descriptor per 3.2 ns (two beats of the 625 MHz forwarded
+clock, +/-100 ppm), which is 3.4 core cycles, so the 256 reach the buffer over
 256 x 3.4 = 870.4 core cycles. The clock tolerance moves this by less than 0.1
-cycle. Each write falls on a core cycle a fixed delay after the synchronized
-write pointer shows the descriptor, unless the flag holds it back. The three
-held cycles delay only the next write, by at most one cycle, and since 256 = 3
-x 85 + 1 the third head and the write that sets the flag are the second and
-third writes of their groups of three, neither of them held. The write that
-sets the flag therefore comes 870 or 871 cycles after the third head's. A
-pointer change close to a core edge can be seen one cycle late, but not at
-both ends of the interval, because 870.3 to 870.5 cycles lies well away from a
-whole number. The first head goes in the cycle after that write and the third
-two cycles later, so the third head leaves 873 or 874 cycles after it was
-written, the second 875 or 876 and the first 878 or 879.
+cycle. A pointer change close to a core edge can be seen one cycle late, but
+not at both ends of the interval, because 870.3 to 870.5 cycles lies well away
+from a whole number. The last of the 256 therefore reaches the buffer 870 or
+871 cycles after the youngest head, and its write, which a hold can only
+delay, sets the flag one cycle later at the earliest. The youngest head then
+leaves as follows.
 
-A descriptor of the other lane counts as waiting from the cycle after its
-write. Order therefore holds only while the skew stays below 873 cycles as well
-as below the timeout, and the interface gives 873 cycles as the second bound.
-Up to ``IDLE_TIMEOUT`` = 109 (at least 865 cycles) the timeout is the smaller
-bound. At 110 both are 873 cycles, and from 110 on the second bound decides.
-The *Protocol models* note (finding 1) gives the trace.
+- The flag finds three heads. They go in its three cycles, the youngest last,
+  at the earliest 873 or 874 cycles after it reached the buffer. A lane alone
+  with ``IDLE_TIMEOUT`` 111 or more always has this case. Its holds then delay
+  only the next write, by at most one cycle, and since 256 = 3 x 85 + 1 the
+  youngest head and the write that sets the flag are the second and third
+  writes of their groups of three, neither held: these are also the waits from
+  the writes. The second head leaves after 875 or 876 cycles and the first
+  after 878 or 879.
+- The flag finds two heads, for instance when the merge took one of the lane's
+  heads by order in the cycle before the write that set the flag and that
+  write kept the refill read off the port. The flag is then set for two
+  cycles, and the younger head leaves in the second at the earliest, 872 or
+  873 cycles after it reached the buffer.
+- The flag finds one head. The merge then took the head just ahead of the
+  youngest in one of the two cycles before the flag. The merge takes one head
+  per cycle, and none from the other lane while the full lane waits without a
+  head. Had the head just ahead gone by order, the other lane's head that it
+  was compared with would therefore still be there in the first flagged cycle,
+  where order decides again, and the youngest would leave by this exit in the
+  second flagged cycle at the earliest, as with two heads. So the head just
+  ahead went by age, with the other lane holding nothing, and the youngest can
+  leave in the first flagged cycle: 871 cycles after it reached the buffer
+  when the write that set the flag came 870 cycles after that. The head just
+  ahead reached the buffer 3 or 4 cycles before the youngest and had then
+  waited at most 874 cycles, which the timeout reaches only at
+  ``IDLE_TIMEOUT`` 110 or less (873 to 880 cycles at 110, 881 to 888 at 111).
+
+Counted from its write, a head whose write the flag held back has waited
+less by the cycles of the hold. The skew between the lanes counts the same
+way as these waits, from the cycles in which descriptors reach the core.
+
+The shortest wait of a head that leaves by this exit is therefore 872 cycles
+with ``IDLE_TIMEOUT`` 111 or more, and 871 with 110 or less. A descriptor of
+the other lane counts as waiting from the cycle after its write. Order
+therefore holds only while the skew stays below that wait as well as below the
+timeout, and the interface gives it as the second bound. Up to
+``IDLE_TIMEOUT`` = 109 (at least 865 cycles) the timeout is the smaller bound.
+At 110 the bounds are 873 and 871 cycles, and from 110 on the second bound
+decides. From 111 on it is 872 cycles. The *Protocol models* note (finding 1)
+gives the trace.
 
 The age wraps after 256 steps (2,048 cycles). A head held longer than that by
 backpressure may look young and wait up to one more timeout. Because it is
@@ -1157,8 +1193,8 @@ them:
   pending entry that is still uncleared 512 ticks after its REQ (505 ms at the
   reset values, far less with a small ``SHIFT``) looks live again.
 - From ``IDLE_TIMEOUT`` 110 on the skew that keeps order is bounded by the
-  shortest wait of a head that leaves a full reorder buffer (873 cycles), not
-  by the timeout.
+  shortest wait of a head that leaves a full reorder buffer (871 cycles at 110,
+  872 from 111), not by the timeout.
 - A pending entry whose REP never reaches the stitcher takes the next REP on
   its address pair until it expires, 126 ms at the reset values.
 - Ring and core resets that overlap, or start less than 40 ns after the other

@@ -487,6 +487,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - RTL only
      - ``release_2_0.rst``
+   * - FX1
+     - RTL of b14f696, a cycle model of the reorder buffer and the merge's pick, not kept; ``make stop-drops`` after the change
+     - shortest full-exit wait 872 cycles (871 at ``IDLE_TIMEOUT`` 110); order held to 871.4 cycles of skew; stop-drops passes
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - model only
+     - ``full_exit_wait.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

@@ -2225,11 +2225,12 @@
       reg_read(REG_DROP_B, drops_to[1]);
 
       stop = stop_bound(rep_cycle, gap);
-      // a head that leaves by the full exit has waited at least 873 cycles (interface, Ordering)
+      // a head that leaves by the full exit has waited at least 872 cycles since it reached the core
+      // (interface, Ordering), so its record leaves the pins more than 872 cycles after its beats
       waited = lane_a_wait(rep_cycle);
       $display("tc_stop_drops: REP %0d at cycle %0d, record gap %0d cycles, stop at most %0d, lane A dropped %0d and lane B %0d, lane A records %0d cycles after their beats",
                k + 1, rep_cycle, gap, stop, drops_to[0] - drops_from[0], drops_to[1] - drops_from[1], waited);
-      if (waited < 873)
+      if (waited <= 872)
         fail($sformatf("bench: lane A's records left %0d cycles after their beats at REP %0d, so its reorder buffer was not full",
                        waited, k + 1));
       if (drops_to[0] - drops_from[0] > STOP_DROPS)
