@@ -109,3 +109,22 @@ failed as required, as it did on run R2's final netlist::
 
 With ``check-four-state-bad`` the three copies took 41 s on three simulator
 threads. ``gate-placed`` itself was not run, since it places the design first.
+
+The first record after a core reset
+-----------------------------------
+
+No case shows the record comparison failing on bit 48 of the first record
+after a core reset, and none can. The bench checks at the pins that the bit
+is 0 in the first cycle out of the reset and changes only at an edge where a
+record is taken. Together these fix the first record's bit at 0, so a design
+that gets it wrong fails one of them first. Run FR1 tried the likeliest form
+at commit d7754bd: a copy whose bit toggles at every edge with ``rec_ready``
+high, as in ``bench-ready-toggle-bad``, under ``+test=reset_core`` with the
+first record's comparison as the required first error. It failed at the pins
+in cycle 68, before any record, and the case was not kept::
+
+    ERROR 64.471 ns cycle 68 test reset_core: rec_data[48] changed from 0 to 1 after an edge with rec_valid 0 outside core reset
+    bad case: NOT SEEN (the first error does not match 'record mismatch .*, bit 48 is 1 in record 1 after the core reset')
+
+The comparison of bit 48 is seen to fail on the second record after a reset
+in ``bench-no-toggle-bad``.

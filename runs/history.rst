@@ -238,7 +238,10 @@ These are the open items of release 2.0.
 - Since the reorder-buffer bypass, ``bench-no-clear-bad`` stops at the
   bench's error limit before a record after a core reset is compared, so no
   bad case shows the record comparison failing on the first record after a
-  reset (*Bench bad cases on the main sources*).
+  reset. It cannot be the first check to fail there: the pins checks that the
+  bit leaves the reset at 0 and changes only at a take fix that record's bit,
+  and a copy with the bit toggling on ``rec_ready`` alone failed at the pins
+  first (run FR1, *Bench bad cases on the main sources*).
 - The sign-off DRC deck ran on 85 of the die's 425 windows in run R2, as the
   command draws them. Ten more draws (runs DR2 and DR3) brought the total to
   286, so the deck has not checked 139 windows of this layout, 58 of them

@@ -496,6 +496,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - model only
      - ``full_exit_wait.rst``
+   * - FR1
+     - d7754bd, a copy of ``rtl/`` whose sequence bit toggles at every edge with ``rec_ready`` high, ``+test=reset_core``, not kept as a target
+     - fails at the pins in cycle 68, before the first record's comparison
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``bad_cases.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

@@ -66,7 +66,9 @@ written (run WB2, commit 6958ce9).
 *Release history* gives each item in full. The keys are rows of `signoff/pending`.
 
 - No bench bad case shows the record comparison failing on the first record after a core reset,
-  since `bench-no-clear-bad` now stops at the error limit first (run BC1).
+  since `bench-no-clear-bad` now stops at the error limit first (run BC1). It cannot fail first
+  there: the pins checks fix that record's bit 48, and a copy with the bit toggling on `rec_ready`
+  alone failed at the pins first (run FR1).
 - `mutant_survivors`: 5 of the 20 survivors of the extra mutant draws (seeds 2 to 5) are open.
   Seed 3's mutants 18 and 20 and seed 4's 107 are proved by `make mutant-proof-write-buffer` (run
   WB2, commit 6958ce9, about 6 minutes, not a CI step), which shows that write-buffer entries 14
