@@ -510,7 +510,7 @@ descriptors. This exit does not wait for the timeout.
 The full flag is bit 8 of the SRAM count, which is registered and which a
 read lowers only when it returns to the heads. A write that brings the count
 to 256 sets the flag in the next cycle. The write holds the SRAM port in its
-own cycle, so no read starts in it. While the other lane offers no head, the
+own cycle, so no read starts in it. While the other lane holds nothing, the
 merge takes one of the full lane's heads in each cycle that the flag is set.
 The read that refills the heads starts in the first flagged cycle with a head
 register free and returns one cycle later, when the count falls to 255. The
