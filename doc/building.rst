@@ -41,9 +41,11 @@ The test command is ``make ci``, which ``.ci/run`` calls. It runs the steps of
   ``latency-probe-bad``);
 - the stall case of the skew run at a FIFO depth of 10, and its bad case
   (``stall-fifo-depth``, ``stall-fifo-depth-bad``);
-- the drops of a full lane at a stop of admission, and lanes below full rate
-  past the order bounds, with their bad cases (``stop-drops``,
-  ``stop-drops-bad``, ``slow-lanes``, ``slow-lanes-bad``).
+- the drops of a full lane at a stop of admission, past the order bound and
+  in a run of equal timestamps, and lanes below full rate past the order
+  bounds, with their bad cases (``stop-drops``, ``stop-drops-bad``,
+  ``stop-drops-equal``, ``stop-drops-equal-bad``, ``slow-lanes``,
+  ``slow-lanes-bad``).
 
 Each step writes its log to ``build/ci``, and the run ends with a line ``N
 passed, N failed``. CI stops the layout at global placement, so the routed
@@ -51,27 +53,35 @@ database, its sign-off run and the checks that read it are left to ``make
 signoff``. The comments in ``scripts/latency_probe.mk`` give what the probe
 measures and why its bad cases fail.
 
-The last four steps run one test of the bench each (``+test=stop_drops``,
-``+test=slow_lanes``) in the simulator on a copy of the design
-(``scripts/lane_drops.sh``). They are not runs of the sign-off bench, whose
-twelve runs already take longer than its note of 40 s. The four took about
-11 s together (run DT1).
+The last six steps run one test of the bench each (``+test=stop_drops``,
+``+test=stop_drops_equal``, ``+test=slow_lanes``) in the simulator on a copy
+of the design (``scripts/lane_drops.sh``). They are not runs of the sign-off
+bench, whose twelve runs already take longer than its note of 40 s. The first
+four took about 11 s together (run DT1), and the two equal-timestamp steps
+about 6 s (run EQ1).
 
-==================  ===============================================  ===============================
-Target              Work                                             Must
-==================  ===============================================  ===============================
-``stop-drops``      lane A full, lane B 926 cycles behind at an      pass
-                    idle timeout of 255; 1,000 cycles without a
-                    stop, then 16 REPs on lane B, each an install
-``stop-drops-bad``  the same, with the merge held 20 cycles longer   fail first on lane A's drops at
-                    after each REQ or REP                            one stop, and on the stop seen
-                    (``tests/cases/cm_stop_longer.patch``)           at the pins
-``slow-lanes``      lane A at half rate, lane B at 0.9, 1,800        pass
-                    cycles of skew, each lane late in turn, at
-                    the reset timeout and at 255
-``slow-lanes-bad``  the same, without the merge's full exit          fail on lane A's drop count
-                    (``tests/cases/no_full_exit.patch``)             with lane B late at 255
-==================  ===============================================  ===============================
+========================  ===============================================  ===============================
+Target                    Work                                             Must
+========================  ===============================================  ===============================
+``stop-drops``            lane A full, lane B 926 cycles behind at an      pass
+                          idle timeout of 255; 1,000 cycles without a
+                          stop, then 16 REPs on lane B, each an install
+``stop-drops-bad``        the same, with the merge held 20 cycles longer   fail first on lane A's drops at
+                          after each REQ or REP                            one stop, and on the stop seen
+                          (``tests/cases/cm_stop_longer.patch``)           at the pins
+``stop-drops-equal``      one timestamp for both lanes at an idle          pass
+                          timeout of 255, so lane B is full; 1,000
+                          cycles without a stop, then 16 REPs on lane
+                          A, each an install
+``stop-drops-equal-bad``  the same, with the merge held 20 cycles longer   fail first on lane B's drops at
+                          (``tests/cases/cm_stop_longer.patch``)           one stop, and on the stop seen
+                                                                           at the pins
+``slow-lanes``            lane A at half rate, lane B at 0.9, 1,800        pass
+                          cycles of skew, each lane late in turn, at
+                          the reset timeout and at 255
+``slow-lanes-bad``        the same, without the merge's full exit          fail on lane A's drop count
+                          (``tests/cases/no_full_exit.patch``)             with lane B late at 255
+========================  ===============================================  ===============================
 
 Sign-off
 --------

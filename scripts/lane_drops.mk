@@ -10,6 +10,13 @@
 # interface's 0.3 descriptors per stopped cycle puts well above six. It must fail on the drop bound first
 # and on the stop that the bench measures at the pins.
 #
+# stop-drops-equal (+test=stop_drops_equal, tc_stop_drops_equal) gives every descriptor of both lanes one
+# timestamp at an idle timeout of 255. Lane A goes first on equal timestamps, so lane B's reorder buffer
+# fills and its heads leave by the full exit. 16 REPs on lane A each install a connection, and the case
+# holds lane B to six drops per stop, lane A to none and every other descriptor to its record, with a
+# stretch without a stop first. Its bad case is the same longer stop, and it must fail first on lane B's
+# drops and on the stop seen at the pins.
+#
 # slow-lanes (+test=slow_lanes) runs lane A at half rate and lane B at 0.9 with 1,800 cycles of skew,
 # each lane late in turn, at the reset timeout and at 255. Neither lane may drop, every descriptor must
 # give its record and each lane must keep its own order. The bad case removes the full exit of the merge
@@ -17,7 +24,7 @@
 
 LANE_DROPS_PROJECT := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(realpath $(lastword $(MAKEFILE_LIST)))))))
 
-.PHONY: stop-drops stop-drops-bad slow-lanes slow-lanes-bad
+.PHONY: stop-drops stop-drops-bad stop-drops-equal stop-drops-equal-bad slow-lanes slow-lanes-bad
 
 stop-drops:
 	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/stop_drops stop_drops
@@ -25,6 +32,14 @@ stop-drops:
 stop-drops-bad:
 	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/stop_drops_bad stop_drops \
 	  $(LANE_DROPS_PROJECT)/tests/cases/cm_stop_longer.patch 'lane A dropped [0-9]+ descriptors at one stop of admission' \
+	  'admission stopped for up to [0-9]+ cycles, more than 20'
+
+stop-drops-equal:
+	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/stop_drops_equal stop_drops_equal
+
+stop-drops-equal-bad:
+	bash $(LANE_DROPS_PROJECT)/scripts/lane_drops.sh $(LANE_DROPS_PROJECT)/build/lane_drops/stop_drops_equal_bad stop_drops_equal \
+	  $(LANE_DROPS_PROJECT)/tests/cases/cm_stop_longer.patch 'lane B dropped [0-9]+ descriptors at one stop of admission' \
 	  'admission stopped for up to [0-9]+ cycles, more than 20'
 
 slow-lanes:

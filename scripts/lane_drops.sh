@@ -43,8 +43,8 @@ start=$(date +%s)
   > "$log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 bench=$(grep -E '^BENCH (PASS|FAIL)$' "$log" | tail -1 | cut -d' ' -f2 || true)
-grep -E '^(tc_|CASE|ERROR)' "$log" | grep -v '^tc_stop_drops: REP' | head -12 || true
-grep -E '^tc_stop_drops: REP' "$log" | head -3 || true
+grep -E '^(tc_|CASE|ERROR)' "$log" | grep -vE '^tc_stop_drops(_equal)?: REP' | head -12 || true
+grep -E '^tc_stop_drops(_equal)?: REP' "$log" | head -3 || true
 
 # VERDICT
 if [ "$mutation" = "none" ]; then

@@ -1021,6 +1021,7 @@ package stitch_model_pkg;
     bit           free_order_tags[int];  // tags whose place in merge order the interface leaves open
     int           free_order_from;       // and the tags of this range
     int           free_order_to;
+    bit           match_psn;             // records match by PSN and opcode too, not by timestamp alone
 
     // latency bound from the ports
     bit           latency_tracking;
@@ -1052,6 +1053,7 @@ package stitch_model_pkg;
       have_last = 0;
       free_order_from = 1;
       free_order_to = 0;
+      match_psn = 0;
       latency_tracking = 0;
       lane_to_merge = 0;
       merge_bound_last = 0;
@@ -1301,7 +1303,8 @@ package stitch_model_pkg;
       last_record_cycle = cycle;
       match = -1;
       foreach (order[i]) begin
-        if (order[i].s.lane == seen.lane && order[i].s.desc.ts == seen.ts) begin
+        if (order[i].s.lane == seen.lane && order[i].s.desc.ts == seen.ts &&
+            (!match_psn || (order[i].s.desc.psn == seen.psn && order[i].s.desc.opcode == seen.opcode))) begin
           match = i;
           break;
         end

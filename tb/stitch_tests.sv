@@ -2137,16 +2137,23 @@
     return bound;
   endfunction
 
-  // Fewest cycles from the second beat to the pins among lane A's records of that span
-  function automatic longint lane_a_wait(longint from_cycle);
+  // Fewest and most cycles from the second beat to the pins among one lane's records that reach the
+  // pins in the given span of cycles, -1 without a record
+  function automatic longint lane_wait(bit lane, longint from_cycle, longint to_cycle, output longint most);
     longint fewest;
+    longint cycles;
     int     tag;
     fewest = -1;
-    foreach (scoreboard.survivors[0][i]) begin
-      tag = scoreboard.survivors[0][i];
-      if (scoreboard.pins_of.exists(tag) && scoreboard.pins_of[tag] > from_cycle && scoreboard.pins_of[tag] <= from_cycle + 120)
-        if (fewest < 0 || scoreboard.pins_of[tag] - scoreboard.sent_of[tag] < fewest)
-          fewest = scoreboard.pins_of[tag] - scoreboard.sent_of[tag];
+    most = -1;
+    foreach (scoreboard.survivors[lane][i]) begin
+      tag = scoreboard.survivors[lane][i];
+      if (scoreboard.pins_of.exists(tag) && scoreboard.pins_of[tag] > from_cycle && scoreboard.pins_of[tag] <= to_cycle) begin
+        cycles = scoreboard.pins_of[tag] - scoreboard.sent_of[tag];
+        if (fewest < 0 || cycles < fewest)
+          fewest = cycles;
+        if (cycles > most)
+          most = cycles;
+      end
     end
     return fewest;
   endfunction
@@ -2168,6 +2175,7 @@
     longint    gap;
     longint    stop;
     longint    waited;
+    longint    longest_wait;
     longint    most_drops;
     longint    longest_stop;
     longint    dropped;
@@ -2227,7 +2235,7 @@
       stop = stop_bound(rep_cycle, gap);
       // a head that leaves by the full exit has waited at least 872 cycles since it reached the core
       // (interface, Ordering), so its record leaves the pins more than 872 cycles after its beats
-      waited = lane_a_wait(rep_cycle);
+      waited = lane_wait(1'b0, rep_cycle, rep_cycle + 120, longest_wait);
       $display("tc_stop_drops: REP %0d at cycle %0d, record gap %0d cycles, stop at most %0d, lane A dropped %0d and lane B %0d, lane A records %0d cycles after their beats",
                k + 1, rep_cycle, gap, stop, drops_to[0] - drops_from[0], drops_to[1] - drops_from[1], waited);
       if (waited <= 872)
@@ -2310,6 +2318,203 @@
     set_idle_timeout(IDLE_RESET);
     settle();
     tc_stop_drops(871, 16, 16);
+    fence(31);
+    check_counters("after the stops");
+  endtask
+
+  localparam longint EQUAL_RUN_NS = 30000;   // one timestamp step, longer than the run
+
+  // On equal timestamps lane B's heads leave only by age, at least 8 x 255 - 7 cycles after they reach
+  // the core, or by the full exit, at least 872 cycles after. A record at the pins at most 2,033 cycles
+  // after its beats left the merge sooner than the age allows, so by the full exit with lane B's buffer
+  // full.
+  function automatic void check_lane_b_full(longint fewest, longint most, string when);
+    if (fewest < 0)
+      fail($sformatf("bench: lane B gave no record %s, so its reorder buffer was not seen full", when));
+    else if (fewest <= 872 || most > 8 * 255 - 7)
+      fail($sformatf("bench: lane B's records %s left %0d to %0d cycles after their beats, so its reorder buffer was not full",
+                     when, fewest, most));
+  endfunction
+
+  // Both lanes at full rate on connections 0 to 15, every descriptor of the run with one timestamp, at
+  // IDLE_TIMEOUT 255. Lane A goes first on equal timestamps, so lane B's reorder buffer fills and its
+  // heads leave by the full exit whenever lane A offers nothing, while lane A's are taken as they come.
+  // A stretch without a stop comes first and must drop nothing. Then the REPs of connections first to
+  // first + stops - 1 go on lane A, so that each reaches the merge at once, and each installs its
+  // connection and stops admission. Lane B may drop at most STOP_DROPS per stop, only from beats in the
+  // stop's window, and lane A nothing. Every other descriptor must give its record, each lane in its own
+  // order, and the stop is bounded from the pins as in tc_stop_drops.
+  task automatic tc_stop_drops_equal(int first, int stops);
+    bit [31:0] drops_from[2];
+    bit [31:0] drops_to[2];
+    longint    sent[2];
+    longint    sent_before[2];
+    bit [47:0] run_ts;
+    longint    stretch_from;
+    longint    rep_cycle;
+    realtime   rep_time;
+    longint    gap;
+    longint    stop;
+    longint    fewest_wait;
+    longint    longest_wait;
+    longint    most_drops;
+    longint    longest_stop;
+    longint    dropped;
+    int        first_tag;
+    int        last_tag;
+    int        tag;
+    int        w;
+    case_begin("tc_stop_drops_equal");
+    set_idle_timeout(255);
+    source.lane_offset = '{0, 0};
+
+    // one step of the timestamps covers the run, which starts just after a multiple of the step with
+    // both lanes idle, so neither lane's timestamps fall
+    wait_lanes_idle();
+    #(real'(EQUAL_RUN_NS - longint'($realtime) % EQUAL_RUN_NS) + 1.0);
+    run_ts = source.lanes[0].ts_base + 48'(longint'($realtime) / EQUAL_RUN_NS * EQUAL_RUN_NS);
+    source.lanes[0].ts_step = EQUAL_RUN_NS;
+    source.lanes[1].ts_step = EQUAL_RUN_NS;
+    // a REP or a dropped descriptor gives no record, and the next record of its lane has the same
+    // timestamp
+    scoreboard.match_psn = 1;
+    first_tag = source.next_tag;
+    scoreboard.free_order_from = first_tag;
+    scoreboard.free_order_to = 32'h7FFF_FFFF;
+    sent_before[0] = u_lane_a.completed;
+    sent_before[1] = u_lane_b.completed;
+    traffic_start(1'b0, 40000, 0, 15);
+    traffic_start(1'b1, 40000, 0, 15);
+
+    // no stop, once lane B is full
+    wait_cycles(1200);
+    stretch_from = core_cycle;
+    reg_read(REG_DROP_A, drops_from[0]);
+    reg_read(REG_DROP_B, drops_from[1]);
+    wait_cycles(1000);
+    reg_read(REG_DROP_A, drops_to[0]);
+    reg_read(REG_DROP_B, drops_to[1]);
+    for (int lane = 0; lane < 2; lane++)
+      if (drops_to[lane] != drops_from[lane])
+        fail($sformatf("tc_stop_drops_equal: lane %s dropped %0d descriptors with no stop of admission", lane ? "B" : "A",
+                       drops_to[lane] - drops_from[lane]));
+    fewest_wait = lane_wait(1'b1, stretch_from, core_cycle, longest_wait);
+    $display("tc_stop_drops_equal: %0d cycles without a stop, lane A dropped %0d and lane B %0d, lane B records %0d to %0d cycles after their beats",
+             core_cycle - stretch_from, drops_to[0] - drops_from[0], drops_to[1] - drops_from[1], fewest_wait, longest_wait);
+    check_lane_b_full(fewest_wait, longest_wait, "without a stop");
+
+    most_drops = 0;
+    longest_stop = 0;
+    dropped = 0;
+    for (int k = 0; k < stops; k++) begin
+      int ci;
+      ci = first + k;
+      reg_read(REG_DROP_A, drops_from[0]);
+      reg_read(REG_DROP_B, drops_from[1]);
+      w = scoreboard.add_window(2'b10, $realtime, CAUSE_OVERFLOW);
+      tag = source.send_rep(ci, source.conns[ci].qy);
+      rep_cycle = -1;
+      while (rep_cycle < 0) begin
+        @(posedge core_clk);
+        foreach (scoreboard.order[i])
+          if (scoreboard.order[i].s.tag == tag) begin
+            rep_cycle = scoreboard.order[i].s.sent_cycle;
+            rep_time = scoreboard.order[i].s.sent_time;
+          end
+      end
+      scoreboard.windows[w].until_time = rep_time + STOP_WINDOW * core_period;
+      while (core_cycle < rep_cycle + 150)
+        @(posedge core_clk);
+      reg_read(REG_DROP_A, drops_to[0]);
+      reg_read(REG_DROP_B, drops_to[1]);
+
+      stop = stop_bound(rep_cycle, gap);
+      fewest_wait = lane_wait(1'b1, rep_cycle, rep_cycle + 120, longest_wait);
+      $display("tc_stop_drops_equal: REP %0d at cycle %0d, record gap %0d cycles, stop at most %0d, lane B dropped %0d and lane A %0d, lane B records %0d to %0d cycles after their beats",
+               k + 1, rep_cycle, gap, stop, drops_to[1] - drops_from[1], drops_to[0] - drops_from[0], fewest_wait, longest_wait);
+      check_lane_b_full(fewest_wait, longest_wait, $sformatf("at REP %0d", k + 1));
+      if (drops_to[1] - drops_from[1] > STOP_DROPS)
+        fail($sformatf("tc_stop_drops_equal: lane B dropped %0d descriptors at one stop of admission, at most %0d allowed",
+                       drops_to[1] - drops_from[1], STOP_DROPS));
+      if (drops_to[0] != drops_from[0])
+        fail($sformatf("tc_stop_drops_equal: lane A, whose reorder buffer has room, dropped %0d descriptors at a stop of admission",
+                       drops_to[0] - drops_from[0]));
+      if (stop > STOP_CYCLES)
+        fail($sformatf("tc_stop_drops_equal: records stopped for %0d cycles at REP %0d, so admission stopped for up to %0d cycles, more than %0d",
+                       gap, k + 1, stop, STOP_CYCLES));
+      dropped += drops_to[1] - drops_from[1];
+      if (drops_to[1] - drops_from[1] > most_drops)
+        most_drops = drops_to[1] - drops_from[1];
+      if (stop > longest_stop)
+        longest_stop = stop;
+      wait_cycles(200);
+    end
+
+    traffic_until[0] = core_cycle;
+    traffic_until[1] = core_cycle;
+    traffic_wait();
+    last_tag = source.next_tag - 1;
+    scoreboard.free_order_to = last_tag;
+    wait_lanes_idle();
+    if (last_ts(1'b0) != run_ts || last_ts(1'b1) != run_ts)
+      fail($sformatf("bench: the run ended with timestamps %h and %h, not %h, so they were not all equal",
+                     last_ts(1'b0), last_ts(1'b1), run_ts));
+    source.lanes[0].ts_step = 1;
+    source.lanes[1].ts_step = 1;
+    sent[0] = u_lane_a.completed - sent_before[0];
+    sent[1] = u_lane_b.completed - sent_before[1];
+    set_idle_timeout(16);
+    settle();
+
+    for (int lane = 0; lane < 2; lane++) begin
+      longint records;
+      int     previous;
+      records = 0;
+      previous = 0;
+      foreach (scoreboard.survivors[lane][i]) begin
+        int survivor;
+        survivor = scoreboard.survivors[lane][i];
+        if (survivor < first_tag || survivor > last_tag || !scoreboard.pins_of.exists(survivor))
+          continue;
+        if (survivor < previous)
+          fail($sformatf("tc_stop_drops_equal: the record of lane %s descriptor %0d left after that of the lane's later descriptor %0d",
+                         lane ? "B" : "A", survivor, previous));
+        previous = survivor;
+        records++;
+      end
+      $display("tc_stop_drops_equal: lane %s sent %0d descriptors and gave %0d records, %0d dropped", lane ? "B" : "A",
+               sent[lane], records, lane ? dropped : 0);
+      // each REP of lane A gives no record
+      if (records != sent[lane] - (lane ? dropped : stops))
+        fail($sformatf("tc_stop_drops_equal: lane %s gave %0d records for %0d descriptors, %0d of them %s",
+                       lane ? "B" : "A", records, sent[lane], lane ? dropped : stops, lane ? "dropped" : "REPs"));
+    end
+    $display("tc_stop_drops_equal: %0d stops, at most %0d drops of lane B and %0d stopped cycles at one stop",
+             stops, most_drops, longest_stop);
+    scoreboard.match_psn = 0;
+    scoreboard.free_order_from = 1;
+    scoreboard.free_order_to = 0;
+    case_end();
+  endtask
+
+  task automatic test_stop_drops_equal();
+    int tag;
+    watchdog_ns = 100000;
+    start_up();
+    for (int i = 0; i < 16; i++)
+      void'(source.new_conn(i % 2));
+    for (int i = 16; i < 32; i++)
+      void'(source.new_conn(1'b1));
+    set_idle_timeout(4);
+    install_by_cm(0, 15);
+    for (int ci = 16; ci < 32; ci++) begin
+      tag = source.send_req(ci, source.conns[ci].qx);
+      wait_stamped(1'b1, tag);
+    end
+    fence(0);
+    set_idle_timeout(IDLE_RESET);
+    settle();
+    tc_stop_drops_equal(16, 16);
     fence(31);
     check_counters("after the stops");
   endtask
