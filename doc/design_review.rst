@@ -663,7 +663,12 @@ D3 to D5. No requirement was eased.
        every other record. The stop, bounded from the records at the pins,
        is at most 20 cycles. Run DT1 saw 3 to 5 drops and stops of at most
        18 or 19 cycles. ``make stop-drops-bad`` holds the merge 20 cycles
-       longer and fails on the drop bound.
+       longer and fails on the drop bound. ``make stop-drops-equal``
+       (``tc_stop_drops_equal``) does the same with one timestamp on both
+       lanes, so lane B is full and the 16 REPs go on lane A, and checks
+       from its records' waits that lane B was full at each stop. Run EQ1
+       saw 3 to 5 drops of lane B, none of lane A and stops of at most 18
+       or 19 cycles, and its bad case fails on the drop bound.
      - covered
    * - D4
      - After a ``rec_ready`` stall with both buffers full and equal

@@ -229,6 +229,12 @@ Closed
   rate and lane B at 0.9 with 1,800 cycles of skew, each lane late in turn, at
   two timeouts, with no drop, every record and each lane's order (*Release
   2.0*, section Stops of admission and slow lanes).
+- The form of finding D3 with equal timestamps has its case too: ``make
+  stop-drops-equal`` gives both lanes one timestamp, so lane B is full, and
+  holds lane B to six drops at each of 16 stops. Run EQ1 saw 3 to 5 per stop,
+  none of lane A and no other loss, with lane B's records showing the full
+  exit at every stop, and the bad case fails (*Release 2.0*, section Stops of
+  admission with equal timestamps).
 
 Open
 ----
@@ -251,11 +257,11 @@ These are the open items of release 2.0.
   descriptors per stopped cycle beyond the FIFO's margin, so a REQ or REP
   that stops admission for 20 cycles can drop up to six descriptors at
   ``FIFO_DEPTH`` 6 with ``rec_ready`` high (review finding D3). ``make
-  stop-drops`` holds the skew form to that bound (3 to 5 per stop, run DT1);
-  the form with equal timestamps is not sent with a stop. After a
-  ``rec_ready`` stall a full lane can keep dropping until the other lane's
-  older and equal descriptors have gone (finding D4), and no bench judges
-  those drops.
+  stop-drops`` holds the skew form to that bound (3 to 5 per stop, run DT1),
+  and ``make stop-drops-equal`` the form with equal timestamps (3 to 5 per
+  stop, run EQ1). After a ``rec_ready`` stall a full lane can keep dropping
+  until the other lane's older and equal descriptors have gone (finding D4),
+  and no bench judges those drops.
 - ``ID`` reads 0x46530003 in release 2.0 as in release 1.3, so software
   cannot tell the two apart by it.
 - The 60 spare groups are half again the plan's estimate of about 40, since

@@ -152,6 +152,81 @@ run, so no sign-off figure moves, and the skew run passes in Verilator. Not chec
 case stops on the skew form only), and finding D4, whose drops after a
 ``rec_ready`` stall are still not judged.
 
+Stops of admission with equal timestamps (run EQ1)
+--------------------------------------------------
+
+The other form of finding D3 is a lane full in a long run of equal timestamps.
+Lane A goes first on equal timestamps, so lane B's reorder buffer fills and
+its heads leave by the full exit whenever lane A offers nothing.
+``tc_stop_drops_equal`` (``make stop-drops-equal``, commit fb73df8) gives
+every descriptor of both lanes one timestamp at an idle timeout of 255, by
+starting the traffic just after a multiple of a 30 us timestamp step, and
+checks at the end that no lane left that timestamp. After 1,000 cycles with no
+stop, 16 REPs on lane A install one connection each. They go on lane A so that
+each reaches the merge at once. The bounds are those of the skew form with the
+lanes swapped: at most six drops of lane B per stop, none of lane A, a stop of
+at most 20 cycles bounded from the pins, and every other descriptor's record
+once in its lane's order.
+
+The case also shows that lane B was full at each stop. On equal timestamps its
+heads can leave only when old enough, at least 2,033 cycles after they reach
+the core at a timeout of 255, or by the full exit, at least 872 cycles after.
+Every lane B record within 120 cycles of each REP, and in the stretch without
+a stop, reached the pins 887 to 921 cycles after its beats, so it left by the
+full exit. With one timestamp the scoreboard can no longer tell a lane's
+descriptors apart by timestamp alone, and a REP or a dropped descriptor gives
+no record, so in this case records also match on PSN and opcode. The other
+runs keep matching on the timestamp::
+
+    tc_stop_drops_equal: 1720 cycles without a stop, lane A dropped 0 and lane B 0, lane B records 887 to 893 cycles after their beats
+    tc_stop_drops_equal: REP 1 at cycle 35170, record gap 22 cycles, stop at most 19, lane B dropped 5 and lane A 0, lane B records 887 to 921 cycles after their beats
+    tc_stop_drops_equal: REP 12 at cycle 47178, record gap 20 cycles, stop at most 18, lane B dropped 3 and lane A 0, lane B records 888 to 914 cycles after their beats
+    tc_stop_drops_equal: lane A sent 5995 descriptors and gave 5979 records, 0 dropped
+    tc_stop_drops_equal: lane B sent 5992 descriptors and gave 5922 records, 70 dropped
+    tc_stop_drops_equal: 16 stops, at most 5 drops of lane B and 19 stopped cycles at one stop
+    CASE tc_stop_drops_equal PASS
+
+Lane A's 16 missing records are the REPs. Lane B dropped 5 at seven stops, 4
+at eight and 3 at one. Both forms stay within the interface's six:
+
+=============  ===========  ===================  ==============  ====================
+Form           Full lane    Drops per stop       Stop from the   Bad case, stop of
+                                                 pins (cycles)   38 or 39 cycles
+=============  ===========  ===================  ==============  ====================
+skew (DT1)     A            3 to 5               18 or 19        13 per stop
+equal (EQ1)    B            3 to 5               18 or 19        14 or 15 per stop
+=============  ===========  ===================  ==============  ====================
+
+``make stop-drops-equal-bad`` holds the merge 20 cycles longer after each REQ
+or REP (the patch of ``stop-drops-bad``) and fails first on lane B's drops::
+
+    ERROR 33578.400 ns cycle 35677 test stop_drops_equal: tc_stop_drops_equal: lane B dropped 15 descriptors at one stop of admission, at most 6 allowed
+    ERROR 33578.400 ns cycle 35677 test stop_drops_equal: tc_stop_drops_equal: records stopped for 42 cycles at REP 1, so admission stopped for up to 39 cycles, more than 20
+
+At that longer stop lane B loses 14 or 15, more than the rule's estimate of
+about 11 and more than lane A's 13 in the skew form. We read this as lane A's
+descriptors of the stop leaving first on equal timestamps, ahead of lane B's
+full exit, but no probe has looked at it. The interface bounds a stop at 20
+cycles, so this is not a breach.
+
+The fullness check was seen to fail on two copies that were not kept as
+targets: at an idle timeout of 16, lane B's records left 137 to 142 cycles
+after their beats, and with lane B at a fifth of the full rate they left by
+age, 2,046 to 2,053 cycles after::
+
+    ERROR 32748.400 ns cycle 34795 test stop_drops_equal: bench: lane B's records without a stop left 137 to 142 cycles after their beats, so its reorder buffer was not full
+    ERROR 32748.400 ns cycle 34795 test stop_drops_equal: bench: lane B's records without a stop left 2046 to 2053 cycles after their beats, so its reorder buffer was not full
+
+On fb73df8, ``scripts/ci.sh`` ran ``stop-drops-equal``,
+``stop-drops-equal-bad``, ``stop-drops``, ``stop-drops-bad``, ``slow-lanes``
+and ``slow-lanes-bad`` on four cores, and all six passed in 15 s (5, 3, 2, 2, 2
+and 2 s). ``stop-drops`` and its bad case gave DT1's figures. Built in
+Verilator with the sign-off bench's options, ``+test=stop_drops_equal`` gave
+the same per-stop lines. The twelve sign-off runs in the simulator gave the
+same output on fb73df8 as on f9ab439, so no sign-off figure moves. Not
+checked: the equal form at other FIFO depths, and finding D4, whose drops
+after a ``rec_ready`` stall are still not judged.
+
 Latency from the merge to the pins
 ----------------------------------
 

@@ -505,6 +505,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - RTL only
      - ``bad_cases.rst``
+   * - EQ1
+     - fb73df8, ``make stop-drops-equal``, ``stop-drops-equal-bad``, ``stop-drops``, ``stop-drops-bad``, ``slow-lanes`` and ``slow-lanes-bad``; ``+test=stop_drops_equal`` in Verilator; two copies with lane B not full, not kept
+     - all six pass in 15 s; with equal timestamps lane B drops 3 to 5 per stop of at most 19 cycles (bound six), lane A none; lane B's records 887 to 921 cycles after their beats; the bad case drops 14 or 15 per stop
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``release_2_0.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

@@ -73,10 +73,11 @@ written (run WB2, commit 6958ce9).
   Seed 3's mutants 18 and 20 and seed 4's 107 are proved by `make mutant-proof-write-buffer` (run
   WB2, commit 6958ce9, about 6 minutes, not a CI step), which shows that write-buffer entries 14
   and 15 are never written, but the draws still count them as survived.
-- A full lane past the order bound has only its FIFO left, so a REQ or REP that stops admission for
-  20 cycles can drop up to six of its descriptors (*Flow stitcher interface*, Ordering). `make
-  stop-drops` holds it to that bound, 3 to 5 per stop of at most 19 cycles (run DT1, commit 7e6b43c);
-  the form with equal timestamps is not sent with a stop.
+- A full lane past the order bound or in a long run of equal timestamps has only its FIFO left, so a
+  REQ or REP that stops admission for 20 cycles can drop up to six of its descriptors (*Flow stitcher
+  interface*, Ordering). `make stop-drops` and `make stop-drops-equal` hold both forms to that bound,
+  3 to 5 per stop of at most 19 cycles (runs DT1, commit 7e6b43c, and EQ1, commit fb73df8). The drops
+  of a full lane after a `rec_ready` stall (review finding D4) are still not judged.
 - 139 of the die's 425 DRC windows were reached by none of 11 draws (runs DR2 and DR3), 58 of them
   wholly under SRAM macros.
 - `ID` reads 0x46530003, as in release 1.3.
@@ -89,7 +90,7 @@ written (run WB2, commit 6958ce9).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the mutant proofs, the latency probe, the stall check at
-`FIFO_DEPTH` 10, the drop cases of a stop of admission and of slow lanes, the flow through global placement with the early sign-off run and the project's own
+`FIFO_DEPTH` 10, the drop cases of a stop of admission (past the order bound and with equal timestamps) and of slow lanes, the flow through global placement with the early sign-off run and the project's own
 checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit 2616fb8, with an empty HOME, it passed 19 of 19 steps in 35 minutes (run CI4). `make signoff`
 rebuilds release 2.0 from a clean checkout and signs it off, then runs the bench's two counter carry
 runs and its twelve bad cases, which are too long for CI (23 minutes and every case seen in run BC1;
