@@ -25,7 +25,7 @@ include scripts/lane_drops.mk
 # Every step runs even after a failure; the summary line counts them.
 CI_STEPS := bench mutants mutant-proof mutant-proof-bad coverage fifo-unit place early layout-ci gate-placed \
   equivalence-placed latency-probe latency-probe-bad stall-fifo-depth stall-fifo-depth-bad stop-drops stop-drops-bad \
-  stop-drops-equal stop-drops-equal-bad slow-lanes slow-lanes-bad
+  stop-drops-equal stop-drops-equal-bad stall-drops stall-drops-bad slow-lanes slow-lanes-bad
 
 ci:
 	bash scripts/ci.sh $(CI_STEPS)

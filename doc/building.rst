@@ -42,10 +42,10 @@ The test command is ``make ci``, which ``.ci/run`` calls. It runs the steps of
 - the stall case of the skew run at a FIFO depth of 10, and its bad case
   (``stall-fifo-depth``, ``stall-fifo-depth-bad``);
 - the drops of a full lane at a stop of admission, past the order bound and
-  in a run of equal timestamps, and lanes below full rate past the order
-  bounds, with their bad cases (``stop-drops``, ``stop-drops-bad``,
-  ``stop-drops-equal``, ``stop-drops-equal-bad``, ``slow-lanes``,
-  ``slow-lanes-bad``).
+  in a run of equal timestamps, and after a record stall, and lanes below
+  full rate past the order bounds, with their bad cases (``stop-drops``,
+  ``stop-drops-bad``, ``stop-drops-equal``, ``stop-drops-equal-bad``,
+  ``stall-drops``, ``stall-drops-bad``, ``slow-lanes``, ``slow-lanes-bad``).
 
 Each step writes its log to ``build/ci``, and the run ends with a line ``N
 passed, N failed``. CI stops the layout at global placement, so the routed
@@ -53,12 +53,13 @@ database, its sign-off run and the checks that read it are left to ``make
 signoff``. The comments in ``scripts/latency_probe.mk`` give what the probe
 measures and why its bad cases fail.
 
-The last six steps run one test of the bench each (``+test=stop_drops``,
-``+test=stop_drops_equal``, ``+test=slow_lanes``) in the simulator on a copy
-of the design (``scripts/lane_drops.sh``). They are not runs of the sign-off
-bench, whose twelve runs already take longer than its note of 40 s. The first
-four took about 11 s together (run DT1), and the two equal-timestamp steps
-about 6 s (run EQ1).
+The last eight steps run one test of the bench each (``+test=stop_drops``,
+``+test=stop_drops_equal``, ``+test=stall_drops``, ``+test=slow_lanes``) in
+the simulator on a copy of the design (``scripts/lane_drops.sh``). They are
+not runs of the sign-off bench, whose twelve runs already take longer than its
+note of 40 s. The stop and slow-lane steps took about 11 s together (run DT1),
+the two equal-timestamp steps about 6 s (run EQ1) and the two stall steps
+about 6 s (run ST1).
 
 ========================  ===============================================  ===============================
 Target                    Work                                             Must
@@ -76,6 +77,14 @@ Target                    Work                                             Must
 ``stop-drops-equal-bad``  the same, with the merge held 20 cycles longer   fail first on lane B's drops at
                           (``tests/cases/cm_stop_longer.patch``)           one stop, and on the stop seen
                                                                            at the pins
+``stall-drops``           ``rec_ready`` low until the buffers fill, with   pass
+                          one timestamp on both lanes, with lane A at
+                          half rate, and with lane B 400 ns behind;
+                          then 2,000 cycles without a drop
+``stall-drops-bad``       the same, with a lane FIFO that keeps dropping   fail first on lane B's drops
+                          after an overflow until it is seen empty         after lane A's equal
+                          (``tests/cases/fifo_drop_until_empty.patch``)    descriptors, and on lane A's
+                                                                           in the skew form
 ``slow-lanes``            lane A at half rate, lane B at 0.9, 1,800        pass
                           cycles of skew, each lane late in turn, at
                           the reset timeout and at 255

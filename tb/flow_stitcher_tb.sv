@@ -704,9 +704,9 @@ module flow_stitcher_tb;
   `include "stitch_tests.sv"
 
   // Each run is a process of its own, which keeps the compiled code of each one small
-  string test_names[18] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
+  string test_names[19] = '{"basic", "workload", "forwarding", "cm", "psn", "skew", "flush", "reset_tap",
                             "reset_core", "reset_ring", "backpressure", "lanes_and_ring", "retry_carry", "carry",
-                            "stall", "stop_drops", "slow_lanes", "stop_drops_equal"};
+                            "stall", "stop_drops", "slow_lanes", "stop_drops_equal", "stall_drops"};
   int    selected = -2;
 
   initial begin
@@ -819,6 +819,12 @@ module flow_stitcher_tb;
   initial begin
     wait (selected == 17);
     test_stop_drops_equal();
+    finish_bench();
+  end
+
+  initial begin
+    wait (selected == 18);
+    test_stall_drops();
     finish_bench();
   end
 

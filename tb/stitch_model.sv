@@ -1012,6 +1012,7 @@ package stitch_model_pkg;
     int           survivors[2][$];       // tags resolved with or without a record
     longint       pins_of[int];          // per tag: cycle at which its record reached the pins
     longint       sent_of[int];
+    longint       drop_first_of[int];    // per dropped tag: core cycle of its first beat
     bit           keep_records;
     kept_record_t kept[$];
     int           errors;
@@ -1215,6 +1216,7 @@ package stitch_model_pkg;
           if (e.cause == CAUSE_OVERFLOW) begin
             model.counter[drop_index]++;
             dropped_tags[e.s.lane].push_back(e.s.tag);
+            drop_first_of[e.s.tag] = e.s.first_cycle;
           end
           drops_seen[e.s.lane]++;
           return;

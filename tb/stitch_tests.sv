@@ -2519,6 +2519,255 @@
     check_counters("after the stops");
   endtask
 
+  // DROPS AFTER A RECORD STALL
+
+  // After a stall a full lane can keep dropping until the merge has taken the other lane's older and
+  // equal descriptors (Flow stitcher interface, Ordering). It then drops nothing whose first beat comes
+  // more than 10 cycles after the merge cycle of the last of them: up to 2 for its own oldest descriptor
+  // to follow, 4 for the refill read, the move of a FIFO entry and the read pointer's step, 5.5 (0.4 ns
+  // and three tap cycles) for the pointer to reach the write side and 1 for the bench's count, less 3.4
+  // from a first beat to the write decision of its descriptor, 9.1 in all.
+  localparam int STALL_DROP_CYCLES = 10;
+  // A stall that fills the lanes leaves the record queue's 16 places full, so the first 16 records taken
+  // after rec_ready rises left the merge before it.
+  localparam int QUEUED_RECORDS = 16;
+  localparam int STALL_DRAIN_CYCLES = 1000;    // from the rise to the stretch that must drop nothing
+  localparam int STALL_STRETCH_CYCLES = 2000;
+  localparam longint STALL_RUN_NS = 10000;     // one timestamp step, longer than a case
+
+  // Latest merge cycle, from the pins, of the last record of the other lane ahead of the lane's oldest
+  // waiting descriptor with a timestamp no later than its own, or of that descriptor itself when there
+  // is none. Kept records from index first on left the merge after rec_ready rose. A record is at the
+  // pins at least 9 cycles after its merge cycle, and the bench numbers it one cycle before that.
+  function automatic longint stall_anchor(bit lane, int first, output int head_tag, output int other_tag);
+    int head;
+    head = -1;
+    head_tag = -1;
+    other_tag = -1;
+    for (int i = first; i < scoreboard.kept.size() && head < 0; i++)
+      if (scoreboard.kept[i].record.lane == lane)
+        head = i;
+    if (head < 0)
+      return -1;
+    head_tag = scoreboard.kept[head].tag;
+    for (int i = first; i < head; i++)
+      if (!ts_before(scoreboard.kept[head].desc.ts, scoreboard.kept[i].desc.ts))
+        other_tag = scoreboard.kept[i].tag;
+    return scoreboard.pins_of[(other_tag >= 0) ? other_tag : head_tag] - 8;
+  endfunction
+
+  function automatic string anchor_name(bit lane, int other_tag);
+    if (other_tag < 0)
+      return "its own oldest waiting descriptor";
+    return $sformatf("lane %s's last older or equal descriptor", lane ? "A" : "B");
+  endfunction
+
+  // Both lanes on connections 0 to 15, lane A at rate_a tenths of the full rate and lane B at full rate.
+  // With equal set every descriptor of the case has one timestamp and lane A goes first, otherwise lane
+  // B's timestamps are skew_ns behind lane A's. rec_ready stays low for stall cycles, so the reorder
+  // buffer and FIFO of full_lane fill, and those of the other lane too when other_fills is set. After
+  // the rise each lane may drop only descriptors whose first beat comes at most STALL_DROP_CYCLES after
+  // its anchor, and the other lane nothing when its buffer keeps room. The drop counters must not move
+  // in a stretch of STALL_STRETCH_CYCLES from STALL_DRAIN_CYCLES after the rise, and every other
+  // descriptor must give its record, each lane in its own order.
+  task automatic tc_stall_drops(string name, bit equal, longint skew_ns, int rate_a, bit [7:0] timeout, int stall,
+                                bit full_lane, bit other_fills);
+    bit [31:0] drops_from[2];
+    bit [31:0] drops_to[2];
+    longint    stretch_from;
+    longint    stretch_to;
+    longint    sent_before[2];
+    longint    sent[2];
+    longint    rise_cycle;
+    longint    anchor[2];
+    int        head_tag[2];
+    int        other_tag[2];
+    longint    last_drop[2];
+    int        stalled_drops[2];
+    int        late_drops[2];
+    bit [47:0] run_ts;
+    int        first_tag;
+    int        last_tag;
+    int        kept_from;
+    int        w;
+    string     lane_name[2];
+    lane_name = '{"A", "B"};
+    case_begin(name);
+    set_idle_timeout(timeout);
+    source.lane_offset = '{0, 0};
+    if (equal) begin
+      // as in tc_stop_drops_equal, one timestamp step covers the case
+      wait_lanes_idle();
+      #(real'(STALL_RUN_NS - longint'($realtime) % STALL_RUN_NS) + 1.0);
+      run_ts = source.lanes[0].ts_base + 48'(longint'($realtime) / STALL_RUN_NS * STALL_RUN_NS);
+      source.lanes[0].ts_step = STALL_RUN_NS;
+      source.lanes[1].ts_step = STALL_RUN_NS;
+      scoreboard.match_psn = 1;
+      // A repeated PSN would give a lane two descriptors that the records cannot tell apart, and a drop
+      // of the first would be charged to the second, so none is sent.
+      source.behind_percent = 0;
+    end else begin
+      source.lane_offset[1] = -skew_ns;
+    end
+    source.rate_tenths = '{rate_a, 10};
+    source.idle_owed = '{0, 0};
+    first_tag = source.next_tag;
+    // on equal timestamps a full lane's exits break order between the lanes
+    if (equal) begin
+      scoreboard.free_order_from = first_tag;
+      scoreboard.free_order_to = 32'h7FFF_FFFF;
+    end
+    scoreboard.keep_records = 1;
+    sent_before[0] = u_lane_a.completed;
+    sent_before[1] = u_lane_b.completed;
+    traffic_start(1'b0, 1000000, 0, 15);
+    traffic_start(1'b1, 1000000, 0, 15);
+
+    // stall
+    wait_cycles(100);
+    ready_mode = READY_LOW;
+    w = scoreboard.add_window(2'b11, $realtime, CAUSE_OVERFLOW);
+    wait_cycles(stall);
+    kept_from = scoreboard.kept.size() + QUEUED_RECORDS;
+    rise_cycle = core_cycle;
+    ready_mode = READY_HIGH;
+
+    // stretch without drops
+    wait_cycles(STALL_DRAIN_CYCLES);
+    stretch_from = core_cycle;
+    reg_read(REG_DROP_A, drops_from[0]);
+    reg_read(REG_DROP_B, drops_from[1]);
+    wait_cycles(STALL_STRETCH_CYCLES);
+    reg_read(REG_DROP_A, drops_to[0]);
+    reg_read(REG_DROP_B, drops_to[1]);
+    stretch_to = core_cycle;
+
+    traffic_until[0] = core_cycle;
+    traffic_until[1] = core_cycle;
+    traffic_wait();
+    last_tag = source.next_tag - 1;
+    scoreboard.free_order_to = equal ? last_tag : 0;
+    wait_lanes_idle();
+    scoreboard.windows[w].until_time = $realtime;
+    if (equal && (last_ts(1'b0) != run_ts || last_ts(1'b1) != run_ts))
+      fail($sformatf("bench: the case ended with timestamps %h and %h, not %h, so they were not all equal",
+                     last_ts(1'b0), last_ts(1'b1), run_ts));
+    source.lanes[0].ts_step = 1;
+    source.lanes[1].ts_step = 1;
+    source.lane_offset = '{0, 0};
+    source.rate_tenths = '{10, 10};
+    source.behind_percent = 2;
+    sent[0] = u_lane_a.completed - sent_before[0];
+    sent[1] = u_lane_b.completed - sent_before[1];
+    set_idle_timeout(16);
+    settle();
+
+    // drops before and after the rise
+    for (int lane = 0; lane < 2; lane++) begin
+      stalled_drops[lane] = 0;
+      late_drops[lane] = 0;
+      last_drop[lane] = -1;
+      foreach (scoreboard.dropped_tags[lane][i]) begin
+        int tag;
+        tag = scoreboard.dropped_tags[lane][i];
+        if (tag < first_tag || tag > last_tag)
+          continue;
+        if (scoreboard.drop_first_of[tag] <= rise_cycle) begin
+          stalled_drops[lane]++;
+        end else begin
+          late_drops[lane]++;
+          if (scoreboard.drop_first_of[tag] > last_drop[lane])
+            last_drop[lane] = scoreboard.drop_first_of[tag];
+        end
+      end
+      anchor[lane] = stall_anchor(lane, kept_from, head_tag[lane], other_tag[lane]);
+      $display("%s: lane %s dropped %0d descriptors while rec_ready was low for %0d cycles and %0d after it rose",
+               name, lane_name[lane], stalled_drops[lane], stall, late_drops[lane]);
+      if (anchor[lane] >= 0 && late_drops[lane] > 0)
+        $display("%s: lane %s's last drop started %0d cycles %s the merge took %s, %0d cycles after the rise, at most %0d after allowed",
+                 name, lane_name[lane], (last_drop[lane] < anchor[lane]) ? anchor[lane] - last_drop[lane] : last_drop[lane] - anchor[lane],
+                 (last_drop[lane] < anchor[lane]) ? "before" : "after", anchor_name(lane, other_tag[lane]),
+                 anchor[lane] - rise_cycle, STALL_DROP_CYCLES);
+    end
+    $display("%s: drop counters %0d and %0d cycles after the rise: lane A %0d and %0d, lane B %0d and %0d", name,
+             stretch_from - rise_cycle, stretch_to - rise_cycle, drops_from[0], drops_to[0], drops_from[1], drops_to[1]);
+
+    // the full lane first, so that its bound is the first error
+    for (int k = 0; k < 2; k++) begin
+      bit lane;
+      lane = k ? !full_lane : full_lane;
+      if (anchor[lane] < 0)
+        fail($sformatf("bench: lane %s gave no record after rec_ready rose, so its drops cannot be judged", lane_name[lane]));
+      else if (late_drops[lane] > 0 && last_drop[lane] > anchor[lane] + STALL_DROP_CYCLES)
+        fail($sformatf("%s: lane %s dropped a descriptor starting %0d cycles after the merge took %s, more than %0d",
+                       name, lane_name[lane], last_drop[lane] - anchor[lane], anchor_name(lane, other_tag[lane]),
+                       STALL_DROP_CYCLES));
+    end
+    if (!other_fills && stalled_drops[!full_lane] + late_drops[!full_lane] > 0)
+      fail($sformatf("%s: lane %s, whose reorder buffer had room, dropped %0d descriptors", name, lane_name[!full_lane],
+                     stalled_drops[!full_lane] + late_drops[!full_lane]));
+    for (int lane = 0; lane < 2; lane++)
+      if (drops_to[lane] != drops_from[lane])
+        fail($sformatf("%s: lane %s dropped %0d descriptors in the %0d cycles from %0d cycles after rec_ready rose", name,
+                       lane_name[lane], drops_to[lane] - drops_from[lane], stretch_to - stretch_from, stretch_from - rise_cycle));
+
+    // the case must show what it judges
+    if (stalled_drops[full_lane] == 0 || (other_fills && stalled_drops[!full_lane] == 0))
+      fail($sformatf("bench: lanes A and B dropped %0d and %0d while rec_ready was low, so the buffers did not fill as meant",
+                     stalled_drops[0], stalled_drops[1]));
+    if (late_drops[full_lane] == 0 || anchor[full_lane] - rise_cycle < 100)
+      fail($sformatf("bench: lane %s's anchor came %0d cycles after the rise with %0d drops after it, so it did not wait behind lane %s",
+                     lane_name[full_lane], anchor[full_lane] - rise_cycle, late_drops[full_lane], lane_name[!full_lane]));
+
+    // records
+    for (int lane = 0; lane < 2; lane++) begin
+      longint records;
+      int     previous;
+      records = 0;
+      previous = 0;
+      foreach (scoreboard.survivors[lane][i]) begin
+        int survivor;
+        survivor = scoreboard.survivors[lane][i];
+        if (survivor < first_tag || survivor > last_tag || !scoreboard.pins_of.exists(survivor))
+          continue;
+        if (survivor < previous)
+          fail($sformatf("%s: the record of lane %s descriptor %0d left after that of the lane's later descriptor %0d",
+                         name, lane_name[lane], survivor, previous));
+        previous = survivor;
+        records++;
+      end
+      $display("%s: lane %s sent %0d descriptors and gave %0d records, %0d dropped", name, lane_name[lane], sent[lane],
+               records, stalled_drops[lane] + late_drops[lane]);
+      if (records != sent[lane] - stalled_drops[lane] - late_drops[lane])
+        fail($sformatf("%s: lane %s gave %0d records for %0d descriptors, %0d of them dropped", name, lane_name[lane],
+                       records, sent[lane], stalled_drops[lane] + late_drops[lane]));
+    end
+    scoreboard.keep_records = 0;
+    scoreboard.kept.delete();
+    scoreboard.match_psn = 0;
+    scoreboard.free_order_from = 1;
+    scoreboard.free_order_to = 0;
+    case_end();
+  endtask
+
+  task automatic test_stall_drops();
+    watchdog_ns = 120000;
+    start_up();
+    for (int i = 0; i < 16; i++)
+      void'(source.new_conn(i % 2));
+    set_idle_timeout(4);
+    install_by_cm(0, 15);
+    set_idle_timeout(IDLE_RESET);
+    settle();
+    // both lanes full, lane B behind lane A's equal descriptors
+    tc_stall_drops("tc_stall_drops_equal", 1'b1, 0, 10, 255, 1500, 1'b1, 1'b1);
+    // lane A at half rate keeps room
+    tc_stall_drops("tc_stall_drops_equal_room", 1'b1, 0, 5, 255, 1200, 1'b1, 1'b0);
+    // both lanes full, lane A behind lane B's older descriptors
+    tc_stall_drops("tc_stall_drops_skew", 1'b0, 400, 10, IDLE_RESET, 1500, 1'b0, 1'b1);
+    check_counters("after the stalls");
+  endtask
+
   // Lane A at half rate and lane B at 0.9 with 1,800 cycles (1,694 ns) of skew, past both order
   // bounds, at the reset timeout and at 255, with either lane late. Both lanes bring 0.41 descriptors
   // per cycle, below the merge's slowest rate of one per two cycles, so neither may drop.
