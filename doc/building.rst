@@ -59,7 +59,7 @@ the simulator on a copy of the design (``scripts/lane_drops.sh``). They are
 not runs of the sign-off bench, whose twelve runs already take longer than its
 note of 40 s. The stop and slow-lane steps took about 11 s together (run DT1),
 the two equal-timestamp steps about 6 s (run EQ1) and the two stall steps
-about 6 s (run ST1).
+about 9 s (run ST1).
 
 ========================  ===============================================  ===============================
 Target                    Work                                             Must

@@ -677,8 +677,17 @@ D3 to D5. No requirement was eased.
      - low
      - None: order is kept there. The interface names older and equal
        descriptors.
-     - ``tc_order_after_stall`` checks the order; the drops are not judged.
-     - stated
+     - ``tc_order_after_stall`` checks the order. ``make stall-drops``
+       (``+test=stall_drops``, ``tc_stall_drops``): both lanes full on
+       equal timestamps, lane A keeping room on equal timestamps, and lane A
+       full behind lane B's older descriptors. After the rise a lane may
+       drop nothing whose first beat comes more than 10 cycles after the
+       merge took the other lane's last older or equal descriptor, a lane
+       with room nothing, and no lane anything in 2,000 cycles. Run ST1 saw
+       1 to 3 cycles. ``make stall-drops-bad``, a lane FIFO that drops until
+       it is seen empty, fails with 14 to 16.
+     - covered; the interface names no time, so the 10 cycles are derived
+       in run ST1
    * - D5
      - The bypass adds a 192-bit mux in front of the head registers and makes
        the SRAM enables depend on the ``stored == 0`` test.

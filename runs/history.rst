@@ -235,6 +235,14 @@ Closed
   none of lane A and no other loss, with lane B's records showing the full
   exit at every stop, and the bad case fails (*Release 2.0*, section Stops of
   admission with equal timestamps).
+- Review finding D4 has a bench case: ``make stall-drops`` holds ``rec_ready``
+  low until the buffers fill, with both lanes full on equal timestamps, with
+  lane A keeping room and with lane B 400 ns behind. The full lane's drops
+  after the rise end 1 to 3 cycles after the merge took the other lane's last
+  older or equal descriptor, against 10 allowed, the lane with room drops
+  none, and no lane drops in the 2,000 cycles that follow. The bad case, a
+  lane FIFO that keeps dropping until it is seen empty, fails with 14 to 16
+  (run ST1, *Release 2.0*, section Drops after a record stall).
 
 Open
 ----
@@ -260,8 +268,9 @@ These are the open items of release 2.0.
   stop-drops`` holds the skew form to that bound (3 to 5 per stop, run DT1),
   and ``make stop-drops-equal`` the form with equal timestamps (3 to 5 per
   stop, run EQ1). After a ``rec_ready`` stall a full lane can keep dropping
-  until the other lane's older and equal descriptors have gone (finding D4),
-  and no bench judges those drops.
+  until the other lane's older and equal descriptors have gone (finding D4).
+  The interface names no time for the end, so the 10 cycles past that point
+  that ``make stall-drops`` allows are the bench's own margin (run ST1).
 - ``ID`` reads 0x46530003 in release 2.0 as in release 1.3, so software
   cannot tell the two apart by it.
 - The 60 spare groups are half again the plan's estimate of about 40, since

@@ -227,6 +227,136 @@ same output on fb73df8 as on f9ab439, so no sign-off figure moves. Not
 checked: the equal form at other FIFO depths, and finding D4, whose drops
 after a ``rec_ready`` stall are still not judged.
 
+Drops after a record stall (run ST1)
+------------------------------------
+
+Review finding D4 is the last sentence of the drop paragraph in the *Flow
+stitcher interface* (Ordering): after ``rec_ready`` has been held low, a lane
+whose reorder buffer is full can keep dropping until the merge has taken the
+other lane's older and equal descriptors. ``tc_order_after_stall`` checked
+the order there but not the drops. The interface names no time for the end
+of these drops, so we derived one from the delays that the documents state.
+
+Once the merge has taken the last of the other lane's older and equal
+descriptors, the full lane's oldest descriptor follows in the next cycle, or
+in the one after while the merge runs at one descriptor per two cycles. Four
+cycles later the refill read has lowered the lane's SRAM count, a FIFO entry
+has moved in and the read pointer has stepped. The pointer reaches the write side within 0.4 ns
+and three tap cycles (5.2 ns, 5.5 core cycles), the return half of the FIFO's
+round trip (*Flow stitcher specification*, Input FIFO depth), and the
+descriptor whose write is decided then had its first beat two tap cycles (3.4
+core cycles) before. With one cycle for the bench's count that is 9.1
+cycles. The bench now holds every lane, after the rise, to these rules:
+
+- A lane drops no descriptor whose first beat comes more than 10 cycles after
+  the merge cycle of the other lane's last record ahead of the lane's oldest
+  waiting descriptor with a timestamp no later than its own, or of that
+  descriptor's record when there is none.
+- A lane whose reorder buffer keeps room drops nothing.
+- The drop counters do not move in the 2,000 cycles from 1,000 cycles after
+  the rise.
+
+The bench cannot see the merge, so it takes the cycle in which a record is
+first shown at the pins less 9, which is late by any time the record waited
+in the queue and so only loosens the check. The first 16 records after the
+rise, which the full record queue held, are left out. Two points of the
+interface's sentence cannot be checked as written: it names no time, so the
+10 cycles are the bench's and not a limit of the specification, and with one
+timestamp on both lanes lane A's equal descriptors keep coming at full rate,
+so the bench counts only those whose records lead lane B's oldest waiting
+descriptor.
+
+``tc_stall_drops`` (``make stall-drops``, commit b05a1f0) has three forms, each
+with ``rec_ready`` low until the buffers fill and about 3,700 cycles of
+traffic after the rise:
+
+- equal: one timestamp on both lanes at full rate and an idle timeout of 255,
+  a stall of 1,500 cycles. Both lanes fill, and lane B waits behind lane A's
+  equal descriptors.
+- equal with room: the same with lane A at half rate and a stall of 1,200
+  cycles, so lane B alone fills.
+- skew: lane B 400 ns behind at the reset timeout and a stall of 1,500 cycles,
+  as in ``tc_order_after_stall``. Both lanes fill, and lane A waits behind
+  lane B's older descriptors.
+
+Every form passed::
+
+    tc_stall_drops_equal: lane B dropped 205 descriptors while rec_ready was low for 1500 cycles and 190 after it rose
+    tc_stall_drops_equal: lane B's last drop started 2 cycles after the merge took lane A's last older or equal descriptor, 642 cycles after the rise, at most 10 after allowed
+    tc_stall_drops_equal: drop counters 1000 and 3721 cycles after the rise: lane A 167 and 167, lane B 395 and 395
+    tc_stall_drops_equal_room: lane A dropped 0 descriptors while rec_ready was low for 1200 cycles and 0 after it rose
+    tc_stall_drops_skew: lane A's last drop started 3 cycles after the merge took lane B's last older or equal descriptor, 126 cycles after the rise, at most 10 after allowed
+    CASE tc_stall_drops_skew PASS
+
+===============  =========  ============  ============  ============  ==============  ==========
+Form             Full lane  Its drops     Other lane's  Anchor after  Last drop       Bad case
+                            low / after   low / after   the rise      after anchor    (cycles)
+===============  =========  ============  ============  ============  ==============  ==========
+equal            B          205 / 190     165 / 2       642           2               16
+equal with room  B          117 / 69      0 / 0         232           1               14
+skew             A          206 / 38      166 / 1       126           3               16
+===============  =========  ============  ============  ============  ==============  ==========
+
+Every other descriptor gave its record once, in its lane's order. Where the
+other lane had also filled, its drops after the rise ended 3 and 5 cycles
+before the merge took its oldest waiting descriptor. A probe bound into a scratch copy (not committed)
+saw the full lane's oldest descriptor leave the merge in the cycle after the
+other lane's last older or equal one in all three forms, and that lane's last
+drop decided at the FIFO 2 to 5 cycles later. The bench's anchor lay one
+cycle before the probe's figure for that merge in each form, so the queue did
+not loosen the check there.
+
+``make stall-drops-bad`` applies ``tests/cases/fifo_drop_until_empty.patch``,
+with which a lane FIFO that has dropped goes on dropping until its write side
+sees it empty. It fails in all three forms, first on lane B in the equal
+form::
+
+    ERROR 15786.883 ns cycle 16773 test stall_drops: tc_stall_drops_equal: lane B dropped a descriptor starting 16 cycles after the merge took lane A's last older or equal descriptor, more than 10
+    ERROR 31342.706 ns cycle 33301 test stall_drops: tc_stall_drops_skew: lane A dropped a descriptor starting 16 cycles after the merge took lane B's last older or equal descriptor, more than 10
+
+The patch adds only about 13 cycles of drops, because a FIFO of six entries
+drains fast. A first margin of 14 cycles, the whole 10.3 ns round trip plus
+the refill, let the bad case pass in the form with room and failed it by one
+or two cycles in the others, so the bench uses the closer sum above. The other
+checks were seen to fail on copies that were not kept as targets:
+
+- lane A at full rate in the form with room::
+
+      ERROR 25497.037 ns cycle 27090 test stall_drops: tc_stall_drops_equal_room: lane A, whose reorder buffer had room, dropped 79 descriptors
+
+- a stall of 300 cycles in the equal form::
+
+      ERROR 14645.231 ns cycle 15560 test stall_drops: bench: lanes A and B dropped 0 and 0 while rec_ready was low, so the buffers did not fill as meant
+
+- the merge without its full exit (``tests/cases/no_full_exit.patch``), where
+  lane B's last drop came 1,257 cycles past its anchor in the equal form::
+
+      ERROR 15800.059 ns cycle 16787 test stall_drops: tc_stall_drops_equal: lane B dropped 435 descriptors in the 2721 cycles from 1000 cycles after rec_ready rose
+
+With one timestamp the records match on PSN and opcode, as in run EQ1, and a
+repeated PSN gives a lane two descriptors that its records cannot tell
+apart. An earlier copy of the room form with lane A at full rate showed the
+result: a drop was charged to a later identical descriptor, 39 cycles after
+its anchor, with a false order error. The equal forms therefore send no repeated PSN. ``tc_stop_drops_equal``
+still sends them. Its drop counts come from the counters, but its lane order
+check could fail falsely the same way, which has not happened.
+
+On b05a1f0, ``scripts/ci.sh`` ran the eight lane-drop targets, and all passed
+in 31 s (``stall-drops`` 4 s, ``stall-drops-bad`` 5 s). The six older ones
+gave the figures of runs DT1 and EQ1. Built in Verilator with the sign-off
+bench's options, ``+test=stall_drops`` gave the same lines. The case adds a
+test and a field of the scoreboard to the bench that the sign-off command
+builds, so we ran ``make bench`` with four jobs on b05a1f0's bench and on
+b79d8a3. Bench passed with 18 of 18 items on both, and the twelve runs gave the
+same output. They took 92 s and 97 s in all, the machine's spread, and
+Verilator's conversion took 12.1 s against 9.4 s. The lock check failed on
+both in this work tree, whose ``flow_stitcher.limits.toml`` is that of
+b79d8a3, so the change does not cause it. We did not look into it further. Not checked: other
+FIFO depths, a ``rec_ready`` that toggles after the stall, a stall that ends
+before a buffer fills, and a merge at one per two cycles between the anchor
+and the full lane's head, which the margin allows but no form provoked.
+``make ci`` was not run as a whole.
+
 Latency from the merge to the pins
 ----------------------------------
 

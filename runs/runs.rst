@@ -514,6 +514,15 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - RTL only
      - ``release_2_0.rst``
+   * - ST1
+     - b05a1f0, ``make stall-drops``, ``stall-drops-bad`` and the six other lane-drop targets; ``+test=stall_drops`` in Verilator; ``make bench`` on b05a1f0 and b79d8a3; three copies of the case not kept; a merge probe, not kept
+     - all eight pass in 31 s; after a ``rec_ready`` stall the full lane's last drop starts 1 to 3 cycles after the merge took the other lane's last older or equal descriptor (bound 10), the lane with room drops none, no drop in 2,000 cycles; the bad case 14 to 16; bench 18 of 18 with the same output, lock fails on both commits
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - RTL only
+     - ``release_2_0.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

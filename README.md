@@ -76,8 +76,11 @@ written (run WB2, commit 6958ce9).
 - A full lane past the order bound or in a long run of equal timestamps has only its FIFO left, so a
   REQ or REP that stops admission for 20 cycles can drop up to six of its descriptors (*Flow stitcher
   interface*, Ordering). `make stop-drops` and `make stop-drops-equal` hold both forms to that bound,
-  3 to 5 per stop of at most 19 cycles (runs DT1, commit 7e6b43c, and EQ1, commit fb73df8). The drops
-  of a full lane after a `rec_ready` stall (review finding D4) are still not judged.
+  3 to 5 per stop of at most 19 cycles (runs DT1, commit 7e6b43c, and EQ1, commit fb73df8). After a
+  `rec_ready` stall a full lane drops until the merge has taken the other lane's older and equal
+  descriptors (review finding D4). The interface names no time for the end, so `make stall-drops`
+  holds every lane to 10 cycles past that point, a margin derived in run ST1, which saw 1 to 3 (commit
+  b05a1f0).
 - 139 of the die's 425 DRC windows were reached by none of 11 draws (runs DR2 and DR3), 58 of them
   wholly under SRAM macros.
 - `ID` reads 0x46530003, as in release 1.3.
@@ -90,7 +93,7 @@ written (run WB2, commit 6958ce9).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the mutant proofs, the latency probe, the stall check at
-`FIFO_DEPTH` 10, the drop cases of a stop of admission (past the order bound and with equal timestamps) and of slow lanes, the flow through global placement with the early sign-off run and the project's own
+`FIFO_DEPTH` 10, the drop cases of a stop of admission (past the order bound and with equal timestamps), of a `rec_ready` stall and of slow lanes, the flow through global placement with the early sign-off run and the project's own
 checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit 2616fb8, with an empty HOME, it passed 19 of 19 steps in 35 minutes (run CI4). `make signoff`
 rebuilds release 2.0 from a clean checkout and signs it off, then runs the bench's two counter carry
 runs and its twelve bad cases, which are too long for CI (23 minutes and every case seen in run BC1;
