@@ -243,6 +243,12 @@ Closed
   none, and no lane drops in the 2,000 cycles that follow. The bad case, a
   lane FIFO that keeps dropping until it is seen empty, fails with 14 to 16
   (run ST1, *Release 2.0*, section Drops after a record stall).
+- The second order bound is 872 cycles, and 871 at ``IDLE_TIMEOUT`` 110 or
+  less, where the interface gave 873. With both lanes running, the full flag
+  can find two heads, and at 110 the age exit can leave it one (run FX1,
+  *Shortest wait at the full exit*).
+- ``make signoff`` passed all 17 steps on a clean clone of d7754bd with run
+  R2's layout (run SG1).
 
 Open
 ----
@@ -257,9 +263,10 @@ These are the open items of release 2.0.
   and a copy with the bit toggling on ``rec_ready`` alone failed at the pins
   first (run FR1, *Bench bad cases on the main sources*).
 - The sign-off DRC deck ran on 85 of the die's 425 windows in run R2, as the
-  command draws them. Ten more draws (runs DR2 and DR3) brought the total to
-  286, so the deck has not checked 139 windows of this layout, 58 of them
-  wholly under SRAM macros.
+  command draws them. Twenty more draws (runs DR2 to DR4) brought the total
+  to 324, seed 18's not counted since the window count fails on it, so the
+  deck has not checked 101 windows of this layout, 52 of them wholly under
+  SRAM macros.
 - A full lane past the order bound, or in a long run of equal timestamps, has
   only its input FIFO left. A stop of admission costs it about 0.3
   descriptors per stopped cycle beyond the FIFO's margin, so a REQ or REP
@@ -302,8 +309,9 @@ These are the open items of release 2.0.
   two entries cost 1,061
   cells of release 2.0's netlist (run R2). Release 2.0 made no change to
   them (*Flow stitcher specification*, section Record update).
-- The bench's twelve runs take 46 to 65 s in all against the sign-off
-  note's 40 s, depending on the machine's load (runs D24, R2-1).
+- The bench's twelve runs take 46 to 86 s in all against the sign-off
+  note's 40 s, depending on the machine's load (runs D24, R2-1, SG1, CI5 and
+  CI7).
 
 Open in releases 1.1 to 1.3
 ---------------------------

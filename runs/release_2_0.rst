@@ -461,6 +461,19 @@ the 425 windows. Seeds 9 and 10 (run DR3) passed too and added 6 and 9
 windows, 286 in all, so 139 stay unchecked, 58 of them wholly under SRAM
 macros (``scripts/drc_windows.py --def``). Each draw now adds fewer than ten.
 
+Seeds 11 to 20 (run DR4, at the configuration of main, with ``-D flow``
+naming run R2's build folder) passed too, with 0 markers beyond the stock
+rules, and added 7, 6, 5, 4, 3, 2, 5, 2, 3 and 3 windows. For seed 18,
+``scripts/drc_windows.py`` places the 85 clipped files on only 84 grid cells
+and exits 1, so that run's windows are left out of the count. Without it the
+draws reached 324 of the 425 windows, and 101 stay unchecked, 52 of them
+wholly under SRAM macros and 44 less than half covered by one::
+
+    /var/cache/.../seed18: 85 clipped files give 84 grid cells
+    distinct windows over 20 runs: 324
+    grid of 25 columns by 17 rows, 425 windows; not reached: 101
+    not reached, share under SRAM macros: 52 all covered, 5 over half, 44 half or less
+
 The timing checks that audit every endpoint (constrained, clocks,
 exceptions and sdc) took 5,730 s of run R2-1's sign-off, about 95 minutes,
 against about 30 minutes for ECO 3's whole run on the same machine kind. The
@@ -481,6 +494,24 @@ count them::
     PASS  clocks       22 of 22 items passed, 5441 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS flow_stitcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run SG1 ran ``make signoff`` with its 17 steps, the bench's carry runs and
+bad cases included, on a clean clone of commit d7754bd with an empty HOME.
+The layout came out identical to run R2's (DEF MD5
+cdae2eb94aadcea42f437b4bcd3034e9), the sign-off run passed every check with
+the same figures (setup +88.4 ps, hold +9.1 ps, 97.0 mW), and every step
+passed in 172 minutes, 104 of them in the sign-off run, while DRC draws and CI
+runs shared the machine::
+
+    PASS  clocks       22 of 22 items passed, 6218 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS flow_stitcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS bench-carry (153 s, log build/signoff-steps/bench-carry.log)
+    PASS bench-retry-carry (185 s, log build/signoff-steps/bench-retry-carry.log)
+    PASS bench-bad-cases (1523 s, log build/signoff-steps/bench-bad-cases.log)
+    17 passed, 0 failed
+
+The bench's runs took 64 s there, against the sign-off note's 40 s.
 
 Size limit
 ----------
@@ -523,3 +554,13 @@ in 35 minutes (run CI4)::
     PASS stop-drops (3 s, log build/ci/stop-drops.log)
     PASS slow-lanes-bad (2 s, log build/ci/slow-lanes-bad.log)
     19 passed, 0 failed
+
+On a clean clone of commit d7754bd, ``make ci`` passed 19 of 19 steps in 36
+minutes, its bench runs taking 82 s (run CI5). On a clean clone of commit
+4ac1a82, which adds ``stop-drops-equal``, ``stall-drops`` and their bad cases,
+it passed 23 of 23 steps in 41 minutes while a sign-off run and DRC draws
+shared the machine (run CI7). Its bench runs took 86 s::
+
+    PASS stall-drops (3 s, log build/ci/stall-drops.log)
+    PASS stall-drops-bad (3 s, log build/ci/stall-drops-bad.log)
+    23 passed, 0 failed

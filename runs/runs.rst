@@ -523,6 +523,42 @@ figure. Cells are placed standard cells without taps and macros. Each run names 
      - not run
      - RTL only
      - ``release_2_0.rst``
+   * - SG1
+     - d7754bd, ``make signoff`` on a clean clone with an empty HOME
+     - SIGNOFF PASS, 17 of 17 steps in 172 minutes; DEF identical to run R2's
+     - sign-off SS +88.4 / 0 (func), +95.1 (shift)
+     - sign-off FF +9.1 (shift), +10.0 (func)
+     - as run R2
+     - 0 beyond stock rules
+     - 53,967 / 57.8%
+     - ``release_2_0.rst``
+   * - CI5
+     - d7754bd, ``.ci/run`` on a clean clone with an empty HOME
+     - 19 of 19 steps in 36 minutes
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - placed
+     - ``release_2_0.rst``
+   * - CI7
+     - 4ac1a82, ``.ci/run`` on a clean clone with an empty HOME
+     - 23 of 23 steps in 41 minutes, beside runs SG1 and DR4
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - placed
+     - ``release_2_0.rst``
+   * - DR4
+     - 206fa1c's GDS (run R2), ``signoff run --only drc --seed N`` for seeds 11 to 20 at main's configuration
+     - all ten pass, 0 markers beyond stock rules; 324 of 425 windows reached with the earlier draws, seed 18 not counted (85 clipped files on 84 grid cells, so ``drc_windows.py`` fails on it)
+     - not timed
+     - not timed
+     - routed
+     - 0 beyond stock rules
+     - 53,967 / 57.8%
+     - ``release_2_0.rst``
 
 Runs A2, B and C are timed by the flow's own final report on the extracted database, not by the
 sign-off command, except where the row says so. Cells there include the clock tree and repair

@@ -17,7 +17,7 @@ the lanes and core clock on the west edge and the record port on the east edge (
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 2.0, layout from RTL | 206fa1c | R2, `make signoff SIGNOFF_FLAGS=--record` on a clean clone; RL2, `--release` on R2's database with the limits of c366287 | SIGNOFF PASS, 14 of 14 steps; `--release` SIGNOFF PASS, 29 checks |
+| 2.0, layout from RTL | 206fa1c | R2, `make signoff SIGNOFF_FLAGS=--record` on a clean clone; RL2, `--release` on R2's database with the limits of c366287; SG1, `make signoff` on a clean clone of d7754bd, the same layout | SIGNOFF PASS, 14 of 14 steps; `--release` SIGNOFF PASS, 29 checks; SIGNOFF PASS, 17 of 17 steps |
 | 1.3, metal-only ECO 3 | 0d96bb7 | E3-3 and E3-4; again on a new machine (N1, N2) | SIGNOFF PASS; `--release` 30 checks, nothing open |
 
 Release 2.0 repairs two faults of release 1.3 in RTL: lanes at full rate dropped descriptors with
@@ -53,7 +53,7 @@ written (run WB2, commit 6958ce9).
 | Outline | 3:2 at 52%, die at most 38,843 um2 | 241.38 x 160.92 um, 52.1% from the synthesized netlist, 57.8% routed | `make check-final-layout` |
 | Layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7; M7 straps, M8 and M9 mesh | sign-off routing |
 | Static IR drop at SS | at most 3% per rail | 2.14% (13.5 mV) at 97.0 mW, *est.* | sign-off ir and power |
-| DRC, LVS, routing | clean | 0 markers beyond stock rules in 9 draws (271 of 425 windows), LVS clean, 0 router violations | sign-off drc, lvs, routing; run DR2 |
+| DRC, LVS, routing | clean | 0 markers beyond stock rules in 21 draws (324 of 425 windows counted), LVS clean, 0 router violations | sign-off drc, lvs, routing; runs DR2 to DR4 |
 | Scan chains | every chain shifts, balanced within one flop per clock | 13 of 13 shift; 1,289 or 1,290, 665 and 174 flops; 120 spare flops left out | `make check-scan-shift` |
 | Four-state reset | no unknown control output | rec_valid, ring_out_*, pt_out_ctrl and rec_data[48] known | `make check-four-state` |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage |
@@ -81,23 +81,25 @@ written (run WB2, commit 6958ce9).
   descriptors (review finding D4). The interface names no time for the end, so `make stall-drops`
   holds every lane to 10 cycles past that point, a margin derived in run ST1, which saw 1 to 3 (commit
   b05a1f0).
-- 139 of the die's 425 DRC windows were reached by none of 11 draws (runs DR2 and DR3), 58 of them
-  wholly under SRAM macros.
+- 101 of the die's 425 DRC windows were reached by none of 21 draws (runs DR2 to DR4, seed 18 not
+  counted), 52 of them wholly under SRAM macros. The last ten draws added 2 to 7 each.
 - `ID` reads 0x46530003, as in release 1.3.
 - 60 spare groups against the plan's estimate of about 40, and 53,967 placed cells, 12.4% over the
   estimate of about 48,000. The sign-off size check, which bounds synthesized cells at 1.5 times the
   locked `cells = 48000`, passes with 45,896 of 72,000 (run S30).
-- The bench's runs take 63 s (run RL2) and 69 s (run CI4) in all against the sign-off note's 40 s.
+- The bench's runs take 64 to 86 s in all (runs SG1, CI5 and CI7) against the sign-off note's 40 s.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock, design,
 bench, mutant and coverage checks, the mutant proofs, the latency probe, the stall check at
 `FIFO_DEPTH` 10, the drop cases of a stop of admission (past the order bound and with equal timestamps), of a `rec_ready` stall and of slow lanes, the flow through global placement with the early sign-off run and the project's own
-checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit 2616fb8, with an empty HOME, it passed 19 of 19 steps in 35 minutes (run CI4). `make signoff`
-rebuilds release 2.0 from a clean checkout and signs it off, then runs the bench's two counter carry
-runs and its twelve bad cases, which are too long for CI (23 minutes and every case seen in run BC1;
-run R2 predates these three steps). Every target is described in *Flow
+checks with their bad cases, and ends with a line `N passed, N failed`. On a clean clone of commit
+4ac1a82, with an empty HOME, it passed 23 of 23 steps in 41 minutes while other runs shared the
+machine (run CI7). `make signoff` rebuilds release 2.0 from a clean checkout and signs it off, then
+runs the bench's two counter carry runs and its twelve bad cases, which are too long for CI. On a
+clean clone of commit d7754bd it passed 17 of 17 steps in 172 minutes, with the layout of run R2
+(run SG1). Every target is described in *Flow
 stitcher build and test targets* in `doc/`.
 
 The project needs the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is
