@@ -63,7 +63,7 @@ of lane B that had left by the full exit 872 cycles after its write.
 At 110 the one-head case can still be reached from the other lane. In a run
 of lane B alone, a descriptor of lane A with the timestamp of a head that left
 871 cycles after reaching the buffer was placed to reach the core in the cycle
-in which that head left. In 11 of 11 such probes lane B's head went first, one
+in which that head left. In 20 of 20 such probes lane B's head went first, one
 or two cycles ahead of lane A's descriptor of equal timestamp, which would
 have gone first had it waited. A timestamp finer than the lanes' spacing would
 make that a record out of order at a skew of 871 cycles.
